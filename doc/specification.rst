@@ -1,0 +1,1041 @@
+Jambolan-VLD specification
+==========================
+
+Jambolan-VLD is the CAVLC entropy-decode processor of an H.264 Baseline
+decoder. It takes slice data as RBSP on a 32-bit stream, decodes the
+macroblock layer of I and P slices under the control of a program, and
+sends the coefficients of each 4x4 block to the inverse transform and the
+macroblock headers to prediction. The core is a dual-issue VLIW processor
+with a six-stage pipeline, a bitstream unit that decodes one
+variable-length symbol per cycle, and a coefficient assembler. It is built
+in IHP SG13G2 for 118 MHz as one flat block named ``jambolan_vld``.
+
+The port-level behaviour that verification needs is in the interface
+document. This document gives the instruction set, the packet format, the
+pipeline, the memories and the derivation of the main sizes.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+     - Use
+   * - ``clk_core``
+     - clock port
+     - 8.474 ns (118.0 MHz)
+     - core, fetch, single-port SRAMs, FIFO read port
+   * - ``clk_stream``
+     - clock port
+     - 10.0 ns (100 MHz), asynchronous to ``clk_core``
+     - input stream, FIFO write port
+   * - ``rst_core_n``
+     - reset port
+     - active low
+     - asserts both domains asynchronously
+   * - ``rst_stream_n``
+     - reset port
+     - active low
+     - asserts both domains asynchronously
+   * - ``func``
+     - mode
+     - both clocks at speed, ``test_mode`` = 0, ``scan_en`` = 0
+     -
+   * - ``shift``
+     - mode
+     - 40 ns on both clock ports, ``test_mode`` = 1, ``scan_en`` = 1
+     -
+
+Either reset port asserts the reset of both domains at once, without a
+clock. Each domain releases its reset through its own two-stage
+synchronizer, so the two domains leave reset up to three cycles of the
+slower clock apart. While ``test_mode`` is 1 the synchronizers are
+bypassed and each domain takes its own port directly.
+
+A reset must be held low for at least 40 ns, which is four cycles of
+``clk_stream`` and more than four cycles of ``clk_core``. That covers the
+two synchronizer stages of each domain and the SRAM output registers.
+``in_ready`` is low from the asserting edge until three ``clk_stream``
+edges after the release, and no handshake completes on any port while
+either domain is in reset.
+
+A reset clears the FIFO, the window, the packet parser, the pipeline, the
+header queue and both coefficient banks. The core is halted after reset.
+The program memory, the loop table and the task table are not cleared, but
+their contents are undefined after any reset, because a reset asserted
+asynchronously can change an SRAM address within the macro's hold window.
+The host must load the program and both tables again before the start
+packet. The parameter and nonzero-count memories are likewise undefined
+and are initialized by the program.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Edge
+   * - ``in_data``
+     - 32
+     - in
+     - ``clk_stream``
+     - west
+   * - ``in_valid``
+     - 1
+     - in
+     - ``clk_stream``
+     - west
+   * - ``in_ready``
+     - 1
+     - out
+     - ``clk_stream``
+     - west
+   * - ``coef_data``
+     - 64
+     - out
+     - ``clk_core``
+     - east
+   * - ``coef_block``
+     - 5
+     - out
+     - ``clk_core``
+     - east
+   * - ``coef_last``
+     - 1
+     - out
+     - ``clk_core``
+     - east
+   * - ``coef_valid``
+     - 1
+     - out
+     - ``clk_core``
+     - east
+   * - ``coef_ready``
+     - 1
+     - in
+     - ``clk_core``
+     - east
+   * - ``hdr_data``
+     - 32
+     - out
+     - ``clk_core``
+     - east
+   * - ``hdr_status``
+     - 1
+     - out
+     - ``clk_core``
+     - east
+   * - ``hdr_valid``
+     - 1
+     - out
+     - ``clk_core``
+     - east
+   * - ``hdr_ready``
+     - 1
+     - in
+     - ``clk_core``
+     - east
+   * - ``clk_core``, ``clk_stream``
+     - 1
+     - in
+     -
+     - south
+   * - ``rst_core_n``, ``rst_stream_n``
+     - 1
+     - in
+     - asynchronous
+     - south
+   * - ``scan_en``, ``test_mode``
+     - 1
+     - in
+     -
+     - south
+   * - ``scan_in``, ``scan_out``
+     - 8
+     - in, out
+     - shift clock
+     - south
+
+Every output comes straight from a flip-flop. Every input goes into a
+flip-flop or a two-entry skid buffer, and a ``ready`` input reaches only
+the control of its skid buffer. A transfer takes place on a rising edge
+where ``valid`` and ``ready`` are both high.
+
+Packets
+-------
+
+Everything that enters the block arrives as packets on the input stream
+and passes through the FIFO. A packet is a header word and up to 255
+payload words.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - sync code, 0xA5
+   * - 23:20
+     - type
+   * - 19:8
+     - argument
+   * - 7:0
+     - payload length in words
+
+.. list-table:: Packet types
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Argument
+     - Payload
+   * - 1
+     - ``BITS``
+     - bit 11: last packet of the slice data; bits 4:0: valid bits in
+       the last word, 0 for 32
+     - RBSP, first bit in bit 31 of the first word
+   * - 2
+     - ``PROG``
+     - bits 9:0: first bundle address
+     - two words a bundle, slot 0 first
+   * - 3
+     - ``LOOP``
+     - bits 1:0: first entry
+     - two words an entry: ``{end, start}`` in bits 19:10 and 9:0, then
+       the count in bits 15:0
+   * - 4
+     - ``TASK``
+     - bits 4:0: first entry
+     - one word an entry, routine address in bits 9:0
+   * - 5
+     - ``STATUS``
+     - none
+     - none; one reply word goes onto the header port
+   * - 6
+     - ``START``
+     - bits 9:0: start address
+     - none
+
+The word 0x0000_0000 is the idle word. Between packets the source may send
+idle words, which the parser drops. Any other header whose sync code is
+wrong, and any header of an unknown type (0 and 7 to 15), is counted as a
+discarded word, and the parser then drops the payload that its length
+gives when the sync code is right and drops only the word when it is not.
+
+After any reset the parser is out of step with the source, because the
+source is not reset with the block. It discards every word until it has
+seen a run of at least 256 idle words, and counts the discarded non-idle
+words in status. The source must send at least 256 idle words after each
+reset that it asserts, and before its first packet. Because no payload is
+longer than 255 words, such a run ends only at a packet boundary, so no
+payload word can be taken for a header.
+
+A ``BITS`` packet with a length of 0 carries no bits. A ``PROG`` or ``LOOP``
+packet with an odd length ignores its last word and counts a length error.
+``STATUS`` and ``START`` packets with a payload drop it and count a length
+error.
+
+Ordering of packets
+~~~~~~~~~~~~~~~~~~~
+
+Bitstream words pass to the window in packet order. ``PROG``, ``LOOP``,
+``TASK`` and ``START`` packets take effect only while the core is halted or
+waiting in ``sync``, so that they never overtake the bitstream ahead of
+them and program writes never meet a fetch. A ``STATUS`` packet that
+follows the last packet of a slice's data waits in the same way, so that
+its reply covers every symbol of that slice. A ``STATUS`` packet inside a
+slice, where the slice's last packet has not reached the parser yet, is
+answered as soon as it reaches the parser, in any core state, because the
+core may be waiting for bits that lie behind it.
+
+A configuration packet (``PROG``, ``LOOP``, ``TASK`` or ``START``) that
+arrives before the end mark of the slice in progress ends that slice: the
+parser marks the end of the slice's data at the last bit delivered, sets
+the bitstream error flag, and the packet waits for ``sync`` as usual. A
+slice that was cut off upstream therefore ends with an error and no hang.
+
+Status reply
+~~~~~~~~~~~~
+
+The reply is one word on the header port with ``hdr_status`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - bitstream error flag (sticky)
+   * - 30
+     - illegal-bundle flag (sticky)
+   * - 29
+     - length error flag (sticky)
+   * - 28
+     - core halted
+   * - 27
+     - core waiting in ``sync``
+   * - 26:16
+     - reserved, 0
+   * - 15:0
+     - discarded words since the last reply, saturating
+
+A reply clears the sticky flags and the discard count that it reports.
+
+Instruction set
+---------------
+
+A bundle is 64 bits. Slot 0 is bits 63:32 and slot 1 is bits 31:0. Both
+slots issue together. Control, bitstream, header and assembler
+instructions are legal only in slot 0. Slot 1 takes ALU, load and store
+instructions.
+
+.. list-table:: Slot formats
+   :header-rows: 1
+
+   * - Format
+     - 31:26
+     - 25:20
+     - 19:14
+     - 13:8
+     - 7:0
+   * - R
+     - op
+     - rd
+     - ra
+     - rb
+     - 0
+   * - I
+     - op
+     - rd
+     - ra
+     - imm14 (13:0)
+     -
+   * - U
+     - op
+     - rd
+     - imm20 (19:0)
+     -
+     -
+   * - S (store)
+     - op
+     - rs
+     - ra
+     - imm14 (13:0)
+     -
+   * - B (branch)
+     - op
+     - ra
+     - rb
+     - target (9:0)
+     -
+
+Register fields are six bits wide. The register file holds ``RF_DEPTH``
+registers (32 in this build). ``r0`` always reads zero and is never
+written. A specifier at or above ``RF_DEPTH`` reads zero, is not written,
+and sets the illegal-bundle flag. Decode clears the write enable of such a
+destination before the hazard and bypass compares, so that no later bundle
+sees its value. When both slots of a bundle write one register, slot 1's
+value is kept.
+
+An encoding that is not listed, and a slot 0 instruction placed in slot 1,
+sets the illegal-bundle flag and executes as ``nop``.
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - Op
+     - Name
+     - Slots
+     - Operation
+   * - 0x00
+     - ``nop``
+     - both
+     -
+   * - 0x01
+     - ``add rd, ra, rb``
+     - both
+     - rd = ra + rb
+   * - 0x02
+     - ``sub``
+     - both
+     - rd = ra - rb
+   * - 0x03
+     - ``and``
+     - both
+     - rd = ra & rb
+   * - 0x04
+     - ``or``
+     - both
+     - rd = ra | rb
+   * - 0x05
+     - ``xor``
+     - both
+     - rd = ra ^ rb
+   * - 0x06
+     - ``sll``
+     - both
+     - rd = ra << rb[4:0]
+   * - 0x07
+     - ``srl``
+     - both
+     - logical right shift by rb[4:0]
+   * - 0x08
+     - ``sra``
+     - both
+     - arithmetic right shift by rb[4:0]
+   * - 0x09
+     - ``slt``
+     - both
+     - rd = (ra < rb), signed
+   * - 0x0A
+     - ``sltu``
+     - both
+     - rd = (ra < rb), unsigned
+   * - 0x0B
+     - ``min``
+     - both
+     - signed minimum
+   * - 0x0C
+     - ``max``
+     - both
+     - signed maximum
+   * - 0x0D
+     - ``clip``
+     - both
+     - rd = 0 if ra < 0, rb if ra > rb, else ra (signed)
+   * - 0x0E
+     - ``abs rd, ra``
+     - both
+     - rd = abs(ra); 0x8000_0000 stays as it is
+   * - 0x0F
+     - ``seq``
+     - both
+     - rd = (ra == rb)
+   * - 0x10
+     - ``addi rd, ra, imm``
+     - both
+     - rd = ra + sign-extended imm14
+   * - 0x11
+     - ``andi``
+     - both
+     - zero-extended imm14
+   * - 0x12
+     - ``ori``
+     - both
+     - zero-extended imm14
+   * - 0x13
+     - ``xori``
+     - both
+     - zero-extended imm14
+   * - 0x14
+     - ``slli``
+     - both
+     - shift by imm[4:0]
+   * - 0x15
+     - ``srli``
+     - both
+     - shift by imm[4:0]
+   * - 0x16
+     - ``srai``
+     - both
+     - shift by imm[4:0]
+   * - 0x17
+     - ``slti``
+     - both
+     - rd = (ra < sign-extended imm14), signed
+   * - 0x18
+     - ``seqi``
+     - both
+     - rd = (ra == sign-extended imm14)
+   * - 0x19
+     - ``lui rd, imm20``
+     - both
+     - rd = imm20 << 12
+   * - 0x20
+     - ``ldp rd, imm(ra)``
+     - both
+     - load the parameter memory at (ra + imm)[7:0]
+   * - 0x21
+     - ``stp rs, imm(ra)``
+     - both
+     - store rs to the parameter memory
+   * - 0x22
+     - ``ldnl rd, imm(ra)``
+     - both
+     - load bits 31:0 of a nonzero-count word
+   * - 0x23
+     - ``ldnh rd, imm(ra)``
+     - both
+     - load bits 63:32 of a nonzero-count word
+   * - 0x24
+     - ``stnl rs, imm(ra)``
+     - both
+     - store rs to bits 31:0, leaving 63:32
+   * - 0x25
+     - ``stnh rs, imm(ra)``
+     - both
+     - store rs to bits 63:32, leaving 31:0
+   * - 0x28
+     - ``beq ra, rb, target``
+     - 0
+     - branch if equal
+   * - 0x29
+     - ``bne``
+     - 0
+     - branch if not equal
+   * - 0x2A
+     - ``blt``
+     - 0
+     - branch if less, signed
+   * - 0x2B
+     - ``bge``
+     - 0
+     - branch if greater or equal, signed
+   * - 0x2C
+     - ``jmp target``
+     - 0
+     - jump
+   * - 0x2D
+     - ``jal rd, target``
+     - 0
+     - rd = address of the next bundle, then jump
+   * - 0x2E
+     - ``jr ra``
+     - 0
+     - jump to ra[9:0]
+   * - 0x2F
+     - ``task ra``
+     - 0
+     - jump to task table entry ra[4:0] and clear the loop stack
+   * - 0x30
+     - ``loop ra, end``
+     - 0
+     - run the bundles from the next one to ``end`` ra times
+   * - 0x31
+     - ``sync``
+     - 0
+     - end of slice: wait for the parser
+   * - 0x32
+     - ``halt``
+     - 0
+     - stop until a ``START`` packet
+   * - 0x33
+     - ``hdr ra``
+     - 0
+     - put ra into the header queue
+   * - 0x34
+     - ``ue rd``
+     - 0
+     - ue(v), codes up to 32 bits
+   * - 0x35
+     - ``se rd``
+     - 0
+     - se(v), codes up to 32 bits
+   * - 0x36
+     - ``getb rd, n``
+     - 0
+     - read imm[5:0] bits (0 to 32), first bit most significant
+   * - 0x37
+     - ``getbr rd, ra``
+     - 0
+     - read ra[5:0] bits; above 32 reads 32 and sets the error flag
+   * - 0x38
+     - ``clz rd``
+     - 0
+     - count and consume leading zeros and the one after them
+   * - 0x39
+     - ``mrbsp rd``
+     - 0
+     - rd = more_rbsp_data()
+   * - 0x3A
+     - ``ctok rd, ra, cat``
+     - 0
+     - coeff_token with nC = ra and block category imm[2:0]
+   * - 0x3B
+     - ``lvl``
+     - 0
+     - next level of the block
+   * - 0x3C
+     - ``tzero``
+     - 0
+     - total_zeros of the block
+   * - 0x3D
+     - ``runb``
+     - 0
+     - next run_before, and place one level
+   * - 0x3E
+     - ``bput blk``
+     - 0
+     - write the 4x4 buffer to the coefficient bank with tag imm[4:0]
+   * - 0x3F
+     - ``cmb``
+     - 0
+     - end of the macroblock's coefficients: hand the bank to the port
+
+Result latencies
+~~~~~~~~~~~~~~~~
+
+ALU results, including ``jal``'s link, reach both slots of the next bundle.
+Loaded data and bitstream values (``ue``, ``se``, ``getb``, ``getbr``,
+``clz``, ``mrbsp``, ``ctok``) are ready at the end of M, so a bundle that
+reads one in the next bundle holds in D for one cycle. Branches, ``jr``,
+``task``, ``loop``, ``sync`` and ``halt`` resolve in E and squash the three
+younger bundles. There are no delay slots.
+
+Loads and stores
+~~~~~~~~~~~~~~~~
+
+The address is (ra + imm14)[7:0]. A store and a later load of the same
+address see the stored value. When both slots of a bundle access the same
+memory, slot 1's access is suppressed and the illegal-bundle flag is set;
+slot 1's destination is then not written.
+
+Loops
+~~~~~
+
+The loop stack has four levels, and each holds a start address, an end
+address and a remaining count. ``loop ra, end`` resolves in E, where its
+count is read through the bypass. A count of zero jumps to ``end`` + 1.
+Otherwise a level is pushed with start = the next bundle and the count,
+and fetch restarts at the next bundle. The set-up costs the branch penalty
+once, and each iteration costs nothing. A body of one bundle is allowed.
+Counts are 16 bits; a register value above 65,535 runs 65,535 times.
+
+When fetch reaches the end address of the innermost level, the level
+repeats from its start while its count is above one and is popped
+otherwise. When a popped level's end is also the end of the next outer
+level, that level is checked in the same cycle, and so on for all four.
+
+A fifth ``loop`` while four levels are active sets the illegal-bundle flag
+and runs its body once, without a level. A branch out of a loop leaves the
+level active. ``task`` clears every level. A branch, ``jr``, ``task``,
+``sync`` or ``halt`` in a loop's last bundle counts that iteration, and
+its target is fetched next.
+
+Fetch runs on a speculative copy of the loop stack. A committed copy
+advances when a bundle that ended an iteration enters E. Every squash
+restores the speculative copy from the committed one, so squashed fetches
+never consume iterations.
+
+``sync`` and ``halt``
+~~~~~~~~~~~~~~~~~~~~~
+
+``sync`` resolves in E. It squashes the younger bundles, stops fetch,
+drops the bits left in the window, and lets the parser discard any words
+left in the slice's data up to its end mark. The parser then carries out
+the configuration and status packets that follow. The core leaves ``sync``
+when the parser reaches a ``BITS`` packet, and fetches the bundle after
+``sync``, or when the parser reaches a ``START`` packet, and fetches its
+address. ``halt`` resolves in E and stops fetch until a ``START`` packet.
+A bundle that holds in D is never released early by the parser.
+
+Bitstream instructions
+----------------------
+
+The window holds up to 64 bits of the slice's data, and the next 32-bit
+word waits beside it. A bitstream instruction holds in D until enough bits
+are in the window for its longest code, or the end of the slice's data lies
+within the valid bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Longest code (bits)
+   * - ``ue``, ``se``, ``clz``, ``getbr``, ``mrbsp``
+     - 32
+   * - ``getb rd, n``
+     - n
+   * - ``ctok``
+     - 16
+   * - ``lvl``
+     - 28
+   * - ``tzero``
+     - 9
+   * - ``runb``
+     - 11
+
+Bits past the end of the slice's data read as zero and set the bitstream
+error flag.
+
+``ue`` and ``se`` decode Exp-Golomb codes of up to 15 leading zeros, so
+values up to 65,534 for ``ue``. A longer code sets the error flag, returns
+0xFFFF_FFFF and consumes 32 bits. Longer values (idr_pic_id up to 65,535,
+the HRD's bit rates) are read in two steps: ``clz`` consumes the zeros and
+the one and returns their count n, and ``getbr`` reads the n info bits, so
+value = 2^n - 1 + bits. ``clz`` with 32 zeros returns 32, consumes them
+and sets the error flag.
+
+``mrbsp`` returns 1 if any bit other than the stop bit and the alignment
+zeros remains before the end of the slice's data. The slice's last packet
+gives the end, and the last one bit before it is the stop bit. It returns
+1 while the end is more than 32 bits away.
+
+Residual blocks
+~~~~~~~~~~~~~~~
+
+``ctok rd, ra, cat`` starts a block: it clears the 4x4 buffer, decodes
+coeff_token with nC from ra (signed), and returns TotalCoeff in rd[4:0] and
+TrailingOnes in rd[9:8]. The category sets the number of coefficients and
+the first scan position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cat
+     - Block
+     - maxNumCoeff
+     - First position
+     - nC
+   * - 0
+     - Intra16x16 DC
+     - 16
+     - 0
+     - ra
+   * - 1
+     - Intra16x16 AC
+     - 15
+     - 1
+     - ra
+   * - 2
+     - Luma 4x4
+     - 16
+     - 0
+     - ra
+   * - 3
+     - Chroma DC
+     - 4
+     - 0
+     - -1, ra is not read
+   * - 4
+     - Chroma AC
+     - 15
+     - 1
+     - ra
+
+nC selects the table as in H.264 clause 9.2.1: 0 and 1, 2 and 3, 4 to 7,
+8 and above (6-bit fixed code), and -1 for chroma DC. A negative nC other
+than -1 is taken as 0. A TotalCoeff above maxNumCoeff, or a code that is
+not in the table, sets the error flag and gives TotalCoeff = 0 and
+TrailingOnes = 0 after consuming 16 bits.
+
+The program then issues TotalCoeff ``lvl`` instructions (usually in a
+``loop``), one ``tzero`` and TotalCoeff ``runb`` instructions. ``lvl``
+decodes a trailing-one sign or a level_prefix and level_suffix, with
+suffixLength kept in the unit as clause 9.2.2.1 gives. ``tzero`` decodes
+total_zeros by the 4x4 or the chroma DC table, reads nothing when
+TotalCoeff is 0 or maxNumCoeff, and sets the error flag if total_zeros
+exceeds maxNumCoeff - TotalCoeff. Each ``runb`` takes the next level in
+decode order, places it at the current scan position, reads run_before
+while zerosLeft is above zero and it is not the last level, and steps the
+position back by the run plus one. Levels are stored as 16-bit two's
+complement, cut to their low 16 bits.
+
+Scan position k of a 4x4 block goes to raster position zigzag(k):
+0, 1, 4, 8, 5, 2, 3, 6, 9, 12, 13, 10, 7, 11, 14, 15. A chroma DC block
+places position k at raster position k (row 0). Extra ``lvl`` or ``runb``
+instructions beyond TotalCoeff set the error flag and change nothing.
+
+``bput blk`` writes the buffer, four rows of four coefficients, into the
+current coefficient bank as four words tagged ``blk``. Up to 32 blocks fit
+in a bank; a 33rd sets the illegal-bundle flag and is dropped. ``cmb``
+closes the bank, hands it to the coefficient port, and switches the
+assembler to the other bank. It holds in D while that bank is still being
+sent. A ``cmb`` on a bank with no blocks sends nothing.
+
+Coefficient output
+------------------
+
+A bank leaves as its blocks in the order they were put, four words each,
+row 0 first. ``coef_data[15:0]`` holds column 0 of the row and
+``coef_data[63:48]`` column 3. ``coef_block`` gives the block's tag on
+each of its words, and ``coef_last`` marks the last word of the bank.
+
+Header output
+-------------
+
+``hdr ra`` puts the value of ra into an eight-entry header queue, which
+sends it on the header port with ``hdr_status`` low. Status replies share
+the queue. D holds a ``hdr`` while the queue has no free entry for it,
+counting the entries that bundles in E and M and a status reply in
+progress have claimed, because E and M never stall. The parser claims an
+entry for a reply only while at least two are free, so that a ``hdr``
+leaving D in the same cycle still has one. Words leave in the order in
+which they enter the queue, a ``hdr`` word in M and a reply in the cycle
+that it is claimed. When both enter in one cycle, the reply goes first.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F1
+     - next PC from sequence, loop end, redirect or ``task``; program
+       memory address
+   * - F2
+     - program memory read; both banks' outputs captured beside the macros
+   * - D
+     - bank select, decode of both slots, register file read, hazard check
+       and hold
+   * - E
+     - bypass muxes, both ALUs, branch, ``task`` and ``loop`` resolution,
+       load/store address, symbol length and window shift
+   * - M
+     - data memory access, symbol value, coefficient assembler write
+   * - W
+     - register file write
+
+Holds originate only in D, from registered state: an operand not ready, too
+few bits for a bitstream instruction, no room in the header queue or the
+coefficient bank for everything in flight, and a program memory write from
+the parser, which holds F1 for one cycle. E, M and W never stall.
+
+The bypass has six sources, the E/M, M/W and retire registers of both
+slots. The retire register holds the value written into the register file
+in the previous cycle, which the bundle then in D did not read. Each of the
+four operands has a seven-input mux whose select is computed in D and
+registered.
+
+Latency from the FIFO
+~~~~~~~~~~~~~~~~~~~~~
+
+With the core waiting in D on a bitstream instruction and the window
+short of bits, a word leaving the FIFO reaches a register in five cycles:
+
+#. the word is read from the FIFO and captured in the parser's register,
+#. it waits beside the window and merges at the end of the cycle, while D
+   releases on the waiting word,
+#. the instruction is in E and decodes its symbol,
+#. the instruction is in M and finishes the value,
+#. the instruction is in W and writes the register.
+
+The requirement is six cycles at most.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Clock
+     - Use
+   * - Program
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - ``clk_core``
+     - 1,024 bundles; address bit 9 selects the bank
+   * - Parameters
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - ``clk_core``
+     - parameter sets, slice-header fields, tables of the program
+   * - Nonzero counts
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1
+     - ``clk_core``
+     - bottom-edge counts of the macroblock row above
+   * - Bitstream FIFO
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 1
+     - write ``clk_stream``, read ``clk_core``
+     - every input word
+   * - Coefficients
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 2
+     - ``clk_core``
+     - ping-pong banks, 128 words of each used
+
+The FIFO's pointers are Gray-coded and cross through two-stage
+synchronizers. It is the only data crossing between the clocks.
+
+Every SRAM output goes straight into a flip-flop placed at the macro. The
+SRAM wrappers tie the BIST inputs low, tie ``A_DLY`` and ``B_DLY`` high, and
+hold the memory enable low while ``scan_en`` is high.
+
+Memory timing budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns of uncertainty and
+a scan flip-flop's setup of about 0.3 ns, the read paths are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Clock to output (ns)
+     - Read margin (ns)
+     - Address budget
+   * - 512x64 program banks
+     - 6.4 to 6.7
+     - about 0.9
+     - redirect from E through the next-PC select, about 1 ns left after
+       the 0.5 ns early clock tap
+   * - 512x32 FIFO read port
+     - 6.4 to 6.7
+     - about 0.9
+     - read pointer register
+   * - 256-word memories
+     - 5.1 to 5.3
+     - about 2.3
+     - straight from the E-stage adder
+
+The SRAM inputs have a negative setup and a hold of about 0.85 ns at the
+slow corner. Their clock pins are tapped up to 0.5 ns ahead of the register
+leaves, which helps both the reads and the input hold. Hold delay goes on
+the short branches of an address net, not on the pin net. SRAM inputs are
+repaired to 60 ps of hold margin already in revision A.
+
+Test
+----
+
+Every flip-flop is replaced by ``sg13g2_sdfrbpq_1`` after the floorplan
+and stitched by location after the first global placement. Chain 0 holds
+the ``clk_stream`` domain and chains 1 to 7 the ``clk_core`` domain,
+balanced within each domain. No chain crosses domains and none ends on a
+synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` with the
+test enable on ``scan_en``. ``test_mode`` bypasses the reset
+synchronizers.
+
+Sizes and margins
+-----------------
+
+The outline is a rectangle with height 1.3 times width. Utilization is the
+area of standard cells and macros over the core less the north-east
+keep-out, which takes about 15% of the outline. The outline is fixed at RTL
+freeze so that the placed, scan-inserted netlist fills 53% of it. Before
+freeze it is the plan's estimate: 0.50 mm2 of standard cells and 0.78 mm2
+of macros over 53% gives 2.42 mm2 placeable, and with the keep-out a die
+near 1,480 by 1,925 um.
+
+The cycle budget follows from the stream: 1080p30 is 8,160 macroblocks a
+frame and 244,800 a second, so 118 MHz leaves 482 cycles a macroblock, and
+20 Mbit/s averages 82 bits a macroblock.
+
+Decode program
+--------------
+
+The program is loaded with ``PROG`` packets and started with ``START``.
+Each NAL unit arrives as the RBSP of one slice's data, NAL header byte
+first, in one or more ``BITS`` packets of which the last carries the end
+mark. The program reads the NAL header, decodes a sequence parameter set
+(type 7), a picture parameter set (type 8) or a slice (types 1 and 5), and
+ends every NAL unit with ``sync``. Other NAL types are dropped by ``sync``.
+
+Supported streams are H.264 Baseline with one slice group, frame coding,
+pic_order_cnt_type 0 or 2, and one parameter set of each kind at a time.
+I_PCM macroblocks are not supported and set the program's error word. A
+sequence parameter set is read up to ``vui_parameters_present_flag``, and
+the rest is dropped.
+
+Header words
+~~~~~~~~~~~~
+
+Each word the program sends is a tag in bits 31:24 and a value in bits 23:0
+(signed values in two's complement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Value
+     - Sent
+   * - 0x01
+     - first_mb_in_slice
+     - at the start of each slice
+   * - 0x02
+     - slice_type
+     - after 0x01
+   * - 0x03
+     - frame_num
+     - after 0x02
+   * - 0x04
+     - idr_pic_id
+     - after 0x03, IDR slices only
+   * - 0x05
+     - SliceQPY
+     - last word of the slice header
+   * - 0x10
+     - macroblock address
+     - at the start of each coded macroblock
+   * - 0x11
+     - macroblock address
+     - for each skipped macroblock
+   * - 0x12
+     - mb_type as coded in its slice type
+     - after 0x10
+   * - 0x13
+     - prev_intra4x4_pred_mode_flag and rem_intra4x4_pred_mode of blocks 0
+       to 5, four bits a block (flag in the top bit, block 0 in bits 3:0)
+     - Intra 4x4
+   * - 0x14
+     - the same for blocks 6 to 11
+     - Intra 4x4
+   * - 0x15
+     - the same for blocks 12 to 15
+     - Intra 4x4
+   * - 0x16
+     - intra_chroma_pred_mode
+     - intra macroblocks
+   * - 0x17
+     - sub_mb_type of partitions 0 to 3, two bits each, partition 0 in
+       bits 1:0
+     - P_8x8 and P_8x8ref0
+   * - 0x18
+     - ref_idx_l0 of partitions 0 to 3, four bits a partition
+     - P macroblocks with more than one active reference
+   * - 0x19
+     - mvd_l0 horizontal, signed
+     - each motion vector difference, in syntax order
+   * - 0x1A
+     - mvd_l0 vertical, signed
+     - after each 0x19
+   * - 0x1B
+     - coded_block_pattern (0 to 47, after mapping)
+     - macroblocks that code it
+   * - 0x1C
+     - QPY after mb_qp_delta
+     - macroblocks that code mb_qp_delta
+   * - 0x1F
+     - number of coefficient blocks put
+     - at the end of each coded macroblock
+   * - 0x0F
+     - number of macroblocks in the slice, skipped ones included
+     - at the end of each slice
+   * - 0x0E
+     - 1 for I_PCM, 2 for an unsupported stream feature
+     - where decoding stops; the program then waits in ``sync``
+
+Coefficient blocks
+~~~~~~~~~~~~~~~~~~
+
+The program puts a block only when its TotalCoeff is above zero, with the
+tag below, and ends every coded macroblock with ``cmb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Block
+   * - 0 to 15
+     - luma 4x4 block, Intra16x16 AC block in luma4x4BlkIdx order
+   * - 16
+     - Intra16x16 DC
+   * - 17, 18
+     - Cb DC, Cr DC
+   * - 19 to 22
+     - Cb AC blocks 0 to 3
+   * - 23 to 26
+     - Cr AC blocks 0 to 3
