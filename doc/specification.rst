@@ -1039,3 +1039,141 @@ tag below, and ends every coded macroblock with ``cmb``.
      - Cb AC blocks 0 to 3
    * - 23 to 26
      - Cr AC blocks 0 to 3
+
+Decode program details
+----------------------
+
+This section fixes the points that the header word table leaves open. The
+reference model in ``model/syntax.py`` follows it word for word.
+
+Parameter sets and other NAL units put no header words. Their set
+identifiers are read and ignored, and a new set replaces the one in force.
+The sequence parameter set is read up to ``vui_parameters_present_flag``
+and the picture parameter set up to ``redundant_pic_cnt_present_flag``.
+The end mark of a NAL unit may fall anywhere after its stop bit, so the
+slice data need not end on a byte boundary.
+
+Slice header
+~~~~~~~~~~~~
+
+A slice sends 0x01, 0x02, 0x03, 0x04 (IDR only) and 0x05 in that order.
+Tag 0x02 holds slice_type as coded (0 to 9), and 0x05 holds
+26 + pic_init_qp_minus26 + slice_qp_delta. The other fields of the slice
+header are read and dropped: pic_parameter_set_id, pic_order_cnt_lsb,
+delta_pic_order_cnt_bottom, redundant_pic_cnt, the reference count
+override, ref_pic_list_modification, dec_ref_pic_marking and the
+deblocking filter fields.
+
+Macroblock words
+~~~~~~~~~~~~~~~~
+
+Each skipped macroblock sends 0x11 with its address. A coded macroblock
+sends its words in the order below, and each row is sent only for the
+macroblocks that it names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Sent for
+   * - 0x10, 0x12
+     - every coded macroblock
+   * - 0x13, 0x14, 0x15
+     - I_NxN
+   * - 0x16
+     - intra macroblocks
+   * - 0x17
+     - P_8x8 and P_8x8ref0
+   * - 0x18
+     - P_L0_16x16, P_L0_L0_16x8, P_L0_L0_8x16 and P_8x8 while
+       num_ref_idx_l0_active_minus1 (after the override) is above 0
+   * - 0x19, 0x1A
+     - inter macroblocks, one pair for each motion vector difference
+   * - 0x1B
+     - every macroblock except Intra16x16
+   * - 0x1C
+     - Intra16x16, and any other macroblock with a nonzero
+       coded_block_pattern
+   * - 0x1F
+     - every coded macroblock
+
+The field packing is as follows.
+
+* 0x12 holds the coded mb_type, so intra macroblocks of a P slice carry 5
+  to 30.
+* 0x13 to 0x15 hold one nibble a 4x4 block in luma4x4BlkIdx order, with
+  prev_intra4x4_pred_mode_flag in bit 3 and rem_intra4x4_pred_mode in bits
+  2:0. The rem field is 0 when the flag is 1.
+* 0x17 holds the four coded sub_mb_type values (0 to 3).
+* 0x18 holds the decoded ref_idx_l0 of partition i in bits 4i+3:4i, and 0
+  for partitions that the macroblock does not have. With two active
+  references ref_idx_l0 is the inverse of the te(v) bit. P_8x8ref0 and a
+  slice with one active reference send no 0x18.
+* 0x19 and 0x1A follow every 0x17 and 0x18 of the macroblock, because
+  sub_mb_pred reads the four sub_mb_type and the four ref_idx_l0 before any
+  mvd_l0. The pairs go in partition order, and within P_8x8 in
+  sub-macroblock order and then sub-partition order. Each pair is the
+  horizontal component, then the vertical one.
+* 0x1C is sent even when mb_qp_delta is 0. It holds
+  (QP + mb_qp_delta + 52) mod 52, where QP starts at SliceQPY for each
+  slice and carries over skipped macroblocks and macroblocks without
+  mb_qp_delta.
+* 0x1F holds the number of blocks put, which can be 0. The program issues
+  ``cmb`` for every coded macroblock, and an empty bank sends nothing.
+
+Signed values (mvd_l0) are 24-bit two's complement. nC is derived as in
+H.264 clause 9.2.1. A macroblock of another slice is unavailable, skipped
+macroblocks and blocks that coded_block_pattern leaves out count 0, and the
+counts of an Intra16x16 macroblock are those of its AC blocks.
+
+Coefficient blocks
+~~~~~~~~~~~~~~~~~~
+
+An Intra16x16 AC or chroma AC block starts at scan position 1, so raster
+position 0 of its words is 0. A chroma DC block holds c[k] in row 0,
+column k, and its rows 1 to 3 are sent as zero words.
+
+End of slice
+~~~~~~~~~~~~
+
+The slice data loop ends when more_rbsp_data is 0, after a coded
+macroblock or after a nonzero mb_skip_run. 0x0F then gives the number of
+macroblocks of the slice, skipped ones included.
+
+Errors
+~~~~~~
+
+An I_PCM macroblock sends 0x10 and 0x12, then 0x0E with 1. The slice
+sends nothing more, no 0x1F and no 0x0F, and the program waits in
+``sync``. An unsupported feature sends 0x0E with 2 immediately after the
+field that shows it and ends the NAL unit in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Unsupported values
+   * - forbidden_zero_bit
+     - 1
+   * - profile_idc
+     - 44, 83, 86, 100, 110, 118, 122, 128, 134, 135, 138, 139, 244
+       (the sequence parameter set has chroma_format_idc)
+   * - pic_order_cnt_type
+     - 1
+   * - frame_mbs_only_flag
+     - 0
+   * - entropy_coding_mode_flag
+     - 1
+   * - num_slice_groups_minus1
+     - above 0
+   * - weighted_pred_flag
+     - 1
+   * - slice_type
+     - 1, 3, 4, 6, 8, 9 (after 0x02)
+   * - modification_of_pic_nums_idc
+     - above 3
+   * - memory_management_control_operation
+     - above 6
+
+A slice that arrives before both parameter sets sends 0x0E with 2 and no
+other word.
