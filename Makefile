@@ -1,0 +1,96 @@
+include tools/tools.mk
+include flow/settings.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+REPORTS := $(FLOW_DIR)/reports
+LOGS := $(FLOW_DIR)/logs
+EQ_DIR := $(BUILD)/eqcheck
+STAMP := $(BUILD)/stamps
+
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+PLACED := $(FLOW_DIR)/6_place
+CONFIG := signoff/$(DESIGN).toml
+
+COMMON := DESIGN THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS SETRC PNR_DONT_USE
+settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
+LAYOUT_SCRIPTS := flow/open.tcl $(FUNC_SDC)
+
+.PHONY: synth floorplan scan-swap grid global-place scan-stitch place floorplan-route place-route \
+        check-floorplan early eqcheck image ci signoff versions
+
+# synthesis
+synth:
+	@STAGE_SETTINGS='$(call settings,SYNTH_SDC SYNTH_DONT_USE)' flow/stage.sh $(STAMP)/synth.stamp \
+	    design.json $(RTL) tools/synth.tcl $(SYNTH_SDC) -- \
+	    sh -c 'mkdir -p $(SYNTH_DIR) && $(SYNTH) $(SYNTH_DIR) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }'
+	@grep -E "FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+# layout stages: each reads the last one's database and writes its own
+define stage
+$(1): $(2)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@STAGE_SETTINGS='$$(call settings,$(5))' flow/stage.sh $(STAMP)/$(1).stamp $(3) flow/$(4).tcl $(LAYOUT_SCRIPTS) -- \
+	    sh -c 'STAGE_IN=$(3) STAGE_NETLIST=$(3) STAGE_OUT=$(FLOW_DIR)/$(6).odb STAGE_REPORTS=$(REPORTS) \
+	        $(PNR) flow/$(4).tcl > $(LOGS)/$(6).log 2>&1 || { tail -30 $(LOGS)/$(6).log; exit 1; }'
+endef
+
+$(eval $(call stage,floorplan,synth,$(NETLIST),floorplan,DIE_WIDTH DIE_HEIGHT KEEPOUT MACRO_HALO SIGNAL_LAYERS TRACK_X_PITCH TRACK_Y_PITCH PIN_MIN_DISTANCE,1_floorplan))
+$(eval $(call stage,scan-swap,floorplan,$(FLOW_DIR)/1_floorplan.odb,scan_swap,SCAN_CELL,2_scan_swap))
+$(eval $(call stage,grid,scan-swap,$(FLOW_DIR)/2_scan_swap.odb,grid,KEEPOUT RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET M5_SRAM_WIDTH M5_SRAM_PITCH,3_grid))
+$(eval $(call stage,global-place,grid,$(FLOW_DIR)/3_grid.odb,global_place,PLACE_DENSITY,4_global_place))
+$(eval $(call stage,scan-stitch,global-place,$(FLOW_DIR)/4_global_place.odb,scan_stitch,SCAN_CELL SCAN_GATE SCAN_BUFFER SCAN_CHAINS DIE_WIDTH,5_scan_stitch))
+$(eval $(call stage,place,scan-stitch,$(FLOW_DIR)/5_scan_stitch.odb,place,DPL_MAX_DISPLACEMENT,6_place))
+
+# global routes: macros and pins alone (the floorplan check), and the placed design
+define route_check
+$(1): $(2)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@STAGE_SETTINGS='$$(call settings,ROUTE_ADJUST SIGNAL_LAYERS)' flow/stage.sh $(STAMP)/$(1).stamp $(3) flow/route_check.tcl $(LAYOUT_SCRIPTS) -- \
+	    sh -c 'STAGE_IN=$(3) STAGE_REPORTS=$(REPORTS) ROUTE_CHECK_STRIP=$(4) ROUTE_CHECK_NAME=$(5) \
+	        $(PNR) flow/route_check.tcl > $(LOGS)/$(5)_route.log 2>&1 || { tail -30 $(LOGS)/$(5)_route.log; exit 1; }'
+	@sed -n '/Final congestion report/,/^Total/p' $(LOGS)/$(5)_route.log | tee $(REPORTS)/$(5)_overflow.rpt
+endef
+
+$(eval $(call route_check,floorplan-route,grid,$(FLOW_DIR)/3_grid.odb,1,floorplan))
+$(eval $(call route_check,place-route,place,$(PLACED).odb,0,placed))
+
+# the project's own floorplan and scan check
+check-floorplan: place
+	@CHECK_DEF=$(PLACED).def openroad -exit -no_splash -threads $(THREADS) flow/check_floorplan.tcl 2>&1 \
+	    | grep -v '^\[INFO ODB' | tee $(REPORTS)/check_floorplan.rpt
+
+# picture of the placed layout
+image: place
+	@CHECK_DEF=$(PLACED).def IMAGE=$(BUILD)/jambolan_vld_placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/image.tcl > $(LOGS)/image.log 2>&1
+
+# constraints before routing
+early: place
+	signoff run $(CONFIG) --early $(PLACED).def
+
+# equivalence of the last netlist with the RTL
+eqcheck: place
+	@STAGE_SETTINGS='$(call settings,EQCHECK_WALL)' flow/stage.sh $(STAMP)/eqcheck.stamp \
+	    $(PLACED).v $(SYNTH_DIR)/stages $(RTL) tools/eqcheck_job.sh tools/eqcheck_netlist.py -- \
+	    sh -c 'EQCHECK_WALL=$(EQCHECK_WALL) $(EQ_JOB) $(EQ_DIR) $(PLACED).v $(SYNTH_DIR)/stages $(RTL) > $(LOGS)/eqcheck_job.log 2>&1 \
+	        && cd $$(realpath $(EQ_DIR)) && $(EQ_RUN) > run.log 2>&1 || { tail -5 run.log; exit 1; }'
+	@tail -2 $$(realpath $(EQ_DIR))/run.log
+
+ci:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	$(MAKE) place floorplan-route place-route
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+signoff: place
+	signoff run $(CONFIG)
+
+versions:
+	@$(TOOL_VERSIONS)

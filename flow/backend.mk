@@ -1,0 +1,108 @@
+# back end: clock tree, routing, GDS, hand-off views and the project's own layout checks
+
+BACKEND ?= build/backend
+PLACED_ODB ?= build/flow/6_place.odb
+PNR_HOOKS ?= tools/backend_hooks.tcl
+PYTHON_EXE ?= python3
+PICTURE_TOOL ?= openroad
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export MACRO_TYP_LIBS := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export ROUTE_LAYERS := Metal2-Metal5
+
+CTS_ODB := $(BACKEND)/cts/$(DESIGN).odb
+ROUTED_ODB := $(BACKEND)/route/$(DESIGN).odb
+ROUTED_DEF := $(BACKEND)/route/$(DESIGN).def
+ROUTED_NETLIST := $(BACKEND)/route/$(DESIGN).v
+FINAL_GDS := $(BACKEND)/gds/$(DESIGN).gds
+PICTURE := $(BACKEND)/gds/$(DESIGN).png
+VIEWS := $(BACKEND)/views
+CORNERS := slow typ fast
+
+BACKEND_TCL := flow/open.tcl flow/backend.tcl $(PNR_HOOKS)
+LIBS := $(SLOW_LIB) $(FAST_LIB) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS)
+LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+.PHONY: cts route gds views checks FORCE
+
+# content stamps
+# A stage's stamp holds the hash of its inputs and the settings it reads, and
+# is rewritten only when that hash changes, so a stage reruns on new content
+# and not on a new file date. Earlier stages are order-only prerequisites of
+# the stamp, so they are brought up to date before it is hashed.
+define stamp
+$(BACKEND)/stamps/$(1).hash: FORCE | $(4)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,cts,$(PLACED_ODB) flow/cts.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS),$(PNR_DONT_USE) $(DPL_MAX_DISPLACEMENT),$(PLACED_ODB)))
+$(eval $(call stamp,route,$(CTS_ODB) flow/route.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST),$(CTS_ODB)))
+$(eval $(call stamp,gds,$(ROUTED_DEF) flow/gds_merge.py flow/picture.tcl $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(ROUTED_ODB)))
+$(eval $(call stamp,views,$(ROUTED_ODB) flow/views.tcl flow/extract.tcl flow/spef_corner.py $(FUNC_SDC) $(LIBS) $(TYP_LIB) $(MACRO_TYP_LIBS) $(RCX_RULES),$(DESIGN),$(ROUTED_ODB) $(FINAL_GDS)))
+
+# clock tree and timing repair
+cts: $(CTS_ODB)
+$(CTS_ODB): $(BACKEND)/stamps/cts.hash
+	@mkdir -p $(@D)
+	THREADS=4 PNR_HOOKS=$(PNR_HOOKS) STAGE_IN=$(PLACED_ODB) STAGE_OUT=$@ STAGE_REPORTS=$(@D)/reports \
+	    $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; rm -f $@; exit 1; }
+	@cat $(@D)/reports/timing.rpt $(@D)/reports/hold_buffers.rpt
+
+# routing
+route: $(ROUTED_ODB)
+$(ROUTED_DEF) $(ROUTED_NETLIST): $(ROUTED_ODB)
+$(ROUTED_ODB): $(BACKEND)/stamps/route.hash
+	@mkdir -p $(@D)
+	THREADS=4 PNR_HOOKS=$(PNR_HOOKS) STAGE_IN=$(CTS_ODB) STAGE_OUT=$@ STAGE_REPORTS=$(@D)/reports \
+	    $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; rm -f $@; exit 1; }
+	@cat $(@D)/reports/timing.rpt $(@D)/reports/hold_buffers.rpt
+
+# GDS and picture
+gds: $(FINAL_GDS) $(PICTURE)
+$(PICTURE): $(FINAL_GDS)
+$(FINAL_GDS): $(BACKEND)/stamps/gds.hash
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/gds_merge.py --def $(ROUTED_DEF) --top $(DESIGN) \
+	    --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --out $@ > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
+	PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=$(PICTURE) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
+	    $(PICTURE_TOOL) -threads 4 -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; rm -f $@; exit 1; }
+	@test -s $(PICTURE) || { echo "no picture written"; rm -f $@; exit 1; }
+
+# hand-off views
+views: $(VIEWS)/$(DESIGN).lef
+$(VIEWS)/$(DESIGN).lef: $(BACKEND)/stamps/views.hash
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(FUNC_SDC) > $(@D)/$(DESIGN).sdc
+	THREADS=4 ROUTED_ODB=$(ROUTED_ODB) VIEW_LIBS="$(TYP_LIB) $(MACRO_TYP_LIBS)" \
+	    VIEW_SPEF=$(@D)/$(DESIGN)_typ.spef VIEW_LEF=$(@D)/$(DESIGN).lef.new \
+	    $(PNR) flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	$(PYTHON_EXE) flow/spef_corner.py $(@D)/$(DESIGN)_typ.spef $(@D)/$(DESIGN)_slow.spef 1.12
+	$(PYTHON_EXE) flow/spef_corner.py $(@D)/$(DESIGN)_typ.spef $(@D)/$(DESIGN)_fast.spef 0.88
+	THREADS=4 ROUTED_ODB=$(ROUTED_ODB) VIEW_LIBS="$(SLOW_LIB) $(MACRO_SLOW_LIBS)" VIEW_CORNER=slow \
+	    VIEW_SDC=$(@D)/$(DESIGN).sdc VIEW_SPEF=$(@D)/$(DESIGN)_slow.spef VIEW_LIB=$(@D)/$(DESIGN)_slow.lib \
+	    $(PNR) flow/views.tcl > $(@D)/views_slow.log 2>&1 || { tail -20 $(@D)/views_slow.log; exit 1; }
+	THREADS=4 ROUTED_ODB=$(ROUTED_ODB) VIEW_LIBS="$(TYP_LIB) $(MACRO_TYP_LIBS)" VIEW_CORNER=typ \
+	    VIEW_SDC=$(@D)/$(DESIGN).sdc VIEW_SPEF=$(@D)/$(DESIGN)_typ.spef VIEW_LIB=$(@D)/$(DESIGN)_typ.lib \
+	    $(PNR) flow/views.tcl > $(@D)/views_typ.log 2>&1 || { tail -20 $(@D)/views_typ.log; exit 1; }
+	THREADS=4 ROUTED_ODB=$(ROUTED_ODB) VIEW_LIBS="$(FAST_LIB) $(MACRO_FAST_LIBS)" VIEW_CORNER=fast \
+	    VIEW_SDC=$(@D)/$(DESIGN).sdc VIEW_SPEF=$(@D)/$(DESIGN)_fast.spef VIEW_LIB=$(@D)/$(DESIGN)_fast.lib \
+	    $(PNR) flow/views.tcl > $(@D)/views_fast.log 2>&1 || { tail -20 $(@D)/views_fast.log; exit 1; }
+	cp $(ROUTED_NETLIST) $(@D)/$(DESIGN).v
+	cp $(FINAL_GDS) $(@D)/$(DESIGN).gds
+	mv $(@D)/$(DESIGN).lef.new $@
+
+# the project's own layout checks
+CHECK_ENV := ROUTED_DEF=$(ROUTED_DEF) VIEWS=$(VIEWS) QT_QPA_PLATFORM=offscreen
+checks: $(VIEWS)/$(DESIGN).lef
+	$(PYTHON_EXE) tests/layout/hold_area.py $(ROUTED_DEF) $(LEFS)
+	$(PYTHON_EXE) tests/layout/no_topmetal2.py $(FINAL_GDS)
+	$(CHECK_ENV) SPEF=$(VIEWS)/$(DESIGN)_fast.spef HOLD_UNCERTAINTY=0.06 \
+	    openroad -threads 4 -exit tests/layout/sram_hold.tcl
+	$(CHECK_ENV) $(PYTHON_EXE) tests/layout/clock_slew.py $(FUNC_SDC) $(SHIFT_SDC)

@@ -1,0 +1,385 @@
+# modes and scenes
+# The first mode named replaces the default one and drops what open.tcl
+# read into it, so the functional constraints are read again as mode func.
+proc open_modes {} {
+    read_sdc -mode func $::env(FUNC_SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    define_scene shift_slow -mode shift -liberty [concat $::env(SLOW_LIB) $::env(MACRO_SLOW_LIBS)]
+    define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIB) $::env(MACRO_FAST_LIBS)]
+    set_mode func
+}
+
+proc propagate_clocks {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
+
+# timing figures
+proc scene_slack {scene kind} {
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_delay $kind -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+        set slack [get_property $path slack]
+        set total [expr {$total + $slack}]
+        incr failing
+    }
+    foreach path [find_timing_paths -path_delay $kind -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    list $worst $total $failing
+}
+
+proc report_timing_summary {file} {
+    set out [open $file w]
+    puts $out [format "%-10s %-5s %8s %10s %8s" scene check wns tns failing]
+    foreach scene {slow fast shift_slow shift_fast} {
+        foreach kind {max min} {
+            lassign [scene_slack $scene $kind] worst total failing
+            set check [expr {$kind eq "max" ? "setup" : "hold"}]
+            set line [format "%-10s %-5s %8.3f %10.3f %8d" $scene $check $worst $total $failing]
+            puts $line
+            puts $out $line
+        }
+    }
+    close $out
+}
+
+# clock tree walking
+proc tree_cell {inst} {
+    regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc net_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+}
+
+proc sta_pin {iterm} {
+    get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"
+}
+
+proc db_iterm {pin} {
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    $inst findITerm [get_property $pin name]
+}
+
+# clock arrival at the slow corner, late
+proc net_arrival {net} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        return 0.0
+    }
+    get_property [sta_pin $driver] arrival_max_rise
+}
+
+proc register_mean_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} continue
+        if {[string match *gcp* [get_property $cell ref_name]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e6} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {!$count} {
+        error "no registers on clock $clock"
+    }
+    expr {$total / $count}
+}
+
+proc pin_clock {pin} {
+    lindex [lsort -unique [get_name [get_property $pin clocks]]] 0
+}
+
+proc clock_lead {pin} {
+    expr {[register_mean_arrival [pin_clock $pin]] - [get_property $pin arrival_max_rise]}
+}
+
+# SRAM clock pins
+proc sram_clock_pins {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+            if {[get_property $pin clocks] ne ""} {
+                lappend found $pin
+            }
+        }
+    }
+    if {![llength $found]} {
+        error "no SRAM clock pin carries a clock"
+    }
+    return $found
+}
+
+# Nets up the pin's own branch that keep its polarity, each with the lead
+# that the pin would get there.
+proc tap_candidates {pin} {
+    set iterm [db_iterm $pin]
+    set mean [register_mean_arrival [pin_clock $pin]]
+    set net [$iterm getNet]
+    set candidates {}
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![tree_cell [$driver getInst]]} break
+        set net [[input_iterm [$driver getInst]] getNet]
+        set arrival [net_arrival $net]
+        if {$arrival eq "" || abs($arrival) > 1e6} continue
+        lappend candidates [list $net [expr {$mean - $arrival}]]
+    }
+    return $candidates
+}
+
+proc hang_on_earlier_tap {pin low high target} {
+    set iterm [db_iterm $pin]
+    set best ""
+    foreach candidate [tap_candidates $pin] {
+        lassign $candidate net lead
+        if {$lead < $low || $lead > $high || [net_loads $net] >= 8} continue
+        if {$best eq "" || abs($lead - $target) < abs([lindex $best 1] - $target)} {
+            set best $candidate
+        }
+    }
+    set ::sram_leaf([get_full_name $pin]) [[$iterm getNet] getName]
+    if {$best eq ""} {
+        puts "no earlier tap for [get_full_name $pin]: it stays on its leaf"
+        return
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    puts [format "%s hangs on %s, %.3f ns ahead" [get_full_name $pin] [[lindex $best 0] getName] [lindex $best 1]]
+}
+
+# back down the branch when the measured lead is over the limit
+proc move_down_to_lead {pin limit} {
+    set iterm [db_iterm $pin]
+    set leaf [$::block findNet $::sram_leaf([get_full_name $pin])]
+    set lead [clock_lead $pin]
+    set best ""
+    set net $leaf
+    while {$net ne [$iterm getNet]} {
+        set arrival [net_arrival $net]
+        set estimate [expr {[register_mean_arrival [pin_clock $pin]] - $arrival}]
+        if {$estimate < $limit - 0.05 && $estimate > 0 && [net_loads $net] < 8 && $best eq ""} {
+            set best $net
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![tree_cell [$driver getInst]]} break
+        set net [[input_iterm [$driver getInst]] getNet]
+    }
+    if {$best eq ""} {
+        set best $leaf
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "%s was %.3f ns ahead, moved to %s" [get_full_name $pin] $lead [$best getName]]
+}
+
+# Tree cells whose only load was a moved pin go.
+proc remove_unloaded_tree_cells {} {
+    set removed 0
+    foreach pin [array names ::sram_leaf] {
+        set net [$::block findNet $::sram_leaf($pin)]
+        while {$net ne "NULL" && [net_loads $net] == 0} {
+            set driver [net_driver $net]
+            if {$driver eq "" || ![tree_cell [$driver getInst]]} break
+            set inst [$driver getInst]
+            set up [[input_iterm $inst] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set net $up
+        }
+    }
+    puts "removed $removed unloaded tree cells"
+}
+
+proc report_sram_leads {pins file} {
+    set out [open $file w]
+    puts $out [format "%-48s %-10s %8s %8s %8s" pin clock arrival mean lead]
+    foreach pin $pins {
+        set clock [pin_clock $pin]
+        set mean [register_mean_arrival $clock]
+        set arrival [get_property $pin arrival_max_rise]
+        set line [format "%-48s %-10s %8.3f %8.3f %8.3f" [get_full_name $pin] $clock $arrival $mean [expr {$mean - $arrival}]]
+        puts $line
+        puts $out $line
+    }
+    close $out
+}
+
+# SRAM input hold
+# Delay goes in front of the cell input on the hold path that lies nearest the
+# SRAM and still has setup slack to spare, so the long branches into an
+# address net keep their time. Ends with no such branch are left to
+# repair_timing.
+proc sram_input_pins {clock_pins} {
+    set found {}
+    foreach clock_pin $clock_pins {
+        set cell [get_cells -of_objects $clock_pin]
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin is_register_clock]} continue
+            set slack [get_property $pin slack_min]
+            if {$slack eq "" || abs($slack) > 1e6} continue
+            lappend found $pin
+        }
+    }
+    lsort -unique $found
+}
+
+proc delay_cell {need} {
+    if {$need > 0.15} {
+        return sg13g2_dlygate4sd3_1
+    } elseif {$need > 0.08} {
+        return sg13g2_dlygate4sd2_1
+    }
+    return sg13g2_dlygate4sd1_1
+}
+
+proc repair_sram_hold {clock_pins margin file} {
+    set out [open $file w]
+    puts $out [format "%-52s %8s %8s %5s  %s" endpoint before after cells branch]
+    set added 0
+    set left 0
+    foreach pin [sram_input_pins $clock_pins] {
+        set before [get_property $pin slack_min]
+        if {$before >= $margin} continue
+        set cells 0
+        set branch ""
+        for {set round 0} {$round < 6} {incr round} {
+            set slack [get_property $pin slack_min]
+            if {$slack >= $margin} break
+            set need [expr {$margin - $slack}]
+            set path [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 -sort_by_slack] 0]
+            set target ""
+            set points [lrange [get_property $path points] 1 end]
+            foreach point [lreverse $points] {
+                set candidate [get_property $point pin]
+                if {[get_full_name $candidate] eq [get_full_name $pin]} continue
+                if {[get_property $candidate direction] ne "input"} continue
+                if {[get_property $candidate is_port]} continue
+                if {[get_property $candidate slack_max] > $need + 0.3} {
+                    set target $candidate
+                    break
+                }
+            }
+            if {$target eq ""} break
+            set branch [get_full_name $target]
+            insert_buffer -buffer_cell [delay_cell $need] -load_pins $target -buffer_name hold_sram -net_name hold_sram
+            incr cells
+        }
+        set after [get_property $pin slack_min]
+        if {$after < $margin} {
+            incr left
+        }
+        incr added $cells
+        puts $out [format "%-52s %8.3f %8.3f %5d  %s" [get_full_name $pin] $before $after $cells $branch]
+    }
+    puts $out "added $added delay cells, $left ends left to repair_timing"
+    puts "SRAM input hold: added $added delay cells, $left ends left to repair_timing"
+    close $out
+}
+
+proc keep_sram_hold_cells {keep} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        if {[string match hold_sram* [$inst getName]]} {
+            lappend cells [get_cells [$inst getName]]
+        }
+    }
+    if {![llength $cells]} return
+    if {$keep} {
+        set_dont_touch $cells
+    } else {
+        unset_dont_touch $cells
+    }
+}
+
+# hold buffers against cell area
+proc hold_buffer {inst} {
+    regexp {^hold(_sram)?[0-9_]*$} [$inst getName]
+}
+
+proc report_hold_buffers {file} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set cell_area 0.0
+    set hold_area 0.0
+    set count 0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[hold_buffer $inst]} {
+            set hold_area [expr {$hold_area + $area}]
+            incr count
+        }
+    }
+    set line [format "hold buffers %d, %.1f um2 of %.1f um2 cell area (%.2f %%)" \
+        $count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+    puts $line
+    set out [open $file w]
+    puts $out $line
+    close $out
+}
+
+# router markers
+proc drc_count {file} {
+    if {![file exists $file]} {
+        error "no router report at $file"
+    }
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set count [regexp -all -line -nocase {^\s*violation\s*type} $text]
+    if {!$count && [string trim $text] ne ""} {
+        error "router report $file has markers in a form that is not read here"
+    }
+    return $count
+}
+
+proc congested_edges {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set count [regexp -all -line {^violation type: .*congestion} $text]
+    if {!$count && [string trim $text] ne ""} {
+        error "congestion report $file is in a form that is not read here"
+    }
+    return $count
+}

@@ -1,0 +1,307 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {round($value * $::dbu)}] }
+proc microns {value} { return [format %.2f [expr {double($value) / $::dbu}]] }
+
+set failures 0
+proc fail {text} {
+    puts "FAIL $text"
+    incr ::failures
+}
+
+proc overlaps {box x1 y1 x2 y2} {
+    return [expr {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]}]
+}
+
+lassign $::env(KEEPOUT) kx1 ky1 kx2 ky2
+set kx1 [um $kx1]
+set ky1 [um $ky1]
+set kx2 [um $kx2]
+set ky2 [um $ky2]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# utilization of the core less the keep-out
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_SPACER}} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set free [expr {double([$core dx]) * [$core dy] - double($kx2 - $kx1) * ($ky2 - $ky1)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $free}]
+puts [format "utilization %.1f %% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
+    $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$free / $dbu / $dbu}]]
+lassign $::env(UTIL_RANGE) low high
+if {$utilization < $low || $utilization > $high} {
+    fail "utilization [format %.1f $utilization] % is outside $low to $high %"
+}
+
+# keep-out: cells, macros, pins and wires
+foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] $kx1 $ky1 $kx2 $ky2]} {
+        fail "instance [$inst getName] lies in the keep-out"
+    }
+}
+set wires 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            incr wires
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                set layer [[$via getTopLayer] getName]
+            } else {
+                set layer [[$box getTechLayer] getName]
+            }
+            if {$layer eq "TopMetal2"} {
+                fail "[$net getName] has a supply wire on TopMetal2"
+            }
+            if {[overlaps $box $kx1 $ky1 $kx2 $ky2]} {
+                fail "[$net getName] has a $layer supply shape in the keep-out"
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            incr wires
+            set layer [[$shape getTechLayer] getName]
+            if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+                fail "[$net getName] is routed on $layer"
+            }
+            if {[$shape xMax] > $kx1 && [$shape xMin] < $kx2 && [$shape yMax] > $ky1 && [$shape yMin] < $ky2} {
+                fail "[$net getName] has a $layer wire in the keep-out"
+            }
+        }
+    }
+}
+puts "wire shapes checked: $wires"
+
+# pins on their edges
+proc edge_of {box} {
+    set die $::die
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+set pin_plan {
+    in_*   west  1480 1690
+    coef_* east  1003 1081
+    hdr_*  east   600  880
+    VDD    top      0    0
+    VSS    top      0    0
+    *      south  784 1063
+}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach {pattern edge from to} $pin_plan {
+        if {[string match $pattern $name]} break
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$edge eq "top"} {
+                if {$layer ne "TopMetal1"} {
+                    fail "supply pin $name is on $layer"
+                }
+                if {[overlaps $box $kx1 $ky1 $kx2 $ky2]} {
+                    fail "supply pin $name lies in the keep-out"
+                }
+                continue
+            }
+            if {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
+                fail "pin $name is on $layer"
+            }
+            set side [edge_of $box]
+            set along [expr {$side in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+            if {$side ne $edge || $along < [um $from] || $along > [um $to]} {
+                fail "pin $name is on the $side edge at [microns $along] um, not $edge $from to $to"
+            }
+        }
+    }
+}
+
+# macros: unrotated, as planned
+set macro_plan {
+    u_fifo.*               R0
+    u_fetch.u_bank1.*      MX
+    u_fetch.u_bank0.*      R0
+    u_lsu.u_count.*        MX
+    u_lsu.u_param.*        MX
+    u_coef_asm.g_bank?0?.* MX
+    u_coef_asm.g_bank?1?.* R0
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macros $inst
+    set name [string map {\\ {}} [$inst getName]]
+    set planned ""
+    foreach {pattern orient} $macro_plan {
+        if {[string match $pattern $name]} { set planned $orient }
+    }
+    if {$planned eq ""} {
+        fail "macro $name is not in the plan"
+    } elseif {[$inst getOrient] ne $planned} {
+        fail "macro $name is [$inst getOrient], not $planned"
+    }
+}
+
+# passages between macros and the keep-out: a gap is either sealed by the
+# halos or at least the stated width
+set obstacles [list [list keep-out $kx1 $ky1 $kx2 $ky2]]
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend obstacles [list [string map {\\ {}} [$inst getName]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set sealed [um [expr {2 * $::env(MACRO_HALO)}]]
+set narrowest ""
+for {set i 0} {$i < [llength $obstacles]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $obstacles]} {incr j} {
+        lassign [lindex $obstacles $i] a ax1 ay1 ax2 ay2
+        lassign [lindex $obstacles $j] b bx1 by1 bx2 by2
+        set dx [expr {max(0, max($ax1, $bx1) - min($ax2, $bx2))}]
+        set dy [expr {max(0, max($ay1, $by1) - min($ay2, $by2))}]
+        set gap [expr {round(sqrt(double($dx) * $dx + double($dy) * $dy))}]
+        if {$gap <= $sealed} continue
+        puts "passage [microns $gap] um between $a and $b"
+        if {$gap < [um $::env(PASSAGE_MIN)]} {
+            fail "passage between $a and $b is [microns $gap] um, under $::env(PASSAGE_MIN) um"
+        }
+    }
+}
+
+# scan chains
+proc load_pins {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend found {*}[load_pins [[$inst findITerm X] getNet]]
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+proc clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach pin {CLK A} {
+                set input [[$iterm getInst] findITerm $pin]
+                if {$input ne "NULL"} { set next [$input getNet]; break }
+            }
+        }
+        if {$next eq "NULL"} { return "" }
+        set net $next
+    }
+    return ""
+}
+
+# the scan_out port that a gate drives
+proc scan_port {inst} {
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL"} { return "" }
+    foreach bterm [$out getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return [$bterm getName] }
+    }
+    return ""
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { dict set flops $inst 0 }
+}
+set lengths {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set net [$bterm getNet]
+    set length 0
+    set last ""
+    set domains {}
+    set ended 0
+    while {!$ended} {
+        set next {}
+        foreach iterm [load_pins $net] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" || ([[$inst getMaster] getName] eq $::env(SCAN_GATE) && $pin eq "A" && ($length == 0 || [scan_port $inst] ne ""))} {
+                lappend next $iterm
+            }
+        }
+        if {[llength $next] != 1} {
+            fail "chain $chain splits or stops after $length flops at [lmap i $next { list [[$i getInst] getName] [[$i getMTerm] getName] }]"
+            break
+        }
+        set iterm [lindex $next 0]
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            if {[dict get $flops $inst]} {
+                fail "[$inst getName] is in two chains"
+                break
+            }
+            dict set flops $inst 1
+            dict set domains [clock_root [[$inst findITerm CLK] getNet]] 1
+            set last [$inst getName]
+            incr length
+            set net [[$inst findITerm Q] getNet]
+        } else {
+            set out [[$inst findITerm X] getNet]
+            if {$length == 0} {
+                set net $out
+                continue
+            }
+            set ports [scan_port $inst]
+            if {$ports ne "scan_out\[$chain\]"} {
+                fail "chain $chain ends at $ports"
+            }
+            if {[clock_root [[$inst findITerm B] getNet]] ne "test_mode"} {
+                fail "chain $chain's output gate is not on test_mode"
+            }
+            set ended 1
+        }
+    }
+    set domains [dict keys $domains]
+    puts "chain $chain: $length flops in $domains, last $last"
+    set expected [expr {$chain == 0 ? "clk_stream" : "clk_core"}]
+    if {$domains ne [list $expected]} {
+        fail "chain $chain holds $domains, not $expected alone"
+    }
+    if {[string match {*.first_stage*} $last]} {
+        fail "chain $chain ends on a synchronizer's first stage $last"
+    }
+    if {$chain > 0} { lappend lengths $length }
+}
+set unchained [llength [lmap {inst done} $flops { expr {$done ? [continue] : $inst} }]]
+if {$unchained} {
+    fail "$unchained scan flops are in no chain"
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    fail "clk_core chains are not balanced: $lengths"
+}
+
+if {$failures} {
+    puts "floorplan check: $failures failures"
+    exit 1
+}
+puts "floorplan check: passed"

@@ -1,0 +1,92 @@
+source flow/open.tcl
+source flow/backend.tcl
+source $::env(PNR_HOOKS)
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+open_modes
+
+estimate_parasitics -placement
+
+# clock trees
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 150 -max_skew 0.15
+propagate_clocks
+estimate_parasitics -placement
+report_clock_latency -digits 3 > $reports/latency_tree.rpt
+
+# early taps for the SRAM clock pins
+# The tree builder ignores latency set on pins, so each macro clock pin is
+# moved up its own branch to a net of the same polarity that is 0.25 to 0.45 ns
+# earlier than the mean register arrival at the slow corner.
+set sram_clock_pins [sram_clock_pins]
+foreach pin $sram_clock_pins {
+    hang_on_earlier_tap $pin 0.25 0.45 0.40
+}
+estimate_parasitics -placement
+foreach pin $sram_clock_pins {
+    if {[clock_lead $pin] > 0.5} {
+        move_down_to_lead $pin 0.5
+    }
+}
+remove_unloaded_tree_cells
+estimate_parasitics -placement
+report_sram_leads $sram_clock_pins $reports/sram_clock_lead.rpt
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_mode func
+propagate_clocks
+estimate_parasitics -placement
+report_timing_summary $reports/timing_tree.rpt
+
+# SRAM input hold
+# The SRAM clock pins get 0.06 ns of hold uncertainty over the clocks' 0.04 ns,
+# and 0.05 ns more for what routing takes from these paths, less the general
+# margin that repair_timing adds on top. Their delay cells go in ahead of
+# setup repair, which also mends hold and would otherwise pad the pin nets,
+# and dont_touch keeps them through it.
+set hold_margin 0.05
+set sram_hold_uncertainty [expr {0.04 + 0.06 + 0.05 - $hold_margin}]
+foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins $sram_clock_pins]
+}
+set_mode func
+repair_sram_hold $sram_clock_pins $hold_margin $reports/sram_hold_before_setup.rpt
+keep_sram_hold_cells 1
+
+# setup and hold repair
+repair_timing -setup
+repair_sram_hold $sram_clock_pins $hold_margin $reports/sram_hold.rpt
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -warn_on_max_buffer_count
+keep_sram_hold_cells 0
+
+# legal placement
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+global_connect
+with_output_to_variable placement_log { check_placement -verbose }
+puts $placement_log
+if {[regexp -nocase {violation|overlap|unplaced|fail} $placement_log]} {
+    error "placement is not legal"
+}
+estimate_parasitics -placement
+
+# reports with the SDC's own uncertainty
+foreach mode {func shift} {
+    set_mode $mode
+    unset_clock_uncertainty -hold [get_pins $sram_clock_pins]
+}
+set_mode func
+report_timing_summary $reports/timing.rpt
+report_hold_buffers $reports/hold_buffers.rpt
+report_sram_leads $sram_clock_pins $reports/sram_clock_lead_final.rpt
+report_clock_latency -digits 3 > $reports/latency.rpt
+report_design_area > $reports/area.rpt
+report_cell_usage > $reports/cells.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 3 > $reports/setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/hold_fast.rpt
+report_checks -path_delay min -scenes shift_fast -group_path_count 10 -digits 3 > $reports/hold_shift_fast.rpt
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def

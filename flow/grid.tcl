@@ -1,0 +1,74 @@
+source flow/open.tcl
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The straps are cut around the keep-out by a TopMetal1 obstruction that is
+# taken away again once the grid is built, since the block must not draw in
+# that corner on any layer.
+lassign $::env(KEEPOUT) kx1 ky1 kx2 ky2
+set top_keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
+    [um $kx1] [um $ky1] [um $kx2] [um $ky2]]
+
+# rails and top straps
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TM1_WIDTH) \
+    -pitch $::env(TM1_PITCH) -offset $::env(TM1_OFFSET)
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# sram straps over the Metal4 supply pins
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $::env(M5_SRAM_WIDTH) \
+    -pitch $::env(M5_SRAM_PITCH) -offset [expr {$::env(M5_SRAM_PITCH) / 4}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen -dont_add_pins
+odb::dbObstruction_destroy $top_keepout
+
+# the supply pins are the TopMetal1 straps alone (pdngen would also make
+# pins of the rails and sram straps that end on the die edge)
+set top [[ord::get_db_tech] findLayer TopMetal1]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $name]
+    }
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+    $bterm setSpecial
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $top} continue
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $top [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            $bpin setPlacementStatus FIRM
+        }
+    }
+}
+
+# nothing of the grid in the keep-out or on TopMetal2
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box xMax] > [um $kx1] && [$box yMax] > [um $ky1]} {
+                error "[$net getName] has a shape in the keep-out at [$box xMin] [$box yMin]"
+            }
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                error "[$net getName] has a shape on TopMetal2"
+            }
+        }
+    }
+}
+
+check_supplies
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,78 @@
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/backend.tcl
+source $::env(PNR_HOOKS)
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+open_modes
+propagate_clocks
+
+# routing layers
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+lassign [split $::env(ROUTE_LAYERS) -] bottom_layer top_layer
+foreach {layer adjustment} $::env(ROUTE_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+# The router accepts overflow against the adjusted capacity when real
+# tracks are left, and writes the congestion report only then, so any
+# entry in it stops the stage.
+file delete $reports/congestion.rpt
+if {[catch {global_route -guide_file $reports/route.guide -congestion_report_file $reports/congestion.rpt -verbose} message]} {
+    puts "global routing failed: $message"
+    exit 1
+}
+set overflow [congested_edges $reports/congestion.rpt]
+if {$overflow > 0} {
+    puts "global routing left $overflow congested gcell edges, see $reports/congestion.rpt"
+    exit 1
+}
+estimate_parasitics -global_routing
+report_timing_summary $reports/timing_global_route.rpt
+
+# antennas
+repair_antennas sg13g2_antennanp -ratio_margin 10
+global_connect
+check_antennas -report_file $reports/antenna_global_route.rpt
+
+# detailed route
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+for {set round 1} {$antennas > 0 && $round <= 2} {incr round} {
+    puts "antenna violations after detailed route: $antennas, repair round $round"
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    set antennas [check_antennas -report_file $reports/antenna.rpt]
+}
+set violations [drc_count $reports/drc.rpt]
+puts "detailed route violations: $violations"
+puts "antenna violations: $antennas"
+
+# fill
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+with_output_to_variable placement_log { check_placement -verbose }
+puts $placement_log
+if {[regexp -nocase {violation|overlap|unplaced|fail} $placement_log]} {
+    error "placement is not legal"
+}
+check_supplies
+
+# routed views, written before extraction
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
+write_verilog [file rootname $::env(STAGE_OUT)].v
+
+# routed timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+report_timing_summary $reports/timing.rpt
+report_hold_buffers $reports/hold_buffers.rpt
+report_design_area > $reports/area.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 3 > $reports/setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/hold_fast.rpt
+
+if {$violations > 0 || $antennas > 0} {
+    error "$violations routing and $antennas antenna violations remain"
+}

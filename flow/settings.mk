@@ -1,0 +1,59 @@
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+          RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+export DESIGN := jambolan_vld
+export THREADS := 4
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS := $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export MACRO_SLOW_LIBS := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export MACRO_FAST_LIBS := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export SETRC := $(PLATFORM_DIR)/setRC.tcl
+export PNR_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 \
+                       sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2
+export FUNC_SDC := constraints/func.sdc
+export SHIFT_SDC := constraints/shift.sdc
+
+# synthesis
+export SYNTH_SDC := $(FUNC_SDC)
+export SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1
+
+# floorplan
+export DIE_WIDTH := 1480.32
+export DIE_HEIGHT := 1924.02
+export KEEPOUT := 888.00 1202.04 1480.32 1924.02
+export MACRO_HALO := 10
+export SIGNAL_LAYERS := Metal2-Metal5
+export TRACK_X_PITCH := 0.48
+export TRACK_Y_PITCH := 0.42
+export PIN_MIN_DISTANCE := 2
+
+# floorplan check
+export PASSAGE_MIN := 70
+export UTIL_RANGE := 40 70
+
+# power grid
+export RAIL_WIDTH := 0.44
+export TM1_WIDTH := 2.2
+export TM1_PITCH := 75.6
+export TM1_OFFSET := 13.6
+export M5_SRAM_WIDTH := 2.0
+export M5_SRAM_PITCH := 20.0
+
+# global placement
+export PLACE_DENSITY := 0.60
+
+# scan
+export SCAN_CELL := sg13g2_sdfrbpq_1
+export SCAN_GATE := sg13g2_and2_1
+export SCAN_BUFFER := sg13g2_buf_4
+export SCAN_CHAINS := 8
+
+# placement repair
+export ROUTE_ADJUST := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export DPL_MAX_DISPLACEMENT := 100
