@@ -51,6 +51,7 @@ python3 "$root/tests/scan_chains.py" "$netlist" "${liberty[@]}" --domains "clk_s
 trace=$?
 [ "$trace" -le 1 ] || fail "the chains could not be traced"
 chains=$(sed -n 's/^+chains=//p' "$work/chains.args")
+[ -n "$chains" ] || fail "the trace gave no chain count"
 
 # shift
 case $simulator in
