@@ -1,3 +1,5 @@
+.DEFAULT_GOAL := place
+
 include tools/tools.mk
 include flow/settings.mk
 
@@ -16,6 +18,9 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 PLACED := $(FLOW_DIR)/6_place
 CONFIG := signoff/$(DESIGN).toml
+
+include flow/backend.mk
+include tests/checks.mk
 
 COMMON := DESIGN THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS SETRC PNR_DONT_USE
 settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
@@ -89,7 +94,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-signoff: place
+signoff: gds checks check-scan-routed check-reset-x
 	signoff run $(CONFIG)
 
 versions:

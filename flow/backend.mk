@@ -1,4 +1,4 @@
-# back end: clock tree, routing, GDS, hand-off views and the project's own layout checks
+# back-end stages and the layout checks
 
 BACKEND ?= build/backend
 PLACED_ODB ?= build/flow/6_place.odb

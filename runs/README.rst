@@ -41,6 +41,22 @@ given at the slow and the fast corner.
      - 0 (macros and pins), 192 (placed)
      - not run
      - 605,585
+   * - `04 <04_clock_tree_and_route.rst>`_
+     - detailed route, GDS and views
+     - -0.146 (global route)
+     - -0.146 (global route)
+     - 0.195 / 0.063 (global route)
+     - 126 (adjusted capacity)
+     - 0
+     - 617,629
+   * - `05 <05_overflow_stop.rst>`_
+     - global route, stopped on overflow
+     - -0.146
+     - -0.146
+     - 0.195 / 0.063
+     - 126 (adjusted capacity)
+     - not run
+     - 617,629
 
 A picture of the placed layout of run 03 is written by ``make image`` to
 ``build/jambolan_vld_placed.png``.

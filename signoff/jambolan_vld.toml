@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/jambolan_vld.v"
-def = "build/flow/6_place.def"
-gds = "build/flow/jambolan_vld.gds"
+def = "build/backend/route/jambolan_vld.def"
+gds = "build/backend/gds/jambolan_vld.gds"
 
 [[mode]]
 name = "func"
