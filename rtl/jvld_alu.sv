@@ -26,7 +26,7 @@ module jvld_alu (
     localparam logic [3:0] FUNC_SEQ = 4'hF;
 
     logic [31:0] sum;
-    logic [32:0] difference;
+    logic [31:0] difference;
     logic [31:0] negated;
     logic        less_unsigned;
     logic        greater;
@@ -34,12 +34,12 @@ module jvld_alu (
 
     // adders and compare
     assign sum = opa + opb;
-    assign difference = {1'b0, opa} - {1'b0, opb};
+    assign difference = opa - opb;
     assign negated = 32'd0 - opa;
 
     assign equal = (opa == opb);
-    assign less_unsigned = difference[32];
-    assign less = (opa[31] != opb[31]) ? opa[31] : difference[31];
+    assign less_unsigned = (opa < opb);
+    assign less = ($signed(opa) < $signed(opb));
     assign greater = ~less & ~equal;
 
     always_comb begin
@@ -56,7 +56,7 @@ module jvld_alu (
     always_comb begin
         case (func)
             FUNC_ADD:  result = sum;
-            FUNC_SUB:  result = difference[31:0];
+            FUNC_SUB:  result = difference;
             FUNC_AND:  result = opa & opb;
             FUNC_OR:   result = opa | opb;
             FUNC_XOR:  result = opa ^ opb;

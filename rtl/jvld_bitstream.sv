@@ -1244,6 +1244,10 @@ module jvld_bitstream (
     logic [95:0] src_at_cnt;
     assign src_at_cnt = {src_word, 64'b0} >> cnt_q;
 
+    // the count with the word added, from registers only (at most 96)
+    logic [6:0] cnt_src;
+    assign cnt_src = cnt_q + {1'b0, src_bits};
+
     logic signed [7:0] left;       // bits left after E's symbol
     logic              under;      // the symbol ran past the valid bits (past the end)
     logic              fits;       // 0 <= left <= 32
@@ -1262,7 +1266,7 @@ module jvld_bitstream (
     logic [63:0] win_d;
     logic [6:0]  cnt_d;
     assign win_d = win_sh | (merge ? src_top : 64'b0);
-    assign cnt_d = left_c + (merge ? {1'b0, src_bits} : 7'd0);
+    assign cnt_d = merge ? (cnt_src - {1'b0, e_len}) : left_c;
 
     // D-stage hold ---------------------------------------------------------
     logic [5:0] d_need;
@@ -1278,13 +1282,27 @@ module jvld_bitstream (
 
     // lower bound of the valid bits in the cycle after next: the count after
     // this cycle less the longest code of the instruction leaving D now
+    // The two sums without E's symbol are formed first, so the symbol length
+    // meets a single subtraction as it does for cnt_d.
     logic [5:0]        lb_take;
-    logic signed [7:0] lb_add;
-    logic signed [7:0] lb_d;
-    assign lb_take = (d_is_bs & bs_d_ok) ? d_need : 6'd0;
-    assign lb_add  = merge ? ($signed({2'b0, src_bits}) - $signed({2'b0, lb_take}))
-                           : -$signed({2'b0, lb_take});
-    assign lb_d    = $signed({1'b0, left_c}) + lb_add;      // -32 .. 96
+    logic signed [7:0] lb_kept;
+    logic signed [7:0] lb_merged;
+    logic signed [7:0] lb_kept_left;
+    logic signed [7:0] lb_merged_left;
+    logic [6:0]        lb_next;
+    assign lb_take        = (d_is_bs & bs_d_ok) ? d_need : 6'd0;
+    assign lb_kept        = $signed({1'b0, cnt_q}) - $signed({2'b0, lb_take});
+    assign lb_merged      = $signed({1'b0, cnt_src}) - $signed({2'b0, lb_take});
+    assign lb_kept_left   = lb_kept - $signed({2'b0, e_len});
+    assign lb_merged_left = lb_merged - $signed({2'b0, e_len});
+    always_comb begin
+        if (under)
+            lb_next = 7'd0;
+        else if (merge)
+            lb_next = lb_merged_left[7] ? 7'd0 : lb_merged_left[6:0];
+        else
+            lb_next = lb_kept_left[7] ? 7'd0 : lb_kept_left[6:0];
+    end
 
     // errors found in E ------------------------------------------------------
     logic e_err;
@@ -1323,7 +1341,7 @@ module jvld_bitstream (
             end else begin
                 win_q <= win_d;
                 cnt_q <= cnt_d;
-                lb_q  <= lb_d[7] ? 7'd0 : lb_d[6:0];
+                lb_q  <= lb_next;
                 if (wt_valid_q) begin
                     if (merge)
                         wt_valid_q <= 1'b0;

@@ -124,19 +124,19 @@ module jvld_decode #(
 
     logic [3:0][5:0]  operand_spec;
     logic [3:0][6:0]  select;
+    logic [3:0][8:0]  e_select_next;
     logic [5:0]       source_we;
     logic [5:0][5:0]  source_rd;
 
     logic [3:0][31:0] e_register;
-    logic [3:0][6:0]  e_select;
+    logic [3:0][8:0]  e_select;
     logic [3:0][31:0] e_operand;
     logic [1:0]       e_we;
     logic [1:0][5:0]  e_rd;
     logic [1:0]       e_late;
     logic [1:0]       e_load;
     logic             e_bs_value;
-    logic             e_branch;
-    logic [1:0]       e_condition;
+    logic [3:0]       e_branch;
     logic             e_jump;
     logic             e_hdr;
     logic [1:0]       e_asm_op;
@@ -356,6 +356,16 @@ module jvld_decode #(
         end
     end
 
+    // A write-back source splits into its load data and its result, by the
+    // load flag of the bundle now in M, so the captured memory output goes
+    // straight into the bypass.
+    for (genvar operand = 0; operand < 4; operand++) begin : g_select
+        assign e_select_next[operand] = {select[operand][4] & m_load[1], select[operand][3] & m_load[0],
+                                         select[operand][6:5],
+                                         select[operand][4] & ~m_load[1], select[operand][3] & ~m_load[0],
+                                         select[operand][2:0]};
+    end
+
     // d/e registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -366,7 +376,6 @@ module jvld_decode #(
             e_func1 <= '0;
             e_offset0 <= '0;
             e_offset1 <= '0;
-            e_condition <= '0;
             e_target <= '0;
             e_pc_next <= '0;
             e_bs_imm <= '0;
@@ -375,13 +384,12 @@ module jvld_decode #(
             e_register[1] <= b_immediate[0] ? immediate[0] : rf_read_data[1];
             e_register[2] <= rf_read_data[2];
             e_register[3] <= b_immediate[1] ? immediate[1] : rf_read_data[3];
-            e_select <= select;
+            e_select <= e_select_next;
             e_rd <= field_d;
             e_func0 <= legal[0] ? func[0] : 4'h0;
             e_func1 <= legal[1] ? func[1] : 4'h0;
             e_offset0 <= word[0][7:0];
             e_offset1 <= word[1][7:0];
-            e_condition <= op[0][1:0];
             e_target <= word[0][9:0];
             e_pc_next <= d_pc_next;
             e_bs_imm <= word[0][5:0];
@@ -396,7 +404,7 @@ module jvld_decode #(
             e_bs_value <= 1'b0;
             e_mem_op0 <= '0;
             e_mem_op1 <= '0;
-            e_branch <= 1'b0;
+            e_branch <= '0;
             e_jump <= 1'b0;
             e_jr <= 1'b0;
             e_task <= 1'b0;
@@ -414,7 +422,7 @@ module jvld_decode #(
             e_bs_value <= d_advance & d_we[0] & d_bs_value;
             e_mem_op0 <= {d_advance & (param_access[0] | count_access[0]), mem_op[0][2:0]};
             e_mem_op1 <= {d_advance & (param_access[1] | count_access[1]), mem_op[1][2:0]};
-            e_branch <= d_advance & d_branch;
+            e_branch <= {4{d_advance & d_branch}} & (4'b0001 << op[0][1:0]);
             e_jump <= d_advance & d_jump;
             e_jr <= d_advance & legal[0] & (op[0] == OP_JR);
             e_task <= d_advance & legal[0] & (op[0] == OP_TASK);
@@ -434,10 +442,12 @@ module jvld_decode #(
             e_operand[operand] = ({32{e_select[operand][0]}} & e_register[operand]) |
                                  ({32{e_select[operand][1]}} & m_value[0]) |
                                  ({32{e_select[operand][2]}} & m_value[1]) |
-                                 ({32{e_select[operand][3]}} & w_value[0]) |
-                                 ({32{e_select[operand][4]}} & w_value[1]) |
+                                 ({32{e_select[operand][3]}} & w_result[0]) |
+                                 ({32{e_select[operand][4]}} & w_result[1]) |
                                  ({32{e_select[operand][5]}} & r_value[0]) |
-                                 ({32{e_select[operand][6]}} & r_value[1]);
+                                 ({32{e_select[operand][6]}} & r_value[1]) |
+                                 ({32{e_select[operand][7]}} & w_load_data0) |
+                                 ({32{e_select[operand][8]}} & w_load_data1);
         end
     end
 
@@ -447,17 +457,11 @@ module jvld_decode #(
     assign e_opb1 = e_operand[3];
     assign e_bs_opa = e_operand[0];
 
-    // branch resolution
-    always_comb begin
-        case (e_condition)
-            2'd0:    taken = alu_equal0;
-            2'd1:    taken = ~alu_equal0;
-            2'd2:    taken = alu_less0;
-            default: taken = ~alu_less0;
-        endcase
-    end
+    // branch resolution, one flag a condition
+    assign taken = (e_branch[0] & alu_equal0) | (e_branch[1] & ~alu_equal0) |
+                   (e_branch[2] & alu_less0) | (e_branch[3] & ~alu_less0);
 
-    assign e_redirect = e_jump | (e_branch & taken);
+    assign e_redirect = e_jump | taken;
     assign sync_enter = e_sync;
     assign bs_flush = e_sync;
 

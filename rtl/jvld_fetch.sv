@@ -89,11 +89,12 @@ module jvld_fetch (
     logic         running;
     logic         squash;
     logic         hold;
+    logic         stopping;
     logic         fetch_new;
-    logic         bank_read;
-    logic [9:0]   fetch_address;
-    logic [1:0]   bank_enable;
-    logic         bank_write;
+    logic         fetch_sequential;
+    logic [8:0]   fetch_address;
+    logic         bank_on;
+    logic [1:0]   bank_write;
     logic [63:0]  bank0_data;
     logic [63:0]  bank1_data;
 
@@ -106,11 +107,16 @@ module jvld_fetch (
     loop_stack_t  speculative;
     loop_stack_t  committed;
     loop_stack_t  committed_after;
-    loop_stack_t  lookup_stack;
-    loop_tag_t    lookup_tag;
+    loop_tag_t    sequential_tag;
+    loop_tag_t    redirect_tag;
+    logic [9:0]   sequential_back;
+    logic [9:0]   redirect_back;
+    logic [9:0]   sequential_pc;
+    logic [9:0]   redirect_pc;
+    loop_stack_t  sequential_stack;
+    loop_stack_t  redirect_stack;
     logic [9:0]   lookup_address;
-    logic [9:0]   back_pc;
-    logic [9:0]   follow_pc;
+    loop_tag_t    lookup_tag;
 
     logic [31:0][9:0] task_table;
     logic         count_zero;
@@ -121,6 +127,7 @@ module jvld_fetch (
     assign squash = e_redirect;
     assign hold = d_hold & ~squash;
     assign d_advance = d_valid & ~d_hold & ~squash;
+    assign stopping = e_sync | e_halt;
 
     // loop set-up and task in E
     assign count_zero = (e_opa == 32'd0);
@@ -158,32 +165,43 @@ module jvld_fetch (
         end
     end
 
-    // next pc
-    assign lookup_address = squash ? target : next_pc;
-    assign lookup_stack = squash ? committed_after : speculative;
-    assign lookup_tag = loop_check(lookup_address, lookup_stack.last, lookup_stack.count, lookup_stack.depth);
-    assign fetch_new = squash ? ~(e_sync | e_halt) : (running & ~d_hold & ~pk_prog_we);
+    // next pc, sequential and redirected side by side
+    assign sequential_tag = loop_check(next_pc, speculative.last, speculative.count, speculative.depth);
+    assign redirect_tag = loop_check(target, committed_after.last, committed_after.count, committed_after.depth);
 
     always_comb begin
-        back_pc = lookup_stack.start[0];
+        sequential_back = speculative.start[0];
+        redirect_back = committed_after.start[0];
         for (int level = 1; level < 4; level++) begin
-            if (3'(level) == lookup_stack.depth - lookup_tag.pops - 3'd1) begin
-                back_pc = lookup_stack.start[level];
+            if (3'(level) == speculative.depth - sequential_tag.pops - 3'd1) begin
+                sequential_back = speculative.start[level];
+            end
+            if (3'(level) == committed_after.depth - redirect_tag.pops - 3'd1) begin
+                redirect_back = committed_after.start[level];
             end
         end
     end
 
-    assign follow_pc = lookup_tag.back ? back_pc : lookup_address + 10'd1;
+    assign sequential_pc = sequential_tag.back ? sequential_back : next_pc + 10'd1;
+    assign redirect_pc = stopping ? target :
+                         redirect_tag.back ? redirect_back : target + 10'd1;
+    assign sequential_stack = loop_apply(speculative, sequential_tag);
+    assign redirect_stack = stopping ? committed_after : loop_apply(committed_after, redirect_tag);
+
+    assign fetch_sequential = running & ~d_hold & ~pk_prog_we;
+    assign fetch_new = squash ? ~stopping : fetch_sequential;
+    assign lookup_address = squash ? target : next_pc;
+    assign lookup_tag = squash ? redirect_tag : sequential_tag;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             next_pc <= '0;
         end else if (pk_start && !running) begin
             next_pc <= pk_start_pc;
-        end else if (squash && !fetch_new) begin
-            next_pc <= target;
-        end else if (fetch_new) begin
-            next_pc <= follow_pc;
+        end else if (squash) begin
+            next_pc <= redirect_pc;
+        end else if (fetch_sequential) begin
+            next_pc <= sequential_pc;
         end
     end
 
@@ -207,25 +225,25 @@ module jvld_fetch (
     // program banks
     // A held bundle is read again from its own address, so the F2 outputs
     // stay valid without relying on the macro keeping its last read.
+    // Both banks are enabled in every cycle of a running core, so the macro
+    // enables come from flip-flops and not from the hold or the redirect.
+    // Program writes come only while the core is stopped, so they need no
+    // redirect term.
     always_comb begin
-        if (squash) begin
-            fetch_address = target;
-            bank_read = fetch_new;
-        end else if (pk_prog_we) begin
-            fetch_address = pk_prog_addr;
-            bank_read = 1'b1;
+        if (pk_prog_we) begin
+            fetch_address = pk_prog_addr[8:0];
+        end else if (squash) begin
+            fetch_address = target[8:0];
         end else if (d_hold) begin
-            fetch_address = f2_pc;
-            bank_read = f2_valid;
+            fetch_address = f2_pc[8:0];
         end else begin
-            fetch_address = next_pc;
-            bank_read = running;
+            fetch_address = next_pc[8:0];
         end
     end
 
-    assign bank_enable[0] = bank_read & ~fetch_address[9];
-    assign bank_enable[1] = bank_read & fetch_address[9];
-    assign bank_write = pk_prog_we & ~squash;
+    assign bank_on = running | pk_prog_we;
+    assign bank_write[0] = pk_prog_we & ~pk_prog_addr[9];
+    assign bank_write[1] = pk_prog_we & pk_prog_addr[9];
 
     jvld_sram_1p #(
         .WORDS (512),
@@ -233,9 +251,9 @@ module jvld_fetch (
     ) u_bank0 (
         .clk        (clk),
         .scan_en    (scan_en),
-        .enable     (bank_enable[0]),
-        .write      (bank_write),
-        .address    (fetch_address[8:0]),
+        .enable     (bank_on),
+        .write      (bank_write[0]),
+        .address    (fetch_address),
         .write_data (pk_prog_data),
         .write_mask ({64{1'b1}}),
         .read_data  (bank0_data)
@@ -247,9 +265,9 @@ module jvld_fetch (
     ) u_bank1 (
         .clk        (clk),
         .scan_en    (scan_en),
-        .enable     (bank_enable[1]),
-        .write      (bank_write),
-        .address    (fetch_address[8:0]),
+        .enable     (bank_on),
+        .write      (bank_write[1]),
+        .address    (fetch_address),
         .write_data (pk_prog_data),
         .write_mask ({64{1'b1}}),
         .read_data  (bank1_data)
@@ -309,10 +327,10 @@ module jvld_fetch (
             committed.count[pk_loop_idx] <= pk_loop_count;
             committed.depth <= {1'b0, pk_loop_idx} + 3'd1;
         end else begin
-            if (fetch_new) begin
-                speculative <= loop_apply(lookup_stack, lookup_tag);
-            end else if (squash) begin
-                speculative <= committed_after;
+            if (squash) begin
+                speculative <= redirect_stack;
+            end else if (fetch_sequential) begin
+                speculative <= sequential_stack;
             end
 
             if (squash) begin

@@ -43,8 +43,8 @@ module jvld_lsu (
     logic        m_count_read;
     logic [1:0]  m_select0;
     logic [1:0]  m_select1;
-    logic [1:0]  w_select0;
-    logic [1:0]  w_select1;
+    logic [2:0]  w_select0;
+    logic [2:0]  w_select1;
     logic [31:0] param_q;
     logic [63:0] count_q;
 
@@ -109,15 +109,15 @@ module jvld_lsu (
             m_count_read <= 1'b0;
             m_select0 <= '0;
             m_select1 <= '0;
-            w_select0 <= '0;
-            w_select1 <= '0;
+            w_select0 <= 3'b001;
+            w_select1 <= 3'b001;
         end else begin
             m_param_read <= param_enable & ~param_write;
             m_count_read <= count_enable & ~count_write;
             m_select0 <= {upper0, count0};
             m_select1 <= {upper1, count1};
-            w_select0 <= m_select0;
-            w_select1 <= m_select1;
+            w_select0 <= {m_select0 == 2'b11, m_select0 == 2'b01, ~m_select0[0]};
+            w_select1 <= {m_select1 == 2'b11, m_select1 == 2'b01, ~m_select1[0]};
         end
     end
 
@@ -138,21 +138,12 @@ module jvld_lsu (
         end
     end
 
-    // load data in W
-    always_comb begin
-        case (w_select0)
-            2'b01:   w_load_data0 = count_q[31:0];
-            2'b11:   w_load_data0 = count_q[63:32];
-            default: w_load_data0 = param_q;
-        endcase
-    end
-
-    always_comb begin
-        case (w_select1)
-            2'b01:   w_load_data1 = count_q[31:0];
-            2'b11:   w_load_data1 = count_q[63:32];
-            default: w_load_data1 = param_q;
-        endcase
-    end
+    // load data in W, one-hot select {upper, lower, parameter}
+    assign w_load_data0 = ({32{w_select0[0]}} & param_q) |
+                          ({32{w_select0[1]}} & count_q[31:0]) |
+                          ({32{w_select0[2]}} & count_q[63:32]);
+    assign w_load_data1 = ({32{w_select1[0]}} & param_q) |
+                          ({32{w_select1[1]}} & count_q[31:0]) |
+                          ({32{w_select1[2]}} & count_q[63:32]);
 
 endmodule
