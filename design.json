@@ -20,18 +20,54 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.474, "target_ns": 8.474},
-    {"port": "clk_stream", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    },
+    {
+      "port": "clk_stream",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_stream_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_stream_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "jambolan_vld_tb",
-    "files": ["tb/jambolan_vld_tb.sv"],
+    "files": [
+      "tb/jambolan_vld_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases", "fw"],
+    "data": [
+      "tests/cases",
+      "fw"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=stall +seed=3",
+      "+test=resets +seed=4",
+      "+test=resync +seed=5",
+      "+test=random_start +seed=6",
+      "+test=errors +seed=7",
+      "+test=program +seed=8",
+      "+test=traffic +seed=9",
+      "+test=resets +seed=10",
+      "+test=random_start +seed=11"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/core.py",
@@ -42,7 +78,18 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_macroblock", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_macroblock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
