@@ -160,7 +160,7 @@ Program-visible state
      - Reset
      - Read by
    * - register file
-     - ``RF_DEPTH`` x 32 (32 in this build), ``r0`` reads zero
+     - ``RF_DEPTH`` x 32 (26 in this build), ``r0`` reads zero
      - undefined
      - instructions
    * - program memory

@@ -337,7 +337,7 @@ instructions.
      -
 
 Register fields are six bits wide. The register file holds ``RF_DEPTH``
-registers (32 in this build). ``r0`` always reads zero and is never
+registers (26 in this build). ``r0`` always reads zero and is never
 written. A specifier at or above ``RF_DEPTH`` reads zero, is not written,
 and sets the illegal-bundle flag. Decode clears the write enable of such a
 destination before the hazard and bypass compares, so that no later bundle

@@ -1,36 +1,31 @@
 # registers
 .equ A11 r1             # 0x11000000 | macroblock address
 .equ COL r2
-.equ WIDTH r3
-.equ QP r4
-.equ W r5               # nonzero-count word of the macroblock above
-.equ ACC1 r6            # new left chroma counts
-.equ ACC2 r7            # new bottom chroma counts
-.equ ACTIVE r8          # num_ref_idx_l0_active_minus1, -1 in I slices
-.equ NB r9
-.equ CBP r10
-.equ TOK r11
-.equ NC r12
-.equ SL r13             # 1 when the left macroblock is not available
-.equ ST r14             # 1 when the macroblock above is not available
-.equ L0 r15             # left luma counts, rows 0 to 3
-.equ L1 r16
-.equ L2 r17
-.equ L3 r18
-.equ LC r19             # left chroma counts, four bits each: cb1 cb3 cr1 cr3
-.equ T0 r20             # luma counts above, columns 0 to 3
-.equ T1 r21
-.equ T2 r22
-.equ T3 r23
-.equ RA r24
-.equ RB r25
-.equ RC r26
-.equ RD r27
-.equ X r28
-.equ Y r29
-.equ RE r30
-.equ Z r31
-.equ U_I16 r27          # unified mb_type, I slice types from 5
+.equ W r3               # nonzero-count word of the macroblock above
+.equ ACC1 r4            # new left chroma counts
+.equ ACC2 r5            # new bottom chroma counts
+.equ CBP r6             # coded_block_pattern | blocks sent << 12
+.equ SL r7              # 1 when the left macroblock is not available
+.equ ST r8              # 1 when the macroblock above is not available
+.equ L0 r9              # left luma counts, rows 0 to 3
+.equ L1 r10
+.equ L2 r11
+.equ L3 r12
+.equ LC r13             # left chroma counts, four bits each: cb1 cb3 cr1 cr3
+.equ T0 r14             # luma counts above, columns 0 to 3
+.equ T1 r15
+.equ T2 r16
+.equ T3 r17
+.equ RA r18
+.equ RB r19
+.equ RC r20
+.equ RD r21
+.equ RE r22
+.equ X r23
+.equ Y r24
+.equ Z r25
+.equ U_I16 r21          # unified mb_type, I slice types from 5
+.equ ACT r6             # PACTIVE until CBP is set
 
 # parameter memory
 .equ PCBP 0             # 24 words, two codes each: intra | inter << 8, odd code in 31:16
@@ -48,6 +43,8 @@
 .equ PREDUNDANT 66
 .equ PFIRST 67          # A11 of the first macroblock of the slice
 .equ PTLIM 68           # A11 of the first macroblock with one above it in the slice
+.equ PACTIVE 69         # num_ref_idx_l0_active_minus1, -1 in I slices
+.equ PQPY 70
 
 # task table
 .task 0 done
@@ -71,14 +68,14 @@
 
 # residual block with its count in cnt
 .macro block cat, tag, cnt
-        ctok TOK, NC, \cat
-        beq TOK, r0, done\@     ;; andi \cnt, TOK, 31
+        ctok X, X, \cat
+        beq X, r0, done\@       ;; andi \cnt, X, 31
         loop \cnt, levels\@
 levels\@: lvl
         tzero
         loop \cnt, runs\@
 runs\@: runb
-        bput \tag               ;; addi NB, NB, 1
+        bput \tag               ;; addi CBP, CBP, 4096
 done\@:
 .endm
 
@@ -86,28 +83,28 @@ done\@:
 .macro nc_sum a, b
         add X, \a, \b
         addi X, X, 1
-        srli NC, X, 1
+        srli X, X, 1
 .endm
 
 # left count a doubled when nothing is above
 .macro nc_left a, b
         sll X, \a, ST           ;; addi Y, \b, 1
         add X, X, Y
-        srli NC, X, 1
+        srli X, X, 1
 .endm
 
 # above count b doubled when nothing is on the left
 .macro nc_above a, b
         sll X, \b, SL           ;; addi Y, \a, 1
         add X, X, Y
-        srli NC, X, 1
+        srli X, X, 1
 .endm
 
 .macro nc_corner
         sll X, L0, ST           ;; sll Y, T0, SL
         add X, X, Y
         addi X, X, 1
-        srli NC, X, 1
+        srli X, X, 1
 .endm
 
 # Luma blocks by 8x8 quadrant. The counts that outlive a quadrant are
@@ -168,7 +165,7 @@ end\@:
         sll X, Z, ST            ;; sll Y, RD, SL
         add X, X, Y             ;; srli RD, W, \tshift + 4
         addi X, X, 1            ;; andi RD, RD, 15
-        srli NC, X, 1           ;; srli Z, LC, \lshift + 4
+        srli X, X, 1            ;; srli Z, LC, \lshift + 4
         block 4, \tag0, RE
         nc_left RE, RD
         block 4, \tag1, RA
@@ -196,16 +193,16 @@ end\@:
 
 # QPY from mb_qp_delta, wrapped into 0 to 51
 .macro qp_delta
-        se X
-        add QP, QP, X
-        slti Y, QP, 52
-        blt QP, r0, low\@
-        bne Y, r0, ok\@
-        addi QP, QP, -52
+        se X                    ;; ldp Y, PQPY(r0)
+        add Y, Y, X
+        slti X, Y, 52
+        blt Y, r0, low\@
+        bne X, r0, ok\@
+        addi Y, Y, -52
         jmp ok\@
-low\@:  addi QP, QP, 52
-ok\@:   lui Z, 0x1C000
-        or Z, Z, QP
+low\@:  addi Y, Y, 52
+ok\@:   lui Z, 0x1C000          ;; stp Y, PQPY(r0)
+        or Z, Z, Y
         hdr Z
 .endm
 
@@ -288,14 +285,14 @@ unsupported:
         hdr X
         jmp done
 
-# te() of ref_idx_l0 into X, return through TOK
-ref_read: addi X, ACTIVE, -1
+# te() of ref_idx_l0 into X, return through Y
+ref_read: addi X, ACT, -1
         bne X, r0, ref_ue
         getb X, 1
         xori X, X, 1
-        jr TOK
+        jr Y
 ref_ue: ue X
-        jr TOK
+        jr Y
 
 pcm:    lui X, 0x0E000
         ori X, X, 1
@@ -382,9 +379,9 @@ slice:  ldp X, PSPS(r0)
 slice_kind: beq RC, r0, slice_p
         addi X, RC, -2
         bne X, r0, unsupported
-        addi ACTIVE, r0, -1
+        addi ACT, r0, -1
         jmp slice_frame
-slice_p: ldp ACTIVE, PREF(r0)
+slice_p: ldp ACT, PREF(r0)
 slice_frame: ue X
         ldp X, PFRAME(r0)
         getbr X, X
@@ -407,10 +404,10 @@ slice_poc: ldp X, PPOCTYPE(r0)
 slice_redundant: ldp X, PREDUNDANT(r0)
         beq X, r0, slice_refs
         skip_golomb
-slice_refs: blt ACTIVE, r0, slice_marking
+slice_refs: blt ACT, r0, slice_marking
         getb X, 1
         beq X, r0, slice_rplm
-        ue ACTIVE
+        ue ACT
 slice_rplm: getb X, 1
         beq X, r0, slice_marking
 rplm:   ue X
@@ -438,10 +435,11 @@ mmco:   ue X
         clz Z
 mmco_end: getbr Z, Z
         jmp mmco
-slice_qp: se X
-        ldp QP, PQP(r0)
-        add QP, QP, X
-        put 0x05, QP
+slice_qp: se X                  ;; ldp Y, PQP(r0)
+        add Y, Y, X
+        lui Z, 0x05000          ;; stp Y, PQPY(r0)
+        or Z, Z, Y
+        hdr Z
         ldp X, PDEBLOCK(r0)
         beq X, r0, slice_data
         ue X
@@ -451,15 +449,14 @@ slice_qp: se X
         skip_golomb
 
 # slice data set-up
-slice_data: ldp WIDTH, PWIDTH(r0)
-        lui A11, 0x11000
-        or A11, A11, COL
-        stp A11, PFIRST(r0)     ;; add X, A11, WIDTH
+slice_data: ldp Y, PWIDTH(r0)   ;; lui A11, 0x11000
+        or A11, A11, COL        ;; stp ACT, PACTIVE(r0)
+        stp A11, PFIRST(r0)     ;; add X, A11, Y
         stp X, PTLIM(r0)
-column: blt COL, WIDTH, column_done
-        sub COL, COL, WIDTH
+column: blt COL, Y, column_done
+        sub COL, COL, Y
         jmp column
-column_done: blt ACTIVE, r0, imb
+column_done: blt ACT, r0, imb
         jmp pmb
 
 slice_end: ldp X, PFIRST(r0)
@@ -467,10 +464,11 @@ slice_end: ldp X, PFIRST(r0)
         put 0x0F, X
         jmp done
 
-# Intra 16x16 residual
-i16:    ue X
+# Intra 16x16 residual. A type past 30 comes from a damaged stream and is
+# held at 30, which keeps the pattern within six bits.
+i16:    ue X                    ;; addi RB, r0, 30
         put 0x16, X
-        addi X, U_I16, 0
+        min X, U_I16, RB
         addi X, X, -6
         srli X, X, 2
         slti Y, X, 3
@@ -488,8 +486,8 @@ i16:    ue X
 
 # Intra NxN prediction modes
 inxn:   addi RE, r0, 3          ;; lui RC, 0x13000
-        loop RE, modes_end      ;; ori NC, r0, 0x466
-        andi RD, NC, 15         ;; srli NC, NC, 4
+        loop RE, modes_end      ;; ori CBP, r0, 0x466
+        andi RD, CBP, 15        ;; srli CBP, CBP, 4
         addi RA, r0, 0          ;; addi RB, r0, 0
         loop RD, modes_block
         getb Y, 1
@@ -511,10 +509,10 @@ modes_end: hdr RA               ;; add RC, RC, X
         jmp coded_block_pattern
 
 # P_L0_L0_16x8 and P_L0_L0_8x16
-p2part: beq ACTIVE, r0, p2part_mvd
-        jal TOK, ref_read
+p2part: beq ACT, r0, p2part_mvd
+        jal Y, ref_read
         addi RA, X, 0
-        jal TOK, ref_read
+        jal Y, ref_read
         slli X, X, 4
         or RA, RA, X
         put 0x18, RA
@@ -534,19 +532,19 @@ p8x8:   ue RA
         put 0x17, X
         addi X, U_I16, -3
         bne X, r0, p8x8_mvd
-        beq ACTIVE, r0, p8x8_mvd
-        jal TOK, ref_read
-        addi NC, X, 0
-        jal TOK, ref_read
+        beq ACT, r0, p8x8_mvd
+        jal Y, ref_read
+        addi RD, X, 0
+        jal Y, ref_read
         slli X, X, 4
-        or NC, NC, X
-        jal TOK, ref_read
+        or RD, RD, X
+        jal Y, ref_read
         slli X, X, 8
-        or NC, NC, X
-        jal TOK, ref_read
+        or RD, RD, X
+        jal Y, ref_read
         slli X, X, 12
-        or NC, NC, X
-        put 0x18, NC
+        or RD, RD, X
+        put 0x18, RD
 
 # motion vectors of sub_mb_type s number s + 1 - (s == 2)
 p8x8_mvd: add X, RA, RB         ;; seqi Y, RA, 2
@@ -576,17 +574,17 @@ imb:    ue RA
         jmp mb_start
 
 # P slice macroblock with its skip run
-pmb:    ue X
+pmb:    ue X                    ;; ldp RA, PWIDTH(r0)
         beq X, r0, pcoded
         addi L0, r0, 0          ;; addi L1, r0, 0
         addi L2, r0, 0          ;; addi L3, r0, 0
-skip_row: sub Y, WIDTH, COL     ;; addi LC, r0, 0
+skip_row: sub Y, RA, COL        ;; addi LC, r0, 0
         min Y, Y, X
         sub X, X, Y
         loop Y, skip_end
         hdr A11                 ;; stnl r0, 0(COL)
 skip_end: addi A11, A11, 1      ;; addi COL, COL, 1
-        beq COL, WIDTH, skip_wrap
+        beq COL, RA, skip_wrap
 skip_more: mrbsp Y
         beq Y, r0, slice_end
 pcoded: ue U_I16
@@ -599,7 +597,7 @@ pcoded: ue U_I16
 # doubled (SL, ST), which gives clause 9.2.1's nC without branches.
 mb_start: ldp X, PFIRST(r0)     ;; ldnl W, 0(COL)
         ldp Z, PTLIM(r0)        ;; seq Y, COL, r0
-        seq X, A11, X
+        seq X, A11, X           ;; ldp ACT, PACTIVE(r0)
         or SL, X, Y             ;; slt ST, A11, Z
         addi X, SL, -1          ;; addi Y, ST, -1
         and L0, L0, X           ;; and L1, L1, X
@@ -608,12 +606,12 @@ mb_start: ldp X, PFIRST(r0)     ;; ldnl W, 0(COL)
         andi T0, W, 15          ;; srli T1, W, 4
         srli T2, W, 8           ;; srli T3, W, 12
         andi T1, T1, 15         ;; andi T2, T2, 15
-        andi T3, T3, 15         ;; addi NB, r0, 0
+        andi T3, T3, 15
         bne U_I16, r0, mb_dispatch
 
 # P_L0_16x16
-p16:    beq ACTIVE, r0, p16_mvd
-        jal TOK, ref_read
+p16:    beq ACT, r0, p16_mvd
+        jal Y, ref_read
         put 0x18, X
 p16_mvd: mvd
 cbp_inter: ue X
@@ -628,17 +626,19 @@ coded_block_pattern: put 0x1B, CBP
         luma 2
 
 # chroma
-chroma: srli Z, CBP, 4          ;; addi ACC1, r0, 0
+chroma: andi Z, CBP, 48         ;; addi ACC1, r0, 0
         beq Z, r0, mb_end       ;; addi ACC2, r0, 0
         block 3, 17, RA
         block 3, 18, RA
-        addi Z, Z, -2
+        addi Z, Z, -32
         bne Z, r0, mb_end
         chroma_ac 19, 20, 21, 22, 0, 16
         chroma_ac 23, 24, 25, 26, 8, 24
 
 # end of a coded macroblock
-mb_end: put 0x1F, NB
+mb_end: lui Z, 0x1F000          ;; srli Y, CBP, 12
+        or Z, Z, Y              ;; ldp RA, PWIDTH(r0)
+        hdr Z
         cmb                     ;; srli X, T0, 4
         sub T0, T0, X           ;; srli X, T1, 4
         sub T1, T1, X           ;; srli X, T2, 4
@@ -649,12 +649,12 @@ mb_end: put 0x1F, NB
         or X, X, Y              ;; addi LC, ACC1, 0
         or X, X, ACC2
         stnl X, 0(COL)          ;; addi COL, COL, 1
-        seq X, COL, WIDTH       ;; addi A11, A11, 1
+        seq X, COL, RA          ;; addi A11, A11, 1
         addi X, X, -1
         and COL, COL, X
-        mrbsp Y
+        mrbsp Y                 ;; ldp X, PACTIVE(r0)
         beq Y, r0, slice_end
-        blt ACTIVE, r0, imb
+        blt X, r0, imb
         jmp pmb
 
 no_residual: addi L0, r0, 0     ;; addi L1, r0, 0

@@ -7,7 +7,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import packets
 
 MASK = 0xFFFFFFFF
-RF_DEPTH = 32
+RF_DEPTH = 26
 PROGRAM_DEPTH = 1024
 LOOP_LEVELS = 4
 BANK_BLOCKS = 32

@@ -139,11 +139,13 @@ def test_bundle():
 
 def test_registers():
     result, _ = run("registers")
-    expect("registers r32 to r63 at distances 1 to 4", result,
-           [0, 0, 0, 0, 0, 5, 5, 3, 3, 0], HALTED | ILLEGAL)
+    expect("registers r26 to r63 at distances 1 to 4", result,
+           [0, 0, 0, 0, 0, 6, 5, 3, 3, 0, 5], HALTED | ILLEGAL)
+    report("registers: a load to r26 holds nothing", result.holds == 0, f"holds {result.holds}")
     result, _ = run("registers", rf_depth=48)
     expect("registers with RF_DEPTH 48", result,
-           [9, 18, 9, 9, 9, 6, 5, 7, 3, 0], HALTED | ILLEGAL)
+           [9, 18, 9, 9, 9, 6, 5, 7, 3, 0, 5], HALTED | ILLEGAL)
+    report("registers: a load to r26 holds at RF_DEPTH 48", result.holds == 1, f"holds {result.holds}")
 
 
 def test_memory():

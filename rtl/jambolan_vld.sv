@@ -1,5 +1,5 @@
 module jambolan_vld #(
-    parameter int RF_DEPTH = 32
+    parameter int RF_DEPTH = 26
 ) (
     input  logic [31:0] in_data,
     input  logic        in_valid,

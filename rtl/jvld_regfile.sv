@@ -1,5 +1,5 @@
 module jvld_regfile #(
-    parameter int RF_DEPTH = 32
+    parameter int RF_DEPTH = 26
 ) (
     input  logic             clk,
     input  logic             rst_n,

@@ -21,14 +21,14 @@ start:  addi r1, r0, -5         ;; addi r2, r0, 3
         hdr r21                 ;; seq r23, r1, r2
         hdr r22                 ;; andi r24, r1, 0x3fff
         hdr r23                 ;; ori r25, r0, 0x2abc
-        hdr r24                 ;; xori r26, r1, 0x00ff
-        hdr r25                 ;; slli r27, r2, 31
-        hdr r26                 ;; srli r28, r1, 28
-        hdr r27                 ;; srai r29, r1, 1
-        hdr r28                 ;; slti r30, r1, -4
-        hdr r29                 ;; seqi r31, r1, -5
-        hdr r30                 ;; addi r3, r0, 40
-        hdr r31                 ;; sll r4, r2, r3
+        hdr r24                 ;; xori r9, r1, 0x00ff
+        hdr r25                 ;; slli r10, r2, 31
+        hdr r9                  ;; srli r11, r1, 28
+        hdr r10                 ;; srai r12, r1, 1
+        hdr r11                 ;; slti r13, r1, -4
+        hdr r12                 ;; seqi r14, r1, -5
+        hdr r13                 ;; addi r3, r0, 40
+        hdr r14                 ;; sll r4, r2, r3
         hdr r4                  ;; lui r5, 0xfffff
         hdr r5                  ;; addi r6, r0, 0x1fff
         hdr r6                  ;; addi r7, r0, -0x2000

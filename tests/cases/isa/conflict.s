@@ -8,9 +8,9 @@ start:  addi r20, r0, 33        ;; addi r21, r0, 44
         hdr r23
         hdr r24
         stnl r20, 2(r0)         ;; stnh r21, 2(r0)
-        ldnl r25, 2(r0)         ;; addi r26, r0, 9
-        ldnl r27, 2(r0)         ;; ldnh r26, 2(r0)
+        ldnl r25, 2(r0)         ;; addi r19, r0, 9
+        ldnl r18, 2(r0)         ;; ldnh r19, 2(r0)
         hdr r25
-        hdr r26
-        hdr r27
+        hdr r19
+        hdr r18
         halt
