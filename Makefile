@@ -26,7 +26,7 @@ COMMON := DESIGN THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SL
 settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
 LAYOUT_SCRIPTS := flow/open.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan scan-swap grid global-place scan-stitch place floorplan-route place-route \
+.PHONY: ci ci-model ci-bench synth floorplan scan-swap grid global-place scan-stitch place floorplan-route place-route \
         check-floorplan early eqcheck image ci signoff versions
 
 # synthesis
@@ -48,7 +48,7 @@ endef
 $(eval $(call stage,floorplan,synth,$(NETLIST),floorplan,DIE_WIDTH DIE_HEIGHT KEEPOUT MACRO_HALO SIGNAL_LAYERS TRACK_X_PITCH TRACK_Y_PITCH PIN_MIN_DISTANCE,1_floorplan))
 $(eval $(call stage,scan-swap,floorplan,$(FLOW_DIR)/1_floorplan.odb,scan_swap,SCAN_CELL,2_scan_swap))
 $(eval $(call stage,grid,scan-swap,$(FLOW_DIR)/2_scan_swap.odb,grid,KEEPOUT RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET M5_SRAM_WIDTH M5_SRAM_PITCH,3_grid))
-$(eval $(call stage,global-place,grid,$(FLOW_DIR)/3_grid.odb,global_place,PLACE_DENSITY,4_global_place))
+$(eval $(call stage,global-place,grid,$(FLOW_DIR)/3_grid.odb,global_place,PLACE_DENSITY CORNER_REACH CORNER_DENSITY,4_global_place))
 $(eval $(call stage,scan-stitch,global-place,$(FLOW_DIR)/4_global_place.odb,scan_stitch,SCAN_CELL SCAN_GATE SCAN_BUFFER SCAN_CHAINS DIE_WIDTH,5_scan_stitch))
 $(eval $(call stage,place,scan-stitch,$(FLOW_DIR)/5_scan_stitch.odb,place,DPL_MAX_DISPLACEMENT,6_place))
 
@@ -87,12 +87,25 @@ eqcheck: place
 	        && cd $$(realpath $(EQ_DIR)) && $(EQ_RUN) > run.log 2>&1 || { tail -5 run.log; exit 1; }'
 	@tail -2 $$(realpath $(EQ_DIR))/run.log
 
+CI_STEPS := ci-model ci-bench place floorplan-route place-route eqcheck early check-floorplan check-scan check-reset-x
+
+# what continuous integration runs: every step, then one summary line
 ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 model/test_model.py
+	python3 model/test_core.py
+
+ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
-	$(MAKE) place floorplan-route place-route
-	$(MAKE) eqcheck
-	$(MAKE) early
-	$(MAKE) check-floorplan
 
 signoff: gds checks check-scan-routed check-reset-x
 	signoff run $(CONFIG)

@@ -74,95 +74,7 @@ and are initialized by the program.
 Ports
 -----
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Width
-     - Direction
-     - Clock
-     - Edge
-   * - ``in_data``
-     - 32
-     - in
-     - ``clk_stream``
-     - west
-   * - ``in_valid``
-     - 1
-     - in
-     - ``clk_stream``
-     - west
-   * - ``in_ready``
-     - 1
-     - out
-     - ``clk_stream``
-     - west
-   * - ``coef_data``
-     - 64
-     - out
-     - ``clk_core``
-     - east
-   * - ``coef_block``
-     - 5
-     - out
-     - ``clk_core``
-     - east
-   * - ``coef_last``
-     - 1
-     - out
-     - ``clk_core``
-     - east
-   * - ``coef_valid``
-     - 1
-     - out
-     - ``clk_core``
-     - east
-   * - ``coef_ready``
-     - 1
-     - in
-     - ``clk_core``
-     - east
-   * - ``hdr_data``
-     - 32
-     - out
-     - ``clk_core``
-     - east
-   * - ``hdr_status``
-     - 1
-     - out
-     - ``clk_core``
-     - east
-   * - ``hdr_valid``
-     - 1
-     - out
-     - ``clk_core``
-     - east
-   * - ``hdr_ready``
-     - 1
-     - in
-     - ``clk_core``
-     - east
-   * - ``clk_core``, ``clk_stream``
-     - 1
-     - in
-     -
-     - south
-   * - ``rst_core_n``, ``rst_stream_n``
-     - 1
-     - in
-     - asynchronous
-     - south
-   * - ``scan_en``, ``test_mode``
-     - 1
-     - in
-     -
-     - south
-   * - ``scan_in``, ``scan_out``
-     - 8
-     - in, out
-     - shift clock
-     - south
-
+The ports, their clocks and budgets are listed in the interface document.
 Every output comes straight from a flip-flop. Every input goes into a
 flip-flop or a two-entry skid buffer, and a ``ready`` input reaches only
 the control of its skid buffer. A transfer takes place on a rising edge
@@ -1044,7 +956,7 @@ Decode program details
 ----------------------
 
 This section fixes the points that the header word table leaves open. The
-reference model in ``model/syntax.py`` follows it word for word.
+reference decoder follows it word for word.
 
 Parameter sets and other NAL units put no header words. Their set
 identifiers are read and ignored, and a new set replaces the one in force.

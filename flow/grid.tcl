@@ -16,6 +16,16 @@ lassign $::env(KEEPOUT) kx1 ky1 kx2 ky2
 set top_keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
     [um $kx1] [um $ky1] [um $kx2] [um $ky2]]
 
+# The via stacks from a TopMetal1 strap down to the rails take Metal2 to
+# Metal5 tracks in a column. In the window between the nonzero-count memory
+# and coefficient bank 0, through which every west-to-east net passes, that
+# column overflowed Metal5, so the strap is cut across the window. The rails
+# there are fed from the straps on either side, 151 um apart.
+set window_below [macro_box u_lsu.u_count.*]
+set window_above [macro_box u_coef_asm.g_bank?0?.*]
+set window_keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
+    [$window_above xMin] [$window_below yMax] [$window_below xMax] [$window_above yMin]]
+
 # rails and top straps
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
@@ -32,6 +42,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 odb::dbObstruction_destroy $top_keepout
+odb::dbObstruction_destroy $window_keepout
 
 # the supply pins are the TopMetal1 straps alone (pdngen would also make
 # pins of the rails and sram straps that end on the die edge)

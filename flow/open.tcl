@@ -69,3 +69,12 @@ proc check_supplies {} {
         }
     }
 }
+
+proc macro_box {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            return [$inst getBBox]
+        }
+    }
+    error "no macro matches $pattern"
+}

@@ -47,6 +47,8 @@ export M5_SRAM_PITCH := 20.0
 
 # global placement
 export PLACE_DENSITY := 0.60
+export CORNER_REACH := 100
+export CORNER_DENSITY := 30
 
 # scan
 export SCAN_CELL := sg13g2_sdfrbpq_1
@@ -55,5 +57,5 @@ export SCAN_BUFFER := sg13g2_buf_4
 export SCAN_CHAINS := 8
 
 # placement repair
-export ROUTE_ADJUST := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTE_ADJUST := Metal2 0.4 Metal3 0.1 Metal4 0.15 Metal5 0.05
 export DPL_MAX_DISPLACEMENT := 100
