@@ -84,6 +84,10 @@ Packet parser to bitstream unit
      - parser to window
      - one-cycle pulse: the slice ends at the last bit already delivered,
        and the error flag is set
+   * - ``pk_end_only``
+     - parser to window
+     - one-cycle pulse: an empty ``BITS`` packet with the end mark; the
+       slice ends at the last bit already delivered, without an error
    * - ``bs_flush``
      - core to window
      - one-cycle pulse from ``sync`` in E: drop the window, the waiting

@@ -149,7 +149,9 @@ reset that it asserts, and before its first packet. Because no payload is
 longer than 255 words, such a run ends only at a packet boundary, so no
 payload word can be taken for a header.
 
-A ``BITS`` packet with a length of 0 carries no bits. A ``PROG`` or ``LOOP``
+A ``BITS`` packet with a length of 0 carries no bits. With the end mark it
+ends the slice in progress at the last bit delivered, or is a slice of no
+bits when none is in progress. It sets no error flag by itself. A ``PROG`` or ``LOOP``
 packet with an odd length ignores its last word and counts a length error.
 ``STATUS`` and ``START`` packets with a payload drop it and count a length
 error.

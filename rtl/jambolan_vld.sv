@@ -45,6 +45,7 @@ module jambolan_vld #(
     logic        pk_word_valid;
     logic        pk_word_ready;
     logic        pk_force_end;
+    logic        pk_end_only;
 
     logic        core_halted;
     logic        core_in_sync;
@@ -201,6 +202,7 @@ module jambolan_vld #(
         .pk_word_valid      (pk_word_valid),
         .pk_word_ready      (pk_word_ready),
         .pk_force_end       (pk_force_end),
+        .pk_end_only        (pk_end_only),
         .core_halted        (core_halted),
         .core_in_sync       (core_in_sync),
         .sync_enter         (sync_enter),
@@ -392,6 +394,7 @@ module jambolan_vld #(
         .pk_word_valid  (pk_word_valid),
         .pk_word_ready  (pk_word_ready),
         .pk_force_end   (pk_force_end),
+        .pk_end_only    (pk_end_only),
         .bs_flush       (bs_flush),
         .d_bs_op        (d_bs_op),
         .d_bs_n         (d_bs_n),

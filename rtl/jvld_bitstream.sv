@@ -10,6 +10,7 @@ module jvld_bitstream (
     input  logic        pk_word_valid,
     output logic        pk_word_ready,
     input  logic        pk_force_end,
+    input  logic        pk_end_only,
     input  logic        bs_flush,
 
     // core
@@ -1231,13 +1232,15 @@ module jvld_bitstream (
     logic [31:0] src_word;
     logic [5:0]  src_bits;
     logic        src_end;
+    logic        end_pulse;
+    assign end_pulse = pk_force_end | pk_end_only;
     assign pk_word_ready = ~wt_valid_q & ~endwin_q;
     assign pk_take   = pk_word_valid & pk_word_ready;
     assign pk_masked = pk_word & ~(32'hFFFF_FFFF >> pk_word_bits);
     assign src_valid = wt_valid_q | pk_take;
     assign src_word  = wt_valid_q ? wt_word_q : pk_masked;
     assign src_bits  = wt_valid_q ? wt_bits_q : pk_word_bits;
-    assign src_end   = wt_valid_q ? (wt_end_q | pk_force_end) : (pk_word_end | pk_force_end);
+    assign src_end   = wt_valid_q ? (wt_end_q | end_pulse) : (pk_word_end | end_pulse);
 
     // the word placed after the valid bits, computed from registers only; the
     // shift by e_len below puts it after the bits left
@@ -1346,14 +1349,14 @@ module jvld_bitstream (
                     if (merge)
                         wt_valid_q <= 1'b0;
                     else
-                        wt_end_q <= wt_end_q | pk_force_end;
+                        wt_end_q <= wt_end_q | end_pulse;
                 end else if (pk_take && !merge) begin
                     wt_valid_q <= 1'b1;
                     wt_word_q  <= pk_masked;
                     wt_bits_q  <= pk_word_bits;
-                    wt_end_q   <= pk_word_end | pk_force_end;
+                    wt_end_q   <= pk_word_end | end_pulse;
                 end
-                if ((merge && src_end) || (pk_force_end && !wt_valid_q && !pk_take))
+                if ((merge && src_end) || (end_pulse && !wt_valid_q && !pk_take))
                     endwin_q <= 1'b1;
             end
         end

@@ -14,6 +14,7 @@ module jvld_packet (
     output logic        pk_word_valid,
     input  logic        pk_word_ready,
     output logic        pk_force_end,
+    output logic        pk_end_only,
 
     input  logic        core_halted,
     input  logic        core_in_sync,
@@ -251,12 +252,14 @@ module jvld_packet (
             discard <= 1'b0;
             window_clean <= 1'b1;
             pk_force_end <= 1'b0;
+            pk_end_only <= 1'b0;
             pk_release <= 1'b0;
             pk_start <= 1'b0;
             pk_start_pc <= '0;
             pk_loop_clear <= 1'b0;
         end else begin
             pk_force_end <= 1'b0;
+            pk_end_only <= 1'b0;
             pk_release <= 1'b0;
             pk_start <= 1'b0;
             pk_loop_clear <= 1'b0;
@@ -301,11 +304,11 @@ module jvld_packet (
                                 state <= BITS;
                                 in_slice <= 1'b1;
                             end else if (end_mark) begin
-                                // an empty end packet can only cut the slice short
+                                // an empty end packet ends the slice at the last bit delivered
                                 in_slice <= 1'b0;
                                 discard <= 1'b0;
-                                if (in_slice && !discard) begin
-                                    pk_force_end <= 1'b1;
+                                if (!discard) begin
+                                    pk_end_only <= 1'b1;
                                     window_clean <= 1'b0;
                                 end
                             end
