@@ -663,6 +663,7 @@ module jambolan_vld_tb;
   localparam int S_READY = 7;
   localparam int S_MEASURE = 8;
   localparam int S_DRAIN_COEF = 9;
+  localparam int S_CHECK_HDR = 10;
 
   typedef struct packed {
     logic [3:0] kind;
@@ -757,6 +758,10 @@ module jambolan_vld_tb;
           void'(source_queue.pop_front());
         end else if (s.kind == 4'(S_DRAIN_COEF)) begin
           if (coef_position < int'(s.value)) break;
+          void'(source_queue.pop_front());
+        end else if (s.kind == 4'(S_CHECK_HDR)) begin
+          if (hdr_position < int'(s.value))
+            fail($sformatf("%0d header words while the source waits, expected %0d", hdr_position, s.value));
           void'(source_queue.pop_front());
         end else if (s.kind == 4'(S_READY)) begin
           ready_mode = int'(s.value);
@@ -1363,12 +1368,30 @@ module jambolan_vld_tb;
     expect_everything(c);
   endfunction
 
+  // later bits held back until the words already sent have been decoded
+  function automatic void send_held(case_data c, int decoded);
+    int base = build_position;
+    bit bits_sent = 1'b0;
+    foreach (c.packets[p]) begin
+      send_idle(c.packets[p].idle);
+      if (packet_type(c.packets[p].head) == T_BITS && bits_sent) begin
+        send_control(S_WAIT_CYCLES, 300);
+        send_control(S_CHECK_HDR, base + decoded);
+      end
+      if (packet_type(c.packets[p].head) == T_BITS) bits_sent = 1'b1;
+      send_packet(c.packets[p].head, c.packets[p].body);
+    end
+    expect_everything(c);
+  endfunction
+
   localparam int LATENCY_BOUND = 13;
+  localparam int WINDOW_HEADERS = 4;
 
   task automatic run_program();
     string names[$] = '{"tb_loops", "tb_loop_table", "tb_registers", "tb_illegal", "tb_memory", "tb_holds", "tb_symbols",
                             "tb_latency",
-                            "tb_bad_codes"};
+                            "tb_bad_codes", "tb_residual", "tb_window", "tb_empty_end",
+                            "tb_empty_slice"};
     case_data cases[$];
     bit [31:0] none[$];
     foreach (names[i]) cases.push_back(load_case(names[i]));
@@ -1396,6 +1419,7 @@ module jambolan_vld_tb;
     ready_percent = 40;
     foreach (cases[i]) begin
       if (cases[i].name == "tb_latency") send_starved(cases[i]);
+      else if (cases[i].name == "tb_window") send_held(cases[i], WINDOW_HEADERS);
       else send_case(cases[i]);
       send_drain();
       send_control(S_WAIT_CYCLES, 30);

@@ -126,6 +126,10 @@ def registers_program():
         "        addi r25, r0, 25",
         "        add r8, r25, r25",
         "        hdr r8",
+        "        addi r20, r0, -4            ;; addi r22, r0, -8",
+        "        abs r23, r22                ;; abs r21, r20",
+        "        hdr r21",
+        "        hdr r23",
         "        addi r0, r0, 77",
         "        hdr r0",
         "        halt",
@@ -308,6 +312,99 @@ def symbols_bits():
     return packets.bytes_to_words(bits_to_bytes(bits), len(bits))
 
 
+# one coefficient, then runb far past TotalCoeff
+def residual_program():
+    lines = [".task 0 main", ".entry entry", "entry: task r0",
+             "main:   ctok r1, r0, 2",
+             "        hdr r1",
+             "        lvl",
+             "        tzero",
+             "        runb",
+             "        addi r2, r0, 32",
+             "        loop r2, extra",
+             "extra:  runb",
+             "        bput 5",
+             "        cmb",
+             "        sync"]
+    return "\n".join(lines) + "\n", {}
+
+
+def residual_bits():
+    return [0x7000_0000], 4
+
+
+WINDOW_HEADERS = 4
+
+
+# a full window and no word behind it: the third ue holds once, then goes
+def window_program():
+    lines = [".task 0 main", ".entry entry", "entry: task r0",
+             "main:   addi r1, r0, 100",
+             "        loop r1, fill",
+             "fill:   nop",
+             "        ue r2",
+             "        ue r3",
+             "        ue r4",
+             "        ue r5"]
+    lines += [f"        hdr r{index}" for index in range(2, 2 + WINDOW_HEADERS)]
+    lines += ["        getb r6, 32",
+              "        getb r7, 32",
+              "        getb r8, 32",
+              "        hdr r6",
+              "        hdr r7",
+              "        hdr r8",
+              "        sync"]
+    return "\n".join(lines) + "\n", {}
+
+
+def window_stream():
+    first = [0xA320_1234, 0x5678_9ABC]
+    second = [0xDEAD_BEEF, 0x0F0F_F0F0]
+    return ([packets.header(packets.BITS, 0, len(first))] + first +
+            [packets.header(packets.BITS, packets.END_MARK, len(second))] + second)
+
+
+# a slice ended by an empty end packet, read one byte past its end
+def empty_end_program():
+    lines = [".task 0 main", ".entry entry", "entry: task r0",
+             "main:   getb r1, 32",
+             "        getb r2, 8",
+             "        hdr r1",
+             "        hdr r2",
+             "        sync",
+             "        getb r3, 8",
+             "        hdr r3",
+             "        sync"]
+    return "\n".join(lines) + "\n", {}
+
+
+def empty_end_stream():
+    return [packets.header(packets.BITS, 0, 1), 0x1234_5678,
+            packets.header(packets.BITS, packets.END_MARK, 0),
+            packets.header(packets.BITS, packets.END_MARK | 8, 1), 0xCD00_0000]
+
+
+# an empty end packet between slices
+def empty_slice_program():
+    lines = [".task 0 main", ".entry entry", "entry: task r0",
+             "main:   getb r1, 8",
+             "        hdr r1",
+             "        sync",
+             "        addi r2, r0, 5",
+             "        hdr r2",
+             "        sync",
+             "        getb r3, 8",
+             "        hdr r3",
+             "        sync"]
+    return "\n".join(lines) + "\n", {}
+
+
+def empty_slice_stream():
+    return [packets.header(packets.BITS, packets.END_MARK | 8, 1), 0xAB00_0000,
+            packets.header(packets.BITS, packets.END_MARK, 0),
+            packets.header(packets.BITS, packets.END_MARK | 8, 1), 0xCD00_0000]
+
+
 def bits_to_bytes(bits):
     padded = bits + "0" * (-len(bits) % 8)
     return bytes(int(padded[index:index + 8], 2) for index in range(0, len(padded), 8))
@@ -387,6 +484,10 @@ def main():
         ("tb_symbols", symbols_program, symbols_bits),
         ("tb_latency", latency_program, latency_bits),
         ("tb_bad_codes", None, None),
+        ("tb_residual", residual_program, residual_bits),
+        ("tb_window", window_program, window_stream),
+        ("tb_empty_end", empty_end_program, empty_end_stream),
+        ("tb_empty_slice", empty_slice_program, empty_slice_stream),
     ]
     model = core.Core()
     first = True
@@ -402,7 +503,9 @@ def main():
             if name == "tb_loop_table":
                 words += loop_table_packets(assembler)
             words += packets.start_packet(entry)
-        if bits:
+        if bits in (window_stream, empty_end_stream, empty_slice_stream):
+            words += bits()
+        elif bits:
             data, tail = bits()
             words.append(packets.header(packets.BITS, packets.END_MARK | tail, len(data)))
             words += data

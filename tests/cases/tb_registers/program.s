@@ -122,6 +122,10 @@ main:   addi r1, r0, 5              ;; addi r2, r0, 0
         addi r25, r0, 25
         add r8, r25, r25
         hdr r8
+        addi r20, r0, -4            ;; addi r22, r0, -8
+        abs r23, r22                ;; abs r21, r20
+        hdr r21
+        hdr r23
         addi r0, r0, 77
         hdr r0
         halt
