@@ -828,11 +828,62 @@ Sizes and margins
 
 The outline is a rectangle with height 1.3 times width. Utilization is the
 area of standard cells and macros over the core less the north-east
-keep-out, which takes about 15% of the outline. The outline is fixed at RTL
-freeze so that the placed, scan-inserted netlist fills 53% of it. Before
-freeze it is the plan's estimate: 0.50 mm2 of standard cells and 0.78 mm2
-of macros over 53% gives 2.42 mm2 placeable, and with the keep-out a die
-near 1,480 by 1,925 um.
+keep-out, which takes 15% of the outline. The plan's estimate (0.50 mm2 of
+standard cells and 0.78 mm2 of macros at 53%, a die near 1,480 by 1,925 um)
+served until RTL freeze. At freeze the outline was sized from the placed,
+scan-inserted netlist: 1,358,047 um2 of cells and macros at 53% needs
+2,562,353 um2 of core less the keep-out, so the outline is 3,015,745 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die and core
+     - 1,522.56 by 1,980.72 um (height 1.301 times width)
+   * - Keep-out
+     - x 913.44 to 1,522.56 um, y 1,239.84 to 1,980.72 um (15.0%)
+   * - Core less the keep-out
+     - 2,564,461 um2
+   * - Macros
+     - 779,885 um2
+   * - Window between the west and east macro columns
+     - 323 um high, the only passage between the west and south-east logic
+
+The width lies on the 0.48 um site grid and the height on the 3.78 um row
+grid.
+
+Register file depth
+~~~~~~~~~~~~~~~~~~~
+
+The depth was chosen at the first synthesis to bring the block nearest its
+planned 32,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RF_DEPTH``
+     - 24
+     - 26
+     - 28
+     - 32
+     - 40
+     - 48
+   * - Cells after synthesis
+     - 31,448
+     - 32,042
+     - 32,571
+     - 33,647
+     - 35,713
+     - 37,341
+
+The build uses 26 entries. The decode program uses ``r1`` to ``r25``.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL and the outline are frozen from commit 6423ed1 on. A later change
+to the RTL needs a reason from a report, a review or a failing test.
 
 The cycle budget follows from the stream: 1080p30 is 8,160 macroblocks a
 frame and 244,800 a second, so 118 MHz leaves 482 cycles a macroblock, and

@@ -106,3 +106,8 @@ checks: $(VIEWS)/$(DESIGN).lef
 	$(CHECK_ENV) SPEF=$(VIEWS)/$(DESIGN)_fast.spef HOLD_UNCERTAINTY=0.06 \
 	    openroad -threads 4 -exit tests/layout/sram_hold.tcl
 	$(CHECK_ENV) $(PYTHON_EXE) tests/layout/clock_slew.py $(FUNC_SDC) $(SHIFT_SDC)
+
+# the small picture of the routed layout in the README (generated, committed)
+readme-picture: $(ROUTED_DEF)
+	PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=doc/jambolan_vld_layout.png PICTURE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
+	    XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) $(PICTURE_TOOL) -threads 4 -exit flow/picture.tcl > $(BACKEND)/readme_picture.log 2>&1

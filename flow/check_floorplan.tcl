@@ -100,14 +100,14 @@ proc edge_of {box} {
     if {[$box yMax] >= [$die yMax]} { return north }
     return inside
 }
-set pin_plan {
-    in_*   west  1480 1690
-    coef_* east  1003 1081
-    hdr_*  east   600  880
-    VDD    top      0    0
-    VSS    top      0    0
-    *      south  784 1063
-}
+set pin_plan [list \
+    in_*   west  {*}$::env(PINS_IN) \
+    coef_* east  {*}$::env(PINS_COEF) \
+    hdr_*  east  {*}$::env(PINS_HDR) \
+    VDD    top   0 0 \
+    VSS    top   0 0 \
+    *      south {*}$::env(PINS_SOUTH) \
+]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     foreach {pattern edge from to} $pin_plan {

@@ -16,15 +16,35 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
 # macros by master and instance path
-set macro_plan {
-    RM_IHPSG13_2P_512x32_c2_bm_bist u_fifo.*            0.00 1704.25 R0
-    RM_IHPSG13_1P_512x64_c2_bm_bist u_fetch.u_bank1.*   0.00    0.00 MX
-    RM_IHPSG13_1P_512x64_c2_bm_bist u_fetch.u_bank0.*   0.00  268.38 R0
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_lsu.u_count.*     0.00  479.72 MX
-    RM_IHPSG13_1P_256x32_c2_bm_bist u_lsu.u_param.*  1063.68    0.00 MX
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_coef_asm.g_bank?0?.*  695.52  884.52 MX
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_coef_asm.g_bank?1?.*  695.52 1081.08 R0
+# The west column (program banks, nonzero counts) and the FIFO sit flush
+# with the west edge, the parameter memory and the coefficient banks flush
+# with the east edge, so the window between the columns is as wide as the
+# outline allows.
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
 }
+proc grid_um {value} { return [expr {round($value * 200.0) / 200.0}] }
+set die_w $::env(DIE_WIDTH)
+set die_h $::env(DIE_HEIGHT)
+lassign $::env(KEEPOUT) kx1 ky1 kx2 ky2
+lassign [master_size RM_IHPSG13_2P_512x32_c2_bm_bist] fifo_w fifo_h
+lassign [master_size RM_IHPSG13_1P_512x64_c2_bm_bist] program_w program_h
+lassign [master_size RM_IHPSG13_1P_256x64_c2_bm_bist] wide_w wide_h
+lassign [master_size RM_IHPSG13_1P_256x32_c2_bm_bist] param_w param_h
+set bank0_y [expr {$program_h + $::env(FETCH_CHANNEL)}]
+set count_y [expr {$bank0_y + $program_h + 2 * $::env(MACRO_HALO)}]
+set coef1_y [expr {$ky1 - $::env(KEEPOUT_GAP) - $wide_h}]
+set coef0_y [expr {$coef1_y - $::env(COEF_CHANNEL) - $wide_h}]
+set macro_plan [list \
+    RM_IHPSG13_2P_512x32_c2_bm_bist u_fifo.*               0 [grid_um [expr {$die_h - $fifo_h}]] R0 \
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_fetch.u_bank1.*      0 0 MX \
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_fetch.u_bank0.*      0 [grid_um $bank0_y] R0 \
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_lsu.u_count.*        0 [grid_um $count_y] MX \
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_lsu.u_param.*        [grid_um [expr {$die_w - $param_w}]] 0 MX \
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_coef_asm.g_bank?0?.* [grid_um [expr {$die_w - $wide_w}]] [grid_um $coef0_y] MX \
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_coef_asm.g_bank?1?.* [grid_um [expr {$die_w - $wide_w}]] [grid_um $coef1_y] R0 \
+]
 set placed {}
 foreach {master pattern x y orient} $macro_plan {
     set found {}
@@ -99,10 +119,10 @@ foreach bterm [$block getBTerms] {
         default { lappend south_pins $name }
     }
 }
-set_io_pin_constraint -pin_names $in_pins -region left:1480-1690
-set_io_pin_constraint -pin_names $coef_pins -region right:1006-1078
-set_io_pin_constraint -pin_names $hdr_pins -region right:600-880
-set_io_pin_constraint -pin_names $south_pins -region bottom:790-1057
+set_io_pin_constraint -pin_names $in_pins -region left:[join $::env(PINS_IN) -]
+set_io_pin_constraint -pin_names $coef_pins -region right:[join $::env(PINS_COEF) -]
+set_io_pin_constraint -pin_names $hdr_pins -region right:[join $::env(PINS_HDR) -]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[join $::env(PINS_SOUTH) -]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance $::env(PIN_MIN_DISTANCE) -min_distance_in_tracks
 
 # every macro legal

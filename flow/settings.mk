@@ -24,10 +24,20 @@ export SYNTH_SDC := $(FUNC_SDC)
 export SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1
 
 # floorplan
-export DIE_WIDTH := 1480.32
-export DIE_HEIGHT := 1924.02
-export KEEPOUT := 888.00 1202.04 1480.32 1924.02
+# The outline is fixed at RTL freeze: height 1.3 times width, the placed,
+# scan-inserted netlist at 53% of the core less the keep-out, and the
+# keep-out at 15% of the outline (derivation in the specification).
+export DIE_WIDTH := 1522.56
+export DIE_HEIGHT := 1980.72
+export KEEPOUT := 913.44 1239.84 1522.56 1980.72
 export MACRO_HALO := 10
+export FETCH_CHANNEL := 77.04
+export COEF_CHANNEL := 77.78
+export KEEPOUT_GAP := 2.0
+export PINS_IN := 1530 1740
+export PINS_COEF := 1045 1115
+export PINS_HDR := 600 880
+export PINS_SOUTH := 790 1100
 export SIGNAL_LAYERS := Metal2-Metal5
 export TRACK_X_PITCH := 0.48
 export TRACK_Y_PITCH := 0.42
@@ -35,7 +45,7 @@ export PIN_MIN_DISTANCE := 2
 
 # floorplan check
 export PASSAGE_MIN := 70
-export UTIL_RANGE := 40 70
+export UTIL_RANGE := 51 55
 
 # power grid
 export RAIL_WIDTH := 0.44

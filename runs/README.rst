@@ -2,9 +2,10 @@ Layout runs
 ===========
 
 Each run that decided something has a record of its own. The figures are
-taken at the slow corner in mode ``func``, with 5% derates, 0.25 ns of setup
-uncertainty and ideal clocks, since no clock tree is built yet. Hold is
-given at the slow and the fast corner.
+taken at the slow corner in mode ``func``, with 5% derates and 0.25 ns of setup
+uncertainty: with ideal clocks where the run ended before the clock tree, and
+after extraction where it was routed. Hold is given at the slow and the fast
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +58,78 @@ given at the slow and the fast corner.
      - 126 (adjusted capacity)
      - not run
      - 617,629
+   * - `06 <06_register_file_depth.rst>`_
+     - synthesis at six depths
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - see record
+   * - `07 <07_fetch_channel.rst>`_
+     - global route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 197 edges
+     - not run
+     - not recorded
+   * - `08 <08_crossing_blockage.rst>`_
+     - global route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 254 edges
+     - not run
+     - not recorded
+   * - `09 <09_spread_placement.rst>`_
+     - global route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 793 edges
+     - not run
+     - not recorded
+   * - `10 <10_plan_macros.rst>`_
+     - global route, stopped
+     - -0.06 (placed)
+     - -0.06 (placed)
+     - not recorded
+     - 25 edges
+     - not run
+     - not recorded
+   * - `11 <11_corner_blockage.rst>`_
+     - global route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 48 edges (run 12: 13)
+     - not run
+     - not recorded
+   * - `13 <13_window_strap.rst>`_
+     - global route, stopped
+     - 0.00 (placed)
+     - 0.00 (placed)
+     - -0.55 / not recorded (placed)
+     - 3 edges
+     - not run
+     - not recorded
+   * - `14 <14_first_route.rst>`_
+     - detailed route
+     - +0.805
+     - 0
+     - +0.198 / +0.059
+     - 0
+     - 0
+     - 593,937
+   * - `15 <15_frozen_outline.rst>`_
+     - detailed route, GDS
+     - +0.759
+     - 0
+     - +0.188 / +0.061
+     - 0
+     - 0
+     - 591,373
 
 A picture of the placed layout of run 03 is written by ``make image`` to
 ``build/jambolan_vld_placed.png``.
