@@ -30,69 +30,69 @@ from a second reading of the plan.
      - serious
      - sync code, type and length in every header; resynchronisation after
        reset (see S4)
-     - bench run ``test=resets``
+     - bench run ``test=resync``
    * - R3
      - squashed fetches consumed loop iterations
      - serious
      - speculative and committed loop state; every squash restores
        fetch's copy
-     - bench run ``test=program``; core model self-test
+     - bench run ``test=program`` (loop cases); core model self-test
    * - R4
      - a slice's last symbols waited for the next packet
      - serious
      - bit-exact packet lengths, an end mark, bits past the end read as
        zero with the error flag, ``mrbsp``
-     - bench run ``test=slice_end``
+     - bench runs ``test=errors`` and ``test=traffic`` (short tail case)
    * - R5
      - a status reply took the last header-queue entry already promised to
        a bundle past D
      - serious
      - the parser claims through the same count that D reads, and only
        while two entries are free
-     - bench run ``test=backpressure``
+     - bench run ``test=stall``
    * - R6
      - a write to an out-of-range register reached later bundles through
        the bypass
      - minor
      - decode clears the write enable before the hazard and bypass
        compares
-     - bench run ``test=program``
+     - bench run ``test=program`` (register case)
    * - R7
      - the window hold counted neither the merging word nor E's bits
      - serious
      - same-cycle merge and a registered lower bound of the next cycle's
        bits
-     - bench run ``test=program`` (latency), workload run
+     - bench run ``test=program`` (latency and window cases); ``test=workload``
    * - R8
      - configuration and status packets overtook the bitstream ahead of
        them
      - serious
      - they take effect only while the core is halted or in ``sync``
-     - bench run ``test=packets``
+     - bench run ``test=traffic``
    * - R9
      - the first floorplan left one 104 um corridor for the core
      - serious
      - the pocket beside the keep-out holds only the FIFO; the program
        banks sit in the south-west corner
-     - floorplan global route with only macros and pins; floorplan check
+     - ``make floorplan-route`` (0 overflow with macros and pins alone); ``make check-floorplan``
    * - R10
      - SRAM address margin and input hold were misstated
      - minor
      - budgets restated in the specification's "Memory timing budgets"
-     - placed timing on the program banks' ``A_ADDR`` and ``A_MEN``
+     - placed timing on the program banks' ``A_ADDR`` and ``A_MEN`` (layout run 03)
    * - R11
      - revision B's hold uncertainty would take half of its 4% of
        instances for SRAM inputs
      - minor
      - revision A repairs SRAM input hold to 60 ps
-     - hold check at 60 ps on the first routed database
+     - ``make checks``: SRAM input hold at 60 ps, 0 of 536 inputs short (layout runs 04 and 15)
    * - S1
      - idr_pic_id of 65,535 and long HRD fields need Exp-Golomb codes of
        33 to 63 bits, which ``ue`` cannot take
      - serious
      - ``clz`` and ``getbr`` read long codes in two steps; the program
        uses them for such fields
-     - bench run ``test=corner``
+     - bench run ``test=traffic`` (corner case with idr_pic_id 65,535)
    * - S2
      - a status request between two packets of one slice deadlocked the
        parser and the core
@@ -100,25 +100,25 @@ from a second reading of the plan.
      - a status request inside an unfinished slice is answered at once; a
        configuration packet before the end mark ends the slice with the
        error flag
-     - bench run ``test=packets``
+     - bench runs ``test=traffic`` (status inside a split slice) and ``test=errors``
    * - S3
      - ``sync`` waiting in D could be squashed after the parser had acted,
        and the bundle behind it was already fetched
      - serious
      - ``sync`` resolves in E, squashes the younger bundles and refetches
        after the parser is done
-     - bench run ``test=packets``
+     - bench run ``test=traffic`` (configuration behind a slice)
    * - S4
      - after a reset a payload word could be taken for a header, and a
        program packet could then overwrite the program memory
      - serious
      - payloads are at most 255 words and the parser resumes only after a
        run of 256 idle words, which the source sends after every reset
-     - bench run ``test=resets``
+     - bench run ``test=resync``
    * - S5
      - an asynchronous reset during a fetch could disturb the program
        memory, which the plan said was kept
      - serious
      - the program memory and both tables are undefined after any reset
        and are reloaded before ``START``
-     - bench run ``test=resets``
+     - bench runs ``test=resets`` (reload after every reset)
