@@ -42,7 +42,7 @@ $(BACKEND)/stamps/$(1).hash: FORCE | $(4)
 endef
 
 $(eval $(call stamp,cts,$(PLACED_ODB) flow/cts.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS),$(PNR_DONT_USE) $(DPL_MAX_DISPLACEMENT),$(PLACED_ODB)))
-$(eval $(call stamp,route,$(CTS_ODB) flow/route.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST),$(CTS_ODB)))
+$(eval $(call stamp,route,$(CTS_ODB) flow/route.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(ROUTE_CAP_MARGIN) $(ROUTE_SLEW_MARGIN) $(DPL_MAX_DISPLACEMENT),$(CTS_ODB)))
 $(eval $(call stamp,gds,$(ROUTED_DEF) flow/gds_merge.py flow/picture.tcl $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(ROUTED_ODB)))
 $(eval $(call stamp,views,$(ROUTED_ODB) flow/views.tcl flow/extract.tcl flow/spef_corner.py $(FUNC_SDC) $(LIBS) $(TYP_LIB) $(MACRO_TYP_LIBS) $(RCX_RULES),$(DESIGN),$(ROUTED_ODB) $(FINAL_GDS)))
 
@@ -111,3 +111,9 @@ checks: $(VIEWS)/$(DESIGN).lef
 readme-picture: $(ROUTED_DEF)
 	PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=doc/jambolan_vld_layout.png PICTURE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
 	    XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) $(PICTURE_TOOL) -threads 4 -exit flow/picture.tcl > $(BACKEND)/readme_picture.log 2>&1
+
+# IR-drop feed points where the chip's TopMetal2 straps cross the supply pins
+# (generated, committed as signoff/power_sources.toml and compared by sign-off)
+power-sources: $(BACKEND)/power_sources.toml
+$(BACKEND)/power_sources.toml: $(ROUTED_DEF) flow/power_sources.py
+	python3 flow/power_sources.py $(ROUTED_DEF) $@

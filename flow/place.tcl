@@ -5,6 +5,45 @@ file mkdir $reports
 global_connect
 estimate_parasitics -placement
 
+# a buffer at every port
+# buffer_ports leaves out the inputs that the mode constraints hold constant,
+# but the test and reset ports switch in some mode, so they get one too.
+buffer_ports -inputs -outputs
+foreach name {test_mode scan_en rst_core_n rst_stream_n} {
+    set net [[$block findBTerm $name] getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name ${name}_port -net_name ${name}_port
+    }
+}
+
+# the scan outputs come from their test_mode gates, which buffer_ports
+# leaves alone since the gates hold them constant in func
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set index [string map {[ _ ] {}} [$bterm getName]]
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name ${index}_port -net_name ${index}_port
+        }
+    }
+}
+
+# Later timing repair moved loads of rst_core_n from its port buffer back
+# onto the port net, so the nets between the ports and their buffers are
+# held from here on.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net isSpecial] || [$bterm getName] in {clk_core clk_stream}} continue
+    $net setDoNotTouch 1
+}
+
 # repair
 repair_design -case_ports
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)

@@ -29,6 +29,21 @@ if {$overflow > 0} {
     exit 1
 }
 estimate_parasitics -global_routing
+
+# electrical repair on the global-route wires
+# The placement estimate left a program bank's read-data net over the SRAM
+# output's 64 fF limit once routed, so the limits are repaired again here,
+# with a margin for what detailed routing adds.
+global_route -start_incremental
+repair_design -cap_margin $::env(ROUTE_CAP_MARGIN) -slew_margin $::env(ROUTE_SLEW_MARGIN)
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+set overflow [congested_edges $reports/congestion.rpt]
+if {$overflow > 0} {
+    puts "global routing after repair left $overflow congested gcell edges, see $reports/congestion.rpt"
+    exit 1
+}
+estimate_parasitics -global_routing
 report_timing_summary $reports/timing_global_route.rpt
 
 # antennas

@@ -74,3 +74,7 @@ export SCAN_CHAINS := 8
 # placement repair
 export ROUTE_ADJUST := Metal2 0.4 Metal3 0.1 Metal4 0.15 Metal5 0.05
 export DPL_MAX_DISPLACEMENT := 100
+
+# routing
+export ROUTE_CAP_MARGIN := 15
+export ROUTE_SLEW_MARGIN := 10

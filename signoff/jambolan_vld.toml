@@ -1,10 +1,14 @@
-include = "signoff/jambolan_vld.limits.toml"
+include = ["signoff/jambolan_vld.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/jambolan_vld.v"
 def = "build/backend/route/jambolan_vld.def"
 gds = "build/backend/gds/jambolan_vld.gds"
+
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/backend/power_sources.toml"
 
 [[mode]]
 name = "func"
