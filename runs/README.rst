@@ -130,6 +130,24 @@ corner.
      - 0
      - 0
      - 591,373
+   * - `16 <16_first_signoff.rst>`_
+     - sign-off of run 15, then runs 17 to 19
+     - +0.688 (sign-off)
+     - 0
+     - +0.046 (sign-off, shift fast)
+     - 0
+     - 0
+     - 591,373
+   * - `20 <20_signoff_pass.rst>`_
+     - sign-off of run 19: SIGNOFF PASS
+     - +0.517
+     - 0
+     - +0.086 / +0.236 (func), +0.077 (shift fast)
+     - 0
+     - 0
+     - 592,534
 
-A picture of the placed layout of run 03 is written by ``make image`` to
-``build/jambolan_vld_placed.png``.
+A picture of the placed layout is written by ``make image`` to
+``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
+to ``build/backend/gds/jambolan_vld.png``. ``runs/signoff.csv`` holds the
+figures of the last recorded sign-off run (run 20).
