@@ -138,7 +138,7 @@ module jambolan_vld #(
     logic [3:0]  bs_asm_pos;
     logic        bs_asm_raster;
 
-    // scan chains are stitched in the layout
+    // scan_out stays zero because the scan chains are stitched in the layout
     assign scan_out = 8'd0;
 
     // resets

@@ -1,9 +1,9 @@
 module jvld_bitstream (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,          // no SRAM here; kept for a uniform unit port list
+    input  logic        scan_en,          // no sram here, kept for a uniform port list
 
-    // packet parser (pk_word* must come from the parser's flip-flops)
+    // packet parser, pk_word* straight from its flip-flops
     input  logic [31:0] pk_word,
     input  logic [5:0]  pk_word_bits,     // 1 to 32
     input  logic        pk_word_end,
@@ -24,13 +24,13 @@ module jvld_bitstream (
     output logic        bs_error,
     input  logic        bs_error_clear,
 
-    // to jvld_coef_asm, all in M
-    output logic        bs_asm_clear,     // ctok: clear the 4x4 buffer and the level store
-    output logic        bs_asm_push,      // lvl: push bs_asm_level
+    // coefficient assembler, m stage
+    output logic        bs_asm_clear,     // from ctok, clears the 4x4 buffer and the level store
+    output logic        bs_asm_push,      // from lvl
     output logic [15:0] bs_asm_level,
-    output logic        bs_asm_place,     // runb: take the next level, place it at bs_asm_pos
+    output logic        bs_asm_place,     // from runb, places the next level at bs_asm_pos
     output logic [3:0]  bs_asm_pos,       // scan position
-    output logic        bs_asm_raster     // chroma DC: position k is raster position k
+    output logic        bs_asm_raster     // chroma dc, scan position k is raster position k
 );
 
     localparam logic [3:0] OP_UE    = 4'h0;
@@ -44,8 +44,8 @@ module jvld_bitstream (
     localparam logic [3:0] OP_TZERO = 4'h8;
     localparam logic [3:0] OP_RUNB  = 4'h9;
 
-    // Longest code of a bitstream instruction ("Bitstream instructions" table);
-    // getb widths above 32 read 32 bits.
+    // longest code per instruction
+    // a getb wider than 32 bits reads 32 bits, and e flags it as an error.
     function automatic logic [5:0] longest_code(input logic [3:0] op, input logic [5:0] n);
         case (op)
             OP_UE, OP_SE, OP_GETBR, OP_CLZ, OP_MRBSP: longest_code = 6'd32;
@@ -62,13 +62,13 @@ module jvld_bitstream (
         is_bs_op = (op <= OP_RUNB);
     endfunction
 
-    // ---- Table decoders (H.264 tables 9-5, 9-7, 9-8, 9-9a, 9-10) ----
-    // w: window bits 63:48; oh[z]: exactly z leading zeros then a one;
-    // zp[n]: the top n bits are zero.  Each returns {ok, length, value}.
-    // Every decoder takes the same arguments and reads only some of their bits.
+    // table decoders, h.264 tables 9-5 to 9-10
+    // w is window bits 63:48 and each decoder returns {ok, length, value}.
+    // unused-signal lint is off here because every decoder takes the same
+    // arguments and reads only some of their bits.
     /* verilator lint_off UNUSEDSIGNAL */
 
-    // coeff_token, 0 <= nC < 2: {ok, length, TotalCoeff, TrailingOnes}
+    // coeff_token, 0 <= nC < 2, value {TotalCoeff, TrailingOnes}
     function automatic logic [12:0] ct_nc0(input logic [15:0] w, input logic [16:0] oh);
         logic [12:0] r;
         logic [12:0] v;
@@ -382,7 +382,7 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // coeff_token, nC = -1 (chroma DC)
+    // coeff_token, chroma dc
     function automatic logic [12:0] ct_cdc(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [12:0] r;
         logic [12:0] v;
@@ -416,7 +416,7 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, 4x4 block, TotalCoeff = 1: {ok, length, total_zeros}
+    // total_zeros, 4x4 blocks
     function automatic logic [8:0] tz_1(input logic [15:0] w, input logic [16:0] oh);
         logic [8:0] r;
         logic [8:0] v;
@@ -461,7 +461,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, 4x4 block, TotalCoeff = 2: {ok, length, total_zeros}
     function automatic logic [8:0] tz_2(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         logic [8:0] v;
@@ -500,7 +499,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, 4x4 block, TotalCoeff = 3: {ok, length, total_zeros}
     function automatic logic [8:0] tz_3(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         logic [8:0] v;
@@ -535,7 +533,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, 4x4 block, TotalCoeff = 4: {ok, length, total_zeros}
     function automatic logic [8:0] tz_4(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         logic [8:0] v;
@@ -569,7 +566,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, 4x4 block, TotalCoeff = 5: {ok, length, total_zeros}
     function automatic logic [8:0] tz_5(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         logic [8:0] v;
@@ -599,7 +595,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, 4x4 block, TotalCoeff = 6: {ok, length, total_zeros}
     function automatic logic [8:0] tz_6(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         logic [8:0] v;
@@ -624,7 +619,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, 4x4 block, TotalCoeff = 7: {ok, length, total_zeros}
     function automatic logic [8:0] tz_7(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         logic [8:0] v;
@@ -649,7 +643,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, 4x4 block, TotalCoeff = 8: {ok, length, total_zeros}
     function automatic logic [8:0] tz_8(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         logic [8:0] v;
@@ -672,7 +665,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, 4x4 block, TotalCoeff = 9: {ok, length, total_zeros}
     function automatic logic [8:0] tz_9(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         logic [8:0] v;
@@ -691,7 +683,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, 4x4 block, TotalCoeff = 10: {ok, length, total_zeros}
     function automatic logic [8:0] tz_10(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         logic [8:0] v;
@@ -709,7 +700,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, 4x4 block, TotalCoeff = 11: {ok, length, total_zeros}
     function automatic logic [8:0] tz_11(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         logic [8:0] v;
@@ -726,7 +716,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, 4x4 block, TotalCoeff = 12: {ok, length, total_zeros}
     function automatic logic [8:0] tz_12(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         r = '0;
@@ -738,7 +727,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, 4x4 block, TotalCoeff = 13: {ok, length, total_zeros}
     function automatic logic [8:0] tz_13(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         r = '0;
@@ -749,7 +737,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, 4x4 block, TotalCoeff = 14: {ok, length, total_zeros}
     function automatic logic [8:0] tz_14(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         r = '0;
@@ -759,7 +746,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, 4x4 block, TotalCoeff = 15: {ok, length, total_zeros}
     function automatic logic [8:0] tz_15(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         r = '0;
@@ -768,7 +754,7 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, chroma DC, TotalCoeff = 1
+    // total_zeros, chroma dc
     function automatic logic [8:0] tzc_1(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         r = '0;
@@ -779,7 +765,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, chroma DC, TotalCoeff = 2
     function automatic logic [8:0] tzc_2(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         r = '0;
@@ -789,7 +774,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // total_zeros, chroma DC, TotalCoeff = 3
     function automatic logic [8:0] tzc_3(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         r = '0;
@@ -798,7 +782,7 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // run_before, zerosLeft = 1: {ok, length, run_before}
+    // run_before, by zerosLeft
     function automatic logic [8:0] rb_1(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         r = '0;
@@ -807,7 +791,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // run_before, zerosLeft = 2: {ok, length, run_before}
     function automatic logic [8:0] rb_2(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         r = '0;
@@ -817,7 +800,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // run_before, zerosLeft = 3: {ok, length, run_before}
     function automatic logic [8:0] rb_3(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         logic [8:0] v;
@@ -832,7 +814,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // run_before, zerosLeft = 4: {ok, length, run_before}
     function automatic logic [8:0] rb_4(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         logic [8:0] v;
@@ -848,7 +829,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // run_before, zerosLeft = 5: {ok, length, run_before}
     function automatic logic [8:0] rb_5(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         logic [8:0] v;
@@ -868,7 +848,6 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // run_before, zerosLeft = 6: {ok, length, run_before}
     function automatic logic [8:0] rb_6(input logic [15:0] w, input logic [16:0] oh, input logic [16:0] zp);
         logic [8:0] r;
         logic [8:0] v;
@@ -890,7 +869,7 @@ module jvld_bitstream (
         return r;
     endfunction
 
-    // run_before, zerosLeft > 6: {ok, length, run_before}
+    // run_before, zerosLeft > 6
     function automatic logic [8:0] rb_7(input logic [15:0] w, input logic [16:0] oh);
         logic [8:0] r;
         logic [8:0] v;
@@ -919,9 +898,8 @@ module jvld_bitstream (
         return r;
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
-    // =====================================================================
-    // State
-    // =====================================================================
+
+    // window and waiting word
     logic [63:0] win_q;
     logic [6:0]  cnt_q;
     logic [31:0] wt_word_q;
@@ -936,17 +914,17 @@ module jvld_bitstream (
     logic [4:0]  tc_q;        // TotalCoeff
     logic [1:0]  t1_q;        // TrailingOnes
     logic [4:0]  maxn_q;      // maxNumCoeff: 4, 15 or 16
-    logic        first_q;     // first scan position (1 for AC blocks)
-    logic        cdc_q;       // chroma DC block
+    logic        first_q;     // first scan position, 1 for ac blocks
+    logic        cdc_q;       // chroma dc block
     logic [2:0]  sl_q;        // suffixLength
     logic [4:0]  li_q;        // levels decoded
     logic [4:0]  ri_q;        // runb done
     logic [3:0]  zl_q;        // zerosLeft
     logic [3:0]  pos_q;       // scan position of the next level to place
 
-    // E/M
+    // e/m state
     logic [3:0]  m_op_q;
-    logic [31:0] m_top_q;     // window bits 63:32 as E saw them
+    logic [31:0] m_top_q;     // window bits 63:32 as e saw them
     logic [5:0]  m_len_q;     // symbol length
     logic [5:0]  m_lz_q;      // clz result
     logic        m_bad_q;     // ue/se code longer than 31 bits
@@ -964,12 +942,10 @@ module jvld_bitstream (
     logic [3:0]  m_pos_q;
     logic        m_raster_q;
 
-    // =====================================================================
-    // E: leading zeros of the window's top 32 bits
-    // =====================================================================
-    // zp[n]: bits 63 down to 64-n are all zero (zp[0] = 1), parallel prefix AND.
+    // leading zeros in e
+    // zp[n]: bits 63 down to 64-n are all zero, zp[0] = 1, built as a prefix and-tree
     logic [32:0] zp;
-    // oh[z]: exactly z leading zeros, then a one (the decoders need z <= 16).
+    // oh[z]: exactly z leading zeros then a one, and the decoders need only z <= 16
     logic [16:0] oh;
     logic [5:0]  lz;          // 0..32
 
@@ -991,7 +967,7 @@ module jvld_bitstream (
         assign oh[z] = zp[z] & win_q[63 - z];
     end
 
-    // thermometer (zp) to binary: lz = number of n in 1..32 with zp[n]
+    // zp thermometer to binary
     always_comb begin
         lz = '0;
         for (int b = 0; b < 6; b++) begin
@@ -1011,9 +987,7 @@ module jvld_bitstream (
     assign oh16 = oh;
     assign zp16 = zp[16:0];
 
-    // =====================================================================
-    // E: instruction decode
-    // =====================================================================
+    // instruction decode in e
     logic e_ue, e_se, e_getb, e_getbr, e_clz, e_ctok, e_lvl, e_tzero, e_runb;
     assign e_ue    = (e_bs_op == OP_UE);
     assign e_se    = (e_bs_op == OP_SE);
@@ -1025,17 +999,17 @@ module jvld_bitstream (
     assign e_tzero = (e_bs_op == OP_TZERO);
     assign e_runb  = (e_bs_op == OP_RUNB);
 
-    // ---- ue / se: up to 15 leading zeros --------------------------------
+    // ue and se, 15 leading zeros at most
     logic       eg_bad;
     logic [5:0] len_eg;
     assign eg_bad = zp[16];
     assign len_eg = eg_bad ? 6'd32 : {1'b0, lz[3:0], 1'b1};
 
-    // ---- clz: the zeros and the one after them ---------------------------
+    // clz, zeros and their one
     logic [5:0] len_clz;
     assign len_clz = zp[32] ? 6'd32 : (lz + 6'd1);
 
-    // ---- getb / getbr -----------------------------------------------------
+    // getb and getbr
     logic [5:0] n_get;
     logic       get_bad;
     logic [5:0] len_get;
@@ -1043,12 +1017,12 @@ module jvld_bitstream (
     assign get_bad = (n_get > 6'd32);
     assign len_get = get_bad ? 6'd32 : n_get;
 
-    // ---- mrbsp: 1 unless the end lies within the next 32 bits and only the
-    //      stop bit is left (any one after the current bit means more data) -
+    // mrbsp gives 0 only when the end lies within the next 32 bits and no one
+    // follows the current bit, which is then the stop bit.
     logic more;
     assign more = ~(endwin_q & (cnt_q <= 7'd32)) | (|win_q[62:32]);
 
-    // ---- ctok -------------------------------------------------------------
+    // ctok table select
     logic [2:0]  cat;
     logic        nc_m1, nc_neg, nc_ge8, nc_ge4, nc_ge2;
     logic        cls_cdc, cls_flc, cls_4, cls_2, cls_0;
@@ -1084,8 +1058,8 @@ module jvld_bitstream (
     assign ct_r2 = ct_nc2(w16, oh16);
     assign ct_r4 = ct_nc4(w16, oh16);
     assign ct_rc = ct_cdc(w16, oh16, zp16);
-    // nC >= 8: six-bit fixed code, TotalCoeff-1 then TrailingOnes; 000011 is
-    // TotalCoeff 0; 000010 and 000111 are not in the table.
+    // for nC >= 8 the code is six fixed bits, TotalCoeff-1 then TrailingOnes, except
+    // that 000011 means no coefficients and 000010 and 000111 are invalid.
     always_comb begin
         logic [5:0] c;
         c = win_q[63:58];
@@ -1102,7 +1076,7 @@ module jvld_bitstream (
     assign ct_t1   = ct_good ? ct_sel[1:0] : 2'd0;
     assign len_ct  = ct_good ? {1'b0, ct_sel[11:7]} : 6'd16;
 
-    // ---- lvl: trailing-one sign, or level_prefix and level_suffix -----------
+    // lvl length and prefix
     logic       lv_extra, lv_t1, lv_pbad, lv_plus2, lv_big, lv_sufhi;
     logic [3:0] lv_p;
     logic [3:0] lv_size;
@@ -1126,11 +1100,10 @@ module jvld_bitstream (
     assign lv_len_code = {2'b0, lv_p} + 6'd1 + {2'b0, lv_size};
     assign len_lvl = lv_extra ? 6'd0 : lv_t1 ? 6'd1 : lv_pbad ? 6'd16 : lv_len_code;
 
-    // suffixLength update (9.2.2.1) from the prefix alone: with levelCode lc,
-    // |level| > 3 << (sL'-1) iff lc >= 3 << sL' (sL' = max(sL, 1)).  For
-    // sL = 0: lc = prefix (+2), or at least 14; for sL > 0: lc = prefix << sL
-    // + suffix (+2), which reaches 3 << sL iff prefix >= 3, or prefix = 2 with
-    // the +2 and suffix >= (1 << sL) - 2 (its top sL-1 bits all ones).
+    // suffixLength (9.2.2.1) is updated without forming levelCode lc: with
+    // sL' = max(sL, 1), |level| > 3 << (sL'-1) iff lc >= 3 << sL', which for sL = 0
+    // means prefix (+2) >= 6, and for sL > 0 means prefix >= 3, or prefix 2 with
+    // the +2 and the top sL-1 suffix bits all ones.
     always_comb begin
         case (sl_q)
             3'd2:    lv_sufhi = win_q[60];
@@ -1150,7 +1123,7 @@ module jvld_bitstream (
     assign lv_sl1     = (sl_q == 3'd0) ? 3'd1 : sl_q;
     assign lv_sl_next = (lv_big && lv_sl1 < 3'd6) ? lv_sl1 + 3'd1 : lv_sl1;
 
-    // ---- tzero ------------------------------------------------------------
+    // tzero table select
     logic [8:0] tz_r4, tz_rc, tz_sel;
     logic       tz_noread, tz_ok, tz_over;
     logic [4:0] tz_lim;
@@ -1191,7 +1164,7 @@ module jvld_bitstream (
     assign tz_val    = (tz_noread | ~tz_ok) ? 4'd0 : tz_over ? tz_lim[3:0] : tz_sel[3:0];
     assign len_tz    = tz_noread ? 6'd0 : tz_ok ? {2'b0, tz_sel[7:4]} : (cdc_q ? 6'd3 : 6'd9);
 
-    // ---- runb ---------------------------------------------------------------
+    // runb table select
     logic [8:0] rb_sel;
     logic       rb_extra, rb_last, rb_read, rb_ok, rb_over;
     logic [3:0] rb_run;
@@ -1216,16 +1189,14 @@ module jvld_bitstream (
     assign rb_run   = (~rb_read | ~rb_ok) ? 4'd0 : rb_over ? zl_q : rb_sel[3:0];
     assign len_rb   = ~rb_read ? 6'd0 : rb_ok ? {2'b0, rb_sel[7:4]} : 6'd11;
 
-    // =====================================================================
-    // E: symbol length, window shift and merge (the one-cycle loop)
-    // =====================================================================
+    // one-cycle shift and merge loop
     logic [5:0] e_len;
     assign e_len = ({6{e_ue | e_se}} & len_eg)  | ({6{e_getb | e_getbr}} & len_get) |
                    ({6{e_clz}}       & len_clz) | ({6{e_ctok}}           & len_ct)  |
                    ({6{e_lvl}}       & len_lvl) | ({6{e_tzero}}          & len_tz)  |
                    ({6{e_runb}}      & len_rb);
 
-    // the word that may merge this cycle: the waiting one, else the parser's
+    // word that may merge
     logic        pk_take;
     logic [31:0] pk_masked;
     logic        src_valid;
@@ -1242,17 +1213,17 @@ module jvld_bitstream (
     assign src_bits  = wt_valid_q ? wt_bits_q : pk_word_bits;
     assign src_end   = wt_valid_q ? (wt_end_q | end_pulse) : (pk_word_end | end_pulse);
 
-    // the word placed after the valid bits, computed from registers only; the
-    // shift by e_len below puts it after the bits left
+    // the word is placed after the valid bits from registers only, so that just
+    // the shift by e_len below waits on e's symbol.
     logic [95:0] src_at_cnt;
     assign src_at_cnt = {src_word, 64'b0} >> cnt_q;
 
-    // the count with the word added, from registers only (at most 96)
+    // count with the word, at most 96
     logic [6:0] cnt_src;
     assign cnt_src = cnt_q + {1'b0, src_bits};
 
-    logic signed [7:0] left;       // bits left after E's symbol
-    logic              under;      // the symbol ran past the valid bits (past the end)
+    logic signed [7:0] left;       // bits left after e's symbol
+    logic              under;      // the symbol ran past the end
     logic              fits;       // 0 <= left <= 32
     logic              merge;
     logic [6:0]        left_c;
@@ -1271,22 +1242,22 @@ module jvld_bitstream (
     assign win_d = win_sh | (merge ? src_top : 64'b0);
     assign cnt_d = merge ? (cnt_src - {1'b0, e_len}) : left_c;
 
-    // D-stage hold ---------------------------------------------------------
+    // d stage hold
     logic [5:0] d_need;
     logic       d_is_bs;
     logic       wt_ok;
     logic       pk_ok;
     assign d_need  = longest_code(d_bs_op, d_bs_n);
     assign d_is_bs = is_bs_op(d_bs_op);
-    // a full (or last) word waiting: it merges or the window keeps > 32 bits
+    // a full or last word waiting lets d go, since it merges or the window
+    // keeps more than 32 bits.
     assign wt_ok   = wt_valid_q & ((wt_bits_q == 6'd32) | wt_end_q);
     assign pk_ok   = pk_take & ((pk_word_bits == 6'd32) | pk_word_end);
     assign bs_d_ok = ~d_is_bs | endwin_q | wt_ok | pk_ok | ({1'b0, lb_q} >= {2'b0, d_need});
 
-    // lower bound of the valid bits in the cycle after next: the count after
-    // this cycle less the longest code of the instruction leaving D now
-    // The two sums without E's symbol are formed first, so the symbol length
-    // meets a single subtraction as it does for cnt_d.
+    // lower bound two cycles ahead
+    // the two sums without e's symbol are formed first, so that e_len meets a
+    // single subtraction as it does for cnt_d.
     logic [5:0]        lb_take;
     logic signed [7:0] lb_kept;
     logic signed [7:0] lb_merged;
@@ -1307,7 +1278,7 @@ module jvld_bitstream (
             lb_next = lb_kept_left[7] ? 7'd0 : lb_kept_left[6:0];
     end
 
-    // errors found in E ------------------------------------------------------
+    // errors found in e
     logic e_err;
     assign e_err = ((e_ue | e_se) & eg_bad) |
                    ((e_getb | e_getbr) & get_bad) |
@@ -1318,9 +1289,7 @@ module jvld_bitstream (
                    (e_runb & (rb_extra | (rb_read & ~rb_ok) | rb_over)) |
                    under;
 
-    // =====================================================================
-    // Registers
-    // =====================================================================
+    // window registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             win_q      <= '0;
@@ -1362,7 +1331,7 @@ module jvld_bitstream (
         end
     end
 
-    // residual block state, updated in E
+    // residual block state
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tc_q    <= '0;
@@ -1405,7 +1374,7 @@ module jvld_bitstream (
         end
     end
 
-    // E/M
+    // e/m registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             m_op_q     <= 4'hF;
@@ -1448,10 +1417,8 @@ module jvld_bitstream (
         end
     end
 
-    // =====================================================================
-    // M: values
-    // =====================================================================
-    // top m_len_q bits of the window, right-aligned (0 for a length of 0)
+    // values in m
+    // top m_len_q window bits, right-aligned, and 0 for a length of 0
     logic [31:0] m_raw;
     logic [31:0] m_half;
     assign m_raw  = 32'(({32'b0, m_top_q} << m_len_q) >> 32);
@@ -1459,9 +1426,8 @@ module jvld_bitstream (
 
     always_comb begin
         case (m_op_q)
-            // codeNum = top bits - 1
             OP_UE:    m_bs_value = m_bad_q ? 32'hFFFF_FFFF : m_raw - 32'd1;
-            // codeNum + 1 = top bits: even -> +half, odd -> -half
+            // the top bits are codeNum + 1, so even gives +half and odd -half
             OP_SE:    m_bs_value = m_bad_q ? 32'hFFFF_FFFF : m_raw[0] ? (~m_half + 32'd1) : m_half;
             OP_GETB,
             OP_GETBR: m_bs_value = m_raw;
@@ -1472,8 +1438,8 @@ module jvld_bitstream (
         endcase
     end
 
-    // level value (9.2.2.1); levelCode lc gives level = lc even ? lc/2 + 1
-    // : -(lc+1)/2 = ~(lc >> 1)
+    // level value (9.2.2.1)
+    // an odd levelCode lc gives -(lc+1)/2, which is ~(lc >> 1).
     logic [11:0] m_after;      // the 12 bits after the prefix and its one
     logic [11:0] m_suf;
     logic [3:0]  m_size;
@@ -1513,7 +1479,6 @@ module jvld_bitstream (
     assign bs_asm_raster = m_raster_q;
     assign bs_error      = err_q;
 
-    // scan_en has no SRAM to reach in this unit
     logic unused_ok;
     assign unused_ok = &{1'b0, scan_en};
 

@@ -3,7 +3,7 @@ module jvld_coef_asm (
     input  logic        rst_n,
     input  logic        scan_en,
 
-    // bitstream unit, M stage
+    // bitstream unit, m stage
     input  logic        bs_asm_clear,
     input  logic        bs_asm_push,
     input  logic [15:0] bs_asm_level,
@@ -12,9 +12,9 @@ module jvld_coef_asm (
     input  logic        bs_asm_raster,
 
     // core
-    input  logic [1:0]  d_asm_op,         // 1 bput, 2 cmb in D
+    input  logic [1:0]  d_asm_op,         // 1 bput, 2 cmb
     output logic        asm_d_ok,
-    input  logic [1:0]  m_asm_op,         // 1 bput, 2 cmb in M
+    input  logic [1:0]  m_asm_op,         // 1 bput, 2 cmb
     input  logic [4:0]  m_asm_tag,
     output logic        asm_illegal,      // one-cycle pulse: a 33rd block was dropped
 
@@ -29,7 +29,7 @@ module jvld_coef_asm (
     localparam logic [1:0] ASM_BPUT = 2'd1;
     localparam logic [1:0] ASM_CMB  = 2'd2;
 
-    // scan position k -> raster position (row * 4 + column)
+    // zigzag scan to raster, row * 4 + column
     function automatic logic [3:0] zigzag(input logic [3:0] k);
         case (k)
             4'd0:  zigzag = 4'd0;
@@ -55,9 +55,7 @@ module jvld_coef_asm (
     assign m_bput = (m_asm_op == ASM_BPUT);
     assign m_cmb  = (m_asm_op == ASM_CMB);
 
-    // =====================================================================
-    // Level store and 4x4 buffer
-    // =====================================================================
+    // level store and 4x4 buffer
     logic [15:0] lst_q [16];
     logic [3:0]  lst_wr_q;
     logic [3:0]  lst_rd_q;
@@ -75,7 +73,7 @@ module jvld_coef_asm (
                 buf_q[i] <= '0;
             end
         end else if (bs_asm_clear) begin
-            // a new block: empty buffer, empty store (a missing level places 0)
+            // a new block empties the buffer and the store, so a missing level places 0
             lst_wr_q <= '0;
             lst_rd_q <= '0;
             for (int i = 0; i < 16; i++) begin
@@ -94,16 +92,14 @@ module jvld_coef_asm (
         end
     end
 
-    // =====================================================================
-    // Banks: block counts, tags, write engine
-    // =====================================================================
+    // bank counts and tags
     logic        cur_q;               // bank that bput writes
     logic [5:0]  nblk_q [2];          // blocks put in each bank, 0..32
     logic [4:0]  tag_q [2][32];
     logic        oth_busy_q;          // bank ~cur_q is closed and not yet fully read
     logic [7:0]  oth_words_q;         // words in it, 4 to 128
 
-    // write engine: the buffer copied by bput, written one row a cycle
+    // write engine, row per cycle
     logic [63:0] cp_q [4];
     logic [2:0]  eng_left_q;          // rows left to write, 0..4
     logic [1:0]  eng_row_q;
@@ -117,18 +113,16 @@ module jvld_coef_asm (
     assign bput_full = m_bput & (nblk_q[cur_q] == 6'd32);
     assign bput_go   = m_bput & ~bput_full;
 
-    // ops that left D and are in E now (tracked here, since E is not an
-    // input: an op counted here that the core held or squashed in D only makes
-    // asm_d_ok wait one more cycle)
+    // ops now in e are tracked here, since e is not an input; an op that the
+    // core held or squashed in d only makes asm_d_ok wait one more cycle.
     logic [1:0]  e_asm_op_q;
     logic        e_bput, e_cmb;
     assign e_bput = (e_asm_op_q == ASM_BPUT);
     assign e_cmb  = (e_asm_op_q == ASM_CMB);
 
-    // bput: its copy in M must not overwrite one the engine still reads: the
-    // previous bput's copy is read up to four cycles after its M.
-    // cmb: the bank it switches to must be fully read, unless the bank it
-    // closes is empty (then it does nothing); no other cmb in flight.
+    // bput waits while the engine may still read the previous copy, up to four
+    // cycles after its m. cmb waits for any cmb in flight and for the other bank
+    // to be fully read, unless the bank it would close is empty.
     logic bput_ok, cmb_ok;
     assign bput_ok = ~e_bput & ~m_bput & (eng_left_q <= 3'd3);
     assign cmb_ok  = ~e_cmb & ~m_cmb &
@@ -141,7 +135,7 @@ module jvld_coef_asm (
         endcase
     end
 
-    // drain -----------------------------------------------------------------
+    // closed bank drain
     logic [6:0]  dr_ptr_q;            // next word of bank ~cur_q to read
     logic        dr_pend_wr;          // the engine still writes the closed bank
     logic [2:0]  held;                // words in the skid buffer and in flight
@@ -156,8 +150,8 @@ module jvld_coef_asm (
     logic        sk_last_q;
 
     assign dr_pend_wr = (eng_left_q != 3'd0) & (eng_bank_q == ~cur_q);
-    // words in the skid buffer and in flight never exceed two, so a word
-    // read now always finds a place, whatever coef_ready does
+    // reads stop at two words held, so a word read now always finds a place
+    // whatever coef_ready does.
     assign held  = {2'b0, coef_valid} + {2'b0, sk_valid_q} +
                    {2'b0, p1_valid_q} + {2'b0, p2_valid_q};
     assign rd_go = oth_busy_q & ~dr_pend_wr & (held < 3'd2);
@@ -185,7 +179,7 @@ module jvld_coef_asm (
             e_asm_op_q  <= asm_d_ok ? d_asm_op : 2'd0;
             asm_illegal <= bput_full;
 
-            // engine
+            // write engine
             if (eng_left_q != 3'd0) begin
                 eng_left_q <= eng_left_q - 3'd1;
                 eng_row_q  <= eng_row_q + 2'd1;
@@ -201,14 +195,14 @@ module jvld_coef_asm (
                 nblk_q[cur_q] <= nblk_q[cur_q] + 6'd1;
             end
 
-            // drain of the closed bank
+            // closed bank drain
             if (rd_go) begin
                 dr_ptr_q <= dr_ptr_q + 7'd1;
                 if ({1'b0, dr_ptr_q} == oth_words_q - 8'd1)
                     oth_busy_q <= 1'b0;
             end
 
-            // cmb: close the current bank (when it holds blocks) and switch
+            // cmb closes and switches
             if (m_cmb && !cur_empty) begin
                 cur_q       <= ~cur_q;
                 nblk_q[~cur_q] <= '0;
@@ -219,14 +213,12 @@ module jvld_coef_asm (
         end
     end
 
-    // =====================================================================
-    // SRAM banks
-    // =====================================================================
+    // sram banks
     logic        sr_en [2];
     logic        sr_we [2];
     logic [7:0]  sr_addr [2];
     logic [63:0] sr_rdata [2];
-    logic [63:0] cap_q [2];           // SRAM outputs, straight into flip-flops
+    logic [63:0] cap_q [2];           // sram outputs, straight into flip-flops
     logic        eng_wr;
 
     assign eng_wr = (eng_left_q != 3'd0);
@@ -258,9 +250,7 @@ module jvld_coef_asm (
         end
     end
 
-    // =====================================================================
-    // Read pipeline and two-entry skid buffer
-    // =====================================================================
+    // read pipeline and skid buffer
     logic        push;
     logic [63:0] push_data;
     logic        pop;
@@ -287,7 +277,7 @@ module jvld_coef_asm (
             sk_block_q <= '0;
             sk_last_q  <= 1'b0;
         end else begin
-            // stage 1: the SRAM reads; stage 2: the word is in cap_q
+            // p1 while the sram reads, p2 once the word is in cap_q
             p1_valid_q <= rd_go;
             p1_bank_q  <= ~cur_q;
             p1_tag_q   <= tag_q[~cur_q][dr_ptr_q[6:2]];
@@ -297,7 +287,7 @@ module jvld_coef_asm (
             p2_tag_q   <= p1_tag_q;
             p2_last_q  <= p1_last_q;
 
-            // skid buffer: the output registers, then sk_*
+            // skid buffer, outputs first
             if (!coef_valid || pop) begin
                 if (sk_valid_q) begin
                     coef_valid <= 1'b1;

@@ -282,7 +282,7 @@ module jvld_decode #(
         assign count_access[slot] = legal[slot] & mem_op[slot][3] & (op[slot][2:1] != 2'b00);
     end
 
-    // A write to r0 or past the register file is dropped here, before any
+    // a write to r0 or past the register file is dropped here, before any
     // compare, so that no later bundle can pick its value off the bypass.
     assign memory_clash = (param_access[0] & param_access[1]) | (count_access[0] & count_access[1]);
     assign d_we[0] = legal[0] & writes[0] & (field_d[0] != 6'd0) & (field_d[0] < 6'(RF_DEPTH));
@@ -314,7 +314,7 @@ module jvld_decode #(
     assign operand_spec[3] = spec_b[1];
     assign rf_read_address = operand_spec;
 
-    // hold, from registered state only
+    // hold from registered state
     always_comb begin
         operand_wait = 1'b0;
         for (int operand = 0; operand < 4; operand++) begin
@@ -356,8 +356,8 @@ module jvld_decode #(
         end
     end
 
-    // A write-back source splits into its load data and its result, by the
-    // load flag of the bundle now in M, so the captured memory output goes
+    // a write-back source splits into its load data and its result, by the
+    // load flag of the bundle now in m, so the captured memory output goes
     // straight into the bypass.
     for (genvar operand = 0; operand < 4; operand++) begin : g_select
         assign e_select_next[operand] = {select[operand][4] & m_load[1], select[operand][3] & m_load[0],

@@ -129,7 +129,7 @@ module jvld_fetch (
     assign d_advance = d_valid & ~d_hold & ~squash;
     assign stopping = e_sync | e_halt;
 
-    // loop set-up and task in E
+    // loop set-up and task in e
     assign count_zero = (e_opa == 32'd0);
     assign count_value = (e_opa[31:16] != 16'd0) ? 16'hFFFF : e_opa[15:0];
     assign loop_overflow = e_loop & (committed.depth == 3'd4);
@@ -223,11 +223,11 @@ module jvld_fetch (
     end
 
     // program banks
-    // A held bundle is read again from its own address, so the F2 outputs
+    // a held bundle is read again from its own address, so the f2 outputs
     // stay valid without relying on the macro keeping its last read.
-    // Both banks are enabled in every cycle of a running core, so the macro
+    // both banks are enabled in every cycle of a running core, so the macro
     // enables come from flip-flops and not from the hold or the redirect.
-    // Program writes come only while the core is stopped, so they need no
+    // program writes come only while the core is stopped, so they need no
     // redirect term.
     always_comb begin
         if (pk_prog_we) begin

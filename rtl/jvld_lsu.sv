@@ -138,7 +138,7 @@ module jvld_lsu (
         end
     end
 
-    // load data in W, one-hot select {upper, lower, parameter}
+    // load data in w, one-hot select {upper, lower, parameter}
     assign w_load_data0 = ({32{w_select0[0]}} & param_q) |
                           ({32{w_select0[1]}} & count_q[31:0]) |
                           ({32{w_select0[2]}} & count_q[63:32]);

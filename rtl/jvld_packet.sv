@@ -167,7 +167,7 @@ module jvld_packet (
     assign is_unknown = sync_ok & ~is_bits & ~is_status & ~is_config;
 
     // ordering rules
-    // The core flags are registered one cycle behind pk_start and pk_release,
+    // the core flags are registered one cycle behind pk_start and pk_release,
     // so a stopped core is not trusted in the cycle after either pulse.
     assign core_stopped = (core_halted | core_in_sync) & ~pk_start & ~pk_release;
     assign bits_allowed = in_slice | window_clean;
@@ -188,7 +188,7 @@ module jvld_packet (
 
     assign last_word = (remaining == 8'd1);
 
-    // A word is held back in the cycle of sync_enter, so the flush in the
+    // a word is held back in the cycle of sync_enter, so the flush in the
     // window never races a word or an end mark handed over in that cycle.
     always_comb begin
         consume = 1'b0;

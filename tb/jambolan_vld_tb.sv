@@ -12,8 +12,8 @@ module jambolan_vld_tb;
   localparam int T_START = 6;
   localparam bit [31:0] HALT_SLOT = 32'hC800_0000;
 
-  // Inputs change 0.8 ns after the clock edge. Changed at the edge itself, they race the
-  // design's gated clocks in Verilator and reach some flip-flops a cycle early.
+  // inputs change 0.8 ns after the clock edge, since inputs changed at the edge race
+  // the design's gated clocks in verilator and reach some flip-flops a cycle early.
   localparam real DRIVE_DELAY = 0.8;
 
   // ports
@@ -301,7 +301,7 @@ module jambolan_vld_tb;
       return null;
     end
 
-    // expected words of each NAL unit
+    // expected words per nal unit
     position = 0;
     c.split_ok = 1'b1;
     foreach (c.nal_first[n]) begin
@@ -389,7 +389,7 @@ module jambolan_vld_tb;
   longint last_output_cycle = 0;
   longint last_accept_cycle = 0;
 
-  // parser state that a status reply reports
+  // parser state in status replies
   localparam int CORE_HALTED = 0;
   localparam int CORE_RUNNING = 1;
   localparam int CORE_SYNC = 2;
@@ -916,7 +916,7 @@ module jambolan_vld_tb;
     if (kind == T_START) core_state = CORE_RUNNING;
   endfunction
 
-  // garbage configuration behind a slice, restored before the next one
+  // garbage configuration between slices
   function automatic void send_config_swap(case_data c);
     bit [31:0] none[$];
     count_swaps++;
@@ -994,7 +994,7 @@ module jambolan_vld_tb;
     send_idle(c.trailing_idle);
   endfunction
 
-  // a slice cut off by a configuration packet, then sent whole
+  // slice cut off, then resent
   function automatic void send_cut_slice(case_data c, int n);
     bit [31:0] words[$];
     bit [31:0] body[$];
@@ -1018,7 +1018,7 @@ module jambolan_vld_tb;
     send_nal(c, n);
   endfunction
 
-  // a slice with invalid codes, then sent whole
+  // invalid codes, then resent
   function automatic void send_bad_slice(case_data c, int n);
     bit [31:0] words[$];
     bit [31:0] none[$];
@@ -1346,7 +1346,7 @@ module jambolan_vld_tb;
     finish_run(1000 + 1000 * tail.mbs);
   endtask
 
-  // one word at a time into a core that waits on the bits
+  // one word at a time
   function automatic void send_starved(case_data c);
     foreach (c.packets[p]) begin
       send_idle(c.packets[p].idle);
@@ -1368,7 +1368,7 @@ module jambolan_vld_tb;
     expect_everything(c);
   endfunction
 
-  // later bits held back until the words already sent have been decoded
+  // later bits wait for decode
   function automatic void send_held(case_data c, int decoded);
     int base = build_position;
     bit bits_sent = 1'b0;
