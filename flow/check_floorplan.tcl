@@ -218,12 +218,21 @@ proc clock_root {net} {
     return ""
 }
 
-# the scan_out port that a gate drives
+# the scan_out port that a gate drives, through the port buffer
 proc scan_port {inst} {
     set out [[$inst findITerm X] getNet]
-    if {$out eq "NULL"} { return "" }
-    foreach bterm [$out getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} { return [$bterm getName] }
+    while {$out ne "NULL"} {
+        foreach bterm [$out getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { return [$bterm getName] }
+        }
+        set buffers {}
+        foreach iterm [$out getITerms] {
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                lappend buffers [$iterm getInst]
+            }
+        }
+        if {[llength $buffers] != 1} { return "" }
+        set out [[[lindex $buffers 0] findITerm X] getNet]
     }
     return ""
 }
