@@ -107,7 +107,7 @@ ci-model:
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-signoff: gds checks check-scan-routed check-reset-x
+signoff: gds power-sources checks check-scan-routed check-reset-x
 	signoff run $(CONFIG)
 
 versions:
