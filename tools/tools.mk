@@ -13,6 +13,14 @@ PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 # equivalence: writes the job in FOLDER, then proves it there
 EQ_JOB = tools/eqcheck_job.sh
 EQ_RUN = $(EQ_TOOL) --config job.yaml
-EQCHECK_WALL := 3600
+EQ_WALL := 3600
+EQ_JOB_FILES := tools/eqcheck_job.sh tools/eqcheck_netlist.py
+EQ_JOB_ENV = EQCHECK_WALL=$(EQ_WALL)
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQ_TOOL) --version
+
+# every tool that the flow and the checks call must be on the path
+tool-check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQ_TOOL) poppy signoff openroad yosys verilator klayout; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
