@@ -11,7 +11,7 @@ SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 REPORTS := $(FLOW_DIR)/reports
 LOGS := $(FLOW_DIR)/logs
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equivalence
 STAMP := $(BUILD)/stamps
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -27,7 +27,7 @@ settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
 LAYOUT_SCRIPTS := flow/open.tcl $(FUNC_SDC)
 
 .PHONY: ci ci-model ci-bench synth floorplan scan-swap grid global-place scan-stitch place floorplan-route place-route \
-        check-floorplan early eqcheck image ci signoff versions
+        check-floorplan early equivalence image ci signoff versions
 
 # synthesis
 synth:
@@ -80,17 +80,17 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED).def
 
 # equivalence of the last netlist with the RTL
-eqcheck: place
-	@STAGE_SETTINGS='$(call settings,EQCHECK_WALL)' flow/stage.sh $(STAMP)/eqcheck.stamp \
-	    $(PLACED).v $(SYNTH_DIR)/stages $(RTL) tools/eqcheck_job.sh tools/eqcheck_netlist.py -- \
-	    sh -c 'EQCHECK_WALL=$(EQCHECK_WALL) $(EQ_JOB) $(EQ_DIR) $(PLACED).v $(SYNTH_DIR)/stages $(RTL) > $(LOGS)/eqcheck_job.log 2>&1 \
+equivalence: place
+	@STAGE_SETTINGS='$(call settings,EQ_WALL)' flow/stage.sh $(STAMP)/equivalence.stamp \
+	    $(PLACED).v $(SYNTH_DIR)/stages $(RTL) $(EQ_JOB_FILES) -- \
+	    sh -c '$(EQ_JOB_ENV) $(EQ_JOB) $(EQ_DIR) $(PLACED).v $(SYNTH_DIR)/stages $(RTL) > $(LOGS)/equivalence_job.log 2>&1 \
 	        && cd $$(realpath $(EQ_DIR)) && $(EQ_RUN) > run.log 2>&1 || { tail -5 run.log; exit 1; }'
 	@tail -2 $$(realpath $(EQ_DIR))/run.log
 
-CI_STEPS := ci-model ci-bench place floorplan-route place-route eqcheck early check-floorplan check-scan check-reset-x
+CI_STEPS := ci-model ci-bench place floorplan-route place-route equivalence early check-floorplan check-scan check-reset-x
 
 # what continuous integration runs: every step, then one summary line
-ci:
+ci: tool-check
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
