@@ -79,3 +79,8 @@ check has nothing to judge, because no mode constrains clock-path slew.
 
 The IR figure covers the block's grid from the assumed TopMetal2 crossings
 down. The chip's own drop above them is not in it (integration notes).
+
+A clean checkout of commit 21de80a then ran ``make signoff`` from nothing
+(synthesis, layout, GDS, the project's checks and the sign-off command) and
+gave ``SIGNOFF PASS jambolan_vld: 31 passed``, the ``record`` check now
+holding its figures to this run's within 2%.
