@@ -21,6 +21,7 @@ CONFIG := signoff/$(DESIGN).toml
 
 include flow/backend.mk
 include tests/checks.mk
+include flow/eco_b.mk
 
 COMMON := DESIGN THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS SETRC PNR_DONT_USE
 settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
@@ -107,8 +108,10 @@ ci-model:
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
+# revision A, then revision B, whose ECO reads A's sign-off parasitics
 signoff: gds power-sources checks check-scan-routed check-reset-x
 	signoff run $(CONFIG)
+	$(MAKE) --no-print-directory signoff-b
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -146,6 +146,14 @@ corner.
      - 0
      - 0
      - 592,534
+   * - `21 <21_revision_b.rst>`_
+     - revision B, ECO on run 20's layout: SIGNOFF PASS
+     - +0.499
+     - 0
+     - +0.216 / +0.066 (func), +0.079 (shift fast), 60 ps uncertainty
+     - 0
+     - 0
+     - 592,683
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``

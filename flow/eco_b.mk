@@ -1,0 +1,56 @@
+# revision B: an ECO on revision A's routed database
+
+ECO_B := build/eco_b
+ECO_B_OUT := $(ECO_B)/$(DESIGN)_b
+ECO_B_DEF := $(ECO_B_OUT).def
+ECO_B_NETLIST := $(ECO_B_OUT).v
+ECO_B_GDS := $(ECO_B)/gds/$(DESIGN)_b.gds
+ECO_B_CONFIG := signoff/$(DESIGN)_b.toml
+ECO_B_SDC := constraints/func_b.sdc constraints/shift_b.sdc
+ECO_B_EQ_DIR := $(ECO_B)/equivalence
+ECO_SPEF ?= build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+ECO_SLEW_MARGIN := 10
+ECO_HOLD_MARGIN := 0.01
+ECO_MAX_BUFFER_PERCENT := 2
+ECO_SHARE_PCT := 4
+HOLD_AREA_PCT := 8
+
+.PHONY: eco-b gds-b eco-b-report eco-b-equivalence signoff-b
+
+$(eval $(call stamp,eco_b,$(ROUTED_ODB) $(ECO_SPEF) flow/eco_b.tcl $(BACKEND_TCL) $(ECO_B_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT),$(ROUTED_ODB)))
+$(eval $(call stamp,gds_b,$(ECO_B_DEF) flow/gds_merge.py $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(ECO_B_OUT).odb))
+
+# the ECO
+eco-b: $(ECO_B_OUT).odb
+$(ECO_B_DEF) $(ECO_B_NETLIST): $(ECO_B_OUT).odb
+$(ECO_B_OUT).odb: $(BACKEND)/stamps/eco_b.hash
+	@mkdir -p $(@D)
+	THREADS=4 PNR_HOOKS=$(PNR_HOOKS) STAGE_IN=$(ROUTED_ODB) STAGE_OUT=$(ECO_B_OUT) STAGE_REPORTS=$(@D)/reports \
+	    FUNC_SDC=constraints/func_b.sdc SHIFT_SDC=constraints/shift_b.sdc ECO_SPEF=$(ECO_SPEF) \
+	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) \
+	    $(PNR) flow/eco_b.tcl > $(@D)/eco_b.log 2>&1 || { tail -20 $(@D)/eco_b.log; rm -f $@ $(ECO_B_DEF) $(ECO_B_NETLIST); exit 1; }
+	@cat $(@D)/reports/timing_before.rpt $(@D)/reports/timing.rpt $(@D)/reports/hold_buffers.rpt
+
+# GDS
+gds-b: $(ECO_B_GDS)
+$(ECO_B_GDS): $(BACKEND)/stamps/gds_b.hash
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_B_DEF) --top $(DESIGN) \
+	    --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --out $@ > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
+
+# added and resized cells, the ECO's share and the hold buffers
+eco-b-report: $(ECO_B_OUT).odb
+	$(PYTHON_EXE) flow/eco_cells.py --start $(ROUTED_DEF) --final $(ECO_B_DEF) --lef $(LEFS) \
+	    --share $(ECO_SHARE_PCT) --hold $(HOLD_AREA_PCT) --list $(ECO_B)/eco_cells.txt
+
+# equivalence of the B netlist with the RTL
+eco-b-equivalence: $(ECO_B_OUT).odb
+	@STAGE_SETTINGS='$(call settings,EQ_WALL)' flow/stage.sh $(STAMP)/eco_b_equivalence.stamp \
+	    $(ECO_B_NETLIST) $(SYNTH_DIR)/stages $(RTL) $(EQ_JOB_FILES) -- \
+	    sh -c '$(EQ_JOB_ENV) $(EQ_JOB) $(ECO_B_EQ_DIR) $(ECO_B_NETLIST) $(SYNTH_DIR)/stages $(RTL) > $(ECO_B)/equivalence_job.log 2>&1 \
+	        && cd $$(realpath $(ECO_B_EQ_DIR)) && $(EQ_RUN) > run.log 2>&1 || { tail -5 run.log; exit 1; }'
+	@tail -2 $$(realpath $(ECO_B_EQ_DIR))/run.log
+
+signoff-b: gds-b eco-b-report eco-b-equivalence
+	signoff run $(ECO_B_CONFIG) --out build/signoff/b
