@@ -68,3 +68,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_cycles_per_macroblock"
 max = 479.9
+
+# outline fixed at RTL freeze: 1,522.56 x 1,980.72 um, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3015700
+max = 3015800
