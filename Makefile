@@ -35,7 +35,7 @@ synth:
 	@STAGE_SETTINGS='$(call settings,SYNTH_SDC SYNTH_DONT_USE)' flow/stage.sh $(STAMP)/synth.stamp \
 	    design.json $(RTL) tools/synth.tcl $(SYNTH_SDC) -- \
 	    sh -c 'mkdir -p $(SYNTH_DIR) && $(SYNTH) $(SYNTH_DIR) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }'
-	@grep -E "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	@$(call SYNTH_SUMMARY,$(SYNTH_DIR)/synth.log)
 
 # layout stages: each reads the last one's database and writes its own
 define stage

@@ -7,6 +7,9 @@ EQ_TOOL := eqcheck
 # synthesis: tools/synth.tcl OUTDIR SOURCES
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 
+# synthesis summary: the cell count and the timing estimate from the log
+SYNTH_SUMMARY = grep -E '\[FLOW-040\]' $(1) || echo "no cell count in $(1)"
+
 # layout: one OpenROAD script a run
 PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
