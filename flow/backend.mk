@@ -46,6 +46,9 @@ $(eval $(call stamp,route,$(CTS_ODB) flow/route.tcl $(BACKEND_TCL) $(FUNC_SDC) $
 $(eval $(call stamp,gds,$(ROUTED_DEF) flow/gds_merge.py flow/picture.tcl $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(ROUTED_ODB)))
 $(eval $(call stamp,views,$(ROUTED_ODB) flow/views.tcl flow/extract.tcl flow/spef_corner.py $(FUNC_SDC) $(LIBS) $(TYP_LIB) $(MACRO_TYP_LIBS) $(RCX_RULES),$(DESIGN),$(ROUTED_ODB) $(FINAL_GDS)))
 
+# placement comes from the stages in the Makefile
+$(PLACED_ODB): place ;
+
 # clock tree and timing repair
 cts: $(CTS_ODB)
 $(CTS_ODB): $(BACKEND)/stamps/cts.hash
