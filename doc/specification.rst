@@ -879,6 +879,80 @@ planned 32,000 cells.
 
 The build uses 26 entries. The decode program uses ``r1`` to ``r25``.
 
+Size as placed
+~~~~~~~~~~~~~~
+
+The planned size was about 32,000 cells and seven macros as placed. The
+block has 31,932 cells after synthesis and 38,231 as placed, so the planned
+size is corrected to about 38,200 cells as placed (about 31,900 after
+synthesis) and seven macros. The placed cells of the signed-off layout fall
+into these classes (run 22, counted by ``flow/cell_classes.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Cause
+   * - Synthesized logic
+     - 28,937
+     - the synthesized netlist less 2,995 buffers and inverters that the
+       repairs removed or replaced
+   * - Port buffers
+     - 159
+     - one buffer at each port bit, scan ports included
+   * - Placement repair
+     - 6,523
+     - buffers and inverters of timing-driven global placement (6,557 in
+       its database) and of the repairs after placement and the clock tree
+   * - Clock tree
+     - 1,064
+     - both clock trees, the gated branches included
+   * - Hold buffers
+     - 195
+     - delay cells, 127 of them at SRAM inputs
+   * - Tie cells
+     - 1,336
+     - the reset pins of registers without reset, because every flip-flop
+       of the kit has one
+   * - Other
+     - 17
+     - the 16 ``test_mode`` gates of the scan chains and one antenna diode
+   * - Total
+     - 38,231
+     -
+
+Each depth below was built from synthesis to routing at the frozen RTL
+with only ``RF_DEPTH`` changed (run 22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RF_DEPTH``
+     - 24
+     - 26
+     - 28
+   * - Cells after synthesis
+     - 31,504
+     - 31,932
+     - 32,471
+   * - Cells as placed
+     - 38,422
+     - 38,231
+     - 38,721
+
+Depth 26 comes nearest 32,000 as placed, and it is kept because it is
+the least depth that holds the decode program. The repair classes move by
+several hundred cells from one build to the next, which is more than the
+270 cells of two entries, so depth 24 placed larger than 26.
+
+Two classes are larger than their cause needs and are candidates for area
+recovery. Placement repair is 17% of the placed cells, mostly ``buf_1``
+and ``inv_1`` chains that timing-driven global placement keeps (8.8% of
+cell area at that step), while the routed block has 0.5 ns of setup slack.
+The tie cells serve about 3.4 reset pins each, where one tie cell could
+hold many more.
+
 RTL freeze
 ~~~~~~~~~~
 

@@ -154,6 +154,14 @@ corner.
      - 0
      - 0
      - 592,683
+   * - `22 <22_placed_size.rst>`_
+     - cells as placed by class, and at depths 24 and 28 (routed, not signed off)
+     - +0.568 (24), +0.753 (28)
+     - 0
+     - +0.087 / +0.064 shift (24), +0.060 / +0.060 shift (28), fast
+     - 0
+     - 1 (24), 0 (28)
+     - 593,860 (24), 600,643 (28)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
