@@ -28,7 +28,7 @@ settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
 LAYOUT_SCRIPTS := flow/open.tcl $(FUNC_SDC)
 
 .PHONY: ci ci-model ci-bench synth floorplan scan-swap grid global-place scan-stitch place floorplan-route place-route \
-        check-floorplan early equivalence image ci signoff versions
+        check-floorplan early equivalence image ci signoff release versions
 
 # synthesis
 synth:
@@ -109,9 +109,15 @@ ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # revision A, then revision B, whose ECO reads A's sign-off parasitics
+SIGNOFF_FLAGS ?=
 signoff: gds power-sources checks check-scan-routed check-reset-x
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-b
+
+# both revisions under the release bars, recorded in runs/signoff.csv, then their views
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory views
 
 versions:
 	@$(TOOL_VERSIONS)

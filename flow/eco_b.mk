@@ -53,4 +53,4 @@ eco-b-equivalence: $(ECO_B_OUT).odb
 	@tail -2 $$(realpath $(ECO_B_EQ_DIR))/run.log
 
 signoff-b: gds-b eco-b-report eco-b-equivalence
-	signoff run $(ECO_B_CONFIG) --out build/signoff/b
+	signoff run $(ECO_B_CONFIG) --out build/signoff/b $(SIGNOFF_FLAGS)
