@@ -88,7 +88,8 @@ equivalence: place
 	        && cd $$(realpath $(EQ_DIR)) && $(EQ_RUN) > run.log 2>&1 || { tail -5 run.log; exit 1; }'
 	@tail -2 $$(realpath $(EQ_DIR))/run.log
 
-CI_STEPS := ci-model ci-bench place floorplan-route place-route equivalence early check-floorplan check-scan check-reset-x
+CI_STEPS := ci-model ci-bench check-latency place floorplan-route place-route equivalence early check-floorplan check-scan \
+            check-reset-x
 
 # what continuous integration runs: every step, then one summary line
 ci: tool-check
@@ -109,7 +110,7 @@ ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # revision A, then revision B, whose ECO reads A's sign-off parasitics
-signoff: gds power-sources checks check-scan-routed check-reset-x
+signoff: gds power-sources checks check-scan-routed check-reset-x check-latency
 	signoff run $(CONFIG)
 	$(MAKE) --no-print-directory signoff-b
 

@@ -46,6 +46,7 @@
   "bench": {
     "top": "jambolan_vld_tb",
     "files": [
+      "tb/fifo_latency_pkg.sv",
       "tb/jambolan_vld_tb.sv"
     ],
     "inc": [],

@@ -129,13 +129,32 @@ module jambolan_vld_tb;
   int count_empty_bits = 0;
   bit run_over = 1'b0;
 
+  // fifo-to-register checker, bound to the units only where the build adds it
+  function automatic void report_latency();
+    bit read_side = fifo_latency_pkg::read_side_bound;
+    bit core_side = fifo_latency_pkg::core_side_bound;
+    if (!read_side && !core_side) begin
+      $display("fifo_to_register latency: not bound in this build");
+      return;
+    end
+    if (!read_side || !core_side) begin
+      fail($sformatf("fifo_to_register latency: bound on one side only (read %0d, core %0d)", read_side, core_side));
+      return;
+    end
+    $display("fifo_to_register latency: %0d symbols after a wait for a word, worst %0d cycles, %0d above the bound, %0d holds on bits ended without a word",
+             fifo_latency_pkg::paired, fifo_latency_pkg::worst, fifo_latency_pkg::over, fifo_latency_pkg::unpaired);
+    if (fifo_latency_pkg::over > 0) fail("fifo_to_register latency above the bound");
+    if (fifo_latency_pkg::paired > 0) $display("FIGURE fifo_to_register_cycles %0d", fifo_latency_pkg::worst);
+  endfunction
+
   task automatic end_run();
     run_over = 1'b1;
     $display("summary: test %s seed %0d errors %0d hdr %0d coef %0d status %0d words_in %0d resets %0d unchecked %0d %0d",
              test_name, seed, errors, total_hdr, total_coef, total_status, total_accepted, total_resets, discarded_hdr,
              discarded_coef);
-    $display("stimulus: noise %0d, status inside slices %0d (held %0d), configuration swaps %0d, length errors %0d, empty bits packets %0d",
-             count_noise, count_inside_status, count_waits, count_swaps, count_length_errors, count_empty_bits);
+    $display("stimulus: noise %0d, status inside slices %0d (held %0d), configuration swaps %0d, length errors %0d, empty bits packets %0d, slow NAL units %0d",
+             count_noise, count_inside_status, count_waits, count_swaps, count_length_errors, count_empty_bits, count_starved);
+    report_latency();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish(0);
@@ -664,6 +683,7 @@ module jambolan_vld_tb;
   localparam int S_MEASURE = 8;
   localparam int S_DRAIN_COEF = 9;
   localparam int S_CHECK_HDR = 10;
+  localparam int S_FILL_MARK = 11;
 
   typedef struct packed {
     logic [3:0] kind;
@@ -677,9 +697,42 @@ module jambolan_vld_tb;
   int wait_left = 0;
   int phase_accepted = 0;
   int random_left = 0;
+  int words_queued = 0;
+
+  // fifo full with nothing read
+  localparam int FIFO_WORDS = 512;
+  localparam int FULL_LOW_EDGES = 100;
+
+  typedef struct {
+    int expected;
+    int header_index;
+  } fill_plan_t;
+
+  fill_plan_t fill_plans[$];
+  fill_plan_t fill_plan;
+  bit fill_counting = 1'b0;
+  int fill_taken = 0;
+  int fill_low = 0;
+  int fills_done = 0;
+
+  function automatic void check_fill();
+    int read_pointer = (fill_plan.header_index + 2) % (2 * FIFO_WORDS);
+    int write_pointer = (read_pointer + FIFO_WORDS) % (2 * FIFO_WORDS);
+    if (in_valid && in_ready === 1'b0) fill_low++;
+    else fill_low = 0;
+    if (fill_low < FULL_LOW_EDGES) return;
+    fill_counting = 1'b0;
+    fills_done++;
+    $display("fifo full %0d: %0d words taken from the mark, expected %0d, read pointer %0d, write pointer %0d",
+             fills_done, fill_taken, fill_plan.expected, read_pointer, write_pointer);
+    if (fill_taken != fill_plan.expected)
+      fail($sformatf("in_ready took %0d words into a full fifo with nothing read, expected %0d", fill_taken,
+                     fill_plan.expected));
+  endfunction
 
   function automatic void send_word(bit [31:0] word);
     source_item_t s;
+    words_queued++;
     s.kind = 4'(S_WORD);
     s.value = word;
     source_queue.push_back(s);
@@ -723,8 +776,10 @@ module jambolan_vld_tb;
         phase_accepted++;
         last_accept_cycle = core_cycle;
         if (junk_counting && in_data != 0) junk_words++;
+        if (fill_counting) fill_taken++;
         source_holding = 1'b0;
       end
+      if (fill_counting) check_fill();
       if (source_holding) continue;
       next_valid = 1'b0;
       next_data = in_data;
@@ -758,6 +813,12 @@ module jambolan_vld_tb;
           void'(source_queue.pop_front());
         end else if (s.kind == 4'(S_DRAIN_COEF)) begin
           if (coef_position < int'(s.value)) break;
+          void'(source_queue.pop_front());
+        end else if (s.kind == 4'(S_FILL_MARK)) begin
+          fill_plan = fill_plans.pop_front();
+          fill_counting = 1'b1;
+          fill_taken = 0;
+          fill_low = 0;
           void'(source_queue.pop_front());
         end else if (s.kind == 4'(S_CHECK_HDR)) begin
           if (hdr_position < int'(s.value))
@@ -829,6 +890,19 @@ module jambolan_vld_tb;
     expect_reply(build_position, build_position, core_state == CORE_HALTED, core_state == CORE_SYNC);
   endfunction
 
+  // slow words let the core run out of bits and wait in d
+  int starve_percent = 0;
+  bit starving = 1'b0;
+  int count_starved = 0;
+
+  function automatic void send_bits(bit [31:0] head, bit [31:0] body[$]);
+    send_word(head);
+    foreach (body[i]) begin
+      if (starving) send_control(S_WAIT_CYCLES, random_range(30, 90));
+      send_word(body[i]);
+    end
+  endfunction
+
   function automatic void send_nal(case_data c, int n, bit inside_status = 1'b0);
     bit [31:0] words[$];
     bit [31:0] none[$];
@@ -837,6 +911,8 @@ module jambolan_vld_tb;
     int cuts[$];
     int start;
     int nal_start = build_position;
+    starving = starve_percent > 0 && chance(starve_percent);
+    if (starving) count_starved++;
     for (int p = c.nal_first[n]; p <= c.nal_last[n]; p++) begin
       if (p < c.nal_last[n] && (packet_type(c.packets[p].head) != T_BITS || c.packets[p].head[12:8] != 0))
         full_words = 1'b0;
@@ -886,7 +962,7 @@ module jambolan_vld_tb;
             end
           end
         end
-        send_packet(header(T_BITS, last ? (12'h800 | 12'(last_valid)) : 12'h0, body.size()), body);
+        send_bits(header(T_BITS, last ? (12'h800 | 12'(last_valid)) : 12'h0, body.size()), body);
         start = cuts[j];
       end
     end
@@ -1049,6 +1125,49 @@ module jambolan_vld_tb;
     return -1;
   endfunction
 
+  // a busy loop holds the case's first configuration packet at the parser while the fifo fills
+  localparam int BUSY_ADDRESS = 1020;
+  localparam int BUSY_COUNT = 4000;
+
+  function automatic void send_fill(case_data c, int read_pointer);
+    bit [31:0] none[$];
+    bit [31:0] busy[$];
+    fill_plan_t plan;
+    int kind = packet_type(c.packets[0].head);
+    int pad;
+    if (kind != T_PROG && kind != T_LOOP && kind != T_TASK) begin
+      fail($sformatf("case %s does not begin with a configuration packet, so the fifo cannot fill", c.name));
+      return;
+    end
+    if (words_queued == 0) begin
+      send_idle(256);
+    end else begin
+      send_status_after_sync();
+      send_control(S_WAIT_STATUS, status_pushed);
+    end
+
+    // addi r1, r0, count; loop r1 over one bundle; halt, clearing r1
+    busy = '{32'h0, {6'h10, 6'd1, 6'd0, 14'(BUSY_COUNT)},
+             {6'h30, 6'd1, 10'd0, 10'(BUSY_ADDRESS + 2)}, 32'h0,
+             32'h0, 32'h0,
+             HALT_SLOT, {6'h10, 6'd1, 6'd0, 14'd0}};
+
+    // the parser holds the header and reads one word past it
+    plan.header_index = words_queued + 1 + busy.size() + 1 + c.packets[0].idle;
+    pad = (read_pointer - (plan.header_index + 2)) % (2 * FIFO_WORDS);
+    if (pad < 0) pad += 2 * FIFO_WORDS;
+    send_idle(pad);
+    plan.header_index += pad;
+    send_packet(header(T_PROG, BUSY_ADDRESS, busy.size()), busy);
+    send_packet(header(T_START, BUSY_ADDRESS, 0), none);
+    core_state = CORE_HALTED;
+
+    // words from the mark: the idle run, the header, one word at the read port, the fifo, the skid buffer
+    plan.expected = c.packets[0].idle + 2 + FIFO_WORDS + 1;
+    fill_plans.push_back(plan);
+    send_control(S_FILL_MARK);
+  endfunction
+
   // resets
   function automatic void take_junk(int count);
     source_item_t kept[$];
@@ -1191,12 +1310,17 @@ module jambolan_vld_tb;
     swap_percent = stall ? 0 : 50;
     repeat_slices = stall ? 2 : 0;
     split_max = stall ? 6 : 40;
+    starve_percent = stall ? 0 : 15;
     foreach (cases[i]) begin
+      if (stall && i < 2) send_fill(cases[i], i == 0 ? 300 : 800);
       send_case(cases[i]);
       status_first = 1'b0;
     end
     finish_run(0);
     if (stall && longest_full < 100) fail($sformatf("the input FIFO never stayed full, longest %0d edges", longest_full));
+    if (stall && fills_done != 2) fail($sformatf("the fifo filled with nothing read %0d times, expected 2", fills_done));
+    if (!stall && fifo_latency_pkg::core_side_bound && fifo_latency_pkg::paired == 0)
+      fail("no symbol waited in d for a word from the fifo");
     $display("longest full stretch: %0d stream edges", longest_full);
   endtask
 

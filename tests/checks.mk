@@ -1,9 +1,9 @@
-# scan shift and reset checks
+# scan shift, reset and fifo-to-register checks
 
 CHECKS_DIR = $(BUILD)/checks
 SCAN_NETLIST ?= $(PLACED).v
 
-.PHONY: check-scan check-scan-routed check-reset-x
+.PHONY: check-scan check-scan-routed check-reset-x check-latency
 
 check-scan:
 	tools/scan_shift.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_shift
@@ -13,3 +13,6 @@ check-scan-routed:
 
 check-reset-x:
 	tools/reset_x.sh $(CHECKS_DIR)/reset_x
+
+check-latency:
+	tests/fifo_latency.sh $(CHECKS_DIR)/fifo_latency
