@@ -62,7 +62,8 @@ from a second reading of the plan.
      - serious
      - same-cycle merge and a registered lower bound of the next cycle's
        bits
-     - bench run ``test=program`` (latency and window cases); ``test=workload``
+     - bench run ``test=program`` (latency and window cases); ``test=workload``;
+       ``make check-latency``
    * - R8
      - configuration and status packets overtook the bitstream ahead of
        them

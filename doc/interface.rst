@@ -120,6 +120,16 @@ and ``ready`` is low, the outputs hold their data and ``valid`` stays high.
 ``hdr_ready`` in the same cycle. The input stream accepts a word every
 cycle while the FIFO has room (512 words).
 
+When nothing is read, ``in_ready`` falls after the edge at which the
+FIFO's 512th word is written and stays low until a word is read. A word
+that the port takes at that same edge waits in the skid buffer, so the
+port takes exactly 513 words past those that the read side holds when
+``in_valid`` is high throughout, and none once the FIFO is full. The read
+side holds the word that the parser waits on, in the parser's register,
+and the next word at the FIFO's read port. A configuration packet that
+waits behind a running core therefore lets in 515 words, counted from its
+header.
+
 Resets
 ------
 
@@ -240,7 +250,8 @@ Requests that meet
      - the slice ends at the last bit delivered, the bitstream error flag
        is set, and the packet waits for ``sync``
    * - the FIFO is full
-     - ``in_ready`` is low until a word is read
+     - ``in_ready`` is low until a word is read, after the count that
+       "Handshakes" gives
    * - the FIFO pointers wrap
      - no effect on the data, since the pointers carry one extra bit
    * - ``cmb`` while the other coefficient bank is still being sent

@@ -47,10 +47,13 @@ the expected streams. Its twelve runs are listed in ``design.json``.
    * - ``test=traffic`` (three seeds)
      - short cases and the corner case (idr_pic_id 65,535), random gaps
        and back-pressure, re-split packets, unknown types, bad sync words,
-       status replies inside and after slices, configuration behind a slice
+       status replies inside and after slices, configuration behind a
+       slice, NAL units sent slowly enough that the core waits in D for
+       words
    * - ``test=stall``
      - long back-pressure on both outputs, the FIFO full, status replies
-       against a full header queue
+       against a full header queue, and twice the FIFO filled with nothing
+       read, counting the words taken
    * - ``test=resets`` (two seeds)
      - each reset port alone and both together, 40 ns and longer, ten
        phases of ``clk_stream``, resets during a pointer crossing,
@@ -75,10 +78,84 @@ bit, a flipped status bit, header data changing while not accepted,
 expected word. Sign-off measures line and branch coverage above 90% and
 the mutation bars on these runs.
 
-The FIFO-to-register latency cannot be isolated at the ports. The bench
-bounds the time from an input handshake to the header word that carries
-the decoded value at 13 core cycles (up to 4 for the pointer crossing, 6
-for the specified latency, 3 to the header port) and measured 11 to 12.
+At the ports the bench bounds the time from an input handshake to the
+header word that carries the decoded value at 13 core cycles (up to 4 for
+the pointer crossing, 6 for the specified latency, 3 to the header port)
+and measured 11 to 12. The six cycles themselves are checked by a checker
+bound inside the design, as "FIFO-to-register latency" below describes.
+
+FIFO full
+~~~~~~~~~
+
+Ahead of each of the first two cases, ``test=stall`` loads a short program
+that runs a loop of 4,000 cycles, so the case's first ``PROG`` packet waits
+at the parser while the source offers a word in every cycle. From the idle
+run in front of that header the port must take exactly 256 + 515 words, as
+the interface document's "Handshakes" section gives, and ``in_ready`` must
+then stay low for 100 edges. The first fill ends with the read pointer at
+300 and the write pointer at 812, and the second, after the FIFO has
+drained, at 800 and 288, so it crosses the wrap of the pointers' extra
+bit. Behind each fill the case's program load and slices pass through the
+FIFO and every output word is compared, so a word lost or repeated across
+the boundary fails the run. The count failed on the FIFO full look-ahead
+stuck at 0 (mutant 108 of the sign-off draw), which took 772 words in both
+fills.
+
+FIFO-to-register latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's "Latency from the FIFO" section requires at most six
+cycles from a bitstream word leaving the FIFO to its symbol in a register.
+A checker (``tb/fifo_latency.sv``), bound to ``jvld_packet`` and
+``jvld_decode``, pairs the two events as follows. A bitstream instruction
+that writes a register (``ue``, ``se``, ``getb``, ``getbr``, ``clz``,
+``mrbsp``, ``ctok``) and held in D for bits in the cycle before it left D
+is paired with the last word that the window took from the parser during
+that hold. The latency runs from the cycle in which that word's FIFO read
+is issued to the cycle whose closing edge writes the register, so the
+specification's five steps count 5. Further symbols of the same word find
+their bits in the window and are not paired. A hold that ends without a
+word (the one-cycle hold of the registered lower bound, or the end of a
+slice) is counted but not paired. An assertion fails above six cycles.
+
+The sign-off's design check counts a bind into a unit as reaching inside
+the design, so the checker is not part of the sign-off bench. ``make
+check-latency`` (``tests/fifo_latency.sh``) builds the bench with it in
+Verilator and runs the twelve runs of ``design.json``. It fails on a build
+error, a crash, a time-out, a run without ``BENCH PASS``, a run in which
+the checker did not report, or no paired word in any run. The bench holds
+only the checker's package (``tb/fifo_latency_pkg.sv``) and prints
+"not bound in this build" where the checker is absent: in the sign-off's
+bench runs, in the mutant runs, whose design is flattened, and on both
+netlists.
+
+.. list-table:: ``make check-latency`` on the RTL
+   :header-rows: 1
+
+   * - Run
+     - Paired symbols
+     - Worst (cycles)
+   * - ``test=traffic,seed=1``
+     - 11
+     - 5
+   * - ``test=traffic,seed=2``
+     - 54
+     - 5
+   * - ``test=traffic,seed=9``
+     - 6
+     - 5
+   * - ``test=program,seed=8``
+     - 25
+     - 5
+   * - the other eight runs
+     - 0
+     -
+
+The core does not wait for a word in the other eight runs, because the
+source stays ahead of it there. ``test=traffic`` fails when no symbol was
+paired. With the bound set to 4, the assertion failed in
+``test=traffic,seed=2`` on a word read in core cycle 19,246 and written to
+``r23`` in cycle 19,251.
 
 Own checks of the layout
 ------------------------
@@ -116,13 +193,46 @@ Own checks of the layout
 Known weaknesses
 ----------------
 
-Six mutants survive, within the bars. Four change only timing that the
-specification leaves free or state that reset makes unreachable: a
-redundant compare in the D-stage hold, an inverted clock of one register
-file entry (the bypass covers the early write), the FIFO pointer
-synchronizer's first stage without reset, and an extra hold after every
-load. A bypass select bit stuck at 0 and the FIFO full look-ahead stuck at
-0 (the skid buffer takes the extra word) have no test that shows them yet.
+Five mutants survive the mutant run on this bench, within the bars (26 of
+30 over all modules, 19 of 20 in control logic). Three are equivalent at
+the ports, as argued below from the RTL; no tool proved this, and the
+sign-off's proof left them undecided. An extra hold after every load
+changes only timing that the specification leaves free. The load select of
+slot 1 without reset (``m_select1``) was set aside by the sign-off in
+earlier runs, as changing only reads that no output uses, and now stays a
+survivor, so the bypass select bit stuck at 0 is no longer drawn. No test
+was added for either.
+
+The redundant compare in the D-stage hold (``d_bs_op != BS_NONE`` with bit
+3 stuck at 0) is true for every value that ``d_bs_op`` takes (0 to 9 and
+0xF). The term that it gates is ``~bs_d_ok``, and the bitstream unit
+raises ``bs_d_ok`` whenever ``d_bs_op`` is 0xF, because that is no
+bitstream operation. ``d_hold`` is therefore the same function of the two
+units' inputs in every cycle.
+
+The inverted clock at the clock gate of register-file entry 21 writes the
+entry at the falling edge in the middle of W, half a cycle early. The only
+reader that samples the register file is the D/E register, at the rising
+edge that closes the same cycle, and there the W write is a bypass source
+with the same register number. The bypass select of any operand that
+names the entry then picks the retire register or a nearer source, never
+the register-file value, so no bench case can see the early write. This
+holds in the simulation model, which has no delays. The half cycle that the
+entry loses from its setup time in silicon is a timing matter that the
+mutants do not cover.
+
+The first stage of the core's write-pointer synchronizer without reset
+samples the write pointer in every cycle, in reset too. In func mode the
+core domain sees at least two ``clk_core`` edges with its reset still
+asserted after any reset, from its reset synchronizer, and with both clocks
+running it leaves reset before the stream domain writes its first word
+(``in_ready`` rises on the third ``clk_stream`` edge). The first stage
+therefore holds zero, the pointer's reset value, when the core domain leaves
+reset, as in the design. It can differ only where the stream domain writes
+while the core domain is still in reset, which needs test mode with the
+stream reset released first or ``clk_core`` stopped past the release. The
+parser then sees those words one cycle earlier, which changes no output
+word or order. No bench run applies either case.
 
 A status reply inside a slice is checked to lie within a range of words,
 not in an exact place. The eight-entry header queue and the rule that a
