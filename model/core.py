@@ -11,7 +11,9 @@ RF_DEPTH = 26
 PROGRAM_DEPTH = 1024
 LOOP_LEVELS = 4
 BANK_BLOCKS = 32
-REDIRECT_PENALTY = 3
+# a redirect in E addresses the program memory in the same cycle, so of the three
+# squashed bundles only the two in D and F2 cost a cycle
+REDIRECT_PENALTY = 2
 
 # parser states of the slice in the window
 IDLE, OPEN, ENDED = "idle", "open", "ended"
@@ -227,6 +229,7 @@ class Result:
         self.redirects = 0
         self.holds = 0
         self.stop = ""
+        self.hdr_times = []
 
     @property
     def macroblocks(self):
@@ -255,6 +258,8 @@ class Core:
         self.result = Result()
         self.last_values = set()
         self.trace = None
+        self.epoch = 0
+        self.waited = True
 
         self.words = []
         self.word_index = 0
@@ -719,10 +724,10 @@ class Core:
                     reads.add(specifier)
             operands.append(values)
 
-        cost = 1
-        if reads & self.last_values:
-            cost += 1
-            self.result.holds += 1
+        hold = int(bool(reads & self.last_values))
+        self.result.holds += hold
+        cost = 1 + hold
+        issue = self.result.cycles + hold
 
         # memory conflicts
         memories = [self.memory_of(entry[0]) for entry in decoded]
@@ -786,6 +791,7 @@ class Core:
                 redirect = ("halt",)
             elif op == 0x33:
                 self.result.hdr.append((0, values["rd"] & MASK))
+                self.result.hdr_times.append((self.epoch, issue))
             elif op in BITSTREAM_OPS:
                 value = self.bitstream(op, values, imm)
                 if value is not None:
@@ -829,9 +835,11 @@ class Core:
             elif redirect[0] == "sync":
                 self.pc = (pc + 1) % PROGRAM_DEPTH
                 self.enter_sync()
+                self.waited = True
             elif redirect[0] == "halt":
                 self.pc = (pc + 1) % PROGRAM_DEPTH
                 self.halted = True
+                self.waited = True
 
         self.result.bundles += 1
         self.result.cycles += cost
@@ -904,11 +912,16 @@ class Core:
     def run(self, words, limit=50_000_000, synced=False):
         self.feed(words, synced)
         result = self.result
+        self.waited = True
         while result.bundles < limit:
             progress = self.pump()
             if not (self.halted or self.in_sync) and self.can_issue():
+                if self.waited:
+                    self.epoch += 1
+                    self.waited = False
                 self.step()
                 continue
+            self.waited = True
             if not progress:
                 if self.halted:
                     result.stop = "halted"
@@ -944,6 +957,15 @@ for _op in (0x2E, 0x2F, 0x30, 0x33):
     READS[_op] = ("rd",)
 READS[0x37] = ("ra",)
 READS[0x3A] = ("ra",)
+
+
+def intervals(times):
+    """Cycles between the bundles of successive header words, None where
+    the core waited between them."""
+    gaps = [None] * min(1, len(times))
+    for (epoch, cycle), (next_epoch, next_cycle) in zip(times, times[1:]):
+        gaps.append(next_cycle - cycle if next_epoch == epoch else None)
+    return gaps
 
 
 def full_stream(directory, words):

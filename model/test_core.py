@@ -189,9 +189,24 @@ def test_holds():
     data, count = bits("010 011 1")
     result, _ = run("holds", packets.bits_packets(data, count))
     expect("holds: header words", result, [1, 2, 10, 10, 10, 12], HALTED)
-    ok = (result.holds, result.redirects, result.bundles, result.cycles) == (2, 2, 21, 29)
+    ok = (result.holds, result.redirects, result.bundles, result.cycles) == (2, 2, 21, 27)
     report("holds: cycle estimate", ok,
            f"holds {result.holds} redirects {result.redirects} bundles {result.bundles} cycles {result.cycles}")
+
+
+def test_timing():
+    data, count = bits("00101 011")
+    result, _ = run("timing", packets.bits_packets(data, count))
+    expect("timing: header words", result, [5, 10, 5, -5, 10, 5, 5, 0, 5, 5, 9, -1, 5, 0, 5], HALTED | ILLEGAL)
+    want = [None, 3, 4, 4, 4, 4, 3, 3, 3, 3, 3, 3, 5, 5, 3]
+    got = core.intervals(result.hdr_times)
+    report("timing: one hold after a load or symbol read by the next bundle, none otherwise", got == want,
+           f"intervals {got}")
+    first = packets.bits_packets(bytes([0x11, 0x22]))
+    second = packets.bits_packets(bytes([0x99]))
+    result, _ = run("sync", first + second)
+    got = core.intervals(result.hdr_times)
+    report("timing: no interval across a wait in sync", got == [None, None], f"intervals {got}")
 
 
 # bitstream
@@ -369,7 +384,7 @@ def main():
     arguments = parser.parse_args()
 
     for test in (test_assembler, test_alu, test_bundle, test_registers, test_memory, test_branch, test_loops,
-                 test_holds, test_bits, test_blocks, test_sync):
+                 test_holds, test_timing, test_bits, test_blocks, test_sync):
         try:
             test()
         except Exception as error:
