@@ -1387,13 +1387,60 @@ module jambolan_vld_tb;
   localparam int LATENCY_BOUND = 13;
   localparam int WINDOW_HEADERS = 4;
 
+  // cycles between header words, against the core model
+  localparam int CYCLE_WORDS = 4096;
+  localparam bit [31:0] UNTIMED = 32'hFFFF_FFFF;
+  localparam bit [31:0] NO_LINE = 32'hEEEE_EEEE;
+  logic [31:0] cycle_memory [CYCLE_WORDS];
+  longint hdr_cycles[$];
+  bit cycle_log = 1'b0;
+  int timed_intervals = 0;
+
+  always @(posedge clk_core)
+    if (cycle_log && checking && both_released && core_release_edges >= 2 && hdr_valid === 1'b1 && hdr_ready &&
+        hdr_status === 1'b0)
+      hdr_cycles.push_back(core_cycle);
+
+  // the fixed offset from a bundle's issue to its word on the port cancels in each interval
+  function automatic void check_intervals(case_data c, int base);
+    string path = {"tests/cases/", c.name, "/cycle.hex"};
+    int compared = 0;
+    if (!file_exists(path)) begin
+      fail($sformatf("case %s has no cycle file", c.name));
+      return;
+    end
+    if (c.hdr.size() + 1 > CYCLE_WORDS || base + c.hdr.size() > hdr_cycles.size()) begin
+      fail($sformatf("case %s: %0d header words from %0d, %0d logged", c.name, c.hdr.size(), base, hdr_cycles.size()));
+      return;
+    end
+    for (int i = 0; i < CYCLE_WORDS; i++) cycle_memory[i] = NO_LINE;
+    $readmemh(path, cycle_memory);
+    if (cycle_memory[c.hdr.size()] != NO_LINE || c.hdr.size() > 0 && cycle_memory[c.hdr.size() - 1] == NO_LINE) begin
+      fail($sformatf("case %s: cycle file does not have one line a header word", c.name));
+      return;
+    end
+    for (int i = 1; i < c.hdr.size(); i++) begin
+      longint seen = hdr_cycles[base + i] - hdr_cycles[base + i - 1];
+      if (cycle_memory[i] == UNTIMED) continue;
+      if (seen != longint'(cycle_memory[i]))
+        fail($sformatf("case %s: header word %0d came %0d cycles after the one before, the model gives %0d",
+                       c.name, i, seen, cycle_memory[i]));
+      compared++;
+    end
+    if (compared == 0) fail($sformatf("case %s: no interval compared", c.name));
+    timed_intervals += compared;
+  endfunction
+
   task automatic run_program();
     string names[$] = '{"tb_loops", "tb_loop_table", "tb_registers", "tb_illegal", "tb_memory", "tb_holds", "tb_symbols",
                             "tb_latency",
                             "tb_bad_codes", "tb_residual", "tb_window", "tb_empty_end",
-                            "tb_empty_slice"};
+                            "tb_empty_slice", "tb_bypass", "tb_timing"};
+    string timed[$] = '{"tb_loops", "tb_registers", "tb_memory", "tb_bypass", "tb_timing"};
     case_data cases[$];
     bit [31:0] none[$];
+    int base[$];
+    bit is_timed;
     foreach (names[i]) cases.push_back(load_case(names[i]));
     foreach (cases[i]) if (cases[i] == null) return;
 
@@ -1417,7 +1464,13 @@ module jambolan_vld_tb;
     pulse_reset(3, 40.0, 0);
     ready_mode = READY_RANDOM;
     ready_percent = 40;
+    hdr_cycles.delete();
+    cycle_log = 1'b1;
     foreach (cases[i]) begin
+      base.push_back(build_position);
+      is_timed = 1'b0;
+      foreach (timed[k]) if (cases[i].name == timed[k]) is_timed = 1'b1;
+      if (is_timed) send_control(S_READY, READY_ALWAYS);
       if (cases[i].name == "tb_latency") send_starved(cases[i]);
       else if (cases[i].name == "tb_window") send_held(cases[i], WINDOW_HEADERS);
       else send_case(cases[i]);
@@ -1426,12 +1479,19 @@ module jambolan_vld_tb;
       if (!cases[i].has_status) fail($sformatf("case %s has no status file", cases[i].name));
       send_packet(header(T_STATUS, 0, 0), none);
       expect_reply_word(cases[i].status_word);
+      if (is_timed) send_control(S_READY, READY_RANDOM);
     end
     finish_run(0);
     $display("latency: word accepted to header word in %0d to %0d cycles over %0d words, bound %0d",
              latency_min, latency_max, latency_count, LATENCY_BOUND);
     if (latency_count == 0) fail("latency not measured");
     else if (latency_max > LATENCY_BOUND) fail("latency from the input word to the header word above the bound");
+
+    if (hdr_cycles.size() != hdr_position)
+      fail($sformatf("%0d header word cycles logged for %0d header words", hdr_cycles.size(), hdr_position));
+    else
+      foreach (cases[i]) foreach (timed[k]) if (cases[i].name == timed[k]) check_intervals(cases[i], base[i]);
+    $display("cycles: %0d header word intervals of %0d cases compared with the core model", timed_intervals, timed.size());
   endtask
 
   initial begin
