@@ -36,7 +36,8 @@ from a second reading of the plan.
      - serious
      - speculative and committed loop state; every squash restores
        fetch's copy
-     - bench run ``test=program`` (loop cases); core model self-test
+     - bench run ``test=program`` (loop cases, with the cycles between
+       their header words); core model self-test
    * - R4
      - a slice's last symbols waited for the next packet
      - serious
@@ -56,7 +57,9 @@ from a second reading of the plan.
      - minor
      - decode clears the write enable before the hazard and bypass
        compares
-     - bench run ``test=program`` (register case)
+     - bench run ``test=program`` (register case; bypass case, every
+       source into every operand; loads to r0 and r26 that hold no later
+       bundle, by cycle count)
    * - R7
      - the window hold counted neither the merging word nor E's bits
      - serious

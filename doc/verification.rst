@@ -26,9 +26,11 @@ decoder's on every generated case.
      - 19 tests, 150 random streams, hand-typed CAVLC codes
      - one trailing-one sign bit flipped in a known block
    * - core model self-test
-     - 37 tests: every instruction class, hazards, loops, the parser's
-       ordering rules, the decode program on all five cases
-     - one bit flipped in each case's last NAL unit (5 failures)
+     - 40 tests: every instruction class, hazards and the cycles they
+       cost, loops, the parser's ordering rules, the decode program on all
+       five cases
+     - one bit flipped in each case's last NAL unit (5 failures); a hold
+       after every load or symbol value (2 failures)
 
 Bench
 -----
@@ -67,7 +69,9 @@ the expected streams. Its twelve runs are listed in ``design.json``.
      - directed programs against the core model: loops near their ends,
        the loop table, registers r25 and r26 to r63, illegal bundles, both
        slots on one memory, holds, long codes, extra ``runb``, empty end
-       packets, and the latency from the input port to a header word
+       packets, the latency from the input port to a header word, every
+       bypass source into every operand, and the cycles between header
+       words of five programs
 
 Each check of the bench was seen to fail: a flipped coefficient or header
 bit, a flipped status bit, header data changing while not accepted,
@@ -79,6 +83,95 @@ The FIFO-to-register latency cannot be isolated at the ports. The bench
 bounds the time from an input handshake to the header word that carries
 the decoded value at 13 core cycles (up to 4 for the pointer crossing, 6
 for the specified latency, 3 to the header port) and measured 11 to 12.
+
+Bypass
+~~~~~~
+
+Each of the four operand muxes has nine inputs: the register file, the E/M
+result of each slot, the M/W result and the load data of each slot, and the
+retire register of each slot. The directed program ``tb_bypass`` writes a
+register and reads it on one operand (``ra`` and ``rb`` of each slot) at a
+chosen distance in bundles, then sends the result as a header word. The
+distance selects the source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distance
+     - Source of the operand
+   * - 1
+     - E/M result of the writing slot; a load or symbol value holds the
+       reader once and then comes from M/W
+   * - 2
+     - M/W result, or the load data of the writing slot
+   * - 3
+     - retire register of the writing slot
+   * - 4
+     - register file
+
+The writers are an ALU result in either slot and a load in either slot (at
+distances 1 to 4), both slots writing one register with ALU results, with
+two loads, or with an ALU result in slot 0 and a load in slot 1 (1 to 3), a
+load in slot 0 under an ALU result in slot 1 (2 and 3), and ``getb`` (1 to
+3). That is 120 reads, each of a value that no other write in flight
+carries. A corrupted expected word in the case's header file was seen to
+fail the run (``header word 250 is 00004224, expected 00004222``).
+
+Cycles between header words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core model counts the issue cycle of each bundle by the specification's
+rules: one cycle a bundle, one hold cycle when a bundle reads a load or
+symbol value of the bundle just before it, and two more after a redirect,
+since the target is addressed in F1 while the redirect is in E. For each
+header word the model gives the issue cycle of its ``hdr`` bundle, and
+``tb_make.py`` writes the cycles from each word's bundle to the next one's
+into the case's ``cycle.hex``. An interval across a wait of the core
+(``halt``, ``sync`` or missing bits) is written as 0xFFFF_FFFF and not
+checked.
+
+The program run records the ``clk_core`` cycle of every header word taken
+at the port. A word reaches the port a fixed number of cycles after its
+bundle leaves D while ``hdr_ready`` stays high, so the bench compares the
+intervals between successive words and the offset cancels. The timed cases
+run with the outputs always ready, and their programs avoid the holds that
+the model does not count: bits not yet in the window (their symbols come
+long after the start, and the whole slice fits in the window), a full
+header queue, ``cmb`` waiting for the port, and program writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Intervals
+     - Checks
+   * - ``tb_loops``
+     - 32
+     - loop set-up, branches, ``jal``, ``jr`` and ``task`` as redirects,
+       iterations without cost
+   * - ``tb_registers``
+     - 46
+     - writes to r26 and above, and both slots writing one register, read
+       at distances 1 to 4
+   * - ``tb_memory``
+     - 10
+     - load holds, a load suppressed in slot 1
+   * - ``tb_bypass``
+     - 119
+     - one hold for every load or symbol read at distance 1
+   * - ``tb_timing``
+     - 70
+     - each load (both slots, both memories) and each symbol instruction
+       followed by an independent bundle and by a dependent one on every
+       operand, ``hdr``, a store, an address and a branch; loads to r0
+       and r26; a redirect and a loop's back edge after a load
+
+The 277 intervals matched in the run ``test=program`` of the sign-off
+bench on commit 71644dd. The check was seen to fail on an interval of
+``tb_timing`` changed from 3 to 4 (``header word 3 came 3 cycles after
+the one before, the model gives 4``), on a missing cycle file and on one
+with a line cut off. The model's redirect penalty was 3 cycles until this
+check showed 2 on every redirect, as the pipeline gives.
 
 Own checks of the layout
 ------------------------
@@ -116,13 +209,20 @@ Own checks of the layout
 Known weaknesses
 ----------------
 
-Six mutants survive, within the bars. Four change only timing that the
+Five mutants survive, within the bars. Four change only timing that the
 specification leaves free or state that reset makes unreachable: a
 redundant compare in the D-stage hold, an inverted clock of one register
 file entry (the bypass covers the early write), the FIFO pointer
-synchronizer's first stage without reset, and an extra hold after every
-load. A bypass select bit stuck at 0 and the FIFO full look-ahead stuck at
-0 (the skid buffer takes the extra word) have no test that shows them yet.
+synchronizer's first stage without reset, and the slot 1 load select of
+the load unit without reset (``m_select1``, which every clock edge loads,
+so no load after reset sees it). The FIFO full look-ahead stuck at 0 (the skid buffer takes the
+extra word) has no test that shows it yet. The extra hold after every load
+(control mutant 93) is caught by the cycle check of the program run. The
+bypass select bit stuck at 0 (``e_select_next[17]``, slot 1's load data
+into slot 0's ``rb``) was not drawn by the last mutant run, and the same
+mutant of that run's netlist fails the program run on ``tb_bypass``.
+Before the bypass and cycle checks, mutants 32 and 93 passed all twelve
+runs.
 
 A status reply inside a slice is checked to lie within a range of words,
 not in an exact place. The eight-entry header queue and the rule that a
