@@ -168,8 +168,8 @@ header queue, ``cmb`` waiting for the port, and program writes.
 
 The 277 intervals matched in the run ``test=program`` of the sign-off
 bench on commit 71644dd. The check was seen to fail on an interval of
-``tb_timing`` changed from 3 to 4 (``header word 3 came 3 cycles after
-the one before, the model gives 4``), on a missing cycle file and on one
+``tb_timing`` changed from 3 to 4 (``header word 3, taken at cycle
+150309, came 3 cycles after the one before, the model gives 4``), on a missing cycle file and on one
 with a line cut off. The model's redirect penalty was 3 cycles until this
 check showed 2 on every redirect, as the pipeline gives.
 

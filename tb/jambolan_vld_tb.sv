@@ -1423,8 +1423,8 @@ module jambolan_vld_tb;
       longint seen = hdr_cycles[base + i] - hdr_cycles[base + i - 1];
       if (cycle_memory[i] == UNTIMED) continue;
       if (seen != longint'(cycle_memory[i]))
-        fail($sformatf("case %s: header word %0d came %0d cycles after the one before, the model gives %0d",
-                       c.name, i, seen, cycle_memory[i]));
+        fail($sformatf("case %s: header word %0d, taken at cycle %0d, came %0d cycles after the one before, the model gives %0d",
+                       c.name, i, hdr_cycles[base + i], seen, cycle_memory[i]));
       compared++;
     end
     if (compared == 0) fail($sformatf("case %s: no interval compared", c.name));
