@@ -160,17 +160,21 @@ header queue, ``cmb`` waiting for the port, and program writes.
      - 119
      - one hold for every load or symbol read at distance 1
    * - ``tb_timing``
-     - 70
+     - 71
      - each load (both slots, both memories) and each symbol instruction
        followed by an independent bundle and by a dependent one on every
        operand, ``hdr``, a store, an address and a branch; loads to r0
-       and r26; a redirect and a loop's back edge after a load
+       and r26; a redirect and a loop's back edge after a load; a load in
+       slot 0 under an ALU result in slot 1, read by the next bundle
 
 The 277 intervals matched in the run ``test=program`` of the sign-off
 bench on commit 71644dd. The check was seen to fail on an interval of
-``tb_timing`` changed from 3 to 4 (``header word 3, taken at cycle
-150309, came 3 cycles after the one before, the model gives 4``), on a missing cycle file and on one
-with a line cut off. The model's redirect penalty was 3 cycles until this
+``tb_timing`` changed from 3 to 4 (``header word 3, taken at cycle 150309,
+came 3 cycles after the one before, the model gives 4``), on a missing
+cycle file and on one with a line cut off. The last interval of
+``tb_timing``, added after that run, fails on the RTL (see the known
+weaknesses), so the program run now ends in BENCH FAIL with 277 of 278
+intervals matching. The model's redirect penalty was 3 cycles until this
 check showed 2 on every redirect, as the pipeline gives.
 
 Own checks of the layout
@@ -222,7 +226,20 @@ bypass select bit stuck at 0 (``e_select_next[17]``, slot 1's load data
 into slot 0's ``rb``) was not drawn by the last mutant run, and the same
 mutant of that run's netlist fails the program run on ``tb_bypass``.
 Before the bypass and cycle checks, mutants 32 and 93 passed all twelve
-runs.
+runs. These mutant results come from commit 71644dd. With the listed miss
+below, the program run fails with no mutant on, so the mutant check cannot
+be judged again until that hold is mended.
+
+One check fails on the RTL and is kept as a listed miss. When slot 0 of a
+bundle loads a register that slot 1 writes with an ALU result, the next
+bundle that reads the register holds for a cycle, although the value it
+reads, slot 1's, is ready, and the specification's hold rule asks for no
+hold. The hold compare of the decode stage (``operand_wait``,
+``rtl/jvld_decode.sv`` line 322) takes the late flag of each slot's write
+without regard to slot 1 writing the same register. The program run shows
+it on the last interval of ``tb_timing`` (``header word 71, taken at cycle
+150552, came 4 cycles after the one before, the model gives 3``). The
+values are right, and only the cycle count is off.
 
 A status reply inside a slice is checked to lie within a range of words,
 not in an exact place. The eight-entry header queue and the rule that a

@@ -574,6 +574,13 @@ def timing_program():
         "        getb r24, 4",
         "        hdr r24",
         "        hdr r23",
+    ]
+
+    # the next bundle reads slot 1's ALU result, so no hold is due
+    lines += [
+        "        ldp r5, 0(r0)               ;; addi r5, r0, 99",
+        "        add r6, r5, r4",
+        "        hdr r6",
         "        sync",
     ]
     return "\n".join(lines) + "\n", {}

@@ -205,4 +205,7 @@ back:   ldp r20, 0(r0)
         getb r24, 4
         hdr r24
         hdr r23
+        ldp r5, 0(r0)               ;; addi r5, r0, 99
+        add r6, r5, r4
+        hdr r6
         sync
