@@ -959,6 +959,16 @@ RTL freeze
 The RTL and the outline are frozen from commit 6423ed1 on. A later change
 to the RTL needs a reason from a report, a review or a failing test.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The D-stage hold takes only the late flag of the nearer writer in E,
+       slot 1 ahead of slot 0
+     - the bench's cycle check of ``tb_timing`` saw a hold after a slot 0
+       load that slot 1 overwrites, which the hold rule does not ask for
+
 The cycle budget follows from the stream: 1080p30 is 8,160 macroblocks a
 frame and 244,800 a second, so 118 MHz leaves 482 cycles a macroblock, and
 20 Mbit/s averages 82 bits a macroblock.

@@ -244,15 +244,23 @@ header queue, ``cmb`` waiting for the port, and program writes.
        and r26; a redirect and a loop's back edge after a load; a load in
        slot 0 under an ALU result in slot 1, read by the next bundle
 
-The 277 intervals matched in the run ``test=program`` of the sign-off
-bench on commit 71644dd. The check was seen to fail on an interval of
-``tb_timing`` changed from 3 to 4 (``header word 3, taken at cycle 150309,
-came 3 cycles after the one before, the model gives 4``), on a missing
-cycle file and on one with a line cut off. The last interval of
-``tb_timing``, added after that run, fails on the RTL (see the known
-weaknesses), so the program run now ends in BENCH FAIL with 277 of 278
-intervals matching. The model's redirect penalty was 3 cycles until this
-check showed 2 on every redirect, as the pipeline gives.
+All 278 intervals match in the run ``test=program``. The check was seen
+to fail on an interval of ``tb_timing`` changed from 3 to 4 (``header word
+3, taken at cycle 150309, came 3 cycles after the one before, the model
+gives 4``), on a missing cycle file and on one with a line cut off. The
+model's redirect penalty was 3 cycles until this check showed 2 on every
+redirect, as the pipeline gives.
+
+The check found one fault in the RTL. When slot 0 of a bundle loaded a
+register that slot 1 wrote with an ALU result, the next bundle that read
+the register held for a cycle, although the value it reads, slot 1's, is
+ready and the specification's hold rule asks for no hold. The hold compare
+of the decode stage (``operand_wait``) took the late flag of each slot's
+write without regard to slot 1 writing the same register. The last
+interval of ``tb_timing`` failed (``header word 71, taken at cycle 150552,
+came 4 cycles after the one before, the model gives 3``), with every value
+right. The compare now takes only the nearer writer's flag, as the bypass
+select does, and the block was laid out and signed off again (run 23).
 
 Own checks of the layout
 ------------------------

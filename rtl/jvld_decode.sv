@@ -315,13 +315,15 @@ module jvld_decode #(
     assign rf_read_address = operand_spec;
 
     // hold from registered state
+    // slot 1's write in E hides slot 0's write of the same register, as in the
+    // bypass select, so only the nearer writer's late flag holds the operand.
     always_comb begin
         operand_wait = 1'b0;
         for (int operand = 0; operand < 4; operand++) begin
-            for (int source = 0; source < 2; source++) begin
-                if (e_late[source] && e_rd[source] == operand_spec[operand]) begin
-                    operand_wait = 1'b1;
-                end
+            if (e_we[1] && e_rd[1] == operand_spec[operand]) begin
+                operand_wait = operand_wait | e_late[1];
+            end else if (e_late[0] && e_rd[0] == operand_spec[operand]) begin
+                operand_wait = 1'b1;
             end
         end
     end
