@@ -21,6 +21,7 @@ ROUTED_NETLIST := $(BACKEND)/route/$(DESIGN).v
 FINAL_GDS := $(BACKEND)/gds/$(DESIGN).gds
 PICTURE := $(BACKEND)/gds/$(DESIGN).png
 VIEWS := $(BACKEND)/views
+VIEW_INPUTS = flow/views.tcl flow/extract.tcl flow/spef_corner.py $(LIBS) $(TYP_LIB) $(MACRO_TYP_LIBS) $(RCX_RULES) $(TECH_LEF)
 CORNERS := slow typ fast
 
 BACKEND_TCL := flow/open.tcl flow/backend.tcl $(PNR_HOOKS)
@@ -44,7 +45,7 @@ endef
 $(eval $(call stamp,cts,$(PLACED_ODB) flow/cts.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS),$(PNR_DONT_USE) $(DPL_MAX_DISPLACEMENT),$(PLACED_ODB)))
 $(eval $(call stamp,route,$(CTS_ODB) flow/route.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(ROUTE_CAP_MARGIN) $(ROUTE_SLEW_MARGIN) $(DPL_MAX_DISPLACEMENT),$(CTS_ODB)))
 $(eval $(call stamp,gds,$(ROUTED_DEF) flow/gds_merge.py flow/picture.tcl $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(ROUTED_ODB)))
-$(eval $(call stamp,views,$(ROUTED_ODB) flow/views.tcl flow/extract.tcl flow/spef_corner.py $(FUNC_SDC) $(LIBS) $(TYP_LIB) $(MACRO_TYP_LIBS) $(RCX_RULES),$(DESIGN),$(ROUTED_ODB) $(FINAL_GDS)))
+$(eval $(call stamp,views,$(ROUTED_ODB) $(ROUTED_NETLIST) $(FINAL_GDS) $(VIEW_INPUTS) $(FUNC_SDC) $(SHIFT_SDC),$(DESIGN),$(ROUTED_ODB) $(FINAL_GDS)))
 
 # clock tree and timing repair
 cts: $(CTS_ODB)
@@ -75,28 +76,38 @@ $(FINAL_GDS): $(BACKEND)/stamps/gds.hash
 	    $(PICTURE_TOOL) -threads 4 -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; rm -f $@; exit 1; }
 	@test -s $(PICTURE) || { echo "no picture written"; rm -f $@; exit 1; }
 
-# hand-off views
+# hand-off views of a revision
+# $(1) folder, $(2) routed database, $(3) netlist, $(4) GDS, $(5) functional
+# and $(6) shift constraints, $(7) stamp, $(8) the LEF that this one must equal
+define views
+$(1)/$(DESIGN).lef: $(BACKEND)/stamps/$(7).hash
+	@mkdir -p $$(@D)
+	THREADS=4 ROUTED_ODB=$(2) VIEW_LIBS="$(TYP_LIB) $(MACRO_TYP_LIBS)" \
+	    VIEW_SPEF=$$(@D)/$(DESIGN)_typ.spef VIEW_LEF=$$(@D)/$(DESIGN).lef.new \
+	    $(PNR) flow/extract.tcl > $$(@D)/extract.log 2>&1 || { tail -20 $$(@D)/extract.log; exit 1; }
+	$(PYTHON_EXE) flow/spef_corner.py $$(@D)/$(DESIGN)_typ.spef $$(@D)/$(DESIGN)_slow.spef 1.12
+	$(PYTHON_EXE) flow/spef_corner.py $$(@D)/$(DESIGN)_typ.spef $$(@D)/$(DESIGN)_fast.spef 0.88
+	THREADS=4 ROUTED_ODB=$(2) VIEW_LIBS="$(SLOW_LIB) $(MACRO_SLOW_LIBS)" VIEW_CORNER=slow VIEW_SDC=$(5) \
+	    VIEW_SPEF=$$(@D)/$(DESIGN)_slow.spef VIEW_LIB=$$(@D)/$(DESIGN)_slow.lib VIEW_SDC_OUT=$$(@D)/$(DESIGN)_func.sdc \
+	    $(PNR) flow/views.tcl > $$(@D)/views_slow.log 2>&1 || { tail -20 $$(@D)/views_slow.log; exit 1; }
+	THREADS=4 ROUTED_ODB=$(2) VIEW_LIBS="$(TYP_LIB) $(MACRO_TYP_LIBS)" VIEW_CORNER=typ VIEW_SDC=$(5) \
+	    VIEW_SPEF=$$(@D)/$(DESIGN)_typ.spef VIEW_LIB=$$(@D)/$(DESIGN)_typ.lib \
+	    $(PNR) flow/views.tcl > $$(@D)/views_typ.log 2>&1 || { tail -20 $$(@D)/views_typ.log; exit 1; }
+	THREADS=4 ROUTED_ODB=$(2) VIEW_LIBS="$(FAST_LIB) $(MACRO_FAST_LIBS)" VIEW_CORNER=fast VIEW_SDC=$(5) \
+	    VIEW_SPEF=$$(@D)/$(DESIGN)_fast.spef VIEW_LIB=$$(@D)/$(DESIGN)_fast.lib \
+	    $(PNR) flow/views.tcl > $$(@D)/views_fast.log 2>&1 || { tail -20 $$(@D)/views_fast.log; exit 1; }
+	THREADS=4 ROUTED_ODB=$(2) VIEW_LIBS="$(SLOW_LIB) $(MACRO_SLOW_LIBS)" VIEW_SDC=$(6) \
+	    VIEW_SPEF=$$(@D)/$(DESIGN)_slow.spef VIEW_SDC_OUT=$$(@D)/$(DESIGN)_shift.sdc \
+	    $(PNR) flow/views.tcl > $$(@D)/views_shift.log 2>&1 || { tail -20 $$(@D)/views_shift.log; exit 1; }
+	cp $(3) $$(@D)/$(DESIGN).v
+	cp $(4) $$(@D)/$(DESIGN).gds
+	$(if $(8),diff $(8) $$(@D)/$(DESIGN).lef.new > $$(@D)/lef.diff || \
+	    { echo "$$@ differs from $(8) although pins and outline are frozen"; head -20 $$(@D)/lef.diff; exit 1; })
+	mv $$(@D)/$(DESIGN).lef.new $$@
+endef
+
 views: $(VIEWS)/$(DESIGN).lef
-$(VIEWS)/$(DESIGN).lef: $(BACKEND)/stamps/views.hash
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $(FUNC_SDC) > $(@D)/$(DESIGN).sdc
-	THREADS=4 ROUTED_ODB=$(ROUTED_ODB) VIEW_LIBS="$(TYP_LIB) $(MACRO_TYP_LIBS)" \
-	    VIEW_SPEF=$(@D)/$(DESIGN)_typ.spef VIEW_LEF=$(@D)/$(DESIGN).lef.new \
-	    $(PNR) flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
-	$(PYTHON_EXE) flow/spef_corner.py $(@D)/$(DESIGN)_typ.spef $(@D)/$(DESIGN)_slow.spef 1.12
-	$(PYTHON_EXE) flow/spef_corner.py $(@D)/$(DESIGN)_typ.spef $(@D)/$(DESIGN)_fast.spef 0.88
-	THREADS=4 ROUTED_ODB=$(ROUTED_ODB) VIEW_LIBS="$(SLOW_LIB) $(MACRO_SLOW_LIBS)" VIEW_CORNER=slow \
-	    VIEW_SDC=$(@D)/$(DESIGN).sdc VIEW_SPEF=$(@D)/$(DESIGN)_slow.spef VIEW_LIB=$(@D)/$(DESIGN)_slow.lib \
-	    $(PNR) flow/views.tcl > $(@D)/views_slow.log 2>&1 || { tail -20 $(@D)/views_slow.log; exit 1; }
-	THREADS=4 ROUTED_ODB=$(ROUTED_ODB) VIEW_LIBS="$(TYP_LIB) $(MACRO_TYP_LIBS)" VIEW_CORNER=typ \
-	    VIEW_SDC=$(@D)/$(DESIGN).sdc VIEW_SPEF=$(@D)/$(DESIGN)_typ.spef VIEW_LIB=$(@D)/$(DESIGN)_typ.lib \
-	    $(PNR) flow/views.tcl > $(@D)/views_typ.log 2>&1 || { tail -20 $(@D)/views_typ.log; exit 1; }
-	THREADS=4 ROUTED_ODB=$(ROUTED_ODB) VIEW_LIBS="$(FAST_LIB) $(MACRO_FAST_LIBS)" VIEW_CORNER=fast \
-	    VIEW_SDC=$(@D)/$(DESIGN).sdc VIEW_SPEF=$(@D)/$(DESIGN)_fast.spef VIEW_LIB=$(@D)/$(DESIGN)_fast.lib \
-	    $(PNR) flow/views.tcl > $(@D)/views_fast.log 2>&1 || { tail -20 $(@D)/views_fast.log; exit 1; }
-	cp $(ROUTED_NETLIST) $(@D)/$(DESIGN).v
-	cp $(FINAL_GDS) $(@D)/$(DESIGN).gds
-	mv $(@D)/$(DESIGN).lef.new $@
+$(eval $(call views,$(VIEWS),$(ROUTED_ODB),$(ROUTED_NETLIST),$(FINAL_GDS),$(FUNC_SDC),$(SHIFT_SDC),views,))
 
 # the project's own layout checks
 CHECK_ENV := ROUTED_DEF=$(ROUTED_DEF) VIEWS=$(VIEWS) QT_QPA_PLATFORM=offscreen

@@ -8,6 +8,7 @@ ECO_B_GDS := $(ECO_B)/gds/$(DESIGN)_b.gds
 ECO_B_CONFIG := signoff/$(DESIGN)_b.toml
 ECO_B_SDC := constraints/func_b.sdc constraints/shift_b.sdc
 ECO_B_EQ_DIR := $(ECO_B)/equivalence
+ECO_B_VIEWS := $(ECO_B)/views
 ECO_SPEF ?= build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
 ECO_SLEW_MARGIN := 10
 ECO_HOLD_MARGIN := 0.01
@@ -17,10 +18,14 @@ HOLD_AREA_PCT := 8
 
 .PHONY: eco-b gds-b eco-b-report eco-b-equivalence signoff-b
 
-$(eval $(call stamp,eco_b,$(ROUTED_ODB) $(ECO_SPEF) flow/eco_b.tcl $(BACKEND_TCL) $(ECO_B_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT),$(ROUTED_ODB)))
+$(eval $(call stamp,eco_b,$(ROUTED_ODB) $(ECO_SPEF) flow/eco_b.tcl $(BACKEND_TCL) $(ECO_B_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT),$(ROUTED_ODB) $(ECO_SPEF)))
 $(eval $(call stamp,gds_b,$(ECO_B_DEF) flow/gds_merge.py $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(ECO_B_OUT).odb))
+$(eval $(call stamp,views_b,$(ECO_B_OUT).odb $(ECO_B_NETLIST) $(ECO_B_GDS) $(VIEW_INPUTS) $(ECO_B_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/$(DESIGN).lef,$(DESIGN),$(ECO_B_OUT).odb $(ECO_B_GDS) $(VIEWS)/$(DESIGN).lef))
 
 # the ECO
+$(ECO_SPEF):
+	@echo "$@ is missing: revision B starts from revision A's sign-off parasitics, which make signoff writes"; exit 1
+
 eco-b: $(ECO_B_OUT).odb
 $(ECO_B_DEF) $(ECO_B_NETLIST): $(ECO_B_OUT).odb
 $(ECO_B_OUT).odb: $(BACKEND)/stamps/eco_b.hash
@@ -43,6 +48,10 @@ $(ECO_B_GDS): $(BACKEND)/stamps/gds_b.hash
 eco-b-report: $(ECO_B_OUT).odb
 	$(PYTHON_EXE) flow/eco_cells.py --start $(ROUTED_DEF) --final $(ECO_B_DEF) --lef $(LEFS) \
 	    --share $(ECO_SHARE_PCT) --hold $(HOLD_AREA_PCT) --list $(ECO_B)/eco_cells.txt
+
+# hand-off views, with pins and outline as in revision A
+views: $(ECO_B_VIEWS)/$(DESIGN).lef
+$(eval $(call views,$(ECO_B_VIEWS),$(ECO_B_OUT).odb,$(ECO_B_NETLIST),$(ECO_B_GDS),constraints/func_b.sdc,constraints/shift_b.sdc,views_b,$(VIEWS)/$(DESIGN).lef))
 
 # equivalence of the B netlist with the RTL
 eco-b-equivalence: $(ECO_B_OUT).odb
