@@ -112,6 +112,22 @@ Own checks of the layout
    * - clock-pin slew, where a mode constrains it
      - ``checks``
      - a 0.05 ns clock-path limit (no mode sets one, so it reports N/A)
+   * - revision B's power grid: the supply nets' special wiring (Metal1
+       rails, Metal5 straps, TopMetal1 straps and their vias) equal to
+       revision A's
+     - ``check-grid-b``
+     - a copy of B's DEF with one Metal5 strap moved by 0.42 um
+       (2 differences), one with a TopMetal1 strap and a TopVia1 via moved
+       (4 differences), a cut-off DEF and a missing file
+
+Revision B is compared with revision A's routed layout by sign-off's
+``frozen`` check, which holds the ports, pins and their order, the outline,
+the clock tree, the logic, the placement (every cell of A in its place, the
+SRAMs among them) and the shapes on TopMetal1 and TopVia1, which carry only
+the grid. It cannot hold Metal1 and Metal5 as layers, because signals share
+them, so ``check-grid-b`` compares the supply nets' special wiring of the
+two DEFs piece by piece and fails on any difference. ``eco-b-report`` holds
+the share of changed instances to 4%.
 
 Known weaknesses
 ----------------

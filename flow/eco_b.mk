@@ -16,7 +16,7 @@ ECO_MAX_BUFFER_PERCENT := 2
 ECO_SHARE_PCT := 4
 HOLD_AREA_PCT := 8
 
-.PHONY: eco-b gds-b eco-b-report eco-b-equivalence signoff-b
+.PHONY: eco-b gds-b eco-b-report eco-b-equivalence check-grid-b signoff-b
 
 $(eval $(call stamp,eco_b,$(ROUTED_ODB) $(ECO_SPEF) flow/eco_b.tcl $(BACKEND_TCL) $(ECO_B_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT),$(ROUTED_ODB) $(ECO_SPEF)))
 $(eval $(call stamp,gds_b,$(ECO_B_DEF) flow/gds_merge.py $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(ECO_B_OUT).odb))
@@ -61,5 +61,9 @@ eco-b-equivalence: $(ECO_B_OUT).odb
 	        && cd $$(realpath $(ECO_B_EQ_DIR)) && $(EQ_RUN) > run.log 2>&1 || { tail -5 run.log; exit 1; }'
 	@tail -2 $$(realpath $(ECO_B_EQ_DIR))/run.log
 
-signoff-b: gds-b eco-b-report eco-b-equivalence
+# the power grid's special wiring, unchanged from revision A
+check-grid-b: $(ECO_B_OUT).odb
+	$(PYTHON_EXE) tests/layout/frozen_grid.py $(ROUTED_DEF) $(ECO_B_DEF)
+
+signoff-b: gds-b eco-b-report eco-b-equivalence check-grid-b
 	signoff run $(ECO_B_CONFIG) --out build/signoff/b
