@@ -120,8 +120,8 @@ checks: $(VIEWS)/$(DESIGN).lef
 
 # the small picture of the routed layout in the README (generated, committed)
 readme-picture: $(ROUTED_DEF)
-	PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=doc/jambolan_vld_layout.png PICTURE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
-	    XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) $(PICTURE_TOOL) -threads 4 -exit flow/picture.tcl > $(BACKEND)/readme_picture.log 2>&1
+	PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=doc/jambolan_vld_layout.png PICTURE_WIDTH=360 \
+	    $(PYTHON_EXE) flow/readme_picture.py > $(BACKEND)/readme_picture.log 2>&1 || { cat $(BACKEND)/readme_picture.log; exit 1; }
 
 # IR-drop feed points where the chip's TopMetal2 straps cross the supply pins
 # (generated, committed as signoff/power_sources.toml and compared by sign-off)
