@@ -2,33 +2,92 @@ Jambolan-VLD integration notes
 ==============================
 
 Jambolan-VLD is delivered as a hard block, ``jambolan_vld``, of 1,522.56 by
-1,980.72 um with its own power grid up to TopMetal1. This document gives
-what the chip needs to place, feed, clock and drive it.
+1,980.72 um with its own power grid up to TopMetal1. It comes in two
+revisions with the same outline, pins, SRAMs, clock tree and power grid:
+revision A, and revision B, the automotive stepping, an ECO on A's routed
+layout for 60 ps of hold uncertainty and a 1.0 ns transition limit. This
+document gives what the chip needs to place, feed, clock and drive either
+of them.
+
+Deliverables
+------------
+
+Each revision is built from its own routed database. Revision B's ECO
+starts from revision A's routed database and A's sign-off parasitics, so
+``make signoff`` (A's sign-off, then B's) comes before B's views; ``make
+views`` afterwards writes both sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Routed database, DEF, netlist
+     - ``build/backend/route/jambolan_vld.{odb,def,v}`` (``make route``)
+     - ``build/eco_b/jambolan_vld_b.{odb,def,v}`` (``make eco-b``)
+   * - GDS
+     - ``build/backend/gds/jambolan_vld.gds`` (``make gds``)
+     - ``build/eco_b/gds/jambolan_vld_b.gds`` (``make gds-b``)
+   * - Views
+     - ``build/backend/views`` (``make views``)
+     - ``build/eco_b/views`` (``make views``)
+   * - Constraints
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``constraints/func_b.sdc``, ``constraints/shift_b.sdc``
+   * - Sign-off
+     - run 20, SIGNOFF PASS
+     - run 21, SIGNOFF PASS
 
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database into
-``build/backend/views``.
+Both view folders hold the same files, named after the cell
+``jambolan_vld``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``jambolan_vld.gds``
      - the block with the kit's cells and SRAMs merged
    * - LEF
+     - ``jambolan_vld.lef``
      - abstract with pins, obstructions on Metal1 to TopMetal1
    * - Liberty
-     - one timing model for each corner (slow, typical, fast), each written
-       in a session of its own from constraints without driving cells
+     - ``jambolan_vld_{slow,typ,fast}.lib``
+     - one timing model for each corner, each written in a session of its
+       own from the functional constraints without driving cells
    * - netlist
+     - ``jambolan_vld.v``
      - the routed Verilog netlist
    * - SPEF
+     - ``jambolan_vld_{slow,typ,fast}.spef``
      - parasitics for each corner
    * - SDC
-     - the functional constraints of the block
+     - ``jambolan_vld_func.sdc``, ``jambolan_vld_shift.sdc``
+     - the constraints of both modes as the timer holds them on the routed
+       block, without driving cells and with each port budget's reference
+       pin written out, so that the files stand alone
+
+Revision B's LEF is written from B's database and must equal A's, because
+pins and outline are frozen. ``make views`` compares the two files and
+stops if they differ. In run 22 they were equal. B's Liberty views carry
+B's 1.0 ns transition limit, so their tables stop at 1.0 ns.
+
+The SPEF of the typical corner is extracted with the kit's pattern rules
+for OpenRCX, as sign-off extracts it, after the cut layers are set back to
+the technology LEF's resistance. The slow and fast SPEFs are the typical
+one with its capacitance scaled by 1.12 and 0.88, the spread that sign-off
+also applies, and resistance left as extracted. The kit's per-corner rule
+files (minimum, nominal and maximum, derived from Magic's extraction
+parameters) were not used, because their nominal set gave 2.65 times the
+total capacitance of the pattern rules on A's routed layout (run 22), so
+their corners do not bracket the extraction that the block was signed off
+with.
 
 Placement
 ---------
@@ -83,6 +142,28 @@ each other, and both run at 40 ns in scan shift. Each enters on the south
 edge and drives its own tree inside the block. The SRAM clock pins are
 taken 0.3 to 0.4 ns ahead of the register mean.
 
+The chip must balance its clock distribution against the block's insertion
+delay, the mean arrival from the clock port to the block's registers. The
+figures below are sign-off's (runs 20 and 21). B's differ from A's by
+less than 1 ps, since the clock tree is frozen. The spread of arrivals at
+the registers is 0.195 ns in A and 0.196 ns in B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk_core``
+     - 2.023
+     - 1.248
+     - 0.825
+   * - ``clk_stream``
+     - 1.208
+     - 0.830
+     - 0.620
+
 Either reset port resets the whole block. After any reset the host must
 send at least 256 idle words (0x0000_0000) and then load the program, the
 loop table and the task table again before ``START``, because their
@@ -96,3 +177,220 @@ on the coefficient port and 3.8 ns on the header port, counted from the
 mean clock arrival at the block's registers, with a ``sg13g2_buf_4``
 driver and 20 fF of load (50 fF on ``in_ready``). Every output comes from a
 flip-flop through one buffer.
+
+Assumptions about the chip
+--------------------------
+
+Sign-off of both revisions rests on these assumptions about the chip. Each
+must hold in the chip's own sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Value
+     - Used by
+   * - TopMetal2 supply straps
+     - horizontal, 10 um wide, ``VDD`` at y = 50 + 200k um and ``VSS``
+       at y = 150 + 200k um, joined to every TopMetal1 pin of the same
+       net that they cross
+     - the IR-drop sources; the block's own drop was 0.086% (run 20)
+   * - Keep-out users
+     - the display PLL and its supply pads, which may route on any layer
+       in the north-east corner
+     - floorplan; nothing of the block lies there on Metal1 to Metal5
+   * - TopMetal2
+     - the chip's alone, the block draws nothing on it
+     - routing, TopMetal2 check
+   * - Input drivers
+     - ``sg13g2_buf_4`` on every input
+     - port budgets; the views leave it out, as the chip's netlist
+       supplies the real driver
+   * - Output loads
+     - 20 fF, 50 fF on ``in_ready``
+     - port budgets, transition limits
+   * - Port budgets
+     - outside delay of 5.0 ns (``in_*``), 3.4 ns (``coef_*``) and 3.8 ns
+       (``hdr_*``) in func and 10 ns on every port in shift, 0 ns for
+       hold, counted from the mean clock arrival above
+     - port paths below
+   * - Resets
+     - asserted asynchronously, each reset port reaching every flip-flop
+       within one core period (8.474 ns)
+     - crossing bounds below
+   * - Test inputs
+     - ``test_mode`` and ``scan_en`` held low in functional operation and
+       high in shift
+     - case analysis of both modes
+
+Hand-off note
+-------------
+
+The figures here are those of revision A's sign-off (run 20) and revision
+B's (run 21), read from their timing reports unless a row names OpenROAD.
+They will be renewed from the release run. Slack is in ns, at the slow
+corner for setup and the fast corner for hold, in mode func unless the row
+says shift.
+
+Revision A
+~~~~~~~~~~
+
+The database, GDS and views are those listed under Deliverables. Revision
+A has no ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Path
+     - Slack
+     - Cause
+   * - setup, func, slow
+     - ``u_fetch.d_bank1[59]`` to ``u_bitstream.lb_q[6]``
+     - +0.517
+     - a program-bank word from its capture register beside the south-west
+       banks to the bitstream line buffer
+   * - hold, func, fast
+     - ``u_packet.pk_prog_data[38]`` to ``A_DIN[38]`` of program bank 0
+     - +0.086
+     - the SRAM's data-input hold of about 0.85 ns
+   * - hold, shift, fast
+     - ``scan_in[5]`` to the scan input of
+       ``u_regfile.g_entry[6].g_used.value[9]``
+     - +0.077
+     - a scan input port into the first flip-flop of chain 5 with 0 ns of
+       outside delay
+
+Revision B
+~~~~~~~~~~
+
+Revision B changes 33 instances of A's 38,238 (0.086%, limit 4%): 15 cells
+added (11 transition buffers and 4 hold buffers) and 18 resized, listed in
+``eco/revision_b_cells.txt``. No other cell moved. The resized
+``_37283_`` (``nor2_2`` to ``nor2_1``) was legalized 6.7 um from its old
+site, which sign-off's frozen check lists as its only exception. The
+equivalence checker found B's routed netlist equivalent to the RTL
+(``make eco-b-equivalence``). It compared the block's outputs from a reset
+of both ports, with registers not paired one to one, ``scan_en`` held low,
+the seven SRAMs compared at their pins and the fill cells dropped. Clock
+and reset glitches were not looked for. Sign-off's
+own equivalence check (B's netlist against the synthesized one) passed as
+well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Path
+     - Slack
+     - Cause
+   * - setup, func, slow
+     - ``u_fetch.d_bank1[59]`` to ``u_bitstream.lb_q[6]``
+     - +0.499
+     - as in A, 18 ps lost to the resizing along the path
+   * - hold, func, fast
+     - ``u_packet.pk_prog_data[38]`` to ``A_DIN[38]`` of program bank 0
+     - +0.066
+     - as in A, 20 ps less for the larger hold uncertainty
+   * - hold, shift, fast
+     - ``in_data[2]`` to ``u_stream_in.head_data[2]``
+     - +0.079
+     - an input port straight into its register with 0 ns of outside
+       delay; the chain-5 path of A gained two hold buffers
+
+Port paths
+~~~~~~~~~~
+
+The worst path of each interface against its budget, in mode func. Outputs
+come from a flip-flop through one buffer, so their margin is large. The
+worst inputs are the ``ready`` ports, which enable a whole output word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - Worst path
+     - A
+     - B
+   * - ``in_*``, 5.0 ns
+     - setup, slow
+     - ``in_valid`` to ``u_stream_in.spare_data[19]``
+     - +3.154
+     - +3.154
+   * -
+     - setup, slow, output
+     - ``in_ready``
+     - +3.932
+     - +3.932
+   * -
+     - hold, fast
+     - ``in_data[2]`` to ``u_stream_in.head_data[2]``
+     - +0.099
+     - +0.079
+   * - ``coef_*``, 3.4 ns
+     - setup, slow
+     - ``coef_ready`` to ``u_coef_asm.coef_data[6]``
+     - +1.732
+     - +1.730
+   * -
+     - setup, slow, output
+     - ``coef_data[4]``
+     - +3.129
+     - +3.146
+   * -
+     - hold, fast, output
+     - ``coef_data[62]``
+     - +0.172
+     - +0.153
+   * - ``hdr_*``, 3.8 ns
+     - setup, slow
+     - ``hdr_ready`` to ``u_hdr_out.hdr_data[7]``
+     - +1.967
+     - +1.968
+   * -
+     - setup, slow, output
+     - ``hdr_data[31]``
+     - +3.378
+     - +3.376
+   * -
+     - hold, fast
+     - ``hdr_ready`` to the gate input of ``clockgate$_4``
+     - +0.167
+     - +0.147
+
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+Each bound is one core period (8.474 ns) from the launching register or
+port, without clock latency, at the slow corner. Every synchronizer sits
+beside its source, so each path is little more than a clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Worst path
+     - A
+     - B
+   * - FIFO write pointer into ``clk_core``
+     - ``u_stream_in.write_pointer_gray[1]`` to
+       ``u_packet.u_write_pointer_sync.first_stage[1]``
+     - +7.676 (OpenROAD)
+     - +7.673 (OpenROAD)
+   * - FIFO read pointer into ``clk_stream``
+     - ``u_packet.read_pointer_gray[0]`` to
+       ``u_stream_in.u_read_pointer_sync.first_stage[0]``
+     - +7.570
+     - +7.570
+   * - reset assertion
+     - ``rst_core_n`` to ``u_core_reset.second_stage``
+     - +7.503
+     - +7.503
+
+Sign-off's per-endpoint report keeps only the worst check of each
+synchronizer flip-flop, which for the write pointer is its reset pin, so
+the write-pointer bound was timed in OpenROAD (run 22): A's routed DEF
+with A's sign-off parasitics, and B's routed DEF with B's slow SPEF from
+its views, both with the slow libraries and the func constraints of the
+revision. OpenROAD gave the read-pointer bound as sign-off did (+7.570).

@@ -154,6 +154,14 @@ corner.
      - 0
      - 0
      - 592,683
+   * - `22 <22_hand_off_views.rst>`_
+     - hand-off views of runs 20 and 21
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
