@@ -145,8 +145,8 @@ taken 0.3 to 0.4 ns ahead of the register mean.
 The chip must balance its clock distribution against the block's insertion
 delay, the mean arrival from the clock port to the block's registers. The
 figures below are sign-off's (runs 20 and 21). B's differ from A's by
-less than 1 ps, since the clock tree is frozen. The spread of arrivals at
-the registers is 0.195 ns in A and 0.196 ns in B.
+less than 1 ps, since the clock tree is frozen. Sign-off's clock skew is
+0.195 ns in A and 0.196 ns in B.
 
 .. list-table::
    :header-rows: 1
