@@ -162,6 +162,14 @@ corner.
      - 0
      - 1 (24), 0 (28)
      - 593,860 (24), 600,643 (28)
+   * - `24 <24_hand_off_views.rst>`_
+     - hand-off views of runs 20 and 21
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
