@@ -70,13 +70,32 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 hold_test_inputs
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
 
-# only new and resized cells move
+proc overlaps_a_cell {inst} {
+    set box [$inst getBBox]
+    foreach other [$::block getInsts] {
+        if {$other eq $inst || [[$other getMaster] isFiller]} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+            [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# only new cells and resized cells that no longer fit move
+# The legalizer moves a resized cell even where its new size fits its old
+# site, and sign-off's frozen placement counts that as a moved cell.
 set locked {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller] || [$master isBlock]} continue
     set name [$inst getName]
-    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [$master getName]} {
+    set keep 0
+    if {[dict exists $start $name]} {
+        set keep [expr {[lindex [dict get $start $name] 0] eq [$master getName] || ![overlaps_a_cell $inst]}]
+    }
+    if {$keep} {
         if {[$inst getPlacementStatus] ne "LOCKED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst

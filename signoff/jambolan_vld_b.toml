@@ -59,5 +59,4 @@ uncertainty_ns = [0.06, 0.25]
 start = "build/backend/route/jambolan_vld.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["_37283_"]
-reason = "revision B is an ECO on revision A's routed layout: the clock tree, SRAMs, pins and power grid are frozen with the RTL, so only sizes and buffers may change and no cell may move. TopMetal1 and TopVia1 carry only the grid. One resized cell, _37283_ (nor2_2 to nor2_1), was legalized 6.7 um from its old site."
+reason = "revision B is an ECO on revision A's routed layout: the clock tree, SRAMs, pins and power grid are frozen with the RTL, so only sizes and buffers may change and no cell may move. TopMetal1 and TopVia1 carry only the grid. The ECO keeps every resized cell that fits on its old site."
