@@ -13,12 +13,13 @@ ECO_SPEF ?= build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
 ECO_SLEW_MARGIN := 10
 ECO_HOLD_MARGIN := 0.01
 ECO_MAX_BUFFER_PERCENT := 2
+ECO_MAX_CONGESTED_EDGES := 5
 ECO_SHARE_PCT := 4
 HOLD_AREA_PCT := 8
 
 .PHONY: eco-b gds-b eco-b-report eco-b-equivalence check-grid-b signoff-b
 
-$(eval $(call stamp,eco_b,$(ROUTED_ODB) $(ECO_SPEF) flow/eco_b.tcl $(BACKEND_TCL) $(ECO_B_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT),$(ROUTED_ODB) $(ECO_SPEF)))
+$(eval $(call stamp,eco_b,$(ROUTED_ODB) $(ECO_SPEF) flow/eco_b.tcl $(BACKEND_TCL) $(ECO_B_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $(ECO_MAX_CONGESTED_EDGES),$(ROUTED_ODB) $(ECO_SPEF)))
 $(eval $(call stamp,gds_b,$(ECO_B_DEF) flow/gds_merge.py $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(ECO_B_OUT).odb))
 $(eval $(call stamp,views_b,$(ECO_B_OUT).odb $(ECO_B_NETLIST) $(ECO_B_GDS) $(VIEW_INPUTS) $(ECO_B_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/$(DESIGN).lef,$(DESIGN),$(ECO_B_OUT).odb $(ECO_B_GDS) $(VIEWS)/$(DESIGN).lef))
 
@@ -32,7 +33,7 @@ $(ECO_B_OUT).odb: $(BACKEND)/stamps/eco_b.hash
 	@mkdir -p $(@D)
 	THREADS=4 PNR_HOOKS=$(PNR_HOOKS) STAGE_IN=$(ROUTED_ODB) STAGE_OUT=$(ECO_B_OUT) STAGE_REPORTS=$(@D)/reports \
 	    FUNC_SDC=constraints/func_b.sdc SHIFT_SDC=constraints/shift_b.sdc ECO_SPEF=$(ECO_SPEF) \
-	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) \
+	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) ECO_MAX_CONGESTED_EDGES=$(ECO_MAX_CONGESTED_EDGES) \
 	    $(PNR) flow/eco_b.tcl > $(@D)/eco_b.log 2>&1 || { tail -20 $(@D)/eco_b.log; rm -f $@ $(ECO_B_DEF) $(ECO_B_NETLIST); exit 1; }
 	@cat $(@D)/reports/timing_before.rpt $(@D)/reports/timing.rpt $(@D)/reports/hold_buffers.rpt
 

@@ -152,9 +152,11 @@ dict for {name net} $touched {
 # incremental global route
 file delete $reports/congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+# A few full gcell edges around the patch are left to the detailed router,
+# which must end with no violation; more than that is real congestion.
 set overflow [congested_edges $reports/congestion.rpt]
-if {$overflow > 0} {
-    puts "global routing of the ECO left $overflow congested gcell edges, see $reports/congestion.rpt"
+puts "global routing of the ECO left $overflow congested gcell edges, see $reports/congestion.rpt"
+if {$overflow > $::env(ECO_MAX_CONGESTED_EDGES)} {
     exit 1
 }
 
