@@ -883,10 +883,10 @@ Size as placed
 ~~~~~~~~~~~~~~
 
 The planned size was about 32,000 cells and seven macros as placed. The
-block has 31,932 cells after synthesis and 38,231 as placed, so the planned
-size is corrected to about 38,200 cells as placed (about 31,900 after
+block has 31,730 cells after synthesis and 38,401 as placed, so the planned
+size is corrected to about 38,400 cells as placed (about 31,700 after
 synthesis) and seven macros. The placed cells of the signed-off layout fall
-into these classes (run 22, counted by ``flow/cell_classes.py``).
+into these classes (run 23, counted by ``flow/cell_classes.py``).
 
 .. list-table::
    :header-rows: 1
@@ -895,35 +895,35 @@ into these classes (run 22, counted by ``flow/cell_classes.py``).
      - Cells
      - Cause
    * - Synthesized logic
-     - 28,937
-     - the synthesized netlist less 2,995 buffers and inverters that the
+     - 28,079
+     - the synthesized netlist less 3,651 buffers and inverters that the
        repairs removed or replaced
    * - Port buffers
-     - 159
+     - 161
      - one buffer at each port bit, scan ports included
    * - Placement repair
-     - 6,523
-     - buffers and inverters of timing-driven global placement (6,557 in
-       its database) and of the repairs after placement and the clock tree
+     - 7,150
+     - buffers and inverters of timing-driven global placement and of the
+       repairs after placement and the clock tree
    * - Clock tree
-     - 1,064
+     - 1,413
      - both clock trees, the gated branches included
    * - Hold buffers
-     - 195
-     - delay cells, 127 of them at SRAM inputs
+     - 236
+     - delay cells, 146 of them at SRAM inputs
    * - Tie cells
      - 1,336
      - the reset pins of registers without reset, because every flip-flop
        of the kit has one
    * - Other
-     - 17
-     - the 16 ``test_mode`` gates of the scan chains and one antenna diode
+     - 26
+     - the 16 ``test_mode`` gates of the scan chains and 10 antenna diodes
    * - Total
-     - 38,231
+     - 38,401
      -
 
-Each depth below was built from synthesis to routing at the frozen RTL
-with only ``RF_DEPTH`` changed (run 22).
+Each depth below was built from synthesis to routing at the same RTL with
+only ``RF_DEPTH`` changed (runs 22 and 23).
 
 .. list-table::
    :header-rows: 1
@@ -933,23 +933,23 @@ with only ``RF_DEPTH`` changed (run 22).
      - 26
      - 28
    * - Cells after synthesis
-     - 31,504
-     - 31,932
-     - 32,471
+     - 31,360
+     - 31,730
+     - 32,148
    * - Cells as placed
-     - 38,422
-     - 38,231
-     - 38,721
+     - 38,226
+     - 38,401
+     - 39,062
 
-Depth 26 comes nearest 32,000 as placed, and it is kept because it is
-the least depth that holds the decode program. The repair classes move by
-several hundred cells from one build to the next, which is more than the
-270 cells of two entries, so depth 24 placed larger than 26.
+Depth 24 comes nearest 32,000 as placed, 175 cells below depth 26. Depth
+26 is kept because it is the least depth that holds the decode program,
+which uses ``r1`` to ``r25``. The repair classes move by several hundred
+cells from one build to the next, about as much as two entries add.
 
 Two classes are larger than their cause needs and are candidates for area
-recovery. Placement repair is 17% of the placed cells, mostly ``buf_1``
+recovery. Placement repair is 19% of the placed cells, mostly ``buf_1``
 and ``inv_1`` chains that timing-driven global placement keeps (8.8% of
-cell area at that step), while the routed block has 0.5 ns of setup slack.
+cell area at that step), while the routed block has 0.7 ns of setup slack.
 The tie cells serve about 3.4 reset pins each, where one tie cell could
 hold many more.
 

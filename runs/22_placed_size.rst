@@ -91,3 +91,50 @@ and at 26 it did not. The depths 24 and 28 were not signed off, and their
 layouts were not kept. The specification's size section now states the
 corrected planned size and the classes, and names placement repair and tie
 cells as candidates for area recovery. Nothing was recovered.
+
+After the hold fix of run 23 the three depths were built again at commit
+22464fc, in the same way. The build at 26 is run 23's signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RF_DEPTH``
+     - 24
+     - 26 (run 23)
+     - 28
+   * - Cells after synthesis
+     - 31,360
+     - 31,730
+     - 32,148
+   * - Synthesized logic as placed
+     - 27,804
+     - 28,079
+     - 28,444
+   * - Placement repair
+     - 7,343
+     - 7,150
+     - 7,514
+   * - Clock tree
+     - 1,392
+     - 1,413
+     - 1,419
+   * - Hold buffers
+     - 168
+     - 236
+     - 160
+   * - Cells as placed
+     - 38,226
+     - 38,401
+     - 39,062
+   * - Setup, slow, func (ns, after routing)
+     - +0.767
+     - +0.706 (sign-off)
+     - +0.634
+   * - Routing violations left
+     - 0
+     - 0
+     - 0
+
+On this RTL depth 24 places 175 cells below depth 26 and comes nearest
+32,000, but it cannot hold the decode program. The figures in the
+specification's size section come from this second sweep.

@@ -155,7 +155,8 @@ corner.
      - 0
      - 592,683
    * - `22 <22_placed_size.rst>`_
-     - cells as placed by class, and at depths 24 and 28 (routed, not signed off)
+     - cells as placed by class, and at depths 24 and 28 before and after
+       the hold fix (routed, not signed off)
      - +0.568 (24), +0.753 (28)
      - 0
      - +0.087 / +0.064 shift (24), +0.060 / +0.060 shift (28), fast
