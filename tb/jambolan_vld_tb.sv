@@ -1558,7 +1558,7 @@ module jambolan_vld_tb;
   task automatic run_program();
     string names[$] = '{"tb_loops", "tb_loop_table", "tb_registers", "tb_illegal", "tb_memory", "tb_holds", "tb_symbols",
                             "tb_latency",
-                            "tb_bad_codes", "tb_residual", "tb_window", "tb_empty_end",
+                            "tb_bad_codes", "tb_residual", "tb_coef_copy", "tb_window", "tb_empty_end",
                             "tb_empty_slice", "tb_bypass", "tb_timing"};
     string timed[$] = '{"tb_loops", "tb_registers", "tb_memory", "tb_bypass", "tb_timing"};
     case_data cases[$];
