@@ -71,10 +71,10 @@ the expected streams. Its twelve runs are listed in ``design.json``.
    * - ``test=program``
      - directed programs against the core model: loops near their ends,
        the loop table, registers r25 and r26 to r63, illegal bundles, both
-       slots on one memory, holds, long codes, extra ``runb``, empty end
-       packets, the latency from the input port to a header word, every
-       bypass source into every operand, and the cycles between header
-       words of five programs
+       slots on one memory, holds, long codes, extra ``runb``, a ``ctok``
+       one to four bundles after ``bput``, empty end packets, the latency
+       from the input port to a header word, every bypass source into every
+       operand, and the cycles between header words of five programs
 
 Each check of the bench was seen to fail: a flipped coefficient or header
 bit, a flipped status bit, header data changing while not accepted,
@@ -261,6 +261,48 @@ interval of ``tb_timing`` failed (``header word 71, taken at cycle 150552,
 came 4 cycles after the one before, the model gives 3``), with every value
 right. The compare now takes only the nearer writer's flag, as the bypass
 select does, and the block was laid out and signed off again (run 23).
+
+Block copy after ``bput``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bput`` copies the 4x4 buffer into four row registers in its M cycle, and
+the write engine writes one row a cycle into the bank over the next four
+cycles. The next block's ``ctok`` can clear the buffer during those cycles,
+so a copy that the engine took late would write zeros. A ``ctok`` whose M
+cycle comes d cycles after the ``bput``'s clears the buffer at the end of
+that cycle, and row r is written in cycle r + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ctok`` after ``bput`` (bundles)
+     - Rows written after the clear
+   * - 1
+     - 2 and 3
+   * - 2
+     - 3
+   * - 3 and 4
+     - none
+
+The directed program ``tb_coef_copy`` decodes five Luma 4x4 blocks with
+six levels each, at least one in every row, and puts each one. Between each
+``bput`` and the next ``ctok`` it places zero to three ``nop`` bundles, so
+the distances are 1 to 4, and no hold falls between them. The run
+``test=program`` compares the 20 coefficient words with the core model.
+
+The check was seen to fail in the mutant run ``signoff run
+signoff/jambolan_vld.toml --only coverage,mutants`` on mutant 112 of the
+control draw, which reloads the row registers in every cycle instead of on
+a ``bput`` only. The run ``test=program`` caught it with the rows that the
+table gives::
+
+   coefficient word 282 is 010000000000000000, expected 010000000200000007
+   coefficient word 283 is 010000000000000000, expected 01ffff00000000fffd
+   coefficient word 287 is 020000000000000000, expected 02ffff00000000fffb
+
+The same run caught 27 of 30 mutants overall (2 others proved equivalent,
+1 set aside) and 20 of 20 in control logic (3 set aside). The survivors
+were 3, 9 and 14, which "Known weaknesses" covers.
 
 Own checks of the layout
 ------------------------
