@@ -64,38 +64,33 @@ foreach {layer adjustment} $::env(ROUTE_ADJUST) {
 }
 
 # repairs
+# every cell of revision A keeps its size, so the repairs add buffers only.
+# An upsized cell that no longer fits its site has to move, and revision B
+# moves no cell of A.
 remove_fillers
+set start_cells [get_cells *]
+set_dont_touch $start_cells
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 hold_test_inputs
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
+unset_dont_touch $start_cells
 
-proc overlaps_a_cell {inst} {
-    set box [$inst getBBox]
-    foreach other [$::block getInsts] {
-        if {$other eq $inst || [[$other getMaster] isFiller]} continue
-        set other_box [$other getBBox]
-        if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
-            [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# only new cells and resized cells that no longer fit move
-# The legalizer moves a resized cell even where its new size fits its old
-# site, and sign-off's frozen placement counts that as a moved cell.
+# only new cells move
+# The repairs can nudge a cell of revision A next to a buffer they insert,
+# so each is put back on its own site before the new cells are legalized.
 set locked {}
+set restored 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller] || [$master isBlock]} continue
     set name [$inst getName]
-    set keep 0
     if {[dict exists $start $name]} {
-        set keep [expr {[lindex [dict get $start $name] 0] eq [$master getName] || ![overlaps_a_cell $inst]}]
-    }
-    if {$keep} {
+        lassign [lindex [dict get $start $name] 1] x y
+        if {[list $x $y] ne [$inst getLocation]} {
+            $inst setLocation $x $y
+            incr restored
+        }
         if {[$inst getPlacementStatus] ne "LOCKED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -104,6 +99,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+puts "cells of revision A put back on their sites: $restored"
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 foreach inst $locked {
     $inst setPlacementStatus [lindex [dict get $start [$inst getName]] 2]
