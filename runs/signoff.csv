@@ -1,18 +1,18 @@
 name,figure,value
 jambolan_vld,bench_cycles_per_macroblock,148.3
-jambolan_vld,cell_area_um2,592534
+jambolan_vld,cell_area_um2,591656
 jambolan_vld,core_area_um2,3.01577e+06
 jambolan_vld,die_area_um2,3.01577e+06
 jambolan_vld,excepted_endpoints,9224
 jambolan_vld,exceptions,16
-jambolan_vld,hold_slack_ns,0.076982
+jambolan_vld,hold_slack_ns,0.045603
 jambolan_vld,max_delays_ns,8.474
 jambolan_vld,period_ns,8.474
-jambolan_vld,power_mw,46.6267
-jambolan_vld,setup_slack_ns,0.517102
-jambolan_vld,synth_cells,31932
+jambolan_vld,power_mw,46.7135
+jambolan_vld,setup_slack_ns,0.705674
+jambolan_vld,synth_cells,31730
 jambolan_vld,timed_endpoints,28186
-jambolan_vld,wire_length_um,2.37851e+06
+jambolan_vld,wire_length_um,2.45387e+06
 jambolan_vld-b,bench_cycles_per_macroblock,148.3
 jambolan_vld-b,cell_area_um2,592683
 jambolan_vld-b,core_area_um2,3.01577e+06
