@@ -15,4 +15,4 @@ check-reset-x:
 	tools/reset_x.sh $(CHECKS_DIR)/reset_x
 
 check-latency:
-	tests/fifo_latency.sh $(CHECKS_DIR)/fifo_latency
+	tools/fifo_latency.sh $(CHECKS_DIR)/fifo_latency

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # every bench run of design.json with the fifo-to-register checker bound to the units
-# usage: tests/fifo_latency.sh [WORK_DIR]
+# usage: tools/fifo_latency.sh [WORK_DIR]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -13,7 +13,7 @@ fail() {
     exit 1
 }
 
-for tool in python3 timeout verilator; do
+for tool in python3 timeout poppy; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
 rm -rf "$work"
@@ -31,6 +31,7 @@ files.append(os.path.join(root, "tests", "scan_clock_gate.v"))
 files += [os.path.join(root, name) for name in design["files"]]
 bench = [os.path.join(root, name) for name in design["bench"]["files"]]
 files += bench[:-1] + [os.path.join(root, "tb", "fifo_latency.sv"), bench[-1]]
+print("+define+FUNCTIONAL")
 for path in files:
     if not os.path.isfile(path):
         sys.exit(f"missing {path}")
@@ -41,12 +42,6 @@ python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['benc
 period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" \
     "$root/design.json") || fail "no clock period in design.json"
 
-# build
-(cd "$work" && timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
-    -j 4 --Mdir obj --top-module jambolan_vld_tb -o bench -f files.f) > "$work/build.log" 2>&1 \
-    || fail "the bench did not build, see $work/build.log"
-
 # runs, each bound, passing and reporting its worst case
 worst=-1
 worst_run=
@@ -54,13 +49,14 @@ count=0
 while read -r plusargs; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
     log="$work/$name.log"
-    (cd "$root" && timeout "$limit" "$work/obj/bench" +verilator+seed+1 $plusargs +period_ns=$period) > "$log" 2>&1
+    (cd "$root" && timeout "$limit" poppy sim -f "$work/files.f" --top jambolan_vld_tb --seed 1 --threads 4 \
+        $plusargs +period_ns=$period) > "$log" 2>&1
     status=$?
     count=$((count + 1))
     [ "$status" -ne 124 ] || fail "$name timed out after $limit s"
     [ "$status" -eq 0 ] || fail "$name exited with $status"
     grep -qx "BENCH PASS" "$log" || fail "$name has no BENCH PASS"
-    ! grep -qE "BENCH FAIL|%Error|Assertion failed" "$log" || fail "$name reports an error"
+    ! grep -qE "BENCH FAIL|^ERROR:" "$log" || fail "$name reports an error"
     line=$(grep -E "^fifo_to_register latency: [0-9]+ symbols" "$log") || fail "$name: checker not bound or no summary"
     echo "$name: ${line#fifo_to_register latency: }"
     figure=$(sed -n 's/^FIGURE fifo_to_register_cycles \([0-9]*\)$/\1/p' "$log")
