@@ -124,10 +124,11 @@ slice) is counted but not paired. An assertion fails above six cycles.
 
 The sign-off's design check counts a bind into a unit as reaching inside
 the design, so the checker is not part of the sign-off bench. ``make
-check-latency`` (``tests/fifo_latency.sh``) builds the bench with it in
-Verilator and runs the twelve runs of ``design.json``. It fails on a build
-error, a crash, a time-out, a run without ``BENCH PASS``, a run in which
-the checker did not report, or no paired word in any run. The bench holds
+check-latency`` (``tools/fifo_latency.sh``) runs the twelve runs of
+``design.json`` in the simulator with the checker bound, in about 8 s. It
+fails on a compile error, a crash, a time-out, a failed assertion, a run
+without ``BENCH PASS``, a run in which the checker did not report, or no
+paired word in any run. The bench holds
 only the checker's package (``tb/fifo_latency_pkg.sv``) and prints
 "not bound in this build" where the checker is absent: in the sign-off's
 bench runs, in the mutant runs, whose design is flattened, and on both
@@ -158,8 +159,8 @@ netlists.
 The core does not wait for a word in the other eight runs, because the
 source stays ahead of it there. ``test=traffic`` fails when no symbol was
 paired. With the bound set to 4, the assertion failed in
-``test=traffic,seed=2`` on a word read in core cycle 19,246 and written to
-``r23`` in cycle 19,251.
+``test=traffic,seed=1`` on a word read in core cycle 9,332 and written to
+``r23`` in cycle 9,337, and the check stopped there.
 
 Bypass
 ~~~~~~

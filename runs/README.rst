@@ -163,6 +163,14 @@ corner.
      - 0
      - 1 (24), 0 (28)
      - 593,860 (24), 600,643 (28)
+   * - `23 <23_hold_fix.rst>`_
+     - D-stage hold fix: sign-off of A, SIGNOFF PASS; B's ECO mended
+     - +0.706
+     - 0
+     - +0.205 / +0.075 (func), +0.046 (shift fast)
+     - 0
+     - 0
+     - 591,656
    * - `24 <24_hand_off_views.rst>`_
      - hand-off views of runs 20 and 21
      - not timed
@@ -175,4 +183,4 @@ corner.
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
 to ``build/backend/gds/jambolan_vld.png``. ``runs/signoff.csv`` holds the
-figures of the last recorded sign-off run (run 20).
+figures of the last recorded sign-off run.
