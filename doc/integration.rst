@@ -36,8 +36,8 @@ views`` afterwards writes both sets.
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - ``constraints/func_b.sdc``, ``constraints/shift_b.sdc``
    * - Sign-off
-     - run 20, SIGNOFF PASS
-     - run 21, SIGNOFF PASS
+     - run 23, SIGNOFF PASS
+     - run 23, SIGNOFF FAIL on the frozen placement alone
 
 Views
 -----
@@ -75,8 +75,10 @@ Both view folders hold the same files, named after the cell
 
 Revision B's LEF is written from B's database and must equal A's, because
 pins and outline are frozen. ``make views`` compares the two files and
-stops if they differ. In run 24 they were equal. B's Liberty views carry
-B's 1.0 ns transition limit, so their tables stop at 1.0 ns.
+stops if they differ. In run 24, on the layouts of runs 20 and 21, they
+were equal. They have not been compared on the layouts of run 23. B's
+Liberty views carry B's 1.0 ns transition limit, so their tables stop at
+1.0 ns.
 
 The SPEF of the typical corner is extracted with the kit's pattern rules
 for OpenRCX, as sign-off extracts it, after the cut layers are set back to
@@ -140,13 +142,14 @@ Clocks and resets
 ``clk_core`` (8.474 ns) and ``clk_stream`` (10.0 ns) are asynchronous to
 each other, and both run at 40 ns in scan shift. Each enters on the south
 edge and drives its own tree inside the block. The SRAM clock pins are
-taken 0.3 to 0.4 ns ahead of the register mean.
+taken 0.21 to 0.37 ns ahead of the register mean at the slow corner
+(revision A in run 23, timed in OpenROAD on sign-off's parasitics).
 
 The chip must balance its clock distribution against the block's insertion
 delay, the mean arrival from the clock port to the block's registers. The
-figures below are sign-off's (runs 20 and 21). B's differ from A's by
-less than 1 ps, since the clock tree is frozen. Sign-off's clock skew is
-0.195 ns in A and 0.196 ns in B.
+figures below are from revision A's and revision B's sign-off in run 23.
+B's differ from A's by less than 1 ps, since the clock tree is frozen.
+Sign-off's clock skew is 0.268 ns in both.
 
 .. list-table::
    :header-rows: 1
@@ -156,13 +159,13 @@ less than 1 ps, since the clock tree is frozen. Sign-off's clock skew is
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 2.023
-     - 1.248
-     - 0.825
+     - 1.828
+     - 1.155
+     - 0.787
    * - ``clk_stream``
-     - 1.208
-     - 0.830
-     - 0.620
+     - 1.302
+     - 0.849
+     - 0.598
 
 Either reset port resets the whole block. After any reset the host must
 send at least 256 idle words (0x0000_0000) and then load the program, the
@@ -194,7 +197,8 @@ must hold in the chip's own sign-off.
      - horizontal, 10 um wide, ``VDD`` at y = 50 + 200k um and ``VSS``
        at y = 150 + 200k um, joined to every TopMetal1 pin of the same
        net that they cross
-     - the IR-drop sources; the block's own drop was 0.086% (run 20)
+     - the IR-drop sources; the block's own drop was 0.098% (revision A's
+       and revision B's sign-off in run 23)
    * - Keep-out users
      - the display PLL and its supply pads, which may route on any layer
        in the north-east corner
@@ -226,11 +230,13 @@ must hold in the chip's own sign-off.
 Hand-off note
 -------------
 
-The figures here are those of revision A's sign-off (run 20) and revision
-B's (run 21), read from their timing reports unless a row names OpenROAD.
-They will be renewed from the release run. Slack is in ns, at the slow
-corner for setup and the fast corner for hold, in mode func unless the row
-says shift.
+The figures here are from revision A's and revision B's sign-off in run
+23, read from their timing reports. Slack is in ns, at the slow corner for
+setup and the fast corner for hold, in mode func unless the row says
+shift. Revision A's sign-off passed. Revision B's failed one item, the
+frozen placement described below, and no other check failed. Run 23
+was run without the release bars, so the note will be renewed from the
+release run (``make release``).
 
 Revision A
 ~~~~~~~~~~
@@ -246,36 +252,63 @@ A has no ECO.
      - Slack
      - Cause
    * - setup, func, slow
-     - ``u_fetch.d_bank1[59]`` to ``u_bitstream.lb_q[6]``
-     - +0.517
-     - a program-bank word from its capture register beside the south-west
-       banks to the bitstream line buffer
+     - ``A_DOUT[28]`` of program bank 0 to ``u_fetch.d_bank0[28]``
+     - +0.706
+     - a program-bank read into its capture register, of which the SRAM's
+       clock-to-output takes 6.80 ns at this corner
    * - hold, func, fast
-     - ``u_packet.pk_prog_data[38]`` to ``A_DIN[38]`` of program bank 0
-     - +0.086
-     - the SRAM's data-input hold of about 0.85 ns
+     - ``u_packet.pk_prog_data[28]`` to ``A_DIN[28]`` of program bank 1
+     - +0.075
+     - the SRAM's data-input hold time of 0.36 ns, with one hold delay
+       cell already in the path
    * - hold, shift, fast
      - ``scan_in[5]`` to the scan input of
-       ``u_regfile.g_entry[6].g_used.value[9]``
-     - +0.077
-     - a scan input port into the first flip-flop of chain 5 with 0 ns of
-       outside delay
+       ``u_regfile.g_entry[25].g_used.value[29]``
+     - +0.046
+     - a scan input port with 0 ns of outside delay into the first
+       flip-flop of chain 5, which is clocked through a register-file
+       clock gate 0.12 ns after the mean arrival
 
 Revision B
 ~~~~~~~~~~
 
-Revision B changes 33 instances of A's 38,238 (0.086%, limit 4%): 15 cells
-added (11 transition buffers and 4 hold buffers) and 18 resized, listed in
-``eco/revision_b_cells.txt``. No other cell moved. The resized
-``_37283_`` (``nor2_2`` to ``nor2_1``) was legalized 6.7 um from its old
-site, which sign-off's frozen check lists as its only exception. The
-equivalence checker found B's routed netlist equivalent to the RTL
-(``make eco-b-equivalence``). It compared the block's outputs from a reset
-of both ports, with registers not paired one to one, ``scan_en`` held low,
-the seven SRAMs compared at their pins and the fill cells dropped. Clock
-and reset glitches were not looked for. Sign-off's
-own equivalence check (B's netlist against the synthesized one) passed as
-well.
+Revision B changes 32 instances of A's 38,408 (0.083%, limit 4%): 18 cells
+added (13 transition buffers and 5 hold buffers) and 14 resized, listed in
+``eco/revision_b_cells.txt``. The hold buffers sit on the scan inputs of
+chains 4, 5 and 6. No unchanged cell moved. Ten of the resized cells fit
+their old sites and stayed there. The other four were upsized and
+overlapped a neighbour, so the legalizer moved them along their rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell, was
+     - Moved (um)
+   * - ``_43849_``
+     - ``sg13g2_nor3_2``, ``sg13g2_nor3_1``
+     - 1.92
+   * - ``remap12351``
+     - ``sg13g2_nor3_2``, ``sg13g2_nor3_1``
+     - 1.92
+   * - ``remap12424``
+     - ``sg13g2_nor3_2``, ``sg13g2_nor3_1``
+     - 1.92
+   * - ``load_slew10563``
+     - ``sg13g2_buf_2``, ``sg13g2_buf_1``
+     - 0.48
+
+The ECO report counts them as resized only. Sign-off's frozen check of
+placement failed on exactly these four, so revision B's sign-off of run 23
+ends in SIGNOFF FAIL. Its other frozen items (ports, pins, pin order,
+outline, clock tree, logic, TopMetal1 and TopVia1) passed. The equivalence
+checker found B's routed netlist equivalent to the RTL (``make
+eco-b-equivalence``). It compared the block's outputs from a reset of both
+ports, with registers not paired one to one, ``scan_en`` held low, the
+seven SRAMs compared at their pins, the fill cells dropped and the ten
+antenna diodes, which only load a net, left out. Clock and reset glitches
+were not looked for. Sign-off's own equivalence check (B's netlist against
+the synthesized one) passed as well, as did its check against the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -285,18 +318,20 @@ well.
      - Slack
      - Cause
    * - setup, func, slow
-     - ``u_fetch.d_bank1[59]`` to ``u_bitstream.lb_q[6]``
-     - +0.499
-     - as in A, 18 ps lost to the resizing along the path
+     - ``A_DOUT[28]`` of program bank 0 to ``u_fetch.d_bank0[28]``
+     - +0.706
+     - as in A
    * - hold, func, fast
-     - ``u_packet.pk_prog_data[38]`` to ``A_DIN[38]`` of program bank 0
-     - +0.066
+     - ``u_packet.pk_prog_data[28]`` to ``A_DIN[28]`` of program bank 1
+     - +0.055
      - as in A, 20 ps less for the larger hold uncertainty
    * - hold, shift, fast
-     - ``in_data[2]`` to ``u_stream_in.head_data[2]``
-     - +0.079
-     - an input port straight into its register with 0 ns of outside
-       delay; the chain-5 path of A gained two hold buffers
+     - ``u_coef_asm.cap_q[0][26]`` to the scan input of
+       ``u_coef_asm.sk_data_q[26]``
+     - +0.086
+     - one scan flip-flop into the next, with the capture clock 0.14 ns
+       behind the launch clock. A's chain-5 input path gained two hold
+       buffers (+0.103).
 
 Port paths
 ~~~~~~~~~~
@@ -315,49 +350,49 @@ worst inputs are the ``ready`` ports, which enable a whole output word.
      - B
    * - ``in_*``, 5.0 ns
      - setup, slow
-     - ``in_valid`` to ``u_stream_in.spare_data[19]``
-     - +3.154
-     - +3.154
+     - ``in_valid`` to ``u_stream_in.spare_data[11]``
+     - +3.068
+     - +3.068
    * -
      - setup, slow, output
      - ``in_ready``
-     - +3.932
-     - +3.932
+     - +3.866
+     - +3.866
    * -
      - hold, fast
-     - ``in_data[2]`` to ``u_stream_in.head_data[2]``
-     - +0.099
-     - +0.079
+     - ``in_data[10]`` to ``u_stream_in.head_data[10]``
+     - +0.106
+     - +0.086
    * - ``coef_*``, 3.4 ns
      - setup, slow
-     - ``coef_ready`` to ``u_coef_asm.coef_data[6]``
-     - +1.732
-     - +1.730
+     - ``coef_ready`` to ``u_coef_asm.coef_data[12]``
+     - +1.619
+     - +1.619
    * -
      - setup, slow, output
-     - ``coef_data[4]``
-     - +3.129
-     - +3.146
+     - ``coef_data[3]`` in A, ``coef_data[4]`` in B
+     - +3.155
+     - +3.247
    * -
      - hold, fast, output
      - ``coef_data[62]``
-     - +0.172
+     - +0.173
      - +0.153
    * - ``hdr_*``, 3.8 ns
      - setup, slow
-     - ``hdr_ready`` to ``u_hdr_out.hdr_data[7]``
-     - +1.967
-     - +1.968
+     - ``hdr_ready`` to ``u_hdr_out.hdr_data[28]``
+     - +1.819
+     - +1.819
    * -
      - setup, slow, output
-     - ``hdr_data[31]``
-     - +3.378
-     - +3.376
+     - ``hdr_data[14]``
+     - +2.999
+     - +2.998
    * -
      - hold, fast
-     - ``hdr_ready`` to the gate input of ``clockgate$_4``
-     - +0.167
-     - +0.147
+     - ``hdr_ready`` to the gate input of ``clockgate$_5``
+     - +0.153
+     - +0.133
 
 Crossing bounds
 ~~~~~~~~~~~~~~~
@@ -374,23 +409,27 @@ beside its source, so each path is little more than a clock-to-output.
      - A
      - B
    * - FIFO write pointer into ``clk_core``
-     - ``u_stream_in.write_pointer_gray[1]`` to
-       ``u_packet.u_write_pointer_sync.first_stage[1]``
-     - +7.676 (OpenROAD)
-     - +7.673 (OpenROAD)
+     - ``u_stream_in.write_pointer_gray[2]`` to
+       ``u_packet.u_write_pointer_sync.first_stage[2]``
+     - +7.665
+     - +7.665
    * - FIFO read pointer into ``clk_stream``
-     - ``u_packet.read_pointer_gray[0]`` to
-       ``u_stream_in.u_read_pointer_sync.first_stage[0]``
-     - +7.570
-     - +7.570
+     - ``u_packet.read_pointer_gray[5]`` to
+       ``u_stream_in.u_read_pointer_sync.first_stage[5]``
+     - +7.594
+     - +7.594
    * - reset assertion
-     - ``rst_core_n`` to ``u_core_reset.second_stage``
-     - +7.503
-     - +7.503
+     - ``rst_core_n`` to ``u_stream_reset.second_stage``
+     - +7.502
+     - +7.502
 
-Sign-off's per-endpoint report keeps only the worst check of each
-synchronizer flip-flop, which for the write pointer is its reset pin, so
-the write-pointer bound was timed in OpenROAD (run 24): A's routed DEF
-with A's sign-off parasitics, and B's routed DEF with B's slow SPEF from
-its views, both with the slow libraries and the func constraints of the
-revision. OpenROAD gave the read-pointer bound as sign-off did (+7.570).
+Sign-off's path report shows the read-pointer and reset bounds. The
+write-pointer bound is taken from sign-off's slack table of every pin,
+``timing/func/slow_1p08V_125C/sta.tsv`` in ``build/signoff/jambolan_vld``
+and ``build/signoff/b``. All three bounds were also timed in OpenROAD, on each revision's
+routed DEF with that revision's sign-off slow parasitics, the slow
+libraries, the revision's func constraints and propagated clocks. OpenROAD
+gave the same slack as sign-off to 0.1 ps in both revisions. Its SRAM
+Liberty files came from the kit's SRAM folder, while sign-off reads the
+512x64 and 256x64 views from the platform's library folder. Neither
+crossing path runs through an SRAM.
