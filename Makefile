@@ -115,9 +115,11 @@ signoff: gds power-sources checks check-scan-routed check-reset-x check-latency
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-b
 
-# both revisions under the release bars, recorded in runs/signoff.csv, then their views
+# both revisions under the release bars, then their views
+# A release compares its figures with runs/signoff.csv and cannot write it,
+# so the figures are recorded by an ordinary sign-off of the same layout first.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory views
 
 versions:
