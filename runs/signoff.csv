@@ -14,16 +14,16 @@ jambolan_vld,synth_cells,31730
 jambolan_vld,timed_endpoints,28186
 jambolan_vld,wire_length_um,2.45387e+06
 jambolan_vld-b,bench_cycles_per_macroblock,148.3
-jambolan_vld-b,cell_area_um2,592683
+jambolan_vld-b,cell_area_um2,591917
 jambolan_vld-b,core_area_um2,3.01577e+06
 jambolan_vld-b,die_area_um2,3.01577e+06
 jambolan_vld-b,excepted_endpoints,9224
 jambolan_vld-b,exceptions,16
-jambolan_vld-b,hold_slack_ns,0.065682
+jambolan_vld-b,hold_slack_ns,0.054767
 jambolan_vld-b,max_delays_ns,8.474
 jambolan_vld-b,period_ns,8.474
-jambolan_vld-b,power_mw,46.6266
-jambolan_vld-b,setup_slack_ns,0.499135
-jambolan_vld-b,synth_cells,31932
+jambolan_vld-b,power_mw,46.7146
+jambolan_vld-b,setup_slack_ns,0.705673
+jambolan_vld-b,synth_cells,31730
 jambolan_vld-b,timed_endpoints,28186
-jambolan_vld-b,wire_length_um,2.37921e+06
+jambolan_vld-b,wire_length_um,2.45426e+06
