@@ -357,12 +357,18 @@ the share of changed instances to 4%.
 Known weaknesses
 ----------------
 
-Mutants 3, 9 and 14 survive the mutant runs on this bench and are
-equivalent at the ports, as argued below from the RTL. No tool proved
-this, and the sign-off's proof left them undecided. The load select of
-slot 1 without reset (``m_select1``), which every clock edge loads, was
-set aside by the sign-off in earlier runs, as changing only reads that no
-output uses, and survives where that analysis does not finish.
+Revision B's sign-off in run 23, on the final bench, caught 27 of 30
+mutants over all modules and 20 of 20 in control logic. It caught the
+bypass select bit stuck at 0 (32, in ``test=program``), the FIFO full
+look-ahead stuck at 0 (107, in ``test=stall``) and the copy register of
+the coefficient assembler reloaded in every cycle (112, in
+``test=program``). The extra hold after every load is no longer drawn,
+because the hold fix rewrote its expression; the cycle check caught it
+before the fix. Mutants 3, 9 and 14 survive and are equivalent at the
+ports, as argued below from the RTL. No tool proved this, and the
+sign-off's proof left them undecided. The load select of slot 1 without
+reset (``m_select1``), which every clock edge loads, was proved equivalent
+in run 23 and stays a survivor in runs where that proof does not finish.
 
 The redundant compare in the D-stage hold (``d_bs_op != BS_NONE`` with bit
 3 stuck at 0) is true for every value that ``d_bs_op`` takes (0 to 9 and

@@ -51,9 +51,14 @@ moved them by 0.5 to 1.9 um.
 
 The ECO now keeps every cell of A at its size (repairs add buffers only)
 and puts back on its site any cell that a repair nudged (commit 9288604).
-On this layout it then added 31 cells and resized and moved none, with no
-routing violation. B was signed off in the release run (run 25), not
-again here.
+On this layout it then added 31 cells (0.081% of the instances) and
+resized and moved none, with no routing violation, and B passed with
+``make signoff-b SIGNOFF_FLAGS=--record`` in 21 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 182 s
+   SIGNOFF PASS jambolan_vld-b: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Revision A
 ----------
@@ -95,7 +100,27 @@ Revision A
 
 The hold fix removed 202 cells at synthesis. The mutant draw changed with
 the edited expression: the bypass select bit (32) and the FIFO full
-look-ahead (107) were caught, and a new control mutant survived, the copy
-register of the coefficient assembler reloaded in every cycle (112). The
-directed case ``tb_coef_copy`` was added for it afterwards. The whole
-``make signoff`` for A took 24 minutes.
+look-ahead (107) were caught, and a new control mutant survived A's run,
+the copy register of the coefficient assembler reloaded in every cycle
+(112). The directed case ``tb_coef_copy`` was added for it, and B's run,
+on that bench, caught it (27 of 30 and 20 of 20). The whole ``make
+signoff`` for A took 24 minutes.
+
+.. list-table:: Revision B
+   :header-rows: 1
+
+   * - Figure
+     - Run 21
+     - Run 23
+   * - Cells added, resized, moved
+     - 15, 18, 0 (one resized cell legalized 6.7 um)
+     - 31, 0, 0
+   * - Setup, func, slow (ns)
+     - +0.499
+     - +0.706
+   * - Hold, func, fast (ns)
+     - +0.066
+     - +0.055
+   * - Hold, shift, fast (ns)
+     - +0.079
+     - +0.086

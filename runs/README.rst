@@ -164,7 +164,7 @@ corner.
      - 1 (24), 0 (28)
      - 593,860 (24), 600,643 (28)
    * - `23 <23_hold_fix.rst>`_
-     - D-stage hold fix: sign-off of A, SIGNOFF PASS; B's ECO mended
+     - D-stage hold fix: A and B signed off again, SIGNOFF PASS, B's ECO mended
      - +0.706
      - 0
      - +0.205 / +0.075 (func), +0.046 (shift fast)
