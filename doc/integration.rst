@@ -36,8 +36,8 @@ views`` afterwards writes both sets.
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - ``constraints/func_b.sdc``, ``constraints/shift_b.sdc``
    * - Sign-off
-     - run 23, SIGNOFF PASS
-     - run 23, SIGNOFF PASS
+     - runs 23 and 25 (release 1.0), SIGNOFF PASS
+     - runs 23 and 25 (release 1.0), SIGNOFF PASS
 
 Views
 -----
@@ -75,8 +75,8 @@ Both view folders hold the same files, named after the cell
 
 Revision B's LEF is written from B's database and must equal A's, because
 pins and outline are frozen. ``make views`` compares the two files and
-stops if they differ. In run 24, on the layouts of runs 20 and 21, they
-were equal. They have not been compared on the layouts of run 23. B's
+stops if they differ. They were equal in run 24, on the layouts of runs
+20 and 21, and in the release run 25. B's
 Liberty views carry B's 1.0 ns transition limit, so their tables stop at
 1.0 ns.
 
@@ -230,13 +230,13 @@ must hold in the chip's own sign-off.
 Hand-off note
 -------------
 
-Both revisions passed sign-off in run 23, revision A as SIGNOFF PASS
-``jambolan_vld`` and revision B as SIGNOFF PASS ``jambolan_vld-b``, each
-with 30 checks passed. The figures here are those of run 23, read from the
-two sign-offs' timing reports, and the release run (``make release``) is
-expected to reproduce them. It will be named here when it is done. Slack
-is in ns, at the slow corner for setup and the fast corner for hold, in
-mode func unless the row says shift.
+Both revisions passed sign-off in run 23, and again under the release
+bars in the release 1.0 run (run 25), as SIGNOFF PASS ``jambolan_vld`` and
+SIGNOFF PASS ``jambolan_vld-b``. The figures here were read from run 23's
+timing reports. Run 25 rebuilt both layouts from a clean checkout and gave
+the same figures, and the same list of revision B's cells. Slack is in
+ns, at the slow corner for setup and the fast corner for hold, in mode
+func unless the row says shift.
 
 Revision A
 ~~~~~~~~~~

@@ -1,5 +1,5 @@
 Run 23: the D-stage hold fix, laid out and signed off again
-==========================================================
+===========================================================
 
 The bench's cycle check of ``tb_timing`` found a hold in D that the
 specification's hold rule does not ask for. When slot 0 of a bundle loads

@@ -179,6 +179,15 @@ corner.
      - not routed
      - not run
      - not measured
+   * - `25 <25_release_1_0.rst>`_
+     - release 1.0 from a clean checkout: A and B SIGNOFF PASS under the
+       release bars, views of both
+     - +0.706
+     - 0
+     - +0.205 / +0.075 (func), +0.046 (shift fast); B +0.055 func, +0.086 shift
+     - 0
+     - 0
+     - 591,656 (A), 591,917 (B)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``

@@ -59,4 +59,4 @@ uncertainty_ns = [0.06, 0.25]
 start = "build/backend/route/jambolan_vld.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "revision B is an ECO on revision A's routed layout: the clock tree, SRAMs, pins and power grid are frozen with the RTL, so only sizes and buffers may change and no cell may move. TopMetal1 and TopVia1 carry only the grid. The ECO keeps every resized cell that fits on its old site."
+reason = "revision B is an ECO on revision A's routed layout: the clock tree, SRAMs, pins and power grid are frozen with the RTL, so only sizes and buffers may change and no cell may move. TopMetal1 and TopVia1 carry only the grid. The ECO keeps every cell of revision A at its size and on its site."
