@@ -35,7 +35,7 @@ foreach line [split $sdc_log \n] {
         error "constraint names nothing: $line"
     }
 }
-source $::env(SETRC)
+source $::env(RC_TCL)
 set_dont_use $::env(PNR_DONT_USE)
 
 set block [ord::get_db_block]
