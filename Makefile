@@ -23,9 +23,9 @@ include flow/backend.mk
 include tests/checks.mk
 include flow/eco_b.mk
 
-COMMON := DESIGN THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS SETRC PNR_DONT_USE
+COMMON := DESIGN THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS RC_TCL PNR_DONT_USE
 settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
-LAYOUT_SCRIPTS := flow/open.tcl $(FUNC_SDC)
+LAYOUT_SCRIPTS := flow/open.tcl flow/rc.tcl $(FUNC_SDC)
 
 .PHONY: ci ci-model ci-bench synth floorplan scan-swap grid global-place scan-stitch place floorplan-route place-route \
         check-floorplan early equivalence image ci signoff release versions
@@ -49,7 +49,7 @@ endef
 $(eval $(call stage,floorplan,synth,$(NETLIST),floorplan,DIE_WIDTH DIE_HEIGHT KEEPOUT MACRO_HALO FETCH_CHANNEL COEF_CHANNEL KEEPOUT_GAP PINS_IN PINS_COEF PINS_HDR PINS_SOUTH SIGNAL_LAYERS TRACK_X_PITCH TRACK_Y_PITCH PIN_MIN_DISTANCE TM1_OFFSET TM1_PITCH,1_floorplan))
 $(eval $(call stage,scan-swap,floorplan,$(FLOW_DIR)/1_floorplan.odb,scan_swap,SCAN_CELL,2_scan_swap))
 $(eval $(call stage,grid,scan-swap,$(FLOW_DIR)/2_scan_swap.odb,grid,KEEPOUT RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET M5_SRAM_WIDTH M5_SRAM_PITCH,3_grid))
-$(eval $(call stage,global-place,grid,$(FLOW_DIR)/3_grid.odb,global_place,PLACE_DENSITY CORNER_REACH CORNER_DENSITY,4_global_place))
+$(eval $(call stage,global-place,grid,$(FLOW_DIR)/3_grid.odb,global_place,PLACE_DENSITY CORNER_REACH CORNER_DENSITY TIE_FANOUT,4_global_place))
 $(eval $(call stage,scan-stitch,global-place,$(FLOW_DIR)/4_global_place.odb,scan_stitch,SCAN_CELL SCAN_GATE SCAN_BUFFER SCAN_CHAINS DIE_WIDTH,5_scan_stitch))
 $(eval $(call stage,place,scan-stitch,$(FLOW_DIR)/5_scan_stitch.odb,place,DPL_MAX_DISPLACEMENT,6_place))
 

@@ -8,7 +8,8 @@ open_modes
 estimate_parasitics -placement
 
 # clock trees
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 150 -max_skew 0.15
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -max_skew $::env(CTS_MAX_SKEW)
 propagate_clocks
 estimate_parasitics -placement
 report_clock_latency -digits 3 > $reports/latency_tree.rpt

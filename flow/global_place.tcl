@@ -15,6 +15,68 @@ create_blockage -max_density $::env(CORNER_DENSITY) -region [list \
     [expr {[$count xMax] / double($::dbu)}] [expr {[$bank yMin] / double($::dbu)}] \
     [expr {([$count xMax] + $reach) / double($::dbu)}] [expr {([$count yMax] + $reach) / double($::dbu)}]]
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# synthesis buffers
+# Synthesis leaves its fanout trees for placement to rebuild. Without them
+# the repair after placement buffers each net to its limits, and the clock
+# tree finds the registers in clusters it can fill.
+remove_buffers
+
+# shared tie cells
+# Synthesis holds every constant input of the SRAMs (the BIST and spare
+# pins) from two tie cells. Each tie now holds up to TIE_FANOUT pins that sit
+# next to each other on one macro, the library's fanout limit, and its net
+# is kept whole, so the repairs neither buffer nor split it. Other loads and
+# the scan output ports stay on the first tie, for the repairs and the scan
+# stitch.
+set ties {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+        lappend ties $inst
+    }
+}
+set tie_count 0
+foreach tie $ties {
+    set master [$tie getMaster]
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set pins {}
+    set others [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend pins [list [$inst getName] $x $y $iterm]
+        } else {
+            incr others
+        }
+    }
+    set pins [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $pins]]]
+    set pins [lmap entry $pins { lindex $entry 3 }]
+    set group 0
+    for {set first [expr {$others ? 0 : $::env(TIE_FANOUT)}]} {$first < [llength $pins]} {incr first $::env(TIE_FANOUT)} {
+        incr group
+        set shared [odb::dbInst_create $block $master "[$tie getName]_$group"]
+        set shared_net [odb::dbNet_create $block "[$net getName]_$group"]
+        [$shared findITerm [[$output getMTerm] getName]] connect $shared_net
+        foreach iterm [lrange $pins $first [expr {$first + $::env(TIE_FANOUT) - 1}]] {
+            $iterm disconnect
+            $iterm connect $shared_net
+        }
+        $shared_net setDoNotTouch 1
+    }
+    if {!$others} {
+        $net setDoNotTouch 1
+    }
+    incr tie_count [expr {$group + 1}]
+}
+puts "tie cells: $tie_count for [llength $ties] constant nets"
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 
 write_db $::env(STAGE_OUT)

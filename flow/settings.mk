@@ -18,7 +18,7 @@ export SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export MACRO_SLOW_LIBS := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export MACRO_FAST_LIBS := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
-export SETRC := $(PLATFORM_DIR)/setRC.tcl
+export RC_TCL := flow/rc.tcl
 export PNR_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 \
                        sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2
 export FUNC_SDC := constraints/func.sdc
@@ -64,12 +64,20 @@ export M5_SRAM_PITCH := 20.0
 export PLACE_DENSITY := 0.60
 export CORNER_REACH := 100
 export CORNER_DENSITY := 30
+export TIE_FANOUT := 8
 
 # scan
 export SCAN_CELL := sg13g2_sdfrbpq_1
 export SCAN_GATE := sg13g2_and2_1
 export SCAN_BUFFER := sg13g2_buf_4
 export SCAN_CHAINS := 8
+
+# clock trees
+# Leaves drive eight registers, the library's fanout limit. Repeaters up to
+# 500 um apart halve the trunk's depth from the south-edge clock ports.
+export CTS_CLUSTER_SIZE := 8
+export CTS_BUFFER_DISTANCE := 500
+export CTS_MAX_SKEW := 0.15
 
 # placement repair
 export ROUTE_ADJUST := Metal2 0.4 Metal3 0.1 Metal4 0.15 Metal5 0.05
