@@ -28,7 +28,7 @@ BACKEND_TCL := flow/open.tcl flow/backend.tcl $(PNR_HOOKS)
 LIBS := $(SLOW_LIB) $(FAST_LIB) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS)
 LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
-.PHONY: cts route gds views checks FORCE
+.PHONY: cts route gds views timing-reports checks FORCE
 
 # content stamps
 # A stage's stamp holds the hash of its inputs and the settings it reads, and
@@ -111,6 +111,26 @@ endef
 
 views: $(VIEWS)/$(DESIGN).lef
 $(eval $(call views,$(VIEWS),$(ROUTED_ODB),$(ROUTED_NETLIST),$(FINAL_GDS),$(FUNC_SDC),$(SHIFT_SDC),views,))
+
+# sign-off's slow parasitics, which only a sign-off run writes
+build/signoff/%/parasitics/slow_1p08V_125C.spef:
+	@echo "$@ is missing: make signoff writes it"; exit 1
+
+# crossing bounds, SRAM clock leads and register skew of a revision, timed
+# on its routed database with sign-off's slow parasitics
+# $(1) folder, $(2) routed database, $(3) parasitics, $(4) functional constraints, $(5) stamp
+define timing_reports
+$(1)/crossing_bounds.rpt $(1)/sram_clock_leads.rpt $(1)/register_skew.rpt &: $(BACKEND)/stamps/$(5).hash
+	@mkdir -p $(1)
+	THREADS=4 ROUTED_ODB=$(2) TIMING_SPEF=$(3) TIMING_SDC=$(4) TIMING_REPORTS=$(1) \
+	    $(PNR) flow/handoff_timing.tcl > $(1)/handoff_timing.log 2>&1 || { tail -20 $(1)/handoff_timing.log; exit 1; }
+	@cat $(1)/crossing_bounds.rpt $(1)/sram_clock_leads.rpt $(1)/register_skew.rpt
+endef
+
+SIGNOFF_SPEF := build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+$(eval $(call stamp,timing,$(ROUTED_ODB) $(SIGNOFF_SPEF) flow/handoff_timing.tcl $(FUNC_SDC) $(SLOW_LIB) $(MACRO_SLOW_LIBS),$(DESIGN),$(ROUTED_ODB) $(SIGNOFF_SPEF)))
+$(eval $(call timing_reports,$(VIEWS),$(ROUTED_ODB),$(SIGNOFF_SPEF),$(FUNC_SDC),timing))
+views timing-reports: $(VIEWS)/register_skew.rpt
 
 # the project's own layout checks
 CHECK_ENV := ROUTED_DEF=$(ROUTED_DEF) VIEWS=$(VIEWS) QT_QPA_PLATFORM=offscreen

@@ -54,6 +54,12 @@ eco-b-report: $(ECO_B_OUT).odb
 views: $(ECO_B_VIEWS)/$(DESIGN).lef
 $(eval $(call views,$(ECO_B_VIEWS),$(ECO_B_OUT).odb,$(ECO_B_NETLIST),$(ECO_B_GDS),constraints/func_b.sdc,constraints/shift_b.sdc,views_b,$(VIEWS)/$(DESIGN).lef))
 
+# crossing bounds, SRAM clock leads and register skew, on B's own sign-off parasitics
+ECO_B_SIGNOFF_SPEF := build/signoff/b/parasitics/slow_1p08V_125C.spef
+$(eval $(call stamp,timing_b,$(ECO_B_OUT).odb $(ECO_B_SIGNOFF_SPEF) flow/handoff_timing.tcl constraints/func_b.sdc $(FUNC_SDC) $(SLOW_LIB) $(MACRO_SLOW_LIBS),$(DESIGN),$(ECO_B_OUT).odb $(ECO_B_SIGNOFF_SPEF)))
+$(eval $(call timing_reports,$(ECO_B_VIEWS),$(ECO_B_OUT).odb,$(ECO_B_SIGNOFF_SPEF),constraints/func_b.sdc,timing_b))
+views timing-reports: $(ECO_B_VIEWS)/register_skew.rpt
+
 # equivalence of the B netlist with the RTL
 eco-b-equivalence: $(ECO_B_OUT).odb
 	@STAGE_SETTINGS='$(call settings,EQ_WALL)' flow/stage.sh $(STAMP)/eco_b_equivalence.stamp \
