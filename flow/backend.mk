@@ -4,7 +4,6 @@ BACKEND ?= build/backend
 PLACED_ODB ?= build/flow/6_place.odb
 PNR_HOOKS ?= tools/backend_hooks.tcl
 PYTHON_EXE ?= python3
-PICTURE_TOOL ?= openroad
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -44,7 +43,9 @@ endef
 
 $(eval $(call stamp,cts,$(PLACED_ODB) flow/cts.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS),$(PNR_DONT_USE) $(DPL_MAX_DISPLACEMENT),$(PLACED_ODB)))
 $(eval $(call stamp,route,$(CTS_ODB) flow/route.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(ROUTE_CAP_MARGIN) $(ROUTE_SLEW_MARGIN) $(DPL_MAX_DISPLACEMENT),$(CTS_ODB)))
-$(eval $(call stamp,gds,$(ROUTED_DEF) flow/gds_merge.py flow/picture.tcl $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(ROUTED_ODB)))
+$(eval $(call stamp,gds,$(ROUTED_DEF) flow/gds_merge.py $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(ROUTED_ODB)))
+PICTURE_WIDTH := 1200
+$(eval $(call stamp,picture,$(ROUTED_DEF) flow/picture.py $(LEFS),$(KEEPOUT) $(PICTURE_WIDTH),$(ROUTED_ODB)))
 $(eval $(call stamp,views,$(ROUTED_ODB) $(ROUTED_NETLIST) $(FINAL_GDS) $(VIEW_INPUTS) $(FUNC_SDC) $(SHIFT_SDC),$(DESIGN),$(ROUTED_ODB) $(FINAL_GDS)))
 
 # placement comes from the stages in the Makefile
@@ -69,15 +70,17 @@ $(ROUTED_ODB): $(BACKEND)/stamps/route.hash
 
 # GDS and picture
 gds: $(FINAL_GDS) $(PICTURE)
-$(PICTURE): $(FINAL_GDS)
 $(FINAL_GDS): $(BACKEND)/stamps/gds.hash
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/gds_merge.py --def $(ROUTED_DEF) --top $(DESIGN) \
 	    --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	    --lef $(LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --out $@ > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
-	PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=$(PICTURE) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
-	    $(PICTURE_TOOL) -threads 4 -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; rm -f $@; exit 1; }
-	@test -s $(PICTURE) || { echo "no picture written"; rm -f $@; exit 1; }
+
+# the README's drawing at a larger width
+$(PICTURE): $(BACKEND)/stamps/picture.hash
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    $(PYTHON_EXE) flow/picture.py > $(@D)/picture.log 2>&1 || { cat $(@D)/picture.log; rm -f $@; exit 1; }
 
 # hand-off views of a revision
 # $(1) folder, $(2) routed database, $(3) netlist, $(4) GDS, $(5) functional
@@ -144,7 +147,7 @@ checks: $(VIEWS)/$(DESIGN).lef
 # the small picture of the routed layout in the README (generated, committed)
 readme-picture: $(ROUTED_DEF)
 	PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=doc/jambolan_vld_layout.png PICTURE_WIDTH=360 \
-	    $(PYTHON_EXE) flow/readme_picture.py > $(BACKEND)/readme_picture.log 2>&1 || { cat $(BACKEND)/readme_picture.log; exit 1; }
+	    $(PYTHON_EXE) flow/picture.py > $(BACKEND)/readme_picture.log 2>&1 || { cat $(BACKEND)/readme_picture.log; exit 1; }
 
 # IR-drop feed points where the chip's TopMetal2 straps cross the supply pins
 # (generated, committed as signoff/power_sources.toml and compared by sign-off)
