@@ -91,6 +91,38 @@ total capacitance of the pattern rules on A's routed layout (run 24), so
 their corners do not bracket the extraction that the block was signed off
 with.
 
+Timing reports
+--------------
+
+``make views`` also times each revision's routed database with that
+revision's sign-off slow parasitics
+(``build/signoff/jambolan_vld/parasitics/slow_1p08V_125C.spef`` for A,
+``build/signoff/b/parasitics/slow_1p08V_125C.spef`` for B), the slow
+libraries, the revision's functional constraints and propagated clocks, in
+``flow/handoff_timing.tcl``. It writes three reports into the revision's
+view folder. A clock arrival is taken midway between the early and the late
+arrival, as sign-off takes the insertion delay. The script writes no report
+and stops with an error when a net with a load has no parasitics, or when a
+clock, a reset port, a synchronizer pin, a path under a crossing bound or
+the clock of an SRAM clock pin is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Content
+   * - ``crossing_bounds.rpt``
+     - the worst path under each crossing bound (write pointer, read
+       pointer, reset assertion), with its limit, its slack and the number
+       of synchronizer bits or reset ports timed
+   * - ``sram_clock_leads.rpt``
+     - every SRAM clock pin with its clock, its arrival, the mean register
+       arrival of that clock and the lead between the two
+   * - ``register_skew.rpt``
+     - for each clock tree, the register clock pins without SRAM pins and
+       clock gates, with their count, earliest, latest and mean arrival and
+       the spread between earliest and latest
+
 Placement
 ---------
 
@@ -142,14 +174,21 @@ Clocks and resets
 ``clk_core`` (8.474 ns) and ``clk_stream`` (10.0 ns) are asynchronous to
 each other, and both run at 40 ns in scan shift. Each enters on the south
 edge and drives its own tree inside the block. The SRAM clock pins are
-taken 0.21 to 0.37 ns ahead of the register mean at the slow corner
-(revision A in run 23, timed in OpenROAD on sign-off's parasitics).
+taken 0.21 to 0.37 ns ahead of the mean register arrival of their clock at
+the slow corner, in both revisions of release 1.0. Each pin's arrival and
+lead are in ``sram_clock_leads.rpt`` of the revision's view folder.
 
 The chip must balance its clock distribution against the block's insertion
 delay, the mean arrival from the clock port to the block's registers. The
 figures below are from revision A's and revision B's sign-off in run 23.
 B's differ from A's by less than 0.1 ps, since the clock tree is frozen.
 Sign-off's clock skew is 0.268 ns in both.
+
+Sign-off's skew and insertion delay are taken over the register clock pins
+alone. The SRAM clock pins, which lead on purpose, are left out of both.
+``register_skew.rpt`` in each view folder gives the same figures for each
+tree (count, earliest, latest and mean arrival, and the spread), so that a
+change to the clock tree can be judged against them.
 
 .. list-table::
    :header-rows: 1
@@ -412,13 +451,14 @@ beside its source, so each path is little more than a clock-to-output.
      - +7.502
      - +7.502
 
-Sign-off's path report shows the read-pointer and reset bounds. The
-write-pointer bound is taken from sign-off's slack table of every pin,
-``timing/func/slow_1p08V_125C/sta.tsv`` in ``build/signoff/jambolan_vld``
-and ``build/signoff/b``. All three bounds were also timed in OpenROAD, on
-each revision's routed DEF with that revision's sign-off slow parasitics,
-the slow libraries, the revision's func constraints and propagated clocks.
-OpenROAD gave the same slack as sign-off to 0.1 ps in both revisions. Its
-SRAM Liberty files came from the kit's SRAM folder, while sign-off reads
-the 512x64 and 256x64 views from the platform's library folder. Neither
-crossing path runs through an SRAM.
+The bounds are reported by ``make views`` in ``crossing_bounds.rpt`` of
+each revision's view folder (Timing reports above). On the layouts of
+release 1.0 the report gave the same slack as sign-off to 0.1 ps in both
+revisions. Sign-off's path report shows the read-pointer and reset bounds,
+and its slack table of every pin (``timing/func/slow_1p08V_125C/sta.tsv``
+in ``build/signoff/jambolan_vld`` and ``build/signoff/b``) the
+write-pointer bound. The report reads the SRAM Liberty files from the
+kit's SRAM folder, while sign-off reads the 512x64 and 256x64 views from
+the platform's library folder. The two differ only in how the capacitance
+limit of the read-data pins is written, and neither crossing path runs
+through an SRAM.
