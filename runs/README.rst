@@ -188,8 +188,17 @@ corner.
      - 0
      - 0
      - 591,656 (A), 591,917 (B)
+   * - `26 <26_timing_reports.rst>`_
+     - timing reports of the views on run 25's layouts: crossing bounds,
+       SRAM clock leads, register skew
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
-to ``build/backend/gds/jambolan_vld.png``. ``runs/signoff.csv`` holds the
-figures of the last recorded sign-off run.
+to ``build/backend/gds/jambolan_vld.png``, drawn as the README's picture.
+``runs/signoff.csv`` holds the figures of the last recorded sign-off run.
