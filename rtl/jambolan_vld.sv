@@ -439,6 +439,7 @@ module jambolan_vld #(
     jvld_hdr_out u_hdr_out (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .hq_free         (hq_free),
         .d_hdr_claim     (d_hdr_claim),
         .m_hdr_valid     (m_hdr_valid),

@@ -68,28 +68,58 @@ module jvld_coef_asm (
         if (!rst_n) begin
             lst_wr_q <= '0;
             lst_rd_q <= '0;
-            for (int i = 0; i < 16; i++) begin
-                lst_q[i] <= '0;
-                buf_q[i] <= '0;
-            end
         end else if (bs_asm_clear) begin
-            // a new block empties the buffer and the store, so a missing level places 0
             lst_wr_q <= '0;
             lst_rd_q <= '0;
-            for (int i = 0; i < 16; i++) begin
-                lst_q[i] <= '0;
-                buf_q[i] <= '0;
-            end
         end else begin
-            if (bs_asm_push) begin
-                lst_q[lst_wr_q] <= bs_asm_level;
+            if (bs_asm_push)
                 lst_wr_q <= lst_wr_q + 4'd1;
-            end
-            if (bs_asm_place) begin
-                buf_q[place_at] <= lst_q[lst_rd_q];
+            if (bs_asm_place)
                 lst_rd_q <= lst_rd_q + 4'd1;
-            end
         end
+    end
+
+    // store and buffer entries, one clock gate each
+    // a new block empties both, so a missing level places 0. the level is
+    // held at zero outside a push to keep the entries' data pins quiet.
+    logic [15:0] lst_in;
+
+    assign lst_in = (bs_asm_push & ~bs_asm_clear) ? bs_asm_level : 16'd0;
+
+    for (genvar i = 0; i < 16; i++) begin : g_level
+        logic        lst_clk, buf_clk;
+        logic [15:0] lst_value, buf_value;
+
+        jvld_clock_gate u_lst_gate (
+            .clk       (clk),
+            .enable    (bs_asm_clear | (bs_asm_push & (lst_wr_q == 4'(i)))),
+            .scan_en   (scan_en),
+            .gated_clk (lst_clk)
+        );
+
+        jvld_clock_gate u_buf_gate (
+            .clk       (clk),
+            .enable    (bs_asm_clear | (bs_asm_place & (place_at == 4'(i)))),
+            .scan_en   (scan_en),
+            .gated_clk (buf_clk)
+        );
+
+        always_ff @(posedge lst_clk or negedge rst_n) begin
+            if (!rst_n)
+                lst_value <= '0;
+            else
+                lst_value <= lst_in;
+        end
+
+        always_ff @(posedge buf_clk or negedge rst_n) begin
+            if (!rst_n)
+                buf_value <= '0;
+            else
+                buf_value <= bs_asm_clear ? 16'd0 : lst_q[lst_rd_q];
+        end
+
+        assign lst_q[i] = lst_value;
+        assign buf_q[i] = buf_value;
     end
 
     // bank counts and tags
@@ -170,11 +200,6 @@ module jvld_coef_asm (
             eng_blk_q   <= '0;
             e_asm_op_q  <= '0;
             asm_illegal <= 1'b0;
-            for (int b = 0; b < 2; b++)
-                for (int i = 0; i < 32; i++)
-                    tag_q[b][i] <= '0;
-            for (int r = 0; r < 4; r++)
-                cp_q[r] <= '0;
         end else begin
             e_asm_op_q  <= asm_d_ok ? d_asm_op : 2'd0;
             asm_illegal <= bput_full;
@@ -185,13 +210,10 @@ module jvld_coef_asm (
                 eng_row_q  <= eng_row_q + 2'd1;
             end
             if (bput_go) begin
-                for (int r = 0; r < 4; r++)
-                    cp_q[r] <= {buf_q[4*r+3], buf_q[4*r+2], buf_q[4*r+1], buf_q[4*r]};
                 eng_left_q <= 3'd4;
                 eng_row_q  <= 2'd0;
                 eng_bank_q <= cur_q;
                 eng_blk_q  <= nblk_q[cur_q][4:0];
-                tag_q[cur_q][nblk_q[cur_q][4:0]] <= m_asm_tag;
                 nblk_q[cur_q] <= nblk_q[cur_q] + 6'd1;
             end
 
@@ -210,6 +232,55 @@ module jvld_coef_asm (
                 oth_words_q <= {nblk_q[cur_q], 2'b00};
                 dr_ptr_q    <= '0;
             end
+        end
+    end
+
+    // block copy for the write engine, one clock gate
+    logic        cp_clk;
+
+    jvld_clock_gate u_cp_gate (
+        .clk       (clk),
+        .enable    (bput_go),
+        .scan_en   (scan_en),
+        .gated_clk (cp_clk)
+    );
+
+    always_ff @(posedge cp_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int r = 0; r < 4; r++)
+                cp_q[r] <= '0;
+        end else begin
+            for (int r = 0; r < 4; r++)
+                cp_q[r] <= {buf_q[4*r+3], buf_q[4*r+2], buf_q[4*r+1], buf_q[4*r]};
+        end
+    end
+
+    // block tags, one clock gate an entry
+    // the tag changes with every bundle, so it is held at zero outside a bput.
+    logic [4:0]  tag_in;
+
+    assign tag_in = m_bput ? m_asm_tag : 5'd0;
+
+    for (genvar b = 0; b < 2; b++) begin : g_tag_bank
+        for (genvar i = 0; i < 32; i++) begin : g_tag
+            logic       gated_clk;
+            logic [4:0] value;
+
+            jvld_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (bput_go & (cur_q == b[0]) & (nblk_q[b][4:0] == 5'(i))),
+                .scan_en   (scan_en),
+                .gated_clk (gated_clk)
+            );
+
+            always_ff @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n)
+                    value <= '0;
+                else
+                    value <= tag_in;
+            end
+
+            assign tag_q[b][i] = value;
         end
     end
 

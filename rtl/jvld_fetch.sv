@@ -309,45 +309,87 @@ module jvld_fetch (
         end
     end
 
-    // speculative and committed loop stacks
-    always_ff @(posedge clk or negedge rst_n) begin
+    // speculative and committed loop stacks, one clock gate each
+    // the gates skip the loads that give back the same stack: those with a
+    // zero tag, and for the committed copy a squash other than task or loop.
+    // task and loop are jumps, so they always come with a squash.
+    logic         speculative_load;
+    logic         committed_load;
+    logic         speculative_clk;
+    logic         committed_clk;
+
+    assign speculative_load = pk_loop_clear | pk_loop_we | squash | (fetch_sequential & (sequential_tag != '0));
+    assign committed_load = pk_loop_clear | pk_loop_we | e_task | e_loop | (d_advance & (d_tag != '0));
+
+    jvld_clock_gate u_speculative_gate (
+        .clk       (clk),
+        .enable    (speculative_load),
+        .scan_en   (scan_en),
+        .gated_clk (speculative_clk)
+    );
+
+    jvld_clock_gate u_committed_gate (
+        .clk       (clk),
+        .enable    (committed_load),
+        .scan_en   (scan_en),
+        .gated_clk (committed_clk)
+    );
+
+    always_ff @(posedge speculative_clk or negedge rst_n) begin
         if (!rst_n) begin
             speculative <= '0;
-            committed <= '0;
         end else if (pk_loop_clear) begin
             speculative.depth <= 3'd0;
-            committed.depth <= 3'd0;
         end else if (pk_loop_we) begin
             speculative.start[pk_loop_idx] <= pk_loop_start;
             speculative.last[pk_loop_idx] <= pk_loop_end;
             speculative.count[pk_loop_idx] <= pk_loop_count;
             speculative.depth <= {1'b0, pk_loop_idx} + 3'd1;
+        end else if (squash) begin
+            speculative <= redirect_stack;
+        end else begin
+            speculative <= sequential_stack;
+        end
+    end
+
+    always_ff @(posedge committed_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            committed <= '0;
+        end else if (pk_loop_clear) begin
+            committed.depth <= 3'd0;
+        end else if (pk_loop_we) begin
             committed.start[pk_loop_idx] <= pk_loop_start;
             committed.last[pk_loop_idx] <= pk_loop_end;
             committed.count[pk_loop_idx] <= pk_loop_count;
             committed.depth <= {1'b0, pk_loop_idx} + 3'd1;
+        end else if (squash) begin
+            committed <= committed_after;
         end else begin
-            if (squash) begin
-                speculative <= redirect_stack;
-            end else if (fetch_sequential) begin
-                speculative <= sequential_stack;
-            end
-
-            if (squash) begin
-                committed <= committed_after;
-            end else if (d_advance) begin
-                committed <= loop_apply(committed, d_tag);
-            end
+            committed <= loop_apply(committed, d_tag);
         end
     end
 
-    // task table
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            task_table <= '0;
-        end else if (pk_task_we) begin
-            task_table[pk_task_idx] <= pk_task_addr;
+    // task table, one clock gate an entry
+    for (genvar entry = 0; entry < 32; entry++) begin : g_task
+        logic       gated_clk;
+        logic [9:0] value;
+
+        jvld_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (pk_task_we & (pk_task_idx == 5'(entry))),
+            .scan_en   (scan_en),
+            .gated_clk (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                value <= '0;
+            end else begin
+                value <= pk_task_addr;
+            end
         end
+
+        assign task_table[entry] = value;
     end
 
 endmodule

@@ -1,6 +1,7 @@
 module jvld_hdr_out (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     output logic [3:0]  hq_free,
     input  logic        d_hdr_claim,
@@ -35,21 +36,40 @@ module jvld_hdr_out (
     assign pop = (count != 4'd0) & ~spare_valid;
     assign count_next = count + 4'(pk_status_valid) + 4'(m_hdr_valid) - 4'(pop);
 
+    // queue entries, one clock gate each
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+        logic        status_here;
+        logic        hdr_here;
+        logic        gated_clk;
+        logic [32:0] value;
+
+        assign status_here = pk_status_valid & (write_index == 3'(entry));
+        assign hdr_here = m_hdr_valid & (second_index == 3'(entry));
+
+        jvld_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (status_here | hdr_here),
+            .scan_en   (scan_en),
+            .gated_clk (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                value <= '0;
+            end else begin
+                value <= hdr_here ? {1'b0, m_hdr_data} : {1'b1, pk_status_data};
+            end
+        end
+
+        assign queue[entry] = value;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int entry = 0; entry < ENTRIES; entry++) begin
-                queue[entry] <= '0;
-            end
             write_index <= '0;
             read_index <= '0;
             count <= '0;
         end else begin
-            if (pk_status_valid) begin
-                queue[write_index] <= {1'b1, pk_status_data};
-            end
-            if (m_hdr_valid) begin
-                queue[second_index] <= {1'b0, m_hdr_data};
-            end
             write_index <= write_index + 3'(pk_status_valid) + 3'(m_hdr_valid);
             read_index <= read_index + 3'(pop);
             count <= count_next;
@@ -74,8 +94,6 @@ module jvld_hdr_out (
             hdr_data <= '0;
             hdr_status <= 1'b0;
             spare_valid <= 1'b0;
-            spare_data <= '0;
-            spare_status <= 1'b0;
         end else if (output_load) begin
             if (spare_valid) begin
                 hdr_valid <= 1'b1;
@@ -89,6 +107,24 @@ module jvld_hdr_out (
             end
         end else if (pop) begin
             spare_valid <= 1'b1;
+        end
+    end
+
+    // spare word, one clock gate
+    logic        spare_clk;
+
+    jvld_clock_gate u_spare_gate (
+        .clk       (clk),
+        .enable    (~output_load & pop),
+        .scan_en   (scan_en),
+        .gated_clk (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spare_data <= '0;
+            spare_status <= 1'b0;
+        end else begin
             spare_data <= queue[read_index][31:0];
             spare_status <= queue[read_index][32];
         end
