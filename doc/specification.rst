@@ -812,6 +812,58 @@ leaves, which helps both the reads and the input hold. Hold delay goes on
 the short branches of an address net, not on the pin net. SRAM inputs are
 repaired to 60 ps of hold margin already in revision A.
 
+Clock gating
+------------
+
+A register that holds its value in most cycles is clocked through a clock
+gate (``jvld_clock_gate``) that opens only in the cycles in which it
+loads, and has no hold multiplexer. An array written at a run-time index
+has one gate an entry, opened by the entry's own write enable. Every gate
+is open while ``scan_en`` is high, and the asynchronous resets act on the
+gated registers as on all others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - The gate opens on
+   * - register file, ``r1`` to ``r25``
+     - one an entry
+     - a write of the entry by either slot
+   * - task table
+     - one an entry
+     - the entry's word of a ``TASK`` packet
+   * - loop stack, speculative copy
+     - one
+     - a ``LOOP`` packet, a squash, or a fetch that reaches the end of a
+       level
+   * - loop stack, committed copy
+     - one
+     - a ``LOOP`` packet, ``task`` or ``loop`` in E, or a bundle that
+       ended an iteration leaving D
+   * - level store, 4x4 buffer
+     - one an entry of each
+     - ``ctok``, which clears every entry, or the entry's ``lvl`` or
+       ``runb``
+   * - block copy of the write engine
+     - one
+     - ``bput``
+   * - block tags
+     - one an entry of each bank
+     - the ``bput`` that puts the entry's block
+   * - header queue
+     - one an entry
+     - a ``hdr`` word or a status reply written into the entry
+   * - spare word of the header port
+     - one
+     - a word that leaves the queue while the port stalls
+
+The level and the block tag that feed the gated entries are held at zero
+outside a ``lvl`` and a ``bput``. The D/E operand registers, which load in
+most cycles, and the coefficient banks' output registers, which capture
+the SRAM output in every cycle, are not gated.
+
 Test
 ----
 
@@ -964,10 +1016,29 @@ to the RTL needs a reason from a report, a review or a failing test.
 
    * - Change
      - Reason
+     - Test
    * - The D-stage hold takes only the late flag of the nearer writer in E,
        slot 1 ahead of slot 0
      - the bench's cycle check of ``tb_timing`` saw a hold after a slot 0
        load that slot 1 overwrites, which the hold rule does not ask for
+     - ``test=program``, the cycle check of ``tb_timing``
+   * - Clock gates, as "Clock gating" gives them, on the task table, the
+       loop stacks, the level store, the 4x4 buffer, the block copy and
+       tags, the header queue and its spare word: 140 gates for 1,999
+       flip-flops, whose hold multiplexers go. Synthesis gives 28,169
+       cells, 4,562 of them registers, 165 clock gates and 1,224,672 um2;
+       the same tools give 31,737 cells, 32 clock gates and 1,250,298 um2
+       for the RTL before.
+     - the power report of release 1.0's sign-off: 46.7 mW at the
+       workload, of which 18.7 mW in registers, mostly the clock pins of
+       registers with an enable. These groups took 9.4 mW, about 4.7 uW a
+       flip-flop against 0.4 uW behind a register-file gate, while the
+       sign-off activity shows their flip-flops changing in 0.34% of
+       cycles or less, on average over each group (4.6% for the D/E
+       operand registers). The gates are estimated to leave 0.7 mW of the
+       9.4 mW.
+     - the locked bench, all twelve runs, and the equivalence of the
+       placed netlist with the RTL
 
 The cycle budget follows from the stream: 1080p30 is 8,160 macroblocks a
 frame and 244,800 a second, so 118 MHz leaves 482 cycles a macroblock, and
