@@ -9,7 +9,8 @@ estimate_parasitics -placement
 
 # clock trees
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -max_skew $::env(CTS_MAX_SKEW)
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -max_skew $::env(CTS_MAX_SKEW) \
+    -max_slew $::env(CTS_MAX_SLEW)
 propagate_clocks
 estimate_parasitics -placement
 report_clock_latency -digits 3 > $reports/latency_tree.rpt
@@ -58,7 +59,7 @@ repair_sram_hold $sram_clock_pins $hold_margin $reports/sram_hold_before_setup.r
 keep_sram_hold_cells 1
 
 # setup and hold repair
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_sram_hold $sram_clock_pins $hold_margin $reports/sram_hold.rpt
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -warn_on_max_buffer_count
 keep_sram_hold_cells 0
