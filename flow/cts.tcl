@@ -48,7 +48,7 @@ report_timing_summary $reports/timing_tree.rpt
 # margin that repair_timing adds on top. Their delay cells go in ahead of
 # setup repair, which also mends hold and would otherwise pad the pin nets,
 # and dont_touch keeps them through it.
-set hold_margin 0.05
+set hold_margin $::env(HOLD_MARGIN)
 set sram_hold_uncertainty [expr {0.04 + 0.06 + 0.05 - $hold_margin}]
 foreach mode {func shift} {
     set_mode $mode

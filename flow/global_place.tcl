@@ -23,7 +23,7 @@ remove_buffers
 
 # shared tie cells
 # Synthesis holds every constant input of the SRAMs (the BIST and spare
-# pins) from two tie cells. Each tie now holds up to TIE_FANOUT pins that sit
+# pins) from two tie cells. Each tie now holds up to FANOUT_LIMIT pins that sit
 # next to each other on one macro, the library's fanout limit, and its net
 # is kept whole, so the repairs neither buffer nor split it. Other loads and
 # the scan output ports stay on the first tie, for the repairs and the scan
@@ -59,12 +59,12 @@ foreach tie $ties {
     set pins [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $pins]]]
     set pins [lmap entry $pins { lindex $entry 3 }]
     set group 0
-    for {set first [expr {$others ? 0 : $::env(TIE_FANOUT)}]} {$first < [llength $pins]} {incr first $::env(TIE_FANOUT)} {
+    for {set first [expr {$others ? 0 : $::env(FANOUT_LIMIT)}]} {$first < [llength $pins]} {incr first $::env(FANOUT_LIMIT)} {
         incr group
         set shared [odb::dbInst_create $block $master "[$tie getName]_$group"]
         set shared_net [odb::dbNet_create $block "[$net getName]_$group"]
         [$shared findITerm [[$output getMTerm] getName]] connect $shared_net
-        foreach iterm [lrange $pins $first [expr {$first + $::env(TIE_FANOUT) - 1}]] {
+        foreach iterm [lrange $pins $first [expr {$first + $::env(FANOUT_LIMIT) - 1}]] {
             $iterm disconnect
             $iterm connect $shared_net
         }

@@ -178,8 +178,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# scan_en buffer tree: a buffer for every group of nearby loads, and
-# another level above them when the groups are many
+# buffer trees of scan_en and the resets: a buffer for every group of
+# nearby loads, and another level above them while the groups are many
 proc buffer_level {net loads group prefix} {
     set master [[ord::get_db] findMaster $::env(SCAN_BUFFER)]
     set inputs {}
@@ -214,16 +214,45 @@ proc buffer_level {net loads group prefix} {
     return $buffers
 }
 
+set limit $::env(FANOUT_LIMIT)
 set scan_enable [port_net scan_en]
 set loads {}
 foreach iterm [$scan_enable getITerms] {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
 }
 set level 0
-while {[llength $loads] > 16} {
-    set loads [buffer_level $scan_enable $loads 24 "scan_en_buffer_$level"]
+while {[llength $loads] > $limit} {
+    set loads [buffer_level $scan_enable $loads $limit "scan_en_buffer_$level"]
     incr level
 }
 puts "scan_en tree: $level levels added, [llength $loads] loads on the port"
+
+# Each domain's reset reaches every flip-flop of the domain. The repair
+# after placement buffered it as one long net, with a third more cells
+# than a tree by place needs.
+set reset_nets {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    if {[llength [$net getITerms]] > $limit + 1 && $net ni $reset_nets} {
+        lappend reset_nets $net
+    }
+}
+set index 0
+foreach net $reset_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set count [llength $loads]
+    set level 0
+    while {[llength $loads] > $limit} {
+        set loads [buffer_level $net $loads $limit "reset_buffer_${index}_$level"]
+        incr level
+    }
+    puts "reset tree [$net getName]: $count loads, $level levels added"
+    incr index
+}
 
 write_db $::env(STAGE_OUT)

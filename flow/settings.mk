@@ -63,8 +63,8 @@ export M5_SRAM_PITCH := 20.0
 # global placement
 export PLACE_DENSITY := 0.60
 export CORNER_REACH := 100
-export CORNER_DENSITY := 30
-export TIE_FANOUT := 8
+export CORNER_DENSITY := 20
+export FANOUT_LIMIT := 8
 
 # scan
 export SCAN_CELL := sg13g2_sdfrbpq_1
@@ -84,6 +84,8 @@ export CTS_MAX_SLEW := 0.15
 # Routing took 0.2 ns of setup slack after the tree, so the repair keeps
 # 0.6 ns in hand for the 0.42 ns that sign-off must show.
 export SETUP_MARGIN := 0.6
+# Routing the clock nets took up to 0.06 ns of hold between gated branches.
+export HOLD_MARGIN := 0.1
 
 # placement repair
 export ROUTE_ADJUST := Metal2 0.4 Metal3 0.1 Metal4 0.15 Metal5 0.05
