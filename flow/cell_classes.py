@@ -7,11 +7,12 @@ import sys
 CLASSES = [
     ("port buffers", re.compile(r"^(input\d+|output\d+|.*_port\d+)$")),
     ("placement repair", re.compile(r"^(rebuffer|remap|fanout|load_slew|max_cap|max_length|split|wire)\d+$")),
+    ("reset and scan_en", re.compile(r"^(reset_buffer_\d+|scan_en_buffer)_\d+_\d+$")),
     ("clock tree", re.compile(r"^(clkbuf_|clkload)")),
     ("hold buffers", re.compile(r"^hold(_sram)?\d+$")),
     ("scan gates", re.compile(r"^scan_(in|out)_gate_\d+$")),
 ]
-ORDER = ["synthesized logic", "port buffers", "placement repair", "clock tree",
+ORDER = ["synthesized logic", "port buffers", "placement repair", "reset and scan_en", "clock tree",
          "hold buffers", "tie cells", "scan gates", "other"]
 
 
