@@ -11,6 +11,13 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -max_skew $::env(CTS_MAX_SKEW) \
     -max_slew $::env(CTS_MAX_SLEW)
+
+# clk_stream again on its own
+# Its 110 sinks sit beside the FIFO, so a tight skew costs no cells there.
+clock_tree_synthesis -clk_nets clk_stream -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -max_skew $::env(CTS_STREAM_MAX_SKEW) \
+    -max_slew $::env(CTS_MAX_SLEW)
+
 propagate_clocks
 estimate_parasitics -placement
 report_clock_latency -digits 3 > $reports/latency_tree.rpt

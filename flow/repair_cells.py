@@ -3,7 +3,8 @@
 
 Reads the DEF written after placement, after the clock-tree stage and after
 routing. A repair cell is named by its reason; the first DEF that holds it
-gives the step. Its unit is that of the registers or macros that it drives,
+gives the step, and a setup repair cell that placement already holds
+was kept from timing-driven global placement. Its unit is that of the registers or macros that it drives,
 else that of the cell that drives it, followed back through other repair
 cells.
 """
@@ -119,6 +120,8 @@ def main():
         if reason is None or reason == "clock tree":
             continue
         step = first_step.get(name, "routing")
+        if step == "placement" and reason == "setup":
+            reason = "timing-driven placement"
         by_step[(step, reason)] += 1
         by_unit[(unit(name), reason)] += 1
         if macro(name):
@@ -126,7 +129,7 @@ def main():
 
     print("repair cells in the routed layout, by the step that added them and its reason")
     for (step, reason), count in sorted(by_step.items(), key=lambda item: (STEPS.index(item[0][0]), item[0][1])):
-        print(f"  {step:12s} {reason:12s} {count:6d}")
+        print(f"  {step:12s} {reason:24s} {count:6d}")
     print(f"  total {sum(by_step.values())}")
     print("by unit of the registers or macros they drive")
     for (name, reason), count in sorted(by_unit.items(), key=lambda item: -item[1]):

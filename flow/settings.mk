@@ -79,6 +79,7 @@ export CTS_CLUSTER_SIZE := 8
 export CTS_BUFFER_DISTANCE := 500
 export CTS_MAX_SKEW := 0.15
 export CTS_MAX_SLEW := 0.15
+export CTS_STREAM_MAX_SKEW := 0.02
 
 # timing repair behind the tree
 # Routing took 0.2 ns of setup slack after the tree, so the repair keeps
