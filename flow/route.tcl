@@ -80,8 +80,20 @@ write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def
 write_verilog [file rootname $::env(STAGE_OUT)].v
 
-# routed timing
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+# routed timing at sign-off's corners
+# The kit's rules are nominal. Sign-off times the slow and fast corners with
+# the grounded capacitance times 1.12 and 0.88, so the extraction is written
+# and read back so scaled for each scene.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file rootname $::env(STAGE_OUT)]
+write_spef $spef.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec python3 flow/spef_corner.py $spef.spef ${spef}_$corner.spef $scale
+}
+foreach {scene corner} {slow slow fast fast shift_slow slow shift_fast fast} {
+    read_spef -corner $scene ${spef}_$corner.spef
+}
 report_timing_summary $reports/timing.rpt
 report_hold_buffers $reports/hold_buffers.rpt
 report_design_area > $reports/area.rpt
