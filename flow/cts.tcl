@@ -5,6 +5,34 @@ set reports $::env(STAGE_REPORTS)
 file mkdir $reports
 open_modes
 
+# clk_stream registers beside the FIFO
+# Placement leaves the stream reset synchronizer beside its port on the
+# south edge, 1.7 mm from the rest of the domain, and the routed branch to
+# it set the domain's clock arrivals 30 ps apart. It joins the others.
+set stream_cells {}
+foreach pin [all_registers -clock [get_clocks clk_stream] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match RM_* [get_property $cell ref_name]]} {
+        lappend stream_cells [$block findInst [get_full_name $cell]]
+    }
+}
+set xs 0
+set ys 0
+foreach inst $stream_cells {
+    lassign [$inst getLocation] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+}
+set centre_x [expr {$xs / [llength $stream_cells]}]
+set centre_y [expr {$ys / [llength $stream_cells]}]
+foreach inst $stream_cells {
+    lassign [$inst getLocation] x y
+    if {hypot($x - $centre_x, $y - $centre_y) > [um $::env(STREAM_REACH)]} {
+        $inst setLocation $centre_x $centre_y
+        puts "[$inst getName] moved to the clk_stream registers"
+    }
+}
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
 # clock trees
@@ -26,8 +54,11 @@ report_clock_latency -digits 3 > $reports/latency_tree.rpt
 # The tree builder ignores latency set on pins, so each macro clock pin is
 # moved up its own branch to a net of the same polarity that is 0.25 to 0.45 ns
 # earlier than the mean register arrival at the slow corner.
+# The FIFO's write clock stays on its leaf of clk_stream: a tap there moved
+# that tree's registers 11 ps apart, a third of their skew.
 set sram_clock_pins [sram_clock_pins]
 foreach pin $sram_clock_pins {
+    if {[pin_clock $pin] eq "clk_stream"} continue
     hang_on_earlier_tap $pin 0.25 0.45 0.40
 }
 estimate_parasitics -placement

@@ -80,6 +80,8 @@ export CTS_BUFFER_DISTANCE := 500
 export CTS_MAX_SKEW := 0.15
 export CTS_MAX_SLEW := 0.15
 export CTS_STREAM_MAX_SKEW := 0.02
+# clk_stream registers further than this (um) from the others join them
+export STREAM_REACH := 300
 
 # timing repair behind the tree
 # Routing took 0.2 ns of setup slack after the tree, so the repair keeps
