@@ -808,7 +808,8 @@ a scan flip-flop's setup of about 0.3 ns, the read paths are as follows.
 
 The SRAM inputs have a negative setup and a hold of about 0.85 ns at the
 slow corner. Their clock pins are tapped up to 0.5 ns ahead of the register
-leaves, which helps both the reads and the input hold. Hold delay goes on
+leaves, which helps both the reads and the input hold. The FIFO's write
+clock is the exception (see "Clock trees"). Hold delay goes on
 the short branches of an address net, not on the pin net. SRAM inputs are
 repaired to 60 ps of hold margin already in revision A.
 
@@ -863,6 +864,34 @@ The level and the block tag that feed the gated entries are held at zero
 outside a ``lvl`` and a ``bput``. The D/E operand registers, which load in
 most cycles, and the coefficient banks' output registers, which capture
 the SRAM output in every cycle, are not gated.
+
+Clock trees
+-----------
+
+Each clock has its own tree from its port on the south edge. The sinks
+of ``clk_core`` are 4,453 flip-flops, 165 clock gates and six SRAM clock
+pins, those of ``clk_stream`` 109 flip-flops and the FIFO's write clock. The library allows a fanout of eight, so a leaf
+buffer drives at most eight registers (``CTS_CLUSTER_SIZE``), which sets
+the least number of leaves: about 560 for the free registers and at least
+one for each clock gate, whose registers form a cluster of their own.
+The trunk from the port to the far corner of the die, about 2 mm, is cut
+by repeaters up to 500 um apart (``CTS_BUFFER_DISTANCE``), which keeps the
+tree 9 to 12 cells deep. The tree aims at 0.15 ns of slew at the register
+pins (``CTS_MAX_SLEW``), so the leaves are two- and four-drive cells; the
+libraries' own aim of 84 ps took 40% more tree area for the same skew.
+Registers behind a clock gate are balanced against the free ones by the
+tree builder, within ``CTS_MAX_SKEW``.
+
+``clk_stream`` is then built again on its own, to 20 ps of skew
+(``CTS_STREAM_MAX_SKEW``). Its sinks sit beside the FIFO, so the tighter
+limit costs no cells there.
+
+After the trees are built, each ``clk_core`` SRAM clock pin is moved up
+its own branch to a net 0.25 to 0.45 ns ahead of the mean register
+arrival, and back down when it comes out over 0.5 ns ahead. Tree cells
+left without a load are removed. The FIFO's write clock stays on its leaf
+of ``clk_stream``, because a tap there set that tree's registers 11 ps
+further apart, and its inputs take their hold from delay cells instead.
 
 Test
 ----
@@ -934,48 +963,89 @@ The build uses 26 entries. The decode program uses ``r1`` to ``r25``.
 Size as placed
 ~~~~~~~~~~~~~~
 
-The planned size was about 32,000 cells and seven macros as placed. The
-block has 31,730 cells after synthesis and 38,401 as placed, so the planned
-size is corrected to about 38,400 cells as placed (about 31,700 after
-synthesis) and seven macros. The placed cells of the signed-off layout fall
-into these classes (run 23, counted by ``flow/cell_classes.py``).
+The planned size was about 32,000 cells and seven macros as placed. With
+the clock gates of "Clock gating", the block has 28,169 cells after
+synthesis and 33,465 as placed, against 31,730 and 38,401 in release 1.0.
+The placed cells of the signed-off layouts fall into these classes
+(counted by ``flow/cell_classes.py``, release 1.0 in run 23 and release
+1.1 in run 30).
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Cells
-     - Cause
+     - 1.0
+     - 1.1
+     - Cause in 1.1
    * - Synthesized logic
      - 28,079
-     - the synthesized netlist less 3,651 buffers and inverters that the
+     - 25,562
+     - the synthesized netlist less 2,607 buffers and inverters that the
        repairs removed or replaced
    * - Port buffers
      - 161
+     - 160
      - one buffer at each port bit, scan ports included
    * - Placement repair
      - 7,150
-     - buffers and inverters of timing-driven global placement and of the
-       repairs after placement and the clock tree
-   * - Clock tree
+     - 5,148
+     - 2,453 buffers for fanout, transition and capacitance after
+       placement, 2,467 cells of setup repair behind the clock tree (739
+       of them rebuilt logic), and 228 of the electrical repair on the
+       global routes
+   * - Reset and ``scan_en`` trees
+     - in placement repair
+     - 1,143
+     - eight loads a buffer, built by place in the scan stitch
+   * - Clock trees
      - 1,413
-     - both clock trees, the gated branches included
+     - 1,023
+     - 734 leaves for 4,562 registers, 165 of them clock gates' branches,
+       and the trunks
    * - Hold buffers
      - 236
-     - delay cells, 146 of them at SRAM inputs
+     - 239
+     - delay cells, 153 of them at SRAM inputs
    * - Tie cells
      - 1,336
-     - the reset pins of registers without reset, because every flip-flop
-       of the kit has one
+     - 168
+     - eight constant SRAM pins a tie cell
    * - Other
      - 26
-     - the 16 ``test_mode`` gates of the scan chains and 10 antenna diodes
+     - 22
+     - the 16 ``test_mode`` gates of the scan chains and 6 antenna diodes
    * - Total
      - 38,401
+     - 33,465
      -
 
-Each depth below was built from synthesis to routing at the same RTL with
-only ``RF_DEPTH`` changed (runs 22 and 23).
+In release 1.0, timing-driven global placement kept the 4,939 buffers and
+inverters of its own repair passes, most of them ``buf_1`` and ``inv_1``
+pairs on nets that met timing. Global placement now leaves the netlist as
+it is, and the repair after placement buffers only the nets over a limit.
+
+The planned 32,000 cells cannot be reached at this RTL. The 4,562 scan
+flip-flops and their logic take 28,169 cells after synthesis, and the
+library's fanout limit of eight alone asks for about 1,100 buffers in the
+reset and ``scan_en`` trees and 730 clock-tree leaves. The
+planned size is corrected to about 33,500 cells as placed.
+
+Tie cells
+~~~~~~~~~
+
+The SRAMs have 1,336 inputs that are held constant: the BIST inputs, the
+write masks, the FIFO's unused write data and read enable, the ``DLY``
+pins (tied to 1 as the datasheet asks) and two unused address bits. Each
+tie cell holds up to
+eight of them that sit next to each other on one macro edge
+(``FANOUT_LIMIT``), because the library's default fanout limit of eight
+holds for every net and sign-off checks it. The nets of the ties are kept
+whole (``dont_touch``), so the repairs neither buffer nor split them.
+Every flip-flop of the design has a reset, so no reset pin is tied. In
+release 1.0 the repair gave every constant pin a tie cell of its own.
+
+Each depth below was built from synthesis to routing with the release 1.0
+RTL and flow, with only ``RF_DEPTH`` changed (runs 22 and 23).
 
 .. list-table::
    :header-rows: 1
@@ -993,17 +1063,8 @@ only ``RF_DEPTH`` changed (runs 22 and 23).
      - 38,401
      - 39,062
 
-Depth 24 comes nearest 32,000 as placed, 175 cells below depth 26. Depth
-26 is kept because it is the least depth that holds the decode program,
-which uses ``r1`` to ``r25``. The repair classes move by several hundred
-cells from one build to the next, about as much as two entries add.
-
-Two classes are larger than their cause needs and are candidates for area
-recovery. Placement repair is 19% of the placed cells, mostly ``buf_1``
-and ``inv_1`` chains that timing-driven global placement keeps (8.8% of
-cell area at that step), while the routed block has 0.7 ns of setup slack.
-The tie cells serve about 3.4 reset pins each, where one tie cell could
-hold many more.
+Depth 26 is kept because it is the least depth that holds the decode
+program, which uses ``r1`` to ``r25``.
 
 RTL freeze
 ~~~~~~~~~~

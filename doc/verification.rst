@@ -357,18 +357,55 @@ the share of changed instances to 4%.
 Known weaknesses
 ----------------
 
-Revision B's sign-off in run 23, on the final bench, caught 27 of 30
-mutants over all modules and 20 of 20 in control logic. It caught the
-bypass select bit stuck at 0 (32, in ``test=program``), the FIFO full
-look-ahead stuck at 0 (107, in ``test=stall``) and the copy register of
-the coefficient assembler reloaded in every cycle (112, in
-``test=program``). The extra hold after every load is no longer drawn,
-because the hold fix rewrote its expression; the cycle check caught it
-before the fix. Mutants 3, 9 and 14 survive and are equivalent at the
-ports, as argued below from the RTL. No tool proved this, and the
-sign-off's proof left them undecided. The load select of slot 1 without
-reset (``m_select1``), which every clock edge loads, was proved equivalent
-in run 23 and stays a survivor in runs where that proof does not finish.
+Release 1.0's sign-offs (runs 23 and 25) caught 27 of 30 mutants over all
+modules and 20 of 20 in control logic. They caught the bypass select bit
+stuck at 0 (32, in ``test=program``), the FIFO full look-ahead stuck at 0
+(107, in ``test=stall``) and the copy register of the coefficient
+assembler reloaded in every cycle (112, in ``test=program``). The extra
+hold after every load is no longer drawn, because the hold fix rewrote its
+expression; the cycle check caught it before the fix.
+
+The clock gates of release 1.1 changed the draw in the modules that they
+touch. Revision A's sign-off in run 29 caught 26 of 30 over all modules
+and 17 of 20 in control logic, against bars of 26 and 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Status
+   * - 3 (all)
+     - ``d_bs_op`` bit 3 stuck at 0 in the D-stage hold
+     - equivalent, argued below
+   * - 8 (all)
+     - ``m_select1`` without reset
+     - proved equivalent in run 23; a survivor where that proof does not
+       finish, as in run 29
+   * - 12 (all)
+     - inverted clock at the gate of register-file entry 21 (9 in 1.0)
+     - equivalent in the simulation model, argued below
+   * - 14 (all)
+     - the write-pointer synchronizer's first stage without reset
+     - equivalent in func mode, argued below
+   * - 91 (control)
+     - bit 35 of the committed loop stack inverted
+     - not caught: no bench program nests three loops with counts of two
+       or more and then branches, so the level-2 count bit never reaches a
+       port
+   * - 109, 111 (control)
+     - a block-tag gate enable's ``bput`` term stuck at 1
+     - not caught: the entry is written with the zero that the tag input
+       holds outside a ``bput``, which changes ``coef_block`` only while
+       ``coef_valid`` is low, and the bench does not compare the idle
+       value
+
+Mutants 91, 109 and 111 need bench cases that the locked testbench does
+not run: a program with three nested loops that branches out of the
+innermost, and a check of ``coef_block`` in idle cycles. They stay open.
+Mutants 3, 12 and 14 survive and are equivalent at the ports, as argued
+below from the RTL. No tool proved this, and the sign-off's proof left
+them undecided.
 
 The redundant compare in the D-stage hold (``d_bs_op != BS_NONE`` with bit
 3 stuck at 0) is true for every value that ``d_bs_op`` takes (0 to 9 and

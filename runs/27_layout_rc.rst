@@ -15,7 +15,10 @@ rules, the LEF's cut resistance) by least squares over 33,871 nets, and
 takes the cut resistance from the technology LEF. Its output,
 ``flow/rc.tcl``, replaces the platform's file in every layout stage
 (commit 61224b5; ``make rc-fit`` writes it again from a routed layout and
-sign-off's typical parasitics, which sign-off uses at every corner).
+sign-off's typical parasitics). In the clock-tree and routing stages the
+layout tool's estimates follow the kit's extraction rules, as the tool
+notes say, so there the fitted file sets the cut resistance, which the
+extraction reads from the database.
 
 .. code-block:: text
 
@@ -80,9 +83,10 @@ the recovery check at ``u_coef_asm.buf_q[3][9]`` behind 30 cells of the
 reset tree (6.585 ns of arrival against sign-off's 6.712). Stage by stage,
 sign-off reads 5 to 11% more capacitance on the same nets (12.6 against
 12.0 fF at the first buffer, 95.9 against 86.2 fF at ``rebuffer6166``), so
-its delays are longer by a few picoseconds a stage. The layout tool's
-extraction with ``-for_timing`` and sign-off's reading of the coupling
-capacitance in its SPEF are the likely cause; the gap was left as it is.
+its delays are longer by a few picoseconds a stage. Run 29 found the
+cause: sign-off scales the grounded capacitance of the nominal extraction
+by 1.12 at the slow corner.
 
-The figures for the new layouts are in the record of the release that
-follows these changes.
+Run 29 gives the comparison on the new layout and the cause of the
+remaining gap at the slow corner, sign-off's scaling of the grounded
+capacitance there.

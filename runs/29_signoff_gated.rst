@@ -123,5 +123,8 @@ the clock-tree stage, the FIFO write clock's tap to an earlier branch
 added 11 ps and routing the rest. A buffer between the tap and the macro
 pin kept the registers within 8 ps but took 0.15 ns of every SRAM's lead,
 and with a tap window 0.15 ns earlier to make up for it the spread was
-19 ps again before routing. Run 30 leaves the FIFO's write clock on its
-leaf.
+19 ps again before routing. The latest register was always
+``u_stream_reset.second_stage``, which placement left beside its port on
+the south edge, 1.7 mm from the rest of the domain. Run 30 moves the
+stream reset synchronizer to the other ``clk_stream`` registers before the
+tree and leaves the FIFO's write clock on its leaf.

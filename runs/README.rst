@@ -197,6 +197,24 @@ corner.
      - not routed
      - not run
      - not measured
+   * - `27 <27_layout_rc.rst>`_
+     - release 1.0's routed layout extracted again with the fitted wire
+       values: the layout tool's slack against sign-off's
+     - +0.740
+     - 0
+     - +0.183 / +0.096
+     - not routed again
+     - not run
+     - 591,656
+   * - `28 <28_size_recovery.rst>`_
+     - repair cells by step, gated RTL, new trees and ties; first layout
+       signed off (A only), ``clk_stream`` skew 0.058 ns
+     - +0.846
+     - 0
+     - +0.063 (func fast), +0.068 (shift fast)
+     - 0
+     - 0
+     - 557,079
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
