@@ -79,4 +79,47 @@ puts "tie cells: $tie_count for [llength $ties] constant nets"
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 
+# A group of eight can run from one macro onto the next, which left up to
+# 3 mm of wire on a tie net. Its pins on the other macro get a tie of their
+# own beside them.
+set split 0
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+    set by_macro {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend by_macro [[$iterm getInst] getName] $iterm
+        }
+    }
+    if {[dict size $by_macro] < 2} continue
+    set tie [$driver getInst]
+    set index 0
+    $net setDoNotTouch 0
+    foreach macro [lrange [dict keys $by_macro] 1 end] {
+        incr index
+        set shared [odb::dbInst_create $block [$tie getMaster] "[$tie getName]_split$index"]
+        set shared_net [odb::dbNet_create $block "[$net getName]_split$index"]
+        [$shared findITerm [[$driver getMTerm] getName]] connect $shared_net
+        set pins [dict get $by_macro $macro]
+        lassign [[lindex $pins 0] getAvgXY] found x y
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $shared_net
+        }
+        $shared setLocation $x [expr {max($y - [um 5], 0)}]
+        $shared setPlacementStatus PLACED
+        $shared_net setDoNotTouch 1
+        incr split
+    }
+    $net setDoNotTouch 1
+}
+puts "tie nets split at a macro boundary: $split"
+
 write_db $::env(STAGE_OUT)
