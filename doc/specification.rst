@@ -1039,7 +1039,10 @@ pins (tied to 1 as the datasheet asks) and two unused address bits. Each
 tie cell holds up to
 eight of them that sit next to each other on one macro edge
 (``FANOUT_LIMIT``), because the library's default fanout limit of eight
-holds for every net and sign-off checks it. The nets of the ties are kept
+holds for every net and sign-off checks it. The pins are taken along the
+macro edges in turn, eight at a time, and where a group runs onto a second
+macro, the pins there get a tie of their own after global placement, so
+that no tie net crosses between macros. The nets of the ties are kept
 whole (``dont_touch``), so the repairs neither buffer nor split them.
 Every flip-flop of the design has a reset, so no reset pin is tied. In
 release 1.0 the repair gave every constant pin a tie cell of its own.

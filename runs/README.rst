@@ -215,6 +215,23 @@ corner.
      - 0
      - 0
      - 557,079
+   * - `29 <29_signoff_gated.rst>`_
+     - A and B SIGNOFF PASS on the gated RTL (recorded);
+       ``clk_stream`` register skew 2 ps over release 1.0
+     - +0.647
+     - 0
+     - +0.162 / +0.068 (func), +0.071 (shift fast); B +0.048 func, +0.084 shift
+     - 0
+     - 0
+     - 555,584 (A), 556,402 (B)
+   * - `30 <30_tie_slew.rst>`_
+     - A failed electrical: slew on tie nets spanning two macros; B not run
+     - +0.653
+     - 0
+     - +0.063 (func fast), +0.091 (shift fast)
+     - 0
+     - 0
+     - 556,729
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
