@@ -1,29 +1,29 @@
 name,figure,value
 jambolan_vld,bench_cycles_per_macroblock,148.3
-jambolan_vld,cell_area_um2,555584
+jambolan_vld,cell_area_um2,558124
 jambolan_vld,core_area_um2,3.01577e+06
 jambolan_vld,die_area_um2,3.01577e+06
 jambolan_vld,excepted_endpoints,9224
 jambolan_vld,exceptions,16
-jambolan_vld,hold_slack_ns,0.068057
+jambolan_vld,hold_slack_ns,0.060095
 jambolan_vld,max_delays_ns,8.474
 jambolan_vld,period_ns,8.474
-jambolan_vld,power_mw,34.6076
-jambolan_vld,setup_slack_ns,0.647005
+jambolan_vld,power_mw,34.3243
+jambolan_vld,setup_slack_ns,0.667691
 jambolan_vld,synth_cells,28162
 jambolan_vld,timed_endpoints,28452
-jambolan_vld,wire_length_um,2.41233e+06
+jambolan_vld,wire_length_um,2.39565e+06
 jambolan_vld-b,bench_cycles_per_macroblock,148.3
-jambolan_vld-b,cell_area_um2,556402
+jambolan_vld-b,cell_area_um2,558645
 jambolan_vld-b,core_area_um2,3.01577e+06
 jambolan_vld-b,die_area_um2,3.01577e+06
 jambolan_vld-b,excepted_endpoints,9224
 jambolan_vld-b,exceptions,16
-jambolan_vld-b,hold_slack_ns,0.048057
+jambolan_vld-b,hold_slack_ns,0.038792
 jambolan_vld-b,max_delays_ns,8.474
 jambolan_vld-b,period_ns,8.474
-jambolan_vld-b,power_mw,34.6143
-jambolan_vld-b,setup_slack_ns,0.645765
+jambolan_vld-b,power_mw,34.3324
+jambolan_vld-b,setup_slack_ns,0.668284
 jambolan_vld-b,synth_cells,28162
 jambolan_vld-b,timed_endpoints,28452
-jambolan_vld-b,wire_length_um,2.41367e+06
+jambolan_vld-b,wire_length_um,2.39659e+06
