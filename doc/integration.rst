@@ -36,8 +36,8 @@ views`` afterwards writes both sets.
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - ``constraints/func_b.sdc``, ``constraints/shift_b.sdc``
    * - Sign-off
-     - runs 23 and 25 (release 1.0), SIGNOFF PASS
-     - runs 23 and 25 (release 1.0), SIGNOFF PASS
+     - runs 31 and 32 (release 1.1), SIGNOFF PASS
+     - runs 31 and 32 (release 1.1), SIGNOFF PASS
 
 Views
 -----
@@ -75,16 +75,16 @@ Both view folders hold the same files, named after the cell
 
 Revision B's LEF is written from B's database and must equal A's, because
 pins and outline are frozen. ``make views`` compares the two files and
-stops if they differ. They were equal in run 24, on the layouts of runs
-20 and 21, and in the release run 25. B's
+stops if they differ. They were equal in the release runs 25 (1.0) and
+32 (1.1). B's
 Liberty views carry B's 1.0 ns transition limit, so their tables stop at
 1.0 ns.
 
 The SPEF of the typical corner is extracted with the kit's pattern rules
-for OpenRCX, as sign-off extracts it, after the cut layers are set back to
-the technology LEF's resistance. The slow and fast SPEFs are the typical
-one with its capacitance scaled by 1.12 and 0.88, the spread that sign-off
-also applies, and resistance left as extracted. The kit's per-corner rule
+for OpenRCX, as sign-off extracts it, with the technology LEF's cut
+resistance. The slow and fast SPEFs are the typical one with its grounded
+capacitance scaled by 1.12 and 0.88, as sign-off scales it for those
+corners, and coupling capacitance and resistance left as extracted. The kit's per-corner rule
 files (minimum, nominal and maximum, derived from Magic's extraction
 parameters) were not used, because their nominal set gave 2.65 times the
 total capacitance of the pattern rules on A's routed layout (run 24), so
@@ -173,16 +173,19 @@ Clocks and resets
 
 ``clk_core`` (8.474 ns) and ``clk_stream`` (10.0 ns) are asynchronous to
 each other, and both run at 40 ns in scan shift. Each enters on the south
-edge and drives its own tree inside the block. The SRAM clock pins are
-taken 0.21 to 0.37 ns ahead of the mean register arrival of their clock at
-the slow corner, in both revisions of release 1.0. Each pin's arrival and
-lead are in ``sram_clock_leads.rpt`` of the revision's view folder.
+edge and drives its own tree inside the block. In release 1.1 the clock
+pins of the coefficient banks, the parameter memory and the FIFO's read
+port are taken 0.27 to 0.39 ns ahead of the mean register arrival of their
+clock at the slow corner, and those of the program banks and the
+nonzero-count memory 0.05 to 0.10 ns ahead; the FIFO's write clock is not
+taken ahead. Each pin's arrival and lead are in ``sram_clock_leads.rpt``
+of the revision's view folder.
 
 The chip must balance its clock distribution against the block's insertion
 delay, the mean arrival from the clock port to the block's registers. The
-figures below are from revision A's and revision B's sign-off in run 23.
-B's differ from A's by less than 0.1 ps, since the clock tree is frozen.
-Sign-off's clock skew is 0.268 ns in both.
+figures below are from revision A's sign-off in run 31 (release 1.0 in
+brackets). B's clock tree is frozen. Sign-off's clock skew is 0.143 ns
+(0.268 ns in 1.0).
 
 Sign-off's skew and insertion delay are taken over the register clock pins
 alone. The SRAM clock pins, which lead on purpose, are left out of both.
@@ -198,13 +201,13 @@ change to the clock tree can be judged against them.
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 1.828
-     - 1.155
-     - 0.787
+     - 1.800 (1.828)
+     - 1.105 (1.155)
+     - 0.711 (0.787)
    * - ``clk_stream``
-     - 1.302
-     - 0.849
-     - 0.598
+     - 0.926 (1.302)
+     - 0.590 (0.849)
+     - 0.399 (0.598)
 
 Either reset port resets the whole block. After any reset the host must
 send at least 256 idle words (0x0000_0000) and then load the program, the
@@ -236,8 +239,8 @@ must hold in the chip's own sign-off.
      - horizontal, 10 um wide, ``VDD`` at y = 50 + 200k um and ``VSS``
        at y = 150 + 200k um, joined to every TopMetal1 pin of the same
        net that they cross
-     - the IR-drop sources; the block's own drop was 0.098% (revision A's
-       and revision B's sign-off in run 23)
+     - the IR-drop sources; the block's own drop was 0.070% (revision A's
+       sign-off in run 31)
    * - Keep-out users
      - the display PLL and its supply pads, which may route on any layer
        in the north-east corner
@@ -269,13 +272,12 @@ must hold in the chip's own sign-off.
 Hand-off note
 -------------
 
-Both revisions passed sign-off in run 23, and again under the release
-bars in the release 1.0 run (run 25), as SIGNOFF PASS ``jambolan_vld`` and
-SIGNOFF PASS ``jambolan_vld-b``. The figures here were read from run 23's
-timing reports. Run 25 rebuilt both layouts from a clean checkout and gave
-the same figures, and the same list of revision B's cells. Slack is in
-ns, at the slow corner for setup and the fast corner for hold, in mode
-func unless the row says shift.
+Both revisions of release 1.1 passed sign-off in run 31, and again under
+the release bars in the release run (run 32), as SIGNOFF PASS
+``jambolan_vld`` and SIGNOFF PASS ``jambolan_vld-b``. The figures here
+were read from run 31's timing reports. Slack is in ns, at the slow corner
+for setup and the fast corner for hold, in mode func unless the row says
+shift.
 
 Revision A
 ~~~~~~~~~~
@@ -291,52 +293,45 @@ A has no ECO.
      - Slack
      - Cause
    * - setup, func, slow
-     - ``A_DOUT[28]`` of program bank 0 to ``u_fetch.d_bank0[28]``
-     - +0.706
+     - ``A_DOUT[48]`` of program bank 1 to ``u_fetch.d_bank1[48]``
+     - +0.668
      - a program-bank read into its capture register, of which the SRAM's
-       clock-to-output takes 6.80 ns at this corner
+       clock-to-output takes 6.82 ns at this corner, with the bank's clock
+       only 0.1 ns ahead of the registers
    * - hold, func, fast
-     - ``u_packet.pk_prog_data[28]`` to ``A_DIN[28]`` of program bank 1
-     - +0.075
-     - the SRAM's data-input hold time of 0.36 ns, with one hold delay
-       cell already in the path
+     - ``u_packet.pk_prog_data[55]`` to ``A_DIN[55]`` of program bank 0
+     - +0.060
+     - the SRAM's data-input hold time of 0.35 ns
    * - hold, shift, fast
-     - ``scan_in[5]`` to the scan input of
-       ``u_regfile.g_entry[25].g_used.value[29]``
-     - +0.046
-     - a scan input port with 0 ns of outside delay into the first
-       flip-flop of chain 5, which is clocked through a register-file
-       clock gate 0.12 ns after the mean arrival
+     - ``u_packet.pk_release`` to the scan input of ``u_packet.pk_start``
+     - +0.096
+     - one scan flip-flop straight into the next
 
 Revision B
 ~~~~~~~~~~
 
-Revision B adds 31 buffers to A's 38,408 instances (0.081%, limit 4%) and
+Revision B adds 61 buffers to A's 33,751 instances (0.181%, limit 4%) and
 changes no cell of A. The buffers are listed in
-``eco/revision_b_cells.txt``. Under B's constraints revision A has three
-pins at or just over the 1.0 ns transition limit (1.01 ns at most). The
-transition repair works to a margin below the limit, so it placed 26
-transition buffers (``sg13g2_buf_1`` to ``sg13g2_buf_4``) on 26 nets. The
-five hold buffers (``sg13g2_buf_1``) sit on the scan inputs of chains 4, 5
-and 6, two in series on ``scan_in[5]`` and on ``scan_in[6]`` and one on
-``scan_in[4]``.
+``eco/revision_b_cells.txt``. Under B's constraints revision A has 11 pins
+over the 1.0 ns transition limit or its load limits, so the transition
+repair placed 46 buffers (``sg13g2_buf_1`` to ``sg13g2_buf_4``), and hold
+repair with B's 60 ps of uncertainty placed 15 hold buffers
+(``sg13g2_buf_1``).
 
 Every cell of A keeps its size and its site. The repairs only add buffers,
 and a cell of A that a repair nudges aside is put back on its own site
-before the new cells are legalized. The ECO put back one such cell, and the
-ECO report counts 31 cells added, none resized and none moved. Sign-off's
-frozen check passed all nine of its items (ports, pins, pin order, outline,
-clock tree, logic, placement, TopMetal1 and TopVia1) and counted 31 cells
-added, none removed, resized or moved, and 70 nets rerouted.
+before the new cells are legalized. The ECO report counts 61 cells added,
+none resized and none moved, and sign-off's frozen check passed all nine
+of its items (ports, pins, pin order, outline, clock tree, logic,
+placement, TopMetal1 and TopVia1).
 
 The equivalence checker found B's routed netlist equivalent to the RTL
-(``make eco-b-equivalence``). It compared the block's 106 outputs from a
+(``make eco-b-equivalence``). It compared the block's outputs from a
 reset of both ports, with registers not paired one to one, ``scan_en``
-held low and the seven SRAMs compared at their pins. The 92,581 fill cells
-were dropped and the ten antenna diodes, which only load a net, were left
-out. Clock and reset glitches were not looked for. Sign-off's own
-equivalence checks, of B's netlist against the synthesized one and against
-the RTL, passed as well.
+held low and the seven SRAMs compared at their pins. Fill cells were
+dropped and cells that only load a net were left out. Clock and reset
+glitches were not looked for. Sign-off's own equivalence checks, of B's
+netlist against the synthesized one and against the RTL, passed as well.
 
 .. list-table::
    :header-rows: 1
@@ -346,20 +341,19 @@ the RTL, passed as well.
      - Slack
      - Cause
    * - setup, func, slow
-     - ``A_DOUT[28]`` of program bank 0 to ``u_fetch.d_bank0[28]``
-     - +0.706
+     - ``A_DOUT[48]`` of program bank 1 to ``u_fetch.d_bank1[48]``
+     - +0.668
      - as in A
    * - hold, func, fast
-     - ``u_packet.pk_prog_data[28]`` to ``A_DIN[28]`` of program bank 1
-     - +0.055
-     - as in A, 20 ps less for the larger hold uncertainty
+     - ``u_packet.pk_prog_data[55]`` to ``A_DIN[55]`` of program bank 0
+     - +0.039
+     - as in A, 21 ps less for the larger hold uncertainty
    * - hold, shift, fast
-     - ``u_coef_asm.cap_q[0][26]`` to the scan input of
-       ``u_coef_asm.sk_data_q[26]``
+     - ``scan_in[6]`` to the scan input of
+       ``u_regfile.g_entry[10].g_used.value[31]``
      - +0.086
-     - one scan flip-flop into the next, with the capture clock 0.14 ns
-       behind the launch clock. A's worst path, from ``scan_in[5]``, has
-       +0.103 with its two hold buffers.
+     - a scan input port with 0 ns of outside delay into the first
+       flip-flop of chain 6, behind a register-file clock gate
 
 Port paths
 ~~~~~~~~~~
@@ -378,49 +372,49 @@ worst inputs are the ``ready`` ports, which enable a whole output word.
      - B
    * - ``in_*``, 5.0 ns
      - setup, slow
-     - ``in_valid`` to ``u_stream_in.spare_data[11]``
-     - +3.068
-     - +3.068
+     - ``in_valid`` to ``u_stream_in.spare_data[25]``
+     - +3.118
+     - +3.118
    * -
      - setup, slow, output
      - ``in_ready``
-     - +3.866
-     - +3.866
+     - +3.986
+     - +3.986
    * -
      - hold, fast
-     - ``in_data[10]`` to ``u_stream_in.head_data[10]``
-     - +0.106
-     - +0.086
+     - ``in_data[1]`` to ``u_stream_in.head_data[1]``
+     - +0.118
+     - +0.098
    * - ``coef_*``, 3.4 ns
      - setup, slow
-     - ``coef_ready`` to ``u_coef_asm.coef_data[12]``
-     - +1.619
-     - +1.619
+     - ``coef_ready`` to ``u_coef_asm.coef_data[0]``
+     - +1.817
+     - +1.816
    * -
      - setup, slow, output
-     - ``coef_data[3]`` in A, ``coef_data[4]`` in B
-     - +3.155
-     - +3.254
+     - ``coef_data[2]`` in A, ``coef_data[9]`` in B
+     - +3.193
+     - +3.397
    * -
      - hold, fast, output
-     - ``coef_data[62]``
-     - +0.173
-     - +0.153
+     - ``coef_data[58]``
+     - +0.245
+     - +0.225
    * - ``hdr_*``, 3.8 ns
      - setup, slow
-     - ``hdr_ready`` to ``u_hdr_out.hdr_data[28]``
-     - +1.819
-     - +1.819
+     - ``hdr_ready`` to ``u_hdr_out.hdr_data[25]``
+     - +1.844
+     - +1.844
    * -
      - setup, slow, output
-     - ``hdr_data[14]``
-     - +2.999
-     - +2.998
+     - ``hdr_data[18]``
+     - +3.096
+     - +3.096
    * -
      - hold, fast
-     - ``hdr_ready`` to the gate input of ``clockgate$_5``
-     - +0.153
-     - +0.133
+     - ``hdr_ready`` to ``u_hdr_out.spare_valid``
+     - +0.232
+     - +0.212
 
 Crossing bounds
 ~~~~~~~~~~~~~~~
@@ -437,24 +431,28 @@ beside its source, so each path is little more than a clock-to-output.
      - A
      - B
    * - FIFO write pointer into ``clk_core``
-     - ``u_stream_in.write_pointer_gray[2]`` to
-       ``u_packet.u_write_pointer_sync.first_stage[2]``
-     - +7.665
-     - +7.665
+     - ``u_stream_in.write_pointer_gray[5]`` to
+       ``u_packet.u_write_pointer_sync.first_stage[5]``
+     - +7.690
+     - +7.690
    * - FIFO read pointer into ``clk_stream``
-     - ``u_packet.read_pointer_gray[5]`` to
-       ``u_stream_in.u_read_pointer_sync.first_stage[5]``
-     - +7.594
-     - +7.594
+     - ``u_packet.read_pointer_gray[7]`` to
+       ``u_stream_in.u_read_pointer_sync.first_stage[7]``
+     - +7.703
+     - +7.703
    * - reset assertion
      - ``rst_core_n`` to ``u_stream_reset.second_stage``
-     - +7.502
-     - +7.502
+     - +6.791
+     - +6.791
+
+The reset bound has 0.7 ns less than in release 1.0, because the stream
+reset synchronizer now sits with the other ``clk_stream`` registers, 1.7 mm
+from the reset ports.
 
 The bounds are reported by ``make views`` in ``crossing_bounds.rpt`` of
-each revision's view folder (Timing reports above). On the layouts of
-release 1.0 the report gave the same slack as sign-off to 0.1 ps in both
-revisions. Sign-off's path report shows the read-pointer and reset bounds,
+each revision's view folder (Timing reports above), from which the figures
+above are taken. On the layouts of release 1.0 the report gave the same
+slack as sign-off to 0.1 ps in both revisions. Sign-off's path report shows the read-pointer and reset bounds,
 and its slack table of every pin (``timing/func/slow_1p08V_125C/sta.tsv``
 in ``build/signoff/jambolan_vld`` and ``build/signoff/b``) the
 write-pointer bound. The report reads the SRAM Liberty files from the

@@ -796,7 +796,7 @@ a scan flip-flop's setup of about 0.3 ns, the read paths are as follows.
      - 6.4 to 6.7
      - about 0.9
      - redirect from E through the next-PC select, about 1 ns left after
-       the 0.5 ns early clock tap
+       an early clock tap of up to 0.5 ns
    * - 512x32 FIFO read port
      - 6.4 to 6.7
      - about 0.9
@@ -870,8 +870,9 @@ Clock trees
 
 Each clock has its own tree from its port on the south edge. The sinks
 of ``clk_core`` are 4,453 flip-flops, 165 clock gates and six SRAM clock
-pins, those of ``clk_stream`` 109 flip-flops and the FIFO's write clock. The library allows a fanout of eight, so a leaf
-buffer drives at most eight registers (``CTS_CLUSTER_SIZE``), which sets
+pins, those of ``clk_stream`` 109 flip-flops and the FIFO's write clock.
+The library allows a fanout of eight, so a leaf buffer drives at most
+eight registers (``CTS_CLUSTER_SIZE``), which sets
 the least number of leaves: about 560 for the free registers and at least
 one for each clock gate, whose registers form a cluster of their own.
 The trunk from the port to the far corner of the die, about 2 mm, is cut
@@ -882,16 +883,28 @@ libraries' own aim of 84 ps took 40% more tree area for the same skew.
 Registers behind a clock gate are balanced against the free ones by the
 tree builder, within ``CTS_MAX_SKEW``.
 
-``clk_stream`` is then built again on its own, to 20 ps of skew
-(``CTS_STREAM_MAX_SKEW``). Its sinks sit beside the FIFO, so the tighter
-limit costs no cells there.
+Before the trees are built, ``clk_stream`` registers placed more than
+300 um from the others (``STREAM_REACH``) are moved to them. Placement
+leaves the stream reset synchronizer beside its port on the south edge,
+1.7 mm from the rest of the domain. ``clk_stream`` is then built again on
+its own, to 20 ps of skew (``CTS_STREAM_MAX_SKEW``). Its sinks sit beside
+the FIFO, so the tighter limit costs no cells there.
 
 After the trees are built, each ``clk_core`` SRAM clock pin is moved up
 its own branch to a net 0.25 to 0.45 ns ahead of the mean register
-arrival, and back down when it comes out over 0.5 ns ahead. Tree cells
-left without a load are removed. The FIFO's write clock stays on its leaf
-of ``clk_stream``, because a tap there set that tree's registers 11 ps
-further apart, and its inputs take their hold from delay cells instead.
+arrival that still has a load free under the fanout limit, and back down
+when it comes out over 0.5 ns ahead. Tree cells left without a load are
+removed. The FIFO's write clock stays on its leaf of ``clk_stream``,
+because a tap there set that tree's registers 11 ps further apart, and
+its inputs take their hold from delay cells instead.
+
+In release 1.1 the coefficient banks, the parameter memory and the FIFO's
+read clock lead by 0.27 to 0.39 ns at the slow corner. The program banks
+and the nonzero-count memory found no net with a free load on their
+branches, because the tree fills its nets to the fanout limit, and stay
+on their leaves 0.05 to 0.10 ns ahead. Their read paths still meet the
+clock with the block's setup margin, and their inputs take more delay
+cells for hold (171 at SRAM inputs, against 146 in release 1.0).
 
 Test
 ----
@@ -965,10 +978,10 @@ Size as placed
 
 The planned size was about 32,000 cells and seven macros as placed. With
 the clock gates of "Clock gating", the block has 28,169 cells after
-synthesis and 33,465 as placed, against 31,730 and 38,401 in release 1.0.
+synthesis and 33,744 as placed, against 31,730 and 38,401 in release 1.0.
 The placed cells of the signed-off layouts fall into these classes
 (counted by ``flow/cell_classes.py``, release 1.0 in run 23 and release
-1.1 in run 30).
+1.1 in run 31).
 
 .. list-table::
    :header-rows: 1
@@ -979,8 +992,8 @@ The placed cells of the signed-off layouts fall into these classes
      - Cause in 1.1
    * - Synthesized logic
      - 28,079
-     - 25,562
-     - the synthesized netlist less 2,607 buffers and inverters that the
+     - 25,451
+     - the synthesized netlist less 2,718 buffers and inverters that the
        repairs removed or replaced
    * - Port buffers
      - 161
@@ -988,35 +1001,34 @@ The placed cells of the signed-off layouts fall into these classes
      - one buffer at each port bit, scan ports included
    * - Placement repair
      - 7,150
-     - 5,148
-     - 2,453 buffers for fanout, transition and capacitance after
-       placement, 2,467 cells of setup repair behind the clock tree (739
-       of them rebuilt logic), and 228 of the electrical repair on the
-       global routes
+     - 5,479
+     - 2,424 buffers for fanout, transition and capacitance after
+       placement, 2,851 cells of setup repair behind the clock tree, and
+       204 of the electrical repair on the global routes
    * - Reset and ``scan_en`` trees
      - in placement repair
-     - 1,143
+     - 1,137
      - eight loads a buffer, built by place in the scan stitch
    * - Clock trees
      - 1,413
-     - 1,023
-     - 734 leaves for 4,562 registers, 165 of them clock gates' branches,
-       and the trunks
+     - 1,054
+     - 732 leaves for 4,562 registers behind 165 clock gates, and the
+       trunks
    * - Hold buffers
      - 236
-     - 239
-     - delay cells, 153 of them at SRAM inputs
+     - 268
+     - delay cells, 171 of them at SRAM inputs
    * - Tie cells
      - 1,336
-     - 168
-     - eight constant SRAM pins a tie cell
+     - 179
+     - up to eight constant pins of one SRAM a tie cell
    * - Other
      - 26
-     - 22
-     - the 16 ``test_mode`` gates of the scan chains and 6 antenna diodes
+     - 16
+     - the 16 ``test_mode`` gates of the scan chains
    * - Total
      - 38,401
-     - 33,465
+     - 33,744
      -
 
 In release 1.0, timing-driven global placement kept the 4,939 buffers and
@@ -1028,7 +1040,7 @@ The planned 32,000 cells cannot be reached at this RTL. The 4,562 scan
 flip-flops and their logic take 28,169 cells after synthesis, and the
 library's fanout limit of eight alone asks for about 1,100 buffers in the
 reset and ``scan_en`` trees and 730 clock-tree leaves. The
-planned size is corrected to about 33,500 cells as placed.
+planned size is corrected to about 33,700 cells as placed.
 
 Tie cells
 ~~~~~~~~~

@@ -366,8 +366,10 @@ hold after every load is no longer drawn, because the hold fix rewrote its
 expression; the cycle check caught it before the fix.
 
 The clock gates of release 1.1 changed the draw in the modules that they
-touch. Revision A's sign-off in run 29 caught 26 of 30 over all modules
-and 17 of 20 in control logic, against bars of 26 and 14:
+touch. Revision A's sign-off in run 31 caught 27 of 30 over all modules
+and 17 of 20 in control logic, against bars of 26 and 14, and revision
+B's 26 of 30 and 17 of 20, because the proof of mutant 8 did not finish
+there. The survivors over both were:
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +382,8 @@ and 17 of 20 in control logic, against bars of 26 and 14:
      - equivalent, argued below
    * - 8 (all)
      - ``m_select1`` without reset
-     - proved equivalent in run 23; a survivor where that proof does not
-       finish, as in run 29
+     - proved equivalent in runs 23 and 31 (A); a survivor where that
+       proof does not finish, as in runs 29 and 31 (B)
    * - 12 (all)
      - inverted clock at the gate of register-file entry 21 (9 in 1.0)
      - equivalent in the simulation model, argued below

@@ -20,36 +20,36 @@ together.
 
    * - Step and reason
      - 1.0
-     - 1.1 (run 30)
+     - 1.1 (run 31)
    * - global placement, kept from its timing-driven repair
      - 4,939
      - 0
    * - after placement: fanout, transition, capacitance
      - 420
-     - 2,453
+     - 2,424
    * - behind the clock tree: setup repair
      - 1,566
-     - 2,467
+     - 2,851
    * - behind the clock tree: fanout, transition, capacitance
      - 225
      - 0
    * - on the global routes: fanout, transition, capacitance
      - with the line above
-     - 228
+     - 204
    * - hold, behind the clock tree
      - 236
-     - 239
+     - 268
 
 About half of the 1.0 repair cells were ``buf_1`` and ``inv_1`` chains
 that timing-driven global placement kept from its own repair passes
 (``keep_resize_below_overflow``), on nets that met timing by 0.7 ns after
 routing. The rest of 1.0's electrical repair was small only because those
 chains had already split the high-fanout nets. By unit, most repair cells
-drive flat logic between units, then ``u_coef_asm``, ``u_decode`` and
-``u_fetch``. Next to SRAM pins, transition and capacitance buffers sit on
-the nonzero-count and parameter memories (126), the program banks (85),
-the coefficient banks (57) and the FIFO (35), on the long read-data and
-address nets into the window between the macro columns (run 30's
+drive flat logic between units, then ``u_fetch``, ``u_coef_asm`` and
+``u_decode``. Next to SRAM pins, transition and capacitance buffers sit on
+the nonzero-count and parameter memories (126), the coefficient banks
+(61), the program banks (58) and the FIFO (34), on the long read-data and
+address nets into the window between the macro columns (run 31's
 layout).
 
 The fixes, all in the flow:
@@ -101,6 +101,6 @@ was stopped, and the layout of run 29 replaced it.
 Not done
 --------
 
-The SRAM read-data and address nets still take about 300 transition and
+The SRAM read-data and address nets still take about 280 transition and
 capacitance buffers next to the macro pins. Moving the capture registers
 to the pins was not tried.

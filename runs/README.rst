@@ -232,6 +232,14 @@ corner.
      - 0
      - 0
      - 556,729
+   * - `31 <31_signoff_1_1.rst>`_
+     - A and B SIGNOFF PASS on the layouts of release 1.1 (recorded)
+     - +0.668
+     - 0
+     - +0.134 / +0.060 (func), +0.096 (shift fast); B +0.039 func, +0.086 shift
+     - 0
+     - 0
+     - 558,124 (A), 558,645 (B)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
