@@ -85,6 +85,8 @@ $(PICTURE): $(BACKEND)/stamps/picture.hash
 # hand-off views of a revision
 # $(1) folder, $(2) routed database, $(3) netlist, $(4) GDS, $(5) functional
 # and $(6) shift constraints, $(7) stamp, $(8) the LEF that this one must equal
+# but for the antenna areas of its pins, which follow the wiring that an ECO
+# may change
 define views
 $(1)/$(DESIGN).lef: $(BACKEND)/stamps/$(7).hash
 	@mkdir -p $$(@D)
@@ -107,7 +109,7 @@ $(1)/$(DESIGN).lef: $(BACKEND)/stamps/$(7).hash
 	    $(PNR) flow/views.tcl > $$(@D)/views_shift.log 2>&1 || { tail -20 $$(@D)/views_shift.log; exit 1; }
 	cp $(3) $$(@D)/$(DESIGN).v
 	cp $(4) $$(@D)/$(DESIGN).gds
-	$(if $(8),diff $(8) $$(@D)/$(DESIGN).lef.new > $$(@D)/lef.diff || \
+	$(if $(8),diff <(grep -v ANTENNA $(8)) <(grep -v ANTENNA $$(@D)/$(DESIGN).lef.new) > $$(@D)/lef.diff || \
 	    { echo "$$@ differs from $(8) although pins and outline are frozen"; head -20 $$(@D)/lef.diff; exit 1; })
 	mv $$(@D)/$(DESIGN).lef.new $$@
 endef
