@@ -74,9 +74,10 @@ Both view folders hold the same files, named after the cell
        pin written out, so that the files stand alone
 
 Revision B's LEF is written from B's database and must equal A's, because
-pins and outline are frozen. ``make views`` compares the two files and
-stops if they differ. They were equal in the release runs 25 (1.0) and
-32 (1.1). B's
+pins and outline are frozen. ``make views`` compares the two files
+without the antenna areas of the pins, which follow the wiring on the
+port nets that B's ECO buffers change, and stops if they differ. They
+were equal in the release runs 25 (1.0) and 32 (1.1). B's
 Liberty views carry B's 1.0 ns transition limit, so their tables stop at
 1.0 ns.
 

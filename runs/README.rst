@@ -240,6 +240,15 @@ corner.
      - 0
      - 0
      - 558,124 (A), 558,645 (B)
+   * - `32 <32_release_1_1.rst>`_
+     - release 1.1 from a clean checkout: A and B SIGNOFF PASS under the
+       release bars, views of both
+     - +0.668
+     - 0
+     - +0.134 / +0.060 (func), +0.096 (shift fast); B +0.039 func, +0.086 shift
+     - 0
+     - 0
+     - 558,124 (A), 558,645 (B)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
