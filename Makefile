@@ -22,6 +22,7 @@ CONFIG := signoff/$(DESIGN).toml
 include flow/backend.mk
 include tests/checks.mk
 include flow/eco_b.mk
+include flow/eco_a1.mk
 
 COMMON := DESIGN THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS RC_TCL PNR_DONT_USE
 settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
