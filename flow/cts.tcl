@@ -50,6 +50,13 @@ propagate_clocks
 estimate_parasitics -placement
 report_clock_latency -digits 3 > $reports/latency_tree.rpt
 
+# spare flip-flops were free for the tree builder and stay out of every repair
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # early taps for the SRAM clock pins
 # The tree builder ignores latency set on pins, so each macro clock pin is
 # moved up its own branch to a net of the same polarity that is 0.25 to 0.45 ns

@@ -77,6 +77,8 @@ foreach tie $ties {
 }
 puts "tie cells: $tie_count for [llength $ties] constant nets"
 
+source flow/spares.tcl
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 
 # A group of eight can run from one macro onto the next, which left up to

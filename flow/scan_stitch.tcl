@@ -55,6 +55,7 @@ proc first_stage {inst} {
 set domains {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} continue
     set root [clock_root [[$inst findITerm CLK] getNet]]
     if {$root ni {clk_core clk_stream}} {
         error "[$inst getName] is clocked from '$root'"
