@@ -72,6 +72,11 @@ export SCAN_GATE := sg13g2_and2_1
 export SCAN_BUFFER := sg13g2_buf_4
 export SCAN_CHAINS := 8
 
+# spare cells
+export SPARE_CELLS := sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_4 sg13g2_antennanp sg13g2_antennanp sg13g2_sdfrbpq_1
+export SPARE_TIE := sg13g2_tielo
+export SPARE_REACH := 200
+
 # clock trees
 # Leaves drive eight registers, the library's fanout limit. Repeaters up to
 # 500 um apart halve the trunk's depth from the south-edge clock ports.
