@@ -89,7 +89,7 @@ equivalence: place
 	@tail -2 $$(realpath $(EQ_DIR))/run.log
 
 CI_STEPS := ci-model ci-bench check-latency place floorplan-route place-route equivalence early check-floorplan check-scan \
-            check-reset-x
+            check-reset-x check-spares-selftest
 
 # what continuous integration runs: every step, then one summary line
 ci: tool-check

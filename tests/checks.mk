@@ -3,7 +3,7 @@
 CHECKS_DIR = $(BUILD)/checks
 SCAN_NETLIST ?= $(PLACED).v
 
-.PHONY: check-scan check-scan-routed check-reset-x check-latency check-spares
+.PHONY: check-scan check-scan-routed check-reset-x check-latency check-spares check-spares-selftest
 
 check-scan:
 	tools/scan_shift.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_shift
@@ -24,3 +24,6 @@ SPARE_ARGS = --cells "$(SPARE_CELLS)" --tie $(SPARE_TIE) --lef $(TECH_LEF) $(CEL
 check-spares:
 	$(PYTHON_EXE) tests/layout/spares.py --def $(ROUTED_DEF) --reach $(SPARE_REACH) \
 	    $(if $(SPARES_USED),--used $(SPARES_USED)) $(SPARE_ARGS)
+
+check-spares-selftest:
+	$(PYTHON_EXE) tests/layout/spares_selftest.py --out $(CHECKS_DIR)/spares_selftest $(SPARE_ARGS)
