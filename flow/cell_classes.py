@@ -12,8 +12,9 @@ CLASSES = [
     ("hold buffers", re.compile(r"^hold(_sram)?\d+$")),
     ("scan gates", re.compile(r"^scan_(in|out)_gate_\d+$")),
 ]
+SPARE = re.compile(r"^spare_")
 ORDER = ["synthesized logic", "port buffers", "placement repair", "reset and scan_en", "clock tree",
-         "hold buffers", "tie cells", "scan gates", "other"]
+         "hold buffers", "tie cells", "scan gates", "spare cells", "other"]
 
 
 def netlist_instances(path):
@@ -51,6 +52,10 @@ def classify(name, master, synthesized):
         return None
     if master.startswith("RM_IHPSG13"):
         return "macros"
+
+    # spare ties are tie cells by master, so the name is looked at first
+    if SPARE.match(name):
+        return "spare cells"
     if name in synthesized:
         return "synthesized logic"
     if master.startswith("sg13g2_tie"):
@@ -84,6 +89,7 @@ def main():
     for label in ORDER:
         print(f"{label:<20} {counts[label]:>7}")
     print(f"{'placed cells':<20} {total:>7}")
+    print(f"{'placed, less spares':<20} {total - counts['spare cells']:>7}")
     print(f"{'macros':<20} {counts['macros']:>7}")
     print(f"{'synthesized, total':<20} {len(synthesized):>7}")
     if args.list_other:
