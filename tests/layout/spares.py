@@ -280,19 +280,21 @@ class Check:
     def um(self, value):
         return value / self.layout.units
 
-    # driver of a net, followed back through buffers and inverters
+    # driver of a net, followed back through buffers and inverters, and
+    # whether an odd number of inverters lies between
     def root(self, net):
         if net is None:
             return "unconnected"
         if net in self.root_cache:
             return self.root_cache[net]
         seen = []
+        inversions = 0
         result = None
         while result is None:
-            if net in seen:
+            if net in (name for name, _ in seen):
                 result = f"loop at net {net}"
                 break
-            seen.append(net)
+            seen.append((net, inversions))
             drivers = []
             port = unknown = None
             for inst, pin in self.layout.nets.get(net, []):
@@ -306,6 +308,7 @@ class Check:
                 result = f"net {net} with {len(drivers)} drivers"
             elif drivers and drivers[0][1].buffer:
                 inst, master = drivers[0]
+                inversions += "_inv" in master.name
                 net = self.layout.pin_nets[inst].get(master.signal_pins("INPUT")[0])
                 if net is None:
                     result = f"{inst} with its input open"
@@ -314,23 +317,34 @@ class Check:
                 result = f"{inst} {master.signal_pins('OUTPUT')[0]}"
             else:
                 result = port or unknown or f"net {net} undriven"
-        for name in seen:
-            self.root_cache[name] = result
-        return result
+        for name, before in seen:
+            self.root_cache[name] = result + (" inverted" if (inversions - before) % 2 else "")
+        return self.root_cache[seen[0][0]]
 
-    def reset_root(self):
-        roots = collections.Counter()
+    # roots of the tree pins of the ordinary flip-flops clocked from the clock port
+    def tree_roots(self):
+        ports = {"CLK": f"port {CLOCK_PORT}", "RESET_B": None, "SCE": f"port {SCAN_ENABLE_PORT}"}
+        roots = {pin: collections.Counter() for pin in TREE_PINS}
         for name, (master_name, _) in self.layout.components.items():
             if name.startswith("spare_") or master_name not in self.masters:
                 continue
             pins = self.layout.pin_nets.get(name, {})
-            if "CLK" in pins and "RESET_B" in pins:
-                if self.root(pins["CLK"]) == f"port {CLOCK_PORT}":
-                    roots[self.root(pins["RESET_B"])] += 1
-        if not roots:
-            return None, 0, 0
-        root, count = roots.most_common(1)[0]
-        return root, count, sum(roots.values())
+            if not all(pin in pins for pin in TREE_PINS[:2]):
+                continue
+            if not self.root(pins["CLK"]).startswith(ports["CLK"]):
+                continue
+            for pin in TREE_PINS:
+                root = self.root(pins.get(pin))
+                if ports[pin] is None or root.split(" inverted")[0] == ports[pin]:
+                    roots[pin][root] += 1
+        trees = {}
+        for pin in TREE_PINS:
+            if roots[pin]:
+                root, count = roots[pin].most_common(1)[0]
+                trees[pin] = (root, count, sum(roots[pin].values()))
+            else:
+                trees[pin] = (ports[pin], 0, 0)
+        return trees
 
     def spare_names(self, group):
         return [group.cells[k] for k in sorted(group.cells)]
@@ -441,10 +455,9 @@ class Check:
 
     def check_inputs(self):
         problems = []
-        reset, agree, flops = self.reset_root()
-        if reset is None:
+        trees = self.tree_roots()
+        if trees["RESET_B"][0] is None:
             problems.append(f"no ordinary flip-flop clocked from {CLOCK_PORT} gives the reset root")
-        trees = {"CLK": f"port {CLOCK_PORT}", "RESET_B": reset, "SCE": f"port {SCAN_ENABLE_PORT}"}
         tied = on_trees = 0
         for g, group in sorted(self.groups.items()):
             for name in self.spare_names(group):
@@ -462,12 +475,12 @@ class Check:
                     if pin not in master.pins:
                         continue
                     root = self.root(pins.get(pin))
-                    if root == trees[pin]:
+                    if root == trees[pin][0]:
                         on_trees += 1
                     else:
-                        problems.append(f"{name} {pin} reaches {root}, not {trees[pin]}")
-        figures = (f"{tied} inputs tied, {on_trees} tree pins reach port {CLOCK_PORT}, {reset} "
-                   f"(reset of {agree} of {flops} {CLOCK_PORT} flip-flops) and port {SCAN_ENABLE_PORT}")
+                        problems.append(f"{name} {pin} reaches {root}, not {trees[pin][0]}")
+        reached = ", ".join(f"{pin} {root} ({count} of {total})" for pin, (root, count, total) in trees.items())
+        figures = f"{tied} inputs tied, {on_trees} tree pins on the roots of the {CLOCK_PORT} flip-flops: {reached}"
         self.report("inputs", problems, figures)
 
     def open_pins(self, want_antenna, direction):
