@@ -21,15 +21,15 @@ CONFIG := signoff/$(DESIGN).toml
 
 include flow/backend.mk
 include tests/checks.mk
-include flow/eco_b.mk
 include flow/eco_a1.mk
+include flow/eco_b.mk
 
 COMMON := DESIGN THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS RC_TCL PNR_DONT_USE
 settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
 LAYOUT_SCRIPTS := flow/open.tcl flow/rc.tcl $(FUNC_SDC)
 
 .PHONY: ci ci-model ci-bench synth floorplan scan-swap grid global-place scan-stitch place floorplan-route place-route \
-        check-floorplan early equivalence image ci signoff release versions
+        check-floorplan early equivalence image ci signoff check-base release versions
 
 # synthesis
 synth:
@@ -112,14 +112,22 @@ ci-bench:
 
 # revision A, then revision B, whose ECO reads A's sign-off parasitics
 SIGNOFF_FLAGS ?=
-signoff: gds power-sources checks check-scan-routed check-reset-x check-latency
+# revision A, then A1 on A's routed database, then B on A1's
+signoff: gds power-sources checks check-spares check-scan-routed check-reset-x check-latency
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory signoff-a1
 	$(MAKE) --no-print-directory signoff-b
 
-# both revisions under the release bars, then their views
+# revision A's routed layout against the digest recorded at its base sign-off
+BASE_DIGEST := runs/revision_a.sha256
+check-base: $(ROUTED_ODB)
+	sha256sum --check $(BASE_DIGEST)
+
+# the three revisions under the release bars, then their views
 # A release compares its figures with runs/signoff.csv and cannot write it,
 # so the figures are recorded by an ordinary sign-off of the same layout first.
 release:
+	$(MAKE) --no-print-directory check-base
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory views
 

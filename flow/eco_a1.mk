@@ -41,7 +41,8 @@ A1_MAX_CONGESTED_EDGES := 8
 # the window's underflow net, which the change taps
 A1_WINDOW_NET = $(shell awk '$$1 == "join" && /underflow/ { print $$2; exit }' $(A1_CHANGE_LIST))
 
-.PHONY: a1-plan eco-a1 gds-a1 eco-a1-report eco-a1-equivalence check-grid-a1 check-scan-a1 check-spares-a1 signoff-a1
+.PHONY: a1-plan eco-a1 gds-a1 eco-a1-report eco-a1-equivalence check-grid-a1 check-scan-a1 check-spares-a1 \
+        check-reset-x-a1 signoff-a1
 
 # a fresh mapping of the change onto A's spares, compared with the committed list
 a1-plan: $(ROUTED_ODB)
@@ -95,5 +96,24 @@ check-grid-a1: $(A1_OUT).odb
 check-scan-a1: $(A1_OUT).odb
 	tools/scan_shift.sh $(A1_NETLIST_ROUTED) $(CHECKS_DIR)/scan_shift_a1
 
-signoff-a1: gds-a1 eco-a1-report eco-a1-equivalence check-grid-a1 check-scan-a1
+# the spares left after the change are whole, tied and open
+check-spares-a1: $(A1_OUT).odb
+	awk '$$1 == "cut" && $$2 ~ /^spare_/ { print $$2 } $$1 == "join" && $$3 ~ /^spare_/ { print $$3 }' \
+	    $(A1_CHANGE_LIST) | sort -u > $(A1)/spares_used.txt
+	$(MAKE) --no-print-directory check-spares ROUTED_DEF=$(A1_DEF) SPARES_USED=$(A1)/spares_used.txt
+
+# no control output unknown after reset, on the patched RTL
+check-reset-x-a1: a1-source
+	tools/reset_x.sh $(CHECKS_DIR)/reset_x_a1 $(A1_SRC)
+
+signoff-a1: gds-a1 eco-a1-report eco-a1-equivalence check-grid-a1 check-scan-a1 check-spares-a1 check-reset-x-a1
 	signoff run $(A1_CONFIG) --out $(A1_SIGNOFF) $(SIGNOFF_FLAGS)
+
+# hand-off views, with pins and outline as in revision A
+views: $(A1_VIEWS)/$(DESIGN).lef
+$(eval $(call views,$(A1_VIEWS),$(A1_OUT).odb,$(A1_NETLIST_ROUTED),$(A1_GDS),$(FUNC_SDC),$(SHIFT_SDC),views_a1,$(VIEWS)/$(DESIGN).lef))
+
+# crossing bounds, SRAM clock leads and register skew, on A1's own sign-off parasitics
+$(eval $(call stamp,timing_a1,$(A1_OUT).odb $(A1_SIGNOFF_SPEF) flow/handoff_timing.tcl $(FUNC_SDC) $(SLOW_LIB) $(MACRO_SLOW_LIBS),$(DESIGN),$(A1_OUT).odb $(A1_SIGNOFF_SPEF)))
+$(eval $(call timing_reports,$(A1_VIEWS),$(A1_OUT).odb,$(A1_SIGNOFF_SPEF),$(FUNC_SDC),timing_a1))
+views timing-reports: $(A1_VIEWS)/register_skew.rpt

@@ -38,6 +38,16 @@ proc touch {net} {
         dict set ::touched [$net getName] $net
     }
 }
+# dont_touch kept the spares and their tie nets from every repair of
+# revision A; it is lifted for the cells and nets that the list names, and
+# set again on them once they are joined
+set held {}
+proc release {object} {
+    if {[$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend ::held $object
+    }
+}
 proc change_iterm {name pin} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
@@ -46,6 +56,10 @@ proc change_iterm {name pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
         error "change list: $name has no pin $pin"
+    }
+    release $inst
+    if {[$iterm getNet] ne "NULL"} {
+        release [$iterm getNet]
     }
     return $iterm
 }
@@ -88,6 +102,9 @@ foreach line [split [read $in] \n] {
     }
 }
 close $in
+foreach object $held {
+    $object setDoNotTouch 1
+}
 puts "change list: $cuts pins cut, $joins joined, $new_nets new nets, [dict size $touched] nets to route again"
 dict for {name net} $touched {
     set wire [$net getWire]

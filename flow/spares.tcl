@@ -171,7 +171,7 @@ foreach place $groups {
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         incr x [$tie_master getWidth]
-        set net [odb::dbNet_create $block "spare_${group}_tie$tie"]
+        set net [odb::dbNet_create $block "spare_${group}_low$tie"]
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} {
                 $iterm connect $net

@@ -1,9 +1,9 @@
 include = ["signoff/jambolan_vld.limits.toml", "signoff/power_sources.toml"]
 name = "jambolan_vld-b"
-design = "design.json"
+design = "build/a1/design.json"
 
 [files]
-synth = "build/synth/jambolan_vld.v"
+synth = "build/a1/synth/jambolan_vld.v"
 def = "build/eco_b/jambolan_vld_b.def"
 gds = "build/eco_b/gds/jambolan_vld_b.gds"
 
@@ -56,7 +56,7 @@ name = ["clk_core", "clk_stream"]
 uncertainty_ns = [0.06, 0.25]
 
 [frozen]
-start = "build/backend/route/jambolan_vld.def"
+start = "build/a1/route/jambolan_vld.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "revision B is an ECO on revision A's routed layout: the clock tree, SRAMs, pins and power grid are frozen with the RTL, so only sizes and buffers may change and no cell may move. TopMetal1 and TopVia1 carry only the grid. The ECO keeps every cell of revision A at its size and on its site."
+reason = "revision B is an ECO on revision A1's routed layout: the clock tree, SRAMs, pins and power grid are frozen with the RTL, so only sizes and buffers may change and no cell may move. TopMetal1 and TopVia1 carry only the grid. The ECO keeps every cell of revision A1 at its size and on its site."

@@ -518,7 +518,9 @@ def main():
         for root, members in roots.items():
             if root != domains[chain["index"]]:
                 chain["faults"].append(f"{len(members)} flops clocked from {root or 'no port'}, such as {members[0]}")
-    stranded = [flop for flop in design.scan_flops if flop not in owner]
+    # spare flip-flops stay off the chains until a metal change uses one
+    spares = [flop for flop in design.scan_flops if flop not in owner and flop.startswith("spare_")]
+    stranded = [flop for flop in design.scan_flops if flop not in owner and not flop.startswith("spare_")]
 
     failed = bool(stranded)
     if arguments.order:
@@ -534,8 +536,8 @@ def main():
             print(f"trace chain {chain['index']}: {len(chain['flops'])} flops, "
                   f"{'inverted' if chain['invert'] else 'true'} polarity, {state}")
             failed |= bool(chain["faults"])
-    print(f"trace: {len(design.scan_flops)} scan flops, {len(owner)} on chains, {len(stranded)} on none"
-          + (f" (such as {', '.join(stranded[:3])})" if stranded else ""))
+    print(f"trace: {len(design.scan_flops)} scan flops, {len(owner)} on chains, {len(spares)} spares off the chains, "
+          f"{len(stranded)} others on none" + (f" (such as {', '.join(stranded[:3])})" if stranded else ""))
     return 1 if failed else 0
 
 
