@@ -50,7 +50,7 @@ endef
 $(eval $(call stage,floorplan,synth,$(NETLIST),floorplan,DIE_WIDTH DIE_HEIGHT KEEPOUT MACRO_HALO FETCH_CHANNEL COEF_CHANNEL KEEPOUT_GAP PINS_IN PINS_COEF PINS_HDR PINS_SOUTH SIGNAL_LAYERS TRACK_X_PITCH TRACK_Y_PITCH PIN_MIN_DISTANCE TM1_OFFSET TM1_PITCH,1_floorplan))
 $(eval $(call stage,scan-swap,floorplan,$(FLOW_DIR)/1_floorplan.odb,scan_swap,SCAN_CELL,2_scan_swap))
 $(eval $(call stage,grid,scan-swap,$(FLOW_DIR)/2_scan_swap.odb,grid,KEEPOUT RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET M5_SRAM_WIDTH M5_SRAM_PITCH,3_grid))
-$(eval $(call stage,global-place,grid,$(FLOW_DIR)/3_grid.odb,global_place,PLACE_DENSITY CORNER_REACH CORNER_DENSITY FANOUT_LIMIT SPARE_CELLS SPARE_TIE SPARE_REACH SPARE_PITCH SPARE_DENSE KEEPOUT DIE_WIDTH DIE_HEIGHT,4_global_place,flow/spares.tcl))
+$(eval $(call stage,global-place,grid,$(FLOW_DIR)/3_grid.odb,global_place,PLACE_DENSITY CORNER_REACH CORNER_DENSITY FANOUT_LIMIT SPARE_CELLS SPARE_TIE SPARE_REACH SPARE_PITCH SPARE_DENSE SPARE_CLEARANCE KEEPOUT MACRO_HALO DIE_WIDTH DIE_HEIGHT,4_global_place,flow/spares.tcl))
 $(eval $(call stage,scan-stitch,global-place,$(FLOW_DIR)/4_global_place.odb,scan_stitch,SCAN_CELL SCAN_GATE SCAN_BUFFER SCAN_CHAINS DIE_WIDTH FANOUT_LIMIT,5_scan_stitch))
 $(eval $(call stage,place,scan-stitch,$(FLOW_DIR)/5_scan_stitch.odb,place,DPL_MAX_DISPLACEMENT,6_place))
 

@@ -126,3 +126,72 @@ from a second reading of the plan.
      - the program memory and both tables are undefined after any reset
        and are reloaded before ``START``
      - bench runs ``test=resets`` (reload after every reset)
+
+Release 1.2 plan
+----------------
+
+The plan for spare cells and the metal-only stepping A1 was reviewed in
+the same way before release 1.2. Its rows are numbered afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - status bit 26 is a constant in every header-queue entry, so the
+       flag needs eight multiplexers, its sticky logic and a buffer for a
+       fanout of ten, about 13 cells, where a uniform 200 um grid with one
+       MUX2 a group puts two to four groups near the queue
+     - serious
+     - groups are denser over the control and status logic and hold three
+       MUX2 each; the change is mapped onto the planned spares before the
+       base is signed off
+     - ``make a1-plan`` on the base layout: the trial mapping by cell kind
+       and distance in run 35
+   * - S2
+     - a spare scan flip-flop with its clock, reset and scan enable tied is
+       an unclocked endpoint, and in A1 no clock, reset or scan_en net has
+       a free load under the fanout limit
+     - serious
+     - spare flip-flops are joined to ``clk_core``, the core reset and
+       ``scan_en`` before the trees are built; only ``D`` and ``SCD`` are
+       tied
+     - revision A's sign-off with the spares clocked (run 35); A1's change
+       list rewires only data, scan input and output (run 36)
+   * - S3
+     - A1 could mend antennas only by adding diodes, which the metal-only
+       rule forbids
+     - serious
+     - each group holds two antenna diodes with open pins; A1 mends
+       antennas by the router's layer changes or by those diodes
+     - A1's antenna check with cells added at 0 (run 36)
+   * - S4
+     - with the flag written into ``rtl/``, ``make signoff`` would build
+       revision A from the changed RTL, and A and A1 would overwrite each
+       other's netlist and database
+     - serious
+     - ``rtl/`` stays as A was signed off; the change is a patch in
+       ``eco/a1/`` applied to a copy in A1's own build folder
+     - the release run signs off A, A1 and B from one clean checkout and
+       ``make check-base`` compares A's routed layout with the digest
+       recorded at the base sign-off (run 38)
+   * - S5
+     - revision B's ECO still read revision A's database and parasitics, so
+       against A the flag's rewiring would fail ``frozen``
+     - serious
+     - ``B_START`` names A1's routed database, B reads A1's sign-off
+       parasitics, and B's ``[frozen]`` start follows it
+     - B's sign-off with ``frozen`` passing against A1 (run 37)
+   * - S6
+     - the flag's register joins a chain through a new metal hop, and a
+       short hop between flip-flops on different leaves can miss hold in
+       shift mode at the fast corner with no buffer to add
+     - minor
+     - the hop's source is a chained flip-flop on the flag register's own
+       clock leaf
+     - shift-mode hold at the fast corner on A1 (run 36)

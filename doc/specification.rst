@@ -917,6 +917,87 @@ synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` with the
 test enable on ``scan_en``. ``test_mode`` bypasses the reset
 synchronizers.
 
+Spare cells
+-----------
+
+From release 1.2 revision A carries spare cells in its base layers, so
+that a functional change can be made later in Metal1 to Metal5 alone. A
+spare group is one run of abutting cells on a row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use in a change
+   * - ``sg13g2_inv_2``
+     - 2
+     - polarity, a weak delay
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any two-input function with the inverters
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a set or clear term on a held value
+   * - ``sg13g2_mux2_1``
+     - 3
+     - a new source for a register input
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare or parity bit
+   * - ``sg13g2_buf_4``
+     - 1
+     - fanout to up to eight loads, or a hold delay
+   * - ``sg13g2_antennanp``
+     - 2
+     - an antenna diode for a rerouted net
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new register, already clocked, reset and on ``scan_en``
+   * - ``sg13g2_tielo``
+     - 4
+     - hold the 30 spare inputs low, eight to a tie
+
+A change in the control and status logic usually needs a register, its
+next-state gates and one multiplexer for each place the new value is
+loaded, so each group holds three multiplexers, and the gates cover a
+sticky flag or a small compare. The group is 69.6 um long (263 um2).
+
+Groups stand on a 250 um grid over the die, and a second group stands
+between the grid's points over the parser, header queue and bitstream
+control (x 250 to 750 um, y 750 to 1,250 um), where placement puts that
+logic and where status changes land. A point that falls on a macro moves
+to the nearest row that holds the whole group. No group is placed in the
+keep-out or a macro halo, which have no rows, or in the crowded corner
+east of the nonzero-count memory that the placement density limit already
+protects. Rows in the two SRAM pin channels take a group only where no
+other row is within reach, because every point of the standard-cell area
+must lie within 200 um of a group (``SPARE_REACH``). Release 1.2 has 51
+groups, 1,020 cells with their ties, 12,677 um2 of cells, and the farthest
+point of the standard-cell area is 173 um from a group.
+
+The groups are created and fixed (placement status ``FIRM``) at the start
+of global placement, after the synthesis buffers are removed, so every
+later step sees them as placed cells. Each group's four tie cells sit in
+the run and drive its own inputs only, so no tie net leaves the group. The
+spare flip-flop's ``CLK``, ``RESET_B`` and ``SCE`` are joined to
+``clk_core``, the core reset and ``scan_en`` before the trees are built,
+so it is a clocked register with a reset from the start, and the trees
+buffer it like any other load. Its ``D`` and ``SCD`` are tied, its output
+is open and the scan stitch skips it. Every spare but the flip-flops is
+``dont_touch`` from its creation, and the flip-flops from the end of the
+clock-tree build (the tree builder refuses a ``dont_touch`` sink), so no
+repair resizes, buffers or removes a spare. The tie nets are
+``dont_touch`` too. Spares are a class of their own in every cell count
+and are left out of the planned size.
+
+The project's own check (``make check-spares``) holds every group present
+and whole, every spare input tied but the flip-flops' tree pins, which
+must reach the roots of the ordinary ``clk_core`` flip-flops, every output
+and diode pin open, no spare flip-flop on a chain, and the 200 um reach.
+After a metal change the spares it used are named in its change list and
+exempt from the tie, open and chain rules.
+
 Sizes and margins
 -----------------
 

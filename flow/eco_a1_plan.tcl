@@ -5,9 +5,14 @@ source flow/backend.tcl
 # The status reply's bit 26 becomes the truncation flag. The flag register
 # is set by a symbol that reads past the slice's end (the window's
 # underflow, which also sets the bitstream error flag) and by a
-# configuration packet that ends a slice (pk_force_end), and is cleared by
-# the status reply, as the error flag is:
-#   flag <= (flag & ~reply) | underflow | pk_force_end
+# configuration packet that ends a slice before its end mark, and is
+# cleared by the status reply, as the error flag is. The packet's cut is
+# pk_force_end, registered, while the window still takes the slice, and
+# cut_off & discard at once when the program has left the slice with sync;
+# revision A sets neither flag for the second, and A1 sets both:
+#   cut   = cut_off & discard
+#   flag  <= (flag & ~reply) | underflow | pk_force_end | cut
+#   error <= error_next_of_revision_A | cut
 # Each of the eight header-queue entries loads bit 26 from a hdr word or,
 # for a status reply, from the flag.
 
@@ -63,7 +68,7 @@ set error_gate [$error_next getInst]
 expect_master $error_gate sg13g2_nand2_*
 set underflow_inverter [inst _42993_]
 expect_master $underflow_inverter sg13g2_inv_*
-if {[pin_net $underflow_inverter Y] ne [pin_net $error_gate B]} {
+if {[pin_net $underflow_inverter Y] ni [list [pin_net $error_gate A] [pin_net $error_gate B]]} {
     error "the underflow inverter does not feed the bitstream error flag"
 }
 set underflow [pin_net $underflow_inverter A]
@@ -73,7 +78,24 @@ if {[pin_net $hold_gate A1] ne [pin_net $error_flag Q]} {
     error "the bitstream error flag's hold term is not at _28588_/A1"
 }
 set reply_n [pin_net $hold_gate A2]
-set force_end [pin_net [inst {u_packet.pk_force_end$_DFF_PP0_}] Q]
+set error_next_net [pin_net $error_flag D]
+
+# pk_force_end's next state is NOR2(discard, ~cut_off)
+set force_register [inst {u_packet.pk_force_end$_DFF_PP0_}]
+set force_end [pin_net $force_register Q]
+set discard [pin_net [inst {u_packet.discard$_DFFE_PP0P_}] Q]
+set force_gate [[net_driver [pin_net $force_register D]] getInst]
+expect_master $force_gate sg13g2_nor2_*
+set cut_off_n ""
+foreach pin {A B} {
+    set net [pin_net $force_gate $pin]
+    if {$net ne $discard} {
+        set cut_off_n $net
+    }
+}
+if {$cut_off_n eq "" || ([pin_net $force_gate A] ne $discard && [pin_net $force_gate B] ne $discard)} {
+    error "pk_force_end's next state is not NOR2(discard, ~cut_off)"
+}
 
 # spares by kind, unused
 set spares {}
@@ -110,13 +132,19 @@ proc group_cell {group kind} {
     error "group $group has no free $kind"
 }
 
-# the flag's group: the spare flip-flop nearest the underflow inverter, so
-# that the tap on the window loop stays short
+# the flag register: the spare flip-flop nearest the underflow inverter, so
+# that the tap on the window loop stays short; its gates nearest to it
 lassign [nearest sdfrbpq_1 $underflow_inverter] flag flag_distance
-regexp {^spare_(\d+)_} [$flag getName] -> flag_group
-set set_gate [group_cell $flag_group nor2_1]
-set hold_nand [group_cell $flag_group nand2_1]
-set next_nand [group_cell $flag_group nand2_1]
+set set_gate [lindex [nearest nor2_1 $flag] 0]
+set set_nand [lindex [nearest nand2_1 $flag] 0]
+set hold_gate_spare [lindex [nearest a21oi_1 $flag] 0]
+set next_inverter [lindex [nearest inv_2 $flag] 0]
+
+# the cut and the error flag's new input, nearest the error flag
+set cut_inverter [lindex [nearest inv_2 $error_flag] 0]
+set cut_nand [lindex [nearest nand2_1 $error_flag] 0]
+set error_inverter [lindex [nearest inv_2 $error_flag] 0]
+lassign [nearest nand2_1 $error_flag] error_nand error_distance
 
 # the flag's fanout buffer, nearest the header queue entries
 set entries {}
@@ -186,20 +214,47 @@ line "# made on the spare cells of revision A's routed layout by flow/eco_a1_pla
 line "# flow/eco_a1.tcl applies it. cut INSTANCE PIN takes a pin off its net,"
 line "# join NET INSTANCE PIN puts it on a net (new nets are created)."
 line ""
+line "# the cut of a slice that the program has left with sync ([format %.0f $error_distance] um from the error flag)"
+line "# cut_n = NAND2(cut_off, discard), cut_off = INV(~cut_off)"
+foreach {inst pin} [list $cut_inverter A $cut_nand A $cut_nand B] {
+    line cut [name $inst] $pin
+}
+line join [$cut_off_n getName] [name $cut_inverter] A "   # ~cut_off: a configuration packet before the end mark"
+line join a1_cut_off [name $cut_inverter] Y
+line join a1_cut_off [name $cut_nand] A
+line join [$discard getName] [name $cut_nand] B "   # discard: the program has left the slice"
+line join a1_cut_n [name $cut_nand] Y
+line ""
+line "# the bitstream error flag (status bit 31) also takes the cut"
+line "# error <= NAND2(INV(error_next), cut_n)"
+foreach {inst pin} [list $error_inverter A $error_nand A $error_nand B $error_flag D] {
+    line cut [name $inst] $pin
+}
+line join [$error_next_net getName] [name $error_inverter] A "   # revision A's next state of the error flag"
+line join a1_error_next_n [name $error_inverter] Y
+line join a1_error_next_n [name $error_nand] A
+line join a1_cut_n [name $error_nand] B
+line join a1_error_next [name $error_nand] Y
+line join a1_error_next [name $error_flag] D
+line ""
 line "# the flag register, a spare scan flip-flop ([format %.0f $flag_distance] um from the underflow inverter)"
-line "# flag <= NAND2(NAND2(flag, ~reply), NOR2(underflow, pk_force_end))"
-foreach {inst pin} [list $flag D $flag SCD $set_gate A $set_gate B $hold_nand A $hold_nand B $next_nand A $next_nand B $buffer A] {
+line "# flag <= INV(A21OI(flag, ~reply, NAND2(NOR2(underflow, pk_force_end), cut_n)))"
+foreach {inst pin} [list $flag D $flag SCD $set_gate A $set_gate B $set_nand A $set_nand B \
+        $hold_gate_spare A1 $hold_gate_spare A2 $hold_gate_spare B1 $next_inverter A $buffer A] {
     line cut [name $inst] $pin
 }
 line join [$underflow getName] [name $set_gate] A "   # underflow: a symbol reads past the slice's end"
 line join [$force_end getName] [name $set_gate] B "   # pk_force_end: a configuration packet ends the slice"
 line join a1_truncation_set_n [name $set_gate] Y
-line join a1_truncation [name $hold_nand] A
-line join [$reply_n getName] [name $hold_nand] B "   # ~reply: the status reply clears the flag"
-line join a1_truncation_hold_n [name $hold_nand] Y
-line join a1_truncation_hold_n [name $next_nand] A
-line join a1_truncation_set_n [name $next_nand] B
-line join a1_truncation_next [name $next_nand] Y
+line join a1_truncation_set_n [name $set_nand] A
+line join a1_cut_n [name $set_nand] B
+line join a1_truncation_set [name $set_nand] Y
+line join a1_truncation [name $hold_gate_spare] A1
+line join [$reply_n getName] [name $hold_gate_spare] A2 "   # ~reply: the status reply clears the flag"
+line join a1_truncation_set [name $hold_gate_spare] B1
+line join a1_truncation_next_n [name $hold_gate_spare] Y
+line join a1_truncation_next_n [name $next_inverter] A
+line join a1_truncation_next [name $next_inverter] Y
 line join a1_truncation_next [name $flag] D
 line join a1_truncation [name $flag] Q
 line ""

@@ -61,7 +61,10 @@ export M5_SRAM_WIDTH := 2.0
 export M5_SRAM_PITCH := 20.0
 
 # global placement
-export PLACE_DENSITY := 0.60
+# Release 1.2's spare groups take 2% of the placement area as fixed cells;
+# at 0.60 the logic packed against them left up to 23 gcell edges east of
+# the nonzero-count memory over capacity in global routing (run 35).
+export PLACE_DENSITY := 0.58
 export CORNER_REACH := 100
 export CORNER_DENSITY := 20
 export FANOUT_LIMIT := 8
@@ -80,6 +83,9 @@ export SPARE_REACH := 200
 # header queue and bitstream control (x1 y1 x2 y2)
 export SPARE_PITCH := 250
 export SPARE_DENSE := 250 750 750 1250
+# clear of the macros' edges (um), which leaves the middle rows of the SRAM
+# pin channels
+export SPARE_CLEARANCE := 30
 
 # clock trees
 # Leaves drive eight registers, the library's fanout limit. Repeaters up to

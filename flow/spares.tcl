@@ -107,10 +107,33 @@ foreach row [$block getRows] {
     }
 }
 
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [um $::env(MACRO_HALO)]
+        lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+
+# Groups keep SPARE_CLEARANCE from the macros, whose pins turn onto the
+# vertical layers beside them, and grid points near the crowded corner are
+# dropped: a group placed at its edge in the first trial left five gcell
+# edges there over capacity.
+set margin [um [expr {$::env(SPARE_CLEARANCE) - $::env(MACRO_HALO)}]]
+foreach box $macros {
+    lassign $box x1 y1 x2 y2
+    lappend clear [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+lassign [lindex $clear 0] hot_x1 hot_y1 hot_x2 hot_y2
+set crowded [list [list [expr {$hot_x1 - $reach}] [expr {$hot_y1 - $reach}] [expr {$hot_x2 + $reach}] [expr {$hot_y2 + $reach}]]]
+
 set groups {}
 foreach target $targets {
     lassign $target tx ty
     if {$tx >= $keep_x1 && $ty >= $keep_y1} continue
+    if {[overlaps $tx $ty [expr {$tx + 1}] [expr {$ty + 1}] [concat $macros $crowded]]} continue
     set best {}
     set best_distance $search
     foreach row $rows {
@@ -142,6 +165,89 @@ foreach target $targets {
     lappend groups $best
     lappend clear [list [expr {$x - $gap}] [expr {$y - $gap}] [expr {$x + $group_width + $gap}] [expr {$y + $gap}]]
 }
+
+# rows out of reach
+# Grid points on a macro are dropped, so the rows between macros (the SRAM
+# pin channels) get a group only where no other is within reach. Each one
+# goes where it brings the most uncovered row length within reach. Rows are
+# sampled every 20 um and held to 10 um inside the reach.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set step [um 20]
+set cover [expr {$search - [um 10]}]
+proc box_distance {x y box} {
+    lassign $box x1 y1 x2 y2
+    set dx [expr {max($x1 - $x, 0, $x - $x2)}]
+    set dy [expr {max($y1 - $y, 0, $y - $y2)}]
+    expr {hypot($dx, $dy)}
+}
+proc group_box {place} {
+    lassign $place x y
+    list $x $y [expr {$x + $::group_width}] [expr {$y + $::row_height}]
+}
+set samples {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+        lappend samples [list $x $y]
+    }
+    lappend samples [list [$box xMax] $y]
+}
+proc uncovered {samples groups} {
+    set left {}
+    foreach sample $samples {
+        lassign $sample x y
+        set near 0
+        foreach place $groups {
+            if {[box_distance $x $y [group_box $place]] <= $::cover} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            lappend left $sample
+        }
+    }
+    return $left
+}
+set left [uncovered $samples $groups]
+set added 0
+while {[llength $left] > 0} {
+    lassign [lindex $left 0] sx sy
+    set best {}
+    set best_score 0
+    foreach row $rows {
+        lassign $row rx1 ry1 rx2 ry2 site orient
+        if {abs(($ry1 + $ry2) / 2 - $sy) > $cover || ($ry1 / $row_height) % 4} continue
+        for {set start [expr {max($rx1, $sx - $cover - $group_width)}]} {$start <= min($rx2 - $group_width, $sx + $cover)} {incr start $step} {
+            set start [expr {$rx1 + (($start - $rx1) / $site) * $site}]
+            set place [list $start $ry1 $orient]
+            set box [group_box $place]
+            if {[box_distance $sx $sy $box] > $cover} continue
+            if {[overlaps {*}$box $clear]} continue
+            set score 0
+            foreach sample $left {
+                lassign $sample x y
+                if {[box_distance $x $y $box] <= $cover} {
+                    incr score
+                }
+            }
+            if {$score > $best_score} {
+                set best_score $score
+                set best $place
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no row within reach of ([expr {$sx / double($dbu)}], [expr {$sy / double($dbu)}]) can take a spare group"
+    }
+    lassign $best x y
+    lappend groups $best
+    lappend clear [list [expr {$x - $gap}] [expr {$y - $gap}] [expr {$x + $group_width + $gap}] [expr {$y + $gap}]]
+    set left [uncovered $left [list $best]]
+    incr added
+}
+puts "spare groups on the grid: [expr {[llength $groups] - $added}], added for reach: $added"
 
 # cells, ties and connections
 set group 0
@@ -194,6 +300,5 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set area [expr {$group * $group_width * double($row_height) / $dbu / $dbu}]
 puts "spare groups: $group of [llength $group_masters] cells and $ties_per_group ties, [format %.0f $area] um2"

@@ -1,6 +1,14 @@
 --- a/rtl/jambolan_vld.sv
 +++ b/rtl/jambolan_vld.sv
-@@ -67,6 +67,7 @@
+@@ -46,6 +46,7 @@
+     logic        pk_word_ready;
+     logic        pk_force_end;
+     logic        pk_end_only;
++    logic        pk_cut_discard;
+ 
+     logic        core_halted;
+     logic        core_in_sync;
+@@ -67,6 +68,7 @@
      logic [9:0]  pk_task_addr;
  
      logic        bs_error;
@@ -8,7 +16,15 @@
      logic        bs_error_clear;
      logic        core_illegal;
      logic        illegal_clear;
-@@ -222,6 +223,7 @@
+@@ -203,6 +205,7 @@
+         .pk_word_ready      (pk_word_ready),
+         .pk_force_end       (pk_force_end),
+         .pk_end_only        (pk_end_only),
++        .pk_cut_discard     (pk_cut_discard),
+         .core_halted        (core_halted),
+         .core_in_sync       (core_in_sync),
+         .sync_enter         (sync_enter),
+@@ -222,6 +225,7 @@
          .pk_task_idx        (pk_task_idx),
          .pk_task_addr       (pk_task_addr),
          .bs_error           (bs_error),
@@ -16,7 +32,15 @@
          .bs_error_clear     (bs_error_clear),
          .core_illegal       (core_illegal),
          .illegal_clear      (illegal_clear),
-@@ -404,6 +406,7 @@
+@@ -395,6 +399,7 @@
+         .pk_word_ready  (pk_word_ready),
+         .pk_force_end   (pk_force_end),
+         .pk_end_only    (pk_end_only),
++        .pk_cut_discard (pk_cut_discard),
+         .bs_flush       (bs_flush),
+         .d_bs_op        (d_bs_op),
+         .d_bs_n         (d_bs_n),
+@@ -404,6 +409,7 @@
          .e_bs_opa       (e_bs_opa),
          .m_bs_value     (m_bs_value),
          .bs_error       (bs_error),
@@ -26,7 +50,15 @@
          .bs_asm_push    (bs_asm_push),
 --- a/rtl/jvld_bitstream.sv
 +++ b/rtl/jvld_bitstream.sv
-@@ -22,6 +22,7 @@
+@@ -11,6 +11,7 @@
+     output logic        pk_word_ready,
+     input  logic        pk_force_end,
+     input  logic        pk_end_only,
++    input  logic        pk_cut_discard,
+     input  logic        bs_flush,
+ 
+     // core
+@@ -22,6 +23,7 @@
      input  logic [31:0] e_bs_opa,
      output logic [31:0] m_bs_value,
      output logic        bs_error,
@@ -34,7 +66,7 @@
      input  logic        bs_error_clear,
  
      // coefficient assembler, m stage
-@@ -909,6 +910,7 @@
+@@ -909,6 +911,7 @@
      logic        endwin_q;
      logic [6:0]  lb_q;
      logic        err_q;
@@ -42,18 +74,19 @@
  
      // residual block state
      logic [4:0]  tc_q;        // TotalCoeff
-@@ -1301,8 +1303,10 @@
+@@ -1301,8 +1304,10 @@
              endwin_q   <= 1'b0;
              lb_q       <= '0;
              err_q      <= 1'b0;
 +            trunc_q    <= 1'b0;
          end else begin
-             err_q <= (err_q & ~bs_error_clear) | e_err | pk_force_end;
-+            trunc_q <= (trunc_q & ~bs_error_clear) | under | pk_force_end;
+-            err_q <= (err_q & ~bs_error_clear) | e_err | pk_force_end;
++            err_q <= (err_q & ~bs_error_clear) | e_err | pk_force_end | pk_cut_discard;
++            trunc_q <= (trunc_q & ~bs_error_clear) | under | pk_force_end | pk_cut_discard;
              if (bs_flush) begin
                  win_q      <= '0;
                  cnt_q      <= '0;
-@@ -1478,6 +1482,7 @@
+@@ -1478,6 +1483,7 @@
      assign bs_asm_pos    = m_pos_q;
      assign bs_asm_raster = m_raster_q;
      assign bs_error      = err_q;
@@ -63,7 +96,15 @@
      assign unused_ok = &{1'b0, scan_en};
 --- a/rtl/jvld_packet.sv
 +++ b/rtl/jvld_packet.sv
-@@ -39,6 +39,7 @@
+@@ -15,6 +15,7 @@
+     input  logic        pk_word_ready,
+     output logic        pk_force_end,
+     output logic        pk_end_only,
++    output logic        pk_cut_discard,
+ 
+     input  logic        core_halted,
+     input  logic        core_in_sync,
+@@ -39,6 +40,7 @@
      output logic [9:0]  pk_task_addr,
  
      input  logic        bs_error,
@@ -71,7 +112,18 @@
      output logic        bs_error_clear,
      input  logic        core_illegal,
      output logic        illegal_clear,
-@@ -210,7 +211,7 @@
+@@ -175,6 +177,10 @@
+     assign config_allowed = ~in_slice & core_stopped;
+     assign cut_off = (state == HEADER) & word_valid & ~sync_enter & is_config & in_slice;
+ 
++    // a cut of a slice that the program has left with sync sets the error
++    // and truncation flags at once; the window has no end to mark
++    assign pk_cut_discard = cut_off & discard;
++
+     always_comb begin
+         header_accept = 1'b1;
+         if (is_bits) begin
+@@ -210,7 +216,7 @@
      assign status_fire = (state == HEADER) & consume & is_status;
      assign pk_status_valid = status_fire;
      assign pk_status_data = {bs_error, core_illegal, length_error, core_halted, core_in_sync,
