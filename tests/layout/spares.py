@@ -428,6 +428,16 @@ class Check:
         whole = len(self.boxes) - len(broken)
         self.report("runs", problems, f"{whole} of {len(self.boxes)} groups in one run on one row")
 
+    def tie_nets(self, group):
+        """The nets that the group's own tie cells drive."""
+        nets = set()
+        for name in group.ties.values():
+            outputs = self.master_of(name).signal_pins("OUTPUT")
+            net = self.layout.pin_nets.get(name, {}).get(outputs[0]) if outputs else None
+            if net is not None:
+                nets.add(net)
+        return nets
+
     def check_ties(self):
         problems = []
         ties = pins = most = 0
@@ -440,8 +450,8 @@ class Check:
                 master = self.master_of(name)
                 outputs = master.signal_pins("OUTPUT")
                 net = self.layout.pin_nets.get(name, {}).get(outputs[0]) if outputs else None
-                if net != name:
-                    problems.append(f"{name} drives net {net}, not {name}")
+                if net is None:
+                    problems.append(f"{name} drives no net")
                     continue
                 sinks = [(inst, pin) for inst, pin in self.layout.nets[net] if inst != name]
                 pins += len(sinks)
@@ -467,7 +477,7 @@ class Check:
                 pins = self.layout.pin_nets.get(name, {})
                 for pin in tied_inputs(master):
                     net = pins.get(pin)
-                    if net in group.ties.values():
+                    if net in self.tie_nets(group):
                         tied += 1
                     else:
                         problems.append(f"{name} {pin} on {net or 'no net'}, not a tie of group {g}")
@@ -519,7 +529,7 @@ class Check:
                     continue
                 flops += 1
                 pins = self.layout.pin_nets.get(name, {})
-                if pins.get("SCD") not in group.ties.values():
+                if pins.get("SCD") not in self.tie_nets(group):
                     problems.append(f"{name} SCD from {pins.get('SCD') or 'no net'}")
                     chained.add(name)
                 for output in master.signal_pins("OUTPUT"):
