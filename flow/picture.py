@@ -23,6 +23,7 @@ KEEPOUT_LAYER = db.LayerInfo(201, 0, "keepout")
 DIE_LAYER = db.LayerInfo(202, 0, "die")
 LABEL_LAYER = db.LayerInfo(203, 0, "label")
 CELL_LAYER = db.LayerInfo(204, 0, "cells")
+SPARE_LAYER = db.LayerInfo(205, 0, "spares")
 
 
 def read_layout():
@@ -108,6 +109,16 @@ def main():
         elif not master.startswith(("sg13g2_fill", "sg13g2_decap")):
             cells.insert(box)
 
+    # spare groups, drawn larger than they are so that they show at this scale
+    groups = {}
+    for name, (master, box) in components.items():
+        if name.startswith("spare_"):
+            group = name.split("_")[1]
+            groups[group] = groups[group] + box if group in groups else box
+    spares = top.shapes(layout.layer(SPARE_LAYER))
+    for box in groups.values():
+        spares.insert(box.enlarged(4.0, 10.0))
+
     for prefix, text in MACROS:
         matches = [box for name, (master, box) in components.items() if name.startswith(prefix) and master.startswith("RM_")]
         if len(matches) != 1:
@@ -140,6 +151,7 @@ def main():
         info = next(layout.get_info(index) for index in layout.layer_indexes()
                     if layout.get_info(index).name == name and layout.get_info(index).datatype == 0)
         show(info, color, dither=2, width=0)
+    show(SPARE_LAYER, 0x1b8a3a, frame=0x0b4a1a, dither=0, width=1)
     show(KEEPOUT_LAYER, 0xffe9c4, frame=0x8a6d3b, dither=0, width=2)
     show(MACRO_LAYER, 0xe4eaf2, frame=0x202020, dither=0, width=2)
     show(DIE_LAYER, 0x000000, frame=0x000000, dither=1, width=2)
