@@ -70,11 +70,13 @@ the expected streams. Its twelve runs are listed in ``design.json``.
        saturating, a last slice with nothing after it
    * - ``test=program``
      - directed programs against the core model: loops near their ends,
-       the loop table, registers r25 and r26 to r63, illegal bundles, both
-       slots on one memory, holds, long codes, extra ``runb``, a ``ctok``
-       one to four bundles after ``bput``, empty end packets, the latency
-       from the input port to a header word, every bypass source into every
-       operand, and the cycles between header words of five programs
+       three nested loops left by a branch, a call and a break from the
+       innermost, the loop table, registers r25 and r26 to r63, illegal
+       bundles, both slots on one memory, holds, long codes, extra
+       ``runb``, a ``ctok`` one to four bundles after ``bput``, empty end
+       packets, the latency from the input port to a header word, every
+       bypass source into every operand, and the cycles between header
+       words of six programs
 
 Each check of the bench was seen to fail: a flipped coefficient or header
 bit, a flipped status bit, header data changing while not accepted,
@@ -244,13 +246,21 @@ header queue, ``cmb`` waiting for the port, and program writes.
        operand, ``hdr``, a store, an address and a branch; loads to r0
        and r26; a redirect and a loop's back edge after a load; a load in
        slot 0 under an ALU result in slot 1, read by the next bundle
+   * - ``tb_loop_nest``
+     - 37
+     - three nested loops with a taken branch inside the innermost, a call
+       out of it and back, a break out of the whole nest, a branch from the
+       innermost into the middle body (the innermost level stays active,
+       so the two outer ends are passed over), all three levels ending on
+       one bundle, and a fourth level under them
 
-All 278 intervals match in the run ``test=program``. The check was seen
+All 315 intervals match in the run ``test=program``. The check was seen
 to fail on an interval of ``tb_timing`` changed from 3 to 4 (``header word
 3, taken at cycle 150309, came 3 cycles after the one before, the model
-gives 4``), on a missing cycle file and on one with a line cut off. The
-model's redirect penalty was 3 cycles until this check showed 2 on every
-redirect, as the pipeline gives.
+gives 4``), on an interval of ``tb_loop_nest`` changed from 30 to 31, on a
+missing cycle file and on one with a line cut off. The model's redirect
+penalty was 3 cycles until this check showed 2 on every redirect, as the
+pipeline gives.
 
 The check found one fault in the RTL. When slot 0 of a bundle loaded a
 register that slot 1 wrote with an ALU result, the next bundle that read
@@ -383,7 +393,8 @@ there. The survivors over both were:
    * - 8 (all)
      - ``m_select1`` without reset
      - proved equivalent in runs 23 and 31 (A); a survivor where that
-       proof does not finish, as in runs 29 and 31 (B)
+       proof does not finish, as in runs 29 and 31 (B) and in the mutation
+       run of 2026-12-26 (A)
    * - 12 (all)
      - inverted clock at the gate of register-file entry 21 (9 in 1.0)
      - equivalent in the simulation model, argued below
@@ -392,19 +403,43 @@ there. The survivors over both were:
      - equivalent in func mode, argued below
    * - 91 (control)
      - bit 35 of the committed loop stack inverted
-     - not caught: no bench program nests three loops with counts of two
-       or more and then branches, so the level-2 count bit never reaches a
-       port
+     - caught by ``tb_loop_nest`` in ``test=program`` since the mutation
+       run of 2026-12-26
    * - 109, 111 (control)
      - a block-tag gate enable's ``bput`` term stuck at 1
      - not caught: the entry is written with the zero that the tag input
        holds outside a ``bput``, which changes ``coef_block`` only while
-       ``coef_valid`` is low, and the bench does not compare the idle
-       value
+       ``coef_valid`` is low, where the documents give no value
 
-Mutants 91, 109 and 111 need bench cases that the locked testbench does
-not run: a program with three nested loops that branches out of the
-innermost, and a check of ``coef_block`` in idle cycles. They stay open.
+Mutant 91 is caught by the program case ``tb_loop_nest``. In the mutation
+run ``signoff run signoff/jambolan_vld.toml --only mutants`` of
+2026-12-26, on the RTL of release 1.1 with that case added, the run
+``test=program,seed=8`` failed on it. The committed copy of the level-2
+count read 3 where 2 was written, so the taken branch inside the first
+nest's innermost loop gave that count back at every iteration and the
+loop never ended::
+
+   no progress: 5 source items, 38 header, 0 coefficient and 1 status words outstanding
+
+That mutation run caught 26 of 30 over all modules (1 proved equivalent,
+1 set aside) and 18 of 20 in control logic (3 set aside), which is 86.7%
+and 90% against bars of 85% and 70%. Its survivors were 3, 8, 12 and 14
+over all modules and 109 and 111 in control logic. With mutant 8 undecided
+the draw over all modules meets its bar with no margin.
+
+Mutants 109 and 111 stay open. The specification gives ``coef_block``
+only on the words that ``coef_valid`` marks, and neither it nor the
+interface document gives ``coef_block``, ``coef_data`` or ``coef_last``
+while ``coef_valid`` is low, so no check of the idle value can be taken
+from them. In the RTL the idle ``coef_block`` follows the tag entry at the
+drain pointer of the closed bank, which after a bank of N blocks is entry
+N, a tag left from an earlier bank. A probe of the ports, not kept in the
+bench, found it different from the tag of the last word taken in 47,486
+of 54,158 idle cycles of ``test=workload``, so a check that the value
+holds would fail on the design as well. Closing the two mutants needs the
+specification to define the coefficient port's outputs while
+``coef_valid`` is low, and the RTL to meet that definition.
+
 Mutants 3, 12 and 14 survive and are equivalent at the ports, as argued
 below from the RTL. No tool proved this, and the sign-off's proof left
 them undecided.
