@@ -6,7 +6,9 @@ configuration and status request as packets, and two output streams, one
 for coefficients and one for macroblock headers and status replies. This
 document gives what is seen at the ports and in the program-visible
 registers. The instruction set and the packet format are in the
-specification.
+specification. Revision A1 and revision B, which is built on it, differ
+from revision A at the ports only in bit 26 of the status reply, as the
+specification's "Status reply" section gives.
 
 Ports
 -----
@@ -197,6 +199,10 @@ Program-visible state
      - 1, sticky
      - 0
      - status reply bit 31
+   * - truncation flag (revisions A1 and B)
+     - 1, sticky
+     - 0
+     - status reply bit 26
    * - illegal-bundle flag
      - 1, sticky
      - 0
@@ -248,7 +254,8 @@ Requests that meet
      - answered once the core is in ``sync`` or halted
    * - a configuration packet before the slice's end mark
      - the slice ends at the last bit delivered, the bitstream error flag
-       is set, and the packet waits for ``sync``
+       and, in revisions A1 and B, the truncation flag are set, and the
+       packet waits for ``sync``
    * - the FIFO is full
      - ``in_ready`` is low until a word is read, after the count that
        "Handshakes" gives
@@ -260,9 +267,15 @@ Requests that meet
      - dropped; the illegal-bundle flag is set
    * - a fifth nested ``loop``
      - runs its body once without a level; the illegal-bundle flag is set
-   * - a code that is not in its table, or bits read past the slice's end
+   * - a code that is not in its table
      - the bitstream error flag is set and the result is as the
        specification's "Bitstream instructions" section gives
+   * - bits read past the slice's end
+     - they read as zero, and the bitstream error flag and, in revisions
+       A1 and B, the truncation flag are set
+   * - a status reply and an event that sets a sticky flag in one cycle
+     - the reply shows the flag's old value, and the next reply shows it
+       set
 
 Output order
 ------------

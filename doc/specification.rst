@@ -179,28 +179,59 @@ Status reply
 ~~~~~~~~~~~~
 
 The reply is one word on the header port with ``hdr_status`` high.
+Revision A1, a metal-only stepping of revision A, reports the truncation
+flag in bit 26. Revision B is built on A1 and reports it as well.
 
 .. list-table::
    :header-rows: 1
 
    * - Bits
-     - Field
+     - Revision A
+     - Revisions A1 and B
    * - 31
+     - bitstream error flag (sticky)
      - bitstream error flag (sticky)
    * - 30
      - illegal-bundle flag (sticky)
+     - illegal-bundle flag (sticky)
    * - 29
+     - length error flag (sticky)
      - length error flag (sticky)
    * - 28
      - core halted
+     - core halted
    * - 27
      - core waiting in ``sync``
-   * - 26:16
+     - core waiting in ``sync``
+   * - 26
+     - reserved, 0
+     - truncation flag (sticky)
+   * - 25:16
+     - reserved, 0
      - reserved, 0
    * - 15:0
      - discarded words since the last reply, saturating
+     - discarded words since the last reply, saturating
 
-A reply clears the sticky flags and the discard count that it reports.
+The bitstream error flag has the same meaning in every stepping. It is set
+by each error that "Bitstream instructions" gives, bits read past the end
+of the slice's data among them, and by a configuration packet that ends a
+slice before its end mark.
+
+The truncation flag is set by the two events that cut a slice short:
+
+* a bitstream instruction that reads bits past the end of the slice's data,
+* a configuration packet that ends a slice before its end mark.
+
+Both events set the bitstream error flag too. An instruction reads past the
+end when the bits that it consumes run past it, and this includes the fixed
+count that an invalid code consumes. Bits that an instruction only looks
+ahead at do not count. A code that is not in its table, or any other error
+inside the slice's data, sets the bitstream error flag alone.
+
+A reply clears the sticky flags and the discard count that it reports. An
+event in the cycle of a reply sets its flag again after the clear, so the
+reply shows the old value and the next reply shows the new one.
 
 Instruction set
 ---------------
@@ -1115,6 +1146,16 @@ to the RTL needs a reason from a report, a review or a failing test.
        9.4 mW.
      - the locked bench, all twelve runs, and the equivalence of the
        placed netlist with the RTL
+   * - Status reply bit 26 becomes the truncation flag in revision A1, a
+       metal-only stepping of revision A made on spare cells, and in
+       revision B, which is built on A1. ``rtl/`` stays as revision A was
+       signed off, and the change is kept as a patch in ``eco/a1``.
+     - status software must tell a truncated slice from a corrupt code
+       without decoding the stream again
+     - revision A1's bench, with the A1 status word of every case of
+       ``test=program`` and the directed truncation cases of
+       ``test=errors``, and its one miss as the verification document's
+       "Truncation flag of revision A1" gives
 
 The cycle budget follows from the stream: 1080p30 is 8,160 macroblocks a
 frame and 244,800 a second, so 118 MHz leaves 482 cycles a macroblock, and
