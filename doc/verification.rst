@@ -305,6 +305,130 @@ The same run caught 27 of 30 mutants overall (2 others proved equivalent,
 1 set aside) and 20 of 20 in control logic (3 set aside). The survivors
 were 3, 9 and 14, which "Known weaknesses" covers.
 
+Truncation flag of revision A1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A1 keeps its model and bench changes as patches in ``eco/a1``,
+beside the RTL's, and ``make a1-source`` applies all three to a copy of
+``rtl/``, ``tb/`` and ``model/``. ``signoff/jambolan_vld_a1.toml`` runs the
+twelve runs of ``design.json`` on that copy. The patched model sets the
+truncation flag with the bitstream error flag where a consumed bit lies
+past the end of the slice's data and where a configuration packet ends a
+slice. Its self-test has 42 tests, and the three that concern the flag
+fail against revision A's model.
+
+The bench patch adds ``tb/truncation.svh`` and seven single lines to the
+bench, so that it can be rebased onto new cases of revision A's bench.
+Every status reply is still compared in all 32 bits, and bit 26 is
+expected as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Replies
+     - Bit 26 expected from
+   * - ``test=traffic``, ``stall``, ``resets``, ``resync`` and
+       ``random_start``
+     - the bench's own record of the flags, which gives 0. The generator
+       checks that the A1 model decodes each of the five decode cases with
+       both flags clear.
+   * - the closing reply of each case of ``test=program``
+     - the case's ``status_a1.hex``, the A1 model's word, which must equal
+       ``status.hex`` outside bit 26. The flag is set for ``tb_holds``,
+       ``tb_bad_codes`` and ``tb_empty_end``.
+   * - the replies after the cut slice and after the slice with cleared
+       words in ``test=errors``
+     - ``tb_truncation/errors.hex``, the A1 model's replies to the same
+       packets, with the flag set in both
+   * - the nine replies of ``tb_truncation`` in ``test=errors``
+     - the A1 model's header port words, in order and at exact places
+
+``tests/cases/tb_make_a1.py`` writes these files from the model copy that
+``make a1-source`` leaves in ``build/a1/src/model``. It runs the cases of
+``tb_make.py`` and stops if any output other than bit 26 differs from the
+committed files, and it checks each reply of ``tb_truncation`` against the
+value that the specification's "Status reply" section gives.
+
+.. list-table:: ``tb_truncation``
+   :header-rows: 1
+
+   * - Reply
+     - Before the reply
+     - Word
+   * - 1
+     - a slice of one word, of which the program reads 48 bits
+     - 0x8C00_0000
+   * - 2
+     - nothing, so the reply shows the clear
+     - 0x0800_0000
+   * - 3
+     - a ``ue`` code with 16 leading zeros and the slice's last word, with
+       no bit past the end
+     - 0x8800_0000
+   * - 4
+     - a slice whose ``ue`` waits for bits, with the reply inside the slice
+       directly ahead of the configuration packet that cuts it
+     - 0x0000_0000
+   * - 5
+     - the cut, after which ``ue`` decodes within the bits delivered
+     - 0x8C00_0000
+   * - 6
+     - a read past the end in one slice and a cut of the next one
+     - 0x8C00_0000
+   * - 7
+     - a read past the end in the bundle ahead of ``sync``, with the reply
+       waiting at the parser
+     - 0x8C00_0000
+   * - 8
+     - nothing
+     - 0x0800_0000
+   * - 9
+     - a configuration packet before the end mark, 64 idle words after
+       the program has left the slice with ``sync``
+     - 0x8C00_0000
+
+On revision A1's RTL every run passes except ``test=errors``, which fails
+on reply 9 of ``tb_truncation`` alone::
+
+   status reply 12 is 08000000, expected 8c000000 (mask ffffffff)
+
+On revision A's RTL, run through a design description whose RTL files are
+those of ``rtl/``, the bench fails at each of the ten replies that expect
+bit 26 set (replies 1, 2, 4, 8, 9, 10 and 12 of ``test=errors`` and 6, 9
+and 13 of ``test=program``) and nowhere else. Each of these also failed the
+run: a flipped bit in one ``status_a1.hex``, a missing ``status_a1.hex``,
+an ``errors.hex`` of another case, a ``port.hex`` one line short and a
+missing ``count.hex``. The generator stopped on revision A's model at the
+first reply of ``tb_truncation``.
+
+Reply 9 is a miss that the RTL of both revisions shares. When the program
+has already left a slice with ``sync`` and the parser is discarding the
+rest of its data, a configuration packet before the end mark sets neither
+flag. The specification's "Ordering of packets" section and the model set
+the bitstream error flag there, and A1 adds the truncation flag. Revision
+A's own bench never sends this order. The miss stays in the bench until the
+RTL or the specification is changed. Until then sign-off's coverage and
+mutant checks give no figures for revision A1, because both stop when a
+run fails with no mutant on::
+
+   error run: with no mutant on, run test=errors,seed=7 of jambolan_vld_tb
+   does not pass on the RTL as Yosys reads it: BENCH FAIL
+
+An event in the same cycle as a reply cannot be made at the ports for bit
+26. A truncation needs the end of the slice's data, and a reply that
+follows the end mark waits until the core is in ``sync`` or halted, where
+no bitstream instruction runs. A reply inside the slice is answered before
+the end is known, and the parser takes a status packet and the
+configuration packet behind it one after the other. Replies 4, 5 and 7 come
+as near as the ports allow, on either side of the event, so a set that lost
+to the clear in the same cycle would go unseen.
+
+The random runs expect bit 26 clear, so they would find a flag set without
+cause but never one that is missing. ``errors.hex`` copies the way the
+bench cuts the slice and clears its words, and a change to either needs the
+generator changed with it. The file's header and coefficient counts catch
+another case, not another construction.
+
 Own checks of the layout
 ------------------------
 
@@ -439,6 +563,11 @@ while the core domain is still in reset, which needs test mode with the
 stream reset released first or ``clk_core`` stopped past the release. The
 parser then sees those words one cycle earlier, which changes no output
 word or order. No bench run applies either case.
+
+Revision A1's bench has one miss, a reply after a configuration packet
+that cuts a slice the program has already left, and it cannot make a flag's
+event meet a reply in one cycle. "Truncation flag of revision A1" gives
+both.
 
 A status reply inside a slice is checked to lie within a range of words,
 not in an exact place. The eight-entry header queue and the rule that a
