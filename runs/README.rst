@@ -249,6 +249,15 @@ corner.
      - 0
      - 0
      - 558,124 (A), 558,645 (B)
+   * - `33 <33_mutant8_proof.rst>`_
+     - mutants of A only: mutant 8's proof needs 18 to 26 s of CPU time
+       against the sign-off's 21 s limit, which ``patience`` does not change
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
