@@ -27,7 +27,7 @@ BACKEND_TCL := flow/open.tcl flow/rc.tcl flow/backend.tcl $(PNR_HOOKS)
 LIBS := $(SLOW_LIB) $(FAST_LIB) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS)
 LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
-.PHONY: cts route gds views timing-reports checks FORCE
+.PHONY: cts route gds views timing-reports checks hold-gap FORCE
 
 # content stamps
 # A stage's stamp holds the hash of its inputs and the settings it reads, and
@@ -136,6 +136,69 @@ SIGNOFF_SPEF := build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
 $(eval $(call stamp,timing,$(ROUTED_ODB) $(SIGNOFF_SPEF) flow/handoff_timing.tcl $(FUNC_SDC) $(SLOW_LIB) $(MACRO_SLOW_LIBS),$(DESIGN),$(ROUTED_ODB) $(SIGNOFF_SPEF)))
 $(eval $(call timing_reports,$(VIEWS),$(ROUTED_ODB),$(SIGNOFF_SPEF),$(FUNC_SDC),timing))
 views timing-reports: $(VIEWS)/register_skew.rpt
+
+# hold at sign-off's worst ends in the layout tool: on the routing stage's
+# parasitics, on sign-off's, and on the steps between them, with and without
+# derates and pessimism removal, against sign-off's own slack
+HOLD_GAP := $(BACKEND)/hold_gap
+HOLD_GAP_ROUTE ?= $(BACKEND)/route
+HOLD_GAP_SIGNOFF ?= build/signoff/$(DESIGN)
+HOLD_GAP_SPEF = $(HOLD_GAP_ROUTE)/$(DESIGN)
+HOLD_GAP_RC = $(HOLD_GAP_SIGNOFF)/parasitics
+HOLD_GAP_BASE = THREADS=4 COMPARE_NETLIST=$(HOLD_GAP_ROUTE)/$(DESIGN).v COMPARE_SIGNOFF=$(HOLD_GAP_SIGNOFF) \
+    COMPARE_ENDS=5 COMPARE_REREAD=0 COMPARE_DERATE=1 COMPARE_CRPR=1 \
+    COMPARE_SPEF_SLOW=$(HOLD_GAP_SPEF)_slow.spef COMPARE_SPEF_FAST=$(HOLD_GAP_SPEF)_fast.spef \
+    COMPARE_COUPLING_SLOW=1 COMPARE_COUPLING_FAST=1
+SIGNOFF_RC = COMPARE_SPEF_SLOW=$(HOLD_GAP_RC)/slow_1p08V_125C.spef COMPARE_SPEF_FAST=$(HOLD_GAP_RC)/fast_1p32V_m40C.spef
+SCALED_COUPLING = COMPARE_COUPLING_SLOW=1.12 COMPARE_COUPLING_FAST=0.88
+
+# $(1) run, $(2) settings over the base
+define hold_gap_run
+$(HOLD_GAP_BASE) $(2) COMPARE_REPORT=$(HOLD_GAP)/$(1).rpt \
+	    $(PNR) flow/timing_compare.tcl > $(HOLD_GAP)/$(1).log 2>&1 || { tail -20 $(HOLD_GAP)/$(1).log; exit 1; }
+endef
+
+# $(1) corner, $(2) parasitics, $(3) run: one corner alone in OpenROAD, as sign-off times it
+define hold_gap_single
+$(HOLD_GAP_BASE) COMPARE_MODE=func COMPARE_CORNER=$(1) COMPARE_SPEF=$(2) COMPARE_COUPLING=1 \
+	    COMPARE_REPORT=$(HOLD_GAP)/$(3).rpt openroad -exit -no_splash -threads 4 flow/timing_single.tcl \
+	    > $(HOLD_GAP)/$(3).log 2>&1 || { tail -20 $(HOLD_GAP)/$(3).log; exit 1; }
+endef
+
+# Runs: flow (the routing stage's files as it reads them), coupling (with
+# their coupling capacitance scaled too), mix (the layout tool's wiring with
+# sign-off's capacitance per net), signoff (sign-off's files), fixed
+# (coupling scaled and the constraints read again), eco_b (sign-off's slow
+# file in every scene, as revision B's ECO reads it), nominal (the unscaled
+# extraction in every scene, as the ECO's closing report reads it).
+hold-gap:
+	@for file in $(HOLD_GAP_ROUTE)/$(DESIGN).v $(HOLD_GAP_SPEF).spef $(HOLD_GAP_SPEF)_slow.spef $(HOLD_GAP_SPEF)_fast.spef \
+	    $(HOLD_GAP_RC)/slow_1p08V_125C.spef $(HOLD_GAP_RC)/fast_1p32V_m40C.spef; do \
+	    [ -f $$file ] || { echo "$$file is missing: hold-gap needs a routed layout and its sign-off run"; exit 1; }; \
+	done
+	@mkdir -p $(HOLD_GAP)
+	$(PYTHON_EXE) flow/spef_compare.py totals $(HOLD_GAP_SPEF)_slow.spef $(HOLD_GAP_RC)/slow_1p08V_125C.spef > $(HOLD_GAP)/totals_slow.rpt
+	$(PYTHON_EXE) flow/spef_compare.py totals $(HOLD_GAP_SPEF)_fast.spef $(HOLD_GAP_RC)/fast_1p32V_m40C.spef > $(HOLD_GAP)/totals_fast.rpt
+	$(PYTHON_EXE) flow/spef_compare.py mix $(HOLD_GAP_SPEF).spef $(HOLD_GAP_RC)/slow_1p08V_125C.spef $(HOLD_GAP)/mix_slow.spef
+	$(PYTHON_EXE) flow/spef_compare.py mix $(HOLD_GAP_SPEF).spef $(HOLD_GAP_RC)/fast_1p32V_m40C.spef $(HOLD_GAP)/mix_fast.spef
+	$(call hold_gap_run,flow,)
+	$(call hold_gap_run,coupling,$(SCALED_COUPLING))
+	$(call hold_gap_run,mix,COMPARE_SPEF_SLOW=$(HOLD_GAP)/mix_slow.spef COMPARE_SPEF_FAST=$(HOLD_GAP)/mix_fast.spef)
+	$(call hold_gap_run,signoff,$(SIGNOFF_RC))
+	$(call hold_gap_run,signoff_reread,$(SIGNOFF_RC) COMPARE_REREAD=1)
+	$(call hold_gap_run,fixed,$(SCALED_COUPLING) COMPARE_REREAD=1)
+	$(call hold_gap_run,flow_no_derate,COMPARE_DERATE=0)
+	$(call hold_gap_run,signoff_no_derate,$(SIGNOFF_RC) COMPARE_DERATE=0)
+	$(call hold_gap_run,flow_no_crpr,COMPARE_CRPR=0)
+	$(call hold_gap_run,signoff_no_crpr,$(SIGNOFF_RC) COMPARE_CRPR=0)
+	$(call hold_gap_run,eco_b,COMPARE_SPEF_SLOW=$(HOLD_GAP_RC)/slow_1p08V_125C.spef COMPARE_SPEF_FAST=$(HOLD_GAP_RC)/slow_1p08V_125C.spef)
+	$(call hold_gap_run,nominal,COMPARE_SPEF_SLOW=$(HOLD_GAP_SPEF).spef COMPARE_SPEF_FAST=$(HOLD_GAP_SPEF).spef)
+	$(call hold_gap_single,slow,$(HOLD_GAP_SPEF)_slow.spef,single_flow_slow)
+	$(call hold_gap_single,fast,$(HOLD_GAP_SPEF)_fast.spef,single_flow_fast)
+	$(call hold_gap_single,slow,$(HOLD_GAP_RC)/slow_1p08V_125C.spef,single_signoff_slow)
+	$(call hold_gap_single,fast,$(HOLD_GAP_RC)/fast_1p32V_m40C.spef,single_signoff_fast)
+	$(PYTHON_EXE) flow/hold_gap.py $(HOLD_GAP) > $(HOLD_GAP)/hold_gap.rpt
+	@cat $(HOLD_GAP)/totals_slow.rpt $(HOLD_GAP)/totals_fast.rpt $(HOLD_GAP)/hold_gap.rpt
 
 # the project's own layout checks
 CHECK_ENV := ROUTED_DEF=$(ROUTED_DEF) VIEWS=$(VIEWS) QT_QPA_PLATFORM=offscreen
