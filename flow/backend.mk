@@ -166,7 +166,8 @@ $(HOLD_GAP_BASE) COMPARE_MODE=func COMPARE_CORNER=$(1) COMPARE_SPEF=$(2) COMPARE
 endef
 
 # Runs: flow (the routing stage's files as it reads them), coupling (with
-# their coupling capacitance scaled too), mix (the layout tool's wiring with
+# their coupling capacitance scaled too), unit (the nominal file with its
+# unit line scaled, as sign-off scales its own), mix (the layout tool's wiring with
 # sign-off's capacitance per net), signoff (sign-off's files), fixed
 # (coupling scaled and the constraints read again), eco_b (sign-off's slow
 # file in every scene, as revision B's ECO reads it), nominal (the unscaled
@@ -181,8 +182,13 @@ hold-gap:
 	$(PYTHON_EXE) flow/spef_compare.py totals $(HOLD_GAP_SPEF)_fast.spef $(HOLD_GAP_RC)/fast_1p32V_m40C.spef > $(HOLD_GAP)/totals_fast.rpt
 	$(PYTHON_EXE) flow/spef_compare.py mix $(HOLD_GAP_SPEF).spef $(HOLD_GAP_RC)/slow_1p08V_125C.spef $(HOLD_GAP)/mix_slow.spef
 	$(PYTHON_EXE) flow/spef_compare.py mix $(HOLD_GAP_SPEF).spef $(HOLD_GAP_RC)/fast_1p32V_m40C.spef $(HOLD_GAP)/mix_fast.spef
+	for corner in slow:1.12 fast:0.88; do \
+	    grep -qx '\*C_UNIT 1 PF' $(HOLD_GAP_SPEF).spef || { echo "$(HOLD_GAP_SPEF).spef has another unit line"; exit 1; }; \
+	    sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $${corner#*:} PF/" $(HOLD_GAP_SPEF).spef > $(HOLD_GAP)/unit_$${corner%:*}.spef; \
+	done
 	$(call hold_gap_run,flow,)
 	$(call hold_gap_run,coupling,$(SCALED_COUPLING))
+	$(call hold_gap_run,unit,COMPARE_SPEF_SLOW=$(HOLD_GAP)/unit_slow.spef COMPARE_SPEF_FAST=$(HOLD_GAP)/unit_fast.spef)
 	$(call hold_gap_run,mix,COMPARE_SPEF_SLOW=$(HOLD_GAP)/mix_slow.spef COMPARE_SPEF_FAST=$(HOLD_GAP)/mix_fast.spef)
 	$(call hold_gap_run,signoff,$(SIGNOFF_RC))
 	$(call hold_gap_run,signoff_reread,$(SIGNOFF_RC) COMPARE_REREAD=1)

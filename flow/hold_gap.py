@@ -2,7 +2,7 @@ import sys
 from pathlib import Path
 
 SCENES = ["slow", "fast", "shift_slow", "shift_fast"]
-VARIANTS = ["flow", "coupling", "mix", "signoff", "signoff_reread", "fixed",
+VARIANTS = ["flow", "coupling", "unit", "mix", "signoff", "signoff_reread", "fixed",
             "flow_no_derate", "signoff_no_derate", "flow_no_crpr", "signoff_no_crpr", "eco_b", "nominal"]
 COLUMNS = ["signoff", "slack", "gap", "launch", "data", "capture", "crpr", "check"]
 
@@ -62,6 +62,14 @@ def slack(run, scene, pin):
 def reference(scene, pin):
     return base[scene]["ends"][pin]["signoff"]
 
+
+# The coupling factor of the timer must stand for a file whose every
+# capacitance is scaled, or the steps below mean nothing.
+apart = max(abs(slack("coupling", scene, pin) - slack("unit", scene, pin))
+            for scene in SCENES for pin in base[scene]["order"])
+if apart > 0.0002:
+    fail(f"coupling factor and scaled unit line differ by {apart * 1000:.1f} ps")
+print(f"Coupling factor against a scaled unit line: at most {apart * 1000:.1f} ps apart\n")
 
 print("Worst hold per scene (ns)")
 print(f"{'scene':<11} {'sign-off':>9} {'routing':>9} {'fixed':>9} {'sign-off RC':>12} {'as ECO B':>9} {'nominal':>9}")
