@@ -249,6 +249,15 @@ corner.
      - 0
      - 0
      - 558,124 (A), 558,645 (B)
+   * - `34 <34_hold_gap.rst>`_
+     - run 31's layout timed again in the layout tool: hold against sign-off
+       by cause, and with coupling scaled and the constraints read again
+     - not timed
+     - not timed
+     - +0.096 / +0.079 (routing stage), +0.136 / +0.059 (fixed)
+     - not routed again
+     - not run
+     - 558,124
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
