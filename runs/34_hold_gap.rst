@@ -244,7 +244,7 @@ Not checked
 No stage was run with the changes, so their effect on the routing stage's
 repair, on the hand-off views and on the ECOs is not seen here. The views
 and the SRAM hold check of ``make checks`` read the same grounded-only
-scaling and stay as they were. Reading the constraints again was tried
-with the functional and shift files of revision A, not with revision B's.
-Only the five worst hold ends of each scene were compared, and setup was
-not compared end by end.
+scaling and stay as they were. Reading the constraints again ran without
+a new warning with both revisions' constraint files, on revision A's
+layout only. Only the five worst hold ends of each scene were compared,
+and setup was not compared end by end.
