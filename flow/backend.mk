@@ -118,7 +118,7 @@ views: $(VIEWS)/$(DESIGN).lef
 $(eval $(call views,$(VIEWS),$(ROUTED_ODB),$(ROUTED_NETLIST),$(FINAL_GDS),$(FUNC_SDC),$(SHIFT_SDC),views,))
 
 # sign-off's slow parasitics, which only a sign-off run writes
-build/signoff/%/parasitics/slow_1p08V_125C.spef:
+build/signoff/%/parasitics/slow_1p08V_125C.spef build/signoff/%/parasitics/fast_1p32V_m40C.spef:
 	@echo "$@ is missing: make signoff writes it"; exit 1
 
 # crossing bounds, SRAM clock leads and register skew of a revision, timed

@@ -38,6 +38,9 @@ A1_SIGNOFF_SPEF := $(A1_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 A1_EQ_DIR := $(A1)/equivalence
 A1_VIEWS := $(A1)/views
 A1_MAX_CONGESTED_EDGES := 8
+# revision A's sign-off parasitics, for the timing before the change
+A_PARASITICS := build/signoff/$(DESIGN)/parasitics
+A_SIGNOFF_SPEFS := $(A_PARASITICS)/slow_1p08V_125C.spef $(A_PARASITICS)/fast_1p32V_m40C.spef
 # the window's underflow net, which the change taps
 A1_WINDOW_NET = $(shell awk '$$1 == "join" && /underflow/ { print $$2; exit }' $(A1_CHANGE_LIST))
 
@@ -52,7 +55,7 @@ a1-plan: $(ROUTED_ODB)
 	@sed -n '/spare cells used/,$$p' $(A1)/plan.log
 	@diff $(A1_CHANGE_LIST) $(A1_PLAN) && echo "the committed change list matches revision A's layout"
 
-$(eval $(call stamp,eco_a1,$(ROUTED_ODB) $(A1_CHANGE_LIST) flow/eco_a1.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(A1_MAX_CONGESTED_EDGES),$(ROUTED_ODB)))
+$(eval $(call stamp,eco_a1,$(ROUTED_ODB) $(A1_CHANGE_LIST) $(A_SIGNOFF_SPEFS) flow/eco_a1.tcl flow/spef_corner.py $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(A1_MAX_CONGESTED_EDGES),$(ROUTED_ODB) $(A_SIGNOFF_SPEFS)))
 $(eval $(call stamp,gds_a1,$(A1_DEF) flow/gds_merge.py $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(A1_OUT).odb))
 $(eval $(call stamp,views_a1,$(A1_OUT).odb $(A1_NETLIST_ROUTED) $(A1_GDS) $(VIEW_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/$(DESIGN).lef,$(DESIGN),$(A1_OUT).odb $(A1_GDS) $(VIEWS)/$(DESIGN).lef))
 
@@ -62,7 +65,7 @@ $(A1_DEF) $(A1_NETLIST_ROUTED): $(A1_OUT).odb
 $(A1_OUT).odb: $(BACKEND)/stamps/eco_a1.hash
 	@mkdir -p $(@D)
 	THREADS=4 PNR_HOOKS=$(PNR_HOOKS) STAGE_IN=$(ROUTED_ODB) STAGE_OUT=$(A1_OUT) STAGE_REPORTS=$(@D)/reports \
-	    CHANGE_LIST=$(A1_CHANGE_LIST) A_SPEF=$(basename $(ROUTED_ODB)) WINDOW_NET='$(A1_WINDOW_NET)' \
+	    CHANGE_LIST=$(A1_CHANGE_LIST) A_PARASITICS=$(A_PARASITICS) WINDOW_NET='$(A1_WINDOW_NET)' \
 	    ECO_MAX_CONGESTED_EDGES=$(A1_MAX_CONGESTED_EDGES) \
 	    $(PNR) flow/eco_a1.tcl > $(@D)/eco_a1.log 2>&1 || { tail -20 $(@D)/eco_a1.log; rm -f $@ $(A1_DEF) $(A1_NETLIST_ROUTED); exit 1; }
 	@cat $(@D)/reports/frozen.rpt $(@D)/reports/timing_before.rpt $(@D)/reports/timing.rpt $(@D)/reports/change_paths.rpt

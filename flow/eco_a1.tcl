@@ -7,10 +7,14 @@ file mkdir $reports
 open_modes
 propagate_clocks
 
-# revision A's timing, with its routed parasitics
-foreach {scene corner} {slow slow fast fast shift_slow slow shift_fast fast} {
-    read_spef -corner $scene $::env(A_SPEF)_$corner.spef
+# revision A's timing, with its sign-off parasitics, each corner in its own
+# scenes, and the constraints read again on the extracted trees
+foreach {scene corner} {slow slow_1p08V_125C fast fast_1p32V_m40C shift_slow slow_1p08V_125C shift_fast fast_1p32V_m40C} {
+    read_spef -corner $scene $::env(A_PARASITICS)/$corner.spef
 }
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+propagate_clocks
 report_timing_summary $reports/timing_before.rpt
 report_checks -path_delay max -scenes slow -through [get_nets $::env(WINDOW_NET)] -digits 3 -fields {slew capacitance fanout} > $reports/window_loop_before.rpt
 
@@ -243,6 +247,9 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 foreach {scene corner} {slow slow fast fast shift_slow slow shift_fast fast} {
     read_spef -corner $scene ${out}_$corner.spef
 }
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+propagate_clocks
 report_timing_summary $reports/timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 3 > $reports/setup_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/hold_fast.rpt

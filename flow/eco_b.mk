@@ -14,6 +14,7 @@ ECO_B_SDC := constraints/func_b.sdc constraints/shift_b.sdc
 ECO_B_EQ_DIR := $(ECO_B)/equivalence
 ECO_B_VIEWS := $(ECO_B)/views
 ECO_SPEF ?= build/signoff/a1/parasitics/slow_1p08V_125C.spef
+ECO_SPEF_FAST := $(dir $(ECO_SPEF))fast_1p32V_m40C.spef
 ECO_SLEW_MARGIN := 10
 ECO_HOLD_MARGIN := 0.01
 ECO_MAX_BUFFER_PERCENT := 2
@@ -23,12 +24,12 @@ HOLD_AREA_PCT := 8
 
 .PHONY: eco-b gds-b eco-b-report eco-b-equivalence check-grid-b signoff-b
 
-$(eval $(call stamp,eco_b,$(B_START_ODB) $(ECO_SPEF) flow/eco_b.tcl $(BACKEND_TCL) $(ECO_B_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $(ECO_MAX_CONGESTED_EDGES),$(B_START_ODB) $(ECO_SPEF)))
+$(eval $(call stamp,eco_b,$(B_START_ODB) $(ECO_SPEF) $(ECO_SPEF_FAST) flow/eco_b.tcl $(BACKEND_TCL) $(ECO_B_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $(ECO_MAX_CONGESTED_EDGES),$(B_START_ODB) $(ECO_SPEF) $(ECO_SPEF_FAST)))
 $(eval $(call stamp,gds_b,$(ECO_B_DEF) flow/gds_merge.py $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(ECO_B_OUT).odb))
 $(eval $(call stamp,views_b,$(ECO_B_OUT).odb $(ECO_B_NETLIST) $(ECO_B_GDS) $(VIEW_INPUTS) $(ECO_B_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(A1_VIEWS)/$(DESIGN).lef,$(DESIGN),$(ECO_B_OUT).odb $(ECO_B_GDS) $(A1_VIEWS)/$(DESIGN).lef))
 
 # the ECO
-$(ECO_SPEF):
+$(ECO_SPEF) $(ECO_SPEF_FAST):
 	@echo "$@ is missing: revision B starts from revision A1's sign-off parasitics, which make signoff-a1 writes"; exit 1
 
 eco-b: $(ECO_B_OUT).odb

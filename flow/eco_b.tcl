@@ -7,8 +7,16 @@ file mkdir $reports
 open_modes
 propagate_clocks
 
-# sign-off parasitics of revision A
-read_spef $::env(ECO_SPEF)
+# sign-off parasitics of the start, each corner in its own scenes
+# The constraints are read again on the extracted clock trees, where sign-off
+# picks the port delays' reference register.
+set parasitics [file dirname $::env(ECO_SPEF)]
+foreach {scene corner} {slow slow_1p08V_125C fast fast_1p32V_m40C shift_slow slow_1p08V_125C shift_fast fast_1p32V_m40C} {
+    read_spef -corner $scene $parasitics/$corner.spef
+}
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+propagate_clocks
 
 proc slew_violations {file} {
     report_check_types -max_slew -max_capacitance -violators > $file
@@ -188,8 +196,20 @@ write_db $out.odb
 write_def $out.def
 write_verilog $out.v
 
-# routed timing
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+# routed timing at sign-off's corners, every capacitance scaled, and the
+# constraints read again on the extracted trees, as the routing stage does
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec python3 flow/spef_corner.py $out.spef ${out}_$corner.spef $scale
+}
+foreach {scene corner} {slow slow fast fast shift_slow slow shift_fast fast} {
+    read_spef -corner $scene ${out}_$corner.spef
+}
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+propagate_clocks
 report_timing_summary $reports/timing.rpt
 free_test_inputs
 set slew_after [slew_violations $reports/slew.rpt]

@@ -94,6 +94,12 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 foreach {scene corner} {slow slow fast fast shift_slow slow shift_fast fast} {
     read_spef -corner $scene ${spef}_$corner.spef
 }
+# The port delays count from the register nearest the clock's mean arrival,
+# which the constraints pick when they are read, so they are read again on
+# the extracted clock trees, as sign-off reads them.
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+propagate_clocks
 report_timing_summary $reports/timing.rpt
 report_hold_buffers $reports/hold_buffers.rpt
 report_design_area > $reports/area.rpt
