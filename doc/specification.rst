@@ -174,6 +174,10 @@ arrives before the end mark of the slice in progress ends that slice: the
 parser marks the end of the slice's data at the last bit delivered, sets
 the bitstream error flag, and the packet waits for ``sync`` as usual. A
 slice that was cut off upstream therefore ends with an error and no hang.
+This holds too when the program has already left the slice with ``sync``
+and the parser is discarding the rest of its data. Revision A sets no flag
+in that case. Revisions A1 and B set the bitstream error flag and the
+truncation flag.
 
 Status reply
 ~~~~~~~~~~~~
@@ -1232,11 +1236,13 @@ to the RTL needs a reason from a report, a review or a failing test.
        revision B, which is built on A1. ``rtl/`` stays as revision A was
        signed off, and the change is kept as a patch in ``eco/a1``.
      - status software must tell a truncated slice from a corrupt code
-       without decoding the stream again
+       without decoding the stream again. The same change sets both flags
+       when a configuration packet cuts a slice that the program has left
+       with ``sync``, which revision A misses (found by A1's bench)
      - revision A1's bench, with the A1 status word of every case of
        ``test=program`` and the directed truncation cases of
-       ``test=errors``, and its one miss as the verification document's
-       "Truncation flag of revision A1" gives
+       ``test=errors``, as the verification document's "Truncation flag of
+       revision A1" gives
 
 The cycle budget follows from the stream: 1080p30 is 8,160 macroblocks a
 frame and 244,800 a second, so 118 MHz leaves 482 cycles a macroblock, and

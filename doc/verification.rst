@@ -397,10 +397,14 @@ value that the specification's "Status reply" section gives.
        the program has left the slice with ``sync``
      - 0x8C00_0000
 
-On revision A1's RTL every run passes except ``test=errors``, which fails
-on reply 9 of ``tb_truncation`` alone::
+The first A1 patch of the RTL passed every run except ``test=errors``,
+which failed on reply 9 of ``tb_truncation`` alone::
 
    status reply 12 is 08000000, expected 8c000000 (mask ffffffff)
+
+The RTL patch now sets both flags there too (see below), and all twelve
+runs pass on the patched RTL (``signoff run signoff/jambolan_vld_a1.toml
+--only design,bench``, 16 of 16 items).
 
 On revision A's RTL, run through a design description whose RTL files are
 those of ``rtl/``, the bench fails at each of the ten replies that expect
@@ -411,18 +415,16 @@ an ``errors.hex`` of another case, a ``port.hex`` one line short and a
 missing ``count.hex``. The generator stopped on revision A's model at the
 first reply of ``tb_truncation``.
 
-Reply 9 is a miss that the RTL of both revisions shares. When the program
-has already left a slice with ``sync`` and the parser is discarding the
-rest of its data, a configuration packet before the end mark sets neither
-flag. The specification's "Ordering of packets" section and the model set
-the bitstream error flag there, and A1 adds the truncation flag. Revision
-A's own bench never sends this order. The miss stays in the bench until the
-RTL or the specification is changed. Until then sign-off's coverage and
-mutant checks give no figures for revision A1, because both stop when a
-run fails with no mutant on::
-
-   error run: with no mutant on, run test=errors,seed=7 of jambolan_vld_tb
-   does not pass on the RTL as Yosys reads it: BENCH FAIL
+Reply 9 found a fault of revision A's RTL. When the program has already
+left a slice with ``sync`` and the parser is discarding the rest of its
+data, a configuration packet before the end mark set neither flag, while
+the specification's "Ordering of packets" section and the model set the
+bitstream error flag there. Revision A1 corrects it in the same metal
+change: the cut while discarding (``cut_off & discard``) sets the
+bitstream error flag and the truncation flag at once. Revision A keeps the
+fault. Its own bench does not send this order, and the case is not added
+to it, because it would fail on the RTL that A is signed off with; it is
+listed among the open items.
 
 An event in the same cycle as a reply cannot be made at the ports for bit
 26. A truncation needs the end of the slice's data, and a reply that
@@ -599,10 +601,10 @@ stream reset released first or ``clk_core`` stopped past the release. The
 parser then sees those words one cycle earlier, which changes no output
 word or order. No bench run applies either case.
 
-Revision A1's bench has one miss, a reply after a configuration packet
-that cuts a slice the program has already left, and it cannot make a flag's
-event meet a reply in one cycle. "Truncation flag of revision A1" gives
-both.
+Revision A sets no flag when a configuration packet cuts a slice that
+the program has already left with ``sync``; A1 and B set both. Revision
+A1's bench cannot make a flag's event meet a reply in one cycle.
+"Truncation flag of revision A1" gives both.
 
 A status reply inside a slice is checked to lie within a range of words,
 not in an exact place. The eight-entry header queue and the rule that a
