@@ -255,7 +255,8 @@ Requests that meet
    * - a configuration packet before the slice's end mark
      - the slice ends at the last bit delivered, the bitstream error flag
        and, in revisions A1 and B, the truncation flag are set, and the
-       packet waits for ``sync``
+       packet waits for ``sync``; revision A sets no flag when the program
+       has already left the slice with ``sync``
    * - the FIFO is full
      - ``in_ready`` is low until a word is read, after the count that
        "Handshakes" gives
