@@ -70,11 +70,13 @@ the expected streams. Its twelve runs are listed in ``design.json``.
        saturating, a last slice with nothing after it
    * - ``test=program``
      - directed programs against the core model: loops near their ends,
-       the loop table, registers r25 and r26 to r63, illegal bundles, both
-       slots on one memory, holds, long codes, extra ``runb``, a ``ctok``
-       one to four bundles after ``bput``, empty end packets, the latency
-       from the input port to a header word, every bypass source into every
-       operand, and the cycles between header words of five programs
+       three nested loops left by a branch, a call and a break from the
+       innermost, the loop table, registers r25 and r26 to r63, illegal
+       bundles, both slots on one memory, holds, long codes, extra
+       ``runb``, a ``ctok`` one to four bundles after ``bput``, empty end
+       packets, the latency from the input port to a header word, every
+       bypass source into every operand, and the cycles between header
+       words of six programs
 
 Each check of the bench was seen to fail: a flipped coefficient or header
 bit, a flipped status bit, header data changing while not accepted,
@@ -244,13 +246,21 @@ header queue, ``cmb`` waiting for the port, and program writes.
        operand, ``hdr``, a store, an address and a branch; loads to r0
        and r26; a redirect and a loop's back edge after a load; a load in
        slot 0 under an ALU result in slot 1, read by the next bundle
+   * - ``tb_loop_nest``
+     - 37
+     - three nested loops with a taken branch inside the innermost, a call
+       out of it and back, a break out of the whole nest, a branch from the
+       innermost into the middle body (the innermost level stays active,
+       so the two outer ends are passed over), all three levels ending on
+       one bundle, and a fourth level under them
 
-All 278 intervals match in the run ``test=program``. The check was seen
+All 315 intervals match in the run ``test=program``. The check was seen
 to fail on an interval of ``tb_timing`` changed from 3 to 4 (``header word
 3, taken at cycle 150309, came 3 cycles after the one before, the model
-gives 4``), on a missing cycle file and on one with a line cut off. The
-model's redirect penalty was 3 cycles until this check showed 2 on every
-redirect, as the pipeline gives.
+gives 4``), on an interval of ``tb_loop_nest`` changed from 30 to 31, on a
+missing cycle file and on one with a line cut off. The model's redirect
+penalty was 3 cycles until this check showed 2 on every redirect, as the
+pipeline gives.
 
 The check found one fault in the RTL. When slot 0 of a bundle loaded a
 register that slot 1 wrote with an ALU result, the next bundle that read
@@ -304,6 +314,132 @@ table gives::
 The same run caught 27 of 30 mutants overall (2 others proved equivalent,
 1 set aside) and 20 of 20 in control logic (3 set aside). The survivors
 were 3, 9 and 14, which "Known weaknesses" covers.
+
+Truncation flag of revision A1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A1 keeps its model and bench changes as patches in ``eco/a1``,
+beside the RTL's, and ``make a1-source`` applies all three to a copy of
+``rtl/``, ``tb/`` and ``model/``. ``signoff/jambolan_vld_a1.toml`` runs the
+twelve runs of ``design.json`` on that copy. The patched model sets the
+truncation flag with the bitstream error flag where a consumed bit lies
+past the end of the slice's data and where a configuration packet ends a
+slice. Its self-test has 42 tests, and the three that concern the flag
+fail against revision A's model.
+
+The bench patch adds ``tb/truncation.svh`` and seven single lines to the
+bench, so that it can be rebased onto new cases of revision A's bench.
+Every status reply is still compared in all 32 bits, and bit 26 is
+expected as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Replies
+     - Bit 26 expected from
+   * - ``test=traffic``, ``stall``, ``resets``, ``resync`` and
+       ``random_start``
+     - the bench's own record of the flags, which gives 0. The generator
+       checks that the A1 model decodes each of the five decode cases with
+       both flags clear.
+   * - the closing reply of each case of ``test=program``
+     - the case's ``status_a1.hex``, the A1 model's word, which must equal
+       ``status.hex`` outside bit 26. The flag is set for ``tb_holds``,
+       ``tb_bad_codes`` and ``tb_empty_end``.
+   * - the replies after the cut slice and after the slice with cleared
+       words in ``test=errors``
+     - ``tb_truncation/errors.hex``, the A1 model's replies to the same
+       packets, with the flag set in both
+   * - the nine replies of ``tb_truncation`` in ``test=errors``
+     - the A1 model's header port words, in order and at exact places
+
+``tests/cases/tb_make_a1.py`` writes these files from the model copy that
+``make a1-source`` leaves in ``build/a1/src/model``. It runs the cases of
+``tb_make.py`` and stops if any output other than bit 26 differs from the
+committed files, and it checks each reply of ``tb_truncation`` against the
+value that the specification's "Status reply" section gives.
+
+.. list-table:: ``tb_truncation``
+   :header-rows: 1
+
+   * - Reply
+     - Before the reply
+     - Word
+   * - 1
+     - a slice of one word, of which the program reads 48 bits
+     - 0x8C00_0000
+   * - 2
+     - nothing, so the reply shows the clear
+     - 0x0800_0000
+   * - 3
+     - a ``ue`` code with 16 leading zeros and the slice's last word, with
+       no bit past the end
+     - 0x8800_0000
+   * - 4
+     - a slice whose ``ue`` waits for bits, with the reply inside the slice
+       directly ahead of the configuration packet that cuts it
+     - 0x0000_0000
+   * - 5
+     - the cut, after which ``ue`` decodes within the bits delivered
+     - 0x8C00_0000
+   * - 6
+     - a read past the end in one slice and a cut of the next one
+     - 0x8C00_0000
+   * - 7
+     - a read past the end in the bundle ahead of ``sync``, with the reply
+       waiting at the parser
+     - 0x8C00_0000
+   * - 8
+     - nothing
+     - 0x0800_0000
+   * - 9
+     - a configuration packet before the end mark, 64 idle words after
+       the program has left the slice with ``sync``
+     - 0x8C00_0000
+
+The first A1 patch of the RTL passed every run except ``test=errors``,
+which failed on reply 9 of ``tb_truncation`` alone::
+
+   status reply 12 is 08000000, expected 8c000000 (mask ffffffff)
+
+The RTL patch now sets both flags there too (see below), and all twelve
+runs pass on the patched RTL (``signoff run signoff/jambolan_vld_a1.toml
+--only design,bench``, 16 of 16 items).
+
+On revision A's RTL, run through a design description whose RTL files are
+those of ``rtl/``, the bench fails at each of the ten replies that expect
+bit 26 set (replies 1, 2, 4, 8, 9, 10 and 12 of ``test=errors`` and 6, 9
+and 13 of ``test=program``) and nowhere else. Each of these also failed the
+run: a flipped bit in one ``status_a1.hex``, a missing ``status_a1.hex``,
+an ``errors.hex`` of another case, a ``port.hex`` one line short and a
+missing ``count.hex``. The generator stopped on revision A's model at the
+first reply of ``tb_truncation``.
+
+Reply 9 found a fault of revision A's RTL. When the program has already
+left a slice with ``sync`` and the parser is discarding the rest of its
+data, a configuration packet before the end mark set neither flag, while
+the specification's "Ordering of packets" section and the model set the
+bitstream error flag there. Revision A1 corrects it in the same metal
+change: the cut while discarding (``cut_off & discard``) sets the
+bitstream error flag and the truncation flag at once. Revision A keeps the
+fault. Its own bench does not send this order, and the case is not added
+to it, because it would fail on the RTL that A is signed off with; it is
+listed among the open items.
+
+An event in the same cycle as a reply cannot be made at the ports for bit
+26. A truncation needs the end of the slice's data, and a reply that
+follows the end mark waits until the core is in ``sync`` or halted, where
+no bitstream instruction runs. A reply inside the slice is answered before
+the end is known, and the parser takes a status packet and the
+configuration packet behind it one after the other. Replies 4, 5 and 7 come
+as near as the ports allow, on either side of the event, so a set that lost
+to the clear in the same cycle would go unseen.
+
+The random runs expect bit 26 clear, so they would find a flag set without
+cause but never one that is missing. ``errors.hex`` copies the way the
+bench cuts the slice and clears its words, and a change to either needs the
+generator changed with it. The file's header and coefficient counts catch
+another case, not another construction.
 
 Own checks of the layout
 ------------------------
@@ -383,7 +519,8 @@ there. The survivors over both were:
    * - 8 (all)
      - ``m_select1`` without reset
      - proved equivalent in runs 23 and 31 (A); a survivor where that
-       proof does not finish, as in runs 29 and 31 (B)
+       proof does not finish, as in runs 29 and 31 (B) and in the mutation
+       run of 2026-12-26 (A)
    * - 12 (all)
      - inverted clock at the gate of register-file entry 21 (9 in 1.0)
      - equivalent in the simulation model, argued below
@@ -392,19 +529,43 @@ there. The survivors over both were:
      - equivalent in func mode, argued below
    * - 91 (control)
      - bit 35 of the committed loop stack inverted
-     - not caught: no bench program nests three loops with counts of two
-       or more and then branches, so the level-2 count bit never reaches a
-       port
+     - caught by ``tb_loop_nest`` in ``test=program`` since the mutation
+       run of 2026-12-26
    * - 109, 111 (control)
      - a block-tag gate enable's ``bput`` term stuck at 1
      - not caught: the entry is written with the zero that the tag input
        holds outside a ``bput``, which changes ``coef_block`` only while
-       ``coef_valid`` is low, and the bench does not compare the idle
-       value
+       ``coef_valid`` is low, where the documents give no value
 
-Mutants 91, 109 and 111 need bench cases that the locked testbench does
-not run: a program with three nested loops that branches out of the
-innermost, and a check of ``coef_block`` in idle cycles. They stay open.
+Mutant 91 is caught by the program case ``tb_loop_nest``. In the mutation
+run ``signoff run signoff/jambolan_vld.toml --only mutants`` of
+2026-12-26, on the RTL of release 1.1 with that case added, the run
+``test=program,seed=8`` failed on it. The committed copy of the level-2
+count read 3 where 2 was written, so the taken branch inside the first
+nest's innermost loop gave that count back at every iteration and the
+loop never ended::
+
+   no progress: 5 source items, 38 header, 0 coefficient and 1 status words outstanding
+
+That mutation run caught 26 of 30 over all modules (1 proved equivalent,
+1 set aside) and 18 of 20 in control logic (3 set aside), which is 86.7%
+and 90% against bars of 85% and 70%. Its survivors were 3, 8, 12 and 14
+over all modules and 109 and 111 in control logic. With mutant 8 undecided
+the draw over all modules meets its bar with no margin.
+
+Mutants 109 and 111 stay open. The specification gives ``coef_block``
+only on the words that ``coef_valid`` marks, and neither it nor the
+interface document gives ``coef_block``, ``coef_data`` or ``coef_last``
+while ``coef_valid`` is low, so no check of the idle value can be taken
+from them. In the RTL the idle ``coef_block`` follows the tag entry at the
+drain pointer of the closed bank, which after a bank of N blocks is entry
+N, a tag left from an earlier bank. A probe of the ports, not kept in the
+bench, found it different from the tag of the last word taken in 47,486
+of 54,158 idle cycles of ``test=workload``, so a check that the value
+holds would fail on the design as well. Closing the two mutants needs the
+specification to define the coefficient port's outputs while
+``coef_valid`` is low, and the RTL to meet that definition.
+
 Mutants 3, 12 and 14 survive and are equivalent at the ports, as argued
 below from the RTL. No tool proved this, and the sign-off's proof left
 them undecided.
@@ -439,6 +600,11 @@ while the core domain is still in reset, which needs test mode with the
 stream reset released first or ``clk_core`` stopped past the release. The
 parser then sees those words one cycle earlier, which changes no output
 word or order. No bench run applies either case.
+
+Revision A sets no flag when a configuration packet cuts a slice that
+the program has already left with ``sync``; A1 and B set both. Revision
+A1's bench cannot make a flag's event meet a reply in one cycle.
+"Truncation flag of revision A1" gives both.
 
 A status reply inside a slice is checked to lie within a range of words,
 not in an exact place. The eight-entry header queue and the rule that a
