@@ -34,8 +34,22 @@ estimate_parasitics -global_routing
 # The placement estimate left a program bank's read-data net over the SRAM
 # output's 64 fF limit once routed, so the limits are repaired again here,
 # with a margin for what detailed routing adds.
+# The timer gives a net that case analysis holds constant no transition,
+# but sign-off judges its transition all the same: the stream reset
+# synchronizer, moved to its domain before the tree, left its scan_en
+# buffer 1.7 mm away at 2.9 ns, so the repair sees the test inputs free.
 global_route -start_incremental
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode scan_en}]
+}
+set_mode func
 repair_design -cap_margin $::env(ROUTE_CAP_MARGIN) -slew_margin $::env(ROUTE_SLEW_MARGIN)
+foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports {test_mode scan_en}]
+}
+set_mode func
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 set overflow [congested_edges $reports/congestion.rpt]
