@@ -28,7 +28,7 @@ COMMON := DESIGN THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SL
 settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
 LAYOUT_SCRIPTS := flow/open.tcl flow/rc.tcl $(FUNC_SDC)
 
-.PHONY: ci ci-model ci-bench synth floorplan scan-swap grid global-place scan-stitch place floorplan-route place-route \
+.PHONY: ci ci-model ci-bench ci-bench-a1 synth floorplan scan-swap grid global-place scan-stitch place floorplan-route place-route \
         check-floorplan early equivalence image ci signoff check-base release versions
 
 # synthesis
@@ -89,8 +89,8 @@ equivalence: place
 	        && cd $$(realpath $(EQ_DIR)) && $(EQ_RUN) > run.log 2>&1 || { tail -5 run.log; exit 1; }'
 	@tail -2 $$(realpath $(EQ_DIR))/run.log
 
-CI_STEPS := ci-model ci-bench check-latency place floorplan-route place-route equivalence early check-floorplan check-scan \
-            check-reset-x check-spares-selftest
+CI_STEPS := ci-model ci-bench ci-bench-a1 check-latency place floorplan-route place-route equivalence early check-floorplan \
+            check-scan check-reset-x check-spares-selftest check-spef-compare
 
 # what continuous integration runs: every step, then one summary line
 ci: tool-check
@@ -109,6 +109,10 @@ ci-model:
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+# revision A1's patched RTL and bench
+ci-bench-a1: a1-source
+	signoff run $(A1_CONFIG) --only design,bench --out $(BUILD)/signoff/ci_a1
 
 # revision A, then revision B, whose ECO reads A's sign-off parasitics
 SIGNOFF_FLAGS ?=
