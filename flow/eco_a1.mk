@@ -45,7 +45,7 @@ A_SIGNOFF_SPEFS := $(A_PARASITICS)/slow_1p08V_125C.spef $(A_PARASITICS)/fast_1p3
 A1_WINDOW_NET = $(shell awk '$$1 == "join" && /underflow/ { print $$2; exit }' $(A1_CHANGE_LIST))
 
 .PHONY: a1-plan eco-a1 gds-a1 eco-a1-report eco-a1-equivalence check-grid-a1 check-scan-a1 check-spares-a1 \
-        check-reset-x-a1 signoff-a1
+        check-reset-x-a1 mask-diff-a1 signoff-a1
 
 # a fresh mapping of the change onto A's spares, compared with the committed list
 a1-plan: $(ROUTED_ODB)
@@ -109,7 +109,15 @@ check-spares-a1: $(A1_OUT).odb
 check-reset-x-a1: a1-source
 	tools/reset_x.sh $(CHECKS_DIR)/reset_x_a1 $(A1_SRC)
 
-signoff-a1: gds-a1 eco-a1-report eco-a1-equivalence check-grid-a1 check-scan-a1 check-spares-a1 check-reset-x-a1
+# the mask layers that differ from revision A's GDS: Metal1 to Metal5 and
+# their vias alone may
+KIT_LYP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+METAL_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
+mask-diff-a1: $(A1_GDS) $(FINAL_GDS)
+	$(PYTHON_EXE) flow/mask_diff.py $(FINAL_GDS) $(A1_GDS) --lyp $(KIT_LYP) --allow $(METAL_LAYERS) \
+	    | tee $(A1)/mask_diff.rpt
+
+signoff-a1: gds-a1 eco-a1-report eco-a1-equivalence check-grid-a1 check-scan-a1 check-spares-a1 check-reset-x-a1 mask-diff-a1
 	signoff run $(A1_CONFIG) --out $(A1_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # hand-off views, with pins and outline as in revision A

@@ -22,7 +22,7 @@ ECO_MAX_CONGESTED_EDGES := 8
 ECO_SHARE_PCT := 4
 HOLD_AREA_PCT := 8
 
-.PHONY: eco-b gds-b eco-b-report eco-b-equivalence check-grid-b signoff-b
+.PHONY: eco-b gds-b eco-b-report eco-b-equivalence check-grid-b mask-diff-b signoff-b
 
 $(eval $(call stamp,eco_b,$(B_START_ODB) $(ECO_SPEF) $(ECO_SPEF_FAST) flow/eco_b.tcl $(BACKEND_TCL) $(ECO_B_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $(ECO_MAX_CONGESTED_EDGES),$(B_START_ODB) $(ECO_SPEF) $(ECO_SPEF_FAST)))
 $(eval $(call stamp,gds_b,$(ECO_B_DEF) flow/gds_merge.py $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(ECO_B_OUT).odb))
@@ -77,5 +77,9 @@ eco-b-equivalence: $(ECO_B_OUT).odb a1-synth
 check-grid-b: $(ECO_B_OUT).odb
 	$(PYTHON_EXE) tests/layout/frozen_grid.py $(B_START_DEF) $(ECO_B_DEF)
 
-signoff-b: gds-b eco-b-report eco-b-equivalence check-grid-b
+# the mask layers that differ from revision A1's GDS, reported
+mask-diff-b: $(ECO_B_GDS) $(A1_GDS)
+	$(PYTHON_EXE) flow/mask_diff.py $(A1_GDS) $(ECO_B_GDS) --lyp $(KIT_LYP) | tee $(ECO_B)/mask_diff.rpt
+
+signoff-b: gds-b eco-b-report eco-b-equivalence check-grid-b mask-diff-b
 	signoff run $(ECO_B_CONFIG) --out build/signoff/b $(SIGNOFF_FLAGS)
