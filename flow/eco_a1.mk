@@ -81,7 +81,7 @@ $(A1_GDS): $(BACKEND)/stamps/gds_a1.hash
 # cells added, resized or moved against revision A: none may be
 eco-a1-report: $(A1_OUT).odb
 	$(PYTHON_EXE) flow/eco_cells.py --start $(ROUTED_DEF) --final $(A1_DEF) --lef $(LEFS) \
-	    --share 0 --hold $(HOLD_AREA_PCT) --list $(A1)/eco_cells.txt
+	    --share 0 --metal-only --hold $(HOLD_AREA_PCT) --list $(A1)/eco_cells.txt
 
 # equivalence of the A1 netlist with the patched RTL
 eco-a1-equivalence: $(A1_OUT).odb a1-synth

@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--final", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--share", type=float, required=True)
+    parser.add_argument("--metal-only", action="store_true", help="no cell may be added, removed, resized or moved")
     parser.add_argument("--hold", type=float, required=True)
     parser.add_argument("--list", required=True)
     args = parser.parse_args()
@@ -112,7 +113,7 @@ def main():
           f"({hold_share:.2f} %, limit {args.hold:g} %)")
 
     failed = []
-    if share >= args.share:
+    if (share > 0) if args.metal_only else (share >= args.share):
         failed.append(f"the ECO changes {share:.3f} % of the instances")
     if hold_share >= args.hold:
         failed.append(f"hold buffers take {hold_share:.2f} % of the cell area")
