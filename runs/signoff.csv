@@ -1,18 +1,18 @@
 name,figure,value
 jambolan_vld,bench_cycles_per_macroblock,148.3
-jambolan_vld,cell_area_um2,558124
+jambolan_vld,cell_area_um2,568078
 jambolan_vld,core_area_um2,3.01577e+06
 jambolan_vld,die_area_um2,3.01577e+06
-jambolan_vld,excepted_endpoints,9224
+jambolan_vld,excepted_endpoints,9308
 jambolan_vld,exceptions,16
-jambolan_vld,hold_slack_ns,0.060095
+jambolan_vld,hold_slack_ns,0.086524
 jambolan_vld,max_delays_ns,8.474
 jambolan_vld,period_ns,8.474
-jambolan_vld,power_mw,34.3243
-jambolan_vld,setup_slack_ns,0.667691
+jambolan_vld,power_mw,34.4853
+jambolan_vld,setup_slack_ns,0.72726
 jambolan_vld,synth_cells,28162
-jambolan_vld,timed_endpoints,28452
-jambolan_vld,wire_length_um,2.39565e+06
+jambolan_vld,timed_endpoints,28536
+jambolan_vld,wire_length_um,2.44215e+06
 jambolan_vld-b,bench_cycles_per_macroblock,148.3
 jambolan_vld-b,cell_area_um2,558645
 jambolan_vld-b,core_area_um2,3.01577e+06
