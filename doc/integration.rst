@@ -2,47 +2,140 @@ Jambolan-VLD integration notes
 ==============================
 
 Jambolan-VLD is delivered as a hard block, ``jambolan_vld``, of 1,522.56 by
-1,980.72 um with its own power grid up to TopMetal1. It comes in two
-revisions with the same outline, pins, SRAMs, clock tree and power grid:
-revision A, and revision B, the automotive stepping, an ECO on A's routed
-layout for 60 ps of hold uncertainty and a 1.0 ns transition limit. This
-document gives what the chip needs to place, feed, clock and drive either
-of them.
+1,980.72 um with its own power grid up to TopMetal1. From release 1.2 it
+comes in three revisions with the same outline, pins, SRAMs, clock tree
+and power grid. Revision A is the base and carries spare cells. Revision
+A1 is a metal-only stepping of A that makes status bit 26 the truncation
+flag. Revision B, the automotive stepping, is an ECO on A1's routed layout
+for 60 ps of hold uncertainty and a 1.0 ns transition limit, so it carries
+the flag too. This document gives what the chip needs to place, feed,
+clock and drive any of them.
 
 Deliverables
 ------------
 
-Each revision is built from its own routed database. Revision B's ECO
-starts from revision A's routed database and A's sign-off parasitics, so
-``make signoff`` (A's sign-off, then B's) comes before B's views; ``make
-views`` afterwards writes both sets.
+Each revision is built from its own routed database. Revision A1's stage
+starts from A's routed database and times it first with A's sign-off
+parasitics; revision B's ECO starts from A1's routed database (``B_START``
+in ``flow/eco_b.mk``) and reads A1's sign-off parasitics. ``make signoff``
+therefore signs off A, then A1, then B, and ``make views`` afterwards
+writes all three sets.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Revision A
+     - Revision A1
      - Revision B
    * - Routed database, DEF, netlist
      - ``build/backend/route/jambolan_vld.{odb,def,v}`` (``make route``)
+     - ``build/a1/route/jambolan_vld.{odb,def,v}`` (``make eco-a1``)
      - ``build/eco_b/jambolan_vld_b.{odb,def,v}`` (``make eco-b``)
    * - GDS
      - ``build/backend/gds/jambolan_vld.gds`` (``make gds``)
+     - ``build/a1/gds/jambolan_vld.gds`` (``make gds-a1``)
      - ``build/eco_b/gds/jambolan_vld_b.gds`` (``make gds-b``)
    * - Views
-     - ``build/backend/views`` (``make views``)
-     - ``build/eco_b/views`` (``make views``)
+     - ``build/backend/views``
+     - ``build/a1/views``
+     - ``build/eco_b/views``
    * - Constraints
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - as A
      - ``constraints/func_b.sdc``, ``constraints/shift_b.sdc``
-   * - Sign-off
-     - runs 31 and 32 (release 1.1), SIGNOFF PASS
-     - runs 31 and 32 (release 1.1), SIGNOFF PASS
+   * - RTL
+     - ``rtl/``
+     - ``rtl/`` with ``eco/a1/rtl.patch`` (``build/a1/src``)
+     - as A1
+   * - Sign-off configuration
+     - ``signoff/jambolan_vld.toml``
+     - ``signoff/jambolan_vld_a1.toml``
+     - ``signoff/jambolan_vld_b.toml``
+
+Steppings and masks
+-------------------
+
+Revision A1 keeps every cell of revision A in its place and changes only
+wiring. ``make mask-diff-a1`` compares the two GDS files layer by layer
+(KLayout's XOR, ``flow/mask_diff.py``) and fails if any layer but Metal1
+to Metal5 and their vias differs. In release 1.2 the change reaches
+Metal2 to Metal5 and Via1 to Via4; Metal1, the base layers and the
+TopMetal layers are those of revision A, so A1 needs eight new masks.
+Revision B adds buffers to A1, so its base layers differ from A1's as
+well; ``make mask-diff-b`` lists the layers (release 1.2: see the hand-off
+note below).
+
+Spare cells
+~~~~~~~~~~~
+
+Revision A has 42 spare groups (specification, "Spare cells"). A1's
+change took 18 cells from five groups near the bitstream unit and the
+header queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place (x, y um)
+     - Cells used by A1
+   * - 7
+     - 341.76, 1,122.66
+     - the flag register, its NOR2, NAND2, AND-OR gate and inverter
+   * - 30
+     - 467.04, 997.92
+     - two inverters and two NAND2 for the cut of a slice the program
+       has left, and the bitstream error flag's new input
+   * - 12
+     - 591.84, 1,122.66
+     - the flag's fanout buffer and three MUX2 of the header queue
+   * - 40
+     - 623.52, 1,013.04
+     - three MUX2 of the header queue
+   * - 32
+     - 717.12, 1,270.08
+     - two MUX2 of the header queue
+
+Left after A1: 81 ``sg13g2_inv_2``, 81 ``sg13g2_nand2_1``, 83
+``sg13g2_nor2_1``, 41 ``sg13g2_a21oi_1``, 42 ``sg13g2_o21ai_1``, 118
+``sg13g2_mux2_1``, 42 ``sg13g2_xor2_1``, 41 ``sg13g2_buf_4``, 84
+``sg13g2_antennanp`` and 41 spare flip-flops, in all 42 groups; groups 7,
+12, 30, 32 and 40 keep the kinds that A1 did not take. Every point of the
+standard-cell area stays within 196 um of a group.
+
+The next metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change made in metal alone follows A1's flow:
+
+#. Write the RTL change as a patch in ``eco/`` against ``rtl/``, with the
+   model's and the bench's, and apply it to a copy (``make a1-source``
+   shows how); ``rtl/`` stays as the base was signed off.
+#. Synthesize the copy (``make a1-synth``); that netlist is the reference
+   of the equivalence proof.
+#. Map the change onto the spares of the routed base: a script in the
+   manner of ``flow/eco_a1_plan.tcl`` finds the nets by the registers and
+   gates around them, takes the nearest free spares of each kind, and
+   writes a change list of ``cut`` and ``join`` lines; the list is read,
+   checked by hand and committed.
+#. Apply the list on the routed database (``flow/eco_a1.tcl``): reconnection,
+   incremental global route, detailed route, antenna repair by the router
+   or by open spare diodes, and a stop on any cell added, removed, resized
+   or moved.
+#. Check: ``make mask-diff-a1`` (only metal and via layers differ), the
+   equivalence of the routed netlist with the patched RTL, the scan shift
+   through every chain (a new register joins a chain by metal, at a
+   flip-flop of its own clock leaf), ``make check-spares`` with the used
+   spares exempt, the power grid against the base's, and sign-off with a
+   ``[frozen]`` table whose start is the base's DEF and that keeps
+   ``base_layers``, pins and outline.
+#. Point ``B_START`` in ``flow/eco_b.mk`` at the new stepping, so that
+   revision B carries the change.
 
 Views
 -----
 
-Both view folders hold the same files, named after the cell
+The three view folders hold the same files, named after the cell
 ``jambolan_vld``.
 
 .. list-table::
@@ -73,19 +166,20 @@ Both view folders hold the same files, named after the cell
        block, without driving cells and with each port budget's reference
        pin written out, so that the files stand alone
 
-Revision B's LEF is written from B's database and must equal A's, because
-pins and outline are frozen. ``make views`` compares the two files
-without the antenna areas of the pins, which follow the wiring on the
-port nets that B's ECO buffers change, and stops if they differ. They
-were equal in the release runs 25 (1.0) and 32 (1.1). B's
+Revision A1's LEF is written from A1's database and must equal A's, and
+B's must equal A1's, because pins and outline are frozen. ``make views``
+compares each pair without the antenna areas of the pins, which follow
+the wiring on the port nets that an ECO may change, and stops if they
+differ. B's LEF equalled A's in the release runs 25 (1.0) and 32 (1.1). B's
 Liberty views carry B's 1.0 ns transition limit, so their tables stop at
 1.0 ns.
 
 The SPEF of the typical corner is extracted with the kit's pattern rules
 for OpenRCX, as sign-off extracts it, with the technology LEF's cut
-resistance. The slow and fast SPEFs are the typical one with its grounded
-capacitance scaled by 1.12 and 0.88, as sign-off scales it for those
-corners, and coupling capacitance and resistance left as extracted. The kit's per-corner rule
+resistance. The slow and fast SPEFs are the typical one with every
+capacitance, grounded and coupling, scaled by 1.12 and 0.88, as the unit
+line of sign-off's files for those corners scales it (run 34; release 1.1
+scaled the grounded part alone), and resistance left as extracted. The kit's per-corner rule
 files (minimum, nominal and maximum, derived from Magic's extraction
 parameters) were not used, because their nominal set gave 2.65 times the
 total capacitance of the pattern rules on A's routed layout (run 24), so

@@ -267,6 +267,16 @@ corner.
      - not routed again
      - not run
      - 558,124
+   * - `35 <35_spares_base.rst>`_
+     - revision A with 42 spare groups, routed and signed off (the base of
+       release 1.2); four placements tried at global route, one failed
+       sign-off on ``scan_en`` transition
+     - +0.727
+     - 0
+     - +0.212 / +0.087 (func), +0.104 (shift fast)
+     - 0
+     - 0
+     - 568,078
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
