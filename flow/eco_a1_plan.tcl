@@ -78,6 +78,7 @@ if {[pin_net $hold_gate A1] ne [pin_net $error_flag Q]} {
     error "the bitstream error flag's hold term is not at _28588_/A1"
 }
 set reply_n [pin_net $hold_gate A2]
+set limit $::env(FANOUT_LIMIT)
 set error_next_net [pin_net $error_flag D]
 
 # pk_force_end's next state is NOR2(discard, ~cut_off)
@@ -139,6 +140,16 @@ set set_gate [lindex [nearest nor2_1 $flag] 0]
 set set_nand [lindex [nearest nand2_1 $flag] 0]
 set hold_gate_spare [lindex [nearest a21oi_1 $flag] 0]
 set next_inverter [lindex [nearest inv_2 $flag] 0]
+
+# ~reply drives its gates to the fanout limit in revision A, so the flag
+# takes the reply itself, ahead of that net's inverter, through a spare one
+set reply_inverter ""
+if {[net_loads $reply_n] >= $limit} {
+    set driver [[net_driver $reply_n] getInst]
+    expect_master $driver sg13g2_inv_*
+    set reply [pin_net $driver A]
+    set reply_inverter [lindex [nearest inv_2 $flag] 0]
+}
 
 # the cut and the error flag's new input, nearest the error flag
 set cut_inverter [lindex [nearest inv_2 $error_flag] 0]
@@ -203,8 +214,16 @@ if {$hop eq ""} {
 
 # the change list
 set out [open $::env(CHANGE_LIST) w]
+# joins on the nets of revision A, against the fanout limit
+set joined {}
 proc line {args} {
     puts $::out [join $args " "]
+    if {[lindex $args 0] eq "join"} {
+        set net [$::block findNet [lindex $args 1]]
+        if {$net ne "NULL"} {
+            dict incr ::joined [$net getName]
+        }
+    }
 }
 proc name {inst} {
     $inst getName
@@ -250,7 +269,14 @@ line join a1_truncation_set_n [name $set_nand] A
 line join a1_cut_n [name $set_nand] B
 line join a1_truncation_set [name $set_nand] Y
 line join a1_truncation [name $hold_gate_spare] A1
-line join [$reply_n getName] [name $hold_gate_spare] A2 "   # ~reply: the status reply clears the flag"
+if {$reply_inverter eq ""} {
+    line join [$reply_n getName] [name $hold_gate_spare] A2 "   # ~reply: the status reply clears the flag"
+} else {
+    line cut [name $reply_inverter] A
+    line join [$reply getName] [name $reply_inverter] A "   # reply: the status reply clears the flag"
+    line join a1_reply_n [name $reply_inverter] Y
+    line join a1_reply_n [name $hold_gate_spare] A2
+}
 line join a1_truncation_set [name $hold_gate_spare] B1
 line join a1_truncation_next_n [name $hold_gate_spare] Y
 line join a1_truncation_next_n [name $next_inverter] A
@@ -287,6 +313,13 @@ line cut [name [$hop_successor getInst]] SCD
 line join [[pin_net $hop Q] getName] [name $flag] SCD
 line join a1_truncation [name [$hop_successor getInst]] SCD
 close $out
+
+foreach {name count} $joined {
+    set loads [expr {[net_loads [$block findNet $name]] + $count}]
+    if {$loads > $limit} {
+        error "net $name would drive $loads loads, over the fanout limit of $limit"
+    }
+}
 
 puts "spare cells used: [llength $used]"
 foreach inst $used {

@@ -47,7 +47,10 @@ join a1_truncation_set_n spare_7_3_nand2_1 A
 join a1_cut_n spare_7_3_nand2_1 B
 join a1_truncation_set spare_7_3_nand2_1 Y
 join a1_truncation spare_7_6_a21oi_1 A1
-join _22139_ spare_7_6_a21oi_1 A2    # ~reply: the status reply clears the flag
+cut spare_7_0_inv_2 A
+join _07421_ spare_7_0_inv_2 A    # reply: the status reply clears the flag
+join a1_reply_n spare_7_0_inv_2 Y
+join a1_reply_n spare_7_6_a21oi_1 A2
 join a1_truncation_set spare_7_6_a21oi_1 B1
 join a1_truncation_next_n spare_7_6_a21oi_1 Y
 join a1_truncation_next_n spare_7_1_inv_2 A
