@@ -45,7 +45,7 @@ A_SIGNOFF_SPEFS := $(A_PARASITICS)/slow_1p08V_125C.spef $(A_PARASITICS)/fast_1p3
 A1_WINDOW_NET = $(shell awk '$$1 == "join" && /underflow/ { print $$2; exit }' $(A1_CHANGE_LIST))
 
 .PHONY: a1-plan eco-a1 gds-a1 eco-a1-report eco-a1-equivalence check-grid-a1 check-scan-a1 check-spares-a1 \
-        check-reset-x-a1 mask-diff-a1 signoff-a1
+        check-reset-x-a1 mask-diff-a1 signoff-a1 window-loop
 
 # a fresh mapping of the change onto A's spares, compared with the committed list
 a1-plan: $(ROUTED_ODB)
@@ -128,3 +128,13 @@ $(eval $(call views,$(A1_VIEWS),$(A1_OUT).odb,$(A1_NETLIST_ROUTED),$(A1_GDS),$(F
 $(eval $(call stamp,timing_a1,$(A1_OUT).odb $(A1_SIGNOFF_SPEF) flow/handoff_timing.tcl $(FUNC_SDC) $(SLOW_LIB) $(MACRO_SLOW_LIBS),$(DESIGN),$(A1_OUT).odb $(A1_SIGNOFF_SPEF)))
 $(eval $(call timing_reports,$(A1_VIEWS),$(A1_OUT).odb,$(A1_SIGNOFF_SPEF),$(FUNC_SDC),timing_a1))
 views timing-reports: $(A1_VIEWS)/register_skew.rpt
+
+# the window loop's worst setup path through the net that A1 taps, in A
+# and in A1, each with its own sign-off parasitics
+A1_WINDOW_REPORTS := $(A1)/window_loop_a.rpt $(A1)/window_loop_a1.rpt
+window-loop: $(A1_OUT).odb
+	THREADS=4 STAGE_IN=$(ROUTED_ODB) SLOW_SPEF=$(A_PARASITICS)/slow_1p08V_125C.spef FAST_SPEF=$(A_PARASITICS)/fast_1p32V_m40C.spef \
+	    WINDOW_NET='$(A1_WINDOW_NET)' WINDOW_REPORT=$(A1)/window_loop_a.rpt $(PNR) flow/window_loop.tcl > $(A1)/window_loop_a.log 2>&1
+	THREADS=4 STAGE_IN=$(A1_OUT).odb SLOW_SPEF=$(A1_SIGNOFF)/parasitics/slow_1p08V_125C.spef FAST_SPEF=$(A1_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	    WINDOW_NET='$(A1_WINDOW_NET)' WINDOW_REPORT=$(A1)/window_loop_a1.rpt $(PNR) flow/window_loop.tcl > $(A1)/window_loop_a1.log 2>&1
+	@grep -H -E "Startpoint|Endpoint|slack" $(A1_WINDOW_REPORTS)
