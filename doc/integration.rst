@@ -70,7 +70,7 @@ Spare cells
 ~~~~~~~~~~~
 
 Revision A has 42 spare groups (specification, "Spare cells"). A1's
-change took 18 cells from five groups near the bitstream unit and the
+change took 19 cells from five groups near the bitstream unit and the
 header queue:
 
 .. list-table::
@@ -81,7 +81,8 @@ header queue:
      - Cells used by A1
    * - 7
      - 341.76, 1,122.66
-     - the flag register, its NOR2, NAND2, AND-OR gate and inverter
+     - the flag register, its NOR2, NAND2, AND-OR gate and inverter, and
+       an inverter for the reply that clears it
    * - 30
      - 467.04, 997.92
      - two inverters and two NAND2 for the cut of a slice the program
@@ -96,7 +97,7 @@ header queue:
      - 717.12, 1,270.08
      - two MUX2 of the header queue
 
-Left after A1: 81 ``sg13g2_inv_2``, 81 ``sg13g2_nand2_1``, 83
+Left after A1: 80 ``sg13g2_inv_2``, 81 ``sg13g2_nand2_1``, 83
 ``sg13g2_nor2_1``, 41 ``sg13g2_a21oi_1``, 42 ``sg13g2_o21ai_1``, 118
 ``sg13g2_mux2_1``, 42 ``sg13g2_xor2_1``, 41 ``sg13g2_buf_4``, 84
 ``sg13g2_antennanp`` and 41 spare flip-flops, in all 42 groups; groups 7,
