@@ -518,9 +518,12 @@ there. The survivors over both were:
      - equivalent, argued below
    * - 8 (all)
      - ``m_select1`` without reset
-     - proved equivalent in runs 23 and 31 (A); a survivor where that
+     - proved equivalent in runs 23, 31 (A) and 35; a survivor where that
        proof does not finish, as in runs 29 and 31 (B) and in the mutation
-       run of 2026-12-26 (A)
+       run of 2026-12-26 (A). The proof needs 18 to 26 s of CPU time, and
+       sign-off gives it 21 s, a limit that ``patience`` does not change
+       (run 33), so its verdict varies between runs with nothing for the
+       project to set
    * - 12 (all)
      - inverted clock at the gate of register-file entry 21 (9 in 1.0)
      - equivalent in the simulation model, argued below
@@ -551,7 +554,9 @@ That mutation run caught 26 of 30 over all modules (1 proved equivalent,
 1 set aside) and 18 of 20 in control logic (3 set aside), which is 86.7%
 and 90% against bars of 85% and 70%. Its survivors were 3, 8, 12 and 14
 over all modules and 109 and 111 in control logic. With mutant 8 undecided
-the draw over all modules meets its bar with no margin.
+the draw over all modules meets its bar with no margin. Revision A's
+base sign-off (run 35), with the same bench, caught 27 of 30 and 18 of
+20, mutant 8 proved equivalent.
 
 Mutants 109 and 111 stay open. The specification gives ``coef_block``
 only on the words that ``coef_valid`` marks, and neither it nor the
