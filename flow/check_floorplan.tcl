@@ -237,10 +237,18 @@ proc scan_port {inst} {
     return ""
 }
 
+# spare flip-flops stay off the chains until a metal change uses one
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { dict set flops $inst 0 }
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
+    dict set flops $inst 0
 }
+puts "spare scan flops, off the chains: $spares"
 set lengths {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
