@@ -62,9 +62,10 @@ wiring. ``make mask-diff-a1`` compares the two GDS files layer by layer
 to Metal5 and their vias differs. In release 1.2 the change reaches
 Metal2 to Metal5 and Via1 to Via4; Metal1, the base layers and the
 TopMetal layers are those of revision A, so A1 needs eight new masks.
-Revision B adds buffers to A1, so its base layers differ from A1's as
-well; ``make mask-diff-b`` lists the layers (release 1.2: see the hand-off
-note below).
+Revision B adds buffers to A1 and fills around them again, so ``make
+mask-diff-b`` finds Activ, pSD, GatPoly, Cont, Metal1 to Metal5 and Via1 to
+Via4 changed against A1 in release 1.2: a full mask set less NWell and the
+TopMetal layers.
 
 Spare cells
 ~~~~~~~~~~~
@@ -368,18 +369,19 @@ must hold in the chip's own sign-off.
 Hand-off note
 -------------
 
-Both revisions of release 1.1 passed sign-off in run 31, and again under
-the release bars in the release run (run 32), as SIGNOFF PASS
-``jambolan_vld`` and SIGNOFF PASS ``jambolan_vld-b``. The figures here
-were read from run 31's timing reports. Slack is in ns, at the slow corner
-for setup and the fast corner for hold, in mode func unless the row says
-shift.
+The three revisions of release 1.2 passed sign-off in runs 35 to 37 and
+again under the release bars in the release run (run 38), as SIGNOFF PASS
+``jambolan_vld``, ``jambolan_vld-a1`` and ``jambolan_vld-b``. The figures
+here were read from the sign-off reports of runs 35 to 37. Slack is in
+ns, at the slow corner for setup and the fast corner for hold, in mode
+func unless the row says shift.
 
 Revision A
 ~~~~~~~~~~
 
 The database, GDS and views are those listed under Deliverables. Revision
-A has no ECO.
+A has no ECO; it is release 1.1's RTL with 42 spare groups (840 cells,
+10,440 um2) in its base layers.
 
 .. list-table::
    :header-rows: 1
@@ -389,19 +391,39 @@ A has no ECO.
      - Slack
      - Cause
    * - setup, func, slow
-     - ``A_DOUT[48]`` of program bank 1 to ``u_fetch.d_bank1[48]``
-     - +0.668
+     - ``A_DOUT[59]`` of program bank 0 to ``u_fetch.d_bank0[59]``
+     - +0.727
      - a program-bank read into its capture register, of which the SRAM's
-       clock-to-output takes 6.82 ns at this corner, with the bank's clock
-       only 0.1 ns ahead of the registers
+       clock-to-output takes 6.82 ns at this corner
    * - hold, func, fast
-     - ``u_packet.pk_prog_data[55]`` to ``A_DIN[55]`` of program bank 0
-     - +0.060
+     - ``u_packet.pk_prog_data[48]`` to ``A_DIN[48]`` of program bank 0
+     - +0.087
      - the SRAM's data-input hold time of 0.35 ns
    * - hold, shift, fast
-     - ``u_packet.pk_release`` to the scan input of ``u_packet.pk_start``
-     - +0.096
-     - one scan flip-flop straight into the next
+     - ``u_coef_asm.g_tag_bank[1].g_tag[31].value[1]`` to the scan input of
+       ``g_tag[30].value[2]``
+     - +0.104
+     - one scan flip-flop straight into the next, behind two block-tag
+       clock gates
+
+Revision A1
+~~~~~~~~~~~
+
+A1 is A's database with 19 spares joined by metal (``eco/a1/change_list.txt``):
+no cell added, removed, resized or moved, 56 nets routed again, and
+Metal2 to Metal5 and Via1 to Via4 changed against A. Sign-off's frozen
+check passed its nine items (ports, pins, pin order, outline, base
+layers, TopMetal1, TopVia1, TopMetal2, TopVia2). The equivalence checker
+found A1's routed netlist equivalent to the patched RTL (``make
+eco-a1-equivalence``), as did sign-off's own checks. The flag register is
+``spare_7_15_sdfrbpq_1``, on chain 1 between ``u_bitstream.win_q[24]`` and
+``win_q[25]``.
+
+The worst paths are A's (+0.727 setup, +0.087 hold func, +0.104 hold
+shift). Through every net that the change touches the layout tool gives
+at least +1.282 ns of setup and +0.224 ns of hold. The window loop's worst
+path through the tapped underflow net has +1.413 ns against A's +1.538
+(``make window-loop``, each with its own sign-off parasitics).
 
 Revision B
 ~~~~~~~~~~

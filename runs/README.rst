@@ -277,6 +277,16 @@ corner.
      - 0
      - 0
      - 568,078
+   * - `36 <36_revision_a1.rst>`_
+     - revision A1 on the base: 19 spares joined by metal, no cell changed,
+       Metal2 to Metal5 and Via1 to Via4 changed; sign-off passed all but
+       ``record`` (no row yet), then recorded
+     - +0.727
+     - 0
+     - +0.212 / +0.087 (func), +0.104 (shift fast)
+     - 0
+     - 0
+     - 568,078
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
