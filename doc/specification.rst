@@ -996,20 +996,22 @@ spare group is one run of abutting cells on a row:
 A change in the control and status logic usually needs a register, its
 next-state gates and one multiplexer for each place the new value is
 loaded, so each group holds three multiplexers, and the gates cover a
-sticky flag or a small compare. The group is 69.6 um long (263 um2).
+sticky flag or a small compare. The group is 65.8 um long (249 um2).
 
 Groups stand on a 250 um grid over the die, and a second group stands
 between the grid's points over the parser, header queue and bitstream
 control (x 250 to 750 um, y 750 to 1,250 um), where placement puts that
-logic and where status changes land. A point that falls on a macro moves
-to the nearest row that holds the whole group. No group is placed in the
-keep-out or a macro halo, which have no rows, or in the crowded corner
-east of the nonzero-count memory that the placement density limit already
-protects. Rows in the two SRAM pin channels take a group only where no
-other row is within reach, because every point of the standard-cell area
-must lie within 200 um of a group (``SPARE_REACH``). Release 1.2 has 51
-groups, 1,020 cells with their ties, 12,677 um2 of cells, and the farthest
-point of the standard-cell area is 173 um from a group.
+logic and where status changes land. Each goes to the nearest row that
+holds the whole group 30 um clear of any macro (``SPARE_CLEARANCE``), whose
+pins turn onto the vertical layers beside it. Grid points on a macro, in
+the keep-out or near the crowded corner east of the nonzero-count memory
+are dropped. Every point of the standard-cell area must lie within 200 um
+of a group (``SPARE_REACH``), so the rows left out of reach then get a
+group each where it covers the most row length, which puts two groups in
+each SRAM pin channel, on its middle rows. Release 1.2 has 42 groups (33
+on the grid, 9 for reach), 840 cells with their ties, 10,440 um2 of cells
+(1.84% of the cell area), and the farthest point of the standard-cell
+area is 196 um from a group.
 
 The groups are created and fixed (placement status ``FIRM``) at the start
 of global placement, after the synthesis buffers are removed, so every
