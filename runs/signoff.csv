@@ -13,17 +13,31 @@ jambolan_vld,setup_slack_ns,0.72726
 jambolan_vld,synth_cells,28162
 jambolan_vld,timed_endpoints,28536
 jambolan_vld,wire_length_um,2.44215e+06
+jambolan_vld-a1,bench_cycles_per_macroblock,148.3
+jambolan_vld-a1,cell_area_um2,568078
+jambolan_vld-a1,core_area_um2,3.01577e+06
+jambolan_vld-a1,die_area_um2,3.01577e+06
+jambolan_vld-a1,excepted_endpoints,9308
+jambolan_vld-a1,exceptions,16
+jambolan_vld-a1,hold_slack_ns,0.086524
+jambolan_vld-a1,max_delays_ns,8.474
+jambolan_vld-a1,period_ns,8.474
+jambolan_vld-a1,power_mw,34.4873
+jambolan_vld-a1,setup_slack_ns,0.72726
+jambolan_vld-a1,synth_cells,28069
+jambolan_vld-a1,timed_endpoints,28540
+jambolan_vld-a1,wire_length_um,2.44725e+06
 jambolan_vld-b,bench_cycles_per_macroblock,148.3
-jambolan_vld-b,cell_area_um2,558645
+jambolan_vld-b,cell_area_um2,568528
 jambolan_vld-b,core_area_um2,3.01577e+06
 jambolan_vld-b,die_area_um2,3.01577e+06
-jambolan_vld-b,excepted_endpoints,9224
+jambolan_vld-b,excepted_endpoints,9308
 jambolan_vld-b,exceptions,16
-jambolan_vld-b,hold_slack_ns,0.038792
+jambolan_vld-b,hold_slack_ns,0.069696
 jambolan_vld-b,max_delays_ns,8.474
 jambolan_vld-b,period_ns,8.474
-jambolan_vld-b,power_mw,34.3324
-jambolan_vld-b,setup_slack_ns,0.668284
-jambolan_vld-b,synth_cells,28162
-jambolan_vld-b,timed_endpoints,28452
-jambolan_vld-b,wire_length_um,2.39659e+06
+jambolan_vld-b,power_mw,34.4907
+jambolan_vld-b,setup_slack_ns,0.727283
+jambolan_vld-b,synth_cells,28069
+jambolan_vld-b,timed_endpoints,28540
+jambolan_vld-b,wire_length_um,2.448e+06
