@@ -270,19 +270,19 @@ Clocks and resets
 
 ``clk_core`` (8.474 ns) and ``clk_stream`` (10.0 ns) are asynchronous to
 each other, and both run at 40 ns in scan shift. Each enters on the south
-edge and drives its own tree inside the block. In release 1.1 the clock
-pins of the coefficient banks, the parameter memory and the FIFO's read
-port are taken 0.27 to 0.39 ns ahead of the mean register arrival of their
-clock at the slow corner, and those of the program banks and the
-nonzero-count memory 0.05 to 0.10 ns ahead; the FIFO's write clock is not
-taken ahead. Each pin's arrival and lead are in ``sram_clock_leads.rpt``
+edge and drives its own tree inside the block. In release 1.2 the clock
+pins of the program banks, the nonzero-count memory and the FIFO's read
+port are taken 0.31 to 0.42 ns ahead of the mean register arrival of their
+clock at the slow corner, and those of the coefficient banks and the
+parameter memory 0.03 to 0.05 ns ahead, because their branches have no net
+with a free load; the FIFO's write clock is not taken ahead. Each pin's arrival and lead are in ``sram_clock_leads.rpt``
 of the revision's view folder.
 
 The chip must balance its clock distribution against the block's insertion
 delay, the mean arrival from the clock port to the block's registers. The
-figures below are from revision A's sign-off in run 31 (release 1.0 in
-brackets). B's clock tree is frozen. Sign-off's clock skew is 0.143 ns
-(0.268 ns in 1.0).
+figures below are from revision A's sign-off in run 35 (release 1.1 in
+brackets). A1 and B keep A's clock tree. Sign-off's clock skew is 0.223 ns
+(0.143 ns in 1.1).
 
 Sign-off's skew and insertion delay are taken over the register clock pins
 alone. The SRAM clock pins, which lead on purpose, are left out of both.
@@ -298,13 +298,13 @@ change to the clock tree can be judged against them.
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 1.800 (1.828)
-     - 1.105 (1.155)
-     - 0.711 (0.787)
+     - 1.358 (1.800)
+     - 0.863 (1.105)
+     - 0.585 (0.711)
    * - ``clk_stream``
-     - 0.926 (1.302)
-     - 0.590 (0.849)
-     - 0.399 (0.598)
+     - 1.097 (0.926)
+     - 0.678 (0.590)
+     - 0.445 (0.399)
 
 Either reset port resets the whole block. After any reset the host must
 send at least 256 idle words (0x0000_0000) and then load the program, the
@@ -323,7 +323,7 @@ flip-flop through one buffer.
 Assumptions about the chip
 --------------------------
 
-Sign-off of both revisions rests on these assumptions about the chip. Each
+Sign-off of the three revisions rests on these assumptions about the chip. Each
 must hold in the chip's own sign-off.
 
 .. list-table::
@@ -428,28 +428,30 @@ path through the tapped underflow net has +1.413 ns against A's +1.538
 Revision B
 ~~~~~~~~~~
 
-Revision B adds 61 buffers to A's 33,751 instances (0.181%, limit 4%) and
-changes no cell of A. The buffers are listed in
-``eco/revision_b_cells.txt``. Under B's constraints revision A has 11 pins
-over the 1.0 ns transition limit or its load limits, so the transition
-repair placed 46 buffers (``sg13g2_buf_1`` to ``sg13g2_buf_4``), and hold
-repair with B's 60 ps of uncertainty placed 15 hold buffers
-(``sg13g2_buf_1``).
+Revision B adds 52 buffers to A1's 34,668 instances (0.150%, limit 4%)
+and changes no cell of A1. The buffers are listed in
+``eco/revision_b_cells.txt``. Under B's constraints revision A1 has 17
+pins over the 1.0 ns transition limit or its load limits, so the
+transition repair placed 43 buffers (``sg13g2_buf_1`` to
+``sg13g2_buf_4``), and hold repair with B's 60 ps of uncertainty placed 9
+hold buffers (``sg13g2_buf_1``) on ends that met hold by less than the
+allowance for coupling and variation.
 
-Every cell of A keeps its size and its site. The repairs only add buffers,
-and a cell of A that a repair nudges aside is put back on its own site
-before the new cells are legalized. The ECO report counts 61 cells added,
-none resized and none moved, and sign-off's frozen check passed all nine
-of its items (ports, pins, pin order, outline, clock tree, logic,
-placement, TopMetal1 and TopVia1).
+Every cell of A1 keeps its size and its site. The repairs only add
+buffers, and a cell that a repair nudges aside is put back on its own
+site before the new cells are legalized. The ECO report counts 52 cells
+added, none resized and none moved, and sign-off's frozen check, whose
+start is A1's DEF, passed all nine of its items (ports, pins, pin order,
+outline, clock tree, logic, placement, TopMetal1 and TopVia1).
 
-The equivalence checker found B's routed netlist equivalent to the RTL
-(``make eco-b-equivalence``). It compared the block's outputs from a
-reset of both ports, with registers not paired one to one, ``scan_en``
-held low and the seven SRAMs compared at their pins. Fill cells were
-dropped and cells that only load a net were left out. Clock and reset
-glitches were not looked for. Sign-off's own equivalence checks, of B's
-netlist against the synthesized one and against the RTL, passed as well.
+The equivalence checker found B's routed netlist equivalent to A1's
+patched RTL (``make eco-b-equivalence``). It compared the block's outputs
+from a reset of both ports, with registers not paired one to one,
+``scan_en`` held low and the seven SRAMs compared at their pins. Fill
+cells were dropped and cells that only load a net were left out. Clock
+and reset glitches were not looked for. Sign-off's own equivalence
+checks, of B's netlist against A1's synthesized one and against the
+patched RTL, passed as well.
 
 .. list-table::
    :header-rows: 1
@@ -459,26 +461,29 @@ netlist against the synthesized one and against the RTL, passed as well.
      - Slack
      - Cause
    * - setup, func, slow
-     - ``A_DOUT[48]`` of program bank 1 to ``u_fetch.d_bank1[48]``
-     - +0.668
+     - ``A_DOUT[59]`` of program bank 0 to ``u_fetch.d_bank0[59]``
+     - +0.727
      - as in A
    * - hold, func, fast
-     - ``u_packet.pk_prog_data[55]`` to ``A_DIN[55]`` of program bank 0
-     - +0.039
-     - as in A, 21 ps less for the larger hold uncertainty
+     - ``u_packet.pk_prog_data[48]`` to ``A_DIN[48]`` of program bank 0
+     - +0.070
+     - as in A, 17 ps less for the larger hold uncertainty
    * - hold, shift, fast
-     - ``scan_in[6]`` to the scan input of
-       ``u_regfile.g_entry[10].g_used.value[31]``
-     - +0.086
-     - a scan input port with 0 ns of outside delay into the first
-       flip-flop of chain 6, behind a register-file clock gate
+     - ``u_coef_asm.coef_valid`` to the scan input of
+       ``u_coef_asm.cap_q[1][54]``
+     - +0.091
+     - one scan flip-flop straight into the next
 
 Port paths
 ~~~~~~~~~~
 
-The worst path of each interface against its budget, in mode func. Outputs
-come from a flip-flop through one buffer, so their margin is large. The
-worst inputs are the ``ready`` ports, which enable a whole output word.
+The worst path of each interface against its budget, in mode func, as
+release 1.1's sign-off (run 31) reported them for A and B; this table was
+not taken again for release 1.2. Outputs come from a flip-flop through one
+buffer, so their margin is large. The worst inputs are the ``ready``
+ports, which enable a whole output word. In release 1.2 the worst output
+path over all interfaces has +3.149 ns of setup (``hdr_data[28]``) and
++0.227 ns of hold (``coef_data[53]``, fast) in A, A1 and B.
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +543,8 @@ Crossing bounds
 ~~~~~~~~~~~~~~~
 
 Each bound is one core period (8.474 ns) from the launching register or
-port, without clock latency, at the slow corner. Every synchronizer sits
+port, without clock latency, at the slow corner. Release 1.2's figures;
+A1's are A's. Every synchronizer sits
 beside its source, so each path is little more than a clock-to-output.
 
 .. list-table::
@@ -549,19 +555,19 @@ beside its source, so each path is little more than a clock-to-output.
      - A
      - B
    * - FIFO write pointer into ``clk_core``
-     - ``u_stream_in.write_pointer_gray[5]`` to
-       ``u_packet.u_write_pointer_sync.first_stage[5]``
-     - +7.690
-     - +7.690
+     - ``u_stream_in.write_pointer_gray[4]`` to
+       ``u_packet.u_write_pointer_sync.first_stage[4]``
+     - +7.688
+     - +7.688
    * - FIFO read pointer into ``clk_stream``
-     - ``u_packet.read_pointer_gray[7]`` to
-       ``u_stream_in.u_read_pointer_sync.first_stage[7]``
-     - +7.703
-     - +7.703
+     - ``u_packet.read_pointer_gray[2]`` to
+       ``u_stream_in.u_read_pointer_sync.first_stage[2]``
+     - +7.614
+     - +7.614
    * - reset assertion
      - ``rst_core_n`` to ``u_stream_reset.second_stage``
-     - +6.791
-     - +6.791
+     - +6.301
+     - +6.258
 
 The reset bound has 0.7 ns less than in release 1.0, because the stream
 reset synchronizer now sits with the other ``clk_stream`` registers, 1.7 mm
