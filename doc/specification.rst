@@ -1097,9 +1097,11 @@ Size as placed
 The planned size was about 32,000 cells and seven macros as placed. With
 the clock gates of "Clock gating", the block has 28,169 cells after
 synthesis and 33,744 as placed, against 31,730 and 38,401 in release 1.0.
-The placed cells of the signed-off layouts fall into these classes
-(counted by ``flow/cell_classes.py``, release 1.0 in run 23 and release
-1.1 in run 31).
+Release 1.2 adds 840 spare cells, which the planned size leaves out, and
+places 33,821 cells besides them. The placed cells of the signed-off
+layouts fall into these classes (counted by ``flow/cell_classes.py``,
+release 1.0 in run 23, release 1.1 in run 31 and release 1.2's revision A
+in run 35).
 
 .. list-table::
    :header-rows: 1
@@ -1107,46 +1109,61 @@ The placed cells of the signed-off layouts fall into these classes
    * - Class
      - 1.0
      - 1.1
+     - 1.2, A
      - Cause in 1.1
    * - Synthesized logic
      - 28,079
      - 25,451
+     - 24,923
      - the synthesized netlist less 2,718 buffers and inverters that the
        repairs removed or replaced
    * - Port buffers
      - 161
      - 160
+     - 160
      - one buffer at each port bit, scan ports included
    * - Placement repair
      - 7,150
      - 5,479
+     - 6,002
      - 2,424 buffers for fanout, transition and capacitance after
        placement, 2,851 cells of setup repair behind the clock tree, and
        204 of the electrical repair on the global routes
    * - Reset and ``scan_en`` trees
      - in placement repair
      - 1,137
+     - 1,190
      - eight loads a buffer, built by place in the scan stitch
    * - Clock trees
      - 1,413
      - 1,054
+     - 1,078
      - 732 leaves for 4,562 registers behind 165 clock gates, and the
        trunks
    * - Hold buffers
      - 236
      - 268
+     - 261
      - delay cells, 171 of them at SRAM inputs
    * - Tie cells
      - 1,336
+     - 179
      - 179
      - up to eight constant pins of one SRAM a tie cell
    * - Other
      - 26
      - 16
+     - 12
      - the 16 ``test_mode`` gates of the scan chains
+   * - Spare cells
+     - none
+     - none
+     - 840
+     - 
    * - Total
      - 38,401
      - 33,744
+     - 34,661
      -
 
 In release 1.0, timing-driven global placement kept the 4,939 buffers and
@@ -1158,7 +1175,11 @@ The planned 32,000 cells cannot be reached at this RTL. The 4,562 scan
 flip-flops and their logic take 28,169 cells after synthesis, and the
 library's fanout limit of eight alone asks for about 1,100 buffers in the
 reset and ``scan_en`` trees and 730 clock-tree leaves. The
-planned size is corrected to about 33,700 cells as placed.
+planned size is corrected to about 33,700 cells as placed. In release 1.2
+the spares take 2% of the placement area as fixed cells, the placement
+density target comes down to 0.58, and repair grows by 523 cells; the
+count without spares is 33,821, within the 34,000 that release 1.2
+allows.
 
 Tie cells
 ~~~~~~~~~
