@@ -1153,8 +1153,9 @@ in run 35).
    * - Other
      - 26
      - 16
-     - 12
-     - the 16 ``test_mode`` gates of the scan chains
+     - 28
+     - the 16 ``test_mode`` gates of the scan chains (1.2: and 12 antenna
+       diodes of the router's repair)
    * - Spare cells
      - none
      - none
