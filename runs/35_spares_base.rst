@@ -118,9 +118,16 @@ between two ``u_bitstream.win_q`` flip-flops of its own clock leaf.
 
 The register skew of ``clk_core`` grew from 0.143 to 0.223 ns. The tree
 builder reported 187 ps for its tree (179 ps in 1.1), and the spread lies
-between gated coefficient-assembler registers
-(``u_coef_asm.p1_tag_q[2]`` at 1.265 ns, ``u_coef_asm.cap_q[1][61]`` at
-1.488 ns). A tree with ``CTS_MAX_SKEW`` 0.10 on this placement read 0.268
-ns with the layout tool's extraction, and ``-balance_levels`` changed
-nothing, so the base keeps 1.1's tree settings. A1 keeps this tree and
-misses its 0.15 ns skew target (run 36).
+between coefficient-assembler registers (``u_coef_asm.p1_tag_q[2]`` at
+1.265 ns, ``u_coef_asm.cap_q[1][61]`` at 1.488 ns). Timed with sign-off's
+slow parasitics and late arrivals, 4,416 of the 4,503 ``clk_core``
+register pins arrive within 1.33 to 1.49 ns, and one branch of 87 arrives
+at 1.55 to 1.56 ns: leaves 282 to 287 (``u_coef_asm.cap_q[1]`` and
+``coef_block``) and the block-tag gates of tag bank 1, beside coefficient
+bank 1. That branch alone sets the spread. A tree with ``CTS_MAX_SKEW``
+0.10 on this placement read 0.268 ns with the layout tool's extraction,
+and ``-balance_levels`` changed nothing, so the base keeps 1.1's tree
+settings. A1 keeps this tree and misses its 0.15 ns skew target (run 36).
+Moving that branch's leaf buffers up the tree, as the SRAM clock pins are
+moved, is the fix to try on the next base; it was not tried here, because
+the base was signed off before the figure was read.
