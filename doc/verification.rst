@@ -426,6 +426,13 @@ fault. Its own bench does not send this order, and the case is not added
 to it, because it would fail on the RTL that A is signed off with; it is
 listed among the open items.
 
+Revision A1's sign-off (run 36) caught 26 of 30 mutants over all modules
+and 18 of 20 in control logic, with the survivors of revision A and
+mutant 8 undecided; none of the 30 drawn lay in the change. Its coverage
+was 98.78% of lines and 97.41% of branches, against A's 98.78% and
+97.18%. Revision B, on the same patched RTL, gave the same figures (run
+37).
+
 An event in the same cycle as a reply cannot be made at the ports for bit
 26. A truncation needs the end of the slice's data, and a reply that
 follows the end mark waits until the core is in ``sync`` or halted, where
