@@ -287,6 +287,15 @@ corner.
      - 0
      - 0
      - 568,078
+   * - `37 <37_revision_b_on_a1.rst>`_
+     - revision B's ECO on A1 with A1's sign-off parasitics, recorded: 52
+       buffers added, none resized or moved
+     - +0.727
+     - 0
+     - +0.192 / +0.070 (func, 60 ps), +0.091 (shift fast)
+     - 0
+     - 0
+     - 568,528
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
