@@ -194,6 +194,7 @@ Timing reports
 ``make views`` also times each revision's routed database with that
 revision's sign-off slow parasitics
 (``build/signoff/jambolan_vld/parasitics/slow_1p08V_125C.spef`` for A,
+``build/signoff/a1/parasitics/slow_1p08V_125C.spef`` for A1,
 ``build/signoff/b/parasitics/slow_1p08V_125C.spef`` for B), the slow
 libraries, the revision's functional constraints and propagated clocks, in
 ``flow/handoff_timing.tcl``. It writes three reports into the revision's
@@ -337,7 +338,7 @@ must hold in the chip's own sign-off.
        at y = 150 + 200k um, joined to every TopMetal1 pin of the same
        net that they cross
      - the IR-drop sources; the block's own drop was 0.070% (revision A's
-       sign-off in run 31)
+       sign-off in run 35)
    * - Keep-out users
      - the display PLL and its supply pads, which may route on any layer
        in the north-east corner
