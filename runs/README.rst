@@ -296,6 +296,15 @@ corner.
      - 0
      - 0
      - 568,528
+   * - `38 <38_release_1_2.rst>`_
+     - release 1.2 from a clean checkout of 9929c03: A, A1 and B under the
+       release bars, A's database equal to its digest, views of all three
+     - +0.727
+     - 0
+     - +0.212 / +0.087 (A, A1), +0.192 / +0.070 (B)
+     - 0
+     - 0
+     - 568,078 (A, A1), 568,528 (B)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
