@@ -1,4 +1,4 @@
-include = ["signoff/jambolan_vld.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/jambolan_vld_b.limits.toml", "signoff/power_sources.toml"]
 name = "jambolan_vld-b"
 design = "build/a1/design.json"
 
@@ -49,11 +49,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_stream_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, asserted at once and released through each domain's synchronizer"
-
-# aging at 125 C
-[[timing.clock]]
-name = ["clk_core", "clk_stream"]
-uncertainty_ns = [0.06, 0.25]
 
 [frozen]
 start = "build/a1/route/jambolan_vld.def"
