@@ -1,5 +1,11 @@
+# core period
+# A faster grade sets core_period before it reads this file.
+if {![info exists core_period]} {
+    set core_period 8.474
+}
+
 # clocks
-create_clock -name clk_core -period 8.474 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_stream -period 10.0 [get_ports clk_stream]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.04 [all_clocks]
@@ -46,13 +52,13 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {hdr_data[*] hdr_status hdr_
 
 # resets
 # Both reset ports assert every flip-flop asynchronously and are released through a synchronizer in each domain. Bound the assertion to one core period and leave out the hold check, which the synchronizer makes moot.
-set_max_delay 8.474 -ignore_clock_latency -from [get_ports {rst_core_n rst_stream_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_stream_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_stream_n}]
 
 # fifo pointer crossings
 # The FIFO write pointer reaches clk_core only as Gray code through a two-stage synchronizer. Bound each bit to one core period so that the bits of one update land within a capture cycle, and skip hold between the unrelated clocks.
-set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk_stream] -to [get_pins {u_packet.u_write_pointer_sync.first_stage*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_stream] -to [get_pins {u_packet.u_write_pointer_sync.first_stage*/D}]
 set_false_path -hold -from [get_clocks clk_stream] -to [get_pins {u_packet.u_write_pointer_sync.first_stage*/D}]
 # The read pointer returns to clk_stream the same way, with the same bound.
-set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_stream_in.u_read_pointer_sync.first_stage*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_stream_in.u_read_pointer_sync.first_stage*/D}]
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_stream_in.u_read_pointer_sync.first_stage*/D}]

@@ -1,3 +1,9 @@
+# core period
+# A faster grade sets core_period before it reads this file.
+if {![info exists core_period]} {
+    set core_period 8.474
+}
+
 # clocks
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_stream -period 40.0 [get_ports clk_stream]
@@ -45,13 +51,13 @@ set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
 # resets
 # With test_mode high each reset port drives its own domain's flip-flops directly. Bound the assertion as in functional mode and leave out the hold check, since the tester changes the resets only with the clocks stopped.
-set_max_delay 8.474 -ignore_clock_latency -from [get_ports {rst_core_n rst_stream_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_stream_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_stream_n}]
 
 # fifo pointer crossings
 # The Gray pointers still cross between the unrelated shift clocks in capture. Keep the functional bound, so that a bit never lands a cycle late, and skip hold between the clocks.
-set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk_stream] -to [get_pins {u_packet.u_write_pointer_sync.first_stage*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_stream] -to [get_pins {u_packet.u_write_pointer_sync.first_stage*/D}]
 set_false_path -hold -from [get_clocks clk_stream] -to [get_pins {u_packet.u_write_pointer_sync.first_stage*/D}]
 # The read pointer returns to clk_stream the same way, with the same bound.
-set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_stream_in.u_read_pointer_sync.first_stage*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_stream_in.u_read_pointer_sync.first_stage*/D}]
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_stream_in.u_read_pointer_sync.first_stage*/D}]
