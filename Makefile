@@ -23,10 +23,13 @@ include flow/backend.mk
 include tests/checks.mk
 include flow/eco_a1.mk
 include flow/eco_b.mk
+include flow/rev_c.mk
 
 COMMON := DESIGN THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS RC_TCL PNR_DONT_USE
 settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
-LAYOUT_SCRIPTS := flow/open.tcl flow/rc.tcl $(FUNC_SDC)
+# files that the constraints read in turn, when they are those of another revision
+CONSTRAINT_SOURCES ?=
+LAYOUT_SCRIPTS := flow/open.tcl flow/rc.tcl $(FUNC_SDC) $(CONSTRAINT_SOURCES)
 
 .PHONY: ci ci-model ci-bench ci-bench-a1 synth floorplan scan-swap grid global-place scan-stitch place floorplan-route place-route \
         check-floorplan early equivalence image ci signoff check-base release versions
@@ -34,7 +37,7 @@ LAYOUT_SCRIPTS := flow/open.tcl flow/rc.tcl $(FUNC_SDC)
 # synthesis
 synth:
 	@STAGE_SETTINGS='$(call settings,SYNTH_SDC SYNTH_DONT_USE)' flow/stage.sh $(STAMP)/synth.stamp \
-	    design.json $(RTL) tools/synth.tcl $(SYNTH_SDC) -- \
+	    design.json $(RTL) tools/synth.tcl $(SYNTH_SDC) $(CONSTRAINT_SOURCES) -- \
 	    sh -c 'mkdir -p $(SYNTH_DIR) && $(SYNTH) $(SYNTH_DIR) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }'
 	@$(call SYNTH_SUMMARY,$(SYNTH_DIR)/synth.log)
 

@@ -41,8 +41,8 @@ $(BACKEND)/stamps/$(1).hash: FORCE | $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,cts,$(PLACED_ODB) flow/cts.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS),$(PNR_DONT_USE) $(DPL_MAX_DISPLACEMENT) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_MAX_SKEW) $(CTS_STREAM_MAX_SKEW) $(STREAM_REACH) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN),$(PLACED_ODB)))
-$(eval $(call stamp,route,$(CTS_ODB) flow/route.tcl flow/spef_corner.py $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(ROUTE_CAP_MARGIN) $(ROUTE_SLEW_MARGIN) $(DPL_MAX_DISPLACEMENT),$(CTS_ODB)))
+$(eval $(call stamp,cts,$(PLACED_ODB) flow/cts.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(CONSTRAINT_SOURCES) $(LIBS),$(PNR_DONT_USE) $(DPL_MAX_DISPLACEMENT) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_MAX_SKEW) $(CTS_STREAM_MAX_SKEW) $(STREAM_REACH) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_LEADS) $(LEAD_REFERENCE),$(PLACED_ODB)))
+$(eval $(call stamp,route,$(CTS_ODB) flow/route.tcl flow/spef_corner.py $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(CONSTRAINT_SOURCES) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(ROUTE_CAP_MARGIN) $(ROUTE_SLEW_MARGIN) $(DPL_MAX_DISPLACEMENT),$(CTS_ODB)))
 $(eval $(call stamp,gds,$(ROUTED_DEF) flow/gds_merge.py $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(ROUTED_ODB)))
 PICTURE_WIDTH := 1200
 $(eval $(call stamp,picture,$(ROUTED_DEF) flow/picture.py $(LEFS),$(KEEPOUT) $(PICTURE_WIDTH),$(ROUTED_ODB)))

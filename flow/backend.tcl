@@ -123,8 +123,53 @@ proc pin_clock {pin} {
     lindex [lsort -unique [get_name [get_property $pin clocks]]] 0
 }
 
+# the arrival that a macro clock pin leads: the mean of its whole clock, or
+# with LEAD_REFERENCE capture that of the registers its read data reach
+proc capture_mean_arrival {pin} {
+    set cell [get_cells -of_objects $pin]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set total 0.0
+    set count 0
+    foreach end [all_fanout -from $outputs -endpoints_only -flat] {
+        set register [get_cells -of_objects $end]
+        if {[get_property $register is_macro]} continue
+        foreach clock_pin [get_pins -of_objects $register -filter "is_register_clock"] {
+            set arrival [get_property $clock_pin arrival_max_rise]
+            if {$arrival eq "" || abs($arrival) > 1e6} continue
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {!$count} {
+        return [register_mean_arrival [pin_clock $pin]]
+    }
+    expr {$total / $count}
+}
+
+proc lead_reference {pin} {
+    if {[info exists ::env(LEAD_REFERENCE)] && $::env(LEAD_REFERENCE) eq "capture"} {
+        return [capture_mean_arrival $pin]
+    }
+    register_mean_arrival [pin_clock $pin]
+}
+
 proc clock_lead {pin} {
-    expr {[register_mean_arrival [pin_clock $pin]] - [get_property $pin arrival_max_rise]}
+    expr {[lead_reference $pin] - [get_property $pin arrival_max_rise]}
+}
+
+# the lead window of a macro clock pin: the first SRAM_LEADS entry whose
+# pattern matches, as {low high target limit}, or none
+proc lead_window {pin} {
+    set name [get_full_name $pin]
+    foreach {pattern low high target limit} $::env(SRAM_LEADS) {
+        if {[string match $pattern $name]} {
+            if {$low eq "none"} {
+                return {}
+            }
+            return [list $low $high $target $limit]
+        }
+    }
+    return {}
 }
 
 # SRAM clock pins
@@ -148,7 +193,7 @@ proc sram_clock_pins {} {
 # that the pin would get there.
 proc tap_candidates {pin} {
     set iterm [db_iterm $pin]
-    set mean [register_mean_arrival [pin_clock $pin]]
+    set mean [lead_reference $pin]
     set net [$iterm getNet]
     set candidates {}
     while 1 {
@@ -191,7 +236,7 @@ proc move_down_to_lead {pin limit} {
     set net $leaf
     while {$net ne [$iterm getNet]} {
         set arrival [net_arrival $net]
-        set estimate [expr {[register_mean_arrival [pin_clock $pin]] - $arrival}]
+        set estimate [expr {[lead_reference $pin] - $arrival}]
         if {$estimate < $limit - 0.05 && $estimate > 0 && [net_loads $net] < 8 && $best eq ""} {
             set best $net
         }
@@ -231,7 +276,7 @@ proc report_sram_leads {pins file} {
     puts $out [format "%-48s %-10s %8s %8s %8s" pin clock arrival mean lead]
     foreach pin $pins {
         set clock [pin_clock $pin]
-        set mean [register_mean_arrival $clock]
+        set mean [lead_reference $pin]
         set arrival [get_property $pin arrival_max_rise]
         set line [format "%-48s %-10s %8.3f %8.3f %8.3f" [get_full_name $pin] $clock $arrival $mean [expr {$mean - $arrival}]]
         puts $line

@@ -59,19 +59,25 @@ foreach inst [$block getInsts] {
 
 # early taps for the SRAM clock pins
 # The tree builder ignores latency set on pins, so each macro clock pin is
-# moved up its own branch to a net of the same polarity that is 0.25 to 0.45 ns
-# earlier than the mean register arrival at the slow corner.
+# moved up its own branch to a net of the same polarity whose arrival at the
+# slow corner lies in the pin's window of SRAM_LEADS ahead of the reference.
 # The FIFO's write clock stays on its leaf of clk_stream: a tap there moved
 # that tree's registers 11 ps apart, a third of their skew.
 set sram_clock_pins [sram_clock_pins]
 foreach pin $sram_clock_pins {
     if {[pin_clock $pin] eq "clk_stream"} continue
-    hang_on_earlier_tap $pin 0.25 0.45 0.40
+    set window [lead_window $pin]
+    if {![llength $window]} continue
+    lassign $window low high target limit
+    hang_on_earlier_tap $pin $low $high $target
 }
 estimate_parasitics -placement
 foreach pin $sram_clock_pins {
-    if {[clock_lead $pin] > 0.5} {
-        move_down_to_lead $pin 0.5
+    set window [lead_window $pin]
+    if {![llength $window]} continue
+    set limit [lindex $window 3]
+    if {[clock_lead $pin] > $limit} {
+        move_down_to_lead $pin $limit
     }
 }
 remove_unloaded_tree_cells

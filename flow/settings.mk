@@ -95,6 +95,14 @@ export CTS_BUFFER_DISTANCE := 500
 export CTS_MAX_SKEW := 0.15
 export CTS_MAX_SLEW := 0.15
 export CTS_STREAM_MAX_SKEW := 0.02
+# SRAM clock leads: for each macro clock pin, the first entry whose pattern
+# matches gives the window of lead (low, high, aim) within which its tap is
+# chosen, and the lead above which it is moved back down; "none" leaves the
+# pin on its leaf. Every lead counts from the mean arrival of all registers
+# of its clock ("clock") or of the registers that its read data reach
+# ("capture").
+export SRAM_LEADS := * 0.25 0.45 0.40 0.5
+export LEAD_REFERENCE := clock
 # clk_stream registers further than this (um) from the others join them
 export STREAM_REACH := 300
 
