@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # every bench run of design.json with the fifo-to-register checker bound to the units
-# usage: tools/fifo_latency.sh [WORK_DIR]
+# usage: [DESIGN_JSON=FILE] tools/fifo_latency.sh [WORK_DIR]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(realpath -m "${1:-$root/build/checks/fifo_latency}")
 limit=${FIFO_LATENCY_TIME_LIMIT:-120}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+design=$(realpath -m "${DESIGN_JSON:-$root/design.json}")
 
 fail() {
     echo "fifo latency check: FAIL, $*"
@@ -20,10 +21,11 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # kit SRAM models, the clock gate, the RTL, then the checker ahead of the bench files
-python3 - "$root" "$kit" > "$work/files.f" <<'EOF' || fail "no file list from design.json"
+[ -f "$design" ] || fail "no $design"
+python3 - "$root" "$kit" "$design" > "$work/files.f" <<'EOF' || fail "no file list from $design"
 import json, os, sys
 root, kit = sys.argv[1], sys.argv[2]
-design = json.load(open(os.path.join(root, "design.json")))
+design = json.load(open(sys.argv[3]))
 sram = os.path.join(kit, "sg13g2_sram", "verilog")
 files = [os.path.join(sram, name + ".v") for name in
          ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal"] + design["macros"]]
@@ -38,9 +40,9 @@ for path in files:
     print(path)
 EOF
 python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" \
-    "$root/design.json" > "$work/runs.txt" || fail "no runs in design.json"
+    "$design" > "$work/runs.txt" || fail "no runs in $design"
 period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" \
-    "$root/design.json") || fail "no clock period in design.json"
+    "$design") || fail "no clock period in $design"
 
 # runs, each bound, passing and reporting its worst case
 worst=-1
