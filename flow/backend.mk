@@ -41,8 +41,8 @@ $(BACKEND)/stamps/$(1).hash: FORCE | $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,cts,$(PLACED_ODB) flow/cts.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(CONSTRAINT_SOURCES) $(LIBS),$(PNR_DONT_USE) $(DPL_MAX_DISPLACEMENT) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_MAX_SKEW) $(CTS_STREAM_MAX_SKEW) $(STREAM_REACH) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_LEADS) $(LEAD_REFERENCE),$(PLACED_ODB)))
-$(eval $(call stamp,route,$(CTS_ODB) flow/route.tcl flow/spef_corner.py $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(CONSTRAINT_SOURCES) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(ROUTE_CAP_MARGIN) $(ROUTE_SLEW_MARGIN) $(DPL_MAX_DISPLACEMENT),$(CTS_ODB)))
+$(eval $(call stamp,cts,$(PLACED_ODB) flow/cts.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(CONSTRAINT_SOURCES) $(LIBS),$(PNR_DONT_USE) $(DPL_MAX_DISPLACEMENT) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_MAX_SKEW) $(CTS_LEAF_WINDOW) $(CTS_DELAY_BUFFER) $(CTS_STREAM_MAX_SKEW) $(STREAM_REACH) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_LEADS) $(LEAD_REFERENCE),$(PLACED_ODB)))
+$(eval $(call stamp,route,$(CTS_ODB) flow/route.tcl flow/spef_corner.py $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(CONSTRAINT_SOURCES) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(ROUTE_MAX_CONGESTED_EDGES) $(ROUTE_CAP_MARGIN) $(ROUTE_SLEW_MARGIN) $(DPL_MAX_DISPLACEMENT),$(CTS_ODB)))
 $(eval $(call stamp,gds,$(ROUTED_DEF) flow/gds_merge.py $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(ROUTED_ODB)))
 PICTURE_WIDTH := 1200
 $(eval $(call stamp,picture,$(ROUTED_DEF) flow/picture.py $(LEFS),$(KEEPOUT) $(PICTURE_WIDTH),$(ROUTED_ODB)))
@@ -122,18 +122,23 @@ build/signoff/%/parasitics/slow_1p08V_125C.spef build/signoff/%/parasitics/fast_
 	@echo "$@ is missing: make signoff writes it"; exit 1
 
 # crossing bounds, SRAM clock leads and register skew of a revision, timed
-# on its routed database with sign-off's slow parasitics
+# on its routed database with sign-off's slow parasitics, and its port paths
+# at the slow and the fast corner, each in a session of its own
 # $(1) folder, $(2) routed database, $(3) parasitics, $(4) functional constraints, $(5) stamp
 define timing_reports
-$(1)/crossing_bounds.rpt $(1)/sram_clock_leads.rpt $(1)/register_skew.rpt &: $(BACKEND)/stamps/$(5).hash
+$(1)/crossing_bounds.rpt $(1)/sram_clock_leads.rpt $(1)/register_skew.rpt $(1)/port_paths_slow.rpt $(1)/port_paths_fast.rpt &: $(BACKEND)/stamps/$(5).hash
 	@mkdir -p $(1)
 	THREADS=4 ROUTED_ODB=$(2) TIMING_SPEF=$(3) TIMING_SDC=$(4) TIMING_REPORTS=$(1) \
 	    $(PNR) flow/handoff_timing.tcl > $(1)/handoff_timing.log 2>&1 || { tail -20 $(1)/handoff_timing.log; exit 1; }
-	@cat $(1)/crossing_bounds.rpt $(1)/sram_clock_leads.rpt $(1)/register_skew.rpt
+	THREADS=4 ROUTED_ODB=$(2) PORT_LIBS="$(SLOW_LIB) $(MACRO_SLOW_LIBS)" PORT_SPEF=$(3) PORT_CORNER=slow TIMING_SDC=$(4) TIMING_REPORTS=$(1) \
+	    $(PNR) flow/port_paths.tcl > $(1)/port_paths_slow.log 2>&1 || { tail -20 $(1)/port_paths_slow.log; exit 1; }
+	THREADS=4 ROUTED_ODB=$(2) PORT_LIBS="$(FAST_LIB) $(MACRO_FAST_LIBS)" PORT_SPEF=$(dir $(3))fast_1p32V_m40C.spef PORT_CORNER=fast TIMING_SDC=$(4) TIMING_REPORTS=$(1) \
+	    $(PNR) flow/port_paths.tcl > $(1)/port_paths_fast.log 2>&1 || { tail -20 $(1)/port_paths_fast.log; exit 1; }
+	@cat $(1)/crossing_bounds.rpt $(1)/sram_clock_leads.rpt $(1)/register_skew.rpt $(1)/port_paths_slow.rpt $(1)/port_paths_fast.rpt
 endef
 
 SIGNOFF_SPEF := build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
-$(eval $(call stamp,timing,$(ROUTED_ODB) $(SIGNOFF_SPEF) flow/handoff_timing.tcl $(FUNC_SDC) $(SLOW_LIB) $(MACRO_SLOW_LIBS),$(DESIGN),$(ROUTED_ODB) $(SIGNOFF_SPEF)))
+$(eval $(call stamp,timing,$(ROUTED_ODB) $(SIGNOFF_SPEF) flow/handoff_timing.tcl flow/port_paths.tcl $(FUNC_SDC) $(SLOW_LIB) $(MACRO_SLOW_LIBS) $(FAST_LIB) $(MACRO_FAST_LIBS),$(DESIGN),$(ROUTED_ODB) $(SIGNOFF_SPEF)))
 $(eval $(call timing_reports,$(VIEWS),$(ROUTED_ODB),$(SIGNOFF_SPEF),$(FUNC_SDC),timing))
 views timing-reports: $(VIEWS)/register_skew.rpt
 
@@ -234,3 +239,16 @@ rc-fit: $(ROUTED_DEF)
 	  echo "# extraction of it with the kit's rules; cuts at the technology LEF's resistance"; \
 	  $(PYTHON_EXE) flow/rc_fit.py --def $(ROUTED_DEF) --spef $(RC_SPEF) --lef $(TECH_LEF); } > $(BACKEND)/rc.tcl
 	mv $(BACKEND)/rc.tcl $(RC_TCL)
+
+# the worst setup path of each group: every macro's read with its lead and
+# clock-to-output, the redirect into the program banks' address, the other
+# macro inputs, the window and bypass loops, the ports and the crossings
+# $(1) target, $(2) database, $(3) constraints, $(4) ideal or propagated,
+# $(5) report, $(6) more settings (planned leads, parasitics)
+define path_groups
+$(1):
+	THREADS=4 STAGE_IN=$(2) FUNC_SDC=$(3) GROUP_CLOCKS=$(4) GROUP_REPORT=$(5) $(6) \
+	    $(PNR) flow/path_groups.tcl > $(basename $(5)).log 2>&1 || { tail -20 $(basename $(5)).log; exit 1; }
+endef
+
+$(eval $(call path_groups,groups-route,$(ROUTED_ODB),$(FUNC_SDC),propagated,$(BACKEND)/route/reports/path_groups.rpt,GROUP_SPEF_SLOW=$(BACKEND)/route/$(DESIGN)_slow.spef GROUP_SPEF_FAST=$(BACKEND)/route/$(DESIGN)_fast.spef))

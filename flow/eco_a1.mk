@@ -125,7 +125,7 @@ views: $(A1_VIEWS)/$(DESIGN).lef
 $(eval $(call views,$(A1_VIEWS),$(A1_OUT).odb,$(A1_NETLIST_ROUTED),$(A1_GDS),$(FUNC_SDC),$(SHIFT_SDC),views_a1,$(VIEWS)/$(DESIGN).lef))
 
 # crossing bounds, SRAM clock leads and register skew, on A1's own sign-off parasitics
-$(eval $(call stamp,timing_a1,$(A1_OUT).odb $(A1_SIGNOFF_SPEF) flow/handoff_timing.tcl $(FUNC_SDC) $(SLOW_LIB) $(MACRO_SLOW_LIBS),$(DESIGN),$(A1_OUT).odb $(A1_SIGNOFF_SPEF)))
+$(eval $(call stamp,timing_a1,$(A1_OUT).odb $(A1_SIGNOFF_SPEF) flow/handoff_timing.tcl flow/port_paths.tcl $(FUNC_SDC) $(SLOW_LIB) $(MACRO_SLOW_LIBS) $(FAST_LIB) $(MACRO_FAST_LIBS),$(DESIGN),$(A1_OUT).odb $(A1_SIGNOFF_SPEF)))
 $(eval $(call timing_reports,$(A1_VIEWS),$(A1_OUT).odb,$(A1_SIGNOFF_SPEF),$(FUNC_SDC),timing_a1))
 views timing-reports: $(A1_VIEWS)/register_skew.rpt
 

@@ -61,7 +61,7 @@ $(eval $(call views,$(ECO_B_VIEWS),$(ECO_B_OUT).odb,$(ECO_B_NETLIST),$(ECO_B_GDS
 
 # crossing bounds, SRAM clock leads and register skew, on B's own sign-off parasitics
 ECO_B_SIGNOFF_SPEF := build/signoff/b/parasitics/slow_1p08V_125C.spef
-$(eval $(call stamp,timing_b,$(ECO_B_OUT).odb $(ECO_B_SIGNOFF_SPEF) flow/handoff_timing.tcl constraints/func_b.sdc $(FUNC_SDC) $(SLOW_LIB) $(MACRO_SLOW_LIBS),$(DESIGN),$(ECO_B_OUT).odb $(ECO_B_SIGNOFF_SPEF)))
+$(eval $(call stamp,timing_b,$(ECO_B_OUT).odb $(ECO_B_SIGNOFF_SPEF) flow/handoff_timing.tcl flow/port_paths.tcl constraints/func_b.sdc $(FUNC_SDC) $(SLOW_LIB) $(MACRO_SLOW_LIBS) $(FAST_LIB) $(MACRO_FAST_LIBS),$(DESIGN),$(ECO_B_OUT).odb $(ECO_B_SIGNOFF_SPEF)))
 $(eval $(call timing_reports,$(ECO_B_VIEWS),$(ECO_B_OUT).odb,$(ECO_B_SIGNOFF_SPEF),constraints/func_b.sdc,timing_b))
 views timing-reports: $(ECO_B_VIEWS)/register_skew.rpt
 
