@@ -127,13 +127,15 @@ proc pin_clock {pin} {
 # with LEAD_REFERENCE capture that of the registers its read data reach
 proc capture_mean_arrival {pin} {
     set cell [get_cells -of_objects $pin]
+    set clock [pin_clock $pin]
     set outputs [get_pins -of_objects $cell -filter "direction == output"]
     set total 0.0
     set count 0
-    foreach end [all_fanout -from $outputs -endpoints_only -flat] {
+    foreach end [get_fanout -from $outputs -endpoints_only -flat] {
         set register [get_cells -of_objects $end]
         if {[get_property $register is_macro]} continue
         foreach clock_pin [get_pins -of_objects $register -filter "is_register_clock"] {
+            if {[pin_clock $clock_pin] ne $clock} continue
             set arrival [get_property $clock_pin arrival_max_rise]
             if {$arrival eq "" || abs($arrival) > 1e6} continue
             set total [expr {$total + $arrival}]
@@ -427,4 +429,222 @@ proc congested_edges {file} {
         error "congestion report $file is in a form that is not read here"
     }
     return $count
+}
+
+# register leaves
+# The registers of a clock grouped by the net at their clock pins, with the
+# mean late arrival at the slow corner and the cell that drives the net.
+proc register_leaves {clock} {
+    set leaves [dict create]
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set iterm [db_iterm $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        if {[string match *gcp* [[[$iterm getInst] getMaster] getName]]} continue
+        if {[pin_clock $pin] ne $clock} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e6} continue
+        set net [$iterm getNet]
+        dict lappend leaves [$net getName] $arrival
+    }
+    set result {}
+    dict for {name arrivals} $leaves {
+        set total 0.0
+        foreach arrival $arrivals {
+            set total [expr {$total + $arrival}]
+        }
+        lappend result [list $name [expr {$total / [llength $arrivals]}] [llength $arrivals]]
+    }
+    return $result
+}
+
+proc leaf_spread {clock} {
+    set low ""
+    set high ""
+    set total 0.0
+    set count 0
+    foreach leaf [register_leaves $clock] {
+        lassign $leaf name arrival registers
+        if {$low eq "" || $arrival < $low} { set low $arrival }
+        if {$high eq "" || $arrival > $high} { set high $arrival }
+        set total [expr {$total + $arrival * $registers}]
+        incr count $registers
+    }
+    list [expr {$total / $count}] $low $high
+}
+
+# the clock input that moves a leaf: its driver's input, or the clock pin
+# of the clock gate in front of the leaf or of its driver
+proc gate_clock_pin {inst} {
+    if {![string match *gcp* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+        return ""
+    }
+    return $pin
+}
+
+proc leaf_driver_input {net} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        return ""
+    }
+    set inst [$driver getInst]
+    if {![tree_cell $inst]} {
+        return [gate_clock_pin $inst]
+    }
+    set input [input_iterm $inst]
+    set above [net_driver [$input getNet]]
+    if {$above ne ""} {
+        set gate_pin [gate_clock_pin [$above getInst]]
+        if {$gate_pin ne ""} {
+            return $gate_pin
+        }
+    }
+    return $input
+}
+
+# the next size of a tree cell, up or down, or nothing
+proc tree_cell_size {inst step} {
+    if {![regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} [[$inst getMaster] getName] -> kind size]} {
+        return ""
+    }
+    set sizes {1 2 4 8 16}
+    set index [expr {[lsearch $sizes $size] + $step}]
+    if {$index < 0 || $index >= [llength $sizes]} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster $kind[lindex $sizes $index]]
+    if {$master eq "NULL"} {
+        return ""
+    }
+    return $master
+}
+
+proc leaf_arrival {clock name} {
+    foreach leaf [register_leaves $clock] {
+        if {[lindex $leaf 0] eq $name} {
+            return [lindex $leaf 1]
+        }
+    }
+    error "leaf $name has no register of $clock"
+}
+
+# Leaves whose registers arrive over half the window after the clock's mean
+# are hung higher up their own branch, on a net of the same polarity with
+# room for one more load; leaves over half the window early get a buffer in
+# front of their driver. A change stays only where the leaf then lies within
+# the window and the spread of all leaves has not grown.
+proc even_register_leaves {clock window buffer report} {
+    set out [open $report w]
+    lassign [leaf_spread $clock] mean low high
+    puts $out [format "before: mean %.3f, leaves from %.3f to %.3f (%.3f)" $mean $low $high [expr {$high - $low}]]
+    set raised 0
+    set delayed 0
+    set kept_apart 0
+    set resized 0
+    foreach leaf [lsort -real -decreasing -index 1 [register_leaves $clock]] {
+        lassign $leaf name arrival registers
+        if {abs($arrival - $mean) <= $window / 2} continue
+        set net [$::block findNet $name]
+        set input [leaf_driver_input $net]
+        if {$input eq ""} continue
+        set key "[[$input getInst] getName]/[[$input getMTerm] getName]"
+        if {[info exists moved($key)]} continue
+        set moved($key) 1
+        set arrival [leaf_arrival $clock $name]
+        if {abs($arrival - $mean) <= $window / 2} continue
+        set above [$input getNet]
+        lassign [leaf_spread $clock] - low high
+        set spread [expr {$high - $low}]
+
+        # a stronger or weaker leaf driver first
+        set driver [[net_driver $net] getInst]
+        set original [$driver getMaster]
+        set step [expr {$arrival > $mean ? 1 : -1}]
+        set done 0
+        while {!$done} {
+            set master [tree_cell_size $driver $step]
+            if {$master eq ""} break
+            $driver swapMaster $master
+            estimate_parasitics -placement
+            set now [leaf_arrival $clock $name]
+            lassign [leaf_spread $clock] - new_low new_high
+            if {abs($now - $mean) <= $window / 2 && $new_high - $new_low <= $spread} {
+                incr resized
+                set done 1
+                puts $out [format "%-5s %-36s %7.3f -> %7.3f %3d  driver %s" [expr {$step > 0 ? "late" : "early"}] \
+                    $name $arrival $now $registers [$master getName]]
+            } elseif {($step > 0 && $now < $mean - $window / 2) || ($step < 0 && $now > $mean + $window / 2) || $new_high - $new_low > $spread} {
+                break
+            }
+        }
+        if {$done} continue
+        $driver swapMaster $original
+        estimate_parasitics -placement
+
+        if {$arrival > $mean} {
+            set start [net_arrival $above]
+            set candidate $above
+            set inverted 0
+            set tried 0
+            while 1 {
+                set driver [net_driver $candidate]
+                if {$driver eq "" || ![tree_cell [$driver getInst]]} break
+                if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+                    set inverted [expr {!$inverted}]
+                }
+                set candidate [[input_iterm [$driver getInst]] getNet]
+                if {$inverted || [net_loads $candidate] >= 8} continue
+                set gain [expr {$start - [net_arrival $candidate]}]
+                if {$gain <= 0 || $arrival - $gain < $mean - $window / 2} continue
+                $input disconnect
+                $input connect $candidate
+                estimate_parasitics -placement
+                set now [leaf_arrival $clock $name]
+                lassign [leaf_spread $clock] - new_low new_high
+                if {abs($now - $mean) <= $window / 2 && $new_high - $new_low <= $spread} {
+                    incr raised
+                    set tried 1
+                    puts $out [format "late  %-36s %7.3f -> %7.3f %3d  driver hung on %s" $name $arrival $now $registers [$candidate getName]]
+                    break
+                }
+                $input disconnect
+                $input connect $above
+                estimate_parasitics -placement
+            }
+            if {!$tried} {
+                incr kept_apart
+                puts $out [format "late  %-36s %7.3f %3d  left: no earlier net brings it within the window" $name $arrival $registers]
+            }
+        } else {
+            set pin [sta_pin $input]
+            set buffer_name clock_delay_$delayed
+            insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name $buffer_name -net_name $buffer_name
+            estimate_parasitics -placement
+            set now [leaf_arrival $clock $name]
+            lassign [leaf_spread $clock] - new_low new_high
+            if {abs($now - $mean) <= $window / 2 && $new_high - $new_low <= $spread} {
+                incr delayed
+                puts $out [format "early %-36s %7.3f -> %7.3f %3d  %s in front of %s" $name $arrival $now $registers $buffer [get_full_name $pin]]
+            } else {
+                set inserted_net [$input getNet]
+                set inserted [[net_driver $inserted_net] getInst]
+                $input disconnect
+                $input connect $above
+                [$inserted findITerm A] disconnect
+                odb::dbInst_destroy $inserted
+                odb::dbNet_destroy $inserted_net
+                estimate_parasitics -placement
+                incr kept_apart
+                puts $out [format "early %-36s %7.3f %3d  left: a buffer takes it to %.3f" $name $arrival $registers $now]
+            }
+        }
+    }
+    lassign [leaf_spread $clock] mean low high
+    puts $out [format "after: %d leaf drivers resized, %d leaves raised, %d delayed, %d left; mean %.3f, leaves from %.3f to %.3f (%.3f)" \
+        $resized $raised $delayed $kept_apart $mean $low $high [expr {$high - $low}]]
+    close $out
+    puts "register leaves of $clock: $resized resized, $raised raised, $delayed delayed, $kept_apart left, spread now [format %.3f [expr {$high - $low}]]"
 }

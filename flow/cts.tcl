@@ -82,6 +82,13 @@ foreach pin $sram_clock_pins {
 }
 remove_unloaded_tree_cells
 estimate_parasitics -placement
+
+# register leaves of clk_core evened out, where a layout sets a window
+if {$::env(CTS_LEAF_WINDOW) ne ""} {
+    even_register_leaves clk_core $::env(CTS_LEAF_WINDOW) $::env(CTS_DELAY_BUFFER) $reports/register_leaves.rpt
+    propagate_clocks
+    estimate_parasitics -placement
+}
 report_sram_leads $sram_clock_pins $reports/sram_clock_lead.rpt
 
 # port budgets against the built tree

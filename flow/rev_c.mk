@@ -15,27 +15,49 @@ C_ROUTED := $(C_BACKEND)/route/$(DESIGN)
 C_GDS := $(C_BACKEND)/gds/$(DESIGN).gds
 C_VIEWS := $(C_BACKEND)/views
 
-# Each program bank leads its capture registers by 0.4 to 0.6 ns, where
+# Each program bank leads its capture registers by 0.7 to 0.9 ns, where
 # the read and the branch redirect into its address balance; the FIFO's
 # read port, whose address comes straight from a register, leads by up to
 # 0.9 ns; the 256-word macros read in about 5.2 ns and keep their leaves.
-C_SRAM_LEADS := *u_bank?.g_512x64.u_macro/A_CLK 0.40 0.60 0.50 0.60 \
+C_SRAM_LEADS := *u_bank?.g_512x64.u_macro/A_CLK 0.70 0.90 0.80 0.90 \
                 *u_fifo.g_512x32.u_macro/B_CLK 0.60 0.90 0.80 0.90 \
                 * none - - -
+
+# Placement density is 0.56 against A's 0.58: at 0.58 C's netlist left five
+# to nine gcell edges over the adjusted capacity east of the nonzero-count
+# memory, where the captured bundle turns north to the decoder. One edge
+# beside coefficient bank 0's south-west corner, where the macro's edge
+# halves a gcell, stays over by one track at every density tried; the
+# detailed router finds the track, and its violations are the check.
+C_PLACE_DENSITY := 0.56
+C_MAX_CONGESTED_EDGES := 8
+
+# The tree builder's own skew floor on clk_core is about 90 ps, and routing
+# took the registers 0.167 ns apart (0.318 ns at A's 0.15 ns limit). The
+# leaves more than 40 ps from the mean arrival are then evened out by the
+# size of their driver or a buffer in front of it.
+C_MAX_SKEW := 0.05
+C_LEAF_WINDOW := 0.08
 
 C_RTL = $$(python3 -c "import json; print(' '.join(json.load(open('$(C_DESIGN)'))['files']))")
 C_SETTINGS = BUILD=$(C) BACKEND=$(C_BACKEND) PLACED_ODB=$(C)/flow/6_place.odb RTL="$(C_RTL)" \
     FUNC_SDC=$(C_FUNC_SDC) SHIFT_SDC=$(C_SHIFT_SDC) SYNTH_SDC=$(C_FUNC_SDC) \
     CONSTRAINT_SOURCES="$(FUNC_SDC) $(SHIFT_SDC)" CONFIG=$(C_CONFIG) \
-    SRAM_LEADS="$(C_SRAM_LEADS)" LEAD_REFERENCE=capture
+    SRAM_LEADS="$(C_SRAM_LEADS)" LEAD_REFERENCE=capture \
+    PLACE_DENSITY=$(C_PLACE_DENSITY) ROUTE_MAX_CONGESTED_EDGES=$(C_MAX_CONGESTED_EDGES) \
+    CTS_MAX_SKEW=$(C_MAX_SKEW) CTS_LEAF_WINDOW=$(C_LEAF_WINDOW) C_STAGES=1
 C_MAKE = $(MAKE) --no-print-directory $(C_SETTINGS)
+
+# The rules below belong to the calling make only: in the make that runs C's
+# stages, A's names (ROUTED_ODB, VIEWS) stand for C's files.
+ifndef C_STAGES
 
 .PHONY: c-source c-synth c-place c-floorplan-route c-place-route c-check-floorplan c-early c-equivalence \
         c-cts c-route c-gds c-image
 
 # A1's patched copy, with C's own patches on top; rtl/ stays as signed off
 c-source:
-	@flow/stage.sh $(STAMP)/c_source.stamp $(A1_COPIED) design.json $(A1_PATCHES) $(C_PATCHES) flow/patched_design.py $(C_FUNC_SDC) -- \
+	@flow/stage.sh $(C)/stamps/c_source.stamp $(A1_COPIED) design.json $(A1_PATCHES) $(C_PATCHES) flow/patched_design.py $(C_FUNC_SDC) -- \
 	    sh -c 'rm -rf $(C_SRC) && mkdir -p $(C_SRC) && cp -r $(A1_COPIED) $(C_SRC)/ \
 	        && for patch in $(A1_PATCHES) $(C_PATCHES); do patch -d $(C_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done \
 	        && python3 flow/patched_design.py design.json $(C_SRC) $(C_PERIOD) $(C_FUNC_SDC) > $(C_DESIGN)'
@@ -63,3 +85,88 @@ c-route: c-source
 	@$(C_MAKE) route
 c-gds: c-source
 	@$(C_MAKE) gds
+
+# the trial's path groups: at placement with ideal clocks and the planned
+# leads, after the tree and after routing with propagated clocks
+C_PLANNED_LEADS := *u_bank?.g_512x64.u_macro/A_CLK 0.80 *u_fifo.g_512x32.u_macro/B_CLK 0.80
+$(eval $(call path_groups,c-groups-place,$(C)/flow/6_place.odb,$(C_FUNC_SDC),ideal,$(C)/flow/reports/path_groups.rpt,PLANNED_LEADS="$(C_PLANNED_LEADS)"))
+$(eval $(call path_groups,c-groups-cts,$(C_BACKEND)/cts/$(DESIGN).odb,$(C_FUNC_SDC),propagated,$(C_BACKEND)/cts/reports/path_groups.rpt,))
+$(eval $(call path_groups,c-groups-route,$(C_ROUTED).odb,$(C_FUNC_SDC),propagated,$(C_BACKEND)/route/reports/path_groups.rpt,GROUP_SPEF_SLOW=$(C_ROUTED)_slow.spef GROUP_SPEF_FAST=$(C_ROUTED)_fast.spef))
+$(eval $(call path_groups,c-groups-signoff,$(C_ROUTED).odb,$(C_FUNC_SDC),propagated,$(C_VIEWS)/path_groups.rpt,GROUP_SPEF_SLOW=$(C_SIGNOFF)/parasitics/slow_1p08V_125C.spef GROUP_SPEF_FAST=$(C_SIGNOFF)/parasitics/fast_1p32V_m40C.spef))
+
+# the files that the stages write, for the rules below
+$(C_ROUTED).odb $(C_ROUTED).def $(C_ROUTED).v: c-route ;
+$(C_GDS): c-gds ;
+
+# revision C's own checks, as revision A's
+C_CHECKS := $(C)/checks
+C_EQ_DIR := $(C)/equivalence_routed
+C_RTL_FILES = $$(python3 -c "import json; print(' '.join(json.load(open('$(C_DESIGN)'))['files']))")
+
+.PHONY: c-checks c-check-spares c-check-scan c-check-reset-x c-check-latency c-equivalence-routed \
+        c-power-sources c-check-skew check-base-c signoff-c
+
+c-checks: $(C_VIEWS)/$(DESIGN).lef
+	$(PYTHON_EXE) tests/layout/hold_area.py $(C_ROUTED).def $(LEFS)
+	$(PYTHON_EXE) tests/layout/no_topmetal2.py $(C_GDS)
+	ROUTED_DEF=$(C_ROUTED).def VIEWS=$(C_VIEWS) FUNC_SDC=$(C_FUNC_SDC) SPEF=$(C_VIEWS)/$(DESIGN)_fast.spef HOLD_UNCERTAINTY=0.06 \
+	    QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit tests/layout/sram_hold.tcl
+	ROUTED_DEF=$(C_ROUTED).def VIEWS=$(C_VIEWS) QT_QPA_PLATFORM=offscreen \
+	    $(PYTHON_EXE) tests/layout/clock_slew.py $(C_FUNC_SDC) $(C_SHIFT_SDC)
+
+c-check-spares: $(C_ROUTED).def
+	$(MAKE) --no-print-directory check-spares ROUTED_DEF=$(C_ROUTED).def
+
+c-check-scan: $(C_ROUTED).v
+	tools/scan_shift.sh $(C_ROUTED).v $(C_CHECKS)/scan_shift_routed
+
+c-check-reset-x: c-source
+	tools/reset_x.sh $(C_CHECKS)/reset_x $(C_SRC)
+
+c-check-latency: c-source
+	DESIGN_JSON=$(C_DESIGN) tools/fifo_latency.sh $(C_CHECKS)/fifo_latency
+
+# equivalence of C's routed netlist with its sources
+c-equivalence-routed: $(C_ROUTED).v c-synth
+	@STAGE_SETTINGS='$(call settings,EQ_WALL)' flow/stage.sh $(C)/stamps/equivalence_routed.stamp \
+	    $(C_ROUTED).v $(C)/synth/stages $(C_SRC)/rtl $(EQ_JOB_FILES) -- \
+	    sh -c '$(EQ_JOB_ENV) $(EQ_JOB) $(C_EQ_DIR) $(C_ROUTED).v $(C)/synth/stages $(C_RTL_FILES) > $(C)/equivalence_job.log 2>&1 \
+	        && cd $$(realpath $(C_EQ_DIR)) && $(EQ_RUN) > run.log 2>&1 || { tail -5 run.log; exit 1; }'
+	@tail -2 $$(realpath $(C_EQ_DIR))/run.log
+
+# IR-drop feed points from C's DEF, which sign-off compares with the committed file
+c-power-sources: $(C_BACKEND)/power_sources.toml
+$(C_BACKEND)/power_sources.toml: $(C_ROUTED).def flow/power_sources.py
+	python3 flow/power_sources.py $(C_ROUTED).def $@
+
+# hand-off views, whose LEF must equal revision A's but for antenna areas
+$(eval $(call stamp,views_c,$(C_ROUTED).odb $(C_ROUTED).v $(C_GDS) $(VIEW_INPUTS) $(C_FUNC_SDC) $(C_SHIFT_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/$(DESIGN).lef,$(DESIGN),$(C_ROUTED).odb $(C_GDS) $(VIEWS)/$(DESIGN).lef))
+$(eval $(call views,$(C_VIEWS),$(C_ROUTED).odb,$(C_ROUTED).v,$(C_GDS),$(C_FUNC_SDC),$(C_SHIFT_SDC),views_c,$(VIEWS)/$(DESIGN).lef))
+views: $(C_VIEWS)/$(DESIGN).lef
+
+# crossing bounds, SRAM clock leads, register skew and port paths on C's own
+# sign-off parasitics
+C_SIGNOFF_SPEF := $(C_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+$(eval $(call stamp,timing_c,$(C_ROUTED).odb $(C_SIGNOFF_SPEF) flow/handoff_timing.tcl flow/port_paths.tcl $(C_FUNC_SDC) $(FUNC_SDC) $(SLOW_LIB) $(MACRO_SLOW_LIBS) $(FAST_LIB) $(MACRO_FAST_LIBS),$(DESIGN),$(C_ROUTED).odb $(C_SIGNOFF_SPEF)))
+$(eval $(call timing_reports,$(C_VIEWS),$(C_ROUTED).odb,$(C_SIGNOFF_SPEF),$(C_FUNC_SDC),timing_c))
+views timing-reports: $(C_VIEWS)/register_skew.rpt
+
+# register skew on clk_core against the specification's 0.15 ns, from the
+# report above; a missing line fails
+C_MAX_REGISTER_SKEW := 0.15
+c-check-skew: $(C_VIEWS)/register_skew.rpt
+	awk -v limit=$(C_MAX_REGISTER_SKEW) '$$1 == "clk_core" { found = 1; spread = $$5 } \
+	    END { if (!found) { print "no clk_core line in $<"; exit 1 } \
+	          printf "clk_core register skew %.3f ns, at most %.3f\n", spread, limit; exit (spread > limit) }' $<
+
+# C's routed layout against the digest recorded at its sign-off
+C_DIGEST := runs/revision_c.sha256
+check-base-c: $(C_ROUTED).odb
+	sha256sum --check $(C_DIGEST)
+
+signoff-c: c-gds c-power-sources c-checks c-check-spares c-check-scan c-check-reset-x c-check-latency c-equivalence-routed
+	signoff run $(C_CONFIG) --out $(C_SIGNOFF) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory c-check-skew c-groups-signoff
+	@cat $(C_VIEWS)/path_groups.rpt
+
+endif

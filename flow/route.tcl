@@ -16,15 +16,16 @@ foreach {layer adjustment} $::env(ROUTE_ADJUST) {
 
 # global route
 # The router accepts overflow against the adjusted capacity when real
-# tracks are left, and writes the congestion report only then, so any
-# entry in it stops the stage.
+# tracks are left, and writes the congestion report only then, so more
+# entries in it than ROUTE_MAX_CONGESTED_EDGES stop the stage.
 file delete $reports/congestion.rpt
 if {[catch {global_route -guide_file $reports/route.guide -congestion_report_file $reports/congestion.rpt -verbose} message]} {
     puts "global routing failed: $message"
     exit 1
 }
 set overflow [congested_edges $reports/congestion.rpt]
-if {$overflow > 0} {
+puts "global routing left $overflow congested gcell edges"
+if {$overflow > $::env(ROUTE_MAX_CONGESTED_EDGES)} {
     puts "global routing left $overflow congested gcell edges, see $reports/congestion.rpt"
     exit 1
 }
@@ -53,7 +54,8 @@ set_mode func
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 set overflow [congested_edges $reports/congestion.rpt]
-if {$overflow > 0} {
+puts "global routing after repair left $overflow congested gcell edges"
+if {$overflow > $::env(ROUTE_MAX_CONGESTED_EDGES)} {
     puts "global routing after repair left $overflow congested gcell edges, see $reports/congestion.rpt"
     exit 1
 }

@@ -95,6 +95,10 @@ export CTS_BUFFER_DISTANCE := 500
 export CTS_MAX_SKEW := 0.15
 export CTS_MAX_SLEW := 0.15
 export CTS_STREAM_MAX_SKEW := 0.02
+# register leaves of clk_core outside this window about the mean arrival (ns)
+# are hung higher or delayed by a buffer after the tree; empty leaves them
+export CTS_LEAF_WINDOW :=
+export CTS_DELAY_BUFFER := sg13g2_buf_1
 # SRAM clock leads: for each macro clock pin, the first entry whose pattern
 # matches gives the window of lead (low, high, aim) within which its tap is
 # chosen, and the lead above which it is moved back down; "none" leaves the
@@ -120,3 +124,6 @@ export DPL_MAX_DISPLACEMENT := 100
 # routing
 export ROUTE_CAP_MARGIN := 15
 export ROUTE_SLEW_MARGIN := 10
+# congested edges against the adjusted capacity that may go on to detailed
+# routing, whose violations are then the check
+export ROUTE_MAX_CONGESTED_EDGES := 0
