@@ -50,7 +50,7 @@ $(1): $(2)
 	        $(PNR) flow/$(4).tcl > $(LOGS)/$(6).log 2>&1 || { tail -30 $(LOGS)/$(6).log; exit 1; }'
 endef
 
-$(eval $(call stage,floorplan,synth,$(NETLIST),floorplan,DIE_WIDTH DIE_HEIGHT KEEPOUT MACRO_HALO FETCH_CHANNEL COEF_CHANNEL KEEPOUT_GAP PINS_IN PINS_COEF PINS_HDR PINS_SOUTH SIGNAL_LAYERS TRACK_X_PITCH TRACK_Y_PITCH PIN_MIN_DISTANCE TM1_OFFSET TM1_PITCH,1_floorplan))
+$(eval $(call stage,floorplan,synth,$(NETLIST),floorplan,DIE_WIDTH DIE_HEIGHT KEEPOUT MACRO_HALO FETCH_CHANNEL COEF_CHANNEL KEEPOUT_GAP PINS_IN PINS_COEF PINS_HDR PINS_SOUTH SIGNAL_LAYERS TRACK_X_PITCH TRACK_Y_PITCH PIN_MIN_DISTANCE PIN_PLACEMENT TM1_OFFSET TM1_PITCH,1_floorplan,$(PIN_PLACEMENT)))
 $(eval $(call stage,scan-swap,floorplan,$(FLOW_DIR)/1_floorplan.odb,scan_swap,SCAN_CELL,2_scan_swap))
 $(eval $(call stage,grid,scan-swap,$(FLOW_DIR)/2_scan_swap.odb,grid,KEEPOUT RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET M5_SRAM_WIDTH M5_SRAM_PITCH,3_grid))
 $(eval $(call stage,global-place,grid,$(FLOW_DIR)/3_grid.odb,global_place,PLACE_DENSITY CORNER_REACH CORNER_DENSITY FANOUT_LIMIT SPARE_CELLS SPARE_TIE SPARE_REACH SPARE_PITCH SPARE_DENSE SPARE_CLEARANCE KEEPOUT MACRO_HALO DIE_WIDTH DIE_HEIGHT,4_global_place,flow/spares.tcl))
@@ -93,7 +93,7 @@ equivalence: place
 	@tail -2 $$(realpath $(EQ_DIR))/run.log
 
 CI_STEPS := ci-model ci-bench ci-bench-a1 check-latency place floorplan-route place-route equivalence early check-floorplan \
-            check-scan check-reset-x check-spares-selftest check-spef-compare
+            check-scan check-reset-x check-spares-selftest check-spef-compare c-place c-check-floorplan
 
 # what continuous integration runs: every step, then one summary line
 ci: tool-check
@@ -119,23 +119,25 @@ ci-bench-a1: a1-source
 
 # revision A, then revision B, whose ECO reads A's sign-off parasitics
 SIGNOFF_FLAGS ?=
-# revision A, then A1 on A's routed database, then B on A1's
+# revision A, then A1 on A's routed database, then B on A1's, then C
 signoff: gds power-sources checks check-spares check-scan-routed check-reset-x check-latency
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-a1
 	$(MAKE) --no-print-directory signoff-b
+	$(MAKE) --no-print-directory signoff-c
 
 # revision A's routed layout against the digest recorded at its base sign-off
 BASE_DIGEST := runs/revision_a.sha256
 check-base: $(ROUTED_ODB)
 	sha256sum --check $(BASE_DIGEST)
 
-# the three revisions under the release bars, then their views
+# the four revisions under the release bars, then their views
 # A release compares its figures with runs/signoff.csv and cannot write it,
 # so the figures are recorded by an ordinary sign-off of the same layout first.
 release:
 	$(MAKE) --no-print-directory check-base
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory check-base-c
 	$(MAKE) --no-print-directory views
 
 versions:

@@ -209,7 +209,47 @@ proc tap_candidates {pin} {
     return $candidates
 }
 
-proc hang_on_earlier_tap {pin low high target} {
+# the nearest net of a clock's tree to an instance pin whose arrival lies
+# between early and late and which has a load free, as {net arrival}
+proc nearest_clock_net {clock iterm early late} {
+    set box [$iterm getBBox]
+    set px [$box xCenter]
+    set py [$box yCenter]
+    set best ""
+    set best_distance ""
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+        if {$net eq [$iterm getNet]} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || ![tree_cell [$driver getInst]] || [net_loads $net] >= 8} continue
+        if {$clock ni [get_name [get_property [sta_pin $driver] clocks]]} continue
+        set arrival [net_arrival $net]
+        if {$arrival eq "" || abs($arrival) > 1e6 || $arrival < $early || $arrival > $late} continue
+        set box [[$driver getInst] getBBox]
+        set distance [expr {abs([$box xCenter] - $px) + abs([$box yCenter] - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [list $net $arrival]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# the nearest net of the pin's clock tree, outside its own branch, whose
+# lead lies in the window and which has a load free
+proc nearest_tap {pin low high} {
+    set reference [lead_reference $pin]
+    set found [nearest_clock_net [pin_clock $pin] [db_iterm $pin] [expr {$reference - $high}] [expr {$reference - $low}]]
+    if {$found eq ""} {
+        return ""
+    }
+    lassign $found net arrival
+    list $net [expr {$reference - $arrival}]
+}
+
+# Where the pin's own branch has no net in the window with a load free, and
+# anywhere is set, the nearest such net of the same tree is taken.
+proc hang_on_earlier_tap {pin low high target {anywhere 0}} {
     set iterm [db_iterm $pin]
     set best ""
     foreach candidate [tap_candidates $pin] {
@@ -218,6 +258,9 @@ proc hang_on_earlier_tap {pin low high target} {
         if {$best eq "" || abs($lead - $target) < abs([lindex $best 1] - $target)} {
             set best $candidate
         }
+    }
+    if {$best eq "" && $anywhere} {
+        set best [nearest_tap $pin $low $high]
     }
     set ::sram_leaf([get_full_name $pin]) [[$iterm getNet] getName]
     if {$best eq ""} {
@@ -531,22 +574,20 @@ proc leaf_arrival {clock name} {
     error "leaf $name has no register of $clock"
 }
 
-# Leaves whose registers arrive over half the window after the clock's mean
-# are hung higher up their own branch, on a net of the same polarity with
-# room for one more load; leaves over half the window early get a buffer in
-# front of their driver. A change stays only where the leaf then lies within
-# the window and the spread of all leaves has not grown.
-proc even_register_leaves {clock window buffer report} {
-    set out [open $report w]
-    lassign [leaf_spread $clock] mean low high
-    puts $out [format "before: mean %.3f, leaves from %.3f to %.3f (%.3f)" $mean $low $high [expr {$high - $low}]]
+# a change to a leaf is kept where the spread of all leaves shrinks by more
+# than 2 ps, or where the leaf ends within the band and no spread grows
+proc leaf_gain {arrival band_low band_high new_spread spread} {
+    expr {$new_spread < $spread - 0.002 || ($arrival >= $band_low && $arrival <= $band_high && $new_spread <= $spread)}
+}
+
+proc even_leaves_into_band {clock band_low band_high buffer out} {
     set raised 0
     set delayed 0
     set kept_apart 0
     set resized 0
     foreach leaf [lsort -real -decreasing -index 1 [register_leaves $clock]] {
         lassign $leaf name arrival registers
-        if {abs($arrival - $mean) <= $window / 2} continue
+        if {$arrival >= $band_low && $arrival <= $band_high} continue
         set net [$::block findNet $name]
         set input [leaf_driver_input $net]
         if {$input eq ""} continue
@@ -554,7 +595,7 @@ proc even_register_leaves {clock window buffer report} {
         if {[info exists moved($key)]} continue
         set moved($key) 1
         set arrival [leaf_arrival $clock $name]
-        if {abs($arrival - $mean) <= $window / 2} continue
+        if {$arrival >= $band_low && $arrival <= $band_high} continue
         set above [$input getNet]
         lassign [leaf_spread $clock] - low high
         set spread [expr {$high - $low}]
@@ -562,7 +603,7 @@ proc even_register_leaves {clock window buffer report} {
         # a stronger or weaker leaf driver first
         set driver [[net_driver $net] getInst]
         set original [$driver getMaster]
-        set step [expr {$arrival > $mean ? 1 : -1}]
+        set step [expr {$arrival > $band_high ? 1 : -1}]
         set done 0
         while {!$done} {
             set master [tree_cell_size $driver $step]
@@ -571,12 +612,12 @@ proc even_register_leaves {clock window buffer report} {
             estimate_parasitics -placement
             set now [leaf_arrival $clock $name]
             lassign [leaf_spread $clock] - new_low new_high
-            if {abs($now - $mean) <= $window / 2 && $new_high - $new_low <= $spread} {
+            if {[leaf_gain $now $band_low $band_high [expr {$new_high - $new_low}] $spread]} {
                 incr resized
                 set done 1
                 puts $out [format "%-5s %-36s %7.3f -> %7.3f %3d  driver %s" [expr {$step > 0 ? "late" : "early"}] \
                     $name $arrival $now $registers [$master getName]]
-            } elseif {($step > 0 && $now < $mean - $window / 2) || ($step < 0 && $now > $mean + $window / 2) || $new_high - $new_low > $spread} {
+            } elseif {($step > 0 && $now < $band_low) || ($step < 0 && $now > $band_high) || $new_high - $new_low > $spread} {
                 break
             }
         }
@@ -584,7 +625,7 @@ proc even_register_leaves {clock window buffer report} {
         $driver swapMaster $original
         estimate_parasitics -placement
 
-        if {$arrival > $mean} {
+        if {$arrival > $band_high} {
             set start [net_arrival $above]
             set candidate $above
             set inverted 0
@@ -598,13 +639,13 @@ proc even_register_leaves {clock window buffer report} {
                 set candidate [[input_iterm [$driver getInst]] getNet]
                 if {$inverted || [net_loads $candidate] >= 8} continue
                 set gain [expr {$start - [net_arrival $candidate]}]
-                if {$gain <= 0 || $arrival - $gain < $mean - $window / 2} continue
+                if {$gain <= 0} continue
                 $input disconnect
                 $input connect $candidate
                 estimate_parasitics -placement
                 set now [leaf_arrival $clock $name]
                 lassign [leaf_spread $clock] - new_low new_high
-                if {abs($now - $mean) <= $window / 2 && $new_high - $new_low <= $spread} {
+                if {[leaf_gain $now $band_low $band_high [expr {$new_high - $new_low}] $spread]} {
                     incr raised
                     set tried 1
                     puts $out [format "late  %-36s %7.3f -> %7.3f %3d  driver hung on %s" $name $arrival $now $registers [$candidate getName]]
@@ -614,18 +655,42 @@ proc even_register_leaves {clock window buffer report} {
                 $input connect $above
                 estimate_parasitics -placement
             }
+            # a net elsewhere in the tree, as early as the leaf is late
+            if {!$tried} {
+                set mean [expr {($band_low + $band_high) / 2}]
+                set aim [expr {$start - ($arrival - $mean)}]
+                set width [expr {($band_high - $band_low) / 2}]
+                set found [nearest_clock_net $clock $input [expr {$aim - $width}] [expr {$aim + $width}]]
+                if {$found ne ""} {
+                    set candidate [lindex $found 0]
+                    $input disconnect
+                    $input connect $candidate
+                    estimate_parasitics -placement
+                    set now [leaf_arrival $clock $name]
+                    lassign [leaf_spread $clock] - new_low new_high
+                    if {[leaf_gain $now $band_low $band_high [expr {$new_high - $new_low}] $spread]} {
+                        incr raised
+                        set tried 1
+                        puts $out [format "late  %-36s %7.3f -> %7.3f %3d  driver moved to %s" $name $arrival $now $registers [$candidate getName]]
+                    } else {
+                        $input disconnect
+                        $input connect $above
+                        estimate_parasitics -placement
+                    }
+                }
+            }
             if {!$tried} {
                 incr kept_apart
                 puts $out [format "late  %-36s %7.3f %3d  left: no earlier net brings it within the window" $name $arrival $registers]
             }
         } else {
             set pin [sta_pin $input]
-            set buffer_name clock_delay_$delayed
+            set buffer_name clock_delay_[incr ::clock_delays]
             insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name $buffer_name -net_name $buffer_name
             estimate_parasitics -placement
             set now [leaf_arrival $clock $name]
             lassign [leaf_spread $clock] - new_low new_high
-            if {abs($now - $mean) <= $window / 2 && $new_high - $new_low <= $spread} {
+            if {[leaf_gain $now $band_low $band_high [expr {$new_high - $new_low}] $spread]} {
                 incr delayed
                 puts $out [format "early %-36s %7.3f -> %7.3f %3d  %s in front of %s" $name $arrival $now $registers $buffer [get_full_name $pin]]
             } else {
@@ -638,10 +703,26 @@ proc even_register_leaves {clock window buffer report} {
                 odb::dbNet_destroy $inserted_net
                 estimate_parasitics -placement
                 incr kept_apart
-                puts $out [format "early %-36s %7.3f %3d  left: a buffer takes it to %.3f" $name $arrival $registers $now]
+                puts $out [format "early %-36s %7.3f %3d  left: a buffer takes it to %.3f, leaves then from %.3f to %.3f" $name $arrival $registers $now $new_low $new_high]
             }
         }
     }
+    list $resized $raised $delayed $kept_apart
+}
+
+# Leaves whose registers arrive over half the window from the clock's mean
+# are moved: a late one by a stronger driver, or by hanging its driver
+# higher up its own branch or on the nearest net of the tree that is as
+# early as the leaf is late, each with the same polarity and room for one
+# more load, and an early one by a weaker driver or a buffer in front of it.
+proc even_register_leaves {clock window buffer report} {
+    set out [open $report w]
+    set ::clock_delays 0
+    lassign [leaf_spread $clock] mean low high
+    puts $out [format "before: mean %.3f, leaves from %.3f to %.3f (%.3f)" $mean $low $high [expr {$high - $low}]]
+    puts $out [format "band %.3f to %.3f" [expr {$mean - $window / 2}] [expr {$mean + $window / 2}]]
+    set counts [even_leaves_into_band $clock [expr {$mean - $window / 2}] [expr {$mean + $window / 2}] $buffer $out]
+    lassign $counts resized raised delayed kept_apart
     lassign [leaf_spread $clock] mean low high
     puts $out [format "after: %d leaf drivers resized, %d leaves raised, %d delayed, %d left; mean %.3f, leaves from %.3f to %.3f (%.3f)" \
         $resized $raised $delayed $kept_apart $mean $low $high [expr {$high - $low}]]

@@ -69,7 +69,7 @@ foreach pin $sram_clock_pins {
     set window [lead_window $pin]
     if {![llength $window]} continue
     lassign $window low high target limit
-    hang_on_earlier_tap $pin $low $high $target
+    hang_on_earlier_tap $pin $low $high $target $::env(SRAM_TAP_ANYWHERE)
 }
 estimate_parasitics -placement
 foreach pin $sram_clock_pins {

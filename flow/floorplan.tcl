@@ -119,20 +119,27 @@ foreach bterm [$block getBTerms] {
         default { lappend south_pins $name }
     }
 }
-set_io_pin_constraint -pin_names $in_pins -region left:[join $::env(PINS_IN) -]
-set_io_pin_constraint -pin_names $coef_pins -region right:[join $::env(PINS_COEF) -]
-set_io_pin_constraint -pin_names $hdr_pins -region right:[join $::env(PINS_HDR) -]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[join $::env(PINS_SOUTH) -]
+# Another revision that takes this one's place in the chip reads its pins
+# (PIN_PLACEMENT) instead of placing its own, which would follow its netlist.
+if {$::env(PIN_PLACEMENT) ne ""} {
+    source $::env(PIN_PLACEMENT)
+} else {
+    set_io_pin_constraint -pin_names $in_pins -region left:[join $::env(PINS_IN) -]
+    set_io_pin_constraint -pin_names $coef_pins -region right:[join $::env(PINS_COEF) -]
+    set_io_pin_constraint -pin_names $hdr_pins -region right:[join $::env(PINS_HDR) -]
+    set_io_pin_constraint -pin_names $south_pins -region bottom:[join $::env(PINS_SOUTH) -]
 
-# Each TopMetal1 strap has a via stack down to the Metal1 rail at the south
-# edge, whose Metal2 enclosure reaches the die edge, so south pins keep clear
-# of the strap columns.
-set strap_clearance 2.5
-set exclude {}
-for {set x $::env(TM1_OFFSET)} {$x < $::env(DIE_WIDTH)} {set x [expr {$x + $::env(TM1_PITCH)}]} {
-    lappend exclude -exclude bottom:[expr {$x - $strap_clearance}]-[expr {$x + $strap_clearance}]
+    # Each TopMetal1 strap has a via stack down to the Metal1 rail at the south
+    # edge, whose Metal2 enclosure reaches the die edge, so south pins keep clear
+    # of the strap columns.
+    set strap_clearance 2.5
+    set exclude {}
+    for {set x $::env(TM1_OFFSET)} {$x < $::env(DIE_WIDTH)} {set x [expr {$x + $::env(TM1_PITCH)}]} {
+        lappend exclude -exclude bottom:[expr {$x - $strap_clearance}]-[expr {$x + $strap_clearance}]
+    }
+    place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance $::env(PIN_MIN_DISTANCE) -min_distance_in_tracks {*}$exclude
 }
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance $::env(PIN_MIN_DISTANCE) -min_distance_in_tracks {*}$exclude
+write_pin_placement [file rootname $::env(STAGE_OUT)]_pins.tcl
 
 # every macro legal
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]

@@ -23,6 +23,10 @@ C_SRAM_LEADS := *u_bank?.g_512x64.u_macro/A_CLK 0.70 0.90 0.80 0.90 \
                 *u_fifo.g_512x32.u_macro/B_CLK 0.60 0.90 0.80 0.90 \
                 * none - - -
 
+# The tree fills its nets to the fanout limit, so a pin may find no net
+# with a load free on its own branch; it then takes the nearest one of its
+# tree in the window.
+
 # Placement density is 0.56 against A's 0.58: at 0.58 C's netlist left five
 # to nine gcell edges over the adjusted capacity east of the nonzero-count
 # memory, where the captured bundle turns north to the decoder. One edge
@@ -39,13 +43,16 @@ C_MAX_CONGESTED_EDGES := 8
 C_MAX_SKEW := 0.05
 C_LEAF_WINDOW := 0.08
 
+# C takes A's place in the chip, so its pins are those of A's floorplan.
+C_PINS := build/flow/1_floorplan_pins.tcl
+
 C_RTL = $$(python3 -c "import json; print(' '.join(json.load(open('$(C_DESIGN)'))['files']))")
 C_SETTINGS = BUILD=$(C) BACKEND=$(C_BACKEND) PLACED_ODB=$(C)/flow/6_place.odb RTL="$(C_RTL)" \
     FUNC_SDC=$(C_FUNC_SDC) SHIFT_SDC=$(C_SHIFT_SDC) SYNTH_SDC=$(C_FUNC_SDC) \
     CONSTRAINT_SOURCES="$(FUNC_SDC) $(SHIFT_SDC)" CONFIG=$(C_CONFIG) \
-    SRAM_LEADS="$(C_SRAM_LEADS)" LEAD_REFERENCE=capture \
+    SRAM_LEADS="$(C_SRAM_LEADS)" LEAD_REFERENCE=capture SRAM_TAP_ANYWHERE=1 \
     PLACE_DENSITY=$(C_PLACE_DENSITY) ROUTE_MAX_CONGESTED_EDGES=$(C_MAX_CONGESTED_EDGES) \
-    CTS_MAX_SKEW=$(C_MAX_SKEW) CTS_LEAF_WINDOW=$(C_LEAF_WINDOW) C_STAGES=1
+    CTS_MAX_SKEW=$(C_MAX_SKEW) CTS_LEAF_WINDOW=$(C_LEAF_WINDOW) PIN_PLACEMENT=$(C_PINS) C_STAGES=1
 C_MAKE = $(MAKE) --no-print-directory $(C_SETTINGS)
 
 # The rules below belong to the calling make only: in the make that runs C's
@@ -62,7 +69,9 @@ c-source:
 	        && for patch in $(A1_PATCHES) $(C_PATCHES); do patch -d $(C_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done \
 	        && python3 flow/patched_design.py design.json $(C_SRC) $(C_PERIOD) $(C_FUNC_SDC) > $(C_DESIGN)'
 
-# the stages of revision A with C's sources, constraints and leads
+# the stages of revision A with C's sources, constraints, leads and A's pins
+$(C_PINS): floorplan ;
+c-floorplan-route c-place-route c-check-floorplan c-early c-equivalence c-image c-cts c-route c-gds c-place: $(C_PINS)
 c-synth: c-source
 	@$(C_MAKE) synth
 c-place: c-source
@@ -101,7 +110,7 @@ $(C_GDS): c-gds ;
 # revision C's own checks, as revision A's
 C_CHECKS := $(C)/checks
 C_EQ_DIR := $(C)/equivalence_routed
-C_RTL_FILES = $$(python3 -c "import json; print(' '.join(json.load(open('$(C_DESIGN)'))['files']))")
+C_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(C_DESIGN)'))['files']))")
 
 .PHONY: c-checks c-check-spares c-check-scan c-check-reset-x c-check-latency c-equivalence-routed \
         c-power-sources c-check-skew check-base-c signoff-c

@@ -47,6 +47,8 @@ export SIGNAL_LAYERS := Metal2-Metal5
 export TRACK_X_PITCH := 0.48
 export TRACK_Y_PITCH := 0.42
 export PIN_MIN_DISTANCE := 2
+# pins of another revision's floorplan, place for place; empty places them
+export PIN_PLACEMENT :=
 
 # floorplan check
 export PASSAGE_MIN := 70
@@ -107,6 +109,9 @@ export CTS_DELAY_BUFFER := sg13g2_buf_1
 # ("capture").
 export SRAM_LEADS := * 0.25 0.45 0.40 0.5
 export LEAD_REFERENCE := clock
+# 1 lets a pin whose own branch has no net with a load free in its window
+# take the nearest such net elsewhere in its tree
+export SRAM_TAP_ANYWHERE := 0
 # clk_stream registers further than this (um) from the others join them
 export STREAM_REACH := 300
 
