@@ -4,8 +4,8 @@ design = "build/c/design.json"
 
 [files]
 synth = "build/c/synth/jambolan_vld.v"
-def = "build/c/backend/route/jambolan_vld.def"
-gds = "build/c/backend/gds/jambolan_vld.gds"
+def = "build/c/backend/eco/jambolan_vld.def"
+gds = "build/c/backend/eco/gds/jambolan_vld.gds"
 
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
