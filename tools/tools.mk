@@ -20,6 +20,10 @@ EQ_WALL := 3600
 EQ_JOB_FILES := tools/eqcheck_job.sh tools/eqcheck_netlist.py
 EQ_JOB_ENV = EQCHECK_WALL=$(EQ_WALL)
 
+# equivalence of two gate netlists of one design, registers paired by name:
+# tools/eqcheck_netlists.sh FOLDER GOLDEN CANDIDATE
+EQ_PAIRED = tools/eqcheck_netlists.sh
+
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQ_TOOL) --version
 
 # every tool that the flow and the checks call must be on the path
