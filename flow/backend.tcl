@@ -209,9 +209,26 @@ proc tap_candidates {pin} {
     return $candidates
 }
 
-# the nearest net of a clock's tree to an instance pin whose arrival lies
-# between early and late and which has a load free, as {net arrival}
+# the clock gate whose branch a clock net lies on, or the tree's root
+proc gating_domain {net} {
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return root
+        }
+        set inst [$driver getInst]
+        if {![tree_cell $inst]} {
+            return [$inst getName]
+        }
+        set net [[input_iterm $inst] getNet]
+    }
+}
+
+# the nearest net of a clock's tree to an instance pin, behind the same
+# clock gates as the pin's own net, whose arrival lies between early and
+# late and which has a load free, as {net arrival}
 proc nearest_clock_net {clock iterm early late} {
+    set domain [gating_domain [$iterm getNet]]
     set box [$iterm getBBox]
     set px [$box xCenter]
     set py [$box yCenter]
@@ -225,6 +242,7 @@ proc nearest_clock_net {clock iterm early late} {
         if {$clock ni [get_name [get_property [sta_pin $driver] clocks]]} continue
         set arrival [net_arrival $net]
         if {$arrival eq "" || abs($arrival) > 1e6 || $arrival < $early || $arrival > $late} continue
+        if {[gating_domain $net] ne $domain} continue
         set box [[$driver getInst] getBBox]
         set distance [expr {abs([$box xCenter] - $px) + abs([$box yCenter] - $py)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -553,7 +571,8 @@ proc tree_cell_size {inst step} {
     if {![regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} [[$inst getMaster] getName] -> kind size]} {
         return ""
     }
-    set sizes {1 2 4 8 16}
+    # no one-drive cell: it misses the clock slew limit at a full leaf
+    set sizes {2 4 8 16}
     set index [expr {[lsearch $sizes $size] + $step}]
     if {$index < 0 || $index >= [llength $sizes]} {
         return ""

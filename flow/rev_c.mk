@@ -164,13 +164,20 @@ c-check-reset-x: c-source
 c-check-latency: c-source
 	DESIGN_JSON=$(C_DESIGN) tools/fifo_latency.sh $(C_CHECKS)/fifo_latency
 
-# equivalence of C's routed netlist with its sources
-c-equivalence-routed: $(C_FINAL).v c-synth
+# equivalence of C's routed netlist with its sources, and of the ECO's
+# netlist with the routed one, register by register, since the ECO only
+# resizes, adds and moves cells
+c-equivalence-routed: $(C_ROUTED).v $(C_FINAL).v c-synth
 	@STAGE_SETTINGS='$(call settings,EQ_WALL)' flow/stage.sh $(C)/stamps/equivalence_routed.stamp \
-	    $(C_FINAL).v $(C)/synth/stages $(C_SRC)/rtl $(EQ_JOB_FILES) -- \
-	    sh -c '$(EQ_JOB_ENV) $(EQ_JOB) $(C_EQ_DIR) $(C_FINAL).v $(C)/synth/stages $(C_RTL_FILES) > $(C)/equivalence_job.log 2>&1 \
+	    $(C_ROUTED).v $(C)/synth/stages $(C_SRC)/rtl $(EQ_JOB_FILES) -- \
+	    sh -c '$(EQ_JOB_ENV) $(EQ_JOB) $(C_EQ_DIR) $(C_ROUTED).v $(C)/synth/stages $(C_RTL_FILES) > $(C)/equivalence_job.log 2>&1 \
 	        && cd $$(realpath $(C_EQ_DIR)) && $(EQ_RUN) > run.log 2>&1 || { tail -5 run.log; exit 1; }'
 	@tail -2 $$(realpath $(C_EQ_DIR))/run.log
+	@STAGE_SETTINGS='$(call settings,EQ_WALL)' flow/stage.sh $(C)/stamps/equivalence_eco.stamp \
+	    $(C_ROUTED).v $(C_FINAL).v $(EQ_PAIRED) -- \
+	    sh -c '$(EQ_JOB_ENV) $(EQ_PAIRED) $(C)/equivalence_eco $(C_ROUTED).v $(C_FINAL).v > $(C)/equivalence_eco.log 2>&1 \
+	        || { tail -5 $(C)/equivalence_eco.log; exit 1; }'
+	@tail -3 $(C)/equivalence_eco.log
 
 # IR-drop feed points from C's DEF, which sign-off compares with the committed file
 c-power-sources: $(C_BACKEND)/power_sources.toml
