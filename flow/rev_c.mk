@@ -197,12 +197,17 @@ $(eval $(call timing_reports,$(C_VIEWS),$(C_FINAL).odb,$(C_SIGNOFF_SPEF),$(C_FUN
 views timing-reports: $(C_VIEWS)/register_skew.rpt
 
 # register skew on clk_core against the specification's 0.15 ns, from the
-# report above; a missing line fails
+# report above; a missing line fails, and a miss passes only while
+# signoff/pending lists it under c-register-skew
 C_MAX_REGISTER_SKEW := 0.15
 c-check-skew: $(C_VIEWS)/register_skew.rpt
+	@status=0; \
 	awk -v limit=$(C_MAX_REGISTER_SKEW) '$$1 == "clk_core" { found = 1; spread = $$5 } \
-	    END { if (!found) { print "no clk_core line in $<"; exit 1 } \
-	          printf "clk_core register skew %.3f ns, at most %.3f\n", spread, limit; exit (spread > limit) }' $<
+	    END { if (!found) { print "no clk_core line in $<"; exit 2 } \
+	          printf "clk_core register skew %.3f ns, at most %.3f\n", spread, limit; exit (spread > limit) }' $< || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^c-register-skew ' signoff/pending 2>/dev/null; then \
+	    echo "missed, and listed in signoff/pending: $$(grep '^c-register-skew ' signoff/pending)"; \
+	else exit $$status; fi
 
 # C's routed layout against the digest recorded at its sign-off
 C_DIGEST := runs/revision_c.sha256

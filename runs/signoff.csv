@@ -41,3 +41,17 @@ jambolan_vld-b,setup_slack_ns,0.727283
 jambolan_vld-b,synth_cells,28069
 jambolan_vld-b,timed_endpoints,28540
 jambolan_vld-b,wire_length_um,2.448e+06
+jambolan_vld-c,bench_cycles_per_macroblock,148.3
+jambolan_vld-c,cell_area_um2,574031
+jambolan_vld-c,core_area_um2,3.01577e+06
+jambolan_vld-c,die_area_um2,3.01577e+06
+jambolan_vld-c,excepted_endpoints,9310
+jambolan_vld-c,exceptions,16
+jambolan_vld-c,hold_slack_ns,0.067009
+jambolan_vld-c,max_delays_ns,7.692
+jambolan_vld-c,period_ns,7.692
+jambolan_vld-c,power_mw,38.7586
+jambolan_vld-c,setup_slack_ns,0.314466
+jambolan_vld-c,synth_cells,28040
+jambolan_vld-c,timed_endpoints,28542
+jambolan_vld-c,wire_length_um,2.52188e+06
