@@ -195,3 +195,66 @@ the same way before release 1.2. Its rows are numbered afresh.
      - the hop's source is a chained flip-flop on the flag register's own
        clock leaf
      - shift-mode hold at the fast corner on A1 (run 36)
+
+Release 1.3 plan
+----------------
+
+The plan for revision C first set the grade at 7.5 ns (133 MHz) and was
+reviewed in the same way before release 1.3. Its findings moved the period
+to 7.692 ns (130 MHz), and its rows are numbered afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - at 7.5 ns the program-bank read leaves about 0.1 ns, not 0.3 ns,
+       because the plan added a bank lead to A's read slack, which already
+       holds A's own lead
+     - serious
+     - ``clk_core`` at 7.692 ns; each macro's lead stated against its own
+       capture registers' arrival, with OCV on the clock path they do not
+       share; the FIFO's read port takes a larger lead of its own; a clock
+       gate in place of the capture registers' enable multiplexers was
+       planned, but no read failed, so the RTL is unchanged
+     - C's placed and routed timing of each macro read with the lead from
+       the tree report (``make c-groups-route``, run 39); C's sign-off
+       (run 40)
+   * - T2
+     - at 7.5 ns no bank lead meets both the read and the redirect into
+       the bank address
+     - serious
+     - ``clk_core`` at 7.692 ns; the banks' lead set where the two paths
+       balance; the redirect placed compactly; if both cannot be met, C
+       stays open with its best figures
+     - both paths reported together with the banks' lead in C's placement
+       record (run 39) and in C's sign-off (run 40)
+   * - T3
+     - SRAM input hold was budgeted with the fast corner's hold time and a
+       lead that does not shrink at the fast corner
+     - minor
+     - hold budgeted at both corners from the Liberty files, each with its
+       own lead, in the specification's "SRAM input hold"; A's SRAM hold
+       repair stays
+     - C's sign-off hold at both corners on every SRAM input (run 40); the
+       project's SRAM hold check
+   * - T4
+     - A's shift constraints bound the crossings at 8.474 ns, over the
+       7.692 ns longest max delay locked for C
+     - minor
+     - the bound comes from one period variable in both modes, and A's
+       value stays 8.474 ns
+     - sign-off's SDC check of C in both modes (run 40); ``make
+       check-base`` for A in the release run (run 41)
+   * - T5
+     - the lock's new limits files make a rebuild of an older release fail
+       its lock check
+     - minor
+     - the README says that an older release is rebuilt from a clean folder
+       of its own, and that the lock check applies to the current release
+     - none beyond the README

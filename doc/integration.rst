@@ -2,14 +2,17 @@ Jambolan-VLD integration notes
 ==============================
 
 Jambolan-VLD is delivered as a hard block, ``jambolan_vld``, of 1,522.56 by
-1,980.72 um with its own power grid up to TopMetal1. From release 1.2 it
-comes in three revisions with the same outline, pins, SRAMs, clock tree
-and power grid. Revision A is the base and carries spare cells. Revision
-A1 is a metal-only stepping of A that makes status bit 26 the truncation
-flag. Revision B, the automotive stepping, is an ECO on A1's routed layout
-for 60 ps of hold uncertainty and a 1.0 ns transition limit, so it carries
-the flag too. This document gives what the chip needs to place, feed,
-clock and drive any of them.
+1,980.72 um with its own power grid up to TopMetal1. From release 1.3 it
+comes in four revisions with the same outline, pins, SRAMs and power grid.
+Revision A is the base and carries spare cells. Revision A1 is a
+metal-only stepping of A that makes status bit 26 the truncation flag.
+Revision B, the automotive stepping, is an ECO on A1's routed layout for
+60 ps of hold uncertainty and a 1.0 ns transition limit, so it carries the
+flag too. Revision C is a 130 MHz grade with A1's function and a mask set
+of its own, laid out afresh with A's pins and grid plan, so that it drops
+into A's place. A, A1 and B share one clock tree; C has its own. This
+document gives what the chip needs to place, feed, clock and drive any of
+them.
 
 Deliverables
 ------------
@@ -17,9 +20,11 @@ Deliverables
 Each revision is built from its own routed database. Revision A1's stage
 starts from A's routed database and times it first with A's sign-off
 parasitics; revision B's ECO starts from A1's routed database (``B_START``
-in ``flow/eco_b.mk``) and reads A1's sign-off parasitics. ``make signoff``
-therefore signs off A, then A1, then B, and ``make views`` afterwards
-writes all three sets.
+in ``flow/eco_b.mk``) and reads A1's sign-off parasitics. Revision C is
+built from A1's patched sources in ``build/c`` with A's stage scripts and
+ends with an ECO stage of its own on its routed database. ``make signoff``
+therefore signs off A, then A1, then B, then C, and ``make views``
+afterwards writes all four sets.
 
 .. list-table::
    :header-rows: 1
@@ -28,30 +33,37 @@ writes all three sets.
      - Revision A
      - Revision A1
      - Revision B
+     - Revision C
    * - Routed database, DEF, netlist
      - ``build/backend/route/jambolan_vld.{odb,def,v}`` (``make route``)
      - ``build/a1/route/jambolan_vld.{odb,def,v}`` (``make eco-a1``)
      - ``build/eco_b/jambolan_vld_b.{odb,def,v}`` (``make eco-b``)
+     - ``build/c/backend/eco/jambolan_vld.{odb,def,v}`` (``make c-eco``)
    * - GDS
      - ``build/backend/gds/jambolan_vld.gds`` (``make gds``)
      - ``build/a1/gds/jambolan_vld.gds`` (``make gds-a1``)
      - ``build/eco_b/gds/jambolan_vld_b.gds`` (``make gds-b``)
+     - ``build/c/backend/eco/gds/jambolan_vld.gds`` (``make c-gds``)
    * - Views
      - ``build/backend/views``
      - ``build/a1/views``
      - ``build/eco_b/views``
+     - ``build/c/backend/views``
    * - Constraints
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - as A
      - ``constraints/func_b.sdc``, ``constraints/shift_b.sdc``
+     - ``constraints/func_c.sdc``, ``constraints/shift_c.sdc``
    * - RTL
      - ``rtl/``
      - ``rtl/`` with ``eco/a1/rtl.patch`` (``build/a1/src``)
      - as A1
+     - as A1 (``build/c/src``)
    * - Sign-off configuration
      - ``signoff/jambolan_vld.toml``
      - ``signoff/jambolan_vld_a1.toml``
      - ``signoff/jambolan_vld_b.toml``
+     - ``signoff/jambolan_vld_c.toml``
 
 Steppings and masks
 -------------------
@@ -220,6 +232,10 @@ the clock of an SRAM clock pin is missing.
      - for each clock tree, the register clock pins without SRAM pins and
        clock gates, with their count, earliest, latest and mean arrival and
        the spread between earliest and latest
+   * - ``port_paths_slow.rpt``, ``port_paths_fast.rpt``
+     - for each interface, the worst setup (slow corner) or hold (fast
+       corner) path of its inputs and of its outputs, with the port budget
+       read from the constraints, timed one corner in a session
 
 Placement
 ---------
@@ -269,8 +285,9 @@ signals, so a chip strap crossing there feeds nothing.
 Clocks and resets
 -----------------
 
-``clk_core`` (8.474 ns) and ``clk_stream`` (10.0 ns) are asynchronous to
-each other, and both run at 40 ns in scan shift. Each enters on the south
+``clk_core`` (8.474 ns in A, A1 and B, 7.692 ns in C) and ``clk_stream``
+(10.0 ns) are asynchronous to each other, and both run at 40 ns in scan
+shift. Each enters on the south
 edge and drives its own tree inside the block. In release 1.2 the clock
 pins of the program banks, the nonzero-count memory and the FIFO's read
 port are taken 0.31 to 0.42 ns ahead of the mean register arrival of their
@@ -475,12 +492,70 @@ patched RTL, passed as well.
      - +0.091
      - one scan flip-flop straight into the next
 
+Revision C
+~~~~~~~~~~
+
+Revision C runs ``clk_core`` at 7.692 ns (130 MHz) with A1's function. It
+has A's outline, pins, supply pins and grid plan, so its LEF equals A's
+but for the pins' antenna areas, and it takes A's place in the chip with
+the chip's own timing views taken at 130 MHz (``build/c/backend/views``:
+Liberty at each corner from ``constraints/func_c.sdc``, SDC of both
+modes). Its cells, clock tree and masks are its own. Its sign-off (run 40)
+passed as SIGNOFF PASS ``jambolan_vld-c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Path
+     - Slack
+     - Cause
+   * - setup, func, slow
+     - ``u_fetch.d_bank0[53]`` to ``u_decode.e_register[113]``
+     - +0.314
+     - the decode stage's operand load from the captured bundle
+   * - setup, program-bank read
+     - ``A_DOUT[26]`` of program bank 1 to ``u_fetch.d_bank1[26]``
+     - +0.466
+     - 6.82 ns of clock-to-output with a 0.52 ns lead seen by the path
+   * - setup, redirect
+     - ``u_fetch.d_bank0[53]`` to ``A_ADDR[7]`` of program bank 0
+     - +0.501
+     - the next-PC select, which the banks' lead shortens
+   * - hold, func, fast
+     - ``u_packet.pk_prog_data[8]`` to ``A_DIN[8]`` of program bank 1
+     - +0.067
+     - the SRAM's data-input hold, as in A
+   * - hold, shift, fast
+     - ``u_coef_asm.g_level[5].lst_value[5]`` to the scan input of
+       ``g_level[1].lst_value[5]``
+     - +0.103
+     - one scan flip-flop straight into the next
+
+The SRAM clock pins lead the mean register arrival of ``clk_core`` at the
+slow corner by 0.845 ns (program bank 0), 0.576 ns (bank 1) and 0.800 ns
+(the FIFO's read port), and the 256-word macros sit on their leaves
+(-0.047 to +0.070 ns), as ``sram_clock_leads.rpt`` gives them. The
+insertion delay of ``clk_core`` is 1.857 ns at the slow corner against
+A's 1.358 ns, and its register skew 0.154 ns, over the specification's
+0.15 ns (listed). Power at the workload is 38.76 mW at 130 MHz (0.298 mW a
+MHz) against A's 34.49 mW at 118 MHz (0.292 mW a MHz), and the static IR
+drop 0.076% (A 0.070%).
+
 Port paths
 ~~~~~~~~~~
 
 The worst path of each interface against its budget, in mode func, as
-release 1.1's sign-off (run 31) reported them for A and B; this table was
-not taken again for release 1.2. Outputs come from a flip-flop through one
+release 1.1's sign-off (run 31) reported them for A and B. From release
+1.3 ``make views`` writes each revision's port paths against their
+budgets, from the revision's own sign-off parasitics, into
+``port_paths_slow.rpt`` (setup) and ``port_paths_fast.rpt`` (hold) of its
+view folder; their output slacks lie 11 to 105 ps below sign-off's on the
+same paths, because the layout tool picks another reference register for
+the port delays, so they err on the safe side. For C (run 40) they give
+setup +3.161 (``in_*`` inputs), +1.112 (``coef_ready``), +1.506
+(``hdr_ready``), +2.437 (coefficient outputs) and +2.248 (header outputs),
+and hold of at least +0.123 ns. Outputs come from a flip-flop through one
 buffer, so their margin is large. The worst inputs are the ``ready``
 ports, which enable a whole output word. In release 1.2 the worst output
 path over all interfaces has +3.149 ns of setup (``hdr_data[28]``) and

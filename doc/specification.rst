@@ -1035,6 +1035,614 @@ and diode pin open, no spare flip-flop on a chain, and the 200 um reach.
 After a metal change the spares it used are named in its change list and
 exempt from the tie, open and chain rules.
 
+Revision C
+----------
+
+Revision C is a faster grade of the block, for a chip that clocks the
+decoder at 130 MHz (``clk_core`` at 7.692 ns). It has a full mask set of
+its own and is built again from revision A1's function, that is, from the
+patched sources that A1's equivalence proof uses. It takes revision A's
+place in the chip. The outline, the keep-out, the pin order and positions,
+the supply pins, the power grid plan, the scan ports and chains and the
+modes are A's, and so is every target that the table below does not list.
+The seven macros keep their sizes and places. Every cycle at the ports is
+A1's, so the bench passes unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Revision C
+     - Revision A
+   * - ``clk_core``
+     - 7.692 ns (130.0 MHz)
+     - 8.474 ns (118.0 MHz)
+   * - Clock uncertainty
+     - 0.25 ns setup, 40 ps hold
+     - the same
+   * - On-chip variation
+     - 5%
+     - the same
+   * - ``clk_stream``, shift clocks
+     - 10.0 ns, 40 ns
+     - the same
+   * - Port budgets
+     - 5.0 ns on the input stream, 3.4 ns on the coefficient port, 3.8 ns
+       on the header port
+     - the same, in ns
+   * - Crossing and reset bounds, ``func`` and ``shift``
+     - 7.692 ns
+     - 8.474 ns
+   * - Maximum transition
+     - 1.5 ns
+     - the same
+   * - Cells as placed, spares left out
+     - at most 35,000
+     - about 32,000 planned
+   * - Spare cells
+     - A's rules (see "Spare cells") on C's own placement
+     - 42 groups
+   * - ``clk_core`` register skew, SRAM clock pins left out
+     - at most 0.15 ns
+     - the same
+
+The functional and shift constraints (``constraints/func.sdc`` and
+``constraints/shift.sdc``) take the core period from one variable,
+``core_period``, which is 8.474 ns unless it is set before they are read.
+Revision C's constraints (``constraints/func_c.sdc`` and
+``constraints/shift_c.sdc``) set it to 7.692 ns and then read A's files,
+so the crossing and reset bounds are 7.692 ns in both modes. A's bounds
+stay at 8.474 ns.
+
+Build
+~~~~~
+
+The ``make c-*`` targets (``flow/rev_c.mk``) run revision A's stage
+scripts in ``build/c`` on C's own copy of the sources. The copy in
+``build/c/src`` is A1's patched copy with any patch of ``eco/c`` applied on
+top, so ``rtl/`` stays as A was signed off. No patch of ``eco/c`` exists,
+because no path of C failed (see "Capture registers"). C's settings reach
+the stage scripts through variables whose defaults leave A's results
+unchanged, and ``make check-base`` proves A's routed database
+byte-identical to the digest recorded at its sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Revision C
+     - Revision A
+   * - Pins (``PIN_PLACEMENT``)
+     - A's floorplan's, place for place
+     - placed by the floorplan
+   * - Placement density (``PLACE_DENSITY``)
+     - 0.56
+     - 0.58
+   * - Congested gcell edges that may go on to detailed routing
+       (``ROUTE_MAX_CONGESTED_EDGES``)
+     - 8
+     - 0
+   * - SRAM clock lead windows (``SRAM_LEADS``)
+     - one window for each macro (see "SRAM clock leads")
+     - 0.25 to 0.45 ns for every pin, aim 0.40 ns, moved back down above
+       0.5 ns
+   * - Lead counted from (``LEAD_REFERENCE``)
+     - mean arrival of the macro's capture registers (``capture``)
+     - mean arrival of all registers of the clock (``clock``)
+   * - A pin with no free net in its window on its own branch
+       (``SRAM_TAP_ANYWHERE``)
+     - takes the nearest such net of its tree
+     - stays on its leaf
+   * - Tree builder's skew limit (``CTS_MAX_SKEW``)
+     - 0.05 ns
+     - 0.15 ns
+   * - Register leaves evened out after the tree (``CTS_LEAF_WINDOW``)
+     - within 0.08 ns about the mean
+     - not done
+   * - ECO stage on the routed database
+     - ``make c-eco`` (``flow/eco_c.tcl``)
+     - none
+
+C's pins are read from A's floorplan because the pin placer follows the
+netlist, and C's netlist differs from A's. At 0.58 C's netlist left five
+to nine gcell edges over the adjusted capacity east of the nonzero-count
+memory, where the captured bundle turns north to the decoder. One edge
+beside coefficient bank 0's south-west corner, where the macro's edge
+halves a gcell, stays one track over at every density tried. Up to eight
+congested edges are therefore passed to detailed routing, and the router's
+violation count, which must be zero, is the check.
+
+The tree builder stops at about 90 ps of skew of its own, and routing
+adds to it. After the SRAM taps the clock tree stage therefore moves each
+leaf of ``clk_core`` whose registers arrive more than 40 ps from the mean:
+a late leaf by a stronger driver, or by hanging its driver higher up its
+own branch or on the nearest net of the tree that is as early as the leaf
+is late, and an early leaf by a weaker driver or a buffer in front of it.
+A change stays where the leaf then lies within the window, or where the
+spread of all leaves shrinks by more than 2 ps. The ECO stage does the same
+on the routed database by resizing cells only, from each extreme leaf's
+driver up to three cells of its branch, against the routing stage's
+extraction, so that every wire and its parasitics stay as routed while the
+arrivals are weighed. It then repairs any transition, load, hold or setup
+miss that remains and routes the touched nets again.
+
+SRAM clock leads
+~~~~~~~~~~~~~~~~
+
+Each macro's lead is counted from the mean clock arrival at the registers
+that capture its read data, at the slow corner, and each macro has a window
+of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Clock pin
+     - Window (ns)
+     - Aim (ns)
+     - Moved back down above (ns)
+   * - Program banks
+     - ``A_CLK``
+     - 0.7 to 0.9
+     - 0.8
+     - 0.9
+   * - FIFO read port
+     - ``B_CLK``
+     - 0.6 to 0.9
+     - 0.8
+     - 0.9
+   * - Coefficient banks, nonzero counts, parameters
+     - ``A_CLK``
+     - on their leaves
+     -
+     -
+   * - FIFO write port
+     - ``A_CLK``
+     - on its leaf of ``clk_stream``
+     -
+     -
+
+A path sees less lead than the tree gives, because 5% OCV acts on the
+part of the clock path that the macro and its capture registers do not
+share. The macro's branch is taken late (x1.05) and the capture branch
+early (x0.95), less the credit for the common part. Program bank 1 found
+no net with a load free in its window on its own branch, because the tree
+fills its nets to the fanout limit, and took the nearest such net of the
+tree. In C as routed (run 39) the tree stage gave the taps below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Tap
+     - Lead at the tap (ns)
+     - Lead that the read path sees (ns)
+   * - Program bank 0
+     - on its branch, ``clknet_2_0__f_clk_core``
+     - 0.885
+     - 0.788
+   * - Program bank 1
+     - elsewhere in the tree, ``clknet_leaf_0_clk_core``
+     - 0.708
+     - 0.529
+   * - FIFO read port
+     - on its branch, ``clknet_3_3_0_clk_core``
+     - 0.834
+     - 0.732
+   * - 256-word macros
+     - their leaves
+     - about 0
+     - -0.156 to -0.047
+
+Memory reads
+~~~~~~~~~~~~
+
+The figures below were read from the kit's Liberty tables at 0.15 ns of
+transition on the SRAM clock pin (the tree's aim at its sinks) and on the
+data pin, with 10 fF on ``DOUT`` for one capture flip-flop and its wire,
+interpolated between table points. The slow corner is 1.08 V and 125 C, the fast corner
+1.32 V and -55 C. Setup and hold are the larger of the rise and fall
+constraints. Port B is the FIFO's read port on ``clk_core``, port A its
+write port on ``clk_stream``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Corner
+     - ``CLK`` to ``DOUT``, rise / fall (ns)
+     - ``A_ADDR`` setup / hold (ns)
+     - ``A_DIN`` setup / hold (ns)
+     - ``B_ADDR`` setup / hold (ns)
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - slow
+     - 6.49 / 6.37
+     - -0.60 / 0.85
+     - -0.74 / 0.96
+     -
+   * -
+     - fast
+     - 2.39 / 2.36
+     - -0.18 / 0.34
+     - -0.17 / 0.32
+     -
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - slow
+     - 6.63 / 6.51 (port B)
+     - -0.60 / 0.85
+     - -0.77 / 0.95
+     - -0.60 / 0.85
+   * -
+     - fast
+     - 2.43 / 2.40 (port B)
+     - -0.18 / 0.34
+     - -0.18 / 0.31
+     - -0.18 / 0.34
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - slow
+     - 5.23 / 5.11
+     - -0.60 / 0.85
+     - -0.74 / 0.96
+     -
+   * -
+     - fast
+     - 1.93 / 1.89
+     - -0.18 / 0.34
+     - -0.17 / 0.32
+     -
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - slow
+     - 5.20 / 5.09
+     - -0.60 / 0.85
+     - -0.66 / 0.82
+     -
+   * -
+     - fast
+     - 1.92 / 1.88
+     - -0.18 / 0.34
+     - -0.14 / 0.27
+     -
+
+The bit masks (``A_BM``) have the data inputs' figures. The memory enable,
+write enable and read enable have a positive setup, at most 0.45 ns at the
+slow corner, and a hold of at most 0.41 ns slow and 0.18 ns fast. The
+capture flip-flop, ``sg13g2_sdfrbpq_1``, has a setup of 0.34 ns on ``D`` at
+the slow corner and a clock-to-output of 0.39 ns slow and 0.18 ns fast.
+
+A read must fit the period less the setup uncertainty, the macro's
+clock-to-output with the late derate and the capture register's setup.
+What remains at 7.692 ns is left for the wire, the capture register's
+enable and the difference between the two clocks, to which the path's
+lead is added. The trial's slack is from run 39, on the layout tool's own
+extraction at the slow corner in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Clock to output, slow (ns)
+     - Derated x1.05 (ns)
+     - Setup (ns)
+     - Remains at 7.692 ns (ns)
+     - Planned lead (ns)
+     - Slack in run 39 (ns)
+   * - Program banks
+     - 6.49
+     - 6.81
+     - 0.34
+     - 0.29
+     - 0.8
+     - +0.47, +0.51
+   * - FIFO read port
+     - 6.63
+     - 6.96
+     - 0.34
+     - 0.14
+     - 0.8
+     - +0.74
+   * - Coefficient banks
+     - 5.23
+     - 5.49
+     - 0.34
+     - 1.61
+     - none
+     - +1.64, +1.66
+   * - Nonzero counts
+     - 5.23
+     - 5.49
+     - 0.34
+     - 1.61
+     - none
+     - +0.78
+   * - Parameters
+     - 5.20
+     - 5.46
+     - 0.34
+     - 1.64
+     - none
+     - +0.66
+
+Without a lead the program banks and the FIFO's read port have too little
+left for the wire and the enable multiplexer, which is why both take a
+lead well above A's. The FIFO's read address comes straight from a
+register, so its larger lead shortens no critical input path.
+
+The program banks' lead is taken from the redirect, the path from E
+through the next-PC select into the banks' ``A_ADDR``. At 118 MHz the
+redirect had about 1 ns of slack with a bank lead of up to 0.5 ns (see
+"Memory timing budgets"). The shorter period takes 0.78 ns of that, and
+each further 0.1 ns of bank lead takes about 0.105 ns, the lead with the
+late derate on the macro's clock. On A's figures the redirect would keep
+about 0.2 ns at a 0.5 ns lead and nothing above 0.7 ns. C's own layout did
+better. In run 39, with the banks aiming at 0.5 ns, the bank reads had
++0.20 ns and the redirect +0.85 ns. Each 0.1 ns of lead moves about 0.1 ns
+from the redirect to the read, so the two balance near an aim of 0.8 ns,
+which C takes. At that aim the reads had +0.47 and +0.51 ns and the
+redirect +0.87 ns, so the redirect did not lose the 0.3 ns that the rule
+predicts. If sign-off cannot meet both paths, revision C stays open with
+the best pair of figures found. On C's sign-off parasitics (run 40,
+``make c-groups-signoff``) the program-bank reads have +0.843 and
++0.466 ns, with 0.826 and 0.523 ns of lead seen by the paths, and the
+redirect +0.501 ns. Bank 1 sees less lead than bank 0 because its tap is
+0.708 ns ahead where bank 0's is 0.885 ns.
+
+Capture registers
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Capture register
+     - Loads
+   * - Program banks
+     - ``u_fetch.d_bank0``, ``u_fetch.d_bank1``
+     - through an enable multiplexer, on ``f2_valid`` and not ``hold``
+   * - FIFO read port
+     - ``u_packet.pk_word``
+     - through an enable multiplexer
+   * - Parameters
+     - ``u_lsu.param_q``
+     - through an enable multiplexer
+   * - Nonzero counts
+     - ``u_lsu.count_q``
+     - through an enable multiplexer
+   * - Coefficient banks
+     - ``u_coef_asm.cap_q``
+     - in every cycle
+
+Each capture register sits at its macro's output pins. Loading it through
+a clock gate instead of an enable multiplexer would take the multiplexer
+out of the read path. An RTL change is made only with a failing path
+report as its reason, and no read path failed in run 39, so revision C
+keeps the enable multiplexers. The clock gate is the next step if a later
+change makes a read fail.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+A lead helps the hold of the macro's inputs as much as it helps the read.
+It scales with the insertion delay, so it is smaller at the fast corner.
+Revision A's ``clk_core`` insertion delay was 1.358 ns slow and 0.585 ns
+fast (run 35), which makes the fast corner's lead about 0.43 of the slow
+corner's. The table gives the least delay from the launching register's
+clock pin to the macro pin that meets the hold time with 40 ps of hold
+uncertainty and revision A's 60 ps of repair margin. The slow corner's
+lead is the path lead of run 39.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Hold, slow (ns)
+     - Lead, slow (ns)
+     - Least delay, slow (ns)
+     - Hold, fast (ns)
+     - Lead, fast (ns)
+     - Least delay, fast (ns)
+   * - Program banks, ``A_ADDR``
+     - 0.85
+     - 0.62
+     - 0.33
+     - 0.34
+     - 0.27
+     - 0.17
+   * - Program banks, ``A_DIN``
+     - 0.96
+     - 0.62
+     - 0.44
+     - 0.32
+     - 0.27
+     - 0.15
+   * - FIFO read port, ``B_ADDR``
+     - 0.85
+     - 0.77
+     - 0.18
+     - 0.34
+     - 0.33
+     - 0.11
+   * - FIFO write port, ``A_ADDR``
+     - 0.85
+     - 0
+     - 0.95
+     - 0.34
+     - 0
+     - 0.44
+   * - FIFO write port, ``A_DIN``
+     - 0.95
+     - 0
+     - 1.05
+     - 0.31
+     - 0
+     - 0.41
+   * - 256x64 macros, ``A_ADDR``
+     - 0.85
+     - 0
+     - 0.95
+     - 0.34
+     - 0
+     - 0.44
+   * - 256x64 macros, ``A_DIN``
+     - 0.96
+     - 0
+     - 1.06
+     - 0.32
+     - 0
+     - 0.42
+   * - Parameters, ``A_ADDR``
+     - 0.85
+     - 0
+     - 0.95
+     - 0.34
+     - 0
+     - 0.44
+   * - Parameters, ``A_DIN``
+     - 0.82
+     - 0
+     - 0.92
+     - 0.27
+     - 0
+     - 0.37
+
+A macro whose path sees a negative lead (up to -0.15 ns in run 39) needs
+that much more. A flip-flop's clock-to-output covers part of each figure,
+and delay cells the rest. An input without a lead needs about 0.57 ns
+beyond the clock-to-output at the slow corner and 0.26 ns at the fast
+corner. A ``sg13g2_dlygate4sd3_1`` takes 0.66 to 0.69 ns slow and 0.31 to
+0.32 ns fast, so both corners ask for about 0.85 of that cell and neither
+can stand for the other. For the program banks' data inputs only the slow
+corner asks for any. Revision A's SRAM hold repair stays in C. It puts
+delay cells on the short branches of an address or data net, not on the
+pin net, until each SRAM input has 60 ps of margin at the worse corner.
+
+Size as placed
+~~~~~~~~~~~~~~
+
+C's spare groups are planned by A's rules on C's own placement: 42 groups
+of 20 cells, 10,440 um2, every point of the standard-cell area within
+195.9 um of a group (``make c-check-spares``). The cells of C's final
+layout (run 40) and of A's (run 35), by class (``flow/cell_classes.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - A, cells
+     - A, area (um2)
+     - C, cells
+     - C, area (um2)
+   * - synthesized logic
+     - 24,923
+     - 483,129
+     - 25,638
+     - 489,398
+   * - port buffers
+     - 160
+     - 1,165
+     - 160
+     - 1,174
+   * - placement repair
+     - 6,002
+     - 48,347
+     - 5,658
+     - 43,778
+   * - reset and ``scan_en`` trees
+     - 1,190
+     - 8,711
+     - 1,174
+     - 8,742
+   * - clock trees
+     - 1,078
+     - 11,008
+     - 956
+     - 15,263
+   * - hold buffers
+     - 261
+     - 3,769
+     - 253
+     - 3,792
+   * - tie cells, scan gates, others
+     - 207
+     - 1,510
+     - 195
+     - 1,444
+   * - spare cells
+     - 840
+     - 10,440
+     - 840
+     - 10,440
+   * - placed, spares left out
+     - 33,821
+     - 557,638
+     - 34,034
+     - 563,591
+   * - buffers and inverters on SRAM nets
+     - 392
+     -
+     - 363
+     -
+
+C has 34,034 cells as placed without its spares, against the limit of
+35,000. Its clock trees take 39% more area than A's for fewer cells,
+because the evening of the register leaves gave their drivers larger
+sizes. Of the buffers on SRAM nets, 338 are placement repair (A 348) and
+25 hold delay (A 44).
+
+Placement and routing trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 39 placed and routed C with the settings above. The figures are the
+layout tool's own, on its extraction, in ``func``, with setup at the slow
+corner, for the routed layout before the ECO stage. The memory reads are
+in "Memory reads".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Slack (ns)
+     - Worst path
+   * - Program bank reads
+     - +0.812, +0.470
+     - ``A_DOUT`` to ``u_fetch.d_bank0[60]``, ``u_fetch.d_bank1[26]``
+   * - Redirect into the bank address
+     - +0.416
+     - ``u_fetch.d_bank0[53]`` to bank 0's ``A_ADDR[7]``
+   * - Other macro inputs
+     - +1.268
+     - ``u_packet.pk_word[20]`` to the FIFO's ``B_MEN``
+   * - Window loop
+     - +0.429
+     - ``u_lsu.param_q[11]`` to ``u_bitstream.win_q[8]``
+   * - Bypass loop
+     - +0.522
+     - ``u_lsu.param_q[8]`` to ``u_decode.m_value[31]``
+   * - From input ports
+     - +1.091
+     - ``coef_ready`` to ``u_coef_asm.coef_data[6]``
+   * - To output ports
+     - +2.248
+     - ``hdr_data[22]``
+   * - Crossings
+     - +6.813
+     - read pointer bit 2
+   * - Worst overall
+     - +0.256
+     - ``u_fetch.d_bank0[53]`` to ``u_decode.e_register[113]``
+   * - Hold, slow and fast corner
+     - +0.194, +0.058
+     -
+
+At placement, before timing repair, with ideal clocks and the planned
+leads set as latency (0.8 ns on the banks and the FIFO's read port), the
+redirect had -1.347 ns, the window loop -0.118 ns and the bypass loop
+-0.032 ns. Placement repairs only transition and load; the timing repair
+behind the clock tree closed all three. The ECO stage then resized 11
+cells, 7 of them on the register leaves' branches, and added 2, with
+setup at +0.256 ns and hold at +0.071 ns fast. The register skew stayed
+at 0.153 ns on the layout tool's extraction, 3 ps over the limit (see
+run 40).
+
 Sizes and margins
 -----------------
 

@@ -448,6 +448,29 @@ bench cuts the slice and clears its words, and a change to either needs the
 generator changed with it. The file's header and coefficient counts catch
 another case, not another construction.
 
+Revision C
+----------
+
+Revision C runs A1's patched RTL, model and bench unchanged, because its
+grade changes no cycle at the ports, so the bench's runs, its cycle checks
+and the workload are those of A1, and sign-off runs them on C's copy
+(``build/c/src``) and on C's netlists. ``make c-check-latency`` runs the
+FIFO-to-register latency check on the same copy (``DESIGN_JSON`` names
+C's design description), and ``make c-check-reset-x`` the four-state reset
+check. The scan shift runs through every chain of C's final netlist.
+
+C's equivalence is proved in two steps. The routed netlist is compared
+with C's copy of the RTL as A's and A1's are, with the registers free. The
+ECO stage only resizes, adds and moves cells, so its netlist is compared
+with the routed one register by register (``tools/eqcheck_netlists.sh``),
+which fails on any difference of logic: a copy of the ECO's netlist with
+one NAND2 made an AND2 was refused with its first difference named. The
+first sign-off of C (run 40) found 167 registers whose next state differed
+from the RTL, in gate simulation, ``equiv`` and ``rtl``. The clock tree
+stage had hung late leaves on nets behind other clock gates, which kept
+the clock of the registers on them but changed its enable. The equivalence
+checker had not settled the case after 30 minutes and was stopped.
+
 Own checks of the layout
 ------------------------
 
@@ -480,6 +503,11 @@ Own checks of the layout
    * - clock-pin slew, where a mode constrains it
      - ``checks``
      - a 0.05 ns clock-path limit (no mode sets one, so it reports N/A)
+   * - ``clk_core`` register skew of revision C at most 0.15 ns
+     - ``c-check-skew``
+     - a report without its ``clk_core`` line (exit 2), and revision C's
+       0.154 ns with the ``c-register-skew`` row taken out of
+       ``signoff/pending``
    * - revision B's power grid: the supply nets' special wiring (Metal1
        rails, Metal5 straps, TopMetal1 straps and their vias) equal to
        revision A's

@@ -305,6 +305,26 @@ corner.
      - 0
      - 0
      - 568,078 (A, A1), 568,528 (B)
+   * - `39 <39_revision_c_trial.rst>`_
+     - revision C at 7.692 ns from placement to detailed route, with A's
+       pins from the second half on: density 0.56, leads of 0.8 ns, the
+       register leaves evened out, an ECO stage on the routed database
+     - +0.373 (route stage, own extraction)
+     - 0
+     - +0.242 / +0.047
+     - 2 to 8 edges passed to detailed routing
+     - 0
+     - 574,700
+   * - `40 <40_revision_c_signoff.rst>`_
+     - revision C signed off after a failed first sign-off (leaves hung
+       behind other clock gates), recorded; register skew 0.154 ns against
+       0.15 ns, listed
+     - +0.314
+     - 0
+     - +0.211 / +0.067 (func), +0.103 (shift fast)
+     - 0
+     - 0
+     - 574,031
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
