@@ -1313,8 +1313,8 @@ A read must fit the period less the setup uncertainty, the macro's
 clock-to-output with the late derate and the capture register's setup.
 What remains at 7.692 ns is left for the wire, the capture register's
 enable and the difference between the two clocks, to which the path's
-lead is added. The trial's slack is from run 39, on the layout tool's own
-extraction at the slow corner in ``func``.
+lead is added. The slack is sign-off's on C's final layout (run 40), at
+the slow corner in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -1325,42 +1325,42 @@ extraction at the slow corner in ``func``.
      - Setup (ns)
      - Remains at 7.692 ns (ns)
      - Planned lead (ns)
-     - Slack in run 39 (ns)
+     - Slack at sign-off, run 40 (ns)
    * - Program banks
      - 6.49
      - 6.81
      - 0.34
      - 0.29
      - 0.8
-     - +0.47, +0.51
+     - +0.843, +0.466
    * - FIFO read port
      - 6.63
      - 6.96
      - 0.34
      - 0.14
      - 0.8
-     - +0.74
+     - +0.715
    * - Coefficient banks
      - 5.23
      - 5.49
      - 0.34
      - 1.61
      - none
-     - +1.64, +1.66
+     - +1.572, +1.641
    * - Nonzero counts
      - 5.23
      - 5.49
      - 0.34
      - 1.61
      - none
-     - +0.78
+     - +0.743
    * - Parameters
      - 5.20
      - 5.46
      - 0.34
      - 1.64
      - none
-     - +0.66
+     - +0.631
 
 Without a lead the program banks and the FIFO's read port have too little
 left for the wire and the enable multiplexer, which is why both take a
@@ -1428,7 +1428,8 @@ fast (run 35), which makes the fast corner's lead about 0.43 of the slow
 corner's. The table gives the least delay from the launching register's
 clock pin to the macro pin that meets the hold time with 40 ps of hold
 uncertainty and revision A's 60 ps of repair margin. The slow corner's
-lead is the path lead of run 39.
+lead is the path lead of the first routed trial in run 39 (0.62 ns on the
+banks); as built the banks' paths see 0.83 and 0.52 ns (run 40).
 
 .. list-table::
    :header-rows: 1
