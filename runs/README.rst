@@ -325,6 +325,16 @@ corner.
      - 0
      - 0
      - 574,031
+   * - `41 <41_release_1_3.rst>`_
+     - release 1.3 from a clean checkout of a29b351: A, A1, B and C under
+       the release bars, A's and C's databases equal to their digests,
+       views of all four
+     - +0.727 (A, A1, B), +0.314 (C)
+     - 0
+     - +0.212 / +0.087 (A, A1), +0.192 / +0.070 (B), +0.211 / +0.067 (C)
+     - 0
+     - 0
+     - 568,078 (A, A1), 568,528 (B), 574,031 (C)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
