@@ -24,6 +24,7 @@ include tests/checks.mk
 include flow/eco_a1.mk
 include flow/eco_b.mk
 include flow/rev_c.mk
+include flow/rev_d.mk
 
 COMMON := DESIGN THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS RC_TCL PNR_DONT_USE
 settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
@@ -32,7 +33,7 @@ CONSTRAINT_SOURCES ?=
 LAYOUT_SCRIPTS := flow/open.tcl flow/rc.tcl $(FUNC_SDC) $(CONSTRAINT_SOURCES)
 
 .PHONY: ci ci-model ci-bench ci-bench-a1 synth floorplan scan-swap grid global-place scan-stitch place floorplan-route place-route \
-        check-floorplan early equivalence image ci signoff check-base release versions
+        check-floorplan check-floorplan-run early equivalence image ci signoff check-base release versions
 
 # synthesis
 synth:
@@ -50,10 +51,10 @@ $(1): $(2)
 	        $(PNR) flow/$(4).tcl > $(LOGS)/$(6).log 2>&1 || { tail -30 $(LOGS)/$(6).log; exit 1; }'
 endef
 
-$(eval $(call stage,floorplan,synth,$(NETLIST),floorplan,DIE_WIDTH DIE_HEIGHT KEEPOUT MACRO_HALO FETCH_CHANNEL COEF_CHANNEL KEEPOUT_GAP PINS_IN PINS_COEF PINS_HDR PINS_SOUTH SIGNAL_LAYERS TRACK_X_PITCH TRACK_Y_PITCH PIN_MIN_DISTANCE PIN_PLACEMENT TM1_OFFSET TM1_PITCH,1_floorplan,$(PIN_PLACEMENT)))
+$(eval $(call stage,floorplan,synth,$(NETLIST),floorplan,DIE_WIDTH DIE_HEIGHT KEEPOUT MACRO_HALO MACRO_PLAN PINS_IN PINS_COEF PINS_HDR PINS_SOUTH SIGNAL_LAYERS TRACK_X_PITCH TRACK_Y_PITCH PIN_MIN_DISTANCE PIN_PLACEMENT TM1_OFFSET TM1_PITCH,1_floorplan,$(PIN_PLACEMENT)))
 $(eval $(call stage,scan-swap,floorplan,$(FLOW_DIR)/1_floorplan.odb,scan_swap,SCAN_CELL,2_scan_swap))
-$(eval $(call stage,grid,scan-swap,$(FLOW_DIR)/2_scan_swap.odb,grid,KEEPOUT RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET M5_SRAM_WIDTH M5_SRAM_PITCH,3_grid))
-$(eval $(call stage,global-place,grid,$(FLOW_DIR)/3_grid.odb,global_place,PLACE_DENSITY CORNER_REACH CORNER_DENSITY FANOUT_LIMIT SPARE_CELLS SPARE_TIE SPARE_REACH SPARE_PITCH SPARE_DENSE SPARE_CLEARANCE KEEPOUT MACRO_HALO DIE_WIDTH DIE_HEIGHT,4_global_place,flow/spares.tcl))
+$(eval $(call stage,grid,scan-swap,$(FLOW_DIR)/2_scan_swap.odb,grid,KEEPOUT RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET M5_SRAM_WIDTH M5_SRAM_PITCH TM1_GAP,3_grid))
+$(eval $(call stage,global-place,grid,$(FLOW_DIR)/3_grid.odb,global_place,PLACE_DENSITY PLACE_OVERFLOW CORNER_REACH CORNER_DENSITY FANOUT_LIMIT SPARE_CELLS SPARE_TIE SPARE_REACH SPARE_PITCH SPARE_DENSE SPARE_CLEARANCE KEEPOUT MACRO_HALO DIE_WIDTH DIE_HEIGHT,4_global_place,flow/spares.tcl))
 $(eval $(call stage,scan-stitch,global-place,$(FLOW_DIR)/4_global_place.odb,scan_stitch,SCAN_CELL SCAN_GATE SCAN_BUFFER SCAN_CHAINS DIE_WIDTH FANOUT_LIMIT,5_scan_stitch))
 $(eval $(call stage,place,scan-stitch,$(FLOW_DIR)/5_scan_stitch.odb,place,DPL_MAX_DISPLACEMENT,6_place))
 
@@ -75,6 +76,12 @@ check-floorplan: place
 	@CHECK_DEF=$(PLACED).def openroad -exit -no_splash -threads $(THREADS) flow/check_floorplan.tcl 2>&1 \
 	    | grep -v '^\[INFO ODB' | tee $(REPORTS)/check_floorplan.rpt
 
+# the same check with the calling make's settings, into CHECK_REPORT, for
+# the check's own test
+CHECK_REPORT ?= $(REPORTS)/check_floorplan_trial.rpt
+check-floorplan-run: place
+	@CHECK_DEF=$(PLACED).def openroad -exit -no_splash -threads $(THREADS) flow/check_floorplan.tcl > $(CHECK_REPORT) 2>&1
+
 # picture of the placed layout
 image: place
 	@CHECK_DEF=$(PLACED).def IMAGE=$(BUILD)/jambolan_vld_placed.png QT_QPA_PLATFORM=offscreen \
@@ -93,7 +100,8 @@ equivalence: place
 	@tail -2 $$(realpath $(EQ_DIR))/run.log
 
 CI_STEPS := ci-model ci-bench ci-bench-a1 check-latency place floorplan-route place-route equivalence early check-floorplan \
-            check-scan check-reset-x check-spares-selftest check-spef-compare c-place c-check-floorplan
+            check-scan check-reset-x check-spares-selftest check-spef-compare c-place c-check-floorplan \
+            d-place d-check-floorplan d-check-floorplan-selftest
 
 # what continuous integration runs: every step, then one summary line
 ci: tool-check
@@ -119,25 +127,27 @@ ci-bench-a1: a1-source
 
 # revision A, then revision B, whose ECO reads A's sign-off parasitics
 SIGNOFF_FLAGS ?=
-# revision A, then A1 on A's routed database, then B on A1's, then C
+# revision A, then A1 on A's routed database, then B on A1's, then C and D
 signoff: gds power-sources checks check-spares check-scan-routed check-reset-x check-latency
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-a1
 	$(MAKE) --no-print-directory signoff-b
 	$(MAKE) --no-print-directory signoff-c
+	$(MAKE) --no-print-directory signoff-d
 
 # revision A's routed layout against the digest recorded at its base sign-off
 BASE_DIGEST := runs/revision_a.sha256
 check-base: $(ROUTED_ODB)
 	sha256sum --check $(BASE_DIGEST)
 
-# the four revisions under the release bars, then their views
+# the five revisions under the release bars, then their views
 # A release compares its figures with runs/signoff.csv and cannot write it,
 # so the figures are recorded by an ordinary sign-off of the same layout first.
 release:
 	$(MAKE) --no-print-directory check-base
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory check-base-c
+	$(MAKE) --no-print-directory check-base-d
 	$(MAKE) --no-print-directory views
 
 versions:

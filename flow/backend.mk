@@ -41,7 +41,7 @@ $(BACKEND)/stamps/$(1).hash: FORCE | $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,cts,$(PLACED_ODB) flow/cts.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(CONSTRAINT_SOURCES) $(LIBS),$(PNR_DONT_USE) $(DPL_MAX_DISPLACEMENT) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_MAX_SKEW) $(CTS_LEAF_WINDOW) $(CTS_DELAY_BUFFER) $(CTS_STREAM_MAX_SKEW) $(STREAM_REACH) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_LEADS) $(LEAD_REFERENCE) $(SRAM_TAP_ANYWHERE),$(PLACED_ODB)))
+$(eval $(call stamp,cts,$(PLACED_ODB) flow/cts.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(CONSTRAINT_SOURCES) $(LIBS),$(PNR_DONT_USE) $(DPL_MAX_DISPLACEMENT) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_MAX_SKEW) $(CTS_LEAF_WINDOW) $(CTS_DELAY_BUFFER) $(CTS_STREAM_MAX_SKEW) $(STREAM_REACH) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(SETUP_SPEND_SLACK) $(SETUP_SIZE_FIRST) $(HOLD_MARGIN) $(SRAM_LEADS) $(LEAD_REFERENCE) $(SRAM_TAP_ANYWHERE),$(PLACED_ODB)))
 $(eval $(call stamp,route,$(CTS_ODB) flow/route.tcl flow/spef_corner.py $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(CONSTRAINT_SOURCES) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(ROUTE_MAX_CONGESTED_EDGES) $(ROUTE_CAP_MARGIN) $(ROUTE_SLEW_MARGIN) $(DPL_MAX_DISPLACEMENT),$(CTS_ODB)))
 $(eval $(call stamp,gds,$(ROUTED_DEF) flow/gds_merge.py $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(ROUTED_ODB)))
 PICTURE_WIDTH := 1200
@@ -219,11 +219,6 @@ checks: $(VIEWS)/$(DESIGN).lef
 	$(CHECK_ENV) SPEF=$(VIEWS)/$(DESIGN)_fast.spef HOLD_UNCERTAINTY=0.06 \
 	    openroad -threads 4 -exit tests/layout/sram_hold.tcl
 	$(CHECK_ENV) $(PYTHON_EXE) tests/layout/clock_slew.py $(FUNC_SDC) $(SHIFT_SDC)
-
-# the small picture of the routed layout in the README (generated, committed)
-readme-picture: $(ROUTED_DEF)
-	PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=doc/jambolan_vld_layout.png PICTURE_WIDTH=360 \
-	    $(PYTHON_EXE) flow/picture.py > $(BACKEND)/readme_picture.log 2>&1 || { cat $(BACKEND)/readme_picture.log; exit 1; }
 
 # IR-drop feed points where the chip's TopMetal2 straps cross the supply pins
 # (generated, committed as signoff/power_sources.toml and compared by sign-off)

@@ -20,11 +20,13 @@ proc overlaps {box x1 y1 x2 y2} {
     return [expr {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]}]
 }
 
-lassign $::env(KEEPOUT) kx1 ky1 kx2 ky2
-set kx1 [um $kx1]
-set ky1 [um $ky1]
-set kx2 [um $kx2]
-set ky2 [um $ky2]
+# the keep-out, where the outline has one (KEEPOUT empty for none)
+set keepout [llength $::env(KEEPOUT)]
+if {$keepout} {
+    lassign [lmap value $::env(KEEPOUT) { um $value }] kx1 ky1 kx2 ky2
+} else {
+    lassign {0 0 0 0} kx1 ky1 kx2 ky2
+}
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
@@ -51,7 +53,7 @@ if {$utilization < $low || $utilization > $high} {
 
 # keep-out: cells, macros, pins and wires
 foreach inst [$block getInsts] {
-    if {[overlaps [$inst getBBox] $kx1 $ky1 $kx2 $ky2]} {
+    if {$keepout && [overlaps [$inst getBBox] $kx1 $ky1 $kx2 $ky2]} {
         fail "instance [$inst getName] lies in the keep-out"
     }
 }
@@ -70,7 +72,7 @@ foreach net [$block getNets] {
             if {$layer eq "TopMetal2"} {
                 fail "[$net getName] has a supply wire on TopMetal2"
             }
-            if {[overlaps $box $kx1 $ky1 $kx2 $ky2]} {
+            if {$keepout && [overlaps $box $kx1 $ky1 $kx2 $ky2]} {
                 fail "[$net getName] has a $layer supply shape in the keep-out"
             }
         }
@@ -83,7 +85,7 @@ foreach net [$block getNets] {
             if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
                 fail "[$net getName] is routed on $layer"
             }
-            if {[$shape xMax] > $kx1 && [$shape xMin] < $kx2 && [$shape yMax] > $ky1 && [$shape yMin] < $ky2} {
+            if {$keepout && [$shape xMax] > $kx1 && [$shape xMin] < $kx2 && [$shape yMax] > $ky1 && [$shape yMin] < $ky2} {
                 fail "[$net getName] has a $layer wire in the keep-out"
             }
         }
@@ -120,7 +122,7 @@ foreach bterm [$block getBTerms] {
                 if {$layer ne "TopMetal1"} {
                     fail "supply pin $name is on $layer"
                 }
-                if {[overlaps $box $kx1 $ky1 $kx2 $ky2]} {
+                if {$keepout && [overlaps $box $kx1 $ky1 $kx2 $ky2]} {
                     fail "supply pin $name lies in the keep-out"
                 }
                 continue
@@ -137,35 +139,70 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# macros: unrotated, as planned
-set macro_plan {
-    u_fifo.*               R0
-    u_fetch.u_bank1.*      MX
-    u_fetch.u_bank0.*      R0
-    u_lsu.u_count.*        MX
-    u_lsu.u_param.*        MX
-    u_coef_asm.g_bank?0?.* MX
-    u_coef_asm.g_bank?1?.* R0
-}
+# macros: each at its place and orientation in MACRO_PLAN (pattern, x, y,
+# orientation), none rotated
 set macros {}
+set planned_macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     lappend macros $inst
     set name [string map {\\ {}} [$inst getName]]
     set planned ""
-    foreach {pattern orient} $macro_plan {
-        if {[string match $pattern $name]} { set planned $orient }
+    foreach {pattern x y orient} $::env(MACRO_PLAN) {
+        if {[string match $pattern $name]} {
+            set planned [list $pattern $x $y $orient]
+            break
+        }
     }
     if {$planned eq ""} {
         fail "macro $name is not in the plan"
-    } elseif {[$inst getOrient] ne $planned} {
-        fail "macro $name is [$inst getOrient], not $planned"
+        continue
+    }
+    lassign $planned pattern x y orient
+    dict lappend planned_macros $pattern $inst
+    if {[$inst getOrient] ni {R0 MX}} {
+        fail "macro $name is rotated ([$inst getOrient])"
+    }
+    if {[$inst getOrient] ne $orient} {
+        fail "macro $name is [$inst getOrient], not $orient"
+    }
+    set box [$inst getBBox]
+    if {abs([$box xMin] - [um $x]) > 1 || abs([$box yMin] - [um $y]) > 1} {
+        fail "macro $name is at [microns [$box xMin]] [microns [$box yMin]], not $x $y"
+    }
+}
+foreach {pattern x y orient} $::env(MACRO_PLAN) {
+    if {![dict exists $planned_macros $pattern] || [llength [dict get $planned_macros $pattern]] != 1} {
+        fail "plan entry $pattern matches [expr {[dict exists $planned_macros $pattern] ? [llength [dict get $planned_macros $pattern]] : 0}] macros"
+    }
+}
+
+# the window between the nonzero-count memory and coefficient bank 0,
+# through which every Metal1 to Metal4 route between the west logic and the
+# core passes: its height where the two overlap in x
+proc macro_named {pattern} {
+    foreach inst $::macros {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { return [$inst getBBox] }
+    }
+    return ""
+}
+set below [macro_named u_lsu.u_count.*]
+set above [macro_named u_coef_asm.g_bank?0?.*]
+if {$below eq "" || $above eq ""} {
+    fail "the window's macros are missing"
+} elseif {[$below xMax] <= [$above xMin] || [$above xMax] <= [$below xMin]} {
+    fail "the nonzero-count memory and coefficient bank 0 do not overlap in x: no window to hold"
+} else {
+    set window [expr {[$above yMin] - [$below yMax]}]
+    puts "window [microns $window] um high from x [microns [expr {max([$below xMin], [$above xMin])}]] to [microns [expr {min([$below xMax], [$above xMax])}]]"
+    if {$window < [um $::env(WINDOW_MIN)]} {
+        fail "window is [microns $window] um high, under $::env(WINDOW_MIN) um"
     }
 }
 
 # passages between macros and the keep-out: a gap is either sealed by the
 # halos or at least the stated width
-set obstacles [list [list keep-out $kx1 $ky1 $kx2 $ky2]]
+set obstacles [expr {$keepout ? [list [list keep-out $kx1 $ky1 $kx2 $ky2]] : {}}]
 foreach inst $macros {
     set box [$inst getBBox]
     lappend obstacles [list [string map {\\ {}} [$inst getName]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

@@ -117,6 +117,16 @@ repair_sram_hold $sram_clock_pins $hold_margin $reports/sram_hold_before_setup.r
 keep_sram_hold_cells 1
 
 # setup and hold repair
+# Where a layout's cell count is bound, SETUP_SPEND_SLACK 1 has the setup
+# repair give what slack lies beyond the margin back for area, and
+# SETUP_SIZE_FIRST 1 has a first pass size cells, swap pins and rebuild
+# logic without new buffers, so that buffers go only where sizing fell short.
+if {$::env(SETUP_SPEND_SLACK)} {
+    set_opt_config -spend_slack 1
+}
+if {$::env(SETUP_SIZE_FIRST)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_sram_hold $sram_clock_pins $hold_margin $reports/sram_hold.rpt
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -warn_on_max_buffer_count

@@ -15,47 +15,29 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
-# macros by master and instance path
-# The west column (program banks, nonzero counts) and the FIFO sit flush
-# with the west edge, the parameter memory and the coefficient banks flush
-# with the east edge, so the window between the columns is as wide as the
-# outline allows.
-proc master_size {name} {
-    set master [[ord::get_db] findMaster $name]
-    list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
-}
+# macros by instance path: MACRO_PLAN holds each macro's pattern, place
+# (x y, um) and orientation. Revision A's west column (program banks,
+# nonzero counts) and FIFO sit flush with the west edge, its parameter
+# memory and coefficient banks flush with the east edge, so the window
+# between the columns is as wide as the outline allows.
 proc grid_um {value} { return [expr {round($value * 200.0) / 200.0}] }
-set die_w $::env(DIE_WIDTH)
-set die_h $::env(DIE_HEIGHT)
-lassign $::env(KEEPOUT) kx1 ky1 kx2 ky2
-lassign [master_size RM_IHPSG13_2P_512x32_c2_bm_bist] fifo_w fifo_h
-lassign [master_size RM_IHPSG13_1P_512x64_c2_bm_bist] program_w program_h
-lassign [master_size RM_IHPSG13_1P_256x64_c2_bm_bist] wide_w wide_h
-lassign [master_size RM_IHPSG13_1P_256x32_c2_bm_bist] param_w param_h
-set bank0_y [expr {$program_h + $::env(FETCH_CHANNEL)}]
-set count_y [expr {$bank0_y + $program_h + 2 * $::env(MACRO_HALO)}]
-set coef1_y [expr {$ky1 - $::env(KEEPOUT_GAP) - $wide_h}]
-set coef0_y [expr {$coef1_y - $::env(COEF_CHANNEL) - $wide_h}]
-set macro_plan [list \
-    RM_IHPSG13_2P_512x32_c2_bm_bist u_fifo.*               0 [grid_um [expr {$die_h - $fifo_h}]] R0 \
-    RM_IHPSG13_1P_512x64_c2_bm_bist u_fetch.u_bank1.*      0 0 MX \
-    RM_IHPSG13_1P_512x64_c2_bm_bist u_fetch.u_bank0.*      0 [grid_um $bank0_y] R0 \
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_lsu.u_count.*        0 [grid_um $count_y] MX \
-    RM_IHPSG13_1P_256x32_c2_bm_bist u_lsu.u_param.*        [grid_um [expr {$die_w - $param_w}]] 0 MX \
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_coef_asm.g_bank?0?.* [grid_um [expr {$die_w - $wide_w}]] [grid_um $coef0_y] MX \
-    RM_IHPSG13_1P_256x64_c2_bm_bist u_coef_asm.g_bank?1?.* [grid_um [expr {$die_w - $wide_w}]] [grid_um $coef1_y] R0 \
-]
+set macro_plan $::env(MACRO_PLAN)
+if {[llength $macro_plan] % 4} {
+    error "MACRO_PLAN needs a pattern, x, y and orientation for each macro"
+}
 set placed {}
-foreach {master pattern x y orient} $macro_plan {
+foreach {pattern x y orient} $macro_plan {
     set found {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $master && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
             lappend found $inst
         }
     }
     if {[llength $found] != 1} {
-        error "$master $pattern matches [llength $found] instances"
+        error "macro pattern $pattern matches [llength $found] macros"
     }
+    set x [grid_um $x]
+    set y [grid_um $y]
     set inst [lindex $found 0]
     $inst setOrient $orient
     $inst setLocation [um $x] [um $y]
@@ -68,30 +50,34 @@ foreach inst [$block getInsts] {
     }
 }
 
-# rows clear of the macros and the keep-out
+# rows clear of the macros and of the keep-out, where the outline has one
+# (KEEPOUT x1 y1 x2 y2; empty for none)
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
-lassign $::env(KEEPOUT) kx1 ky1 kx2 ky2
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= [um $ky1] && [$box xMax] > [um $kx1]} {
-        set sites [expr {([um $kx1] - [$box xMin]) / [$row getSpacing]}]
-        set name [$row getName]
-        set origin [$row getOrigin]
-        set site [$row getSite]
-        set orient [$row getOrient]
-        set spacing [$row getSpacing]
-        odb::dbRow_destroy $row
-        if {$sites > 0} {
-            odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+set keepout $::env(KEEPOUT)
+if {[llength $keepout]} {
+    lassign $keepout kx1 ky1 kx2 ky2
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= [um $ky1] && [$box xMax] > [um $kx1]} {
+            set sites [expr {([um $kx1] - [$box xMin]) / [$row getSpacing]}]
+            set name [$row getName]
+            set origin [$row getOrigin]
+            set site [$row getSite]
+            set orient [$row getOrient]
+            set spacing [$row getSpacing]
+            odb::dbRow_destroy $row
+            if {$sites > 0} {
+                odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+            }
         }
     }
-}
 
-# keep-out
-create_blockage -region [list $kx1 $ky1 $kx2 $ky2]
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [um $kx1] [um $ky1] [um $kx2] [um $ky2]
+    # keep-out
+    create_blockage -region [list $kx1 $ky1 $kx2 $ky2]
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [um $kx1] [um $ky1] [um $kx2] [um $ky2]
+    }
 }
 
 # halos
@@ -159,7 +145,7 @@ foreach inst $placed {
             error "[$inst getName] overlaps [$other getName]"
         }
     }
-    if {[$box xMax] > [um $kx1] && [$box yMax] > [um $ky1]} {
+    if {[llength $keepout] && [$box xMax] > [um $kx1] && [$box yMax] > [um $ky1]} {
         error "[$inst getName] reaches into the keep-out"
     }
 }

@@ -79,7 +79,10 @@ puts "tie cells: $tie_count for [llength $ties] constant nets"
 
 source flow/spares.tcl
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
+# The placer stops at PLACE_OVERFLOW; cells that it leaves over a macro are
+# put on the nearest rows on either side of it by legalization.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0 \
+    -overflow $::env(PLACE_OVERFLOW)
 
 # A group of eight can run from one macro onto the next, which left up to
 # 3 mm of wire on a tie net. Its pins on the other macro get a tie of their

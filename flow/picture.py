@@ -13,7 +13,9 @@ MACROS = [
     ("u_coef_asm.g_bank[0].", "coefficients 0"),
     ("u_coef_asm.g_bank[1].", "coefficients 1"),
 ]
-KEEPOUT = [float(value) for value in os.environ["KEEPOUT"].split()]
+KEEPOUT = [float(value) for value in os.environ.get("KEEPOUT", "").split()]
+if len(KEEPOUT) not in (0, 4):
+    sys.exit(f"KEEPOUT is neither empty nor a box: {KEEPOUT}")
 WIDTH = int(os.environ.get("PICTURE_WIDTH", "360"))
 TEXT_HEIGHT = 34.0
 
@@ -126,9 +128,11 @@ def main():
         label(layout, top, text, matches[0].center())
 
     top.shapes(layout.layer(DIE_LAYER)).insert(die)
-    keepout = db.DBox(*KEEPOUT)
-    top.shapes(layout.layer(KEEPOUT_LAYER)).insert(keepout)
-    label(layout, top, "keep-out", keepout.center())
+    # an outline without a keep-out (KEEPOUT empty) draws none
+    if KEEPOUT:
+        keepout = db.DBox(*KEEPOUT)
+        top.shapes(layout.layer(KEEPOUT_LAYER)).insert(keepout)
+        label(layout, top, "keep-out", keepout.center())
 
     view = lay.LayoutView()
     view.show_layout(layout, False)

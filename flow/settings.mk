@@ -36,9 +36,19 @@ export DIE_WIDTH := 1522.56
 export DIE_HEIGHT := 1980.72
 export KEEPOUT := 913.44 1239.84 1522.56 1980.72
 export MACRO_HALO := 10
-export FETCH_CHANNEL := 77.04
-export COEF_CHANNEL := 77.78
-export KEEPOUT_GAP := 2.0
+# each macro's instance pattern, place (x y, um) and orientation: the
+# program banks 77.04 um apart (the fetch channel), the nonzero-count memory
+# a halo pair above bank 0, the parameter memory in the south-east corner,
+# and the coefficient banks 77.78 um apart (the coefficient channel), bank 1
+# 2 um below the keep-out
+export MACRO_PLAN := \
+    u_fifo.*                 0.00 1760.95 R0 \
+    u_fetch.u_bank1.*        0.00    0.00 MX \
+    u_fetch.u_bank0.*        0.00  268.38 R0 \
+    u_lsu.u_count.*          0.00  479.72 MX \
+    u_lsu.u_param.*       1105.92    0.00 MX \
+    u_coef_asm.g_bank?0?.* 738.08  922.50 MX \
+    u_coef_asm.g_bank?1?.* 738.08 1119.06 R0
 export PINS_IN := 1530 1740
 export PINS_COEF := 1045 1115
 export PINS_HDR := 600 880
@@ -52,6 +62,8 @@ export PIN_PLACEMENT :=
 
 # floorplan check
 export PASSAGE_MIN := 70
+# the window between the nonzero-count memory and coefficient bank 0 (um)
+export WINDOW_MIN := 323.7
 export UTIL_RANGE := 51 55
 
 # power grid
@@ -61,12 +73,16 @@ export TM1_PITCH := 75.6
 export TM1_OFFSET := 13.6
 export M5_SRAM_WIDTH := 2.0
 export M5_SRAM_PITCH := 20.0
+# TopMetal1 left out over the window between the nonzero-count memory and
+# coefficient bank 0 ("window"), over a box (x1 y1 x2 y2), or nowhere (empty)
+export TM1_GAP := window
 
 # global placement
 # Release 1.2's spare groups take 2% of the placement area as fixed cells;
 # at 0.60 the logic packed against them left up to 23 gcell edges east of
 # the nonzero-count memory over capacity in global routing (run 35).
 export PLACE_DENSITY := 0.58
+export PLACE_OVERFLOW := 0.1
 export CORNER_REACH := 100
 export CORNER_DENSITY := 20
 export FANOUT_LIMIT := 8
@@ -119,6 +135,10 @@ export STREAM_REACH := 300
 # Routing took 0.2 ns of setup slack after the tree, so the repair keeps
 # 0.6 ns in hand for the 0.42 ns that sign-off must show.
 export SETUP_MARGIN := 0.6
+# 1 gives the slack beyond the margin back for area in that repair, and 1
+# in SETUP_SIZE_FIRST has it size before it buffers
+export SETUP_SPEND_SLACK := 0
+export SETUP_SIZE_FIRST := 0
 # Routing the clock nets took up to 0.06 ns of hold between gated branches.
 export HOLD_MARGIN := 0.1
 

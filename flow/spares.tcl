@@ -84,7 +84,13 @@ for {set x $pitch} {$x < $die_w} {incr x $pitch} {
 # places that stay clear
 # The keep-out and the macro halos have no rows. The crowded corner east of
 # the nonzero-count memory is left to the logic there.
-lassign [lmap value $::env(KEEPOUT) { um $value }] keep_x1 keep_y1 keep_x2 keep_y2
+# An outline without a keep-out (KEEPOUT empty) drops no point for it.
+if {[llength $::env(KEEPOUT)]} {
+    lassign [lmap value $::env(KEEPOUT) { um $value }] keep_x1 keep_y1 keep_x2 keep_y2
+} else {
+    set keep_x1 [expr {$die_w + 1}]
+    set keep_y1 [expr {$die_h + 1}]
+}
 set clear [list [list [$count xMax] [$bank yMin] [expr {[$count xMax] + $reach}] [expr {[$count yMax] + $reach}]]]
 set gap [um 20]
 set search [um $::env(SPARE_REACH)]
