@@ -29,7 +29,7 @@ D_DIE_HEIGHT := 1640.52
 # of the window, 126 um high there (13 gcell edges over capacity after the
 # tree). The banks stand 40 um higher, which makes that mouth 166 um and
 # the window 366 um, and leaves 137 um below the FIFO, where the trial
-# showed no crowding (runs 42 and 43).
+# showed no crowding (run 42).
 D_MACRO_PLAN := \
     u_fifo.*                 0.00 1420.75 R0 \
     u_fetch.u_bank1.*        0.00    0.00 MX \
@@ -87,16 +87,16 @@ D_PLACE_OVERFLOW := 0.03
 
 # The coefficient banks' west edge at x 478.88 halves a gcell column of the
 # global router (7.2 um), whose edges there then read a few tracks over the
-# adjusted capacity at the banks' corners (4 edges, by 6 tracks, all with
-# free tracks in the trial); the detailed router finds the tracks, and its
-# violations are the check, as in revision C.
+# adjusted capacity at the banks' corners (up to 2 edges beside bank 1's
+# north-west corner in the trial, all with free tracks); the detailed
+# router finds the tracks, and its violations are the check, as in C.
 D_MAX_CONGESTED_EDGES := 8
 
-# Setup repair behind the tree keeps 0.7 ns in hand and gives the slack
-# beyond it back for area: with A's 0.6 ns and no such return the trial
-# placed 34,076 cells without the spares, over the 34,000 of the target;
-# with the return at 0.6 ns, 33,586, but routing then left 0.437 ns, too
-# little over the 0.42 ns that sign-off must show.
+# Setup repair behind the tree keeps 0.7 ns in hand, sizes cells before it
+# buffers and gives the slack beyond the margin back for area. Buffering
+# first, the trial placed 34,076 to 34,834 cells without the spares, over
+# the 34,000 of the target; sizing first, 33,730, and routing left
+# +0.475 ns of the tree stage's +0.750 ns.
 D_SETUP_MARGIN := 0.7
 
 # The tree is built for the register skew target from the start: the tree
@@ -106,7 +106,8 @@ D_SETUP_MARGIN := 0.7
 # them) on an earlier net of the same gating branch, or by a buffer in front
 # of them, as in revision C. At C's 50 ps the builder's own limit cost 1,500
 # more repair cells in the trial and left the leaves 0.26 ns apart after
-# evening; at A's 0.15 ns they ended 0.112 ns apart.
+# evening; at A's 0.15 ns they ended 0.14 ns apart on the placement
+# estimate.
 D_MAX_SKEW := 0.15
 D_LEAF_WINDOW := 0.08
 

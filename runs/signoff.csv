@@ -55,3 +55,17 @@ jambolan_vld-c,setup_slack_ns,0.314466
 jambolan_vld-c,synth_cells,28040
 jambolan_vld-c,timed_endpoints,28542
 jambolan_vld-c,wire_length_um,2.52188e+06
+jambolan_vld-d,bench_cycles_per_macroblock,148.3
+jambolan_vld-d,cell_area_um2,564217
+jambolan_vld-d,core_area_um2,2.07257e+06
+jambolan_vld-d,die_area_um2,2.07257e+06
+jambolan_vld-d,excepted_endpoints,9286
+jambolan_vld-d,exceptions,16
+jambolan_vld-d,hold_slack_ns,0.079241
+jambolan_vld-d,max_delays_ns,8.474
+jambolan_vld-d,period_ns,8.474
+jambolan_vld-d,power_mw,34.931
+jambolan_vld-d,setup_slack_ns,0.545981
+jambolan_vld-d,synth_cells,28069
+jambolan_vld-d,timed_endpoints,28518
+jambolan_vld-d,wire_length_um,2.63806e+06
