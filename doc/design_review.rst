@@ -258,3 +258,69 @@ to 7.692 ns (130 MHz), and its rows are numbered afresh.
      - the README says that an older release is rebuilt from a clean folder
        of its own, and that the lock check applies to the current release
      - none beyond the README
+
+Release 1.4 plan
+----------------
+
+The plan for revision D, a derivative in the second chip's smaller slot
+without the keep-out, was reviewed in the same way before release 1.4. Its
+rows are numbered afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - the window between the nonzero-count memory and coefficient bank 0
+       was 281 um high, under the 323.7 um that set A's routing, and the
+       parameter memory's reads cross it too
+     - serious
+     - the coefficient banks moved up, first to y 925 (326 um), then in
+       the trial to y 965 (366 um), where the parameter memory no longer
+       narrows the window's west mouth to 126 um; the floorplan check
+       holds the window at 323.7 um or more (``WINDOW_MIN``)
+     - D's global route of the placed netlist with the congested gcell
+       edges of each floorplan (run 42); ``make d-check-floorplan``
+   * - U2
+     - a global route of macros and pins alone has almost no demand, so it
+       cannot judge D's macro places
+     - serious
+     - D's macro places judged by the global route of the placed,
+       scan-inserted netlist at D's density, with the worst path of each
+       group at placement
+     - ``make d-place-route`` and ``make d-groups-place`` on three
+       floorplans (run 42)
+   * - U3
+     - the floorplan script and the floorplan check held A's keep-out,
+       parameter-memory place and orientation and utilization range
+     - minor
+     - macro places and orientations (``MACRO_PLAN``), the keep-out
+       (``KEEPOUT``, empty for none), the utilization range, the window and
+       the strap gap are settings that both scripts read, with A's values
+       as defaults
+     - ``make check-base`` and ``make check-base-c`` (A's and C's
+       databases unchanged, run 44); the check on A, C and D in CI; ``make
+       d-check-floorplan-selftest`` fails the check on D's floorplan read
+       with A's settings
+   * - U4
+     - A's grid script, applied to D's outline, cuts eight TopMetal1 straps
+       over the window, not one
+     - minor
+     - D leaves out only the strap at x 769.6, whose via stacks crowded the
+       window's east mouth, from y 598.78 to 965 (``D_TM1_GAP``); the
+       integration notes give the gap
+     - D's IR drop at sign-off (run 43); the grid as built in the
+       integration notes
+   * - U5
+     - the setup margin of 0.42 ns was called A's target, which A's limits
+       do not hold
+     - minor
+     - D's target of 0.42 ns (5% of the period) is the margin that release
+       1.1 set for A; the README's target table shows it against D's
+       sign-off figure
+     - D's sign-off setup slack in the release run (run 44)

@@ -3,16 +3,18 @@ Jambolan-VLD integration notes
 
 Jambolan-VLD is delivered as a hard block, ``jambolan_vld``, of 1,522.56 by
 1,980.72 um with its own power grid up to TopMetal1. From release 1.3 it
-comes in four revisions with the same outline, pins, SRAMs and power grid.
+comes in four revisions with the same outline, pins, SRAMs and power grid,
+and from release 1.4 also as revision D for a second chip, in a smaller
+outline of its own (see "Revision D").
 Revision A is the base and carries spare cells. Revision A1 is a
 metal-only stepping of A that makes status bit 26 the truncation flag.
 Revision B, the automotive stepping, is an ECO on A1's routed layout for
 60 ps of hold uncertainty and a 1.0 ns transition limit, so it carries the
 flag too. Revision C is a 130 MHz grade with A1's function and a mask set
 of its own, laid out afresh with A's pins and grid plan, so that it drops
-into A's place. A, A1 and B share one clock tree; C has its own. This
-document gives what the chip needs to place, feed, clock and drive any of
-them.
+into A's place. A, A1 and B share one clock tree; C and D have their own.
+This document gives what the chip needs to place, feed, clock and drive
+any of them.
 
 Deliverables
 ------------
@@ -22,9 +24,10 @@ starts from A's routed database and times it first with A's sign-off
 parasitics; revision B's ECO starts from A1's routed database (``B_START``
 in ``flow/eco_b.mk``) and reads A1's sign-off parasitics. Revision C is
 built from A1's patched sources in ``build/c`` with A's stage scripts and
-ends with an ECO stage of its own on its routed database. ``make signoff``
-therefore signs off A, then A1, then B, then C, and ``make views``
-afterwards writes all four sets.
+ends with an ECO stage of its own on its routed database, and so is
+revision D in ``build/d`` on A1's copy of the sources. ``make signoff``
+therefore signs off A, then A1, then B, then C, then D, and ``make views``
+afterwards writes all five sets.
 
 .. list-table::
    :header-rows: 1
@@ -34,36 +37,43 @@ afterwards writes all four sets.
      - Revision A1
      - Revision B
      - Revision C
+     - Revision D
    * - Routed database, DEF, netlist
      - ``build/backend/route/jambolan_vld.{odb,def,v}`` (``make route``)
      - ``build/a1/route/jambolan_vld.{odb,def,v}`` (``make eco-a1``)
      - ``build/eco_b/jambolan_vld_b.{odb,def,v}`` (``make eco-b``)
      - ``build/c/backend/eco/jambolan_vld.{odb,def,v}`` (``make c-eco``)
+     - ``build/d/backend/eco/jambolan_vld.{odb,def,v}`` (``make d-eco``)
    * - GDS
      - ``build/backend/gds/jambolan_vld.gds`` (``make gds``)
      - ``build/a1/gds/jambolan_vld.gds`` (``make gds-a1``)
      - ``build/eco_b/gds/jambolan_vld_b.gds`` (``make gds-b``)
      - ``build/c/backend/eco/gds/jambolan_vld.gds`` (``make c-gds``)
+     - ``build/d/backend/eco/gds/jambolan_vld.gds`` (``make d-gds``)
    * - Views
      - ``build/backend/views``
      - ``build/a1/views``
      - ``build/eco_b/views``
      - ``build/c/backend/views``
+     - ``build/d/backend/views``
    * - Constraints
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - as A
      - ``constraints/func_b.sdc``, ``constraints/shift_b.sdc``
      - ``constraints/func_c.sdc``, ``constraints/shift_c.sdc``
+     - as A
    * - RTL
      - ``rtl/``
      - ``rtl/`` with ``eco/a1/rtl.patch`` (``build/a1/src``)
      - as A1
      - as A1 (``build/c/src``)
+     - A1's copy (``build/a1/src``)
    * - Sign-off configuration
      - ``signoff/jambolan_vld.toml``
      - ``signoff/jambolan_vld_a1.toml``
      - ``signoff/jambolan_vld_b.toml``
      - ``signoff/jambolan_vld_c.toml``
+     - ``signoff/jambolan_vld_d.toml``
 
 Steppings and masks
 -------------------
@@ -207,7 +217,8 @@ Timing reports
 revision's sign-off slow parasitics
 (``build/signoff/jambolan_vld/parasitics/slow_1p08V_125C.spef`` for A,
 ``build/signoff/a1/parasitics/slow_1p08V_125C.spef`` for A1,
-``build/signoff/b/parasitics/slow_1p08V_125C.spef`` for B), the slow
+``build/signoff/b/parasitics/slow_1p08V_125C.spef`` for B, and
+``build/signoff/c`` and ``build/signoff/d`` for C and D), the slow
 libraries, the revision's functional constraints and propagated clocks, in
 ``flow/handoff_timing.tcl``. It writes three reports into the revision's
 view folder. A clock arrival is taken midway between the early and the late
@@ -541,6 +552,97 @@ A's 1.358 ns, and its register skew 0.154 ns, over the specification's
 0.15 ns (listed). Power at the workload is 38.76 mW at 130 MHz (0.298 mW a
 MHz) against A's 34.49 mW at 118 MHz (0.292 mW a MHz), and the static IR
 drop 0.076% (A 0.070%).
+
+Revision D
+~~~~~~~~~~
+
+Revision D is the block for the second chip, whose display PLL lies
+elsewhere: A1's function at A's clocks, budgets, modes and power rules, in
+an outline of 1,263.36 by 1,640.52 um with no keep-out. Its pins, LEF,
+views, power-source file and masks are its own, so it does not drop into
+A's place. Its sign-off (run 43) passed as SIGNOFF PASS
+``jambolan_vld-d``; its views are in ``build/d/backend/views``, written
+from the functional constraints at each corner as A's are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge and layer
+     - As placed (um)
+     - Allowed span (um)
+   * - ``in_*`` (33 inputs, ``in_ready``)
+     - west, Metal3
+     - y 1,369.8 to 1,397.6
+     - y 1,200 to 1,410
+   * - ``coef_*``
+     - east, Metal3
+     - y 1,090.1 to 1,152.3
+     - y 1,090 to 1,160
+   * - ``hdr_*``
+     - east, Metal3
+     - y 785.2 to 905.3
+     - y 600 to 920
+   * - ``clk_stream``, ``clk_core``
+     - south, Metal2
+     - x 800.4, 801.4
+     - x 800 to 1,250
+   * - resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south, Metal2
+     - x 802.3 to 1,249.7
+     - x 800 to 1,250
+   * - ``VDD``
+     - 17 TopMetal1 straps, 2.2 um wide, full height
+     - x 51.4 to 1,261.0 at a 75.6 um pitch
+     -
+   * - ``VSS``
+     - 17 TopMetal1 straps, 2.2 um wide
+     - x 13.6 to 1,223.2 at a 75.6 um pitch
+     -
+
+The ``VSS`` strap at x 769.6 is cut from y 597.1 to 966.6 over the window
+between the nonzero-count memory and coefficient bank 0, where its via
+stacks crowded the routing; every other strap runs the full height. The
+second chip's TopMetal2 straps should not rely on that strap between those
+heights. The IR run takes the chip's TopMetal2 straps as in A, 10 um wide
+at a 200 um pitch (``VDD`` from y 50, ``VSS`` from y 150), which gives
+136 ``VDD`` and 134 ``VSS`` feed points (``signoff/power_sources_d.toml``,
+from ``make d-power-sources``); the static IR drop is 0.064%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Path
+     - Slack
+     - Cause
+   * - setup, func, slow
+     - program bank 0's ``A_DOUT[26]`` to ``u_fetch.d_bank0[26]``
+     - +0.545
+     - 6.80 ns of clock-to-output with a 0.36 ns lead seen by the path
+   * - setup, window loop
+     - ``u_decode.e_bs_op[3]`` to ``u_bitstream.win_q[61]``
+     - +0.563
+     - the decode stage's operation into the bitstream window, from the
+       window to the north strip
+   * - hold, func, fast
+     - ``u_stream_in`` write data to the FIFO's ``A_DIN[21]``
+     - +0.079
+     - the SRAM's data-input hold, as in A
+   * - hold, shift, fast
+     - a scan flip-flop of ``u_regfile`` into the next
+     - +0.094
+     - one scan flip-flop straight into the next
+
+The SRAM clock pins lead the mean register arrival of ``clk_core`` at the
+slow corner by 0.08 to 0.42 ns, the insertion delay of ``clk_core`` is
+1.656 ns at the slow corner, and its register skew 0.208 ns, over the
+specification's 0.15 ns (listed). Port paths on D's sign-off parasitics
+(``port_paths_slow.rpt``, ``port_paths_fast.rpt``) give setup +1.554
+(``in_*`` inputs, ``in_valid``), +1.165 (``coef_ready``), +1.639
+(``hdr_ready``), +3.267 (coefficient outputs) and +3.399 (header outputs),
+and hold of at least +0.119 ns. Power at the workload is 34.93 mW at
+118 MHz.
 
 Port paths
 ~~~~~~~~~~

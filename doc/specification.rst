@@ -1644,6 +1644,383 @@ setup at +0.256 ns and hold at +0.071 ns fast. The register skew stayed
 at 0.153 ns on the layout tool's extraction, 3 ps over the limit (see
 run 40).
 
+Revision D
+----------
+
+Revision D is a derivative of the block for a second chip, whose display
+PLL lies elsewhere, so the block's slot there has no keep-out and is about
+a third smaller than A's. It has a full mask set of its own, built afresh
+from revision A1's function (the patched sources that A1's equivalence
+proof uses) at A's clocks, budgets, modes, layers and power rules. Every
+cycle at the ports is A1's, so the bench passes unchanged. The seven
+macros keep their sizes, none is rotated, and each faces the logic it
+serves. D has its own pins, LEF, power-source file, spare groups and
+integration notes, and no automotive stepping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Revision D
+     - Revision A
+   * - Outline
+     - 1,263.36 by 1,640.52 um, 2,072,567 um2, no keep-out
+     - 1,522.56 by 1,980.72 um with a 15% keep-out
+   * - Clocks, uncertainty, OCV, port budgets, transition
+     - A's
+     - see "Clocks, resets and modes"
+   * - Setup margin at sign-off
+     - at least 0.42 ns (5% of the period), the margin that release 1.1
+       set for A
+     - positive slack (A's limits)
+   * - Hold
+     - positive in both modes at both corners, with 40 ps of uncertainty
+     - the same
+   * - Cells as placed, spares left out
+     - at most 34,000
+     - about 32,000 planned
+   * - Spare cells
+     - A's rules (see "Spare cells") on D's own placement
+     - 42 groups
+   * - ``clk_core`` register skew, SRAM clock pins left out
+     - at most 0.15 ns
+     - the same
+   * - Static IR drop
+     - at most 3% on each rail, fed at the chip's assumed TopMetal2 pitch
+     - the same
+
+Outline
+~~~~~~~
+
+The outline is the slot that the second chip gives the block, sized from
+A's placed cell area at 65%: A's 568,078 um2 of cells and 779,885 um2 of
+macros over 2,072,567 um2. The width is 2,632 sites of 0.48 um and the
+height 434 rows of 3.78 um, 1.30 times the width. The whole outline is
+core. The area left for standard cells is 1,292,682 um2, so the cells fill
+44% of it on average, against about 32% in A, where much of the outline
+lay empty.
+
+As placed, with scan, spares and placement repair, D's cells and macros
+fill 64.4% of the core by the project's floorplan check (553,813 um2 of
+cells, run 42).
+
+Build
+~~~~~
+
+The ``make d-*`` targets (``flow/rev_d.mk``) run revision A's stage scripts
+in ``build/d`` on A1's patched copy of the sources in ``build/a1/src``.
+D's settings reach the stage scripts through variables whose defaults
+leave A's and C's results unchanged: ``make check-base`` and ``make
+check-base-c`` prove A's and C's databases byte-identical to the digests
+recorded at their sign-offs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Revision D
+     - Revision A
+   * - Outline (``DIE_WIDTH``, ``DIE_HEIGHT``) and keep-out (``KEEPOUT``)
+     - 1,263.36 by 1,640.52 um, none
+     - 1,522.56 by 1,980.72 um, x 913.44 to 1,522.56, y 1,239.84 to
+       1,980.72
+   * - Macro places and orientations (``MACRO_PLAN``)
+     - see "Floorplan" below
+     - see "Memories"
+   * - Pins
+     - placed by D's floorplan on D's edges
+     - placed by A's floorplan
+   * - TopMetal1 gap (``TM1_GAP``)
+     - the strap at x 769.6 across the window
+     - every strap over the window
+   * - Utilization range of the floorplan check (``UTIL_RANGE``)
+     - 62 to 68%
+     - 51 to 55%
+   * - Placer's stop at density overflow (``PLACE_OVERFLOW``)
+     - 3%
+     - 10%
+   * - Setup repair behind the tree (``SETUP_MARGIN``,
+       ``SETUP_SPEND_SLACK``, ``SETUP_SIZE_FIRST``)
+     - 0.7 ns in hand, slack beyond it given back for area, sizing before
+       buffering
+     - 0.6 ns in hand
+   * - Register leaves evened out after the tree (``CTS_LEAF_WINDOW``)
+     - within 0.08 ns about the mean
+     - not done
+   * - Congested gcell edges that may go on to detailed routing
+       (``ROUTE_MAX_CONGESTED_EDGES``)
+     - 8
+     - 0
+   * - ECO stage on the routed database
+     - ``make d-eco``, with C's stage script (``flow/eco_c.tcl``)
+     - none
+
+Floorplan
+~~~~~~~~~
+
+The 784 um wide macros leave a column of 479 um beside them, so the
+macros stand in two columns that do not overlap in height. Every Metal1 to
+Metal4 route between the west logic and the core east of the
+nonzero-count memory passes through the window between that memory and
+coefficient bank 0, which in A was 323.7 um high and set the routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place (um)
+     - Orientation
+     - Faces
+   * - Program bank 1
+     - x 0 to 784.48, y 0 to 191.34
+     - MX
+     - north, into the fetch channel
+   * - Program bank 0
+     - x 0 to 784.48, y 270 to 461.34
+     - R0
+     - south, into the fetch channel
+   * - Nonzero counts
+     - x 0 to 784.48, y 480 to 598.78
+     - MX
+     - north, into the load/store channel
+   * - Parameters
+     - x 0 to 416.64, y 680 to 798.78
+     - R0
+     - south, into the load/store channel
+   * - Coefficient bank 0
+     - x 478.88 to 1,263.36, y 965 to 1,083.78
+     - MX
+     - north, into the coefficient channel
+   * - Coefficient bank 1
+     - x 478.88 to 1,263.36, y 1,165 to 1,283.78
+     - R0
+     - south, into the coefficient channel
+   * - FIFO
+     - x 0 to 685.49, y 1,420.75 to 1,640.52
+     - R0
+     - south, to the stream and parser logic
+
+The fetch channel is 78.66 um high and opens east into the core, which
+fills the region east of the program banks and the band below the
+coefficient banks. The load/store unit sits in the 81 um channel between
+the nonzero-count and parameter pins. The window is 366 um high from x
+478.88 to 784.48, and the west logic meets it across the 166 um between
+the parameter memory's top and coefficient bank 0. The coefficient channel
+is 81 um high, and 137 um remain between bank 1 and the FIFO. The plan put
+the coefficient banks 40 um lower; the placed route then crowded between
+the parameter memory's north-east corner and bank 0's south-west corner
+(run 42).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span (um)
+   * - Input stream (``in_*``)
+     - west, below the FIFO, beside the bitstream unit and parser
+     - y 1,200 to 1,410
+   * - Coefficient port (``coef_*``)
+     - east, at the coefficient channel's mouth
+     - y 1,090 to 1,160
+   * - Header port (``hdr_*``)
+     - east, below coefficient bank 0
+     - y 600 to 920
+   * - Clocks, resets, ``test_mode``, scan
+     - south, east of the program banks, where the clock roots enter
+     - x 800 to 1,250
+   * - ``VDD``, ``VSS``
+     - TopMetal1 straps
+     - the whole height
+
+The floorplan check (``make d-check-floorplan``) holds each macro's place
+and orientation, the window at 323.7 um or more, every passage between
+macros at 70 um or more, the pin edges and spans, the utilization range
+and the scan chains.
+
+Power grid
+~~~~~~~~~~
+
+The grid is A's: Metal1 rails, TopMetal1 straps 2.2 um wide at a 75.6 um
+pitch from x 13.6 um, which are also the supply pins, and Metal5 straps
+over the SRAMs to their Metal4 supply pins. The strap at x 769.6 stands at
+the window's east mouth, and its via stacks took the Metal2 to Metal5
+tracks of their gcell column, which the placed route showed over capacity
+from y 626 to 741. That strap alone is left out from the nonzero-count
+memory to coefficient bank 0 (y 598.78 to 965). The rails there are fed
+from the straps at x 694.0 and x 845.2.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder balances the branches behind clock gates against the
+ungated registers, counting the delay behind each gate, and ``clk_core``
+enters on the south edge at x 801. After the tree, leaves more than 40 ps
+from the mean arrival are evened out as in C: a late one by a stronger
+driver or by hanging its driver, or the clock gate in front of it, on an
+earlier net of its own gating branch, and an early one by a weaker driver
+or a buffer in front of it. No clock pin is moved onto a net behind
+another clock gate. The ECO stage then resizes cells on the extreme
+leaves' branches against the routing stage's extraction.
+
+The repairs behind the tree and the clock nets' detours round the macros,
+which the placement estimate does not see, take the leaves apart again
+after the tree: 0.14 ns apart on the placement estimate, they lay 0.27 ns
+apart once routed (run 42). Moving the gated branches as a whole and the
+leaves once more on a global route, which read every routed leaf within
+0.03 ns, gave 0.18 ns on D's placement, but on a second placement the
+ECO's rerouting then broke hold, so that step is not part of the flow.
+D's register skew misses the target (see "Revision D as built").
+
+Each SRAM clock pin keeps A's lead windows (0.25 to 0.45 ns ahead of the
+mean register arrival, aim 0.40 ns, moved back down above 0.5 ns) on its
+own branch. At 8.474 ns the reads need no lead: the program bank reads had
++0.30 ns at placement with ideal clocks.
+
+Revision D as built
+~~~~~~~~~~~~~~~~~~~
+
+D's sign-off (run 43) passed as SIGNOFF PASS ``jambolan_vld-d``. The
+figures are sign-off's, at the slow corner for setup, in ``func`` unless
+a mode is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack (ns)
+     - Worst path
+   * - Setup
+     - +0.546
+     - program bank 0's ``A_DOUT[26]`` to ``u_fetch.d_bank0[26]``
+   * - Program bank reads
+     - +0.545, +0.756
+     - with leads of 0.357 and 0.362 ns seen by the paths
+   * - FIFO read
+     - +0.756
+     - to ``u_packet.pk_word[27]``, lead 0.394 ns
+   * - Redirect into the bank address
+     - +1.107
+     - ``u_fetch.d_pc[9]`` to bank 0's ``A_ADDR[4]``
+   * - Window loop
+     - +0.563
+     - ``u_decode.e_bs_op[3]`` to ``u_bitstream.win_q[61]``
+   * - Bypass loop
+     - +0.735
+     - ``u_decode.e_register[32]`` to ``u_decode.m_value[31]``
+   * - Hold, ``func``, slow and fast
+     - +0.228, +0.079
+     - the FIFO's write data ``A_DIN[21]`` at both corners
+   * - Hold, ``shift``, slow and fast
+     - +0.274, +0.094
+     - one scan flip-flop into the next
+
+The path groups come from ``make d-groups-signoff`` on sign-off's
+parasitics. The SRAM clock pins lead the mean register arrival of
+``clk_core`` (1.656 ns, against A's 1.358 ns) by 0.397 ns (program banks),
+0.396 ns (the FIFO's read port), 0.421 ns (nonzero counts), 0.315 and
+0.078 ns (coefficient banks 0 and 1) and 0.094 ns (parameters), as
+``sram_clock_leads.rpt`` gives them. Coefficient bank 1 and the parameter
+memory found no net with a load free in their window and stay near their
+leaves, as in A; their reads have +1.183 and +1.714 ns. The least hold
+slack into each macro's inputs at sign-off is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Slow (ns)
+     - Fast (ns)
+   * - Program banks
+     - +0.306
+     - +0.102
+   * - FIFO
+     - +0.228
+     - +0.079
+   * - Nonzero counts
+     - +0.378
+     - +0.119
+   * - Parameters
+     - +0.396
+     - +0.110
+   * - Coefficient banks
+     - +0.320
+     - +0.087
+
+The register skew of ``clk_core`` is 0.208 ns, from
+``u_hdr_out.g_entry[6].value[17]`` at 1.576 ns to
+``u_coef_asm.coef_data[62]`` at 1.784 ns, over the target of 0.15 ns; the
+miss stands in ``signoff/pending`` as ``d-register-skew``.
+
+D's 30 spare groups of 20 cells take 7,457 um2 (1.32% of the cell area),
+and every point of the standard-cell area lies within 192.6 um of a group.
+The cells of D's final layout by class (``flow/cell_classes.py``), with
+A's (run 35):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - A, cells
+     - A, area (um2)
+     - D, cells
+     - D, area (um2)
+   * - synthesized logic
+     - 24,923
+     - 483,129
+     - 25,150
+     - 485,245
+   * - port buffers
+     - 160
+     - 1,165
+     - 160
+     - 1,196
+   * - placement repair
+     - 6,002
+     - 48,347
+     - 5,786
+     - 46,226
+   * - reset and ``scan_en`` trees
+     - 1,190
+     - 8,711
+     - 1,180
+     - 8,606
+   * - clock trees
+     - 1,078
+     - 11,008
+     - 1,028
+     - 10,825
+   * - hold buffers
+     - 261
+     - 3,769
+     - 229
+     - 3,186
+   * - tie cells, scan gates, others
+     - 207
+     - 1,510
+     - 201
+     - 1,477
+   * - spare cells
+     - 840
+     - 10,440
+     - 600
+     - 7,457
+   * - placed, spares left out
+     - 33,821
+     - 557,638
+     - 33,734
+     - 556,760
+   * - buffers and inverters on SRAM nets
+     - 392
+     -
+     - 316
+     -
+
+Of D's buffers on SRAM nets, 276 are placement repair and 40 hold delay.
+D's six other cells are antenna diodes that routing added. Power at the
+workload is 34.93 mW at 118 MHz (0.296 mW a MHz), against A's 34.49 mW,
+and the static IR drop 0.064% (A 0.070%).
+
 Sizes and margins
 -----------------
 

@@ -471,6 +471,18 @@ stage had hung late leaves on nets behind other clock gates, which kept
 the clock of the registers on them but changed its enable. The equivalence
 checker had not settled the case after 30 minutes and was stopped.
 
+Revision D
+----------
+
+Revision D runs A1's patched RTL, model and bench unchanged from A1's copy
+(``build/a1/src``), because its outline changes no cycle at the ports, and
+sign-off runs them on D's netlists. ``make d-check-latency`` runs the
+FIFO-to-register latency check on that copy, ``make d-check-reset-x`` the
+four-state reset check, and the scan shift runs through every chain of D's
+final netlist. D's equivalence is proved in C's two steps: the routed
+netlist against A1's RTL with the registers free, and the ECO stage's
+netlist against the routed one register by register.
+
 Own checks of the layout
 ------------------------
 
@@ -481,7 +493,8 @@ Own checks of the layout
      - Make target
      - Seen to fail on
    * - floorplan and scan targets: utilization, keep-out, pin sides,
-       macro orientation, passages, routing layers, chains
+       macro places and orientation, the window, passages, routing layers,
+       chains
      - ``check-floorplan``
      - a DEF with ``in_valid`` moved to the east edge
    * - scan shift through every chain
@@ -503,6 +516,13 @@ Own checks of the layout
    * - clock-pin slew, where a mode constrains it
      - ``checks``
      - a 0.05 ns clock-path limit (no mode sets one, so it reports N/A)
+   * - revision D's floorplan: macro places and orientations, the window
+       between the nonzero-count memory and coefficient bank 0, pin edges,
+       utilization, passages, chains
+     - ``d-check-floorplan``, ``d-check-floorplan-selftest``
+     - D's placement read with A's settings (utilization, macro places and
+       orientations, pin edges), and D's with a window limit of 400 um
+       (both in the self-test)
    * - ``clk_core`` register skew of revision C at most 0.15 ns
      - ``c-check-skew``
      - a report without its ``clk_core`` line (exit 2), and revision C's

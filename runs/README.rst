@@ -335,6 +335,27 @@ corner.
      - 0
      - 0
      - 568,078 (A, A1), 568,528 (B), 574,031 (C)
+   * - `42 <42_revision_d_trial.rst>`_
+     - revision D's floorplan trial on its own outline: three floorplans
+       judged by the placed netlist's global route, one TopMetal1 strap
+       cut, the placer stopped at 3% overflow, sizing before buffering
+       behind the tree, and the clock-tree trials
+     - +0.475 (route stage, own extraction)
+     - 0
+     - +0.235 / +0.060
+     - 2 edges passed to detailed routing
+     - 0
+     - 564,373
+   * - `43 <43_revision_d_signoff.rst>`_
+     - revision D signed off, recorded; a variant failed on the
+       ``scan_en`` port net's transition; register skew 0.208 ns against
+       0.15 ns, listed
+     - +0.546
+     - 0
+     - +0.228 / +0.079 (func), +0.094 (shift fast)
+     - 0
+     - 0
+     - 564,217
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
