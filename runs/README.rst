@@ -356,6 +356,17 @@ corner.
      - 0
      - 0
      - 564,217
+   * - `44 <44_release_1_4.rst>`_
+     - release 1.4 from a clean checkout of 5669f63: A, A1, B, C and D
+       under the release bars, A's, C's and D's databases equal to their
+       digests, views of all five
+     - +0.727 (A, A1, B), +0.314 (C), +0.546 (D)
+     - 0
+     - +0.212 / +0.087 (A, A1), +0.192 / +0.070 (B), +0.211 / +0.067 (C),
+       +0.228 / +0.079 (D)
+     - 0
+     - 0
+     - 568,078 (A, A1), 568,528 (B), 574,031 (C), 564,217 (D)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
