@@ -21,7 +21,9 @@ CONFIG := signoff/$(DESIGN).toml
 
 include flow/backend.mk
 include tests/checks.mk
+include tests/bank_enable.mk
 include flow/eco_a1.mk
+include flow/eco_a2.mk
 include flow/eco_b.mk
 include flow/rev_c.mk
 include flow/rev_d.mk
@@ -101,7 +103,7 @@ equivalence: place
 
 CI_STEPS := ci-model ci-bench ci-bench-a1 check-latency place floorplan-route place-route equivalence early check-floorplan \
             check-scan check-reset-x check-spares-selftest check-spef-compare c-place c-check-floorplan \
-            d-place d-check-floorplan d-check-floorplan-selftest
+            d-place d-check-floorplan d-check-floorplan-selftest a2-check-enable a2-check-enable-selftest
 
 # what continuous integration runs: every step, then one summary line
 ci: tool-check
@@ -127,10 +129,11 @@ ci-bench-a1: a1-source
 
 # revision A, then revision B, whose ECO reads A's sign-off parasitics
 SIGNOFF_FLAGS ?=
-# revision A, then A1 on A's routed database, then B on A1's, then C and D
+# revision A, then A1 on A's routed database, then A2 and B on A1's, then C and D
 signoff: gds power-sources checks check-spares check-scan-routed check-reset-x check-latency
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-a1
+	$(MAKE) --no-print-directory signoff-a2
 	$(MAKE) --no-print-directory signoff-b
 	$(MAKE) --no-print-directory signoff-c
 	$(MAKE) --no-print-directory signoff-d
@@ -140,7 +143,7 @@ BASE_DIGEST := runs/revision_a.sha256
 check-base: $(ROUTED_ODB)
 	sha256sum --check $(BASE_DIGEST)
 
-# the five revisions under the release bars, then their views
+# the six revisions under the release bars, then their views
 # A release compares its figures with runs/signoff.csv and cannot write it,
 # so the figures are recorded by an ordinary sign-off of the same layout first.
 release:

@@ -65,7 +65,7 @@ $(A1_DEF) $(A1_NETLIST_ROUTED): $(A1_OUT).odb
 $(A1_OUT).odb: $(BACKEND)/stamps/eco_a1.hash
 	@mkdir -p $(@D)
 	THREADS=4 PNR_HOOKS=$(PNR_HOOKS) STAGE_IN=$(ROUTED_ODB) STAGE_OUT=$(A1_OUT) STAGE_REPORTS=$(@D)/reports \
-	    CHANGE_LIST=$(A1_CHANGE_LIST) A_PARASITICS=$(A_PARASITICS) WINDOW_NET='$(A1_WINDOW_NET)' \
+	    CHANGE_LIST=$(A1_CHANGE_LIST) A_PARASITICS=$(A_PARASITICS) WINDOW_NET='$(A1_WINDOW_NET)' WATCH_PINS= \
 	    ECO_MAX_CONGESTED_EDGES=$(A1_MAX_CONGESTED_EDGES) \
 	    $(PNR) flow/eco_a1.tcl > $(@D)/eco_a1.log 2>&1 || { tail -20 $(@D)/eco_a1.log; rm -f $@ $(A1_DEF) $(A1_NETLIST_ROUTED); exit 1; }
 	@cat $(@D)/reports/frozen.rpt $(@D)/reports/timing_before.rpt $(@D)/reports/timing.rpt $(@D)/reports/change_paths.rpt

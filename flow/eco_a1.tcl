@@ -16,7 +16,25 @@ read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
 propagate_clocks
 report_timing_summary $reports/timing_before.rpt
-report_checks -path_delay max -scenes slow -through [get_nets $::env(WINDOW_NET)] -digits 3 -fields {slew capacitance fanout} > $reports/window_loop_before.rpt
+
+# the paths that the change is made for, before and after it
+proc watch {when} {
+    if {$::env(WINDOW_NET) ne ""} {
+        report_checks -path_delay max -scenes slow -through [get_nets $::env(WINDOW_NET)] -digits 3 \
+            -fields {slew capacitance fanout} > $::reports/window_loop_$when.rpt
+    }
+    if {$::env(WATCH_PINS) ne ""} {
+        set report $::reports/pins_$when.rpt
+        file delete $report
+        foreach pin $::env(WATCH_PINS) {
+            foreach {scene kind} {slow max fast min} {
+                report_checks -path_delay $kind -scenes $scene -to [get_pins $pin] -digits 3 \
+                    -fields {slew capacitance fanout} >> $report
+            }
+        }
+    }
+}
+watch before
 
 proc cell_state {} {
     set state {}
@@ -267,4 +285,4 @@ dict for {name net} $touched {
     puts $paths [format "%-44s %10s %10s %10s %10s" {*}$row]
 }
 close $paths
-report_checks -path_delay max -scenes slow -through [get_nets $::env(WINDOW_NET)] -digits 3 -fields {slew capacitance fanout} > $reports/window_loop_after.rpt
+watch after

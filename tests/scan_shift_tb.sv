@@ -83,8 +83,29 @@ module scan_shift_tb;
     return {1'b0, state[15:1]} ^ (state[0] ? 16'hB400 : 16'h0000);
   endfunction
 
+  // every SRAM enable at each rising edge of the shift: a macro that is
+  // enabled while scan_en is high reads, and can write with shifted data
+  localparam int ENABLES = 8;
+  int enabled_edges [ENABLES];
+  wire [ENABLES-1:0] sram_enable = {
+    dut.\u_fetch.u_bank0.g_512x64.u_macro .A_MEN,
+    dut.\u_fetch.u_bank1.g_512x64.u_macro .A_MEN,
+    dut.\u_lsu.u_count.g_256x64.u_macro .A_MEN,
+    dut.\u_lsu.u_param.g_256x32.u_macro .A_MEN,
+    dut.\u_coef_asm.g_bank[0].u_bank.g_256x64.u_macro .A_MEN,
+    dut.\u_coef_asm.g_bank[1].u_bank.g_256x64.u_macro .A_MEN,
+    dut.\u_fifo.g_512x32.u_macro .A_MEN,
+    dut.\u_fifo.g_512x32.u_macro .B_MEN
+  };
+  localparam string ENABLE_NAMES [ENABLES] = '{"program bank 0 A_MEN", "program bank 1 A_MEN",
+    "nonzero counts A_MEN", "parameters A_MEN", "coefficient bank 0 A_MEN", "coefficient bank 1 A_MEN",
+    "FIFO A_MEN", "FIFO B_MEN"};
+
   task automatic tick();
     #(PERIOD / 2);
+    for (int pin = 0; pin < ENABLES; pin++)
+      if (scan_en && sram_enable[ENABLES - 1 - pin] !== 1'b0)
+        enabled_edges[pin]++;
     clk_core = 1'b1;
     clk_stream = 1'b1;
     #(PERIOD / 2);
@@ -166,8 +187,16 @@ module scan_shift_tb;
         $display("chain %0d: %0d flops, %0d bits, pass", chain, length[chain], checked[chain]);
       end
     end
+    for (int pin = 0; pin < ENABLES; pin++) begin
+      if (enabled_edges[pin]) begin
+        $display("sram enable %s: not low at %0d of %0d shift edges, FAIL", ENABLE_NAMES[pin], enabled_edges[pin], total);
+        failed++;
+      end else begin
+        $display("sram enable %s: low at all %0d shift edges, pass", ENABLE_NAMES[pin], total);
+      end
+    end
     if (failed)
-      $fatal(1, "scan shift failed on %0d of %0d chains", failed, CHAINS);
+      $fatal(1, "scan shift failed on %0d of %0d chains and enables", failed, CHAINS + ENABLES);
     if (scan_out !== '0)
       $fatal(1, "scan outputs not gated");
     $display("scan shift passed on %0d chains in %0d cycles", CHAINS, total);

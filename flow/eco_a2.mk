@@ -1,0 +1,133 @@
+# revision A2: a metal-only stepping of A1 that enables only the program
+# bank that may be read
+
+A2 := build/a2
+A2_SRC := $(A2)/src
+A2_DESIGN := $(A2)/design.json
+A2_PATCHES := $(sort $(wildcard eco/a2/*.patch))
+A2_SYNTH_DIR := $(A2)/synth
+
+.PHONY: a2-source a2-synth
+
+# A2's change on a copy of A1's patched sources
+a2-source: a1-source
+	@flow/stage.sh $(STAMP)/a2_source.stamp $(A1_SRC) $(A2_PATCHES) flow/patched_design.py design.json -- \
+	    sh -c 'rm -rf $(A2_SRC) && mkdir -p $(A2_SRC) && cp -r $(addprefix $(A1_SRC)/,$(A1_COPIED)) $(A2_SRC)/ \
+	        && for patch in $(A2_PATCHES); do patch -d $(A2_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done \
+	        && python3 flow/patched_design.py design.json $(A2_SRC) > $(A2_DESIGN)'
+
+# the patched RTL synthesized as A's was: the reference of A2's equivalence
+a2-synth: a2-source
+	@STAGE_SETTINGS='$(call settings,SYNTH_SDC SYNTH_DONT_USE)' flow/stage.sh $(STAMP)/a2_synth.stamp \
+	    $(A2_DESIGN) $(A2_SRC)/rtl tools/synth.tcl $(SYNTH_SDC) -- \
+	    sh -c 'mkdir -p $(A2_SYNTH_DIR) && $(SYNTH) $(A2_SYNTH_DIR) $$(python3 -c "import json; print(\" \".join(json.load(open(\"$(A2_DESIGN)\"))[\"files\"]))") \
+	        > $(A2_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(A2_SYNTH_DIR)/synth.log; exit 1; }'
+	@$(call SYNTH_SUMMARY,$(A2_SYNTH_DIR)/synth.log)
+
+# the change list, made on revision A1's routed layout and committed
+A2_CHANGE_LIST := eco/a2/change_list.txt
+A2_PLAN := $(A2)/change_list.txt
+A2_OUT := $(A2)/route/$(DESIGN)
+A2_DEF := $(A2_OUT).def
+A2_NETLIST_ROUTED := $(A2_OUT).v
+A2_GDS := $(A2)/gds/$(DESIGN).gds
+A2_CONFIG := signoff/$(DESIGN)_a2.toml
+A2_SIGNOFF := build/signoff/a2
+A2_SIGNOFF_SPEF := $(A2_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+A2_EQ_DIR := $(A2)/equivalence
+A2_VIEWS := $(A2)/views
+A2_MAX_CONGESTED_EDGES := 8
+# revision A1's sign-off parasitics, for the timing before the change
+A1_PARASITICS := $(A1_SIGNOFF)/parasitics
+A1_SIGNOFF_SPEFS := $(A1_PARASITICS)/slow_1p08V_125C.spef $(A1_PARASITICS)/fast_1p32V_m40C.spef
+BANK_ENABLE_PINS := u_fetch.u_bank0.g_512x64.u_macro/A_MEN u_fetch.u_bank1.g_512x64.u_macro/A_MEN
+
+.PHONY: a2-plan eco-a2 gds-a2 eco-a2-report eco-a2-equivalence check-grid-a2 check-scan-a2 check-spares-a2 \
+        check-reset-x-a2 check-latency-a2 mask-diff-a2 signoff-a2
+
+# a fresh mapping of the change onto A1's spares, compared with the committed list
+a2-plan: $(A1_OUT).odb
+	@mkdir -p $(A2)
+	THREADS=4 STAGE_IN=$(A1_OUT).odb CHANGE_LIST=$(A2_PLAN) \
+	    $(PNR) flow/eco_a2_plan.tcl > $(A2)/plan.log 2>&1 || { tail -20 $(A2)/plan.log; exit 1; }
+	@sed -n '/spare cells used/,$$p' $(A2)/plan.log
+	@diff $(A2_CHANGE_LIST) $(A2_PLAN) && echo "the committed change list matches revision A1's layout"
+
+$(eval $(call stamp,eco_a2,$(A1_OUT).odb $(A2_CHANGE_LIST) $(A1_SIGNOFF_SPEFS) flow/eco_a1.tcl flow/spef_corner.py $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(A2_MAX_CONGESTED_EDGES) $(BANK_ENABLE_PINS),$(A1_OUT).odb $(A1_SIGNOFF_SPEFS)))
+$(eval $(call stamp,gds_a2,$(A2_DEF) flow/gds_merge.py $(LEFS) $(CELL_GDS) $(MACRO_GDS),$(DESIGN),$(A2_OUT).odb))
+$(eval $(call stamp,views_a2,$(A2_OUT).odb $(A2_NETLIST_ROUTED) $(A2_GDS) $(VIEW_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/$(DESIGN).lef,$(DESIGN),$(A2_OUT).odb $(A2_GDS) $(VIEWS)/$(DESIGN).lef))
+
+# the change on A1's routed database, by A1's ECO stage
+eco-a2: $(A2_OUT).odb
+$(A2_DEF) $(A2_NETLIST_ROUTED): $(A2_OUT).odb
+$(A2_OUT).odb: $(BACKEND)/stamps/eco_a2.hash
+	@mkdir -p $(@D)
+	THREADS=4 PNR_HOOKS=$(PNR_HOOKS) STAGE_IN=$(A1_OUT).odb STAGE_OUT=$(A2_OUT) STAGE_REPORTS=$(@D)/reports \
+	    CHANGE_LIST=$(A2_CHANGE_LIST) A_PARASITICS=$(A1_PARASITICS) WINDOW_NET= WATCH_PINS='$(BANK_ENABLE_PINS)' \
+	    ECO_MAX_CONGESTED_EDGES=$(A2_MAX_CONGESTED_EDGES) \
+	    $(PNR) flow/eco_a1.tcl > $(@D)/eco_a2.log 2>&1 || { tail -20 $(@D)/eco_a2.log; rm -f $@ $(A2_DEF) $(A2_NETLIST_ROUTED); exit 1; }
+	@cat $(@D)/reports/frozen.rpt $(@D)/reports/timing_before.rpt $(@D)/reports/timing.rpt $(@D)/reports/change_paths.rpt
+
+# GDS
+gds-a2: $(A2_GDS)
+$(A2_GDS): $(BACKEND)/stamps/gds_a2.hash
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/gds_merge.py --def $(A2_DEF) --top $(DESIGN) \
+	    --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --out $@ > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
+
+# cells added, resized or moved against revision A: none may be
+eco-a2-report: $(A2_OUT).odb
+	$(PYTHON_EXE) flow/eco_cells.py --start $(ROUTED_DEF) --final $(A2_DEF) --lef $(LEFS) \
+	    --share 0 --metal-only --hold $(HOLD_AREA_PCT) --list $(A2)/eco_cells.txt
+
+# equivalence of the A2 netlist with the patched RTL
+eco-a2-equivalence: $(A2_OUT).odb a2-synth
+	@STAGE_SETTINGS='$(call settings,EQ_WALL)' flow/stage.sh $(STAMP)/eco_a2_equivalence.stamp \
+	    $(A2_NETLIST_ROUTED) $(A2_SYNTH_DIR)/stages $(A2_SRC)/rtl $(EQ_JOB_FILES) -- \
+	    sh -c '$(EQ_JOB_ENV) $(EQ_JOB) $(A2_EQ_DIR) $(A2_NETLIST_ROUTED) $(A2_SYNTH_DIR)/stages $$(python3 -c "import json; print(\" \".join(json.load(open(\"$(A2_DESIGN)\"))[\"files\"]))") > $(A2)/equivalence_job.log 2>&1 \
+	        && cd $$(realpath $(A2_EQ_DIR)) && $(EQ_RUN) > run.log 2>&1 || { tail -5 run.log; exit 1; }'
+	@tail -2 $$(realpath $(A2_EQ_DIR))/run.log
+
+# the power grid's special wiring, unchanged from revision A
+check-grid-a2: $(A2_OUT).odb
+	$(PYTHON_EXE) tests/layout/frozen_grid.py $(ROUTED_DEF) $(A2_DEF)
+
+# the scan shift through every chain, with every SRAM disabled while it shifts
+check-scan-a2: $(A2_OUT).odb
+	tools/scan_shift.sh $(A2_NETLIST_ROUTED) $(CHECKS_DIR)/scan_shift_a2
+
+# the spares left after A1's and A2's changes are whole, tied and open
+check-spares-a2: $(A2_OUT).odb
+	awk '$$1 == "cut" && $$2 ~ /^spare_/ { print $$2 } $$1 == "join" && $$3 ~ /^spare_/ { print $$3 }' \
+	    $(A1_CHANGE_LIST) $(A2_CHANGE_LIST) | sort -u > $(A2)/spares_used.txt
+	$(MAKE) --no-print-directory check-spares ROUTED_DEF=$(A2_DEF) SPARES_USED=$(A2)/spares_used.txt
+
+# no control output unknown after reset, on the patched RTL
+check-reset-x-a2: a2-source
+	tools/reset_x.sh $(CHECKS_DIR)/reset_x_a2 $(A2_SRC)
+
+# the fifo-to-register latency on the patched RTL
+check-latency-a2: a2-source
+	DESIGN_JSON=$(A2_DESIGN) tools/fifo_latency.sh $(CHECKS_DIR)/fifo_latency_a2
+
+# the mask layers that differ from revision A's GDS, where Metal1 to Metal5
+# and their vias alone may, and those that differ from A1's
+mask-diff-a2: $(A2_GDS) $(FINAL_GDS) $(A1_GDS)
+	$(PYTHON_EXE) flow/mask_diff.py $(FINAL_GDS) $(A2_GDS) --lyp $(KIT_LYP) --allow $(METAL_LAYERS) \
+	    | tee $(A2)/mask_diff.rpt
+	$(PYTHON_EXE) flow/mask_diff.py $(A1_GDS) $(A2_GDS) --lyp $(KIT_LYP) --allow $(METAL_LAYERS) \
+	    | tee $(A2)/mask_diff_a1.rpt
+
+signoff-a2: a2-plan gds-a2 eco-a2-report eco-a2-equivalence check-grid-a2 check-scan-a2 check-spares-a2 check-reset-x-a2 \
+            check-latency-a2 mask-diff-a2 a2-check-enable
+	signoff run $(A2_CONFIG) --out $(A2_SIGNOFF) $(SIGNOFF_FLAGS)
+
+# hand-off views, with pins and outline as in revision A
+views: $(A2_VIEWS)/$(DESIGN).lef
+$(eval $(call views,$(A2_VIEWS),$(A2_OUT).odb,$(A2_NETLIST_ROUTED),$(A2_GDS),$(FUNC_SDC),$(SHIFT_SDC),views_a2,$(VIEWS)/$(DESIGN).lef))
+
+# crossing bounds, SRAM clock leads and register skew, on A2's own sign-off parasitics
+$(eval $(call stamp,timing_a2,$(A2_OUT).odb $(A2_SIGNOFF_SPEF) flow/handoff_timing.tcl flow/port_paths.tcl $(FUNC_SDC) $(SLOW_LIB) $(MACRO_SLOW_LIBS) $(FAST_LIB) $(MACRO_FAST_LIBS),$(DESIGN),$(A2_OUT).odb $(A2_SIGNOFF_SPEF)))
+$(eval $(call timing_reports,$(A2_VIEWS),$(A2_OUT).odb,$(A2_SIGNOFF_SPEF),$(FUNC_SDC),timing_a2))
+views timing-reports: $(A2_VIEWS)/register_skew.rpt
