@@ -102,8 +102,14 @@ if [ "$reported" -ne "$chains" ]; then
     tail -20 "$work/shift.log"
     fail "the simulation reported $reported of $chains chains (see $work/shift.log)"
 fi
+enables=$(grep -E '^sram enable .*(pass|FAIL)$' "$work/shift.log")
+echo "$enables"
+enables_reported=$(echo "$enables" | grep -c .)
+enables_passed=$(echo "$enables" | grep -c ', pass$')
+[ "$enables_reported" -eq 8 ] || fail "the simulation reported $enables_reported of 8 SRAM enables (see $work/shift.log)"
 verdict=""
 [ "$trace" -eq 0 ] || verdict="the trace above found faults in the chains"
+[ "$enables_passed" -eq 8 ] || verdict="$((8 - enables_passed)) of 8 SRAM enables were not low while scan_en was high"
 if [ "$passed" -ne "$chains" ]; then
     verdict="${verdict:+$verdict, and }$((chains - passed)) of $chains chains failed the shift (see $work/shift.log)"
 elif [ "$shift_status" -ne 0 ]; then
@@ -111,4 +117,4 @@ elif [ "$shift_status" -ne 0 ]; then
     verdict="${verdict:+$verdict, and }the simulation ended with status $shift_status (see $work/shift.log)"
 fi
 [ -z "$verdict" ] || fail "$verdict"
-echo "scan shift: pass, $chains chains of $(wc -l < "$work/chains.txt") flops with $simulator"
+echo "scan shift: pass, $chains chains of $(wc -l < "$work/chains.txt") flops with $simulator, every SRAM disabled while shifting"
