@@ -43,7 +43,7 @@ A1_SIGNOFF_SPEFS := $(A1_PARASITICS)/slow_1p08V_125C.spef $(A1_PARASITICS)/fast_
 BANK_ENABLE_PINS := u_fetch.u_bank0.g_512x64.u_macro/A_MEN u_fetch.u_bank1.g_512x64.u_macro/A_MEN
 
 .PHONY: a2-plan eco-a2 gds-a2 eco-a2-report eco-a2-equivalence check-grid-a2 check-scan-a2 check-spares-a2 \
-        check-reset-x-a2 check-latency-a2 mask-diff-a2 signoff-a2
+        check-reset-x-a2 check-latency-a2 mask-diff-a2 a2-checks signoff-a2
 
 # a fresh mapping of the change onto A1's spares, compared with the committed list
 a2-plan: $(A1_OUT).odb
@@ -119,8 +119,18 @@ mask-diff-a2: $(A2_GDS) $(FINAL_GDS) $(A1_GDS)
 	$(PYTHON_EXE) flow/mask_diff.py $(A1_GDS) $(A2_GDS) --lyp $(KIT_LYP) --allow $(METAL_LAYERS) \
 	    | tee $(A2)/mask_diff_a1.rpt
 
+# hold buffers, TopMetal2, SRAM input hold with 60 ps and clock-pin slew,
+# as revision A's checks, on A2's views
+a2-checks: $(A2_VIEWS)/$(DESIGN).lef
+	$(PYTHON_EXE) tests/layout/hold_area.py $(A2_DEF) $(LEFS)
+	$(PYTHON_EXE) tests/layout/no_topmetal2.py $(A2_GDS)
+	ROUTED_DEF=$(A2_DEF) VIEWS=$(A2_VIEWS) SPEF=$(A2_VIEWS)/$(DESIGN)_fast.spef HOLD_UNCERTAINTY=0.06 \
+	    QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit tests/layout/sram_hold.tcl
+	ROUTED_DEF=$(A2_DEF) VIEWS=$(A2_VIEWS) QT_QPA_PLATFORM=offscreen \
+	    $(PYTHON_EXE) tests/layout/clock_slew.py $(FUNC_SDC) $(SHIFT_SDC)
+
 signoff-a2: a2-plan gds-a2 eco-a2-report eco-a2-equivalence check-grid-a2 check-scan-a2 check-spares-a2 check-reset-x-a2 \
-            check-latency-a2 mask-diff-a2 a2-check-enable
+            check-latency-a2 mask-diff-a2 a2-check-enable a2-checks
 	signoff run $(A2_CONFIG) --out $(A2_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # hand-off views, with pins and outline as in revision A
@@ -131,3 +141,20 @@ $(eval $(call views,$(A2_VIEWS),$(A2_OUT).odb,$(A2_NETLIST_ROUTED),$(A2_GDS),$(F
 $(eval $(call stamp,timing_a2,$(A2_OUT).odb $(A2_SIGNOFF_SPEF) flow/handoff_timing.tcl flow/port_paths.tcl $(FUNC_SDC) $(SLOW_LIB) $(MACRO_SLOW_LIBS) $(FAST_LIB) $(MACRO_FAST_LIBS),$(DESIGN),$(A2_OUT).odb $(A2_SIGNOFF_SPEF)))
 $(eval $(call timing_reports,$(A2_VIEWS),$(A2_OUT).odb,$(A2_SIGNOFF_SPEF),$(FUNC_SDC),timing_a2))
 views timing-reports: $(A2_VIEWS)/register_skew.rpt
+
+# setup, hold and transition at both banks' A_MEN on A2's sign-off
+# parasitics, each corner in a session of its own
+A2_PIN_REPORT := $(A2_VIEWS)/bank_enable_pins.rpt
+$(A2_PIN_REPORT): $(BACKEND)/stamps/timing_a2.hash flow/pin_timing.tcl
+	@mkdir -p $(@D)
+	THREADS=4 PIN_CORNER=slow PIN_LIBS="$(SLOW_LIB) $(MACRO_SLOW_LIBS)" ROUTED_ODB=$(A2_OUT).odb PIN_SPEF=$(A2_SIGNOFF_SPEF) \
+	    TIMING_SDC=$(FUNC_SDC) PIN_NAMES='$(BANK_ENABLE_PINS)' PIN_REPORT=$@.slow \
+	    $(PNR) flow/pin_timing.tcl > $(@D)/bank_enable_pins_slow.log 2>&1 || { tail -5 $(@D)/bank_enable_pins_slow.log; exit 1; }
+	THREADS=4 PIN_CORNER=fast PIN_LIBS="$(FAST_LIB) $(MACRO_FAST_LIBS)" ROUTED_ODB=$(A2_OUT).odb \
+	    PIN_SPEF=$(A2_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	    TIMING_SDC=$(FUNC_SDC) PIN_NAMES='$(BANK_ENABLE_PINS)' PIN_REPORT=$@.fast \
+	    $(PNR) flow/pin_timing.tcl > $(@D)/bank_enable_pins_fast.log 2>&1 || { tail -5 $(@D)/bank_enable_pins_fast.log; exit 1; }
+	{ cat $@.slow; tail -n +2 $@.fast; } > $@
+	@rm -f $@.slow $@.fast
+	@cat $@
+views timing-reports: $(A2_PIN_REPORT)

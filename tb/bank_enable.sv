@@ -150,6 +150,12 @@ module bank_enable_checker (
       violation($sformatf("program write to %0d also writes bank %0d", pk_prog_addr, 1 - bank));
   endfunction
 
+  function automatic bit enable_term(int bank);
+    bit read = running === 1'b1 && (next_pc[9] === 1'(bank) || f2_pc[9] === 1'(bank) || may_redirect === 1'b1);
+    bit write = pk_prog_we === 1'b1 && pk_prog_addr[9] === 1'(bank);
+    return read || write;
+  endfunction
+
   function automatic cause_t both_read_cause();
     bit split = next_pc[9] != f2_pc[9];
     if (may_redirect === 1'b1) return MAY_REDIRECT;
@@ -169,6 +175,12 @@ module bank_enable_checker (
     end else if (armed) begin
       if (d_valid === 1'b1 && d_hold === 1'b0 && e_redirect === 1'b0) check_bundle();
       if (pk_prog_we === 1'b1) check_write();
+
+      // no bank enabled without one of its terms, so that the power follows the rule
+      for (int bank = 0; bank < 2; bank++)
+        if (pins.enable[bank] === 1'b1 && !enable_term(bank))
+          violation($sformatf("bank %0d enabled with none of its terms: next_pc %0d, f2_pc %0d, may redirect %b, write %b to %0d",
+                              bank, next_pc, f2_pc, may_redirect, pk_prog_we, pk_prog_addr));
 
       // duty and both-read causes
       if (running === 1'b1) begin
