@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # the bank enable check on copies of a design's sources with one enable term
-# taken out each: every copy must fail on the checker, the unchanged copy pass
+# taken out, inverted or forced on: every copy must fail on the checker, the
+# unchanged copy pass
 # usage: [DESIGN_JSON=FILE] tools/bank_enable_selftest.sh [WORK_DIR]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(realpath -m -s "${1:-$root/build/checks/bank_enable_selftest}")
 design=$(realpath -m -s "${DESIGN_JSON:-$root/build/a2/design.json}")
-mutants="no_next_pc no_f2_pc no_may_redirect no_write"
+mutants="no_next_pc no_f2_pc no_may_redirect no_write next_pc_inverted bank0_always_on"
 patches=$root/tests/cases/bank_enable_mutants
 
 fail() {
