@@ -324,3 +324,63 @@ rows are numbered afresh.
        1.1 set for A; the README's target table shows it against D's
        sign-off figure
      - D's sign-off setup slack in the release run (run 44)
+
+Release 1.5 plan
+----------------
+
+The plan for revision A2, a metal-only stepping of A1 that enables only the
+program bank that may be read, was reviewed in the same way before release
+1.5. Its rows are numbered afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - the kit's SRAM model keeps its last output while disabled, so a
+       change that drops the ``f2_pc`` term passes the bench, the
+       equivalence proof and gate simulation (a hold at bundle 511 rereads
+       a stale but equal word), and sign-off's mutant draw is not aimed at
+       the new logic
+     - minor
+     - a checker bound into fetch and decode holds every bundle that D
+       uses to a read of its own bank with ``A_MEN`` high, every program
+       write to its bank's ``A_MEN``, and no bank enabled without one of
+       its terms, over the bench's runs and a directed case for each term
+     - ``make a2-check-enable`` and ``make a2-check-enable-selftest``
+       (six copies of A2's RTL with a term removed, inverted or forced on,
+       each caught); both in CI
+   * - V2
+     - a small spare gate driving ``A_MEN`` from up to 200 um away breaks
+       the pin's transition limit (0.595 ns slow, 0.38 ns fast)
+     - minor
+     - bank 0 keeps A's own last inverter, 44 um from its pin; bank 1 is
+       driven by a spare BUF4 177 um from its pin, because no spare lies
+       within 100 um of either pin (group 35, the nearest, is 175 um away)
+     - sign-off's ``electrical`` on A2 and the pin report
+       (``build/a2/views/bank_enable_pins.rpt``) at both corners
+   * - V3
+     - synthesis merged the two banks' ``enable & ~scan_en`` gates into one
+       net, so a pin moved onto a new net without ``scan_en`` would read,
+       and could write, while the chains shift
+     - minor
+     - each bank's new enable is a MUX2 selected by A's gated enable, whose
+       A21OI holds ``scan_en``, so ``scan_en`` forces both low and no
+       ``scan_en`` net takes a load
+     - the scan shift through every chain of A2's routed netlist with all
+       eight SRAM enables held low at every shift edge (``make
+       check-scan-a2``)
+   * - V4
+     - the plan said that ``next_pc`` and ``f2_pc`` lie in different banks
+       only at the bank boundary and after a redirect
+     - minor
+     - they also differ after a loop-back whose start lies in the other
+       bank and in the first cycle after a start; the enable covers all of
+       these, and the duty report counts each
+     - the duty of each bank's enable at the workload with both-read
+       cycles by cause, in ``make a2-check-enable``

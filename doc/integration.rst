@@ -7,7 +7,10 @@ comes in four revisions with the same outline, pins, SRAMs and power grid,
 and from release 1.4 also as revision D for a second chip, in a smaller
 outline of its own (see "Revision D").
 Revision A is the base and carries spare cells. Revision A1 is a
-metal-only stepping of A that makes status bit 26 the truncation flag.
+metal-only stepping of A that makes status bit 26 the truncation flag, and
+from release 1.5 revision A2 is a metal-only stepping of A1 that enables
+only the program bank that may be read, for 27.6 mW at the workload
+against A1's 34.5 mW.
 Revision B, the automotive stepping, is an ECO on A1's routed layout for
 60 ps of hold uncertainty and a 1.0 ns transition limit, so it carries the
 flag too. Revision C is a 130 MHz grade with A1's function and a mask set
@@ -21,13 +24,14 @@ Deliverables
 
 Each revision is built from its own routed database. Revision A1's stage
 starts from A's routed database and times it first with A's sign-off
-parasitics; revision B's ECO starts from A1's routed database (``B_START``
-in ``flow/eco_b.mk``) and reads A1's sign-off parasitics. Revision C is
+parasitics; revision A2's stage and revision B's ECO start from A1's routed
+database (``B_START`` in ``flow/eco_b.mk``) and read A1's sign-off
+parasitics. B stays on A1 in release 1.5. Revision C is
 built from A1's patched sources in ``build/c`` with A's stage scripts and
 ends with an ECO stage of its own on its routed database, and so is
 revision D in ``build/d`` on A1's copy of the sources. ``make signoff``
-therefore signs off A, then A1, then B, then C, then D, and ``make views``
-afterwards writes all five sets.
+therefore signs off A, then A1, then A2, then B, then C, then D, and
+``make views`` afterwards writes all six sets.
 
 .. list-table::
    :header-rows: 1
@@ -35,29 +39,34 @@ afterwards writes all five sets.
    * - Item
      - Revision A
      - Revision A1
+     - Revision A2
      - Revision B
      - Revision C
      - Revision D
    * - Routed database, DEF, netlist
      - ``build/backend/route/jambolan_vld.{odb,def,v}`` (``make route``)
      - ``build/a1/route/jambolan_vld.{odb,def,v}`` (``make eco-a1``)
+     - ``build/a2/route/jambolan_vld.{odb,def,v}`` (``make eco-a2``)
      - ``build/eco_b/jambolan_vld_b.{odb,def,v}`` (``make eco-b``)
      - ``build/c/backend/eco/jambolan_vld.{odb,def,v}`` (``make c-eco``)
      - ``build/d/backend/eco/jambolan_vld.{odb,def,v}`` (``make d-eco``)
    * - GDS
      - ``build/backend/gds/jambolan_vld.gds`` (``make gds``)
      - ``build/a1/gds/jambolan_vld.gds`` (``make gds-a1``)
+     - ``build/a2/gds/jambolan_vld.gds`` (``make gds-a2``)
      - ``build/eco_b/gds/jambolan_vld_b.gds`` (``make gds-b``)
      - ``build/c/backend/eco/gds/jambolan_vld.gds`` (``make c-gds``)
      - ``build/d/backend/eco/gds/jambolan_vld.gds`` (``make d-gds``)
    * - Views
      - ``build/backend/views``
      - ``build/a1/views``
+     - ``build/a2/views``
      - ``build/eco_b/views``
      - ``build/c/backend/views``
      - ``build/d/backend/views``
    * - Constraints
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - as A
      - as A
      - ``constraints/func_b.sdc``, ``constraints/shift_b.sdc``
      - ``constraints/func_c.sdc``, ``constraints/shift_c.sdc``
@@ -65,12 +74,14 @@ afterwards writes all five sets.
    * - RTL
      - ``rtl/``
      - ``rtl/`` with ``eco/a1/rtl.patch`` (``build/a1/src``)
+     - A1's copy with ``eco/a2/rtl.patch`` (``build/a2/src``)
      - as A1
      - as A1 (``build/c/src``)
      - A1's copy (``build/a1/src``)
    * - Sign-off configuration
      - ``signoff/jambolan_vld.toml``
      - ``signoff/jambolan_vld_a1.toml``
+     - ``signoff/jambolan_vld_a2.toml``
      - ``signoff/jambolan_vld_b.toml``
      - ``signoff/jambolan_vld_c.toml``
      - ``signoff/jambolan_vld_d.toml``
@@ -84,6 +95,10 @@ wiring. ``make mask-diff-a1`` compares the two GDS files layer by layer
 to Metal5 and their vias differs. In release 1.2 the change reaches
 Metal2 to Metal5 and Via1 to Via4; Metal1, the base layers and the
 TopMetal layers are those of revision A, so A1 needs eight new masks.
+Revision A2 keeps every cell of A1 in its place as well. ``make
+mask-diff-a2`` holds its layers against A's under the same rule and lists
+those that differ from A1: Metal2 to Metal5 and Via1 to Via4, so A2 needs
+the same eight new masks again, on A1's base.
 Revision B adds buffers to A1 and fills around them again, so ``make
 mask-diff-b`` finds Activ, pSD, GatPoly, Cont, Metal1 to Metal5 and Via1 to
 Via4 changed against A1 in release 1.2: a full mask set less NWell and the
@@ -126,6 +141,14 @@ Left after A1: 80 ``sg13g2_inv_2``, 81 ``sg13g2_nand2_1``, 83
 ``sg13g2_antennanp`` and 41 spare flip-flops, in all 42 groups; groups 7,
 12, 30, 32 and 40 keep the kinds that A1 did not take. Every point of the
 standard-cell area stays within 196 um of a group.
+
+Revision A2 took 17 more cells from groups 5, 10 and 29 near the fetch and
+decode logic and one BUF4 from group 35 in the fetch channel
+(specification, "Revision A2"). Left after A2: 79 ``sg13g2_inv_2``, 79
+``sg13g2_nand2_1``, 79 ``sg13g2_nor2_1``, 39 ``sg13g2_a21oi_1``, 42
+``sg13g2_o21ai_1``, 113 ``sg13g2_mux2_1``, 41 ``sg13g2_xor2_1``, 39
+``sg13g2_buf_4``, 84 ``sg13g2_antennanp`` and 41 spare flip-flops, still in
+all 42 groups, so the reach stays 196 um. Group 5 has no MUX2 left.
 
 The next metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -453,6 +476,28 @@ shift). Through every net that the change touches the layout tool gives
 at least +1.282 ns of setup and +0.224 ns of hold. The window loop's worst
 path through the tapped underflow net has +1.413 ns against A's +1.538
 (``make window-loop``, each with its own sign-off parasitics).
+
+Revision A2
+~~~~~~~~~~~
+
+A2 is A1's database with 17 more spares joined by metal
+(``eco/a2/change_list.txt``): no cell added, removed, resized or moved,
+39 nets routed again, and Metal2 to Metal5 and Via1 to Via4 changed
+against A1. Nothing changes for the chip: the pins, the outline, the
+grid, the clock tree and the LEF are A's (the LEF differs from A's only in
+antenna areas, which ``make views`` checks), and every cycle at the ports
+is A1's. Sign-off's frozen check holds A2's base layers equal to A's, and
+A2's routed netlist is equivalent to A2's patched RTL (``make
+eco-a2-equivalence``).
+
+The worst paths are A's (+0.727 setup, +0.087 hold func, +0.104 hold
+shift). The program banks' ``A_MEN`` have +2.646 and +3.144 ns of setup
+at the slow corner, +0.716 and +0.789 ns of hold at the fast one, and
+transitions of at most 0.208 ns against 0.595 ns
+(``build/a2/views/bank_enable_pins.rpt``). Power at the workload is
+27.57 mW against A1's 34.49 mW. Revision B stays an ECO on A1 in this
+release; moving it onto A2, and the same enable in C's and D's RTL at
+their next mask set, are open.
 
 Revision B
 ~~~~~~~~~~

@@ -2021,6 +2021,155 @@ D's six other cells are antenna diodes that routing added. Power at the
 workload is 34.93 mW at 118 MHz (0.296 mW a MHz), against A's 34.49 mW,
 and the static IR drop 0.064% (A 0.070%).
 
+Revision A2
+-----------
+
+Revision A2 is a metal-only stepping of revision A1 that reads only the
+program bank that holds the fetch address, unless the bundle in E may
+redirect. A1's power at the workload (run 44, sign-off's report by
+instance) is 34.49 mW, of which the seven SRAMs take 17.52 mW and the two
+program banks 15.63 mW. Both banks are enabled in every running cycle,
+each read costs 68.9 pJ in the typical Liberty, an enabled cycle without a
+read or write costs nothing, and D uses only the bundle that the bank bit
+of its address selects. The program banks' reads are therefore the cause,
+as the plan assumed.
+
+Bank k is enabled as follows, where ``running`` is neither halted nor in
+sync and "may redirect" is ``e_jump`` or any bit of ``e_branch``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Bank 0
+     - Bank 1
+   * - read, while ``running``
+     - ``next_pc[9]`` or ``f2_pc[9]`` is 0, or may redirect
+     - ``next_pc[9]`` or ``f2_pc[9]`` is 1, or may redirect
+   * - program write
+     - ``pk_prog_we`` and ``pk_prog_addr[9]`` is 0
+     - ``pk_prog_we`` and ``pk_prog_addr[9]`` is 1
+   * - scan
+     - low while ``scan_en`` is high
+     - low while ``scan_en`` is high
+
+Every term comes from a register, so neither the redirect's compare nor
+``d_hold`` reaches ``A_MEN``, whose setup at the slow corner is about
+1.05 ns longer than ``A_ADDR``'s. The hold rereads ``f2_pc`` and needs no
+term of its own, and a redirect takes its target from E's bundle, which
+may-redirect covers by enabling both banks with the compare taken as
+true. Both banks also read when ``next_pc`` and ``f2_pc`` lie in
+different banks: at the bank boundary, after a loop-back whose start lies
+in the other bank, and in the first cycle after a start. Every cycle at
+the ports is A1's. The change is ``eco/a2/rtl.patch`` on A1's patched
+copy, which adds ``e_may_redirect`` from decode to fetch. The model is
+unchanged.
+
+The change is made on A's spares, in metal, from A1's routed database
+(``eco/a2/change_list.txt``, written by ``flow/eco_a2_plan.tcl``). The gate
+below each bank's enable is A's own gated enable of both banks, an A21OI
+that holds ``(running | pk_prog_we) & ~scan_en``, so each bank's new
+enable is a MUX2 that this net selects, and ``scan_en`` forces both low
+without a new load on any ``scan_en`` net. Bank 0 keeps A's two inverters
+between that gate and the pins, the last of which stands in the fetch
+channel 44 um from bank 0's pin. Bank 1 leaves their net and is driven by
+two spare BUF4: group 10's, where A's route turns round bank 0, and group
+35's in the fetch channel, 177 um from its pin. No spare stands within
+100 um of either pin, because the nearest, group 35's cells, are 174 um
+away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Spares used
+   * - may redirect, inverted
+     - NOR2, NOR2, NAND2, NOR2
+     - group 10 (three, 74 to 78 um from E's flags), group 29 (one)
+   * - bank terms while running
+     - NOR2, NAND2, inverter, A21OI, A21OI
+     - group 5 (four, 42 to 51 um from A's enable gate), group 29 (one)
+   * - write terms
+     - MUX2 as AND, XOR2
+     - group 5
+   * - read or write, then AND with A's gated enable
+     - four MUX2
+     - group 5 (two), group 29 (two)
+   * - bank 1's drive to its pin
+     - two BUF4
+     - groups 10 and 35
+
+With A1's 19 cells the two changes have taken 36 spares. Every group keeps
+spares, and every point of the standard-cell area stays within 195.9 um
+of a group, as before. Group 5 keeps an inverter, a NAND2, a NOR2, its
+O21AI, its BUF4 and its flip-flop; group 29 its two inverters, two NAND2,
+a NOR2, its O21AI, a MUX2, its XOR2, its BUF4 and its flip-flop.
+
+Revision A2 as built
+~~~~~~~~~~~~~~~~~~~~
+
+A2's sign-off (run 45) passed as SIGNOFF PASS ``jambolan_vld-a2``. No
+cell was added, removed, resized or moved, 39 nets were routed again, and
+Metal2 to Metal5 and Via1 to Via4 changed against A1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Transition slow / fast (ns)
+     - Limit slow / fast (ns)
+   * - program bank 0 ``A_MEN``
+     - +2.646
+     - +0.716
+     - 0.208 / 0.076
+     - 0.595 / 0.38
+   * - program bank 1 ``A_MEN``
+     - +3.144
+     - +0.789
+     - 0.120 / 0.051
+     - 0.595 / 0.38
+
+The figures are on A2's sign-off parasitics, each corner timed alone
+(``build/a2/views/bank_enable_pins.rpt``). The banks' clock is A's, so
+their lead is A1's: the clock reaches both banks' ``A_CLK`` at 0.469 ns at
+the fast corner. The hold is met by the path itself, a register and five
+to eight spare gates before the pin, with no delay cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - A1 (mW)
+     - A2 (mW)
+   * - program bank 0
+     - 7.810
+     - 2.493
+   * - program bank 1
+     - 7.815
+     - 6.335
+   * - nonzero counts
+     - 0.777
+     - 0.777
+   * - coefficient banks 0 and 1
+     - 0.450 each
+     - 0.450 each
+   * - parameters
+     - 0.169
+     - 0.169
+   * - FIFO
+     - 0.044
+     - 0.044
+   * - all
+     - 34.49
+     - 27.57
+
+The banks' power follows their duty at the workload (bank 0 enabled in
+31.1% of the running cycles, bank 1 in 81.5%), which the bank enable check
+reports with the cycles in which both read by cause.
+
 Sizes and margins
 -----------------
 

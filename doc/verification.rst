@@ -483,6 +483,143 @@ final netlist. D's equivalence is proved in C's two steps: the routed
 netlist against A1's RTL with the registers free, and the ECO stage's
 netlist against the routed one register by register.
 
+Revision A2
+-----------
+
+Revision A2 changes only the program banks' enables, so its RTL is A1's
+copy with ``eco/a2/rtl.patch`` applied (``make a2-source`` writes
+``build/a2/src``), and the model and the bench are A1's. Every cycle at
+the ports is A1's, and the locked bench with A1's bench patch passes
+unchanged on A2's copy. ``signoff run signoff/jambolan_vld_a2.toml --only
+design,bench,coverage,mutants`` (run 45) passed the twelve runs, the bench
+goal (148.3 cycles a macroblock), coverage and the bar in control logic
+(17 of 20), and failed the bar over all modules with 25 of 30 (83.3%
+against 85%), because mutant 8's proof did not finish in that run. Both
+whole sign-offs of A2 in run 45 proved mutant 8 equivalent and caught 26
+of 30 (86.7%). Over all modules A2 has one survivor more than A1, mutant
+29 below, so with mutant 8 undecided the bar is missed by one.
+
+The bench alone cannot see a missing enable term. The kit's SRAM model
+updates ``A_DOUT`` only with ``A_MEN`` and ``A_REN`` high and otherwise
+keeps its last read, which the datasheet does not promise. A copy without
+the ``f2_pc`` term passes all twelve runs, because a hold at bundle 511
+rereads a disabled bank whose output still shows bundle 511. A copy
+without the ``next_pc`` term fails only ``test=stall`` and
+``test=program``. Sign-off's mutant draw covers the whole design and is
+not counted on for the new logic.
+
+The bank enable check (``make a2-check-enable``) binds a checker,
+``tb/bank_enable.sv``, into fetch and decode, as the latency check binds
+its own, and reads the enables, read and write lines and addresses at the
+macro pins. It fails if
+
+- a bundle that D uses came from a read in which its bank's ``A_MEN`` was
+  low or its address differed. The read is the one sampled at the edge
+  before the capture into ``d_bank0`` and ``d_bank1``, so a hold counts
+  its reread.
+- a program write found its bank's ``A_MEN`` low, or wrote the other bank.
+- a bank was enabled in a cycle where none of its terms held, so that the
+  power follows the rule.
+
+It runs over the twelve bench runs and the directed case
+``tests/cases/tb_banks``, which a small testbench of its own
+(``tests/bank_enable_tb.sv``) loads through configuration packets and
+checks against the model's header words, because the locked bench runs
+only its fixed list of cases. ``tests/cases/tb_make_banks.py`` generates
+the case. The case counts each situation and fails if one is never seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Situation
+     - In ``tb_banks``
+     - Seen
+   * - hold with F2 at bundle 511, and at bundle 1,023
+     - a load followed by a bundle that uses it
+     - 3 and 1
+   * - loop-back whose start lies in the other bank
+     - a loop from bundle 508 to 512
+     - 2
+   * - taken branch and jump into the other bank
+     - a jump from bundle 5 to 600, a branch from 600 to 505
+     - 1 and 1
+   * - program write to each bank
+     - all 1,024 bundles written
+     - 512 and 512
+
+All thirteen runs pass on A2's copy with no violation; the workload run
+checks 42,312 bundles and 984 writes. The self-test (``make
+a2-check-enable-selftest``) applies six patches of
+``tests/cases/bank_enable_mutants`` to copies of A2's sources and runs the
+directed case on each. Each fails on the checker's own line, and the
+unchanged copy passes all thirteen runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - First line
+   * - ``next_pc`` term removed
+     - bundle 512 used by D came from a read of bank 1 with A_MEN 0
+   * - ``f2_pc`` term removed
+     - bundle 511 used by D came from a read of bank 0 with A_MEN 0
+   * - may-redirect term removed
+     - bundle 600 used by D came from a read of bank 1 with A_MEN 0
+   * - write term removed
+     - program write to 0 found bank 0 with A_MEN 0
+   * - ``~next_pc[9]`` inverted in bank 0's term (sign-off's mutant 29)
+     - bank 0 enabled with none of its terms
+   * - bank 0's enable stuck at 1 (sign-off's mutant 95)
+     - bank 0 enabled with none of its terms
+
+Sign-off's draw on A2 fell twice on the new logic, and both mutants
+survived its bench: 29 inverts ``~next_pc[9]`` in bank 0's read term, and
+95 holds bank 0's ``macro_enable`` at 1. Mutant 29 leaves bank 0 off for
+bundle 0 after a wrap from bundle 1,023, which no bench run makes, and 95
+changes nothing at the ports but the power. The last two copies above are
+these mutants, and the checker's third rule catches both.
+
+The duty report prints each bank's enable over the running cycles of each
+run, and the cycles in which both banks read, each counted under the first
+cause that applies in the order may redirect, bank boundary, loop-back
+into the other bank, first cycle after a start, other. At the workload
+(55,019 running cycles) bank 0 is enabled in 31.1% of them and bank 1 in
+81.5%, 1.126 banks a cycle against A1's 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Both banks read
+     - Cycles
+   * - may redirect (``e_jump`` or a branch flag in E)
+     - 6,897
+   * - bank boundary
+     - 30
+   * - loop-back into the other bank
+     - 0
+   * - first cycle after a start
+     - 0
+   * - other
+     - 0
+   * - total
+     - 6,927
+
+Run on A1's copy before the third rule was added, the checker reported
+both duties at 1.000, and of its 55,019 both-read cycles 6,897, 30, 0, 1 and
+48,091 by the same causes. The 48,091 cycles without a cause are those in
+which A2 reads one bank. The may-redirect term takes 12.5% of the running cycles:
+it enables both banks for every branch, taken or not, and for ``sync``,
+``halt``, ``loop`` and ``task``, as the rule says.
+
+The latency check (``make check-latency-a2``, worst 5 cycles) and the
+four-state reset check (``make check-reset-x-a2``) pass on A2's copy. The
+scan shift runs through every chain of A2's routed netlist, and from
+release 1.5 the scan shift bench also holds all eight SRAM enable pins
+low at every shift edge, in every revision (``make check-scan-a2``). It
+failed on a copy of A2's netlist with bank 1's ``A_MEN`` joined to
+``scan_en``. A2's routed netlist is equivalent to A2's patched RTL
+(``make eco-a2-equivalence``, registers free).
+
 Own checks of the layout
 ------------------------
 

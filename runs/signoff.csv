@@ -27,6 +27,20 @@ jambolan_vld-a1,setup_slack_ns,0.72726
 jambolan_vld-a1,synth_cells,28069
 jambolan_vld-a1,timed_endpoints,28540
 jambolan_vld-a1,wire_length_um,2.44725e+06
+jambolan_vld-a2,bench_cycles_per_macroblock,148.3
+jambolan_vld-a2,cell_area_um2,568078
+jambolan_vld-a2,core_area_um2,3.01577e+06
+jambolan_vld-a2,die_area_um2,3.01577e+06
+jambolan_vld-a2,excepted_endpoints,9308
+jambolan_vld-a2,exceptions,16
+jambolan_vld-a2,hold_slack_ns,0.086527
+jambolan_vld-a2,max_delays_ns,8.474
+jambolan_vld-a2,period_ns,8.474
+jambolan_vld-a2,power_mw,27.5723
+jambolan_vld-a2,setup_slack_ns,0.729291
+jambolan_vld-a2,synth_cells,28188
+jambolan_vld-a2,timed_endpoints,28540
+jambolan_vld-a2,wire_length_um,2.4518e+06
 jambolan_vld-b,bench_cycles_per_macroblock,148.3
 jambolan_vld-b,cell_area_um2,568528
 jambolan_vld-b,core_area_um2,3.01577e+06
