@@ -130,13 +130,15 @@ ci-bench-a1: a1-source
 # revision A, then revision B, whose ECO reads A's sign-off parasitics
 SIGNOFF_FLAGS ?=
 # revision A, then A1 on A's routed database, then A2 and B on A1's, then C and D
+# A revision that fails does not stop the later ones, so that one run judges
+# them all; the target fails at the end if any did.
 signoff: gds power-sources checks check-spares check-scan-routed check-reset-x check-latency
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory signoff-a1
-	$(MAKE) --no-print-directory signoff-a2
-	$(MAKE) --no-print-directory signoff-b
-	$(MAKE) --no-print-directory signoff-c
-	$(MAKE) --no-print-directory signoff-d
+	@failed=""; \
+	for revision in a1 a2 b c d; do \
+	    $(MAKE) --no-print-directory signoff-$$revision || failed="$$failed $$revision"; \
+	done; \
+	[ -z "$$failed" ] || { echo "sign-off failed for revisions:$$failed"; exit 1; }
 
 # revision A's routed layout against the digest recorded at its base sign-off
 BASE_DIGEST := runs/revision_a.sha256
@@ -148,10 +150,12 @@ check-base: $(ROUTED_ODB)
 # so the figures are recorded by an ordinary sign-off of the same layout first.
 release:
 	$(MAKE) --no-print-directory check-base
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory check-base-c
-	$(MAKE) --no-print-directory check-base-d
-	$(MAKE) --no-print-directory views
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || failed="$$failed signoff"; \
+	for step in check-base-c check-base-d views; do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	[ -z "$$failed" ] || { echo "release failed in:$$failed"; exit 1; }
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -495,7 +495,9 @@ shift). The program banks' ``A_MEN`` have +2.646 and +3.144 ns of setup
 at the slow corner, +0.716 and +0.789 ns of hold at the fast one, and
 transitions of at most 0.208 ns against 0.595 ns
 (``build/a2/views/bank_enable_pins.rpt``). Power at the workload is
-27.57 mW against A1's 34.49 mW. Revision B stays an ECO on A1 in this
+27.57 mW against A1's 34.49 mW. Its port paths (``build/a2/views``) give
+setup of at least +1.851 ns (``coef_ready``) and hold of at least
++0.113 ns (``in_data[1]``). Revision B stays an ECO on A1 in this
 release; moving it onto A2, and the same enable in C's and D's RTL at
 their next mask set, are open.
 

@@ -2134,9 +2134,11 @@ Metal2 to Metal5 and Via1 to Via4 changed against A1.
 
 The figures are on A2's sign-off parasitics, each corner timed alone
 (``build/a2/views/bank_enable_pins.rpt``). The banks' clock is A's, so
-their lead is A1's: the clock reaches both banks' ``A_CLK`` at 0.469 ns at
-the fast corner. The hold is met by the path itself, a register and five
-to eight spare gates before the pin, with no delay cell.
+their lead is A1's, 0.311 ns at the slow corner ahead of the mean register
+arrival of 1.360 ns (``build/a2/views/sram_clock_leads.rpt``), and the
+register skew stays A's 0.223 ns. The hold is met by the path itself, a
+register and five to eight spare gates before the pin, with no delay
+cell.
 
 .. list-table::
    :header-rows: 1
