@@ -4,7 +4,7 @@ Jambolan-VLD integration notes
 Jambolan-VLD is delivered as a hard block, ``jambolan_vld``, of 1,522.56 by
 1,980.72 um with its own power grid up to TopMetal1. From release 1.3 it
 comes in four revisions with the same outline, pins, SRAMs and power grid,
-and from release 1.4 also as revision D for a second chip, in a smaller
+five from release 1.5 with A2, and from release 1.4 also as revision D for a second chip, in a smaller
 outline of its own (see "Revision D").
 Revision A is the base and carries spare cells. Revision A1 is a
 metal-only stepping of A that makes status bit 26 the truncation flag, and

@@ -367,6 +367,37 @@ corner.
      - 0
      - 0
      - 568,078 (A, A1), 568,528 (B), 574,031 (C), 564,217 (D)
+   * - `45 <45_revision_a2.rst>`_
+     - revision A2 made in metal on A1's routed database, signed off and
+       recorded; the partial run missed the mutant bar over all modules
+       when mutant 8's proof did not finish
+     - +0.729
+     - 0
+     - +0.212 / +0.087 (func), +0.104 (shift fast)
+     - 0
+     - 0
+     - 568,078
+   * - `46 <46_release_1_5_first.rst>`_
+     - first release run of 1.5: A and A1 signed off, A2 failed the
+       mutant bar on mutant 8's unfinished proof, and the run stopped
+       before B, C and D
+     - +0.727 (A, A1), +0.729 (A2)
+     - 0
+     - +0.212 / +0.087 (A, A1, A2)
+     - 0
+     - 0
+     - 568,078 (A, A1, A2)
+   * - `47 <47_release_1_5.rst>`_
+     - release 1.5 from a clean checkout of fb8edc3: A, A1, A2, B, C and D
+       under the release bars, A's, C's and D's databases equal to their
+       digests, views of all six
+     - +0.727 (A, A1, B), +0.729 (A2), +0.314 (C), +0.546 (D)
+     - 0
+     - +0.212 / +0.087 (A, A1, A2), +0.192 / +0.070 (B), +0.211 / +0.067
+       (C), +0.228 / +0.079 (D)
+     - 0
+     - 0
+     - 568,078 (A, A1, A2), 568,528 (B), 574,031 (C), 564,217 (D)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
