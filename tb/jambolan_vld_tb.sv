@@ -1559,8 +1559,9 @@ module jambolan_vld_tb;
     string names[$] = '{"tb_loops", "tb_loop_table", "tb_registers", "tb_illegal", "tb_memory", "tb_holds", "tb_symbols",
                             "tb_latency",
                             "tb_bad_codes", "tb_residual", "tb_coef_copy", "tb_window", "tb_empty_end",
-                            "tb_empty_slice", "tb_bypass", "tb_timing", "tb_loop_nest"};
-    string timed[$] = '{"tb_loops", "tb_registers", "tb_memory", "tb_bypass", "tb_timing", "tb_loop_nest"};
+                            "tb_empty_slice", "tb_bypass", "tb_timing", "tb_loop_nest", "tb_crossings"};
+    string timed[$] = '{"tb_loops", "tb_registers", "tb_memory", "tb_bypass", "tb_timing", "tb_loop_nest",
+                        "tb_crossings"};
     case_data cases[$];
     bit [31:0] none[$];
     int base[$];
