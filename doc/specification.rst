@@ -528,6 +528,20 @@ sets the illegal-bundle flag and executes as ``nop``.
      - 0
      - end of the macroblock's coefficients: hand the bank to the port
 
+Bundle addresses
+~~~~~~~~~~~~~~~~
+
+Bundle addresses are 10 bits wide and are taken modulo 1,024. In
+sequential fetch the bundle after 1,023 is bundle 0. The same rule gives a
+loop's start, the bundle after a zero-count ``loop`` or a finished level
+(end + 1), and ``jal``'s link. A ``loop`` at bundle 1,023 therefore
+starts its body at bundle 0, a zero-count ``loop`` whose end is 1,023 goes
+on at bundle 0, and ``jal`` at bundle 1,023 links 0. A loop's end is compared for equality, so a body
+may run over the wrap, from a start near 1,023 to an end near 0. Branch,
+jump, ``jr``, ``task`` and ``START`` targets are 10-bit values and need no
+rule. Bundles 0 to 511 lie in program bank 0 and 512 to 1,023 in bank 1,
+and nothing at the ports shows which bank a bundle came from.
+
 Result latencies
 ~~~~~~~~~~~~~~~~
 
@@ -553,9 +567,11 @@ The loop stack has four levels, and each holds a start address, an end
 address and a remaining count. ``loop ra, end`` resolves in E, where its
 count is read through the bypass. A count of zero jumps to ``end`` + 1.
 Otherwise a level is pushed with start = the next bundle and the count,
-and fetch restarts at the next bundle. The set-up costs the branch penalty
-once, and each iteration costs nothing. A body of one bundle is allowed.
-Counts are 16 bits; a register value above 65,535 runs 65,535 times.
+and fetch restarts at the next bundle. Start, end and end + 1 are bundle
+addresses modulo 1,024, as "Bundle addresses" gives. The set-up costs the
+branch penalty once, and each iteration costs nothing. A body of one
+bundle is allowed. Counts are 16 bits; a register value above 65,535 runs
+65,535 times.
 
 When fetch reaches the end address of the innermost level, the level
 repeats from its start while its count is above one and is popped
@@ -729,8 +745,8 @@ Pipeline
    * - Stage
      - Work
    * - F1
-     - next PC from sequence, loop end, redirect or ``task``; program
-       memory address
+     - next PC from sequence (modulo 1,024), loop end, redirect or
+       ``task``; program memory address
    * - F2
      - program memory read; both banks' outputs captured beside the macros
    * - D
