@@ -103,7 +103,8 @@ equivalence: place
 
 CI_STEPS := ci-model ci-bench ci-bench-a1 check-latency place floorplan-route place-route equivalence early check-floorplan \
             check-scan check-reset-x check-spares-selftest check-spef-compare c-place c-check-floorplan \
-            d-place d-check-floorplan d-check-floorplan-selftest a2-check-enable a2-check-enable-selftest
+            d-place d-check-floorplan d-check-floorplan-selftest a2-check-enable a2-check-enable-selftest \
+            check-crossings-case a2-check-crossings a2-check-crossings-selftest
 
 # what continuous integration runs: every step, then one summary line
 ci: tool-check
