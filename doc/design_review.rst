@@ -384,3 +384,65 @@ program bank that may be read, was reviewed in the same way before release
        these, and the duty report counts each
      - the duty of each bank's enable at the workload with both-read
        cycles by cause, in ``make a2-check-enable``
+
+Release 1.6 plan
+----------------
+
+The plan to add the bank crossings to the bench's program run, so that
+revision A2's mutant bar no longer rests on the proof of mutant 8, was
+reviewed before release 1.6 against the fetch RTL, A2's patch, the
+program run and the specification. No flow or simulation was run for the
+review. Its rows are numbered afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - a hold in D or a bundle that may redirect at a crossing hides a
+       bank 0 read term that takes ``next_pc[9]`` inverted: a hold rereads
+       ``f2_pc``, whose term is then true, and a possible redirect in E
+       turns both banks on
+     - serious
+     - each crossing is clean: none of the three bundles before it can
+       redirect or hold, and the output ports are held ready for the case;
+       the case's generator checks the three bundles' opcodes and stops
+       otherwise
+     - the generator's checks of each crossing and of the model's run around
+       it; ``make a2-check-crossings``, where each crossing alone fails on
+       A2's copy with the inverted term (run 48)
+   * - W2
+     - the specification did not say which bundle follows bundle 1,023, so
+       a bench written from it could not derive the words of a case that
+       reaches the wrap; the same gap covered a ``loop`` at 1,023, a
+       zero-count ``loop`` ending at 1,023 and ``jal``'s link there
+     - serious
+     - the specification's "Bundle addresses" takes bundle addresses
+       modulo 1,024, as A's fetch, loop controller and link already do;
+       the model already wraps in the same places
+     - the case's words and intervals from the model, which follows the
+       rule, passing on A, A1, A2, B, C and D in the program run (run
+       49); ``make check-crossings-case``
+   * - W3
+     - the inverted term also swaps the bundle at a loop-back from an end
+       in bank 1 to a start in bank 0, not only at the wrap
+     - minor
+     - the case makes both crossings
+     - ``make a2-check-crossings``: the loop-back alone fails at header
+       word 469 (0x1040 for 0x1501), the wrap alone at word 470 (0x1511
+       for 0x1000)
+   * - W4
+     - forcing the bundle after 1,023 to 512 on A's copy fails by a wrong
+       program counter, for example by the bench's progress check, and
+       shows nothing about the swapped bundles
+     - minor
+     - no such change is used; the case is seen to fail on A2's copy with
+       the inverted term, at a port
+     - ``make a2-check-crossings``, which passes only if the first error
+       is at a port, and its self-test; sign-off's draw on A2 catches
+       mutant 29 in ``test=program`` (run 48)

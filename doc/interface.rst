@@ -176,7 +176,8 @@ Program-visible state
      - undefined
      - instructions
    * - program memory
-     - 1,024 x 64
+     - 1,024 x 64; bundle addresses are taken modulo 1,024, so bundle 0
+       follows bundle 1,023
      - undefined
      - fetch
    * - loop stack

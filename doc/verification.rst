@@ -75,8 +75,9 @@ the expected streams. Its twelve runs are listed in ``design.json``.
        bundles, both slots on one memory, holds, long codes, extra
        ``runb``, a ``ctok`` one to four bundles after ``bput``, empty end
        packets, the latency from the input port to a header word, every
-       bypass source into every operand, and the cycles between header
-       words of six programs
+       bypass source into every operand, the cycles between header words
+       of seven programs, and two crossings from program bank 1 into bank
+       0
 
 Each check of the bench was seen to fail: a flipped coefficient or header
 bit, a flipped status bit, header data changing while not accepted,
@@ -253,8 +254,13 @@ header queue, ``cmb`` waiting for the port, and program writes.
        innermost into the middle body (the innermost level stays active,
        so the two outer ends are passed over), all three levels ending on
        one bundle, and a fourth level under them
+   * - ``tb_crossings``
+     - 14
+     - a loop-back from bank 1 into bank 0, the wrap from bundle 1,023 to
+       0, a loop whose body runs over the wrap and a zero-count loop whose
+       end is 1,023 ("Bank crossings" below)
 
-All 315 intervals match in the run ``test=program``. The check was seen
+All 329 intervals match (315 before release 1.6) in the run ``test=program``. The check was seen
 to fail on an interval of ``tb_timing`` changed from 3 to 4 (``header word
 3, taken at cycle 150309, came 3 cycles after the one before, the model
 gives 4``), on an interval of ``tb_loop_nest`` changed from 30 to 31, on a
@@ -575,8 +581,9 @@ unchanged copy passes all thirteen runs:
 Sign-off's draw on A2 fell twice on the new logic, and both mutants
 survived its bench: 29 inverts ``~next_pc[9]`` in bank 0's read term, and
 95 holds bank 0's ``macro_enable`` at 1. Mutant 29 leaves bank 0 off for
-bundle 0 after a wrap from bundle 1,023, which no bench run makes, and 95
-changes nothing at the ports but the power. The last two copies above are
+bundle 0 after a wrap from bundle 1,023, which no bench run made before
+release 1.6 ("Bank crossings" below), and 95 changes nothing at the ports
+but the power. The last two copies above are
 these mutants, and the checker's third rule catches both.
 
 The duty report prints each bank's enable over the running cycles of each
@@ -619,6 +626,84 @@ low at every shift edge, in every revision (``make check-scan-a2``). It
 failed on a copy of A2's netlist with bank 1's ``A_MEN`` joined to
 ``scan_en``. A2's routed netlist is equivalent to A2's patched RTL
 (``make eco-a2-equivalence``, registers free).
+
+Bank crossings
+--------------
+
+Mutant 29 of A2's draw inverts ``~next_pc[9]`` in bank 0's read term, so
+bank 0 stays off in every cycle in which ``next_pc`` lies in bank 0,
+``f2_pc`` in bank 1 and the bundle in E cannot redirect. The kit's SRAM
+model then keeps the row that bank 0 read last, and D decodes it. Up to
+release 1.5 no bench run fetched from bank 1 into bank 0 in such a cycle,
+the mutant survived, and A2's bar over all modules held only while the
+proof of mutant 8 finished. From release 1.6 the program run ends with the
+case ``tb_crossings``, written by ``tests/cases/tb_make_crossings.py``.
+
+The case loads all 1,024 bundles and makes two clean crossings, each with
+three bundles of ALU instructions alone before it, none reading a load or
+bitstream result, so that nothing can redirect from E or hold in D, and
+with both output ports held ready as for the timed cases. A hold would
+reread ``f2_pc`` in the next cycle, whose term is then true, and a
+possible redirect in E enables both banks, so either would hide the
+mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Bundles
+     - Under the mutant
+   * - loop-back, twice
+     - ``loop r1, last`` at 499 with a count of 3; start 500 (``hdr``,
+       0x1500 to 0x1502), end 552; 550 to 552 are ALU bundles
+     - bundle 40 (``hdr``, 0x1040), bank 0's row 552 - 512, in place of
+       bundle 500
+   * - wrap
+     - 1,018 to 1,023 in sequence after a jump, 1,021 to 1,023 ALU
+       bundles; bundle 0 is ``hdr`` (0x1000)
+     - bundle 511 (``hdr``, 0x1511), in place of bundle 0
+
+After these the case runs a loop from bundle 1,018 over the wrap to
+bundle 2 three times, which crosses the wrap three times more, and a
+zero-count ``loop`` at bundle 73 whose end is 1,023, which goes on at
+bundle 0. These rest on the specification's rule that bundle addresses
+are taken modulo 1,024 ("Bundle addresses"). A's fetch, loop controller
+and ``jal`` link already add in 10 bits, so A's RTL is unchanged by the
+rule, and the core model already wraps in the same places (``% PROGRAM_DEPTH``
+in its fetch, loop and link steps in ``model/core.py``).
+
+The generator replays the 17 program cases of ``tb_make.py`` through one
+model and runs the new case on it, so the registers, status and counters
+carry over as in the bench, and takes ``status.hex`` from A's model and
+``status_a1.hex`` from A1's. It stops if a label moves, if one of the
+three bundles before a crossing is not an ALU bundle or reads a late
+result, if the model's run holds or redirects around a crossing or makes
+other crossings than those planned, or if bank 0 left off at a crossing
+would not change a header word. ``make check-crossings-case`` compares the
+committed files with its output. The program run now takes 156,439 core
+cycles against 153,379 before, and about 2.0 s against 1.6 to 2.0 s of
+wall time in sign-off's bench on A.
+
+``make a2-check-crossings`` writes the case with the loop-back alone and
+with the wrap alone, each into a project root of its own, and runs the
+program run in the simulator on A2's copy and on the copy with mutant 29's
+change (``tests/cases/bank_enable_mutants/next_pc_inverted.patch``). Each
+case passes on A2's copy, and each fails on the mutant at the header
+port:
+
+.. code-block:: text
+
+   loopback, mutant: ERROR 1320410.206 ns cycle 155819: header word 469 is 00001040, expected 00001501
+   wrap, mutant: ERROR 1320494.946 ns cycle 155829: header word 470 is 00001511, expected 00001000
+
+With the whole case the mutant fails at header word 469 first, and at
+one word for each of the six crossings. The check's self-test (``make
+a2-check-crossings-selftest``) runs it on the copy with bank 0's enable
+stuck at 1, whose reads are right at every crossing, and passes only if
+the check fails there. In sign-off's mutant draw on A2 (run 48,
+``--only design,bench,coverage,mutants``), mutant 29 was caught by
+``test=program,seed=8`` and the draw over all modules caught 26 of 30 with
+mutant 8's proof unfinished, so the bar no longer rests on that proof.
 
 Own checks of the layout
 ------------------------
