@@ -398,6 +398,16 @@ corner.
      - 0
      - 0
      - 568,078 (A, A1, A2), 568,528 (B), 574,031 (C), 564,217 (D)
+   * - `48 <48_crossings_case.rst>`_
+     - the bank crossing case on A2's copy: bench, coverage and mutant
+       draw only (26 of 30 with mutant 29 caught and 8 a survivor), and
+       the crossing check
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
