@@ -260,10 +260,10 @@ header queue, ``cmb`` waiting for the port, and program writes.
        0, a loop whose body runs over the wrap and a zero-count loop whose
        end is 1,023 ("Bank crossings" below)
 
-All 329 intervals match (315 before release 1.6) in the run ``test=program``. The check was seen
-to fail on an interval of ``tb_timing`` changed from 3 to 4 (``header word
-3, taken at cycle 150309, came 3 cycles after the one before, the model
-gives 4``), on an interval of ``tb_loop_nest`` changed from 30 to 31, on a
+All 329 intervals match in the run ``test=program`` (315 of six cases
+before release 1.6). The check was seen to fail on an interval of
+``tb_timing`` changed from 3 to 4 (``header word 3, taken at cycle
+150309, came 3 cycles after the one before, the model gives 4``), on an interval of ``tb_loop_nest`` changed from 30 to 31, on a
 missing cycle file and on one with a line cut off. The model's redirect
 penalty was 3 cycles until this check showed 2 on every redirect, as the
 pipeline gives.
@@ -503,7 +503,8 @@ goal (148.3 cycles a macroblock), coverage and the bar in control logic
 against 85%), because mutant 8's proof did not finish in that run. Both
 whole sign-offs of A2 in run 45 proved mutant 8 equivalent and caught 26
 of 30 (86.7%). Over all modules A2 has one survivor more than A1, mutant
-29 below, so with mutant 8 undecided the bar is missed by one.
+29 below, so with mutant 8 undecided the bar was missed by one. From
+release 1.6 the bench catches 29 ("Bank crossings" below).
 
 The bench alone cannot see a missing enable term. The kit's SRAM model
 updates ``A_DOUT`` only with ``A_MEN`` and ``A_REN`` high and otherwise
@@ -704,6 +705,16 @@ the check fails there. In sign-off's mutant draw on A2 (run 48,
 ``--only design,bench,coverage,mutants``), mutant 29 was caught by
 ``test=program,seed=8`` and the draw over all modules caught 26 of 30 with
 mutant 8's proof unfinished, so the bar no longer rests on that proof.
+The release 1.6 sign-off of A2 (run 49) gave the same figures. The case
+passes on A, A1, A2, B, C and D in that run.
+
+The case makes no hold across the wrap and puts no ``jal`` or ``loop`` at
+bundle 1,023, because every pass over the wrap runs the same bundles 1,021
+to 1,023 and 0, and a hold there would spoil the clean wrap. Those parts
+of the rule rest on the RTL's 10-bit adders and the model, and no bench
+run checks them. The bar over all modules still has no margin in any
+revision: 26 of 30 is the least that meets 85%, so one more survivor
+fails it.
 
 Own checks of the layout
 ------------------------

@@ -408,6 +408,17 @@ corner.
      - not routed
      - not run
      - not measured
+   * - `49 <49_release_1_6.rst>`_
+     - release 1.6 from a clean checkout of b458698: A, A1, A2, B, C and D
+       under the release bars with the crossing case in the bench, A's,
+       C's and D's databases equal to their digests, views of all six
+     - +0.727 (A, A1, B), +0.729 (A2), +0.314 (C), +0.546 (D)
+     - 0
+     - +0.212 / +0.087 (A, A1, A2), +0.192 / +0.070 (B), +0.211 / +0.067
+       (C), +0.228 / +0.079 (D)
+     - 0
+     - 0
+     - 568,078 (A, A1, A2), 568,528 (B), 574,031 (C), 564,217 (D)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
