@@ -48,7 +48,7 @@ BANK_ENABLE_PINS := u_fetch.u_bank0.g_512x64.u_macro/A_MEN u_fetch.u_bank1.g_512
 # a fresh mapping of the change onto A1's spares, compared with the committed list
 a2-plan: $(A1_OUT).odb
 	@mkdir -p $(A2)
-	THREADS=4 STAGE_IN=$(A1_OUT).odb CHANGE_LIST=$(A2_PLAN) \
+	THREADS=4 STAGE_IN=$(A1_OUT).odb CHANGE_LIST=$(A2_PLAN) STEPPING=A2 BASE=A1 CELLS_OF=A USED_SPARES=$(A1_CHANGE_LIST) \
 	    $(PNR) flow/eco_a2_plan.tcl > $(A2)/plan.log 2>&1 || { tail -20 $(A2)/plan.log; exit 1; }
 	@sed -n '/spare cells used/,$$p' $(A2)/plan.log
 	@diff $(A2_CHANGE_LIST) $(A2_PLAN) && echo "the committed change list matches revision A1's layout"
