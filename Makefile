@@ -27,6 +27,7 @@ include flow/eco_a2.mk
 include flow/eco_b.mk
 include flow/rev_c.mk
 include flow/rev_d.mk
+include flow/steppings.mk
 
 COMMON := DESIGN THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS RC_TCL PNR_DONT_USE
 settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
@@ -130,13 +131,14 @@ ci-bench-a1: a1-source
 
 # revision A, then revision B, whose ECO reads A's sign-off parasitics
 SIGNOFF_FLAGS ?=
-# revision A, then A1 on A's routed database, then A2 and B on A1's, then C and D
+# revision A, then A1 on A's routed database, then A2 and B on A1's, then C
+# and D, then the steppings B1, C1 and D1 on B's, C's and D's databases.
 # A revision that fails does not stop the later ones, so that one run judges
 # them all; the target fails at the end if any did.
 signoff: gds power-sources checks check-spares check-scan-routed check-reset-x check-latency
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	@failed=""; \
-	for revision in a1 a2 b c d; do \
+	for revision in a1 a2 b c d b1 c1 d1; do \
 	    $(MAKE) --no-print-directory signoff-$$revision || failed="$$failed $$revision"; \
 	done; \
 	[ -z "$$failed" ] || { echo "sign-off failed for revisions:$$failed"; exit 1; }
@@ -146,7 +148,7 @@ BASE_DIGEST := runs/revision_a.sha256
 check-base: $(ROUTED_ODB)
 	sha256sum --check $(BASE_DIGEST)
 
-# the six revisions under the release bars, then their views
+# the nine revisions under the release bars, then their views
 # A release compares its figures with runs/signoff.csv and cannot write it,
 # so the figures are recorded by an ordinary sign-off of the same layout first.
 release:

@@ -50,6 +50,15 @@ from = ["rst_core_n", "rst_stream_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, asserted at once and released through each domain's synchronizer"
 
+# revision A2's targets, judged by sign-off: power at the workload and setup slack
+[[goal]]
+figure = "power_mw"
+max = 30.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.42
+
 [frozen]
 start = "build/backend/route/jambolan_vld.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
