@@ -55,6 +55,20 @@ jambolan_vld-b,setup_slack_ns,0.727283
 jambolan_vld-b,synth_cells,28069
 jambolan_vld-b,timed_endpoints,28540
 jambolan_vld-b,wire_length_um,2.448e+06
+jambolan_vld-b1,bench_cycles_per_macroblock,148.3
+jambolan_vld-b1,cell_area_um2,568528
+jambolan_vld-b1,core_area_um2,3.01577e+06
+jambolan_vld-b1,die_area_um2,3.01577e+06
+jambolan_vld-b1,excepted_endpoints,9308
+jambolan_vld-b1,exceptions,16
+jambolan_vld-b1,hold_slack_ns,0.069698
+jambolan_vld-b1,max_delays_ns,8.474
+jambolan_vld-b1,period_ns,8.474
+jambolan_vld-b1,power_mw,27.5754
+jambolan_vld-b1,setup_slack_ns,0.727269
+jambolan_vld-b1,synth_cells,28188
+jambolan_vld-b1,timed_endpoints,28540
+jambolan_vld-b1,wire_length_um,2.45261e+06
 jambolan_vld-c,bench_cycles_per_macroblock,148.3
 jambolan_vld-c,cell_area_um2,574031
 jambolan_vld-c,core_area_um2,3.01577e+06
@@ -69,6 +83,20 @@ jambolan_vld-c,setup_slack_ns,0.314466
 jambolan_vld-c,synth_cells,28040
 jambolan_vld-c,timed_endpoints,28542
 jambolan_vld-c,wire_length_um,2.52188e+06
+jambolan_vld-c1,bench_cycles_per_macroblock,148.3
+jambolan_vld-c1,cell_area_um2,574031
+jambolan_vld-c1,core_area_um2,3.01577e+06
+jambolan_vld-c1,die_area_um2,3.01577e+06
+jambolan_vld-c1,excepted_endpoints,9310
+jambolan_vld-c1,exceptions,16
+jambolan_vld-c1,hold_slack_ns,0.066247
+jambolan_vld-c1,max_delays_ns,7.692
+jambolan_vld-c1,period_ns,7.692
+jambolan_vld-c1,power_mw,31.1678
+jambolan_vld-c1,setup_slack_ns,0.301149
+jambolan_vld-c1,synth_cells,28188
+jambolan_vld-c1,timed_endpoints,28542
+jambolan_vld-c1,wire_length_um,2.52897e+06
 jambolan_vld-d,bench_cycles_per_macroblock,148.3
 jambolan_vld-d,cell_area_um2,564217
 jambolan_vld-d,core_area_um2,2.07257e+06
@@ -83,3 +111,17 @@ jambolan_vld-d,setup_slack_ns,0.545981
 jambolan_vld-d,synth_cells,28069
 jambolan_vld-d,timed_endpoints,28518
 jambolan_vld-d,wire_length_um,2.63806e+06
+jambolan_vld-d1,bench_cycles_per_macroblock,148.3
+jambolan_vld-d1,cell_area_um2,564217
+jambolan_vld-d1,core_area_um2,2.07257e+06
+jambolan_vld-d1,die_area_um2,2.07257e+06
+jambolan_vld-d1,excepted_endpoints,9286
+jambolan_vld-d1,exceptions,16
+jambolan_vld-d1,hold_slack_ns,0.079242
+jambolan_vld-d1,max_delays_ns,8.474
+jambolan_vld-d1,period_ns,8.474
+jambolan_vld-d1,power_mw,28.0581
+jambolan_vld-d1,setup_slack_ns,0.545934
+jambolan_vld-d1,synth_cells,28188
+jambolan_vld-d1,timed_endpoints,28518
+jambolan_vld-d1,wire_length_um,2.64543e+06
