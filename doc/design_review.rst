@@ -446,3 +446,81 @@ review. Its rows are numbered afresh.
      - ``make a2-check-crossings``, which passes only if the first error
        is at a port, and its self-test; sign-off's draw on A2 catches
        mutant 29 in ``test=program`` (run 48)
+
+Release 1.7 plan
+----------------
+
+The plan to take revision A2's program-bank enable into B, C and D as
+metal-only steppings B1, C1 and D1 was reviewed before release 1.7
+against A2's change list and planning script, B's, C's and D's flows and
+sign-off configurations, the specification's memory, A2, C and D
+sections, the Liberty of the 512x64 macro and the latest run records. No
+flow or simulation was run for the review. Its rows are numbered afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - B1 signed off under B's ``[frozen]`` table, which starts from A1's
+       DEF and keeps logic, placement and the clock tree, fails its logic
+       item, since A2's spares rewire the bank enables
+     - serious
+     - B1 is a metal-only stepping of B: its ``[frozen]`` table starts
+       from B's DEF and keeps the base layers, pins, pin order, ports and
+       outline; C1's and D1's start from C's and D's DEFs in the same way
+     - sign-off's ``frozen`` check of B1, C1 and D1 with those tables
+       (runs 51 and 52)
+   * - X2
+     - B1 made by B's ECO script on A2's database repairs afresh, so its
+       added cells differ from B's in type and site and the automotive
+       part gets new base layers
+     - serious
+     - B1 makes A2's change on the spares that B leaves free, on B's own
+       routed database, in Metal1 to Metal5 and Via1 to Via4 only, with no
+       cell changed
+     - ``make mask-diff-b1`` (only Metal2 to Metal5 and Via1 to Via4
+       differ from B), ``make eco-b1-report`` (34,720 instances in both,
+       none added, resized or moved) and B1's ``frozen`` check
+   * - X3
+     - C's banks lead by up to 0.885 ns against A2's 0.311 ns and C's
+       period is 0.782 ns shorter, so C1's enable loses about 1.36 ns
+       against A2 on bank 0; ``A_MEN``'s hold needs about 0.41 ns at the
+       slow corner and 0.18 ns at the fast one, and 1.05 ns is its extra
+       setup over ``A_ADDR``
+     - minor
+     - the plan and the specification state both figures; each stepping's
+       enable paths are timed at both corners in both modes, and a mapping
+       that failed was rebuilt from other spares before sign-off
+     - the ECO stage's ``change_paths.rpt`` (setup and hold through every
+       changed net, both corners, both modes) and ``bank_enable_pins.rpt``
+       on each stepping's sign-off parasitics (runs 50 and 51); C1's first
+       mapping missed by 2.45 ns and was rebuilt
+   * - X4
+     - the planning script drops A1's spares by name and stops unless the
+       base has A's enable gates by name, and it stops on the fanout limit,
+       which A2 left at exactly 8 on ``next_pc[9]``
+     - minor
+     - the script takes the base's own list of used spares, requires every
+       other spare to be open, finds the registers, the enable gate and
+       the running term by function and connection, and buffers a tapped
+       net over the limit with a spare BUF4
+     - the change lists of B1, C1 and D1 with their spares and distances
+       (D1's ``next_pc[9]`` takes group 1's BUF4), their equivalence proofs
+       to A2's patched RTL, ``make a2-plan`` (A2's list written again byte
+       for byte) and ``make steppings-plan-selftest``
+   * - X5
+     - the steppings' configurations hold only the locked limits, whose
+       goals are the workload's cycles and the die area, so a stepping at
+       35 mW would still pass
+     - minor
+     - each stepping's configuration, and A2's, carries goals on
+       ``power_mw`` and ``setup_slack_ns`` at the plan's bounds, outside the
+       locked limits
+     - sign-off's ``goals`` check of A2, B1, C1 and D1, whose reports list
+       each goal with its figure (runs 51 and 52)

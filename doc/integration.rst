@@ -26,12 +26,14 @@ Each revision is built from its own routed database. Revision A1's stage
 starts from A's routed database and times it first with A's sign-off
 parasitics; revision A2's stage and revision B's ECO start from A1's routed
 database (``B_START`` in ``flow/eco_b.mk``) and read A1's sign-off
-parasitics. B stays on A1 in release 1.5. Revision C is
+parasitics. B stays on A1. Revision C is
 built from A1's patched sources in ``build/c`` with A's stage scripts and
 ends with an ECO stage of its own on its routed database, and so is
-revision D in ``build/d`` on A1's copy of the sources. ``make signoff``
-therefore signs off A, then A1, then A2, then B, then C, then D, and
-``make views`` afterwards writes all six sets.
+revision D in ``build/d`` on A1's copy of the sources. From release 1.7 the steppings B1, C1 and D1 start
+from B's, C's and D's routed databases and read their sign-off
+parasitics (see "Steppings B1, C1 and D1" below). ``make signoff``
+therefore signs off A, then A1, then A2, then B, then C, then D, then B1,
+C1 and D1, and ``make views`` afterwards writes all nine sets.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +101,10 @@ Revision A2 keeps every cell of A1 in its place as well. ``make
 mask-diff-a2`` holds its layers against A's under the same rule and lists
 those that differ from A1: Metal2 to Metal5 and Via1 to Via4, so A2 needs
 the same eight new masks again, on A1's base.
+The steppings B1, C1 and D1 keep every cell of B, C and D in its place:
+``make mask-diff-b1``, ``mask-diff-c1`` and ``mask-diff-d1`` hold each
+against its base under the same rule and find Metal2 to Metal5 and Via1
+to Via4 changed, eight new masks on each base.
 Revision B adds buffers to A1 and fills around them again, so ``make
 mask-diff-b`` finds Activ, pSD, GatPoly, Cont, Metal1 to Metal5 and Via1 to
 Via4 changed against A1 in release 1.2: a full mask set less NWell and the
@@ -497,9 +503,9 @@ transitions of at most 0.208 ns against 0.595 ns
 (``build/a2/views/bank_enable_pins.rpt``). Power at the workload is
 27.57 mW against A1's 34.49 mW. Its port paths (``build/a2/views``) give
 setup of at least +1.851 ns (``coef_ready``) and hold of at least
-+0.113 ns (``in_data[1]``). Revision B stays an ECO on A1 in this
-release; moving it onto A2, and the same enable in C's and D's RTL at
-their next mask set, are open.
++0.113 ns (``in_data[1]``). Revision B stays an ECO on A1; from release
+1.7 the steppings B1, C1 and D1 carry A2's enable in metal on B, C and D
+("Steppings B1, C1 and D1" below).
 
 Revision B
 ~~~~~~~~~~
@@ -690,6 +696,61 @@ specification's 0.15 ns (listed). Port paths on D's sign-off parasitics
 (``hdr_ready``), +3.267 (coefficient outputs) and +3.399 (header outputs),
 and hold of at least +0.119 ns. Power at the workload is 34.93 mW at
 118 MHz.
+
+Steppings B1, C1 and D1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+B1, C1 and D1 are metal-only steppings of B, C and D that enable each
+program bank only when it may be read or is written, as A2 does
+(specification, "Steppings B1, C1 and D1"). Each drops into its base's
+place in its chip with nothing changed at the boundary: its pins,
+outline, grid, clock tree, cells and LEF are its base's (``make views``
+holds each LEF equal to the base's, antenna areas aside), its constraints
+are the base's, and every cycle at the ports is A1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - B1
+     - C1
+     - D1
+   * - Base
+     - B (``build/eco_b``), signed off on A1
+     - C (``build/c/backend/eco``), equal to its digest
+     - D (``build/d/backend/eco``), equal to its digest
+   * - Routed database, DEF, netlist
+     - ``build/b1/route/jambolan_vld.{odb,def,v}`` (``make eco-b1``)
+     - ``build/c1/route/...`` (``make eco-c1``)
+     - ``build/d1/route/...`` (``make eco-d1``)
+   * - GDS, views
+     - ``build/b1/gds``, ``build/b1/views``
+     - ``build/c1/gds``, ``build/c1/views``
+     - ``build/d1/gds``, ``build/d1/views``
+   * - Change list
+     - ``eco/b1/change_list.txt``, 18 spares
+     - ``eco/c1/change_list.txt``, 20 spares
+     - ``eco/d1/change_list.txt``, 19 spares
+   * - Masks against the base (``make mask-diff-b1`` and so on)
+     - Metal2 to Metal5, Via1 to Via4
+     - Metal2 to Metal5, Via1 to Via4
+     - Metal2 to Metal5, Via1 to Via4
+   * - Function
+     - A2's patched copy, proved equal to the routed netlist
+     - as B1, at C's 7.692 ns
+     - as B1
+   * - Sign-off
+     - ``signoff/jambolan_vld_b1.toml``
+     - ``signoff/jambolan_vld_c1.toml``
+     - ``signoff/jambolan_vld_d1.toml``
+
+Each stepping therefore needs eight new masks, Metal2 to Metal5 and Via1
+to Via4, on its base's base layers, Metal1 and TopMetal layers; B1's
+front-end masks are B's. The spares left in each base still reach every
+point of the standard-cell area within 200 um (B1 and C1 195.9 um, D1
+192.6 um, ``make check-spares-b1`` and so on). C1 leaves C's two
+buffers between C's enable gate and the old pins on C's enable, driving
+no pin.
 
 Port paths
 ~~~~~~~~~~

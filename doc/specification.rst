@@ -2188,6 +2188,137 @@ The banks' power follows their duty at the workload (bank 0 enabled in
 31.1% of the running cycles, bank 1 in 81.5%), which the bank enable check
 reports with the cycles in which both read by cause.
 
+Steppings B1, C1 and D1
+-----------------------
+
+Revisions B, C and D read both program banks in every running cycle, as
+A1 does. Each takes revision A2's bank enable as a metal-only stepping on
+its own spares: B1 on B's routed database, C1 on C's and D1 on D's, each
+base as released (C's and D's equal to their digests). Each stepping's
+function is A2's: the enable equations of "Revision A2", A2's patched
+copy as its design and the reference of its equivalence proof, and every
+cycle at the ports A1's. No cell is added, removed, resized or moved, and
+only Metal1 to Metal5 and Via1 to Via4 may change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - Base
+     - Sign-off
+     - Targets
+   * - B1
+     - B (an ECO on A1), whose spares are A's less A1's 19
+     - ``signoff/jambolan_vld_b1.toml`` (``jambolan_vld-b1``) on B's limits
+     - setup at least 0.42 ns, hold with 60 ps, transition 1.0 ns, power
+       at most 30.0 mW
+   * - C1
+     - C (130 MHz), whose 42 spare groups are all free
+     - ``signoff/jambolan_vld_c1.toml`` (``jambolan_vld-c1``) on C's limits
+     - setup at least 0.294 ns (C's 0.314 ns less 20 ps), hold with
+       40 ps, transition 1.5 ns, power at most 33.7 mW
+   * - D1
+     - D (the smaller outline), whose 30 spare groups are all free
+     - ``signoff/jambolan_vld_d1.toml`` (``jambolan_vld-d1``) on D's limits
+     - setup at least 0.42 ns, hold with 40 ps, transition 1.5 ns, power
+       at most 30.4 mW
+
+Each stepping's configuration, and A2's, holds its power and setup
+targets as sign-off goals on ``power_mw`` and ``setup_slack_ns``, beside
+the locked limits. Every ``A_MEN`` is held to the pin's own transition
+limit, 0.595 ns at the slow corner and 0.38 ns at the fast one, and every
+SRAM input meets hold at the fast corner with 60 ps of uncertainty.
+
+The change lists (``eco/b1``, ``eco/c1``, ``eco/d1``) are written by A2's
+planning script, ``flow/eco_a2_plan.tcl``, on the base's routed database.
+It finds the base's cells by function and connection: the registers by
+the nets of ``e_jump``, ``e_branch``, ``next_pc[9]``, ``f2_pc[9]``,
+``pk_prog_we`` and ``pk_prog_addr[9]``, the base's gated enable as the
+first gate of more than one input behind both ``A_MEN`` pins, through an
+even number of buffers or inverters, and the running term as the net of
+that gate's cone whose function, evaluated from the Liberty over the
+cone's registers and ports, makes the enable ``(running | pk_prog_we) &
+~scan_en``. It stops if the enable is not low whenever ``scan_en`` is
+high. The base's used spares are those its own change lists name (A1's
+for B, none for C and D), and every other spare must drive no load. A
+register whose net would pass the fanout limit of 8 gives its new loads
+to a spare BUF4 beside it. The same script, given A1's layout, writes
+A2's committed list byte for byte (``make a2-plan``).
+
+The first mapping takes the spares nearest E's flags and the base's
+enable gate, as for A2. Where the enable paths or the tapped nets of that
+mapping failed, the stepping names other spares in
+``eco/NAME/spare_choices.txt``, each with its reason, and the script
+takes them in their roles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - What failed on the nearest spares
+     - What the chosen spares change
+   * - B1
+     - ``f2_pc[9]`` reached a transition of 1.008 ns at the slow corner
+       against B's 1.0 ns with its two new loads
+     - the two loads take group 5's BUF4, 34 um from the register
+   * - C1
+     - setup missed by 2.45 ns: ``may_redirect_n``'s NOR2 drove 0.34 pF
+       to read gates on either side of the pins, and each bank's gates
+       alternated between groups 35 and 36; with the gates grouped by bank
+       in the fetch channel, the NOR2 of the read term and the
+       ``pk_prog_addr[9]`` register drove 309 and 322 fF round bank 0
+     - each read term is made north of bank 0, beside E's flags and the
+       fetch registers, and a BUF4 carries it, and ``pk_prog_addr[9]``,
+       round bank 0's east end to the write, term and enable gates in
+       groups 35 and 36 beside the pins
+   * - D1
+     - setup missed by 1.39 ns: ``e_jump`` drove 0.21 pF round bank 0's
+       east end, and ``may_redirect_n``'s NOR2 0.19 pF to gates in groups
+       4 and 26
+     - ``may_redirect_n`` is made in groups 29 and 28 round bank 0's east
+       end, among E's flags, and a BUF4 carries it to bank 0's gates in
+       group 4 beside D's enable gate
+
+Bank 0 keeps the base's buffers or inverters between the enable gate and
+its pin where their last cell stands within 100 um of the pin (B1: A's
+inverters, 44 um; D1: D's inverters, 49 um). C's last buffer stands
+224 um from bank 0's pin, so C1's bank 0 is driven by a spare BUF4 of
+group 36 (269 um), and C's two buffers stay on C's enable and drive no
+pin. Bank 1 is driven by the spare BUF4 nearest its pin, 177 um away in
+every base, and by a second BUF4 by the chain's first cell where its
+enable gate and that BUF4 lie on either side of bank 0 (B1 and D1). No
+spare of any base stands within 100 um of either pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - Spares used
+     - Where
+   * - B1
+     - 18: four NOR2, two NAND2, an inverter, two A21OI, five MUX2, an
+       XOR2, three BUF4
+     - groups 5, 10, 29 and 35, as A2, and group 5's BUF4 for ``f2_pc[9]``
+   * - C1
+     - 20: four NOR2, two NAND2, an inverter, two A21OI, five MUX2, an
+       XOR2, five BUF4 (two read terms, ``pk_prog_addr[9]``, two pins)
+     - groups 5, 10 and 29 north of bank 0, groups 35 and 36 in the fetch
+       channel
+   * - D1
+     - 19: four NOR2, two NAND2, an inverter, two A21OI, five MUX2, an
+       XOR2, four BUF4 (``may_redirect_n``, bank 1's two, ``next_pc[9]``)
+     - groups 28 and 29 by E's flags, groups 4, 5 and 26 by the enable
+       gate and the fetch registers, group 27 by bank 1's pin, group 1 by
+       ``next_pc[9]``
+
+Each change list ends with a table of its spares' distances from the
+centre of E's five flags, from the ``next_pc[9]``, ``f2_pc[9]`` and
+``pk_prog_addr[9]`` registers and from each bank's ``A_MEN`` pin. A2's
+committed list predates that table, which its plan's log prints.
+
+Register skew cannot move in metal: each stepping keeps its base's clock
+tree and skew, so C1 and D1 keep C's and D's misses of 0.15 ns.
+
 Sizes and margins
 -----------------
 

@@ -716,6 +716,32 @@ run checks them. The bar over all modules still has no margin in any
 revision: 26 of 30 is the least that meets 85%, so one more survivor
 fails it.
 
+Steppings B1, C1 and D1
+-----------------------
+
+The steppings B1, C1 and D1 carry A2's function on B's, C's and D's
+layouts (specification, "Steppings B1, C1 and D1"), so their design is
+A2's patched copy and no RTL, model or bench changes. Each one's sign-off
+runs the bench, coverage and the mutant draw on A2's copy (C1's at C's
+period of 7.692 ns, ``build/c1/design.json``), and its gate-level runs on
+its own final netlist. The checks of A2's function, the bank enable check
+with its directed case and the crossing check, run on A2's copy and hold
+for the steppings through their equivalence proofs: each stepping's
+routed netlist is proved equal to A2's patched RTL (``make
+eco-b1-equivalence`` and the same for C1 and D1), with registers free,
+``scan_en`` held low and the SRAMs compared at their pins, as for A2.
+
+Each stepping's enable duty is read from sign-off's own activity file,
+taken on its final netlist at the workload (``activity/activity.tcl``,
+the fraction of the workload's time that each ``A_MEN`` is high). It
+counts every cycle of the workload, running or not, where the bank enable
+check's 31.1% and 81.5% for A2 count the running cycles of the bench runs.
+
+Sign-off's mutant draw falls on A2's copy for every stepping, and mutant
+29, bank 0's read term with ``~next_pc[9]`` inverted, is drawn in each.
+The crossing case must catch it wherever it is drawn (run 51 and the
+release run give the figures per stepping).
+
 Own checks of the layout
 ------------------------
 
