@@ -156,6 +156,16 @@ decode logic and one BUF4 from group 35 in the fetch channel
 ``sg13g2_buf_4``, 84 ``sg13g2_antennanp`` and 41 spare flip-flops, still in
 all 42 groups, so the reach stays 196 um. Group 5 has no MUX2 left.
 
+The steppings B1, C1 and D1 take A2's change on their bases' own spares
+(specification, "Steppings B1, C1 and D1", and each change list's table
+of distances). B1 takes 18 from B, whose spares are A's less A1's 19:
+A2's 17 in groups 5, 10, 29 and 35, and group 5's BUF4 for ``f2_pc[9]``.
+C1 takes 20 of C's 42 groups' spares, in groups 5, 10 and 29 north of
+program bank 0 and groups 35 and 36 in the fetch channel, and D1 19 of
+D's 30 groups' spares, in groups 1, 4, 5, 26, 27, 28 and 29. Every group
+keeps spares, and the reach stays 195.9 um in B1 and C1 and 192.6 um in
+D1.
+
 The next metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -2319,6 +2319,64 @@ committed list predates that table, which its plan's log prints.
 Register skew cannot move in metal: each stepping keeps its base's clock
 tree and skew, so C1 and D1 keep C's and D's misses of 0.15 ns.
 
+Steppings as built
+~~~~~~~~~~~~~~~~~~
+
+The sign-offs of run 51 passed as SIGNOFF PASS ``jambolan_vld-b1``,
+``jambolan_vld-c1`` and ``jambolan_vld-d1``, each with its goals met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - B1 (B)
+     - C1 (C)
+     - D1 (D)
+   * - setup, slow, func (ns)
+     - +0.727 (+0.727), at least 0.42
+     - +0.301 (+0.314), at least 0.294
+     - +0.546 (+0.546), at least 0.42
+   * - hold, fast, func and shift (ns)
+     - +0.070, +0.091 with 60 ps
+     - +0.066, +0.103 with 40 ps
+     - +0.079, +0.094 with 40 ps
+   * - power at the workload (mW)
+     - 27.58 (34.49), at most 30.0
+     - 31.17 (38.76), at most 33.7
+     - 28.06 (34.93), at most 30.4
+   * - program banks 0 and 1 (mW)
+     - 2.493, 6.335 (7.810, 7.815)
+     - 2.731, 6.938 (8.558, 8.561)
+     - 2.493, 6.334 (7.809, 7.814)
+   * - ``A_MEN`` high, banks 0 and 1, share of the workload's time
+     - 30.3%, 78.0% (96.3% each)
+     - 30.2%, 77.6% (95.9% each)
+     - 30.3%, 78.0% (96.3% each)
+   * - ``A_MEN`` setup, slow, banks 0 and 1 (ns)
+     - +2.663, +3.271
+     - +1.699, +2.091
+     - +1.778, +1.120
+   * - ``A_MEN`` hold, fast, banks 0 and 1 (ns)
+     - +0.706, +0.725
+     - +0.716, +0.393
+     - +0.875, +1.002
+   * - ``A_MEN`` transition, slow and fast, worse bank (ns)
+     - 0.210, 0.076
+     - 0.166, 0.063
+     - 0.240, 0.112
+   * - register skew (ns)
+     - 0.223 (as B)
+     - 0.155 (0.154), missed
+     - 0.208 (0.208), missed
+
+The other macros' power does not move. Each bank's ``A_MEN`` is high in
+the share of the workload's time given, from sign-off's activity on the
+stepping's own netlist; before the change both are high whenever the core
+runs. C1 loses 13 ps of setup on C's worst path, ``d_bank0[53]`` to
+``e_register[113]``, in an A22OI and an inverter beside the rerouted nets,
+and keeps 7 ps over its target. C1's register skew is 1 ps over C's.
+
+
 Sizes and margins
 -----------------
 

@@ -739,8 +739,14 @@ check's 31.1% and 81.5% for A2 count the running cycles of the bench runs.
 
 Sign-off's mutant draw falls on A2's copy for every stepping, and mutant
 29, bank 0's read term with ``~next_pc[9]`` inverted, is drawn in each.
-The crossing case must catch it wherever it is drawn (run 51 and the
-release run give the figures per stepping).
+In run 51 the draw over all modules caught 26 of 30 for B1, C1 and D1,
+with survivors 3, 8, 12 and 14, mutant 17 proved equivalent and 13 set
+aside, and mutant 29 caught by ``test=program,seed=8``, the crossing
+case's run; so each bar holds with mutant 8 a survivor. In control logic
+each caught 17 of 20, with A2's survivors 95, 109 and 111. Coverage is
+A2's, 98.78% of lines and 97.41% of branches. Each stepping's share of
+time with ``A_MEN`` high at the workload is 30.3% and 78.0% for banks 0
+and 1 (C1: 30.2% and 77.6%), against 96.3% each before (C: 95.9%).
 
 Own checks of the layout
 ------------------------
