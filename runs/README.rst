@@ -419,6 +419,27 @@ corner.
      - 0
      - 0
      - 568,078 (A, A1, A2), 568,528 (B), 574,031 (C), 564,217 (D)
+   * - `50 <50_stepping_change_lists.rst>`_
+     - the steppings' change lists on B's, C's and D's routed databases
+       and their ECO stages: the nearest spares failed C1's and D1's enable
+       paths (-2.449 and -1.385) and B1's ``f2_pc[9]`` transition; the
+       spares chosen instead
+     - -2.449 (C1, first mapping), +0.301 (C1, chosen), +0.546 (D1,
+       chosen)
+     - -9.817 (C1, first mapping), 0 (chosen)
+     - not recorded
+     - chosen lists: 0 (B1), 7 (C1), 2 (D1) congested gcell edges after
+       the change's global route, at most 8
+     - 0
+     - as the bases
+   * - `51 <51_stepping_signoffs.rst>`_
+     - B1, C1 and D1 signed off with ``--record``
+     - +0.727 (B1), +0.301 (C1), +0.546 (D1)
+     - 0
+     - +0.192 / +0.070 (B1), +0.211 / +0.066 (C1), +0.228 / +0.079 (D1)
+     - 0 (B1), 7 (C1), 2 (D1) edges before detailed routing
+     - 0
+     - 568,528 (B1), 574,031 (C1), 564,217 (D1)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
