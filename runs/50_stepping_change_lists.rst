@@ -1,5 +1,5 @@
 Run 50: the steppings' change lists and their first timing
-=========================================================
+==========================================================
 
 A2's planning script (``flow/eco_a2_plan.tcl``), taught to find the base's
 registers, enable gate and running term by function and connection, wrote
