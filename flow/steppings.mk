@@ -244,3 +244,18 @@ steppings-plan-selftest: $(B1_BASE_OUT).odb
 	    fi; \
 	done; exit $$status
 endif
+
+# pictures of each stepping's change for doc/ (generated, committed): the
+# nets that its change list joins and the spares it takes, on its base's
+# macros; C1 and B1 have A's keep-out, D1 none
+ifeq ($(C_STAGES)$(D_STAGES),)
+.PHONY: stepping-pictures
+stepping-pictures: $(B1_OUT).def $(C1_OUT).def $(D1_OUT).def
+	PICTURE_DEF=$(B1_OUT).def CHANGE_LIST=$(B1_CHANGE_LIST) PICTURE_PNG=doc/jambolan_vld_b1_change.png PICTURE_WIDTH=600 \
+	    $(PYTHON_EXE) flow/stepping_picture.py > build/b1/picture.log 2>&1 || { cat build/b1/picture.log; exit 1; }
+	PICTURE_DEF=$(C1_OUT).def CHANGE_LIST=$(C1_CHANGE_LIST) PICTURE_PNG=doc/jambolan_vld_c1_change.png PICTURE_WIDTH=600 \
+	    $(PYTHON_EXE) flow/stepping_picture.py > build/c1/picture.log 2>&1 || { cat build/c1/picture.log; exit 1; }
+	KEEPOUT= PICTURE_DEF=$(D1_OUT).def CHANGE_LIST=$(D1_CHANGE_LIST) PICTURE_PNG=doc/jambolan_vld_d1_change.png PICTURE_WIDTH=600 \
+	    $(PYTHON_EXE) flow/stepping_picture.py > build/d1/picture.log 2>&1 || { cat build/d1/picture.log; exit 1; }
+	@tail -qn 1 build/b1/picture.log build/c1/picture.log build/d1/picture.log
+endif
