@@ -78,10 +78,11 @@ new loads to group 1's BUF4 under the fanout limit.
 Mappings chosen for C1 and D1
 -----------------------------
 
-In C and D the registers of the terms lie north of program bank 0, which
-spans the fetch channel's north side from the die's west edge to x 784,
-and the channel holds the pins and, in C, the enable gate. A net between
-them goes round bank 0's east end, about 1.2 mm. The chosen spares are
+In C and D the registers of the terms lie north of program bank 0 and the
+nonzero-count memory, which both reach from the die's west edge to about
+x 784, and the fetch channel south of bank 0 holds the pins and, in C,
+the enable gate. A net between them goes round the macros' east end,
+about 1.2 mm (see ``doc/jambolan_vld_c1_change.png``). The chosen spares are
 committed in ``eco/c1/spare_choices.txt`` and ``eco/d1/spare_choices.txt``,
 each with its reason, and the script takes them in their roles.
 
