@@ -440,6 +440,19 @@ corner.
      - 0 (B1), 7 (C1), 2 (D1) edges before detailed routing
      - 0
      - 568,528 (B1), 574,031 (C1), 564,217 (D1)
+   * - `52 <52_release_1_7.rst>`_
+     - release 1.7 from a clean checkout of c3e94dc: A, A1, A2, B, C, D,
+       B1, C1 and D1 under the release bars, A's, C's and D's databases
+       equal to their digests, views of all nine
+     - +0.727 (A, A1, B, B1), +0.729 (A2), +0.314 (C), +0.301 (C1), +0.546
+       (D, D1)
+     - 0
+     - +0.212 / +0.087 (A, A1, A2), +0.192 / +0.070 (B, B1), +0.211 /
+       +0.067 (C), +0.211 / +0.066 (C1), +0.228 / +0.079 (D, D1)
+     - 0
+     - 0
+     - 568,078 (A, A1, A2), 568,528 (B, B1), 574,031 (C, C1), 564,217 (D,
+       D1)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
