@@ -2377,6 +2377,143 @@ runs. C1 loses 13 ps of setup on C's worst path, ``d_bank0[53]`` to
 and keeps 7 ps over its target. C1's register skew is 1 ps over C's.
 
 
+Revision E
+----------
+
+Revision E is the derivative of revision A2 for a chip whose decode
+program outgrows A's 1,024 bundles. It holds 2,048 bundles in two
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros and has a full mask set of its
+own. Its function is A2's with bundle addresses of 11 bits, and every
+other part of the block, the other five macros among them, is A2's. The
+chip keeps the PLL in the north-east corner, so E keeps A's rules for the
+outline's keep-out, the pin edges, the clocks, the port budgets, the
+modes, the routing layers and the power grid.
+
+Bundle addresses
+~~~~~~~~~~~~~~~~
+
+Bundle addresses are 11 bits wide and are taken modulo 2,048. The rule of
+revision A's "Bundle addresses" holds with 2,048 in place of 1,024: in
+sequential fetch bundle 0 follows bundle 2,047, and the same wrap gives a
+loop's start, end + 1 and ``jal``'s link. Bundle 1,024 follows bundle
+1,023 like any other. Bundles 0 to 1,023 lie in program bank 0 and 1,024
+to 2,047 in bank 1. Address bit 10 selects the bank and bits 9:0 are the
+macro's ``A_ADDR``. Nothing at the ports shows which bank a bundle came
+from.
+
+Each address field gains bit 10. The new bit stands where A's format
+leaves a bit that A's own streams hold at zero, and every other bit keeps
+its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Revision A
+     - Revision E
+   * - branch target (``beq``, ``bne``, ``blt``, ``bge``), slot bits
+     - 9:0
+     - 10:0
+   * - ``jmp`` and ``jal`` target, slot bits
+     - 9:0
+     - 10:0
+   * - ``loop`` end, slot bits
+     - 9:0
+     - 10:0
+   * - ``jr`` target
+     - ra[9:0]
+     - ra[10:0]
+   * - ``jal`` link written to rd
+     - 10 bits, zero-extended
+     - 11 bits, zero-extended
+   * - ``PROG`` first bundle address, argument bits
+     - 9:0
+     - 10:0
+   * - ``START`` start address, argument bits
+     - 9:0
+     - 10:0
+   * - ``LOOP`` entry, first word: start
+     - bits 9:0
+     - bits 9:0, with bit 10 in bit 20
+   * - ``LOOP`` entry, first word: end
+     - bits 19:10
+     - bits 19:10, with bit 10 in bit 21
+   * - ``TASK`` entry, routine address
+     - bits 9:0
+     - bits 10:0
+
+The header argument's bit 10 is bit 18 of the header word. Every bundle
+address that the core holds is 11 bits wide: the fetch address and each
+stage's copy of it, the loop stack's start and end in both copies, the
+loop table's entries, the task table's routine addresses and the start
+address. A ``PROG`` packet writes its bundles from its first address
+upwards, modulo 2,048, so one packet may run from bank 0 into bank 1 at
+1,024, or from 2,047 on to 0.
+
+A stream that stays within bundles 0 to 1,023 and never wraps at 1,023
+gives exactly the same cycles at E's ports as at A2's. The workload and
+every case of the bench but one are such streams. The bank crossing case
+wraps at 1,023, which runs on into bank 1 in E, so E's bench runs E's own
+crossing case in its place.
+
+Program bank enables
+~~~~~~~~~~~~~~~~~~~~
+
+Each bank is enabled by revision A2's rule (see "Revision A2") with bit 10
+in place of bit 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Bank 0
+     - Bank 1
+   * - read, while ``running``
+     - ``next_pc[10]`` or ``f2_pc[10]`` is 0, or may redirect
+     - ``next_pc[10]`` or ``f2_pc[10]`` is 1, or may redirect
+   * - program write
+     - ``pk_prog_we`` and ``pk_prog_addr[10]`` is 0
+     - ``pk_prog_we`` and ``pk_prog_addr[10]`` is 1
+   * - scan
+     - low while ``scan_en`` is high
+     - low while ``scan_en`` is high
+
+Both banks therefore read at the crossing from 1,023 to 1,024, at the wrap
+from 2,047 to 0, after a loop-back whose start lies in the other bank, and
+in the first cycle after a start. The workload stays in bank 0, so bank 1
+reads only while the bundle in E may redirect.
+
+Memory reads
+~~~~~~~~~~~~
+
+The 1024x64 macro has the 512x64's width, pin positions on its south edge
+and input timing. It is 145.12 um taller, its clock-to-output time at the
+slow corner is 7.27 ns, 0.86 ns more than the 512x64's, and a read costs
+91.8 pJ in the typical Liberty against 68.9 pJ. Each bank's read data go
+straight into ``u_fetch.d_bank0`` and ``u_fetch.d_bank1`` at its output
+pins, as in revision C, and each bank's clock pin leads the registers by
+its own latency near 0.8 ns (see "SRAM clock leads").
+
+Cases of revision E
+~~~~~~~~~~~~~~~~~~~
+
+E's bench adds cases that only an 11-bit core can run:
+
+* a program of more than 1,024 bundles,
+* routines in bank 1 reached by ``task``, ``jal``, ``jr`` and a branch,
+* loops that cross from bank 0 into bank 1 and back,
+* the wrap from 2,047 to 0, with ``jal`` and ``loop`` at bundle 2,047,
+* ``PROG``, ``LOOP``, ``TASK`` and ``START`` packets with address bit 10
+  set, and a ``PROG`` packet across 1,023 to 1,024.
+
+E's crossing case makes three clean crossings, each after three bundles
+that neither redirect nor hold, with both output ports held ready:
+sequential fetch from 1,023 into 1,024, a loop-back from bank 1 into bank
+0, and the wrap from 2,047 to 0. A wrong enable at any of them swaps
+bundles that differ at a port (1,024 against 2,047, the loop's start
+against the bundle in its end's row, 0 against 1,023).
+
+
 Sizes and margins
 -----------------
 
