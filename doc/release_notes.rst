@@ -1,0 +1,755 @@
+Jambolan-VLD release notes
+==========================
+
+A release of Jambolan-VLD is one commit. ``make release`` builds it from a
+clean checkout with an empty ``build/``, signs off each revision under the
+release bars and writes the hand-off views, and the run's record gives the
+figures. To rebuild an older release, clone its commit into a clean folder
+of its own, away from any lock folder, and run ``make release`` there with
+an empty ``build/``. The lock check compares the project with the limits of
+the current release, whose files an older commit lacks, so it applies to
+the current release only.
+
+Sign-off compares its figures with ``runs/signoff.csv``, which an ordinary
+``signoff run --record`` writes. ``build/`` holds every generated file and
+is not part of the repository, and the layout runs and their records are
+in ``runs/``.
+
+
+Release 1.8
+-----------
+
+Release 1.8 brings revision E and is in progress.
+
+
+Release 1.7
+-----------
+
+Release 1.7 is commit c3e94dc. From a clean checkout of that commit with
+an empty ``build/``, ``make release`` checked revision A's routed database
+against the digest recorded at its base sign-off, built the nine
+revisions, ran the project's own checks, ran ``signoff run`` with the
+release bars on each, checked C's and D's final databases against the
+digests recorded at their sign-offs, and wrote their hand-off views with
+their timing and port path reports (run 52, 120 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS jambolan_vld: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS jambolan_vld-a1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS jambolan_vld-a2: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS jambolan_vld-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS jambolan_vld-c: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS jambolan_vld-d: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS jambolan_vld-b1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS jambolan_vld-c1: 31 passed; not applicable: lock, levels, faults
+   SIGNOFF PASS jambolan_vld-d1: 31 passed; not applicable: lock, levels, faults
+
+The nine revisions are signed off. Every target below is met but the
+register skew against 0.15 ns of A1 and A2 (0.223 ns, A's tree), of C and
+C1 (0.154 and 0.155 ns) and of D and D1 (0.208 ns). At the release
+``signoff/pending`` listed C, C1, D and D1, and the rows of A1 and A2 were
+added after it. A, A1, A2, B, C and D are as released in 1.6. A's, C's and
+D's databases equal their digests, ``record`` passed for all nine against
+``runs/signoff.csv``, and the steppings' rows in that file come from their
+first sign-offs (run 51). The commits between it and the start of
+revision E change only documents and run records, and add the pictures of the steppings' changes with their script
+and make target (``make stepping-pictures``), which the release does not
+run.
+
+Revisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - What it is
+     - Signed off by
+   * - A
+     - the 118 MHz base with 42 spare groups in its base layers
+     - ``signoff/jambolan_vld.toml`` (``jambolan_vld``)
+   * - A1
+     - A's cells and places, with Metal2 to Metal5 and Via1 to Via4
+       changed, so that status bit 26 is the truncation flag
+     - ``signoff/jambolan_vld_a1.toml`` (``jambolan_vld-a1``), whose
+       ``[frozen]`` start is A's DEF, on A's limits
+   * - A2
+     - A1's cells and places, with Metal2 to Metal5 and Via1 to Via4
+       changed again, so that each program bank is enabled only when it
+       may be read or is written
+     - ``signoff/jambolan_vld_a2.toml`` (``jambolan_vld-a2``), whose
+       ``[frozen]`` start is A's DEF, on A's limits, with goals on power
+       and setup slack
+   * - B
+     - an ECO on A1 for 60 ps of hold uncertainty and a 1.0 ns transition
+       limit
+     - ``signoff/jambolan_vld_b.toml`` (``jambolan_vld-b``) on B's own
+       limits, whose ``[frozen]`` start is A1's DEF
+   * - B1
+     - B's cells and places, with A2's enable made on B's free spares in
+       Metal2 to Metal5 and Via1 to Via4
+     - ``signoff/jambolan_vld_b1.toml`` (``jambolan_vld-b1``) on B's
+       limits, whose ``[frozen]`` start is B's DEF, with goals
+   * - C
+     - the 130 MHz grade, A1's function laid out afresh at 7.692 ns on A's
+       pins, grid plan and outline, with an ECO stage of its own
+     - ``signoff/jambolan_vld_c.toml`` (``jambolan_vld-c``) on C's own
+       limits
+   * - C1
+     - C's cells and places, with A2's enable made on C's spares in metal
+     - ``signoff/jambolan_vld_c1.toml`` (``jambolan_vld-c1``) on C's
+       limits, whose ``[frozen]`` start is C's DEF, with goals
+   * - D
+     - A1's function at 118 MHz for the second chip, laid out afresh in
+       1,263.36 by 1,640.52 um without the keep-out, with its own pins,
+       grid cut, spares and ECO stage
+     - ``signoff/jambolan_vld_d.toml`` (``jambolan_vld-d``) on D's own
+       limits
+   * - D1
+     - D's cells and places, with A2's enable made on D's spares in metal
+     - ``signoff/jambolan_vld_d1.toml`` (``jambolan_vld-d1``) on D's
+       limits, whose ``[frozen]`` start is D's DEF, with goals
+
+A, A1, A2, B, C and their steppings share the outline of 1,522.56 by
+1,980.72 um with the keep-out in the north-east corner.
+
+Results
+~~~~~~~
+
+The figures are sign-off's in the release run (run 52), which repeated
+those of runs 35 to 37 (A, A1, B), 40 (C), 43 (D), 45 (A2) and 51 (B1, C1,
+D1). The project's own checks give the rest. Each stepping stands beside
+its base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - A and A1
+     - A2
+     - B
+     - B1
+     - C
+     - C1
+     - D
+     - D1
+   * - ``clk_core`` setup, slow corner, 5% OCV, 0.25 ns uncertainty
+     - positive at 8.474 ns (C, C1 at 7.692 ns) in every mode, and at
+       least 0.42 ns for A2, B1, D and D1 and 0.294 ns for C1
+     - +0.727
+     - +0.729
+     - +0.727
+     - +0.727
+     - +0.314
+     - +0.301
+     - +0.546
+     - +0.546
+   * - Hold, fast corner, func and shift
+     - positive with 40 ps (A, A1, A2, C, C1, D, D1) or 60 ps (B, B1) of
+       uncertainty
+     - +0.087, +0.104
+     - +0.087, +0.104
+     - +0.070, +0.091
+     - +0.070, +0.091
+     - +0.067, +0.103
+     - +0.066, +0.103
+     - +0.079, +0.094
+     - +0.079, +0.094
+   * - SRAM inputs, fast corner, with 60 ps of hold uncertainty (own check)
+     - met (A2 and the steppings)
+     - met
+     - 536 inputs, none missing
+     - met
+     - 536, none missing
+     - met
+     - 536, none missing
+     - met
+     - 536, none missing
+   * - Program banks' ``A_MEN`` transition, slow and fast, worse bank
+     - within 0.595 ns and 0.38 ns
+     - one net
+     - 0.208, 0.076
+     - one net
+     - 0.210, 0.076
+     - one net
+     - 0.166, 0.063
+     - one net
+     - 0.240, 0.112
+   * - ``A_MEN`` setup (slow) and hold (fast), worse bank
+     - positive
+     -
+     - +2.646, +0.716
+     -
+     - +2.663, +0.706
+     -
+     - +1.699, +0.393
+     -
+     - +1.120, +0.875
+   * - Power at the workload activity
+     - reported, and at most 30.0 mW (A2, B1), 33.7 mW (C1) or 30.4 mW
+       (D1)
+     - 34.49 mW
+     - 27.57 mW
+     - 34.49 mW
+     - 27.58 mW
+     - 38.76 mW
+     - 31.17 mW
+     - 34.93 mW
+     - 28.06 mW
+   * - Program banks 0 and 1
+     - reported, before and after
+     - 7.810, 7.815 mW
+     - 2.493, 6.335 mW
+     - 7.810, 7.815 mW
+     - 2.493, 6.335 mW
+     - 8.558, 8.561 mW
+     - 2.731, 6.938 mW
+     - 7.809, 7.814 mW
+     - 2.493, 6.334 mW
+   * - ``A_MEN`` high, banks 0 and 1, share of the workload's time
+     - reported (A2 by its own check: 31.1% and 81.5% of running cycles)
+     - 96.3%, 96.3%
+     - 30.3%, 78.0%
+     - 96.3%, 96.3%
+     - 30.3%, 78.0%
+     - 95.9%, 95.9%
+     - 30.2%, 77.6%
+     - 96.3%, 96.3%
+     - 30.3%, 78.0%
+   * - Cycles per macroblock at 82 bits per macroblock
+     - under 480
+     - 148.3
+     - 148.3
+     - 148.3
+     - 148.3
+     - 148.3
+     - 148.3
+     - 148.3
+     - 148.3
+   * - Cells as placed, less spares
+     - at most 34,000 (C 35,000), and for A2 and the steppings none
+       added, removed, resized or moved
+     - 33,821
+     - as A
+     - 33,873
+     - as B
+     - 34,034
+     - as C
+     - 33,734
+     - as D
+   * - Spare cells
+     - 1 to 3% of cell area, every point within 200 um of a group
+     - 42 groups, 1.84%, 196 um
+     - 36 used by A1 and A2, 195.9 um
+     - as A1
+     - 37 used by A1 and B1, 195.9 um
+     - 42 groups, 1.82%, 195.9 um
+     - 20 used, 195.9 um
+     - 30 groups, 1.32%, 192.6 um
+     - 19 used, 192.6 um
+   * - Cell area
+     - reported
+     - 568,078 um2
+     - 568,078 um2
+     - 568,528 um2
+     - 568,528 um2
+     - 574,031 um2
+     - 574,031 um2
+     - 564,217 um2
+     - 564,217 um2
+   * - ``clk_core`` register skew (``register_skew.rpt``)
+     - at most 0.15 ns (A1, A2, C, C1, D, D1)
+     - 0.223 ns, missed for A1 (listed)
+     - 0.223 ns, missed (listed)
+     - 0.223 ns
+     - 0.223 ns
+     - 0.154 ns, missed (listed)
+     - 0.155 ns, missed (listed)
+     - 0.208 ns, missed (listed)
+     - 0.208 ns, missed (listed)
+   * - Equivalence
+     - to the RTL (A), to the patched RTL (the others)
+     - proved
+     - proved
+     - proved
+     - proved to A2's
+     - proved
+     - proved to A2's
+     - proved
+     - proved to A2's
+   * - Hold buffers
+     - under 8% of cell area
+     - 0.66%
+     - 0.66%
+     - 0.67%
+     - 0.67%
+     - 0.66%
+     - 0.66%
+     - 0.56%
+     - 0.56%
+   * - Static IR drop
+     - 3% per rail
+     - 0.070%
+     - 0.070%
+     - 0.071%
+     - 0.071%
+     - 0.076%
+     - 0.076%
+     - 0.064%
+     - 0.064%
+   * - DRC, LVS, antennas, router violations
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - LEF
+     - each stepping's equal to its base's, antenna areas aside
+     -
+     - equal to A's
+     -
+     - equal to B's
+     - equal to A's
+     - equal to C's
+     - own
+     - equal to D's
+   * - Masks
+     - metal-only steppings change Metal1 to Metal5 and vias only
+     - A1: Metal2 to Metal5, Via1 to Via4
+     - Metal2 to Metal5, Via1 to Via4 against A1
+     -
+     - Metal2 to Metal5, Via1 to Via4 against B
+     -
+     - Metal2 to Metal5, Via1 to Via4 against C
+     -
+     - Metal2 to Metal5, Via1 to Via4 against D
+   * - Scan
+     - eight chains, full scan, spare flip-flops off the chains, every SRAM
+       enable low while shifting
+     - every chain shifts
+     - as A1
+     - as A1
+     - every chain shifts
+     - every chain shifts
+     - every chain shifts
+     - every chain shifts
+     - every chain shifts
+   * - Mutants caught, over all modules and in control logic
+     - at least 85% and 70%
+     - 27 of 30 (A, mutant 8 proved), 26 of 30 (A1); 18 of 20
+     - 26 of 30 with 29 caught and 8 surviving; 17 of 20
+     - 27 of 30 (mutant 8 proved); 18 of 20
+     - 26 of 30 with 29 caught and 8 surviving; 17 of 20
+     - 26 of 30; 18 of 20
+     - 26 of 30 with 29 caught and 8 surviving; 17 of 20
+     - 26 of 30; 18 of 20
+     - 26 of 30 with 29 caught and 8 surviving; 17 of 20
+   * - Coverage, lines and branches
+     - 90%, 90%
+     - 98.8%, 97.2% (A); 98.8%, 97.4% (A1)
+     - 98.8%, 97.4%
+     - 98.8%, 97.4%
+     - 98.8%, 97.4%
+     - 98.8%, 97.4%
+     - 98.8%, 97.4%
+     - 98.8%, 97.4%
+     - 98.8%, 97.4%
+
+Changes from release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+B, C and D read both program banks in every running cycle. A2 showed that
+reading only the bank that may be read saves about 6.9 mW, so each takes
+A2's enable as a metal-only stepping on its own spares: B1 on B, C1 on C
+and D1 on D (specification, "Steppings B1, C1 and D1"). No base layers are
+built and no RTL is written. Each stepping's function is A2's patched
+copy, to which its routed netlist is proved equal.
+
+A2's planning script now finds the base's registers, enable gate and
+running term by function and connection, reading the enable's cone
+through the Liberty's cell functions. It takes the base's own list of used
+spares, and buffers a tapped net that would pass the fanout limit (D1's
+``next_pc[9]``). On A1's layout it writes A2's list byte for byte. Its
+self-test shows it stopping on a base whose enable is not blocked by
+``scan_en`` and on spares that the base uses.
+
+The nearest spares failed C1's and D1's enable paths by 2.45 and 1.39 ns,
+because the terms' registers lie north of program bank 0 and the pins
+south of it, and B1's ``f2_pc[9]`` transition by 8 ps against B's 1.0 ns.
+Each stepping's ``eco/NAME/spare_choices.txt`` names the spares used
+instead, with reasons (run 50).
+
+A2's configuration and the steppings' carry goals on ``power_mw`` and
+``setup_slack_ns`` at their bounds, so that sign-off judges them. ``make
+release`` signs off nine revisions, and ``runs/signoff.csv`` gained the
+steppings' rows (run 51). The design review's rows X1 to X5 cover the
+plan's release 1.7 review.
+
+.. image:: jambolan_vld_c1_change.png
+   :width: 400px
+   :alt: stepping C1's change: the rewired nets and the spares they use on C's macros
+
+Stepping C1's change, drawn by ``make stepping-pictures``. The nets that
+its change list joins are red, the spares it takes blue and both program
+banks' ``A_MEN`` pins orange. The terms are made north of program bank 0
+and the nonzero-count memory, beside E's flags and the fetch registers,
+and reach the pins in the fetch channel round the macros' east end. The
+same command draws B1's and D1's changes into
+``doc/jambolan_vld_b1_change.png`` and ``doc/jambolan_vld_d1_change.png``.
+
+Contents
+~~~~~~~~
+
+Release 1.7 holds the following:
+
+- Revisions A, A1, A2, B, C and D and the steppings B1, C1 and D1, signed
+  off under the release bars from one clean checkout, with their views.
+- The specification, interface, microarchitecture, integration and review
+  documents, the reference model and decode program (``model/``,
+  ``fw/``). Revision A's RTL is that of release 1.1. A1's change is a
+  patch in ``eco/a1`` and A2's one in ``eco/a2``, and the steppings'
+  change lists are in ``eco/b1``, ``eco/c1`` and ``eco/d1``.
+- The self-checking bench, with twelve runs. They cover every bypass
+  source into every operand, the cycles between header words against the
+  core model, the FIFO-full count at the ports, the block copy after
+  ``bput``, and a program of three nested loops that branch out of the
+  innermost. From release 1.6 a case fetches from program bank 1 into bank
+  0 at a loop-back and at the wrap from bundle 1,023 to 0. Revision A1's
+  bench adds exact checks of status bit 26 in every run that sends a
+  status request, and nine directed replies (verification, "Truncation
+  flag of revision A1"). ``make check-latency`` binds an assertion of the
+  six-cycle FIFO-to-register latency to the units, and ``make
+  a2-check-enable`` the program bank enable checker, with a directed case
+  for each enable term and the duty by cause. ``make a2-check-crossings``
+  shows the crossing case failing at the ports with each crossing alone
+  on A2's copy with bank 0's ``next_pc`` term inverted.
+- The flow from synthesis to GDS with the spare groups, A1's and A2's
+  metal-only stages, B's ECO on A1, revision C's and D's flows with their
+  ECO stages, the steppings' change lists and metal-only stages on B, C
+  and D, and the hand-off views of the nine revisions with their timing
+  and port path reports.
+- The project's own checks: floorplan and scan targets, scan shift
+  through every chain with the SRAMs held off, the four-state reset check,
+  the latency check, hold-buffer area, TopMetal2, SRAM input hold at
+  60 ps, the spare cells, the mask layers that A1, A2 and the steppings
+  change, each ECO's power grid against its start, and the ``A_MEN``
+  timing and transitions of A2 and the steppings at both corners.
+- The hold difference between the layout tool and sign-off (run 34).
+
+Make targets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make ci``
+     - the test command: model self-tests, ``signoff run --only
+       lock,design,bench,coverage,mutants`` on A and ``--only
+       design,bench`` on A1's patched copy, the latency check, the flow
+       through placement with both global-route checks, equivalence of the
+       placed netlist with the RTL, ``signoff run --early`` on the placed
+       DEF, the floorplan check, the scan shift, the reset check, the
+       self-tests of the spare check and of the extraction comparison,
+       revision C's flow through placement with its floorplan check,
+       revision D's flow through placement with its floorplan check and
+       the check's self-test, the bank enable check on A2's copy with
+       its self-test, and the crossing check with its self-test and the
+       case against its generator
+   * - ``make place``, ``make route``, ``make gds``
+     - revision A's flow to each stage, redone only where an input's
+       content changed
+   * - ``make a1-source``, ``make a1-synth``
+     - revision A1's sources (``rtl/``, ``tb/``, ``model/`` with the patches
+       of ``eco/a1``) in ``build/a1/src``, and their synthesis
+   * - ``make a1-plan``
+     - maps A1's change onto A's spares again and compares the list with
+       ``eco/a1/change_list.txt``
+   * - ``make eco-a1``, ``make gds-a1``
+     - revision A1's metal-only stage on A's routed database, reading A's
+       sign-off parasitics, and its GDS
+   * - ``make a2-source``, ``make a2-synth``, ``make a2-plan``
+     - revision A2's sources (A1's copy with the patch of ``eco/a2``) in
+       ``build/a2/src`` and their synthesis, and A2's change mapped onto
+       A1's spares again and compared with ``eco/a2/change_list.txt``
+   * - ``make eco-a2``, ``make gds-a2``, ``make signoff-a2``
+     - revision A2's metal-only stage on A1's routed database (reading
+       A1's sign-off parasitics), its GDS, and its own checks and sign-off
+   * - ``make a2-check-enable``, ``make a2-check-enable-selftest``
+     - the program bank enable checker over the bench runs and the
+       directed case on A2's copy, with each bank's duty at the workload,
+       and the check's failure on six mutated copies
+   * - ``make a2-check-crossings``, ``make a2-check-crossings-selftest``,
+       ``make check-crossings-case``
+     - the crossing case with the loop-back alone and with the wrap alone
+       in the program run on A2's copy and on the copy with bank 0's
+       ``next_pc`` term inverted, where each must fail at a port; the
+       check's failure on a copy whose bank 0 reads always; and the
+       committed case against its generator
+   * - ``make eco-b``, ``make gds-b``
+     - revision B's ECO on A1's routed database, reading A1's sign-off
+       parasitics, and its GDS
+   * - ``make c-synth``, ``c-place``, ``c-route``, ``c-eco``, ``c-gds``
+     - revision C's flow in ``build/c``: A1's patched copy synthesized at
+       7.692 ns, A's stage scripts with C's settings and A's pins, the ECO
+       stage on the routed database, and the GDS
+   * - ``make c-groups-place``, ``c-groups-route``, ``c-groups-signoff``
+     - the worst path of each group (every macro read with its lead, the
+       redirect, the loops, ports and crossings) at placement with the
+       planned leads, after routing, and on C's sign-off parasitics
+   * - ``make signoff-c``, ``c-check-skew``, ``check-base-c``
+     - C's own checks and sign-off, its register skew against 0.15 ns,
+       and its final database against ``runs/revision_c.sha256``
+   * - ``make d-synth``, ``d-place``, ``d-route``, ``d-eco``, ``d-gds``
+     - revision D's flow in ``build/d``: A1's patched copy synthesized at
+       8.474 ns, A's stage scripts with D's outline, macro plan, pins, grid
+       cut and settings, C's ECO stage on the routed database, and the GDS
+   * - ``make d-place-route``, ``d-groups-place``, ``d-check-floorplan``,
+       ``d-check-floorplan-selftest``
+     - D's global route of the placed netlist, the worst path of each
+       group at placement, its floorplan check, and the check's failure on
+       D's floorplan read with A's settings and under a higher window limit
+   * - ``make signoff-d``, ``d-check-skew``, ``check-base-d``
+     - D's own checks and sign-off, its register skew against 0.15 ns,
+       and its final database against ``runs/revision_d.sha256``
+   * - ``make b1-plan``, ``make eco-b1``, ``make signoff-b1`` (and the same
+       for ``c1`` and ``d1``)
+     - the stepping's change list mapped again on its base's routed
+       database and compared with ``eco/b1/change_list.txt``, its
+       metal-only stage on the base (reading the base's sign-off
+       parasitics), and its own checks (cell report, equivalence to A2's
+       patched RTL, grid, scan shift, spares, masks against the base, hold
+       buffers, TopMetal2, SRAM input hold, clock-pin slew) and sign-off;
+       C1 and D1 also check their register skew against 0.15 ns
+   * - ``make steppings-plan-selftest``
+     - the planning script's failure on a copy of B's database whose
+       enable gate takes ``scan_en`` on another input, on B's database with
+       A1's spares left out of the used list, and on a chosen spare that A1
+       uses
+   * - ``make signoff``
+     - the whole block from a clean checkout: revision A to GDS, its own
+       checks and ``signoff run signoff/jambolan_vld.toml``, then A1's
+       stage, its checks and sign-off, then A2's, then B's ECO, its checks
+       and sign-off, then C's flow, its checks and ``signoff run
+       signoff/jambolan_vld_c.toml``, then D's flow, its checks and
+       ``signoff run signoff/jambolan_vld_d.toml``, then the steppings B1,
+       C1 and D1
+   * - ``make views``
+     - after ``make signoff``, the hand-off views of the nine revisions
+       (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for both
+       modes) in ``build/backend/views``, ``build/a1/views``,
+       ``build/a2/views``, ``build/eco_b/views``, ``build/c/backend/views``,
+       ``build/d/backend/views``, ``build/b1/views``, ``build/c1/views`` and
+       ``build/d1/views``, with the reports of crossing bounds, SRAM clock
+       leads, register skew and port paths, and the ``bank_enable_pins.rpt``
+       of A2 and the steppings
+   * - ``make release``
+     - ``make check-base`` (A's routed database against
+       ``runs/revision_a.sha256``), ``make signoff`` with the release bars
+       on the nine revisions, ``make check-base-c`` and ``make
+       check-base-d``, then ``make views``
+   * - ``make check-spares``
+     - the spare cell check on revision A's routed DEF;
+       ``check-spares-a1`` and ``check-spares-a2`` run it on A1's and A2's
+       with the spares that they used exempt
+   * - ``make mask-diff-a1``, ``make mask-diff-a2``, ``make mask-diff-b``
+     - the mask layers on which A1 and A2 differ from A (only Metal1 to
+       Metal5 and their vias may), A2 from A1, and B from A1
+   * - ``make hold-gap``
+     - after a sign-off, the layout tool's hold against sign-off's on
+       sign-off's worst ends, by cause
+   * - ``make rc-fit``
+     - after ``make signoff``, fits the layout stages' wire values to
+       sign-off's extraction of the routed layout and writes
+       ``flow/rc.tcl``
+   * - ``make readme-picture``, ``make stepping-pictures``
+     - the routed layouts of A, C and D, and the changes of B1, C1 and D1
+       on their bases, drawn into ``doc/``
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+Continuous integration (``.ci/run``, which calls ``make ci``) took 10
+minutes (612 s, 24 steps) on a clean checkout of commit c3e94dc, beside
+the release run. It places revisions C and D and checks their floorplans,
+with the floorplan check's self-test on D, and runs the bench, the bank
+enable check and the crossing check on A2's copy with their self-tests.
+Their routing, ECO stages and sign-offs stay out of it and run in ``make
+signoff``. The change-list checks (``make a2-plan``, ``make b1-plan`` and
+so on) and the planning script's self-test need the bases' routed
+databases and sign-off parasitics, so they run at the head of each
+stepping's sign-off and not in CI.
+
+
+Release 1.6
+-----------
+
+Release 1.6 is commit b458698 (run 49). It added the bank crossing case
+to the bench's program run (verification, "Bank crossings"), and signed
+off A, A1, A2, B, C and D under the release bars with that case in the
+bench, in 87 minutes. The figures of A, A1, A2, B, C and D equal those of
+release 1.7 but for the mutant draws, which run 49 gives.
+
+
+Release 1.5
+-----------
+
+Release 1.5 is commit fb8edc3 (run 47). It brought revision A2 and signed
+off A, A1, A2, B, C and D under the release bars, in 91 minutes. A first
+release run of 1.5 stopped at A2's mutant bar when mutant 8's proof did
+not finish (run 46). The figures of A, A1, A2, B, C and D equal those of
+release 1.7 but for the mutant draws, which run 47 gives.
+
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 5669f63 (run 44). It brought revision D and signed
+off A, A1, B, C and D under the release bars, in 65 minutes. Its figures
+are in run 44.
+
+
+Release 1.3
+-----------
+
+Release 1.3 is commit a29b351 (run 41). It brought revision C and signed
+off A, A1, B and C under the release bars, in 50 minutes. Its figures are
+in run 41.
+
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 9929c03 (run 38). It brought the base with spare
+groups and revision A1, with B made on A1, and signed off A, A1 and B
+under the release bars, in 37 minutes. Its figures are in run 38.
+
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 8f05457 (run 32). It signed off A and B under the
+release bars, in 24 minutes, and its RTL is that of revision A in every
+later release. Its figures are in run 32.
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 95e24bb (run 25). It signed off A and B under the
+release bars, in 23 minutes 40 seconds. Its figures are in run 25.
+
+
+Known weaknesses
+----------------
+
+- B, C and D keep both program banks enabled as released, and the
+  steppings B1, C1 and D1 carry A2's enable in metal. Neither C's nor D's
+  RTL carries the enable itself, and B stays an ECO on A1.
+- C1 keeps 7 ps over its setup target (+0.301 ns against 0.294 ns), since
+  C's worst path lost 13 ps beside the rerouted nets. B1's ``f2_pc[9]``
+  transition is 0.990 ns at the slow corner on its sign-off parasitics
+  against B's 1.0 ns limit, with the stepping's two new loads behind a
+  spare BUF4 (an own timing run, not sign-off's report).
+- C1 leaves C's two buffers between C's enable gate and the old pins on
+  C's enable, driving no pin, because metal cannot remove them.
+- The steppings' own SRAM input hold check runs at 60 ps, as for their
+  bases, and the clock-pin slew check finds no clock-path limit in B's,
+  C's or D's constraints and reports N/A, as for the bases.
+- The crossing case makes no hold across the wrap and puts no ``jal`` or
+  ``loop`` at bundle 1,023, since every pass over the wrap runs the same
+  bundles and a hold there would spoil the clean wrap. Those parts of the
+  modulo rule rest on the RTL's 10-bit adders and the model. Mutant 95
+  (bank 0's enable stuck at 1) still survives A2's control draw, because
+  it changes only power, and the bank enable check catches it. It
+  survives the steppings' control draws on A2's copy as well.
+- The plan asked for a spare MUX2 or BUF4 within about 100 um of each
+  ``A_MEN``. No spare lies that close in any base (the nearest is 174 um
+  away in A), so bank 0 keeps its base's last inverter in A2 (44 um), B1
+  (44 um) and D1 (49 um), and bank 1 takes a spare BUF4 at 177 um in
+  each. C1's bank 0 takes group 36's BUF4 at 269 um. The worst transition
+  is 0.240 ns (D1, bank 0) against 0.595 ns at the slow corner.
+- A2's may-redirect term enables both banks for every branch, taken or
+  not, and for ``sync``, ``halt``, ``loop`` and ``task``, which is 12.5%
+  of the running cycles at the workload, as the rule gives it. The
+  steppings do the same.
+- Revision A2's ``clk_core`` register skew is A's 0.223 ns, as A1's is,
+  and B1 keeps B's 0.223 ns. C1's (0.155 ns) and D1's (0.208 ns) are C's
+  and D's, since metal cannot move a clock tree. The misses of A1, A2, C1
+  and D1 stand in ``signoff/pending``.
+- Revision D's ``clk_core`` register skew is 0.208 ns against 0.15 ns
+  (``signoff/pending``). The leaves, 0.14 ns apart after the tree on the
+  placement estimate, end 0.27 ns apart once routed, because the repairs
+  behind the tree move its cells and the clock nets detour round the
+  macros where the estimate runs straight. The ECO's resizing brings them
+  to 0.21 ns. Moving whole gated branches on a global route reached
+  0.18 ns on one placement but broke hold on the next (run 42), so it is
+  not in the flow.
+- D's ``scan_en`` port net runs 1.5 mm to the top buffer of its tree,
+  which stands among its loads. It passed sign-off's transition limit, but
+  a variant whose routing took a longer way read 1.72 ns against 1.5 ns
+  (run 43). Placing the top buffers beside the port upset the ECO stage on
+  that placement, so the tree is as in A.
+- Revision C's ``clk_core`` register skew is 0.154 ns against 0.15 ns
+  (``signoff/pending``). The latest registers sit behind the clock gates
+  of the fetch unit's loop stacks and task table. An evening that hung
+  late leaves on other gates' branches reached 0.117 ns but broke those
+  registers' enables, which C's first sign-off found (run 40). Within one
+  gating branch, resizing leaves 0.153 ns. Building the gated branches
+  earlier in the tree is the next step, and has not been tried.
+- C's program bank 1 found no net with a load free in its lead window on
+  its own branch, took the nearest one of its tree, and leads by 0.58 ns
+  against bank 0's 0.85 ns. Its read has +0.466 ns.
+- The plan's clock gate in front of the read-data capture registers was
+  not built, because no read failed, and the enable multiplexers stay.
+- Revision A1's ``clk_core`` register skew is 0.223 ns against its
+  0.15 ns target (``signoff/pending``). A1 keeps A's tree, which spreads
+  between gated coefficient-assembler registers, and a tighter tree
+  setting on the same placement did no better (run 35).
+- Revision A sets no flag when a configuration packet cuts a slice that
+  the program has already left with ``sync``, against the specification's
+  "Ordering of packets". A1 and B set both. A's bench does not send that
+  order, because A is signed off on that RTL.
+- Mutants 109 and 111 survive. They change ``coef_block`` only while
+  ``coef_valid`` is low, where the documents give no value, so no check
+  can be written until the specification defines the idle outputs. 3, 12
+  and 14 are argued equivalent in the verification document, without a
+  proof. Mutant 8's equivalence proof needs 18 to 26 s of CPU time against
+  sign-off's own 21 s limit, so its verdict varies between runs (run 33).
+  With it undecided the draw over all modules meets its bar with no
+  margin, in every revision. A2's draw has met it so since release 1.6,
+  whose crossing case catches mutant 29 (runs 48 and 49).
+- A1's bench cannot make a flag's event meet a status reply in one cycle
+  at the ports, and its random runs check bit 26 clear only.
+- The coefficient banks and the parameter memory find no net with a free
+  load for an early clock tap in this tree and lead the registers by 0.03
+  to 0.05 ns. The program banks, the nonzero-count memory and the FIFO's
+  read clock lead by 0.31 to 0.42 ns. All read paths meet with the
+  block's setup margin.
+- The layout tool's own extraction can still differ from sign-off's by up
+  to 12 ps of hold on single ends (run 34). The ECO stages keep their hold
+  margin over it, and the routing stage's worst hold matched sign-off's
+  within 1 ps on A1.
+- The routing hot spot east of the nonzero-count memory recurs. The
+  spares keep clear of it and the placement density is 0.58 (run 35). In
+  C one gcell edge beside coefficient bank 0's corner stays one track over
+  the adjusted capacity, and C passes up to eight such edges to the
+  detailed router, which ends without a violation (run 39). D does the
+  same for up to two edges beside coefficient bank 1's north-west corner
+  (run 42).
+- 392 buffers and inverters sit on SRAM nets in A, 363 in C and 316 in D
+  (``flow/cell_classes.py``).
+- The latency check runs outside the sign-off bench, because the sign-off
+  counts a bind into a unit as reaching inside the design, and it cannot
+  bind on the netlists.
+- A status reply inside a slice is checked only within a range of words.
+  The header queue's ordering rules are not visible at the ports.
+- The IR figure uses an assumed chip TopMetal2 strap pitch (integration
+  notes), and the chip's own share is not included.
