@@ -28,6 +28,7 @@ include flow/eco_b.mk
 include flow/rev_c.mk
 include flow/rev_d.mk
 include flow/steppings.mk
+include flow/eco_e.mk
 
 COMMON := DESIGN THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS RC_TCL PNR_DONT_USE
 settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
