@@ -188,6 +188,13 @@ Core and parser
      - parser
      - clears it (status reply)
 
+In revision E every bundle address in this table is 11 bits wide
+(``pk_start_pc[10:0]``, ``pk_prog_addr[10:0]``, ``pk_loop_start[10:0]``,
+``pk_loop_end[10:0]`` and ``pk_task_addr[10:0]``), as are ``d_pc``,
+``e_target``, ``e_pc_next``, fetch's ``next_pc`` and ``f2_pc``, the loop
+stacks and the task table. Bit 10 selects the program bank and bits 9:0
+are the bank's ``A_ADDR`` (see the specification, "Revision E").
+
 Header queue
 ~~~~~~~~~~~~
 
