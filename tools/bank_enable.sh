@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # the program bank enable checker bound to the units, over every bench run of
 # the design description and the directed bank cases
-# usage: [DESIGN_JSON=FILE] [BANK_ENABLE_RUNS=all|directed] tools/bank_enable.sh [WORK_DIR]
+# usage: [DESIGN_JSON=FILE] [BANK_ENABLE_RUNS=all|directed] [BANK_ENABLE_CASE=NAME]
+#        [BANK_ENABLE_MACRO=BLOCK] tools/bank_enable.sh [WORK_DIR]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,8 +11,9 @@ limit=${BANK_ENABLE_TIME_LIMIT:-300}
 runs=${BANK_ENABLE_RUNS:-all}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 design=$(realpath -m "${DESIGN_JSON:-$root/build/a2/design.json}")
-directed_case=tb_banks
-directed_situations="hold_511 hold_1023 loop_back branch_cross jump_cross write_bank0 write_bank1"
+directed_case=${BANK_ENABLE_CASE:-tb_banks}
+macro_block=${BANK_ENABLE_MACRO:-g_512x64}
+directed_situations="hold_bank0_last hold_bank1_last loop_back branch_cross jump_cross write_bank0 write_bank1"
 
 fail() {
     echo "bank enable check: FAIL, $*"
@@ -34,9 +36,9 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # kit SRAM models, the clock gate, the RTL, then the checker ahead of the last bench file
-python3 - "$root" "$kit" "$design" "$work" <<'EOF' || fail "no file lists from $design"
+python3 - "$root" "$kit" "$design" "$work" "$macro_block" <<'EOF' || fail "no file lists from $design"
 import json, os, sys
-root, kit, design_path, work = sys.argv[1:]
+root, kit, design_path, work, macro_block = sys.argv[1:]
 design = json.load(open(design_path))
 sram = os.path.join(kit, "sg13g2_sram", "verilog")
 design_files = [os.path.join(sram, name + ".v") for name in
@@ -50,7 +52,7 @@ lists = {"bench.f": design_files + bench[:-1] + [checker, bench[-1]],
          "directed.f": design_files + [checker, os.path.join(root, "tests", "bank_enable_tb.sv")]}
 for list_name, files in lists.items():
     with open(os.path.join(work, list_name), "w") as handle:
-        handle.write("+define+FUNCTIONAL\n")
+        handle.write(f"+define+FUNCTIONAL\n+define+BANK_ENABLE_MACRO={macro_block}\n")
         for path in files:
             if not os.path.isfile(path):
                 sys.exit(f"missing {path}")

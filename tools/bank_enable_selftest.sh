@@ -2,14 +2,14 @@
 # the bank enable check on copies of a design's sources with one enable term
 # taken out, inverted or forced on: every copy must fail on the checker, the
 # unchanged copy pass
-# usage: [DESIGN_JSON=FILE] tools/bank_enable_selftest.sh [WORK_DIR]
+# usage: [DESIGN_JSON=FILE] [BANK_ENABLE_MUTANTS=DIR] [BANK_ENABLE_CASE=NAME BANK_ENABLE_MACRO=BLOCK]
+#        tools/bank_enable_selftest.sh [WORK_DIR]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(realpath -m -s "${1:-$root/build/checks/bank_enable_selftest}")
 design=$(realpath -m -s "${DESIGN_JSON:-$root/build/a2/design.json}")
-mutants="no_next_pc no_f2_pc no_may_redirect no_write next_pc_inverted bank0_always_on"
-patches=$root/tests/cases/bank_enable_mutants
+patches=$(realpath -m -s "${BANK_ENABLE_MUTANTS:-$root/tests/cases/bank_enable_mutants}")
 
 fail() {
     echo "bank enable self-test: FAIL, $*"
@@ -22,9 +22,8 @@ done
 [ -f "$design" ] || fail "no $design"
 source_dir=$(dirname "$design")/src
 [ -d "$source_dir/rtl" ] || fail "no $source_dir/rtl"
-for mutant in $mutants; do
-    [ -f "$patches/$mutant.patch" ] || fail "no $patches/$mutant.patch"
-done
+mutants=$(cd "$patches" 2> /dev/null && ls *.patch 2> /dev/null | sed 's/\.patch$//')
+[ -n "$mutants" ] || fail "no patch in $patches"
 rm -rf "$work"
 mkdir -p "$work"
 

@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# the bank crossing case against a copy of A2's sources whose bank 0 read
-# term takes next_pc[9] inverted: the program run must fail at the ports once
-# with only the loop-back crossing in the case and once with only the wrap,
-# and pass with each of those cases on the unchanged copy
-# usage: [DESIGN_JSON=FILE] [CROSSINGS_MUTANT=NAME] tools/crossings_fail.sh [WORK_DIR]
+# a bank crossing case against copies of a design's sources with one bank
+# enable term inverted: the program run must fail at the ports with each
+# clean crossing alone in the case, and pass with each of those cases on the
+# unchanged copy. The defaults are A2's: the loop-back and the wrap of
+# tb_crossings, each against bank 0's next_pc term inverted.
+# usage: [DESIGN_JSON=FILE] [CROSSINGS_MUTANT=NAME] [CROSSINGS_GENERATOR=FILE CROSSINGS_CASE=NAME
+#        CROSSINGS_PLAN="VARIANT:MUTANT ..." CROSSINGS_MUTANTS=DIR] tools/crossings_fail.sh [WORK_DIR]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,10 +13,10 @@ work=$(realpath -m -s "${1:-$root/build/checks/crossings_fail}")
 limit=${CROSSINGS_TIME_LIMIT:-300}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 design=$(realpath -m -s "${DESIGN_JSON:-$root/build/a2/design.json}")
-mutant=$root/tests/cases/bank_enable_mutants/${CROSSINGS_MUTANT:-next_pc_inverted}.patch
-generator=$root/tests/cases/tb_make_crossings.py
-case_name=tb_crossings
-variants="loopback wrap"
+mutants=$(realpath -m -s "${CROSSINGS_MUTANTS:-$root/tests/cases/bank_enable_mutants}")
+generator=$(realpath -m -s "${CROSSINGS_GENERATOR:-$root/tests/cases/tb_make_crossings.py}")
+case_name=${CROSSINGS_CASE:-tb_crossings}
+plan=${CROSSINGS_PLAN:-loopback:next_pc_inverted wrap:next_pc_inverted}
 port_error='^ERROR [0-9.]+ ns cycle [0-9]+: (header word|coefficient word|status reply) '
 
 fail() {
@@ -25,9 +27,21 @@ fail() {
 for tool in python3 patch timeout poppy; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
-for file in "$design" "$mutant" "$generator"; do
+for file in "$design" "$generator"; do
     [ -f "$file" ] || fail "no $file"
 done
+variants=""
+declare -A mutant_of
+for entry in $plan; do
+    variant=${entry%%:*}
+    name=${CROSSINGS_MUTANT:-${entry#*:}}
+    [ -n "$variant" ] && [ "$variant" != "$entry" ] && [ -n "$name" ] \
+        || fail "plan entry '$entry' is not VARIANT:MUTANT"
+    [ -f "$mutants/$name.patch" ] || fail "no $mutants/$name.patch"
+    variants="$variants $variant"
+    mutant_of[$variant]=$name
+done
+[ -n "$variants" ] || fail "no variant in the plan"
 source_dir=$(dirname "$design")/src
 [ -d "$source_dir/rtl" ] || fail "no $source_dir/rtl"
 rm -rf "$work"
@@ -68,10 +82,12 @@ for path in files:
 EOF
 }
 make_copy unchanged "" || fail "no unchanged copy"
-make_copy mutant "$mutant" || fail "no mutant copy"
-if cmp -s "$work/unchanged/src/rtl/jvld_fetch.sv" "$work/mutant/src/rtl/jvld_fetch.sv"; then
-    fail "the mutant patch changed nothing"
-fi
+for name in $(printf '%s\n' "${mutant_of[@]}" | sort -u); do
+    make_copy "mutant_$name" "$mutants/$name.patch" || fail "no copy with $name"
+    if cmp -s "$work/unchanged/src/rtl/jvld_fetch.sv" "$work/mutant_$name/src/rtl/jvld_fetch.sv"; then
+        fail "the patch $name changed nothing"
+    fi
+done
 period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" \
     "$design") || fail "no clock period in $design"
 
@@ -88,7 +104,7 @@ for variant in $variants; do
     sed "s/^/$variant: /" "$work/$variant/generator.log"
 done
 
-# the program run: each variant on each copy
+# the program run: each variant on the unchanged copy and on its mutant
 program_run() {
     local copy=$1 variant=$2
     local log=$work/$variant/$copy.log
@@ -97,6 +113,7 @@ program_run() {
     echo $?
 }
 for variant in $variants; do
+    echo "$variant: against ${mutant_of[$variant]}"
     status=$(program_run unchanged "$variant")
     log=$work/$variant/unchanged.log
     [ "$status" -ne 124 ] || fail "$variant on the unchanged copy timed out after $limit s"
@@ -105,8 +122,8 @@ for variant in $variants; do
     ! grep -qE "BENCH FAIL|^ERROR" "$log" || fail "$variant on the unchanged copy reports an error"
     echo "$variant, unchanged copy: BENCH PASS"
 
-    status=$(program_run mutant "$variant")
-    log=$work/$variant/mutant.log
+    status=$(program_run "mutant_${mutant_of[$variant]}" "$variant")
+    log=$work/$variant/mutant_${mutant_of[$variant]}.log
     [ "$status" -ne 124 ] || fail "$variant on the mutant timed out after $limit s"
     grep -qx "BENCH PASS" "$log" && fail "$variant on the mutant passed"
     first=$(grep -m 1 -E "^ERROR" "$log") || fail "$variant on the mutant failed without an ERROR line (exit $status)"
