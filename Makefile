@@ -22,6 +22,7 @@ CONFIG := signoff/$(DESIGN).toml
 include flow/backend.mk
 include tests/checks.mk
 include tests/bank_enable.mk
+include tests/rev_e.mk
 include flow/eco_a1.mk
 include flow/eco_a2.mk
 include flow/eco_b.mk

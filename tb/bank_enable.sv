@@ -12,8 +12,8 @@ package bank_enable_pkg;
   longint violations = 0;
 
   // directed situations
-  int hold_511 = 0;
-  int hold_1023 = 0;
+  int hold_bank0_last = 0;
+  int hold_bank1_last = 0;
   int loop_back = 0;
   int branch_cross = 0;
   int jump_cross = 0;
@@ -39,44 +39,50 @@ module bank_enable_decode_probe (
 
 endmodule
 
-module bank_enable_checker (
-  input logic       clk,
-  input logic       rst_n,
-  input logic       core_halted,
-  input logic       core_in_sync,
-  input logic       pk_prog_we,
-  input logic [9:0] pk_prog_addr,
-  input logic       pk_start,
-  input logic       d_hold,
-  input logic       d_valid,
-  input logic [9:0] d_pc,
-  input logic       e_redirect,
-  input logic       e_sync,
-  input logic       e_halt,
-  input logic       e_loop,
-  input logic [9:0] e_pc_next,
-  input logic [9:0] next_pc,
-  input logic [9:0] f2_pc,
-  input logic       f2_valid,
-  input logic       bank0_enable,
-  input logic       bank0_read,
-  input logic       bank0_write,
-  input logic [8:0] bank0_address,
-  input logic       bank1_enable,
-  input logic       bank1_read,
-  input logic       bank1_write,
-  input logic [8:0] bank1_address
+module bank_enable_checker #(
+  parameter int ADDRESS_BITS = 10
+) (
+  input logic                    clk,
+  input logic                    rst_n,
+  input logic                    core_halted,
+  input logic                    core_in_sync,
+  input logic                    pk_prog_we,
+  input logic [ADDRESS_BITS-1:0] pk_prog_addr,
+  input logic                    pk_start,
+  input logic                    d_hold,
+  input logic                    d_valid,
+  input logic [ADDRESS_BITS-1:0] d_pc,
+  input logic                    e_redirect,
+  input logic                    e_sync,
+  input logic                    e_halt,
+  input logic                    e_loop,
+  input logic [ADDRESS_BITS-1:0] e_pc_next,
+  input logic [ADDRESS_BITS-1:0] next_pc,
+  input logic [ADDRESS_BITS-1:0] f2_pc,
+  input logic                    f2_valid,
+  input logic                    bank0_enable,
+  input logic                    bank0_read,
+  input logic                    bank0_write,
+  input logic [ADDRESS_BITS-2:0] bank0_address,
+  input logic                    bank1_enable,
+  input logic                    bank1_read,
+  input logic                    bank1_write,
+  input logic [ADDRESS_BITS-2:0] bank1_address
 );
 
   import bank_enable_pkg::*;
 
   localparam int SHOWN = 10;
+  // the top address bit selects the bank, the rest is the row
+  localparam int BANK_BIT = ADDRESS_BITS - 1;
+  localparam logic [ADDRESS_BITS-1:0] BANK0_LAST = (1 << BANK_BIT) - 1;
+  localparam logic [ADDRESS_BITS-1:0] BANK1_LAST = (1 << ADDRESS_BITS) - 1;
 
   typedef struct packed {
-    logic [1:0]      enable;
-    logic [1:0]      read;
-    logic [1:0]      write;
-    logic [1:0][8:0] address;
+    logic [1:0]                   enable;
+    logic [1:0]                   read;
+    logic [1:0]                   write;
+    logic [1:0][ADDRESS_BITS-2:0] address;
   } pins_t;
 
   typedef enum int {
@@ -94,7 +100,7 @@ module bank_enable_checker (
   bit last_known;
   pins_t d_read;
   bit d_known;
-  logic [9:0] d_read_pc;
+  logic [ADDRESS_BITS-1:0] d_read_pc;
   bit start_last;
   bit redirect_last;
   bit redirect_branch;
@@ -108,7 +114,7 @@ module bank_enable_checker (
 
   logic running;
   logic hold;
-  logic [9:0] e_pc;
+  logic [ADDRESS_BITS-1:0] e_pc;
 
   initial fetch_bound = 1'b1;
 
@@ -116,7 +122,7 @@ module bank_enable_checker (
                   write: {bank1_write, bank0_write}, address: {bank1_address, bank0_address}};
   assign running = ~core_halted & ~core_in_sync;
   assign hold = d_hold & ~e_redirect;
-  assign e_pc = e_pc_next - 10'd1;
+  assign e_pc = e_pc_next - 1'b1;
 
   function automatic void violation(string message);
     violations++;
@@ -125,25 +131,25 @@ module bank_enable_checker (
 
   // the read that gave D its bundle, one edge before the capture
   function automatic void check_bundle();
-    int bank = int'(d_pc[9]);
+    int bank = int'(d_pc[BANK_BIT]);
     bundles++;
     if (!d_known || d_read_pc !== d_pc) begin
       violation($sformatf("bundle %0d used by D with no read recorded for it", d_pc));
       return;
     end
     if (d_read.enable[bank] !== 1'b1 || d_read.read[bank] !== 1'b1 || d_read.write[bank] !== 1'b0 ||
-        d_read.address[bank] !== d_pc[8:0])
+        d_read.address[bank] !== d_pc[BANK_BIT-1:0])
       violation($sformatf("bundle %0d used by D came from a read of bank %0d with A_MEN %b A_REN %b A_WEN %b A_ADDR %0d",
                           d_pc, bank, d_read.enable[bank], d_read.read[bank], d_read.write[bank],
                           d_read.address[bank]));
   endfunction
 
   function automatic void check_write();
-    int bank = int'(pk_prog_addr[9]);
+    int bank = int'(pk_prog_addr[BANK_BIT]);
     writes++;
     if (bank == 0) write_bank0++;
     else write_bank1++;
-    if (pins.enable[bank] !== 1'b1 || pins.write[bank] !== 1'b1 || pins.address[bank] !== pk_prog_addr[8:0])
+    if (pins.enable[bank] !== 1'b1 || pins.write[bank] !== 1'b1 || pins.address[bank] !== pk_prog_addr[BANK_BIT-1:0])
       violation($sformatf("program write to %0d found bank %0d with A_MEN %b A_WEN %b A_ADDR %0d", pk_prog_addr,
                           bank, pins.enable[bank], pins.write[bank], pins.address[bank]));
     if (pins.enable[1 - bank] === 1'b1 && pins.write[1 - bank] !== 1'b0)
@@ -151,15 +157,16 @@ module bank_enable_checker (
   endfunction
 
   function automatic bit enable_term(int bank);
-    bit read = running === 1'b1 && (next_pc[9] === 1'(bank) || f2_pc[9] === 1'(bank) || may_redirect === 1'b1);
-    bit write = pk_prog_we === 1'b1 && pk_prog_addr[9] === 1'(bank);
+    bit read = running === 1'b1 && (next_pc[BANK_BIT] === 1'(bank) || f2_pc[BANK_BIT] === 1'(bank) ||
+                                    may_redirect === 1'b1);
+    bit write = pk_prog_we === 1'b1 && pk_prog_addr[BANK_BIT] === 1'(bank);
     return read || write;
   endfunction
 
   function automatic cause_t both_read_cause();
-    bit split = next_pc[9] != f2_pc[9];
+    bit split = next_pc[BANK_BIT] != f2_pc[BANK_BIT];
     if (may_redirect === 1'b1) return MAY_REDIRECT;
-    if (split && next_pc == f2_pc + 10'd1) return BOUNDARY;
+    if (split && next_pc == f2_pc + 1'b1) return BOUNDARY;
     if (split && f2_valid) return LOOP_BACK;
     if (start_last) return START;
     return OTHER;
@@ -193,20 +200,20 @@ module bank_enable_checker (
       end
 
       // directed situations
-      if (running === 1'b1 && hold === 1'b1 && f2_valid === 1'b1 && next_pc[9] != f2_pc[9]) begin
-        if (f2_pc == 10'd511) hold_511++;
-        if (f2_pc == 10'd1023) hold_1023++;
+      if (running === 1'b1 && hold === 1'b1 && f2_valid === 1'b1 && next_pc[BANK_BIT] != f2_pc[BANK_BIT]) begin
+        if (f2_pc == BANK0_LAST) hold_bank0_last++;
+        if (f2_pc == BANK1_LAST) hold_bank1_last++;
       end
-      if (running === 1'b1 && f2_valid === 1'b1 && next_pc[9] != f2_pc[9] && next_pc != f2_pc + 10'd1 &&
+      if (running === 1'b1 && f2_valid === 1'b1 && next_pc[BANK_BIT] != f2_pc[BANK_BIT] && next_pc != f2_pc + 1'b1 &&
           may_redirect !== 1'b1)
         loop_back++;
-      if (redirect_last && f2_pc[9] != redirect_from) begin
+      if (redirect_last && f2_pc[BANK_BIT] != redirect_from) begin
         if (redirect_branch) branch_cross++;
         else jump_cross++;
       end
       redirect_last <= e_redirect === 1'b1 && (branch === 1'b1 || jump === 1'b1 && !e_sync && !e_halt && !e_loop);
       redirect_branch <= branch === 1'b1;
-      redirect_from <= e_pc[9];
+      redirect_from <= e_pc[BANK_BIT];
 
       // the capture into d_bank0 and d_bank1 takes the output of the last read
       if (hold !== 1'b1) begin
@@ -251,7 +258,13 @@ bind jvld_decode bank_enable_decode_probe u_bank_enable_decode_probe (
   .e_branch (e_branch)
 );
 
-bind jvld_fetch bank_enable_checker u_bank_enable_checker (
+// the program banks' generate block in the memory wrapper, g_512x64 unless the
+// build names another
+`ifndef BANK_ENABLE_MACRO
+`define BANK_ENABLE_MACRO g_512x64
+`endif
+
+bind jvld_fetch bank_enable_checker #(.ADDRESS_BITS($bits(next_pc))) u_bank_enable_checker (
   .clk           (clk),
   .rst_n         (rst_n),
   .core_halted   (core_halted),
@@ -270,12 +283,12 @@ bind jvld_fetch bank_enable_checker u_bank_enable_checker (
   .next_pc       (next_pc),
   .f2_pc         (f2_pc),
   .f2_valid      (f2_valid),
-  .bank0_enable  (u_bank0.g_512x64.u_macro.A_MEN),
-  .bank0_read    (u_bank0.g_512x64.u_macro.A_REN),
-  .bank0_write   (u_bank0.g_512x64.u_macro.A_WEN),
-  .bank0_address (u_bank0.g_512x64.u_macro.A_ADDR),
-  .bank1_enable  (u_bank1.g_512x64.u_macro.A_MEN),
-  .bank1_read    (u_bank1.g_512x64.u_macro.A_REN),
-  .bank1_write   (u_bank1.g_512x64.u_macro.A_WEN),
-  .bank1_address (u_bank1.g_512x64.u_macro.A_ADDR)
+  .bank0_enable  (u_bank0.`BANK_ENABLE_MACRO.u_macro.A_MEN),
+  .bank0_read    (u_bank0.`BANK_ENABLE_MACRO.u_macro.A_REN),
+  .bank0_write   (u_bank0.`BANK_ENABLE_MACRO.u_macro.A_WEN),
+  .bank0_address (u_bank0.`BANK_ENABLE_MACRO.u_macro.A_ADDR),
+  .bank1_enable  (u_bank1.`BANK_ENABLE_MACRO.u_macro.A_MEN),
+  .bank1_read    (u_bank1.`BANK_ENABLE_MACRO.u_macro.A_REN),
+  .bank1_write   (u_bank1.`BANK_ENABLE_MACRO.u_macro.A_WEN),
+  .bank1_address (u_bank1.`BANK_ENABLE_MACRO.u_macro.A_ADDR)
 );

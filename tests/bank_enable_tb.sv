@@ -2,7 +2,7 @@
 
 module bank_enable_tb;
 
-  localparam int WORDS = 4096;
+  localparam int WORDS = 8192;
   localparam real DRIVE_DELAY = 0.8;
   localparam longint CYCLE_BOUND = 200000;
 
@@ -135,8 +135,8 @@ module bank_enable_tb;
     if (dut.u_fetch.core_halted !== 1'b1) fail("core not halted at the end");
 
     if (!bank_enable_pkg::fetch_bound || !bank_enable_pkg::decode_bound) fail("bank enable checker not bound");
-    report_case("hold_511", bank_enable_pkg::hold_511);
-    report_case("hold_1023", bank_enable_pkg::hold_1023);
+    report_case("hold_bank0_last", bank_enable_pkg::hold_bank0_last);
+    report_case("hold_bank1_last", bank_enable_pkg::hold_bank1_last);
     report_case("loop_back", bank_enable_pkg::loop_back);
     report_case("branch_cross", bank_enable_pkg::branch_cross);
     report_case("jump_cross", bank_enable_pkg::jump_cross);
