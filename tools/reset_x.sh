@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # four-state check that no 1-bit output of the RTL is unknown after reset
-# usage: tools/reset_x.sh [WORK_DIR [SOURCE_ROOT]]
+# usage: [DESIGN_JSON=FILE] tools/reset_x.sh [WORK_DIR [SOURCE_ROOT]]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -30,7 +30,8 @@ for name in design["files"]:
         sys.exit(f"missing {path}")
     print(path)
 EOF
-macros=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" "$root/design.json") \
+# the SRAM models of the revision that DESIGN_JSON describes, if it is set
+macros=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" "${DESIGN_JSON:-$root/design.json}") \
     || fail "no macro list in design.json"
 
 # kit models: the SRAMs' functional view and the clock gate

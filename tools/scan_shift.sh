@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # scan shift through every chain of a gate-level netlist
-# usage: tools/scan_shift.sh NETLIST [WORK_DIR]
+# usage: [DESIGN_JSON=FILE] tools/scan_shift.sh NETLIST [WORK_DIR]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -23,7 +23,7 @@ tools="python3 timeout $simulator"
 for tool in $tools; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
-macros=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" "$root/design.json") \
+macros=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" "${DESIGN_JSON:-$root/design.json}") \
     || fail "no macro list in design.json"
 cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 macro_libs=()
@@ -33,6 +33,11 @@ done
 for file in "$cell_lib" "${macro_libs[@]}"; do
     [ -s "$file" ] || fail "kit file $file is missing"
 done
+# program banks of 1,024 words (revision E) have other instance names
+banks=""
+case " $macros " in
+*" RM_IHPSG13_1P_1024x64_c2_bm_bist "*) banks=PROGRAM_BANKS_1024X64 ;;
+esac
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -59,6 +64,7 @@ poppy)
     # kit models, SRAMs in their functional view
     {
         echo "+define+FUNCTIONAL"
+        [ -z "$banks" ] || echo "+define+$banks"
         for core in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
             echo "$kit/sg13g2_sram/verilog/$core.v"
         done
@@ -81,7 +87,7 @@ verilator)
         && timeout "$limit" yosys -q -p "$(printf 'read_liberty -lib %s; ' "${macro_libs[@]}") write_verilog -noattr -blackboxes macros.v") \
         > "$work/models.log" 2>&1 || fail "cell models not written (see $work/models.log)"
     (cd "$work" && timeout "$limit" verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
-            --x-initial unique --x-assign unique --top-module scan_shift_tb --Mdir obj \
+            --x-initial unique --x-assign unique --top-module scan_shift_tb --Mdir obj ${banks:+-D$banks} \
             cells.v macros.v "$root/tests/scan_clock_gate.v" "$netlist" "$root/tests/scan_shift_tb.sv" \
         && timeout "$limit" obj/Vscan_shift_tb +verilator+rand+reset+2 $(cat chains.args)) \
         > "$work/shift.log" 2>&1
