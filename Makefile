@@ -30,6 +30,7 @@ include flow/rev_c.mk
 include flow/rev_d.mk
 include flow/steppings.mk
 include flow/eco_e.mk
+include flow/rev_e.mk
 
 COMMON := DESIGN THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS RC_TCL PNR_DONT_USE
 settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
@@ -59,9 +60,9 @@ endef
 $(eval $(call stage,floorplan,synth,$(NETLIST),floorplan,DIE_WIDTH DIE_HEIGHT KEEPOUT MACRO_HALO MACRO_PLAN PINS_IN PINS_COEF PINS_HDR PINS_SOUTH SIGNAL_LAYERS TRACK_X_PITCH TRACK_Y_PITCH PIN_MIN_DISTANCE PIN_PLACEMENT TM1_OFFSET TM1_PITCH,1_floorplan,$(PIN_PLACEMENT)))
 $(eval $(call stage,scan-swap,floorplan,$(FLOW_DIR)/1_floorplan.odb,scan_swap,SCAN_CELL,2_scan_swap))
 $(eval $(call stage,grid,scan-swap,$(FLOW_DIR)/2_scan_swap.odb,grid,KEEPOUT RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET M5_SRAM_WIDTH M5_SRAM_PITCH TM1_GAP,3_grid))
-$(eval $(call stage,global-place,grid,$(FLOW_DIR)/3_grid.odb,global_place,PLACE_DENSITY PLACE_OVERFLOW CORNER_REACH CORNER_DENSITY FANOUT_LIMIT SPARE_CELLS SPARE_TIE SPARE_REACH SPARE_PITCH SPARE_DENSE SPARE_CLEARANCE KEEPOUT MACRO_HALO DIE_WIDTH DIE_HEIGHT,4_global_place,flow/spares.tcl))
+$(eval $(call stage,global-place,grid,$(FLOW_DIR)/3_grid.odb,global_place,PLACE_DENSITY PLACE_OVERFLOW CORNER_REACH CORNER_DENSITY CORNER_BOX FANOUT_LIMIT SPARE_CELLS SPARE_TIE SPARE_REACH SPARE_PITCH SPARE_DENSE SPARE_CLEARANCE KEEPOUT MACRO_HALO DIE_WIDTH DIE_HEIGHT,4_global_place,flow/spares.tcl))
 $(eval $(call stage,scan-stitch,global-place,$(FLOW_DIR)/4_global_place.odb,scan_stitch,SCAN_CELL SCAN_GATE SCAN_BUFFER SCAN_CHAINS DIE_WIDTH FANOUT_LIMIT,5_scan_stitch))
-$(eval $(call stage,place,scan-stitch,$(FLOW_DIR)/5_scan_stitch.odb,place,DPL_MAX_DISPLACEMENT,6_place))
+$(eval $(call stage,place,scan-stitch,$(FLOW_DIR)/5_scan_stitch.odb,place,DPL_MAX_DISPLACEMENT KEEP_MACRO_NETS,6_place))
 
 # global routes: macros and pins alone (the floorplan check), and the placed design
 define route_check
@@ -107,7 +108,9 @@ equivalence: place
 CI_STEPS := ci-model ci-bench ci-bench-a1 check-latency place floorplan-route place-route equivalence early check-floorplan \
             check-scan check-reset-x check-spares-selftest check-spef-compare c-place c-check-floorplan \
             d-place d-check-floorplan d-check-floorplan-selftest a2-check-enable a2-check-enable-selftest \
-            check-crossings-case a2-check-crossings a2-check-crossings-selftest
+            check-crossings-case a2-check-crossings a2-check-crossings-selftest \
+            e-check-model check-e-cases e-bench e-check-enable e-check-enable-selftest e-check-crossings \
+            e-check-crossings-selftest e-place e-check-floorplan e-check-floorplan-selftest e-early e-equivalence
 
 # what continuous integration runs: every step, then one summary line
 ci: tool-check
@@ -134,13 +137,14 @@ ci-bench-a1: a1-source
 # revision A, then revision B, whose ECO reads A's sign-off parasitics
 SIGNOFF_FLAGS ?=
 # revision A, then A1 on A's routed database, then A2 and B on A1's, then C
-# and D, then the steppings B1, C1 and D1 on B's, C's and D's databases.
+# and D, then the steppings B1, C1 and D1 on B's, C's and D's databases,
+# then E.
 # A revision that fails does not stop the later ones, so that one run judges
 # them all; the target fails at the end if any did.
 signoff: gds power-sources checks check-spares check-scan-routed check-reset-x check-latency
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	@failed=""; \
-	for revision in a1 a2 b c d b1 c1 d1; do \
+	for revision in a1 a2 b c d b1 c1 d1 e; do \
 	    $(MAKE) --no-print-directory signoff-$$revision || failed="$$failed $$revision"; \
 	done; \
 	[ -z "$$failed" ] || { echo "sign-off failed for revisions:$$failed"; exit 1; }
@@ -150,14 +154,14 @@ BASE_DIGEST := runs/revision_a.sha256
 check-base: $(ROUTED_ODB)
 	sha256sum --check $(BASE_DIGEST)
 
-# the nine revisions under the release bars, then their views
+# the ten revisions under the release bars, then their views
 # A release compares its figures with runs/signoff.csv and cannot write it,
 # so the figures are recorded by an ordinary sign-off of the same layout first.
 release:
 	$(MAKE) --no-print-directory check-base
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || failed="$$failed signoff"; \
-	for step in check-base-c check-base-d views; do \
+	for step in check-base-c check-base-d check-base-e views; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	[ -z "$$failed" ] || { echo "release failed in:$$failed"; exit 1; }

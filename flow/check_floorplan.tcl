@@ -30,6 +30,12 @@ if {$keepout} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
+# outline
+puts "outline [microns [$die dx]] by [microns [$die dy]] um"
+if {[$die xMin] != 0 || [$die yMin] != 0 || [$die dx] != [um $::env(DIE_WIDTH)] || [$die dy] != [um $::env(DIE_HEIGHT)]} {
+    fail "outline is [microns [$die dx]] by [microns [$die dy]] um, not $::env(DIE_WIDTH) by $::env(DIE_HEIGHT) um"
+}
+
 # utilization of the core less the keep-out
 set cell_area 0
 set macro_area 0
@@ -197,6 +203,30 @@ if {$below eq "" || $above eq ""} {
     puts "window [microns $window] um high from x [microns [expr {max([$below xMin], [$above xMin])}]] to [microns [expr {min([$below xMax], [$above xMax])}]]"
     if {$window < [um $::env(WINDOW_MIN)]} {
         fail "window is [microns $window] um high, under $::env(WINDOW_MIN) um"
+    }
+}
+
+# the passage and channels of a floorplan (FLOORPLAN_GAPS: name, the macro
+# west or below, the one east or above, the least gap across x and across y)
+set gaps $::env(FLOORPLAN_GAPS)
+if {[llength $gaps] % 5} {
+    fail "FLOORPLAN_GAPS needs a name, two macros and two gaps for each entry"
+    set gaps {}
+}
+foreach {name first second least_x least_y} $gaps {
+    set low [macro_named $first]
+    set high [macro_named $second]
+    if {$low eq "" || $high eq ""} {
+        fail "$name: no macro matches [expr {$low eq "" ? $first : $second}]"
+        continue
+    }
+    set across_x [expr {[$high xMin] - [$low xMax]}]
+    set across_y [expr {[$high yMin] - [$low yMax]}]
+    puts "$name: [microns $across_x] um across x, [microns $across_y] um across y"
+    foreach {axis least across} [list x $least_x $across_x y $least_y $across_y] {
+        if {$least ne "-" && $across < [um $least]} {
+            fail "$name is [microns $across] um across $axis, under $least um"
+        }
     }
 }
 

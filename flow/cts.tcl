@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/backend.tcl
+source flow/clock_tree.tcl
 source $::env(PNR_HOOKS)
 set reports $::env(STAGE_REPORTS)
 file mkdir $reports
@@ -63,18 +64,32 @@ foreach inst [$block getInsts] {
 # slow corner lies in the pin's window of SRAM_LEADS ahead of the reference.
 # The FIFO's write clock stays on its leaf of clk_stream: a tap there moved
 # that tree's registers 11 ps apart, a third of their skew.
+# A pin that SRAM_OWN_BRANCH names gets a branch of its own instead (see
+# own_clock_branch).
 set sram_clock_pins [sram_clock_pins]
+set own_branches {}
 foreach pin $sram_clock_pins {
     if {[pin_clock $pin] eq "clk_stream"} continue
     set window [lead_window $pin]
     if {![llength $window]} continue
     lassign $window low high target limit
-    hang_on_earlier_tap $pin $low $high $target $::env(SRAM_TAP_ANYWHERE)
+    set own 0
+    foreach pattern $::env(SRAM_OWN_BRANCH) {
+        if {[string match $pattern [get_full_name $pin]]} {
+            set own 1
+        }
+    }
+    if {$own} {
+        own_clock_branch $pin $low $high $target $::env(SRAM_BRANCH_BUFFER) $::env(SRAM_BRANCH_TRIES)
+        lappend own_branches [get_full_name $pin]
+    } else {
+        hang_on_earlier_tap $pin $low $high $target $::env(SRAM_TAP_ANYWHERE)
+    }
 }
 estimate_parasitics -placement
 foreach pin $sram_clock_pins {
     set window [lead_window $pin]
-    if {![llength $window]} continue
+    if {![llength $window] || [get_full_name $pin] in $own_branches} continue
     set limit [lindex $window 3]
     if {[clock_lead $pin] > $limit} {
         move_down_to_lead $pin $limit
@@ -90,6 +105,17 @@ if {$::env(CTS_LEAF_WINDOW) ne ""} {
     estimate_parasitics -placement
 }
 report_sram_leads $sram_clock_pins $reports/sram_clock_lead.rpt
+
+# The tree is legalized and fixed where a layout asks for it (CTS_FIX_TREE),
+# so that the repairs below and at routing cannot move its cells and take
+# the leaves apart again.
+if {$::env(CTS_FIX_TREE)} {
+    detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+    fix_clock_tree
+    estimate_parasitics -placement
+    lassign [leaf_spread clk_core] mean low high
+    puts [format "register leaves with the tree fixed: mean %.3f, from %.3f to %.3f (%.3f)" $mean $low $high [expr {$high - $low}]]
+}
 
 # port budgets against the built tree
 set ::clock_tree_built 1
@@ -160,3 +186,8 @@ report_checks -path_delay min -scenes shift_fast -group_path_count 10 -digits 3 
 
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def
+
+# the placement estimate as parasitics, for the skew report of this stage
+if {$::env(STAGE_SPEF)} {
+    estimate_parasitics -placement -spef_file [file rootname $::env(STAGE_OUT)].spef
+}

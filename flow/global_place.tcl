@@ -8,12 +8,24 @@ stop_on "check_setup found gaps in the constraints" $setup_log
 # The program bank and nonzero-count pins turn there onto the vertical
 # layers beside the macros, which blocks the track rows next to them; at
 # full density the global route overflowed on Metal2 and Metal4 there.
-set bank [macro_box u_fetch.u_bank0.*]
-set count [macro_box u_lsu.u_count.*]
+# A floorplan whose pins turn elsewhere names its own boxes (CORNER_BOX,
+# x1 y1 x2 y2 in um for each).
 set reach [expr {$::env(CORNER_REACH) * $::dbu}]
-create_blockage -max_density $::env(CORNER_DENSITY) -region [list \
-    [expr {[$count xMax] / double($::dbu)}] [expr {[$bank yMin] / double($::dbu)}] \
-    [expr {([$count xMax] + $reach) / double($::dbu)}] [expr {([$count yMax] + $reach) / double($::dbu)}]]
+if {[llength $::env(CORNER_BOX)] % 4} {
+    error "CORNER_BOX needs four values for each box"
+}
+set corners {}
+foreach {x1 y1 x2 y2} $::env(CORNER_BOX) {
+    lappend corners [list [um $x1] [um $y1] [um $x2] [um $y2]]
+}
+if {![llength $corners]} {
+    set bank [macro_box u_fetch.u_bank0.*]
+    set count [macro_box u_lsu.u_count.*]
+    lappend corners [list [$count xMax] [$bank yMin] [expr {[$count xMax] + $reach}] [expr {[$count yMax] + $reach}]]
+}
+foreach corner $corners {
+    create_blockage -max_density $::env(CORNER_DENSITY) -region [lmap value $corner { expr {$value / double($::dbu)} }]
+}
 
 # synthesis buffers
 # Synthesis leaves its fanout trees for placement to rebuild. Without them

@@ -35,7 +35,11 @@ if {[catch {
             }
         }
     }
-    if {$bare_nets} {
+    # A layout stage's own estimate leaves out nets that case analysis holds
+    # constant or that have no wire; TIMING_ESTIMATE 1 counts them only.
+    if {$bare_nets && [info exists ::env(TIMING_ESTIMATE)] && $::env(TIMING_ESTIMATE)} {
+        puts "$bare_nets loaded nets have no parasitics in $::env(TIMING_SPEF), a layout stage's estimate"
+    } elseif {$bare_nets} {
         error "$bare_nets loaded nets have no parasitics in $::env(TIMING_SPEF)"
     }
 

@@ -92,7 +92,7 @@ proc report_group {name args} {
 
 # each macro's read, then the paths into it
 foreach macro $macros {
-    set short [string map {\\ "" .g_512x64.u_macro "" .g_256x64.u_macro "" .g_256x32.u_macro "" .g_512x32.u_macro ""} $macro]
+    set short [string map {\\ "" .g_1024x64.u_macro "" .g_512x64.u_macro "" .g_256x64.u_macro "" .g_256x32.u_macro "" .g_512x32.u_macro ""} $macro]
     report_group "read $short" -from [read_clock_pin $macro]
 }
 set bank_address {}
@@ -110,6 +110,12 @@ foreach macro $macros {
     }
 }
 report_group "redirect into bank address" -to $bank_address
+foreach bank {u_bank0 u_bank1} {
+    set pins [lmap pin $bank_address { expr {[string match *.$bank.* [get_full_name $pin]] ? $pin : [continue]} }]
+    if {[llength $pins]} {
+        report_group "redirect into $bank address" -to $pins
+    }
+}
 report_group "other macro inputs" -to $other_inputs
 
 # the two loops that pipelining cannot remove

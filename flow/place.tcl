@@ -44,6 +44,27 @@ foreach bterm [$block getBTerms] {
     $net setDoNotTouch 1
 }
 
+# Nets from the macro pins that KEEP_MACRO_NETS names (instance/pin
+# patterns) are held whole, so that no repair puts a buffer between a
+# macro's read data and the registers that capture it at the pins.
+if {[llength $::env(KEEP_MACRO_NETS)]} {
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+            foreach pattern $::env(KEEP_MACRO_NETS) {
+                if {[string match $pattern $name] && [$iterm getNet] ne "NULL"} {
+                    [$iterm getNet] setDoNotTouch 1
+                    incr kept
+                    break
+                }
+            }
+        }
+    }
+    puts "macro nets held whole: $kept"
+}
+
 # repair
 repair_design -case_ports
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
@@ -74,7 +95,7 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $rep
 set bank_pins {}
 foreach bank {u_fetch.u_bank0 u_fetch.u_bank1} {
     foreach pin {A_ADDR* A_MEN} {
-        lappend bank_pins {*}[get_pins "$bank.g_512x64.u_macro/$pin"]
+        lappend bank_pins {*}[get_pins "$bank.g_*.u_macro/$pin"]
     }
 }
 report_checks -to $bank_pins -path_delay max -scenes slow -endpoint_path_count 1 -group_path_count 40 -format end -digits 3 > $reports/bank_setup_slow.rpt

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/backend.tcl
+source flow/clock_tree.tcl
 source $::env(PNR_HOOKS)
 set reports $::env(STAGE_REPORTS)
 file mkdir $reports
@@ -31,6 +32,16 @@ if {$overflow > $::env(ROUTE_MAX_CONGESTED_EDGES)} {
 }
 estimate_parasitics -global_routing
 
+# The register leaves of clk_core are evened out again on the global
+# route's parasitics, which see the clock nets' ways round the macros
+# (ROUTE_LEAF_ROUNDS). Only tree cells change size, so the routes hold while
+# the arrivals are weighed; the resized cells are legalized below.
+set resized_tree_cells {}
+if {$::env(ROUTE_LEAF_ROUNDS) > 0} {
+    set resized_tree_cells [resize_register_leaves clk_core $::env(ROUTE_LEAF_ROUNDS) $::env(ROUTE_LEAF_LEVELS) \
+        $reports/register_leaves_global_route.rpt]
+}
+
 # electrical repair on the global-route wires
 # The placement estimate left a program bank's read-data net over the SRAM
 # output's 64 fF limit once routed, so the limits are repaired again here,
@@ -51,7 +62,13 @@ foreach {mode value} {func 0 shift 1} {
     set_case_analysis $value [get_ports {test_mode scan_en}]
 }
 set_mode func
+foreach inst $resized_tree_cells {
+    $inst setPlacementStatus PLACED
+}
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+foreach inst $resized_tree_cells {
+    $inst setPlacementStatus FIRM
+}
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 set overflow [congested_edges $reports/congestion.rpt]
 puts "global routing after repair left $overflow congested gcell edges"
@@ -61,6 +78,14 @@ if {$overflow > $::env(ROUTE_MAX_CONGESTED_EDGES)} {
 }
 estimate_parasitics -global_routing
 report_timing_summary $reports/timing_global_route.rpt
+
+# the global route's parasitics and database, for the skew report of this step
+if {$::env(STAGE_SPEF)} {
+    lassign [leaf_spread clk_core] mean low high
+    puts [format "register leaves on the global route after repair: mean %.3f, from %.3f to %.3f (%.3f)" $mean $low $high [expr {$high - $low}]]
+    write_db $reports/global_route.odb
+    estimate_parasitics -global_routing -spef_file $reports/global_route.spef
+}
 
 # antennas
 repair_antennas sg13g2_antennanp -ratio_margin 10

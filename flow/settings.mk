@@ -65,6 +65,10 @@ export PASSAGE_MIN := 70
 # the window between the nonzero-count memory and coefficient bank 0 (um)
 export WINDOW_MIN := 323.7
 export UTIL_RANGE := 51 55
+# gaps between macros that a floorplan relies on: name, the macro west or
+# below, the one east or above, the least gap across x and across y (um, -
+# for none); empty holds none
+export FLOORPLAN_GAPS :=
 
 # power grid
 export RAIL_WIDTH := 0.44
@@ -85,6 +89,9 @@ export PLACE_DENSITY := 0.58
 export PLACE_OVERFLOW := 0.1
 export CORNER_REACH := 100
 export CORNER_DENSITY := 20
+# boxes of thinner cells (x1 y1 x2 y2, um, for each); empty takes the east end of
+# the west macro column, CORNER_REACH wide
+export CORNER_BOX :=
 export FANOUT_LIMIT := 8
 
 # scan
@@ -128,6 +135,13 @@ export LEAD_REFERENCE := clock
 # 1 lets a pin whose own branch has no net with a load free in its window
 # take the nearest such net elsewhere in its tree
 export SRAM_TAP_ANYWHERE := 0
+# macro clock pins (patterns) that get a branch of their own, a buffer fed
+# from the tree net that gives the lead, instead of a tap on the tree
+export SRAM_OWN_BRANCH :=
+export SRAM_BRANCH_BUFFER := sg13g2_buf_16
+export SRAM_BRANCH_TRIES := 12
+# 1 fixes the tree's cells in place (FIRM) before the repairs behind it
+export CTS_FIX_TREE := 0
 # clk_stream registers further than this (um) from the others join them
 export STREAM_REACH := 300
 
@@ -145,10 +159,21 @@ export HOLD_MARGIN := 0.1
 # placement repair
 export ROUTE_ADJUST := Metal2 0.4 Metal3 0.1 Metal4 0.15 Metal5 0.05
 export DPL_MAX_DISPLACEMENT := 100
+# macro pins (instance/pin patterns) whose nets no repair may buffer
+export KEEP_MACRO_NETS :=
 
 # routing
+# rounds of resizing that even out the register leaves on the global
+# route before detailed routing, and the branch cells each may size; 0 for
+# none
+export ROUTE_LEAF_ROUNDS := 0
+export ROUTE_LEAF_LEVELS := 3
 export ROUTE_CAP_MARGIN := 15
 export ROUTE_SLEW_MARGIN := 10
 # congested edges against the adjusted capacity that may go on to detailed
 # routing, whose violations are then the check
 export ROUTE_MAX_CONGESTED_EDGES := 0
+
+# 1 has the tree and routing stages also write their parasitics (the
+# tree's placement estimate, the global route's) for the skew reports
+export STAGE_SPEF := 0

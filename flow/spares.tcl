@@ -91,7 +91,7 @@ if {[llength $::env(KEEPOUT)]} {
     set keep_x1 [expr {$die_w + 1}]
     set keep_y1 [expr {$die_h + 1}]
 }
-set clear [list [list [$count xMax] [$bank yMin] [expr {[$count xMax] + $reach}] [expr {[$count yMax] + $reach}]]]
+set clear $corners
 set gap [um 20]
 set search [um $::env(SPARE_REACH)]
 
@@ -132,8 +132,11 @@ foreach box $macros {
     lassign $box x1 y1 x2 y2
     lappend clear [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
 }
-lassign [lindex $clear 0] hot_x1 hot_y1 hot_x2 hot_y2
-set crowded [list [list [expr {$hot_x1 - $reach}] [expr {$hot_y1 - $reach}] [expr {$hot_x2 + $reach}] [expr {$hot_y2 + $reach}]]]
+set crowded {}
+foreach corner $corners {
+    lassign $corner hot_x1 hot_y1 hot_x2 hot_y2
+    lappend crowded [list [expr {$hot_x1 - $reach}] [expr {$hot_y1 - $reach}] [expr {$hot_x2 + $reach}] [expr {$hot_y2 + $reach}]]
+}
 
 set groups {}
 foreach target $targets {

@@ -88,8 +88,13 @@ module scan_shift_tb;
   localparam int ENABLES = 8;
   int enabled_edges [ENABLES];
   wire [ENABLES-1:0] sram_enable = {
+`ifdef PROGRAM_BANKS_1024X64
+    dut.\u_fetch.u_bank0.g_1024x64.u_macro .A_MEN,
+    dut.\u_fetch.u_bank1.g_1024x64.u_macro .A_MEN,
+`else
     dut.\u_fetch.u_bank0.g_512x64.u_macro .A_MEN,
     dut.\u_fetch.u_bank1.g_512x64.u_macro .A_MEN,
+`endif
     dut.\u_lsu.u_count.g_256x64.u_macro .A_MEN,
     dut.\u_lsu.u_param.g_256x32.u_macro .A_MEN,
     dut.\u_coef_asm.g_bank[0].u_bank.g_256x64.u_macro .A_MEN,
