@@ -453,6 +453,24 @@ corner.
      - 0
      - 568,078 (A, A1, A2), 568,528 (B, B1), 574,031 (C, C1), 564,217 (D,
        D1)
+   * - `53 <53_revision_e_floorplan.rst>`_
+     - revision E: floorplan study (the plan against the banks side by
+       side on the south edge), tree and routing trials, final layout
+       after the ECO stage
+     - +0.599 (layout tool after the ECO stage), +0.669 (sign-off)
+     - 0
+     - not recorded / +0.092 (layout tool), +0.090 (sign-off)
+     - 1 to 3 edges one track over before detailed routing, at most 4
+     - 0
+     - 582,324
+   * - `54 <54_revision_e_signoff.rst>`_
+     - E signed off with ``--record``
+     - +0.669
+     - 0
+     - +0.225 / +0.090
+     - 3 edges before detailed routing
+     - 0
+     - 582,324
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``

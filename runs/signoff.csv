@@ -125,3 +125,17 @@ jambolan_vld-d1,setup_slack_ns,0.545934
 jambolan_vld-d1,synth_cells,28188
 jambolan_vld-d1,timed_endpoints,28518
 jambolan_vld-d1,wire_length_um,2.64543e+06
+jambolan_vld-e,bench_cycles_per_macroblock,148.3
+jambolan_vld-e,cell_area_um2,582324
+jambolan_vld-e,core_area_um2,3.50802e+06
+jambolan_vld-e,die_area_um2,3.50802e+06
+jambolan_vld-e,excepted_endpoints,9446
+jambolan_vld-e,exceptions,16
+jambolan_vld-e,hold_slack_ns,0.090081
+jambolan_vld-e,max_delays_ns,8.474
+jambolan_vld-e,period_ns,8.474
+jambolan_vld-e,power_mw,31.9605
+jambolan_vld-e,setup_slack_ns,0.66872
+jambolan_vld-e,synth_cells,28455
+jambolan_vld-e,timed_endpoints,28912
+jambolan_vld-e,wire_length_um,2.59777e+06
