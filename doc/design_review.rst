@@ -524,3 +524,71 @@ flow or simulation was run for the review. Its rows are numbered afresh.
        locked limits
      - sign-off's ``goals`` check of A2, B1, C1 and D1, whose reports list
        each goal with its figure (runs 51 and 52)
+
+Release 1.8 plan
+----------------
+
+The plan for revision E, A2's function with 2,048 program bundles in two
+1024x64 banks in an outline of its own, was reviewed before release 1.8
+against the requirements, the whole plan, the kit's views of the 512x64,
+1024x64 and 2048x64 macros and E's limits. No flow or simulation was run
+for the review. The outline (3,422 sites by 565 rows, 3,508,015 um2), the
+keep-out (14.9%), the macro area (1,007,572 um2), the utilization (53.0%),
+the channels, the south pins and the read, redirect and ``A_MEN`` slacks at
+a lead near 0.8 ns were recomputed and found sound. Its rows are numbered
+afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - a power goal of 32.0 mW sits 0.03 mW above the plan's own estimate
+       (27.57 mW for A2, up to 3.05 mW for the dearer reads, 0.44 to
+       0.76 mW for a fresh build and about 1 mW for the larger outline)
+     - serious
+     - E's goal is 33.0 mW, the first placed netlist's power estimate is
+       reported against it, and the immediate-target bank term (about
+       1.3 mW) is the first step should E exceed it
+     - sign-off's ``goals`` check of E, whose report lists the goal with
+       its figure, and the placed estimate in E's trial record (run 53)
+   * - Y2
+     - E's register skew target planned with D's method, which ended at
+       0.208 ns because repair moved the tree's cells and the clock nets
+       detoured round the macros
+     - serious
+     - E's tree cells stay fixed through every later repair, its branches
+       keep out of the macros' shadows, it is balanced again on the
+       global route's parasitics, and skew is measured after the tree,
+       the global route and routing
+     - ``make e-skew-stages`` in every trial of run 53 and ``make
+       e-check-skew`` on E's final layout with sign-off's parasitics
+   * - Y3
+     - nothing in E's bench or checks makes bank 1's terms fail, because
+       the workload and every locked case stay in bank 0, A2's directed
+       cases sit at the 512 split and the crossing check inverts only
+       bank 0's term; with bank 1's term inverted, D decodes bundle 2,047
+       in place of 1,024
+     - serious
+     - E's crossing case makes a clean sequential crossing from 1,023
+       into 1,024 beside the loop-back and the wrap, each seen to fail
+       alone at the ports with the matching term inverted, and every
+       directed case of the bank enable check crosses 1,023/1,024
+     - ``make e-check-crossings`` (three seen-to-fail runs) with its
+       self-test, and ``make e-check-enable-selftest`` (the check fails
+       with each term of both banks removed, 13 mutants)
+   * - Y4
+     - the lifted column's gap (130.7 um, not about 150 um) and E's
+       passage (268.5 um for horizontal routes, not 278 um) were
+       overstated
+     - minor
+     - the plan gives both figures, and the floorplan study sets the
+       global route's demand across E's passage beside the demand across
+       A's window
+     - the floorplan study of run 53 and ``make e-check-floorplan`` with
+       its self-test

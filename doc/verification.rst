@@ -748,6 +748,88 @@ A2's, 98.78% of lines and 97.41% of branches. Each stepping's share of
 time with ``A_MEN`` high at the workload is 30.3% and 78.0% for banks 0
 and 1 (C1: 30.2% and 77.6%), against 96.3% each before (C: 95.9%).
 
+Revision E
+----------
+
+Revision E's function is A2's with 11-bit bundle addresses
+(specification, "Revision E"). Its RTL, model and bench changes are
+patches in ``eco/e/`` that ``make e-source`` applies to a copy of A2's
+patched sources: ``rtl.patch``, ``model.patch`` (the model at 2,048
+bundles, with a test of the 11-bit rules) and ``bench.patch``, which only
+changes the program run's case list. Every locked case but the crossing
+case runs on E's copy unchanged. E's generator checks that none of the 23
+streams that the bench loads sets a bit that E reads and A ignores, and
+that E's model gives their committed outputs. The bench's own random runs
+set none either: their busy loop lies at bundles 1,020 to 1,022 and their
+hostile ``PROG`` and ``TASK`` words go to bundles 984 to 987.
+
+E's program run ends with four cases of its own in place of
+``tb_crossings``, written by ``tests/cases/tb_make_e.py`` with expected
+outputs from E's model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Contents
+   * - ``tb_e_crossings``
+     - the three clean crossings: 1,023 into 1,024, a loop-back from
+       1,606 to 600, and the wrap from 2,047 to 0
+   * - ``tb_e_far``
+     - a 2,048-bundle image started at 1,200, with routines in bank 1
+       reached by ``task``, ``jal``, ``jr`` and a branch, and a ``PROG``
+       across 1,023 to 1,024
+   * - ``tb_e_loops``
+     - loops from bank 0 into bank 1 and back, alone and nested, ``LOOP``
+       entries with bit 10 set, a ``loop`` at 1,023
+   * - ``tb_e_wrap``
+     - ``jal`` and ``loop`` at 2,047, a zero-count ``loop`` ending at
+       2,047, a ``PROG`` across 2,047 to 0, a loop over the wrap
+
+Each case fails on A2's RTL and passes on E's. Fourteen trial copies of
+E's RTL, each cutting one address path back to 10 bits, were all caught
+by the program run once ``tb_e_far`` and ``tb_e_loops`` had been extended
+for the two that first survived (the step after a redirect target and the
+loop-end compare). Those copies are not a committed check. ``make
+check-e-cases`` compares the committed cases with their generators'
+output. On E's copy every bench run passes at 148.3 cycles per macroblock,
+as on A2 (``make e-bench``).
+
+``make e-check-crossings`` writes ``tb_e_crossings`` with each crossing
+alone and runs the program run on E's copy and on the copy with the
+matching term inverted. Each passes on E's copy and fails on its mutant at
+the header port:
+
+.. code-block:: text
+
+   sequential, bank 1 next_pc[10] inverted: header word 471 is 00000048, expected 00001024
+   loopback, bank 0 next_pc[10] inverted:   header word 469 is 00001040, expected 00001501
+   wrap, bank 0 next_pc[10] inverted:       header word 470 is 00000001, expected 00001000
+
+Its self-test runs the check on a copy that reads both banks in every
+cycle and passes only if the check fails there. ``make e-check-enable``
+runs A2's bank enable checker on E's copy, with the bank bit taken from
+the width of ``next_pc``, over every bench run and the directed case
+``tb_e_banks`` (``tests/cases/tb_make_e_banks.py``): holds with F2 at
+1,023 and at 2,047, a loop-back from 1,030 to 1,000, taken branches and
+jumps from bank 0 into bank 1 and back, and ``PROG`` writes at 0, at
+1,024 and across 1,023 to 1,024 (the image's packet of bundles 1,016 to
+1,142). At the workload bank 0 is enabled in every running cycle and bank 1
+in 11.7% of them. ``make e-check-enable-selftest`` applies each of 13
+patches (``tests/cases/tb_e_enable_mutants``: each term of each bank
+removed, each bank's ``next_pc`` term inverted, each bank and both forced
+on) and passes only if the check fails on every one and passes on the
+unchanged copy.
+
+In E's sign-off (run 54, ``--record``) the draw over all modules caught 27
+of 30 (90%), with survivors 3, 12 and 14, A's own, mutant 17 proved
+equivalent and 8 and 13 set aside by rule. In control logic it caught 17
+of 20 (85%), with A2's survivors 95, 109 and 111. Mutant 95 holds bank 0's
+enable high, which changes power alone, so no bench run can see it. The
+bank enable check catches the same change (``bank0_always_on``), but it is
+not part of sign-off's draw. Coverage is 98.78% of lines and 97.41% of
+branches.
+
 Own checks of the layout
 ------------------------
 
