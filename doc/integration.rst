@@ -5,7 +5,8 @@ Jambolan-VLD is delivered as a hard block, ``jambolan_vld``, of 1,522.56 by
 1,980.72 um with its own power grid up to TopMetal1. From release 1.3 it
 comes in four revisions with the same outline, pins, SRAMs and power grid,
 five from release 1.5 with A2, and from release 1.4 also as revision D for a second chip, in a smaller
-outline of its own (see "Revision D").
+outline of its own (see "Revision D"). From release 1.8 revision E holds
+2,048 program bundles in a larger outline of its own (see "Revision E").
 Revision A is the base and carries spare cells. Revision A1 is a
 metal-only stepping of A that makes status bit 26 the truncation flag, and
 from release 1.5 revision A2 is a metal-only stepping of A1 that enables
@@ -33,7 +34,8 @@ revision D in ``build/d`` on A1's copy of the sources. From release 1.7 the step
 from B's, C's and D's routed databases and read their sign-off
 parasitics (see "Steppings B1, C1 and D1" below). ``make signoff``
 therefore signs off A, then A1, then A2, then B, then C, then D, then B1,
-C1 and D1, and ``make views`` afterwards writes all nine sets.
+C1 and D1, then E, which is built in ``build/e`` from A2's copy with E's
+patches, and ``make views`` afterwards writes all ten sets.
 
 .. list-table::
    :header-rows: 1
@@ -761,6 +763,123 @@ point of the standard-cell area within 200 um (B1 and C1 195.9 um, D1
 192.6 um, ``make check-spares-b1`` and so on). C1 leaves C's two
 buffers between C's enable gate and the old pins on C's enable, driving
 no pin.
+
+Revision E
+~~~~~~~~~~
+
+Revision E is the block for a chip whose decode program outgrows 1,024
+bundles: A2's function with 2,048 program bundles in two
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, at A's clocks, port budgets,
+modes and power rules, in an outline of 1,642.56 by 2,135.70 um with A's
+north-east keep-out in proportion (x 985.44 to 1,642.56, y 1,338.12 to
+2,135.70). Its pins, LEF, views, power-source file and masks are its own,
+so it does not drop into A's place. A stream whose program stays within
+bundles 0 to 1,023 and does not wrap at 1,023 gives A2's cycles at the
+ports, and the packet fields that carry bundle address bit 10 are given
+in the specification ("Revision E"). Its sign-off (run 54) passed as
+SIGNOFF PASS ``jambolan_vld-e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision E
+   * - Routed database, DEF, netlist
+     - ``build/e/backend/eco/jambolan_vld.{odb,def,v}`` (``make e-eco``),
+       equal to ``runs/revision_e.sha256`` (``make check-base-e``)
+   * - GDS, views
+     - ``build/e/backend/eco/gds/jambolan_vld.gds`` (``make e-gds``),
+       ``build/e/backend/views`` (``make e-views``)
+   * - Constraints
+     - as A
+   * - RTL
+     - A2's copy with ``eco/e/rtl.patch`` (``build/e/src``, ``make
+       e-source``)
+   * - Sign-off configuration
+     - ``signoff/jambolan_vld_e.toml``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge and layer
+     - As placed (um)
+     - Allowed span (um)
+   * - ``in_*`` (33 inputs, ``in_ready``)
+     - west, Metal3
+     - y 1,863.8 to 1,891.5
+     - y 1,695 to 1,905
+   * - ``coef_*``
+     - east, Metal3
+     - y 1,143.0 to 1,209.4
+     - y 1,143 to 1,216
+   * - ``hdr_*``
+     - east, Metal3
+     - y 823.8 to 879.3
+     - y 530 to 880
+   * - ``clk_stream``, ``clk_core``
+     - south, Metal2
+     - x 792.7, 849.4
+     - x 792 to 850
+   * - resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south, Metal2
+     - x 793.7 to 848.4
+     - x 792 to 850
+   * - ``VDD``
+     - 22 TopMetal1 straps, 2.2 um wide, at a 75.6 um pitch
+     - x 51.4 to 1,639.0
+     -
+   * - ``VSS``
+     - 22 TopMetal1 straps, 2.2 um wide, at a 75.6 um pitch
+     - x 13.6 to 1,601.2
+     -
+
+The south pins stand in the 73.6 um between the program banks' column and
+the nonzero-count memory, where the clock roots enter. The straps west of
+the keep-out run the full height, and those over the keep-out's columns
+end below it. The IR run takes the chip's TopMetal2 straps as in A, 10 um
+wide at a 200 um pitch, which gives 206 ``VDD`` and 184 ``VSS`` feed
+points (``signoff/power_sources_e.toml``, from ``make e-power-sources``);
+the static IR drop is 0.067%. Nothing is drawn on TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Path
+     - Slack
+     - Cause
+   * - setup, func, slow
+     - ``u_fetch.d_pc[10]`` to ``u_bitstream.lb_q[0]``
+     - +0.669
+     - decode's bank select into the bitstream unit's look-ahead
+   * - setup, program bank read, slow
+     - bank 1's ``A_DOUT[1]`` to ``u_fetch.d_bank1[1]``
+     - +0.776
+     - 7.69 ns of clock-to-output with a 0.725 ns lead seen by the path
+   * - setup, redirect into ``A_ADDR``, slow
+     - ``u_fetch.d_bank0[58]`` to bank 0's ``A_ADDR[4]``
+     - +1.081
+     - the redirect pays for the banks' lead
+   * - hold, func, fast
+     - ``u_packet.pk_prog_data[53]`` to bank 0's ``A_DIN[53]``
+     - +0.090
+     - the SRAM's data-input hold; every SRAM input also holds with 60 ps
+   * - hold, shift, fast
+     - a scan flip-flop of ``u_coef_asm`` into the next
+     - +0.108
+     - one scan flip-flop straight into the next
+
+Each program bank's clock pin hangs on a branch of its own and leads the
+mean register arrival of ``clk_core`` at the slow corner by 0.825 (bank 0)
+and 0.817 ns (bank 1); the other macros lead by 0.26 to 0.33 ns. The
+insertion delay of ``clk_core`` is 1.950 ns at the slow corner and its
+register skew 0.127 ns. Port paths on E's sign-off parasitics
+(``port_paths_slow.rpt``, ``port_paths_fast.rpt``) give setup +1.843
+(``in_*`` inputs), +1.939 (``coef_ready``), +1.715 (``hdr_ready``),
++3.107 (coefficient outputs) and +2.916 (header outputs), and hold of at
+least +0.108 ns. Power at the workload is 31.96 mW at 118 MHz, of which
+program bank 0 takes 10.33 mW, because the workload's program lies in it.
 
 Port paths
 ~~~~~~~~~~
