@@ -2514,6 +2514,64 @@ bundles that differ at a port (1,024 against 2,047, the loop's start
 against the bundle in its end's row, 0 against 1,023).
 
 
+Revision E as built
+~~~~~~~~~~~~~~~~~~~
+
+E is laid out afresh with revision A's stage scripts in ``build/e``, in an
+outline of 1,642.56 by 2,135.70 um (3,422 sites by 565 rows) with the
+keep-out at x 985.44 to 1,642.56, y 1,338.12 to 2,135.70. Only the program
+banks stand in the west column: bank 1 at the south edge (MX) and bank 0
+above it (R0), facing each other across the fetch channel. The
+nonzero-count memory lies in the south-east corner under the parameter
+memory, the coefficient banks below the keep-out and the FIFO in the
+north-west corner. The floorplan study of run 53 compared this with both
+banks side by side on the south edge. That arrangement routed and timed
+more easily, but no spare group fits between the banks, so it breaks the
+spare rule ("Spare cells"). Utilization is 53.0% and placement density
+0.57.
+
+Each program bank's clock pin has a branch of its own, a ``sg13g2_buf_16``
+tapped from the tree near 0.87 ns ahead of the registers. The read data
+go straight into ``d_bank0`` and ``d_bank1`` with every read-data net held
+whole from placement on. The tree is built with a 0.05 ns limit, its cells
+are fixed once its leaves are evened out, and the leaves are evened again
+on the global route's parasitics before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Revision E (run 54)
+     - Bound
+   * - Setup, slow corner, every mode
+     - +0.669 ns
+     - at least 0.42 ns
+   * - Hold, fast corner / SRAM inputs with 60 ps
+     - +0.090 ns / 538 inputs, none missing
+     - positive
+   * - Power at the workload
+     - 31.96 mW (placed estimate 22.2 mW, run 53)
+     - at most 33.0 mW
+   * - Cells as placed, spares left out
+     - 34,401
+     - at most 35,000
+   * - ``clk_core`` register skew after the tree, global route, routing,
+       ECO and on sign-off's parasitics
+     - 0.111, 0.104, 0.134, 0.126 and 0.127 ns
+     - at most 0.15 ns
+   * - Program bank read, bank 0 / 1
+     - +0.804 / +0.776 ns
+     -
+   * - Redirect into ``A_ADDR``, bank 0 / 1
+     - +1.081 / +1.108 ns
+     -
+   * - Static IR drop
+     - 0.067%
+     - at most 3%
+   * - Workload
+     - 148.3 cycles per macroblock
+     - at most 479.9
+
 Sizes and margins
 -----------------
 
