@@ -650,6 +650,33 @@ release bars, in 23 minutes 40 seconds. Its figures are in run 25.
 Known weaknesses
 ----------------
 
+- Revision E meets its targets with thin margins: power is 31.96 mW
+  against 33.0 mW and the register skew 0.127 ns against 0.15 ns (run 54).
+  The plan's first step for power, a bank term from the immediate
+  target's bit 10, was not needed and is not built.
+- E's global route after the tree leaves one to three gcell edges one
+  track over the adjusted capacity at bank 0's north-east corner, each
+  with free tracks, and E passes up to four such edges to detailed
+  routing, whose violations (none) are the check. Small changes move these
+  edges about.
+- E's placed netlist, before any timing repair, reads -0.898 ns on the
+  redirect into the banks' ``A_ADDR`` with the planned 0.88 ns leads as
+  ideal latency, more than 5% of the period. The tree stage's repair
+  closes it (+0.736 ns), and the global route reads +0.507 ns before
+  detailed routing (run 53).
+- E's placed power estimate (22.2 mW, no tree and no routed wires) was
+  9.8 mW under sign-off's figure, so it is no guide to the goal.
+- The floorplan with both program banks side by side on the south edge
+  routed and timed better at placement but breaks the spare rule, and was
+  not taken through the tree and routing. E's parameter memory stands
+  1.92 um short of the east edge, where the plan had it flush.
+- E's crossing check self-test stops at the first crossing. The bank
+  enable check's branch and jump counters do not tell the two directions
+  apart, though E's directed case makes both. E's enable mutants patch
+  fixed lines of the fetch unit and fail loudly if those lines move.
+- Mutant 95 (bank 0's enable stuck at 1) survives E's control draw as it
+  does A2's, because it changes only power; E's bank enable check catches
+  it.
 - B, C and D keep both program banks enabled as released, and the
   steppings B1, C1 and D1 carry A2's enable in metal. Neither C's nor D's
   RTL carries the enable itself, and B stays an ECO on A1.
