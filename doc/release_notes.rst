@@ -19,7 +19,73 @@ in ``runs/``.
 Release 1.8
 -----------
 
-Release 1.8 brings revision E and is in progress.
+Release 1.8 is commit 101a954. It adds revision E, A2's function with
+11-bit bundle addresses and 2,048 program bundles in two
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, in an outline of 1,642.56 by
+2,135.70 um with A's north-east keep-out in proportion and a mask set of
+its own. From a clean checkout with an empty ``build/``, ``make release``
+checked A's routed database against its digest, built the ten revisions,
+ran the project's own checks and ``signoff run`` with the release bars on
+each, checked C's, D's and E's final databases against their digests and
+wrote the hand-off views of all ten (run 55, 139 minutes). Every revision
+ended in SIGNOFF PASS, and the routed DEFs of A to D1 are byte-identical
+to release 1.7's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Revision E (runs 54 and 55)
+     - Bound
+   * - Setup, slow corner, every mode
+     - +0.669 ns
+     - at least 0.42 ns at 8.474 ns
+   * - Hold, fast corner, ``func`` / ``shift``
+     - +0.090 / +0.108 ns
+     - positive with 40 ps
+   * - SRAM inputs, fast corner with 60 ps
+     - 538 inputs, none missing
+     - every input
+   * - Power at the workload
+     - 31.96 mW (first placed estimate 22.2 mW)
+     - at most 33.0 mW
+   * - Cells as placed, spares left out
+     - 34,401
+     - at most 35,000
+   * - ``clk_core`` register skew
+     - 0.127 ns (0.111 after the tree, 0.104 on the global route, 0.134
+       routed, 0.126 after the ECO stage)
+     - at most 0.15 ns
+   * - Static IR drop
+     - 0.067%
+     - 3% per rail
+   * - Utilization
+     - 53.0%
+     - 51 to 55%
+   * - Workload
+     - 148.3 cycles per macroblock
+     - at most 479.9
+   * - Mutants, all modules / control logic; coverage
+     - 27 of 30 / 17 of 20; 98.78% of lines, 97.41% of branches
+     - 85% / 70%
+
+What changed from 1.7, and why:
+
+- Revision E is new: the RTL, model and bench changes are patches in
+  ``eco/e/`` on A2's copy, with E's own cases, crossing case and bank
+  enable check (specification and verification, "Revision E").
+- The floorplan study (run 53) kept the plan's west column of program
+  banks, because the banks side by side on the south edge leave no room
+  for a spare group between them.
+- E's clock tree is built for the skew target from the start: each
+  program bank on a branch of its own near 0.87 ns, the tree's cells fixed
+  after evening, and the leaves evened again on the global route.
+- The stage scripts gained variables for E (several thinning boxes, held
+  read-data nets, own bank branches, a fixed tree, evening on the global
+  route, skew reports at each stage) whose defaults leave every released
+  layout unchanged.
+- The README is short, and the release history moved here. A1's and A2's
+  register skews are listed in ``signoff/pending``.
 
 
 Release 1.7

@@ -471,6 +471,16 @@ corner.
      - 3 edges before detailed routing
      - 0
      - 582,324
+   * - `55 <55_release_1_8.rst>`_
+     - release 1.8 from a clean checkout of 101a954: the ten revisions
+       under the release bars, A's, C's, D's and E's databases equal to
+       their digests, views of all ten
+     - as run 52, and +0.669 (E)
+     - 0
+     - as run 52, and +0.225 / +0.090 (E)
+     - 0
+     - 0
+     - as run 52, and 582,324 (E)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
