@@ -374,6 +374,10 @@ class Core:
             self.force_end()
             return True
         if not (self.halted or self.in_sync):
+            # a core that waits for bits of a slice not yet begun
+            if self.state == IDLE and not self.can_issue():
+                self.force_end()
+                return True
             return False
         if not self.take_payload(packet):
             return False
@@ -838,6 +842,7 @@ class Core:
                 self.waited = True
             elif redirect[0] == "halt":
                 self.pc = (pc + 1) % PROGRAM_DEPTH
+                self.end_slice()
                 self.halted = True
                 self.waited = True
 
@@ -856,11 +861,14 @@ class Core:
             self.loops.pop()
         return (pc + 1) % PROGRAM_DEPTH
 
-    def enter_sync(self):
+    def end_slice(self):
         self.window.flush()
         if self.state == OPEN:
             self.discarding = True
         self.state = IDLE if self.state == ENDED else self.state
+
+    def enter_sync(self):
+        self.end_slice()
         self.in_sync = True
 
     def bitstream(self, op, values, imm):

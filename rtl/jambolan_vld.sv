@@ -49,7 +49,8 @@ module jambolan_vld #(
 
     logic        core_halted;
     logic        core_in_sync;
-    logic        sync_enter;
+    logic        stop_enter;
+    logic        d_bits_wait;
     logic        pk_start;
     logic [9:0]  pk_start_pc;
     logic        pk_release;
@@ -205,7 +206,8 @@ module jambolan_vld #(
         .pk_end_only        (pk_end_only),
         .core_halted        (core_halted),
         .core_in_sync       (core_in_sync),
-        .sync_enter         (sync_enter),
+        .stop_enter         (stop_enter),
+        .d_bits_wait        (d_bits_wait),
         .pk_start           (pk_start),
         .pk_start_pc        (pk_start_pc),
         .pk_release         (pk_release),
@@ -326,8 +328,9 @@ module jambolan_vld #(
         .d_hdr_claim      (d_hdr_claim),
         .m_hdr_valid      (m_hdr_valid),
         .m_hdr_data       (m_hdr_data),
-        .sync_enter       (sync_enter),
+        .stop_enter       (stop_enter),
         .bs_flush         (bs_flush),
+        .d_bits_wait      (d_bits_wait),
         .core_illegal     (core_illegal),
         .illegal_clear    (illegal_clear)
     );

@@ -63,8 +63,9 @@ module jvld_decode #(
     output logic             m_hdr_valid,
     output logic [31:0]      m_hdr_data,
 
-    output logic             sync_enter,
+    output logic             stop_enter,
     output logic             bs_flush,
+    output logic             d_bits_wait,
     output logic             core_illegal,
     input  logic             illegal_clear
 );
@@ -464,8 +465,12 @@ module jvld_decode #(
                    (e_branch[2] & alu_less0) | (e_branch[3] & ~alu_less0);
 
     assign e_redirect = e_jump | taken;
-    assign sync_enter = e_sync;
-    assign bs_flush = e_sync;
+
+    // sync and halt both end the slice in progress: the window drops its
+    // bits and the parser the rest of the slice's data
+    assign stop_enter = e_sync | e_halt;
+    assign bs_flush = e_sync | e_halt;
+    assign d_bits_wait = (d_bs_op != BS_NONE) & ~bs_d_ok & ~e_redirect;
 
     // e/m registers
     always_ff @(posedge clk or negedge rst_n) begin

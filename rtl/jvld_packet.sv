@@ -18,7 +18,8 @@ module jvld_packet (
 
     input  logic        core_halted,
     input  logic        core_in_sync,
-    input  logic        sync_enter,
+    input  logic        stop_enter,
+    input  logic        d_bits_wait,
     output logic        pk_start,
     output logic [9:0]  pk_start_pc,
     output logic        pk_release,
@@ -76,6 +77,7 @@ module jvld_packet (
     logic        in_slice;
     logic        discard;
     logic        window_clean;
+    logic        bits_wait;
     logic        length_error;
     logic [15:0] discard_count;
 
@@ -169,11 +171,16 @@ module jvld_packet (
     // ordering rules
     // the core flags are registered one cycle behind pk_start and pk_release,
     // so a stopped core is not trusted in the cycle after either pulse.
+    // a status packet waits only while the window holds a slice's end that
+    // the running core has not reached. a configuration packet also ends a
+    // slice that has not begun when the core holds in D for its bits.
     assign core_stopped = (core_halted | core_in_sync) & ~pk_start & ~pk_release;
     assign bits_allowed = in_slice | window_clean;
-    assign status_allowed = (in_slice | core_stopped) & (hq_free >= 4'd2);
+    assign status_allowed = (in_slice | core_stopped | (window_clean & ~pk_start & ~pk_release)) &
+                            (hq_free >= 4'd2);
     assign config_allowed = ~in_slice & core_stopped;
-    assign cut_off = (state == HEADER) & word_valid & ~sync_enter & is_config & in_slice;
+    assign cut_off = (state == HEADER) & word_valid & ~stop_enter & is_config &
+                     (in_slice | (bits_wait & window_clean));
 
     always_comb begin
         header_accept = 1'b1;
@@ -188,11 +195,11 @@ module jvld_packet (
 
     assign last_word = (remaining == 8'd1);
 
-    // a word is held back in the cycle of sync_enter, so the flush in the
+    // a word is held back in the cycle of stop_enter, so the flush in the
     // window never races a word or an end mark handed over in that cycle.
     always_comb begin
         consume = 1'b0;
-        if (word_valid && !sync_enter) begin
+        if (word_valid && !stop_enter) begin
             case (state)
                 HEADER:  consume = header_accept;
                 BITS:    consume = discard | pk_word_ready;
@@ -202,7 +209,7 @@ module jvld_packet (
     end
 
     // window handshake
-    assign pk_word_valid = word_valid & (state == BITS) & ~discard & ~sync_enter;
+    assign pk_word_valid = word_valid & (state == BITS) & ~discard & ~stop_enter;
     assign pk_word_end = last_word & end_flag;
     assign pk_word_bits = (last_word && last_bits != 5'd0) ? {1'b0, last_bits} : 6'd32;
 
@@ -251,6 +258,7 @@ module jvld_packet (
             in_slice <= 1'b0;
             discard <= 1'b0;
             window_clean <= 1'b1;
+            bits_wait <= 1'b0;
             pk_force_end <= 1'b0;
             pk_end_only <= 1'b0;
             pk_release <= 1'b0;
@@ -263,8 +271,9 @@ module jvld_packet (
             pk_release <= 1'b0;
             pk_start <= 1'b0;
             pk_loop_clear <= 1'b0;
+            bits_wait <= d_bits_wait;
 
-            if (sync_enter) begin
+            if (stop_enter) begin
                 window_clean <= 1'b1;
                 discard <= in_slice;
             end

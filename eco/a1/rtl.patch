@@ -8,7 +8,7 @@
  
      logic        core_halted;
      logic        core_in_sync;
-@@ -67,6 +68,7 @@
+@@ -68,6 +69,7 @@
      logic [9:0]  pk_task_addr;
  
      logic        bs_error;
@@ -16,15 +16,15 @@
      logic        bs_error_clear;
      logic        core_illegal;
      logic        illegal_clear;
-@@ -203,6 +205,7 @@
+@@ -204,6 +206,7 @@
          .pk_word_ready      (pk_word_ready),
          .pk_force_end       (pk_force_end),
          .pk_end_only        (pk_end_only),
 +        .pk_cut_discard     (pk_cut_discard),
          .core_halted        (core_halted),
          .core_in_sync       (core_in_sync),
-         .sync_enter         (sync_enter),
-@@ -222,6 +225,7 @@
+         .stop_enter         (stop_enter),
+@@ -224,6 +227,7 @@
          .pk_task_idx        (pk_task_idx),
          .pk_task_addr       (pk_task_addr),
          .bs_error           (bs_error),
@@ -32,7 +32,7 @@
          .bs_error_clear     (bs_error_clear),
          .core_illegal       (core_illegal),
          .illegal_clear      (illegal_clear),
-@@ -395,6 +399,7 @@
+@@ -398,6 +402,7 @@
          .pk_word_ready  (pk_word_ready),
          .pk_force_end   (pk_force_end),
          .pk_end_only    (pk_end_only),
@@ -40,7 +40,7 @@
          .bs_flush       (bs_flush),
          .d_bs_op        (d_bs_op),
          .d_bs_n         (d_bs_n),
-@@ -404,6 +409,7 @@
+@@ -407,6 +412,7 @@
          .e_bs_opa       (e_bs_opa),
          .m_bs_value     (m_bs_value),
          .bs_error       (bs_error),
@@ -104,7 +104,7 @@
  
      input  logic        core_halted,
      input  logic        core_in_sync,
-@@ -39,6 +40,7 @@
+@@ -40,6 +41,7 @@
      output logic [9:0]  pk_task_addr,
  
      input  logic        bs_error,
@@ -112,18 +112,18 @@
      output logic        bs_error_clear,
      input  logic        core_illegal,
      output logic        illegal_clear,
-@@ -175,6 +177,10 @@
-     assign config_allowed = ~in_slice & core_stopped;
-     assign cut_off = (state == HEADER) & word_valid & ~sync_enter & is_config & in_slice;
+@@ -182,6 +184,10 @@
+     assign cut_off = (state == HEADER) & word_valid & ~stop_enter & is_config &
+                      (in_slice | (bits_wait & window_clean));
  
-+    // a cut of a slice that the program has left with sync sets the error
-+    // and truncation flags at once; the window has no end to mark
++    // a cut of a slice that the program has left with sync or halt sets the
++    // error and truncation flags at once; the window has no end to mark
 +    assign pk_cut_discard = cut_off & discard;
 +
      always_comb begin
          header_accept = 1'b1;
          if (is_bits) begin
-@@ -210,7 +216,7 @@
+@@ -217,7 +223,7 @@
      assign status_fire = (state == HEADER) & consume & is_status;
      assign pk_status_valid = status_fire;
      assign pk_status_data = {bs_error, core_illegal, length_error, core_halted, core_in_sync,

@@ -1,6 +1,6 @@
 --- a/rtl/jambolan_vld.sv
 +++ b/rtl/jambolan_vld.sv
-@@ -85,6 +85,7 @@
+@@ -86,6 +86,7 @@
      logic [63:0] d_bank0;
      logic [63:0] d_bank1;
      logic        e_redirect;
@@ -8,7 +8,7 @@
      logic        e_jr;
      logic        e_task;
      logic        e_loop;
-@@ -262,6 +263,7 @@
+@@ -264,6 +265,7 @@
          .d_bank0       (d_bank0),
          .d_bank1       (d_bank1),
          .e_redirect    (e_redirect),
@@ -16,7 +16,7 @@
          .e_jr          (e_jr),
          .e_task        (e_task),
          .e_loop        (e_loop),
-@@ -285,6 +287,7 @@
+@@ -287,6 +289,7 @@
          .d_bank1          (d_bank1),
          .d_hold           (d_hold),
          .e_redirect       (e_redirect),
@@ -34,16 +34,16 @@
      output logic             e_jr,
      output logic             e_task,
      output logic             e_loop,
-@@ -464,6 +465,9 @@
+@@ -465,6 +466,9 @@
                     (e_branch[2] & alu_less0) | (e_branch[3] & ~alu_less0);
  
      assign e_redirect = e_jump | taken;
 +    // a bundle in E may redirect: the jump flag or any branch flag, the
 +    // compare taken as true, so that only registers reach the bank enables
 +    assign e_may_redirect = e_jump | (|e_branch);
-     assign sync_enter = e_sync;
-     assign bs_flush = e_sync;
  
+     // sync and halt both end the slice in progress: the window drops its
+     // bits and the parser the rest of the slice's data
 --- a/rtl/jvld_fetch.sv
 +++ b/rtl/jvld_fetch.sv
 @@ -28,6 +28,7 @@

@@ -10,7 +10,7 @@
  LOOP_LEVELS = 4
  BANK_BLOCKS = 32
  # a redirect in E addresses the program memory in the same cycle, so of the three
-@@ -405,8 +406,7 @@
+@@ -409,8 +410,7 @@
                  level = first + index // 2
                  if level >= LOOP_LEVELS:
                      break
@@ -20,7 +20,7 @@
                  while len(self.loops) <= level:
                      self.loops.append([0, 0, 0])
                  self.loops[level] = entry
-@@ -414,11 +414,11 @@
+@@ -418,11 +418,11 @@
          elif kind == packets.TASK:
              for index, word in enumerate(payload):
                  if (argument & 0x1F) + index < 32:
@@ -34,7 +34,7 @@
              self.halted = False
              self.in_sync = False
              self.last_values = set()
-@@ -777,19 +777,19 @@
+@@ -781,19 +781,19 @@
                  a, b = signed(values["rd"]), signed(values["ra"])
                  taken = {0x28: a == b, 0x29: a != b, 0x2A: a < b, 0x2B: a >= b}[op]
                  if taken:

@@ -1,8 +1,8 @@
 --- a/rtl/jambolan_vld.sv
 +++ b/rtl/jambolan_vld.sv
-@@ -52,20 +52,20 @@
-     logic        core_in_sync;
-     logic        sync_enter;
+@@ -53,20 +53,20 @@
+     logic        stop_enter;
+     logic        d_bits_wait;
      logic        pk_start;
 -    logic [9:0]  pk_start_pc;
 +    logic [10:0] pk_start_pc;
@@ -26,7 +26,7 @@
  
      logic        bs_error;
      logic        bs_truncated;
-@@ -81,7 +81,7 @@
+@@ -82,7 +82,7 @@
  
      logic        d_hold;
      logic        d_valid;
@@ -35,7 +35,7 @@
      logic [63:0] d_bank0;
      logic [63:0] d_bank1;
      logic        e_redirect;
-@@ -91,8 +91,8 @@
+@@ -92,8 +92,8 @@
      logic        e_loop;
      logic        e_sync;
      logic        e_halt;
@@ -68,7 +68,7 @@
      input  logic             loop_overflow,
  
      output logic [3:0][5:0]  rf_read_address,
-@@ -113,7 +113,7 @@
+@@ -114,7 +114,7 @@
      logic [1:0][5:0]  spec_b;
      logic             memory_clash;
      logic             d_illegal;
@@ -77,7 +77,7 @@
  
      logic             d_branch;
      logic             d_jump;
-@@ -159,10 +159,10 @@
+@@ -160,10 +160,10 @@
      logic [1:0][31:0] r_value;
  
      // bank select
@@ -90,7 +90,7 @@
  
      // slot decode
      always_comb begin
-@@ -239,7 +239,7 @@
+@@ -240,7 +240,7 @@
                      OP_JAL: begin
                          func[slot] = FUNC_ADD;
                          b_immediate[slot] = 1'b1;
@@ -99,7 +99,7 @@
                          writes[slot] = 1'b1;
                      end
                      OP_JR, OP_TASK, OP_LOOP: begin
-@@ -393,7 +393,7 @@
+@@ -394,7 +394,7 @@
              e_func1 <= legal[1] ? func[1] : 4'h0;
              e_offset0 <= word[0][7:0];
              e_offset1 <= word[1][7:0];
@@ -304,9 +304,9 @@
              .clk       (clk),
 --- a/rtl/jvld_packet.sv
 +++ b/rtl/jvld_packet.sv
-@@ -21,23 +21,23 @@
-     input  logic        core_in_sync,
-     input  logic        sync_enter,
+@@ -22,23 +22,23 @@
+     input  logic        stop_enter,
+     input  logic        d_bits_wait,
      output logic        pk_start,
 -    output logic [9:0]  pk_start_pc,
 +    output logic [10:0] pk_start_pc,
@@ -333,7 +333,7 @@
  
      input  logic        bs_error,
      input  logic        bs_truncated,
-@@ -93,7 +93,7 @@
+@@ -95,7 +95,7 @@
      logic        is_idle;
      logic        sync_ok;
      logic [3:0]  header_type;
@@ -342,7 +342,7 @@
      logic        end_mark;
      logic [7:0]  length;
      logic        is_bits;
-@@ -158,7 +158,7 @@
+@@ -160,7 +160,7 @@
      assign is_idle = (pk_word == 32'd0);
      assign sync_ok = (pk_word[31:24] == SYNC_CODE);
      assign header_type = pk_word[23:20];
@@ -351,7 +351,7 @@
      assign end_mark = pk_word[19];
      assign length = pk_word[7:0];
  
-@@ -321,7 +321,7 @@
+@@ -330,7 +330,7 @@
                          end else if (is_config) begin
                              if (header_type == TYPE_START) begin
                                  pk_start <= 1'b1;
@@ -360,7 +360,7 @@
                                  if (length != 8'd0) begin
                                      state <= SKIP;
                                  end
-@@ -385,7 +385,7 @@
+@@ -394,7 +394,7 @@
              pk_task_we <= 1'b0;
  
              if (pk_prog_we) begin
@@ -369,7 +369,7 @@
              end
              if (pk_loop_we) begin
                  pk_loop_idx <= pk_loop_idx + 2'd1;
-@@ -395,7 +395,7 @@
+@@ -404,7 +404,7 @@
              end
  
              if (state == HEADER && consume && is_config) begin
@@ -378,7 +378,7 @@
                  pk_loop_idx <= argument[1:0];
                  pk_task_idx <= argument[4:0];
              end
-@@ -413,8 +413,8 @@
+@@ -422,8 +422,8 @@
  
                      LOOP: begin
                          if (!phase) begin
@@ -389,7 +389,7 @@
                          end else begin
                              pk_loop_count <= pk_word[15:0];
                              pk_loop_we <= 1'b1;
-@@ -422,7 +422,7 @@
+@@ -431,7 +431,7 @@
                      end
  
                      TASK: begin
