@@ -376,10 +376,10 @@ change to the clock tree can be judged against them.
      - 0.678 (0.590)
      - 0.445 (0.399)
 
-Either reset port resets the whole block. After any reset the host must
-send at least 256 idle words (0x0000_0000) and then load the program, the
-loop table and the task table again before ``START``, because their
-contents are undefined after a reset.
+Either reset port resets the whole block and empties the loop stack.
+After any reset the host must send at least 256 idle words (0x0000_0000)
+and then load the program and the task table again before ``START``,
+because their contents are undefined after a reset.
 
 Port budgets
 ------------

@@ -150,10 +150,10 @@ Resets
    * - a reset is shorter than 40 ns
      - not allowed
    * - after any reset
-     - the core is halted; the parser discards words until it has seen a
-       run of 256 idle words; the program memory, loop table, task table,
-       parameter memory and nonzero-count memory are undefined and must be
-       loaded again
+     - the core is halted and the loop stack is empty; the parser discards
+       words until it has seen a run of 256 idle words; the program memory,
+       task table, parameter memory and nonzero-count memory are undefined
+       and must be loaded again
 
 No transfer completes on any port while either domain is in reset. A
 word that the source offers in the first cycle after a reset ends waits
@@ -180,7 +180,7 @@ Program-visible state
        follows bundle 1,023
      - undefined
      - fetch
-   * - loop stack
+   * - loop stack, written by ``LOOP`` packets and ``loop``
      - 4 levels of start, end and a 16-bit count
      - empty
      - fetch
@@ -244,7 +244,8 @@ Requests that meet
      - the ``hdr`` takes the entry and the reply waits, because the parser
        claims only while two entries are free
    * - ``PROG``, ``LOOP``, ``TASK`` or ``START`` while the core runs
-     - waits at the parser until the core is halted or in ``sync``
+     - waits at the parser until the core is halted or in ``sync``, unless
+       it ends a slice as the rows below give
    * - ``PROG`` write and a fetch
      - cannot meet, since fetch is stopped while the parser writes
    * - ``LOOP`` packet and a ``loop`` instruction
@@ -252,12 +253,38 @@ Requests that meet
    * - ``STATUS`` inside an unfinished slice
      - answered at once, in any core state
    * - ``STATUS`` after the last packet of a slice
-     - answered once the core is in ``sync`` or halted
+     - answered once the program has left the slice with ``sync`` or
+       ``halt``
+   * - ``STATUS`` after ``START``, after a ``BITS`` packet of length 0
+       without the end mark, or after ``sync`` or ``halt``, before the next
+       slice's first ``BITS`` packet
+     - answered at once, in any core state; the ``BITS`` packets behind it
+       then reach the core
    * - a configuration packet before the slice's end mark
      - the slice ends at the last bit delivered, the bitstream error flag
        and, in revisions A1 and B, the truncation flag are set, and the
-       packet waits for ``sync``; revision A sets no flag when the program
-       has already left the slice with ``sync``
+       packet waits for ``sync`` or ``halt``; revision A sets no flag when
+       the program has already left the slice with ``sync`` or ``halt``
+   * - a configuration packet while the started core holds in D for the
+       bits of a slice whose first ``BITS`` packet has not reached the
+       parser
+     - the slice ends with no bits delivered, so the instruction reads
+       zeros past the end; the bitstream error flag and, in revisions A1
+       and B, the truncation flag are set, and the packet waits for
+       ``sync`` or ``halt``; the ``BITS`` packets behind it then form the
+       next slice
+   * - a configuration packet while the core runs and does not wait for
+       bits, with no slice in progress
+     - waits at the parser until the core is halted or in ``sync``, and
+       ends the slice as the row above gives if the core comes to hold in
+       D for bits while it waits
+   * - ``halt`` inside a slice
+     - the bits left in the window are dropped and the parser discards the
+       rest of the slice's data up to its end mark, so the packets behind
+       the slice reach the parser
+   * - a slice after one that the program ended with ``halt``
+     - enters the window while the core is halted, and the program of the
+       next ``START`` packet reads it from its first bit
    * - the FIFO is full
      - ``in_ready`` is low until a word is read, after the count that
        "Handshakes" gives

@@ -60,15 +60,17 @@ A reset must be held low for at least 40 ns, which is four cycles of
 two synchronizer stages of each domain and the SRAM output registers.
 ``in_ready`` is low from the asserting edge until three ``clk_stream``
 edges after the release, and no handshake completes on any port while
-either domain is in reset.
+either domain is in reset. ``clk_core`` must run faster than
+``clk_stream``, as at the rated periods, so that the core domain leaves
+reset before ``in_ready`` can rise.
 
 A reset clears the FIFO, the window, the packet parser, the pipeline, the
-header queue and both coefficient banks. The core is halted after reset.
-The program memory, the loop table and the task table are not cleared, but
-their contents are undefined after any reset, because a reset asserted
-asynchronously can change an SRAM address within the macro's hold window.
-The host must load the program and both tables again before the start
-packet. The parameter and nonzero-count memories are likewise undefined
+header queue and both coefficient banks, and empties the loop stack. The
+core is halted after reset. The program memory and the task table are not
+cleared, but their contents are undefined after any reset, because a reset
+asserted asynchronously can change an SRAM address within the macro's hold
+window. The host must load the program and the task table again before the
+start packet. The parameter and nonzero-count memories are likewise undefined
 and are initialized by the program.
 
 Ports
@@ -111,7 +113,7 @@ payload words.
    * - 1
      - ``BITS``
      - bit 11: last packet of the slice data; bits 4:0: valid bits in
-       the last word, 0 for 32
+       the packet's last word, with or without the end mark, 0 for 32
      - RBSP, first bit in bit 31 of the first word
    * - 2
      - ``PROG``
@@ -121,11 +123,15 @@ payload words.
      - ``LOOP``
      - bits 1:0: first entry
      - two words an entry: ``{end, start}`` in bits 19:10 and 9:0, then
-       the count in bits 15:0
+       the count in bits 15:0. Each entry becomes the level of its index
+       in the loop stack, and the stack then holds the levels up to the
+       last entry written. A packet of length 0 at entry 0 empties the
+       stack. Entries past 3 wrap to entry 0.
    * - 4
      - ``TASK``
      - bits 4:0: first entry
-     - one word an entry, routine address in bits 9:0
+     - one word an entry, routine address in bits 9:0. Entries past 31
+       wrap to entry 0.
    * - 5
      - ``STATUS``
      - none
@@ -163,21 +169,33 @@ Bitstream words pass to the window in packet order. ``PROG``, ``LOOP``,
 ``TASK`` and ``START`` packets take effect only while the core is halted or
 waiting in ``sync``, so that they never overtake the bitstream ahead of
 them and program writes never meet a fetch. A ``STATUS`` packet that
-follows the last packet of a slice's data waits in the same way, so that
-its reply covers every symbol of that slice. A ``STATUS`` packet inside a
-slice, where the slice's last packet has not reached the parser yet, is
-answered as soon as it reaches the parser, in any core state, because the
-core may be waiting for bits that lie behind it.
+follows the last packet of a slice's data waits until the program has left
+that slice with ``sync`` or ``halt``, so that its reply covers every symbol
+of that slice. Every other ``STATUS`` packet is answered as soon as it
+reaches the parser, in any core state, because the core may be waiting for
+bits that lie behind it. This covers a ``STATUS`` packet inside a slice,
+where the slice's last packet has not reached the parser yet, and one that
+arrives after ``START``, after a ``BITS`` packet of length 0 without the
+end mark, or after ``sync`` or ``halt``, before the next slice's first
+``BITS`` packet.
 
 A configuration packet (``PROG``, ``LOOP``, ``TASK`` or ``START``) that
 arrives before the end mark of the slice in progress ends that slice: the
 parser marks the end of the slice's data at the last bit delivered, sets
-the bitstream error flag, and the packet waits for ``sync`` as usual. A
-slice that was cut off upstream therefore ends with an error and no hang.
+the bitstream error flag, and the packet waits for ``sync`` or ``halt`` as
+usual. A slice that was cut off upstream therefore ends with an error and
+no hang. The same holds for a slice that has not begun: a configuration
+packet that reaches the parser while the started core holds in D for bits,
+with no slice in progress, ends that slice with no bits delivered. A slice
+whose packets were all lost upstream therefore ends in the same way. A
+configuration packet that arrives while the core runs without waiting for
+bits waits at the parser, and ends the slice only if the core comes to
+hold in D for bits while it waits.
+
 This holds too when the program has already left the slice with ``sync``
-and the parser is discarding the rest of its data. Revision A sets no flag
-in that case. Revisions A1 and B set the bitstream error flag and the
-truncation flag.
+or ``halt`` and the parser is discarding the rest of its data. Revision A
+sets no flag in that case. Revisions A1 and B set the bitstream error flag
+and the truncation flag.
 
 Status reply
 ~~~~~~~~~~~~
@@ -290,8 +308,8 @@ registers (26 in this build). ``r0`` always reads zero and is never
 written. A specifier at or above ``RF_DEPTH`` reads zero, is not written,
 and sets the illegal-bundle flag. Decode clears the write enable of such a
 destination before the hazard and bypass compares, so that no later bundle
-sees its value. When both slots of a bundle write one register, slot 1's
-value is kept.
+sees its value. Fields that an instruction does not use are ignored.
+When both slots of a bundle write one register, slot 1's value is kept.
 
 An encoding that is not listed, and a slot 0 instruction placed in slot 1,
 sets the illegal-bundle flag and executes as ``nop``.
@@ -490,7 +508,8 @@ sets the illegal-bundle flag and executes as ``nop``.
    * - 0x36
      - ``getb rd, n``
      - 0
-     - read imm[5:0] bits (0 to 32), first bit most significant
+     - read imm[5:0] bits, first bit most significant; above 32 reads 32
+       and sets the error flag
    * - 0x37
      - ``getbr rd, ra``
      - 0
@@ -579,8 +598,10 @@ otherwise. When a popped level's end is also the end of the next outer
 level, that level is checked in the same cycle, and so on for all four.
 
 A fifth ``loop`` while four levels are active sets the illegal-bundle flag
-and runs its body once, without a level. A branch out of a loop leaves the
-level active. ``task`` clears every level. A branch, ``jr``, ``task``,
+and runs its body once, without a level. A fifth loop with a count of zero
+sets the illegal-bundle flag and jumps to end + 1. A branch out of a loop
+leaves the level active. ``task`` clears every level. ``START`` and
+``halt`` leave the loop stack as it is. A branch, ``jr``, ``task``,
 ``sync`` or ``halt`` in a loop's last bundle counts that iteration, and
 its target is fetched next.
 
@@ -598,7 +619,20 @@ left in the slice's data up to its end mark. The parser then carries out
 the configuration and status packets that follow. The core leaves ``sync``
 when the parser reaches a ``BITS`` packet, and fetches the bundle after
 ``sync``, or when the parser reaches a ``START`` packet, and fetches its
-address. ``halt`` resolves in E and stops fetch until a ``START`` packet.
+address. A slice is in progress from the cycle in which its first ``BITS``
+packet reaches the parser, read or not. A sync with no slice in progress
+waits for the next ``BITS`` packet. After ``START`` a program reads from
+its first slice before any sync.
+
+``halt`` resolves in E and stops fetch until a ``START`` packet. It ends
+the slice in progress as ``sync`` does: the bits left in the window are
+dropped, and the parser discards the rest of the slice's data up to its
+end mark. A program started after a ``halt`` inside a slice therefore
+finds the window empty and reads from the first bit of the next slice
+whose first ``BITS`` packet reaches the parser. A slice that arrives while
+the core is halted, with no ``halt`` after it, waits in the window for the
+program that the next ``START`` packet starts.
+
 A bundle that holds in D is never released early by the parser.
 
 Bitstream instructions
@@ -607,7 +641,9 @@ Bitstream instructions
 The window holds up to 64 bits of the slice's data, and the next 32-bit
 word waits beside it. A bitstream instruction holds in D until enough bits
 are in the window for its longest code, or the end of the slice's data lies
-within the valid bits.
+within the valid bits. The parser reads one FIFO word a cycle, packet
+headers included, so symbols that take a whole word each lose one cycle at
+each packet header.
 
 .. list-table::
    :header-rows: 1
@@ -2445,10 +2481,9 @@ its place.
 The header argument's bit 10 is bit 18 of the header word. Every bundle
 address that the core holds is 11 bits wide: the fetch address and each
 stage's copy of it, the loop stack's start and end in both copies, the
-loop table's entries, the task table's routine addresses and the start
-address. A ``PROG`` packet writes its bundles from its first address
-upwards, modulo 2,048, so one packet may run from bank 0 into bank 1 at
-1,024, or from 2,047 on to 0.
+task table's routine addresses and the start address. A ``PROG`` packet
+writes its bundles from its first address upwards, modulo 2,048, so one
+packet may run from bank 0 into bank 1 at 1,024, or from 2,047 on to 0.
 
 A stream that stays within bundles 0 to 1,023 and never wraps at 1,023
 gives exactly the same cycles at E's ports as at A2's. The workload and
@@ -2935,8 +2970,8 @@ Parameter sets and other NAL units put no header words. Their set
 identifiers are read and ignored, and a new set replaces the one in force.
 The sequence parameter set is read up to ``vui_parameters_present_flag``
 and the picture parameter set up to ``redundant_pic_cnt_present_flag``.
-The end mark of a NAL unit may fall anywhere after its stop bit, so the
-slice data need not end on a byte boundary.
+The end mark of a NAL unit may fall up to 31 bits after its stop bit, so
+the slice data need not end on a byte boundary.
 
 Slice header
 ~~~~~~~~~~~~

@@ -71,7 +71,7 @@ the expected streams. Its twelve runs are listed in ``design.json``.
    * - ``test=program``
      - directed programs against the core model: loops near their ends,
        three nested loops left by a branch, a call and a break from the
-       innermost, the loop table, registers r25 and r26 to r63, illegal
+       innermost, the loop stack loaded by ``LOOP`` packets, registers r25 and r26 to r63, illegal
        bundles, both slots on one memory, holds, long codes, extra
        ``runb``, a ``ctok`` one to four bundles after ``bput``, empty end
        packets, the latency from the input port to a header word, every
