@@ -67,7 +67,8 @@
       "+test=program +seed=8",
       "+test=traffic +seed=9",
       "+test=resets +seed=10",
-      "+test=random_start +seed=11"
+      "+test=random_start +seed=11",
+      "+test=orders"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1619,6 +1619,146 @@ module jambolan_vld_tb;
     $display("cycles: %0d header word intervals of %0d cases compared with the core model", timed_intervals, timed.size());
   endtask
 
+  // packet orders that once stopped the block, each case from its own reset with a word in every cycle
+  localparam int ORDER_PORT_WORDS = 64;
+
+  // the port file is read over this mark to find its end, since verilator has no unknown value to test for
+  localparam bit [35:0] ORDER_NO_WORD = 36'hF_0000_0000;
+
+  // a word taken at the input reaches the header port within LATENCY_BOUND (13) core cycles, a reply
+  // inside a slice leaves as soon as the parser takes its packet, and no program of these cases runs
+  // more than six bundles between two words, so 200 cycles with nothing taken at the input and nothing
+  // on the header port means that the block has stopped
+  localparam int ORDER_QUIET_CYCLES = 200;
+  localparam int ORDER_SETTLE_CYCLES = 400;
+
+  string order_cases[$] = '{"tb_order_status", "tb_order_status_synced", "tb_order_status_empty", "tb_order_config",
+                            "tb_order_config_empty", "tb_order_halt_next", "tb_order_halt_inside"};
+  logic [35:0] order_port [ORDER_PORT_WORDS];
+
+  function automatic int words_to_send();
+    int count = source_holding ? 1 : 0;
+    foreach (source_queue[i]) if (source_queue[i].kind == 4'(S_WORD)) count++;
+    return count;
+  endfunction
+
+  task automatic order_reset();
+    source_freeze = 1'b1;
+    rst_core_n = 1'b0;
+    rst_stream_n = 1'b0;
+    #1.0;
+    checking = 1'b1;
+    source_queue.delete();
+    source_holding = 1'b0;
+    in_valid = 1'b0;
+    in_data = '0;
+    new_epoch();
+    total_resets++;
+    #99.0;
+    rst_core_n = 1'b1;
+    rst_stream_n = 1'b1;
+    source_freeze = 1'b0;
+  endtask
+
+  // the words ahead of the closing reply come from port.hex, the closing reply from status.hex
+  function automatic int expect_order(case_data c);
+    string path = {"tests/cases/", c.name, "/port.hex"};
+    hdr_item_t h;
+    int port_words = 0;
+    int hdr_index = 0;
+    if (!file_exists(path)) begin
+      fail($sformatf("case %s has no port file", c.name));
+      return -1;
+    end
+    if (!c.has_status) begin
+      fail($sformatf("case %s has no status file", c.name));
+      return -1;
+    end
+    foreach (order_port[i]) order_port[i] = ORDER_NO_WORD;
+    $readmemh(path, order_port);
+    while (port_words < ORDER_PORT_WORDS && order_port[port_words] != ORDER_NO_WORD) port_words++;
+    if (port_words == ORDER_PORT_WORDS) begin
+      fail($sformatf("case %s: port file longer than %0d words", c.name, ORDER_PORT_WORDS - 1));
+      return -1;
+    end
+    for (int i = 0; i < port_words; i++) begin
+      if (order_port[i][32]) begin
+        expect_reply_word(order_port[i][31:0]);
+        continue;
+      end
+      if (hdr_index >= c.hdr.size() || c.hdr[hdr_index] != order_port[i][31:0]) begin
+        fail($sformatf("case %s: header word %0d of the port file is not in the header file", c.name, hdr_index));
+        return -1;
+      end
+      h.barrier = 1'b0;
+      h.word = order_port[i][31:0];
+      expected_hdr.push_back(h);
+      build_position++;
+      hdr_index++;
+    end
+    if (hdr_index != c.hdr.size() || c.coef.size() != 0) begin
+      fail($sformatf("case %s: %0d header words in the port file, %0d in the header file, %0d coefficient words",
+                     c.name, hdr_index, c.hdr.size(), c.coef.size()));
+      return -1;
+    end
+    expect_reply_word(c.status_word);
+    return port_words + 1;
+  endfunction
+
+  task automatic run_order(string name);
+    case_data c;
+    int expected_words;
+    int moved;
+    int quiet = 0;
+    int longest_quiet = 0;
+    int errors_before = errors;
+    longint start_cycle;
+    order_reset();
+    c = load_case(name);
+    if (c == null) return;
+    expected_words = expect_order(c);
+    if (expected_words < 0) return;
+    foreach (c.packets[p]) begin
+      send_idle(c.packets[p].idle);
+      send_packet(c.packets[p].head, c.packets[p].body);
+    end
+    send_idle(c.trailing_idle);
+
+    start_cycle = core_cycle;
+    moved = total_hdr + total_accepted;
+    while (expected_hdr.size() > 0 || expected_status.size() > 0) begin
+      @(posedge clk_core);
+      if (total_hdr + total_accepted != moved) begin
+        moved = total_hdr + total_accepted;
+        quiet = 0;
+        continue;
+      end
+      quiet++;
+      if (quiet > longest_quiet) longest_quiet = quiet;
+      if (quiet < ORDER_QUIET_CYCLES) continue;
+      if (in_ready !== 1'b1 && words_to_send() > 0)
+        fail($sformatf("case %s: in_ready low for %0d cycles with %0d words left to send, %0d header and %0d status words outstanding",
+                       name, quiet, words_to_send(), expected_hdr.size(), expected_status.size()));
+      else
+        fail($sformatf("case %s: no header port word for %0d cycles, %0d header and %0d status words outstanding",
+                       name, quiet, expected_hdr.size(), expected_status.size()));
+      break;
+    end
+
+    // a word after the last one expected fails in check_hdr
+    repeat (ORDER_SETTLE_CYCLES) @(posedge clk_core);
+    if (errors == errors_before && words_to_send() > 0)
+      fail($sformatf("case %s: %0d words never taken at the input", name, words_to_send()));
+    $display("case %s: %s, %0d of %0d header port words in %0d cycles, longest stretch without a word in or out %0d cycles",
+             name, errors == errors_before ? "passed" : "FAILED", expected_words - expected_hdr.size() - expected_status.size(),
+             expected_words, core_cycle - start_cycle - ORDER_SETTLE_CYCLES, longest_quiet);
+  endtask
+
+  task automatic run_orders();
+    ready_mode = READY_ALWAYS;
+    foreach (order_cases[i]) run_order(order_cases[i]);
+  endtask
+
   initial begin
     real offset;
     void'($value$plusargs("test=%s", test_name));
@@ -1645,6 +1785,7 @@ module jambolan_vld_tb;
       "random_start": run_random_start();
       "errors": run_errors();
       "program": run_program();
+      "orders": run_orders();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
