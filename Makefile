@@ -23,14 +23,13 @@ include flow/backend.mk
 include tests/checks.mk
 include tests/bank_enable.mk
 include tests/rev_e.mk
-include flow/eco_a1.mk
-include flow/eco_a2.mk
+include flow/sources.mk
 include flow/eco_b.mk
 include flow/rev_c.mk
 include flow/rev_d.mk
-include flow/steppings.mk
 include flow/eco_e.mk
 include flow/rev_e.mk
+include flow/revisions.mk
 
 COMMON := DESIGN THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB FAST_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS RC_TCL PNR_DONT_USE
 settings = $(foreach name,$(COMMON) $(1),$(name)=$($(name)))
@@ -39,7 +38,7 @@ CONSTRAINT_SOURCES ?=
 LAYOUT_SCRIPTS := flow/open.tcl flow/rc.tcl $(FUNC_SDC) $(CONSTRAINT_SOURCES)
 
 .PHONY: ci ci-model ci-bench ci-bench-a1 synth floorplan scan-swap grid global-place scan-stitch place floorplan-route place-route \
-        check-floorplan check-floorplan-run early equivalence image ci signoff check-base release versions
+        check-floorplan check-floorplan-run early equivalence image ci signoff layouts check-base release versions
 
 # synthesis
 synth:
@@ -134,34 +133,46 @@ ci-bench:
 ci-bench-a1: a1-source
 	signoff run $(A1_CONFIG) --only design,bench --out $(BUILD)/signoff/ci_a1
 
-# revision A, then revision B, whose ECO reads A's sign-off parasitics
+# entry targets of each revision
+#   A           synth place cts route gds checks views signoff
+#   A1, A2      NAME-place NAME-cts NAME-route NAME-gds NAME-checks NAME-views signoff-NAME
+#   C, D, E     NAME-place NAME-cts NAME-route NAME-eco NAME-gds NAME-checks signoff-NAME
+#   C1, D1      NAME-place NAME-cts NAME-route NAME-eco NAME-gds NAME-checks NAME-views signoff-NAME
+#   B, B1       eco-NAME gds-NAME (NAME-eco NAME-gds) eco-NAME-report signoff-NAME
+#   every one   check-base-NAME (check-base for A), and views for all ten
+
 SIGNOFF_FLAGS ?=
-# revision A, then A1 on A's routed database, then A2 and B on A1's, then C
-# and D, then the steppings B1, C1 and D1 on B's, C's and D's databases,
-# then E.
+# Revision A, then A1, A2 and B, whose ECO reads A1's sign-off parasitics,
+# then C, D, C1 and D1, then B1 on A2's sign-off parasitics, then E.
 # A revision that fails does not stop the later ones, so that one run judges
 # them all; the target fails at the end if any did.
 signoff: gds power-sources checks check-spares check-scan-routed check-reset-x check-latency
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	@failed=""; \
-	for revision in a1 a2 b c d b1 c1 d1 e; do \
+	for revision in a1 a2 b c d c1 d1 b1 e; do \
 	    $(MAKE) --no-print-directory signoff-$$revision || failed="$$failed $$revision"; \
 	done; \
 	[ -z "$$failed" ] || { echo "sign-off failed for revisions:$$failed"; exit 1; }
+
+# every final database and GDS that needs no sign-off first, for make -j4
+layouts: gds a1-gds a2-gds c-gds c1-gds d-gds d1-gds e-gds
 
 # revision A's routed layout against the digest recorded at its base sign-off
 BASE_DIGEST := runs/revision_a.sha256
 check-base: $(ROUTED_ODB)
 	sha256sum --check $(BASE_DIGEST)
 
-# the ten revisions under the release bars, then their views
+# the layouts four at a time, then the ten revisions under the release bars,
+# their digests and their views
 # A release compares its figures with runs/signoff.csv and cannot write it,
 # so the figures are recorded by an ordinary sign-off of the same layout first.
 release:
-	$(MAKE) --no-print-directory check-base
 	@failed=""; \
+	$(MAKE) --no-print-directory -j4 -k layouts || failed="$$failed layouts"; \
+	$(MAKE) --no-print-directory check-base || exit 1; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || failed="$$failed signoff"; \
-	for step in check-base-c check-base-d check-base-e views; do \
+	for step in check-base-a1 check-base-a2 check-base-b check-base-c check-base-d check-base-c1 check-base-d1 \
+	            check-base-b1 check-base-e views; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	[ -z "$$failed" ] || { echo "release failed in:$$failed"; exit 1; }

@@ -1,29 +1,5 @@
+# This file is not included by the Makefile and runs at commit e630ea1 (release 1.8).
 # revision A1: a metal-only change on revision A's routed database
-
-A1 := build/a1
-A1_SRC := $(A1)/src
-A1_DESIGN := $(A1)/design.json
-A1_PATCHES := $(sort $(wildcard eco/a1/*.patch))
-A1_COPIED := rtl tb model
-A1_SYNTH_DIR := $(A1)/synth
-A1_NETLIST := $(A1_SYNTH_DIR)/$(DESIGN).v
-
-.PHONY: a1-source a1-synth
-
-# the change applied to a copy of A's sources; rtl/ itself stays as signed off
-a1-source:
-	@flow/stage.sh $(STAMP)/a1_source.stamp $(A1_COPIED) design.json $(A1_PATCHES) flow/patched_design.py -- \
-	    sh -c 'rm -rf $(A1_SRC) && mkdir -p $(A1_SRC) && cp -r $(A1_COPIED) $(A1_SRC)/ \
-	        && for patch in $(A1_PATCHES); do patch -d $(A1_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done \
-	        && python3 flow/patched_design.py design.json $(A1_SRC) > $(A1_DESIGN)'
-
-# the patched RTL synthesized as A's was: the reference of A1's equivalence
-a1-synth: a1-source
-	@STAGE_SETTINGS='$(call settings,SYNTH_SDC SYNTH_DONT_USE)' flow/stage.sh $(STAMP)/a1_synth.stamp \
-	    $(A1_DESIGN) $(A1_SRC)/rtl tools/synth.tcl $(SYNTH_SDC) -- \
-	    sh -c 'mkdir -p $(A1_SYNTH_DIR) && $(SYNTH) $(A1_SYNTH_DIR) $$(python3 -c "import json; print(\" \".join(json.load(open(\"$(A1_DESIGN)\"))[\"files\"]))") \
-	        > $(A1_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(A1_SYNTH_DIR)/synth.log; exit 1; }'
-	@$(call SYNTH_SUMMARY,$(A1_SYNTH_DIR)/synth.log)
 
 # the change list, made on revision A's routed layout and committed
 A1_CHANGE_LIST := eco/a1/change_list.txt
@@ -45,7 +21,7 @@ A_SIGNOFF_SPEFS := $(A_PARASITICS)/slow_1p08V_125C.spef $(A_PARASITICS)/fast_1p3
 A1_WINDOW_NET = $(shell awk '$$1 == "join" && /underflow/ { print $$2; exit }' $(A1_CHANGE_LIST))
 
 .PHONY: a1-plan eco-a1 gds-a1 eco-a1-report eco-a1-equivalence check-grid-a1 check-scan-a1 check-spares-a1 \
-        check-reset-x-a1 mask-diff-a1 signoff-a1 window-loop
+        mask-diff-a1 signoff-a1 window-loop
 
 # a fresh mapping of the change onto A's spares, compared with the committed list
 a1-plan: $(ROUTED_ODB)
@@ -104,10 +80,6 @@ check-spares-a1: $(A1_OUT).odb
 	awk '$$1 == "cut" && $$2 ~ /^spare_/ { print $$2 } $$1 == "join" && $$3 ~ /^spare_/ { print $$3 }' \
 	    $(A1_CHANGE_LIST) | sort -u > $(A1)/spares_used.txt
 	$(MAKE) --no-print-directory check-spares ROUTED_DEF=$(A1_DEF) SPARES_USED=$(A1)/spares_used.txt
-
-# no control output unknown after reset, on the patched RTL
-check-reset-x-a1: a1-source
-	tools/reset_x.sh $(CHECKS_DIR)/reset_x_a1 $(A1_SRC)
 
 # the mask layers that differ from revision A's GDS: Metal1 to Metal5 and
 # their vias alone may

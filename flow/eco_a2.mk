@@ -1,28 +1,6 @@
+# This file is not included by the Makefile and runs at commit e630ea1 (release 1.8).
 # revision A2: a metal-only stepping of A1 that enables only the program
 # bank that may be read
-
-A2 := build/a2
-A2_SRC := $(A2)/src
-A2_DESIGN := $(A2)/design.json
-A2_PATCHES := $(sort $(wildcard eco/a2/*.patch))
-A2_SYNTH_DIR := $(A2)/synth
-
-.PHONY: a2-source a2-synth
-
-# A2's change on a copy of A1's patched sources
-a2-source: a1-source
-	@flow/stage.sh $(STAMP)/a2_source.stamp $(A1_SRC) $(A2_PATCHES) flow/patched_design.py design.json -- \
-	    sh -c 'rm -rf $(A2_SRC) && mkdir -p $(A2_SRC) && cp -r $(addprefix $(A1_SRC)/,$(A1_COPIED)) $(A2_SRC)/ \
-	        && for patch in $(A2_PATCHES); do patch -d $(A2_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done \
-	        && python3 flow/patched_design.py design.json $(A2_SRC) > $(A2_DESIGN)'
-
-# the patched RTL synthesized as A's was: the reference of A2's equivalence
-a2-synth: a2-source
-	@STAGE_SETTINGS='$(call settings,SYNTH_SDC SYNTH_DONT_USE)' flow/stage.sh $(STAMP)/a2_synth.stamp \
-	    $(A2_DESIGN) $(A2_SRC)/rtl tools/synth.tcl $(SYNTH_SDC) -- \
-	    sh -c 'mkdir -p $(A2_SYNTH_DIR) && $(SYNTH) $(A2_SYNTH_DIR) $$(python3 -c "import json; print(\" \".join(json.load(open(\"$(A2_DESIGN)\"))[\"files\"]))") \
-	        > $(A2_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(A2_SYNTH_DIR)/synth.log; exit 1; }'
-	@$(call SYNTH_SUMMARY,$(A2_SYNTH_DIR)/synth.log)
 
 # the change list, made on revision A1's routed layout and committed
 A2_CHANGE_LIST := eco/a2/change_list.txt
@@ -43,7 +21,7 @@ A1_SIGNOFF_SPEFS := $(A1_PARASITICS)/slow_1p08V_125C.spef $(A1_PARASITICS)/fast_
 BANK_ENABLE_PINS := u_fetch.u_bank0.g_512x64.u_macro/A_MEN u_fetch.u_bank1.g_512x64.u_macro/A_MEN
 
 .PHONY: a2-plan eco-a2 gds-a2 eco-a2-report eco-a2-equivalence check-grid-a2 check-scan-a2 check-spares-a2 \
-        check-reset-x-a2 check-latency-a2 mask-diff-a2 a2-checks signoff-a2
+        mask-diff-a2 a2-checks signoff-a2
 
 # a fresh mapping of the change onto A1's spares, compared with the committed list
 a2-plan: $(A1_OUT).odb
@@ -102,14 +80,6 @@ check-spares-a2: $(A2_OUT).odb
 	awk '$$1 == "cut" && $$2 ~ /^spare_/ { print $$2 } $$1 == "join" && $$3 ~ /^spare_/ { print $$3 }' \
 	    $(A1_CHANGE_LIST) $(A2_CHANGE_LIST) | sort -u > $(A2)/spares_used.txt
 	$(MAKE) --no-print-directory check-spares ROUTED_DEF=$(A2_DEF) SPARES_USED=$(A2)/spares_used.txt
-
-# no control output unknown after reset, on the patched RTL
-check-reset-x-a2: a2-source
-	tools/reset_x.sh $(CHECKS_DIR)/reset_x_a2 $(A2_SRC)
-
-# the fifo-to-register latency on the patched RTL
-check-latency-a2: a2-source
-	DESIGN_JSON=$(A2_DESIGN) tools/fifo_latency.sh $(CHECKS_DIR)/fifo_latency_a2
 
 # the mask layers that differ from revision A's GDS, where Metal1 to Metal5
 # and their vias alone may, and those that differ from A1's

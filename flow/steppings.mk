@@ -1,3 +1,4 @@
+# This file is not included by the Makefile and runs at commit e630ea1 (release 1.8).
 # the steppings B1, C1 and D1: revision A2's program-bank enable made in
 # metal on the spares of B's, C's and D's routed databases. Each adds,
 # removes, resizes and moves no cell, and its function is A2's patched copy.
@@ -197,12 +198,6 @@ endef
 ifeq ($(C_STAGES)$(D_STAGES),)
 $(foreach s,$(STEPPINGS),$(eval $(call stepping,$(s),$(shell echo $(s) | tr a-z A-Z))))
 
-# C1's design description: A2's patched copy at C's core period and constraints
-C1_DESIGN := build/c1/design.json
-$(C1_DESIGN): a2-source
-	@flow/stage.sh build/c1/design.stamp $(A2_DESIGN) flow/patched_design.py $(C_FUNC_SDC) -- \
-	    sh -c 'mkdir -p build/c1 && python3 flow/patched_design.py design.json $(A2_SRC) $(C_PERIOD) $(C_FUNC_SDC) > $(C1_DESIGN)'
-signoff-c1: $(C1_DESIGN)
 
 # IR-drop feed points from C1's and D1's DEFs, which sign-off compares with
 # their bases' committed files

@@ -4,8 +4,12 @@ design = "build/a1/design.json"
 
 [files]
 synth = "build/a1/synth/jambolan_vld.v"
-def = "build/a1/route/jambolan_vld.def"
-gds = "build/a1/gds/jambolan_vld.gds"
+def = "build/a1/backend/route/jambolan_vld.def"
+gds = "build/a1/backend/gds/jambolan_vld.gds"
+
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/a1/backend/power_sources.toml"
 
 [[mode]]
 name = "func"
@@ -49,9 +53,3 @@ scheme = "reset"
 from = ["rst_core_n", "rst_stream_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, asserted at once and released through each domain's synchronizer"
-
-[frozen]
-start = "build/backend/route/jambolan_vld.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "revision A1 is a metal-only stepping of revision A: the same cells in the same places, with only Metal1 to Metal5 and their vias changed. TopMetal1 and TopVia1 carry only the grid, and nothing is drawn on TopMetal2."

@@ -4,8 +4,12 @@ design = "build/a2/design.json"
 
 [files]
 synth = "build/a2/synth/jambolan_vld.v"
-def = "build/a2/route/jambolan_vld.def"
-gds = "build/a2/gds/jambolan_vld.gds"
+def = "build/a2/backend/route/jambolan_vld.def"
+gds = "build/a2/backend/gds/jambolan_vld.gds"
+
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/a2/backend/power_sources.toml"
 
 [[mode]]
 name = "func"
@@ -58,9 +62,3 @@ max = 30.0
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.42
-
-[frozen]
-start = "build/backend/route/jambolan_vld.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "revision A2 is a metal-only stepping of revision A1, and so of revision A: the same cells in the same places, with only Metal1 to Metal5 and their vias changed. TopMetal1 and TopVia1 carry only the grid, and nothing is drawn on TopMetal2."

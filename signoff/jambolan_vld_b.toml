@@ -7,6 +7,10 @@ synth = "build/a1/synth/jambolan_vld.v"
 def = "build/eco_b/jambolan_vld_b.def"
 gds = "build/eco_b/gds/jambolan_vld_b.gds"
 
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/eco_b/power_sources.toml"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func_b.sdc"]
@@ -51,7 +55,7 @@ modes = ["func"]
 reason = "asynchronous reset ports, asserted at once and released through each domain's synchronizer"
 
 [frozen]
-start = "build/a1/route/jambolan_vld.def"
+start = "build/a1/backend/route/jambolan_vld.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 layers = ["TopMetal1", "TopVia1"]
 reason = "revision B is an ECO on revision A1's routed layout: the clock tree, SRAMs, pins and power grid are frozen with the RTL, so only sizes and buffers may change and no cell may move. TopMetal1 and TopVia1 carry only the grid. The ECO keeps every cell of revision A1 at its size and on its site."

@@ -4,8 +4,12 @@ design = "build/a2/design.json"
 
 [files]
 synth = "build/a2/synth/jambolan_vld.v"
-def = "build/b1/route/jambolan_vld.def"
-gds = "build/b1/gds/jambolan_vld.gds"
+def = "build/b1/jambolan_vld_b1.def"
+gds = "build/b1/gds/jambolan_vld_b1.gds"
+
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/b1/power_sources.toml"
 
 [[mode]]
 name = "func"
@@ -60,7 +64,7 @@ figure = "setup_slack_ns"
 min = 0.42
 
 [frozen]
-start = "build/eco_b/jambolan_vld_b.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "revision B1 is a metal-only stepping of revision B: B's cells in B's places, with only Metal1 to Metal5 and their vias changed to make revision A2's program-bank enable on B's spare cells. TopMetal1 and TopVia1 carry only the grid, and nothing is drawn on TopMetal2."
+start = "build/a2/backend/route/jambolan_vld.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+layers = ["TopMetal1", "TopVia1"]
+reason = "revision B1 is revision B's ECO on revision A2's routed layout: the clock tree, SRAMs, pins and power grid are frozen with the RTL, so only sizes and buffers may change and no cell may move. TopMetal1 and TopVia1 carry only the grid. The ECO keeps every cell of revision A2 at its size and on its site."

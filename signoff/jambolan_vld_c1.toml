@@ -3,13 +3,13 @@ name = "jambolan_vld-c1"
 design = "build/c1/design.json"
 
 [files]
-synth = "build/a2/synth/jambolan_vld.v"
-def = "build/c1/route/jambolan_vld.def"
-gds = "build/c1/gds/jambolan_vld.gds"
+synth = "build/c1/synth/jambolan_vld.v"
+def = "build/c1/backend/eco/jambolan_vld.def"
+gds = "build/c1/backend/eco/gds/jambolan_vld.gds"
 
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
-built = "build/c1/power_sources.toml"
+built = "build/c1/backend/power_sources.toml"
 
 [[mode]]
 name = "func"
@@ -62,9 +62,3 @@ max = 33.7
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.294
-
-[frozen]
-start = "build/c/backend/eco/jambolan_vld.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "revision C1 is a metal-only stepping of revision C: C's cells in C's places, with only Metal1 to Metal5 and their vias changed to make revision A2's program-bank enable on C's spare cells. TopMetal1 and TopVia1 carry only the grid, and nothing is drawn on TopMetal2."

@@ -3,13 +3,13 @@ name = "jambolan_vld-d1"
 design = "build/a2/design.json"
 
 [files]
-synth = "build/a2/synth/jambolan_vld.v"
-def = "build/d1/route/jambolan_vld.def"
-gds = "build/d1/gds/jambolan_vld.gds"
+synth = "build/d1/synth/jambolan_vld.v"
+def = "build/d1/backend/eco/jambolan_vld.def"
+gds = "build/d1/backend/eco/gds/jambolan_vld.gds"
 
 [[rebuilt]]
 committed = "signoff/power_sources_d.toml"
-built = "build/d1/power_sources.toml"
+built = "build/d1/backend/power_sources.toml"
 
 [[mode]]
 name = "func"
@@ -62,9 +62,3 @@ max = 30.4
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.42
-
-[frozen]
-start = "build/d/backend/eco/jambolan_vld.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "revision D1 is a metal-only stepping of revision D: D's cells in D's places, with only Metal1 to Metal5 and their vias changed to make revision A2's program-bank enable on D's spare cells. TopMetal1 and TopVia1 carry only the grid, and nothing is drawn on TopMetal2."
