@@ -109,7 +109,8 @@ CI_STEPS := ci-model ci-bench ci-bench-a1 check-latency place floorplan-route pl
             d-place d-check-floorplan d-check-floorplan-selftest a2-check-enable a2-check-enable-selftest \
             check-crossings-case a2-check-crossings a2-check-crossings-selftest \
             e-check-model check-e-cases e-bench e-check-enable e-check-enable-selftest e-check-crossings \
-            e-check-crossings-selftest e-place e-check-floorplan e-check-floorplan-selftest e-early e-equivalence
+            e-check-crossings-selftest e-place e-check-floorplan e-check-floorplan-selftest e-early e-equivalence \
+            check-orders
 
 # what continuous integration runs: every step, then one summary line
 ci: tool-check
