@@ -75,7 +75,12 @@ D_TM1_GAP := 765 598.78 775 965
 # bitstream control west of the coefficient banks
 D_SPARE_DENSE := 0 750 500 1250
 
-D_PLACE_DENSITY := 0.58
+# At 0.58 the mended netlist's global route left 12 gcell edges one track
+# over the adjusted capacity, nine of them among the register file's read
+# muxes north-east of the coefficient banks; at 0.57 three are left and the
+# tree's leaves came within 0.118 ns, and at 0.56 the leaves spread to
+# 0.366 ns with the same three edges (run 56).
+D_PLACE_DENSITY := 0.57
 
 # The placer stops at 3% density overflow, not 10%: at 10% it left about
 # 230 cells over the west column's macros, where timing pulls the logic
