@@ -7,35 +7,38 @@ comes in four revisions with the same outline, pins, SRAMs and power grid,
 five from release 1.5 with A2, and from release 1.4 also as revision D for a second chip, in a smaller
 outline of its own (see "Revision D"). From release 1.8 revision E holds
 2,048 program bundles in a larger outline of its own (see "Revision E").
-Revision A is the base and carries spare cells. Revision A1 is a
-metal-only stepping of A that makes status bit 26 the truncation flag, and
-from release 1.5 revision A2 is a metal-only stepping of A1 that enables
-only the program bank that may be read, for 27.6 mW at the workload
-against A1's 34.5 mW.
+Revision A is the base and carries spare cells. Revision A1 is A with
+status bit 26 as the truncation flag, and from release 1.5 revision A2 is
+A1 with only the program bank that may be read enabled, for 27.6 mW at the
+workload against A1's 34.5 mW. Each is laid out from its own sources with
+A's floorplan and pins and has a mask set of its own.
 Revision B, the automotive stepping, is an ECO on A1's routed layout for
 60 ps of hold uncertainty and a 1.0 ns transition limit, so it carries the
 flag too. Revision C is a 130 MHz grade with A1's function and a mask set
 of its own, laid out afresh with A's pins and grid plan, so that it drops
-into A's place. A, A1 and B share one clock tree; C and D have their own.
+into A's place. B and B1 keep A1's and A2's clock trees, and every other
+revision has its own.
 This document gives what the chip needs to place, feed, clock and drive
 any of them.
 
 Deliverables
 ------------
 
-Each revision is built from its own routed database. Revision A1's stage
-starts from A's routed database and times it first with A's sign-off
-parasitics; revision A2's stage and revision B's ECO start from A1's routed
-database (``B_START`` in ``flow/eco_b.mk``) and read A1's sign-off
-parasitics. B stays on A1. Revision C is
-built from A1's patched sources in ``build/c`` with A's stage scripts and
-ends with an ECO stage of its own on its routed database, and so is
-revision D in ``build/d`` on A1's copy of the sources. From release 1.7 the steppings B1, C1 and D1 start
-from B's, C's and D's routed databases and read their sign-off
-parasitics (see "Steppings B1, C1 and D1" below). ``make signoff``
-therefore signs off A, then A1, then A2, then B, then C, then D, then B1,
-C1 and D1, then E, which is built in ``build/e`` from A2's copy with E's
-patches, and ``make views`` afterwards writes all ten sets.
+Each revision is built from its own routed database. Revisions A1 and A2
+are laid out from their patched copies by A's stage scripts, settings,
+floorplan and pins in ``build/a1`` and ``build/a2``. Revision B's ECO
+starts from A1's routed database and reads A1's sign-off parasitics.
+Revision C is built from A1's patched sources in ``build/c`` with A's
+stage scripts and ends with an ECO stage of its own on its routed
+database, and so is revision D in ``build/d`` on A1's copy of the sources.
+The steppings C1 and D1 are built by C's and D's flows on A2's copy in
+``build/c1`` and ``build/d1``, and B1 is B's ECO on A2's routed database
+with A2's sign-off parasitics (see "Steppings B1, C1 and D1" below). E is
+built in ``build/e`` from A2's copy with E's patches. ``make layouts``
+builds the eight layouts that need no sign-off first, and ``make
+signoff`` signs off A, then A1, A2, B, C, D, C1, D1, B1 and E, so that B
+and B1 follow the sign-offs whose parasitics they read. ``make views``
+afterwards writes all ten sets.
 
 .. list-table::
    :header-rows: 1
@@ -49,22 +52,22 @@ patches, and ``make views`` afterwards writes all ten sets.
      - Revision D
    * - Routed database, DEF, netlist
      - ``build/backend/route/jambolan_vld.{odb,def,v}`` (``make route``)
-     - ``build/a1/route/jambolan_vld.{odb,def,v}`` (``make eco-a1``)
-     - ``build/a2/route/jambolan_vld.{odb,def,v}`` (``make eco-a2``)
+     - ``build/a1/backend/route/jambolan_vld.{odb,def,v}`` (``make a1-route``)
+     - ``build/a2/backend/route/jambolan_vld.{odb,def,v}`` (``make a2-route``)
      - ``build/eco_b/jambolan_vld_b.{odb,def,v}`` (``make eco-b``)
      - ``build/c/backend/eco/jambolan_vld.{odb,def,v}`` (``make c-eco``)
      - ``build/d/backend/eco/jambolan_vld.{odb,def,v}`` (``make d-eco``)
    * - GDS
      - ``build/backend/gds/jambolan_vld.gds`` (``make gds``)
-     - ``build/a1/gds/jambolan_vld.gds`` (``make gds-a1``)
-     - ``build/a2/gds/jambolan_vld.gds`` (``make gds-a2``)
+     - ``build/a1/backend/gds/jambolan_vld.gds`` (``make a1-gds``)
+     - ``build/a2/backend/gds/jambolan_vld.gds`` (``make a2-gds``)
      - ``build/eco_b/gds/jambolan_vld_b.gds`` (``make gds-b``)
      - ``build/c/backend/eco/gds/jambolan_vld.gds`` (``make c-gds``)
      - ``build/d/backend/eco/gds/jambolan_vld.gds`` (``make d-gds``)
    * - Views
      - ``build/backend/views``
-     - ``build/a1/views``
-     - ``build/a2/views``
+     - ``build/a1/backend/views``
+     - ``build/a2/backend/views``
      - ``build/eco_b/views``
      - ``build/c/backend/views``
      - ``build/d/backend/views``
@@ -93,85 +96,27 @@ patches, and ``make views`` afterwards writes all ten sets.
 Steppings and masks
 -------------------
 
-Revision A1 keeps every cell of revision A in its place and changes only
-wiring. ``make mask-diff-a1`` compares the two GDS files layer by layer
-(KLayout's XOR, ``flow/mask_diff.py``) and fails if any layer but Metal1
-to Metal5 and their vias differs. In release 1.2 the change reaches
-Metal2 to Metal5 and Via1 to Via4; Metal1, the base layers and the
-TopMetal layers are those of revision A, so A1 needs eight new masks.
-Revision A2 keeps every cell of A1 in its place as well. ``make
-mask-diff-a2`` holds its layers against A's under the same rule and lists
-those that differ from A1: Metal2 to Metal5 and Via1 to Via4, so A2 needs
-the same eight new masks again, on A1's base.
-The steppings B1, C1 and D1 keep every cell of B, C and D in its place:
-``make mask-diff-b1``, ``mask-diff-c1`` and ``mask-diff-d1`` hold each
-against its base under the same rule and find Metal2 to Metal5 and Via1
-to Via4 changed, eight new masks on each base.
-Revision B adds buffers to A1 and fills around them again, so ``make
-mask-diff-b`` finds Activ, pSD, GatPoly, Cont, Metal1 to Metal5 and Via1 to
-Via4 changed against A1 in release 1.2: a full mask set less NWell and the
-TopMetal layers.
+Every revision has a mask set of its own. A1, A2, C1 and D1 are placed,
+clocked and routed afresh, and B and B1 are B's ECO, which adds buffers to
+A1's and A2's routed layouts and fills around them again. ``make
+mask-diff-b`` and ``make mask-diff-b1`` report the layers on which B and
+B1 differ from their starts. In release 1.2 ``make mask-diff-b`` found
+Activ, pSD, GatPoly, Cont, Metal1 to Metal5 and Via1 to Via4 changed
+against A1: a full mask set less NWell and the TopMetal layers.
 
 Spare cells
 ~~~~~~~~~~~
 
-Revision A has 42 spare groups (specification, "Spare cells"). A1's
-change took 19 cells from five groups near the bitstream unit and the
-header queue:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Place (x, y um)
-     - Cells used by A1
-   * - 7
-     - 341.76, 1,122.66
-     - the flag register, its NOR2, NAND2, AND-OR gate and inverter, and
-       an inverter for the reply that clears it
-   * - 30
-     - 467.04, 997.92
-     - two inverters and two NAND2 for the cut of a slice the program
-       has left, and the bitstream error flag's new input
-   * - 12
-     - 591.84, 1,122.66
-     - the flag's fanout buffer and three MUX2 of the header queue
-   * - 40
-     - 623.52, 1,013.04
-     - three MUX2 of the header queue
-   * - 32
-     - 717.12, 1,270.08
-     - two MUX2 of the header queue
-
-Left after A1: 80 ``sg13g2_inv_2``, 81 ``sg13g2_nand2_1``, 83
-``sg13g2_nor2_1``, 41 ``sg13g2_a21oi_1``, 42 ``sg13g2_o21ai_1``, 118
-``sg13g2_mux2_1``, 42 ``sg13g2_xor2_1``, 41 ``sg13g2_buf_4``, 84
-``sg13g2_antennanp`` and 41 spare flip-flops, in all 42 groups; groups 7,
-12, 30, 32 and 40 keep the kinds that A1 did not take. Every point of the
-standard-cell area stays within 196 um of a group.
-
-Revision A2 took 17 more cells from groups 5, 10 and 29 near the fetch and
-decode logic and one BUF4 from group 35 in the fetch channel
-(specification, "Revision A2"). Left after A2: 79 ``sg13g2_inv_2``, 79
-``sg13g2_nand2_1``, 79 ``sg13g2_nor2_1``, 39 ``sg13g2_a21oi_1``, 42
-``sg13g2_o21ai_1``, 113 ``sg13g2_mux2_1``, 41 ``sg13g2_xor2_1``, 39
-``sg13g2_buf_4``, 84 ``sg13g2_antennanp`` and 41 spare flip-flops, still in
-all 42 groups, so the reach stays 196 um. Group 5 has no MUX2 left.
-
-The steppings B1, C1 and D1 take A2's change on their bases' own spares
-(specification, "Steppings B1, C1 and D1", and each change list's table
-of distances). B1 takes 18 from B, whose spares are A's less A1's 19:
-A2's 17 in groups 5, 10, 29 and 35, and group 5's BUF4 for ``f2_pc[9]``.
-C1 takes 20 of C's 42 groups' spares, in groups 5, 10 and 29 north of
-program bank 0 and groups 35 and 36 in the fetch channel, and D1 19 of
-D's 30 groups' spares, in groups 1, 4, 5, 26, 27, 28 and 29. Every group
-keeps spares, and the reach stays 195.9 um in B1 and C1 and 192.6 um in
-D1.
+Each revision that is laid out afresh (A, A1, A2, C, C1, D, D1 and E)
+carries spare groups of its own, placed by the rules of the
+specification's "Spare cells" section on its own placement, and no
+revision of this release uses a spare. B and B1 keep A1's and A2's.
+Revision A has 42 groups.
 
 The next metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A change made in metal alone follows A1's flow:
+A change made in metal alone on a routed revision takes these steps:
 
 #. Write the RTL change as a patch in ``eco/`` against ``rtl/``, with the
    model's and the bench's, and apply it to a copy (``make a1-source``
@@ -187,15 +132,17 @@ A change made in metal alone follows A1's flow:
    incremental global route, detailed route, antenna repair by the router
    or by open spare diodes, and a stop on any cell added, removed, resized
    or moved.
-#. Check: ``make mask-diff-a1`` (only metal and via layers differ), the
+#. Check: the mask layers against the base's GDS (``flow/mask_diff.py``
+   with ``--allow``, so that only metal and via layers may differ), the
    equivalence of the routed netlist with the patched RTL, the scan shift
    through every chain (a new register joins a chain by metal, at a
    flip-flop of its own clock leaf), ``make check-spares`` with the used
    spares exempt, the power grid against the base's, and sign-off with a
    ``[frozen]`` table whose start is the base's DEF and that keeps
    ``base_layers``, pins and outline.
-#. Point ``B_START`` in ``flow/eco_b.mk`` at the new stepping, so that
-   revision B carries the change.
+#. Start revision B's ECO from the new stepping's layout (the ``eco_b``
+   calls at the end of ``flow/revisions.mk``), so that revision B carries
+   the change.
 
 Views
 -----
@@ -231,13 +178,14 @@ The three view folders hold the same files, named after the cell
        block, without driving cells and with each port budget's reference
        pin written out, so that the files stand alone
 
-Revision A1's LEF is written from A1's database and must equal A's, and
-B's must equal A1's, because pins and outline are frozen. ``make views``
-compares each pair without the antenna areas of the pins, which follow
-the wiring on the port nets that an ECO may change, and stops if they
-differ. B's LEF equalled A's in the release runs 25 (1.0) and 32 (1.1). B's
-Liberty views carry B's 1.0 ns transition limit, so their tables stop at
-1.0 ns.
+Revision A1's LEF is written from A1's database and must equal A's, as
+must A2's and C1's, because they are laid out on A's pins and outline. B's
+must equal A1's and B1's A2's, because the ECO freezes pins and outline,
+and D1's must equal D's. ``make views`` compares each pair without the
+antenna areas of the pins, which follow the wiring on the port nets that
+an ECO may change, and stops if they differ. B's LEF equalled A's in the
+release runs 25 (1.0) and 32 (1.1). B's Liberty views carry B's 1.0 ns
+transition limit, so their tables stop at 1.0 ns.
 
 The SPEF of the typical corner is extracted with the kit's pattern rules
 for OpenRCX, as sign-off extracts it, with the technology LEF's cut
@@ -351,8 +299,9 @@ of the revision's view folder.
 The chip must balance its clock distribution against the block's insertion
 delay, the mean arrival from the clock port to the block's registers. The
 figures below are from revision A's sign-off in run 35 (release 1.1 in
-brackets). A1 and B keep A's clock tree. Sign-off's clock skew is 0.223 ns
-(0.143 ns in 1.1).
+brackets). A1 and A2 have trees of their own built by A's settings, and B
+and B1 keep A1's and A2's. Sign-off's clock skew is 0.223 ns (0.143 ns in
+1.1).
 
 Sign-off's skew and insertion delay are taken over the register clock pins
 alone. The SRAM clock pins, which lead on purpose, are left out of both.
@@ -450,8 +399,8 @@ Revision A
 ~~~~~~~~~~
 
 The database, GDS and views are those listed under Deliverables. Revision
-A has no ECO; it is release 1.1's RTL with 42 spare groups (840 cells,
-10,440 um2) in its base layers.
+A has no ECO; it is release 1.1's RTL with the parser mend of release 1.9
+and 42 spare groups (840 cells, 10,440 um2) in its base layers.
 
 .. list-table::
    :header-rows: 1
@@ -479,45 +428,33 @@ A has no ECO; it is release 1.1's RTL with 42 spare groups (840 cells,
 Revision A1
 ~~~~~~~~~~~
 
-A1 is A's database with 19 spares joined by metal (``eco/a1/change_list.txt``):
-no cell added, removed, resized or moved, 56 nets routed again, and
-Metal2 to Metal5 and Via1 to Via4 changed against A. Sign-off's frozen
-check passed its nine items (ports, pins, pin order, outline, base
-layers, TopMetal1, TopVia1, TopMetal2, TopVia2). The equivalence checker
-found A1's routed netlist equivalent to the patched RTL (``make
-eco-a1-equivalence``), as did sign-off's own checks. The flag register is
-``spare_7_15_sdfrbpq_1``, on chain 1 between ``u_bitstream.win_q[24]`` and
-``win_q[25]``.
-
-The worst paths are A's (+0.727 setup, +0.087 hold func, +0.104 hold
-shift). Through every net that the change touches the layout tool gives
-at least +1.282 ns of setup and +0.224 ns of hold. The window loop's worst
-path through the tapped underflow net has +1.413 ns against A's +1.538
-(``make window-loop``, each with its own sign-off parasitics).
+A1 is laid out from its patched copy by A's stage scripts, settings,
+floorplan and pins, with a placement, clock tree, spare groups and mask
+set of its own. Its routed netlist is checked against the patched RTL by
+the equivalence checker (``make eco-a1-equivalence``) and by sign-off's
+own checks. Its worst paths in run 36 gave +0.727 ns of setup, +0.087 ns
+of hold in func and +0.104 ns in shift.
 
 Revision A2
 ~~~~~~~~~~~
 
-A2 is A1's database with 17 more spares joined by metal
-(``eco/a2/change_list.txt``): no cell added, removed, resized or moved,
-39 nets routed again, and Metal2 to Metal5 and Via1 to Via4 changed
-against A1. Nothing changes for the chip: the pins, the outline, the
-grid, the clock tree and the LEF are A's (the LEF differs from A's only in
-antenna areas, which ``make views`` checks), and every cycle at the ports
-is A1's. Sign-off's frozen check holds A2's base layers equal to A's, and
-A2's routed netlist is equivalent to A2's patched RTL (``make
-eco-a2-equivalence``).
+A2 is laid out from its patched copy as A1 is. Nothing changes for the
+chip: the pins, the outline and the grid plan are A's, the LEF differs
+from A's only in antenna areas, which ``make views`` checks, and every
+cycle at the ports is A1's. Its placement, clock tree, spare groups and
+mask set are its own, and its routed netlist is checked against A2's
+patched RTL (``make eco-a2-equivalence``).
 
-The worst paths are A's (+0.727 setup, +0.087 hold func, +0.104 hold
-shift). The program banks' ``A_MEN`` have +2.646 and +3.144 ns of setup
-at the slow corner, +0.716 and +0.789 ns of hold at the fast one, and
-transitions of at most 0.208 ns against 0.595 ns
-(``build/a2/views/bank_enable_pins.rpt``). Power at the workload is
-27.57 mW against A1's 34.49 mW. Its port paths (``build/a2/views``) give
-setup of at least +1.851 ns (``coef_ready``) and hold of at least
-+0.113 ns (``in_data[1]``). Revision B stays an ECO on A1; from release
-1.7 the steppings B1, C1 and D1 carry A2's enable in metal on B, C and D
-("Steppings B1, C1 and D1" below).
+Its worst paths in run 45 gave +0.727 ns of setup, +0.087 ns of hold in
+func and +0.104 ns in shift. The program banks' ``A_MEN`` have +2.646 and
++3.144 ns of setup at the slow corner, +0.716 and +0.789 ns of hold at the
+fast one, and transitions of at most 0.208 ns against 0.595 ns
+(``bank_enable_pins.rpt`` in A2's view folder). Power at the workload is
+27.57 mW against A1's 34.49 mW. Its port paths give setup of at least
++1.851 ns (``coef_ready``) and hold of at least +0.113 ns
+(``in_data[1]``). Revision B stays B's ECO on A1, B1 is the same ECO on
+A2, and C1 and D1 are C's and D's flows on A2's copy ("Steppings B1, C1
+and D1" below).
 
 Revision B
 ~~~~~~~~~~
@@ -712,13 +649,15 @@ and hold of at least +0.119 ns. Power at the workload is 34.93 mW at
 Steppings B1, C1 and D1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-B1, C1 and D1 are metal-only steppings of B, C and D that enable each
-program bank only when it may be read or is written, as A2 does
-(specification, "Steppings B1, C1 and D1"). Each drops into its base's
-place in its chip with nothing changed at the boundary: its pins,
-outline, grid, clock tree, cells and LEF are its base's (``make views``
-holds each LEF equal to the base's, antenna areas aside), its constraints
-are the base's, and every cycle at the ports is A1's.
+B1, C1 and D1 are B, C and D with each program bank enabled only when it
+may be read or is written, as A2 does (specification, "Steppings B1, C1
+and D1"). Each drops into its base's place in its chip with nothing
+changed at the boundary: its pins, outline and grid plan are its base's,
+its LEF equals its base's but for antenna areas (``make views`` holds
+B1's equal to A2's, C1's to A's and D1's to D's), its constraints are
+the base's, and every cycle at the ports is A1's. C1 and D1 have a
+placement and clock tree of their own, and B1 keeps A2's, as B keeps
+A1's. Each has a mask set of its own.
 
 .. list-table::
    :header-rows: 1
@@ -727,42 +666,29 @@ are the base's, and every cycle at the ports is A1's.
      - B1
      - C1
      - D1
-   * - Base
-     - B (``build/eco_b``), signed off on A1
-     - C (``build/c/backend/eco``), equal to its digest
-     - D (``build/d/backend/eco``), equal to its digest
+   * - Built as
+     - B's ECO on A2's routed layout, with A2's sign-off parasitics
+     - C's stages, settings and ECO stage on A2's copy at 7.692 ns, on
+       A's pins
+     - D's stages, settings and ECO stage on A2's copy, on D's pins
    * - Routed database, DEF, netlist
-     - ``build/b1/route/jambolan_vld.{odb,def,v}`` (``make eco-b1``)
-     - ``build/c1/route/...`` (``make eco-c1``)
-     - ``build/d1/route/...`` (``make eco-d1``)
+     - ``build/b1/jambolan_vld_b1.{odb,def,v}`` (``make eco-b1``)
+     - ``build/c1/backend/eco/jambolan_vld.{odb,def,v}`` (``make
+       c1-eco``)
+     - ``build/d1/backend/eco/jambolan_vld.{odb,def,v}`` (``make
+       d1-eco``)
    * - GDS, views
      - ``build/b1/gds``, ``build/b1/views``
-     - ``build/c1/gds``, ``build/c1/views``
-     - ``build/d1/gds``, ``build/d1/views``
-   * - Change list
-     - ``eco/b1/change_list.txt``, 18 spares
-     - ``eco/c1/change_list.txt``, 20 spares
-     - ``eco/d1/change_list.txt``, 19 spares
-   * - Masks against the base (``make mask-diff-b1`` and so on)
-     - Metal2 to Metal5, Via1 to Via4
-     - Metal2 to Metal5, Via1 to Via4
-     - Metal2 to Metal5, Via1 to Via4
+     - ``build/c1/backend/eco/gds``, ``build/c1/backend/views``
+     - ``build/d1/backend/eco/gds``, ``build/d1/backend/views``
    * - Function
-     - A2's patched copy, proved equal to the routed netlist
+     - A2's patched copy, against which the final netlist is checked
      - as B1, at C's 7.692 ns
      - as B1
    * - Sign-off
      - ``signoff/jambolan_vld_b1.toml``
      - ``signoff/jambolan_vld_c1.toml``
      - ``signoff/jambolan_vld_d1.toml``
-
-Each stepping therefore needs eight new masks, Metal2 to Metal5 and Via1
-to Via4, on its base's base layers, Metal1 and TopMetal layers; B1's
-front-end masks are B's. The spares left in each base still reach every
-point of the standard-cell area within 200 um (B1 and C1 195.9 um, D1
-192.6 um, ``make check-spares-b1`` and so on). C1 leaves C's two
-buffers between C's enable gate and the old pins on C's enable, driving
-no pin.
 
 Revision E
 ~~~~~~~~~~
@@ -958,9 +884,9 @@ Crossing bounds
 ~~~~~~~~~~~~~~~
 
 Each bound is one core period (8.474 ns) from the launching register or
-port, without clock latency, at the slow corner. Release 1.2's figures;
-A1's are A's. Every synchronizer sits
-beside its source, so each path is little more than a clock-to-output.
+port, without clock latency, at the slow corner. The figures are release
+1.2's. Every synchronizer sits beside its source, so each path is little
+more than a clock-to-output.
 
 .. list-table::
    :header-rows: 1

@@ -90,8 +90,8 @@ Packet parser to bitstream unit
        slice ends at the last bit already delivered, without an error
    * - ``bs_flush``
      - core to window
-     - one-cycle pulse from ``sync`` in E: drop the window, the waiting
-       word and the end mark
+     - one-cycle pulse from ``sync`` or ``halt`` in E: drop the window,
+       the waiting word and the end mark
 
 Core to bitstream unit and assembler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -158,9 +158,13 @@ Core and parser
    * - ``core_in_sync``
      - core
      - registered: fetch stopped by ``sync``
-   * - ``sync_enter``
+   * - ``stop_enter``
      - core
-     - one-cycle pulse: ``sync`` resolved in E
+     - one-cycle pulse: ``sync`` or ``halt`` resolved in E
+   * - ``d_bits_wait``
+     - core
+     - a bitstream instruction holds in D for bits (``bs_d_ok`` low) and
+       no redirect is in E
    * - ``pk_start``, ``pk_start_pc[9:0]``
      - parser
      - ``START``: leave halt or sync and fetch from this address
@@ -194,6 +198,22 @@ In revision E every bundle address in this table is 11 bits wide
 ``e_target``, ``e_pc_next``, fetch's ``next_pc`` and ``f2_pc``, the loop
 stacks and the task table. Bit 10 selects the program bank and bits 9:0
 are the bank's ``A_ADDR`` (see the specification, "Revision E").
+
+The parser applies the ordering rules of the specification's "Ordering of
+packets" section at each packet header. It holds whether a slice is in
+progress, from its first ``BITS`` packet with words to its end mark, and
+whether the window still holds the end of a slice that the core has not
+reached. Outside a slice a ``STATUS`` packet waits only while the window
+holds such an end and the core is neither halted nor in ``sync``, and a
+configuration packet waits until no slice is in progress and the core is
+halted or in ``sync``. ``stop_enter`` marks the window clean and, inside a
+slice, sets the parser to discard the rest of it up to its end mark. The
+parser takes no word in that cycle. ``d_bits_wait`` is registered in the
+parser (``bits_wait``), so a cut follows the hold by one cycle. A
+configuration packet that finds a slice in progress, or finds
+``bits_wait`` set while the window holds no end, ends that slice at the
+last bit delivered (``cut_off``, which raises ``pk_force_end`` unless the
+parser is discarding).
 
 Header queue
 ~~~~~~~~~~~~

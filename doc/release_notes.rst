@@ -16,6 +16,101 @@ is not part of the repository, and the layout runs and their records are
 in ``runs/``.
 
 
+Release 1.9
+-----------
+
+Release 1.9 mends the packet parser, which four legal orders of packets
+stopped for good, and adds the bench run that sends them. The mend changes
+every netlist, and the metal-only change lists of A1, A2, B1, C1 and D1
+name instances and nets of the old ones, so every revision is built again
+from its own sources. A1, A2, B1, C1 and D1 keep the function and targets
+that they had, and each has a mask set of its own.
+
+What changed from 1.8, and why:
+
+- In the parser, a ``STATUS`` packet waits only while the window holds the
+  end of a slice that the running core has not reached. A configuration
+  packet that reaches the parser while the started core holds in D for
+  bits, with no slice in progress, ends that slice with no bits delivered,
+  through the decoder's new ``d_bits_wait``, registered in the parser.
+  ``halt`` ends the slice in progress as ``sync`` does, since the
+  decoder's ``stop_enter`` and ``bs_flush`` are now ``sync`` or ``halt``,
+  so the window drops its bits and the parser discards the rest of the
+  slice. The reference model takes the rules for the configuration packet
+  and for ``halt``, and the patches of A1, A2 and E carry the same changes
+  as before on the mended sources (specification, "Ordering of packets"
+  and "``sync`` and ``halt``", and microarchitecture, "Core and parser").
+- The bench has a 13th run, ``test=orders``, with seven cases written by
+  ``tests/cases/tb_make_orders.py`` (verification, "Packet orders"). On
+  the RTL of release 1.8 every case failed on A, A1, A2 and E, 28 of 28,
+  and on the mended RTL all pass. The whole bench passes on the mended A
+  at 148.3 cycles per macroblock. ``make check-orders`` runs the cases on
+  A and on A1's, A2's and E's copies, and continuous integration runs it.
+- A1 and A2 are laid out from their patched copies by revision A's stages,
+  settings, floorplan and pins, and C1 and D1 from A2's copy by C's and
+  D's stages and settings, each in a folder of its own (``build/a1``,
+  ``build/a2``, ``build/c1``, ``build/d1``). B and B1 are revision B's
+  ECO, hold and transition repair, on A1's and A2's routed layouts, read
+  with A1's and A2's sign-off parasitics. ``flow/sources.mk`` holds the
+  patched copies with their synthesis, reset and latency checks, and
+  ``flow/revisions.mk`` and ``flow/eco_b.mk`` the layout runs.
+  ``flow/eco_a1.mk``, ``flow/eco_a2.mk`` and ``flow/steppings.mk`` are no
+  longer included by the Makefile (specification, "Spare cells").
+- The sign-off configurations of A1, A2, C1 and D1 read their own
+  netlists and layouts and have no ``[frozen]`` table, and B1's
+  ``[frozen]`` table is B's, started from A2's routed DEF. The mask
+  difference, change list and planning checks of A1, A2 and the steppings
+  no longer run. ``make mask-diff-b`` and ``make mask-diff-b1`` report the
+  layers on which B and B1 differ from their starts.
+- The documents give the parser's rules after the mend and nine points
+  that were false or open, with the block's behaviour unchanged. Among
+  them, a ``LOOP`` packet loads the loop stack and a reset empties it, so
+  only the program memory and the task table must be loaded again after a
+  reset, a fifth loop with a count of zero sets the illegal-bundle flag,
+  ``getb`` above 32 reads 32 bits and sets the error flag, ``clk_core``
+  must run faster than ``clk_stream``, and the parser spends one cycle at
+  each packet header.
+
+Make targets that are new or changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make layouts``
+     - the eight final layouts that need no sign-off first (A, A1, A2, C,
+       C1, D, D1 and E), four at a time with ``make -j4 layouts``, at four
+       threads each
+   * - ``make a1-route``, ``make a1-gds``, ``make signoff-a1`` (and the
+       same for ``a2``)
+     - A1's layout run in ``build/a1`` by A's stages to routing
+       (``a1-floorplan``, ``a1-place``, ``a1-cts``, ``a1-route``), its GDS,
+       and its own checks and sign-off
+   * - ``make c1-eco``, ``make c1-gds``, ``make signoff-c1`` (and the same
+       for ``d1``)
+     - C1's layout run in ``build/c1`` by C's stages and ECO stage on A2's
+       copy, its GDS, and its own checks, sign-off and register skew check
+   * - ``make eco-b1``, ``make gds-b1``, ``make signoff-b1``
+     - B's ECO on A2's routed layout with A2's sign-off parasitics, its
+       GDS, and its checks and sign-off, as ``eco-b``, ``gds-b`` and
+       ``signoff-b`` are on A1's
+   * - ``make check-base-NAME``
+     - revision NAME's final database against ``runs/revision_NAME.sha256``
+       (``make check-base`` for A)
+   * - ``make check-orders``
+     - the order cases against their generator, then ``test=orders`` on A
+       and on A1's, A2's and E's copies
+   * - ``make signoff``
+     - A to GDS with its own checks and sign-off, then A1, A2, B, C, D,
+       C1, D1, B1 and E, each with its own checks and sign-off; a revision
+       that fails does not stop the later ones
+   * - ``make release``
+     - ``make -j4 -k layouts``, ``make check-base``, ``make signoff`` under
+       the release bars, the digest check of every revision, and ``make
+       views``
+
+
 Release 1.8
 -----------
 
@@ -744,15 +839,12 @@ Known weaknesses
   does A2's, because it changes only power; E's bank enable check catches
   it.
 - B, C and D keep both program banks enabled as released, and the
-  steppings B1, C1 and D1 carry A2's enable in metal. Neither C's nor D's
-  RTL carries the enable itself, and B stays an ECO on A1.
-- C1 keeps 7 ps over its setup target (+0.301 ns against 0.294 ns), since
-  C's worst path lost 13 ps beside the rerouted nets. B1's ``f2_pc[9]``
-  transition is 0.990 ns at the slow corner on its sign-off parasitics
-  against B's 1.0 ns limit, with the stepping's two new loads behind a
-  spare BUF4 (an own timing run, not sign-off's report).
-- C1 leaves C's two buffers between C's enable gate and the old pins on
-  C's enable, driving no pin, because metal cannot remove them.
+  steppings B1, C1 and D1 carry A2's enable from A2's copy. Neither C's
+  nor D's own copy carries the enable, and B stays an ECO on A1.
+- C1 keeps 7 ps over its setup target (+0.301 ns against 0.294 ns, run
+  51). B1's ``f2_pc[9]`` transition is 0.990 ns at the slow corner on its
+  sign-off parasitics against B's 1.0 ns limit (run 51, an own timing run,
+  not sign-off's report).
 - The steppings' own SRAM input hold check runs at 60 ps, as for their
   bases, and the clock-pin slew check finds no clock-path limit in B's,
   C's or D's constraints and reports N/A, as for the bases.
@@ -763,20 +855,14 @@ Known weaknesses
   (bank 0's enable stuck at 1) still survives A2's control draw, because
   it changes only power, and the bank enable check catches it. It
   survives the steppings' control draws on A2's copy as well.
-- The plan asked for a spare MUX2 or BUF4 within about 100 um of each
-  ``A_MEN``. No spare lies that close in any base (the nearest is 174 um
-  away in A), so bank 0 keeps its base's last inverter in A2 (44 um), B1
-  (44 um) and D1 (49 um), and bank 1 takes a spare BUF4 at 177 um in
-  each. C1's bank 0 takes group 36's BUF4 at 269 um. The worst transition
-  is 0.240 ns (D1, bank 0) against 0.595 ns at the slow corner.
 - A2's may-redirect term enables both banks for every branch, taken or
   not, and for ``sync``, ``halt``, ``loop`` and ``task``, which is 12.5%
   of the running cycles at the workload, as the rule gives it. The
   steppings do the same.
-- Revision A2's ``clk_core`` register skew is A's 0.223 ns, as A1's is,
-  and B1 keeps B's 0.223 ns. C1's (0.155 ns) and D1's (0.208 ns) are C's
-  and D's, since metal cannot move a clock tree. The misses of A1, A2, C1
-  and D1 stand in ``signoff/pending``.
+- The ``clk_core`` register skews of A2 (0.223 ns, run 45), C1
+  (0.155 ns) and D1 (0.208 ns, run 51) miss 0.15 ns, and B1's is
+  0.223 ns (run 51). The misses of A1, A2, C1 and D1 stand in
+  ``signoff/pending``.
 - Revision D's ``clk_core`` register skew is 0.208 ns against 0.15 ns
   (``signoff/pending``). The leaves, 0.14 ns apart after the tree on the
   placement estimate, end 0.27 ns apart once routed, because the repairs
@@ -803,9 +889,10 @@ Known weaknesses
 - The plan's clock gate in front of the read-data capture registers was
   not built, because no read failed, and the enable multiplexers stay.
 - Revision A1's ``clk_core`` register skew is 0.223 ns against its
-  0.15 ns target (``signoff/pending``). A1 keeps A's tree, which spreads
-  between gated coefficient-assembler registers, and a tighter tree
-  setting on the same placement did no better (run 35).
+  0.15 ns target (``signoff/pending``, run 36), on the tree that it took
+  from A in release 1.8. That tree spreads between gated
+  coefficient-assembler registers, and a tighter tree setting on the same
+  placement did no better (run 35).
 - Revision A sets no flag when a configuration packet cuts a slice that
   the program has already left with ``sync``, against the specification's
   "Ordering of packets". A1 and B set both. A's bench does not send that
@@ -842,6 +929,10 @@ Known weaknesses
 - The latency check runs outside the sign-off bench, because the sign-off
   counts a bind into a unit as reaching inside the design, and it cannot
   bind on the netlists.
+- The order cases cannot tell whether a slice not begun was ended early
+  or late, send no configuration packet while the core runs without
+  waiting for bits, and stop at a watchdog margin that was chosen, not
+  derived (verification, "Known weaknesses").
 - A status reply inside a slice is checked only within a range of words.
   The header queue's ordering rules are not visible at the ports.
 - The IR figure uses an assumed chip TopMetal2 strap pitch (integration

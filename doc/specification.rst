@@ -201,8 +201,8 @@ Status reply
 ~~~~~~~~~~~~
 
 The reply is one word on the header port with ``hdr_status`` high.
-Revision A1, a metal-only stepping of revision A, reports the truncation
-flag in bit 26. Revision B is built on A1 and reports it as well.
+Revision A1 reports the truncation flag in bit 26. Revision B is built on
+A1's layout and reports it as well.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ flag in bit 26. Revision B is built on A1 and reports it as well.
      - discarded words since the last reply, saturating
      - discarded words since the last reply, saturating
 
-The bitstream error flag has the same meaning in every stepping. It is set
+The bitstream error flag has the same meaning in every revision. It is set
 by each error that "Bitstream instructions" gives, bits read past the end
 of the slice's data among them, and by a configuration packet that ends a
 slice before its end mark.
@@ -1084,8 +1084,19 @@ The project's own check (``make check-spares``) holds every group present
 and whole, every spare input tied but the flip-flops' tree pins, which
 must reach the roots of the ordinary ``clk_core`` flip-flops, every output
 and diode pin open, no spare flip-flop on a chain, and the 200 um reach.
-After a metal change the spares it used are named in its change list and
-exempt from the tie, open and chain rules.
+A metal change can name the spares that it used, which are then exempt
+from the tie, open and chain rules.
+
+No revision of this release uses a spare. A1 and A2 are laid out from
+their patched copies by revision A's stages, settings, floorplan and pins,
+and C1 and D1 from A2's copy by C's and D's stages and settings, so each
+has a placement, clock tree, spare groups and mask set of its own. B and
+B1 are revision B's ECO on A1's and A2's routed layouts ("Steppings B1, C1
+and D1"). Up to release 1.8, A1, A2, B1, C1 and D1 were metal changes on
+their bases' spares. Their change lists (``eco/a1``, ``eco/a2``,
+``eco/b1``, ``eco/c1`` and ``eco/d1``) and plan scripts stay in the tree,
+but they name instances and nets of the netlists from before the parser
+mend of release 1.9, so they run only at commit e630ea1 (release 1.8).
 
 Revision C
 ----------
@@ -2076,10 +2087,10 @@ and the static IR drop 0.064% (A 0.070%).
 Revision A2
 -----------
 
-Revision A2 is a metal-only stepping of revision A1 that reads only the
-program bank that holds the fetch address, unless the bundle in E may
-redirect. A1's power at the workload (run 44, sign-off's report by
-instance) is 34.49 mW, of which the seven SRAMs take 17.52 mW and the two
+Revision A2 is revision A1's function with each program bank read only
+when it holds the fetch address, unless the bundle in E may redirect.
+A1's power at the workload (run 44, sign-off's report by instance) is
+34.49 mW, of which the seven SRAMs take 17.52 mW and the two
 program banks 15.63 mW. Both banks are enabled in every running cycle,
 each read costs 68.9 pJ in the typical Liberty, an enabled cycle without a
 read or write costs nothing, and D uses only the bundle that the bank bit
@@ -2117,53 +2128,16 @@ the ports is A1's. The change is ``eco/a2/rtl.patch`` on A1's patched
 copy, which adds ``e_may_redirect`` from decode to fetch. The model is
 unchanged.
 
-The change is made on A's spares, in metal, from A1's routed database
-(``eco/a2/change_list.txt``, written by ``flow/eco_a2_plan.tcl``). The gate
-below each bank's enable is A's own gated enable of both banks, an A21OI
-that holds ``(running | pk_prog_we) & ~scan_en``, so each bank's new
-enable is a MUX2 that this net selects, and ``scan_en`` forces both low
-without a new load on any ``scan_en`` net. Bank 0 keeps A's two inverters
-between that gate and the pins, the last of which stands in the fetch
-channel 44 um from bank 0's pin. Bank 1 leaves their net and is driven by
-two spare BUF4: group 10's, where A's route turns round bank 0, and group
-35's in the fetch channel, 177 um from its pin. No spare stands within
-100 um of either pin, because the nearest, group 35's cells, are 174 um
-away.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Cells
-     - Spares used
-   * - may redirect, inverted
-     - NOR2, NOR2, NAND2, NOR2
-     - group 10 (three, 74 to 78 um from E's flags), group 29 (one)
-   * - bank terms while running
-     - NOR2, NAND2, inverter, A21OI, A21OI
-     - group 5 (four, 42 to 51 um from A's enable gate), group 29 (one)
-   * - write terms
-     - MUX2 as AND, XOR2
-     - group 5
-   * - read or write, then AND with A's gated enable
-     - four MUX2
-     - group 5 (two), group 29 (two)
-   * - bank 1's drive to its pin
-     - two BUF4
-     - groups 10 and 35
-
-With A1's 19 cells the two changes have taken 36 spares. Every group keeps
-spares, and every point of the standard-cell area stays within 195.9 um
-of a group, as before. Group 5 keeps an inverter, a NAND2, a NOR2, its
-O21AI, its BUF4 and its flip-flop; group 29 its two inverters, two NAND2,
-a NOR2, its O21AI, a MUX2, its XOR2, its BUF4 and its flip-flop.
+A2 is laid out from its patched copy (``build/a2/src``) by revision A's
+stages, settings, floorplan and pins in ``build/a2`` (``make a2-route``),
+so its outline, pins and grid plan are A's and its LEF equals A's but for
+the pins' antenna areas. Its placement, clock tree, spare groups and mask
+set are its own.
 
 Revision A2 as built
 ~~~~~~~~~~~~~~~~~~~~
 
-A2's sign-off (run 45) passed as SIGNOFF PASS ``jambolan_vld-a2``. No
-cell was added, removed, resized or moved, 39 nets were routed again, and
-Metal2 to Metal5 and Via1 to Via4 changed against A1.
+A2's sign-off (run 45) passed as SIGNOFF PASS ``jambolan_vld-a2``.
 
 .. list-table::
    :header-rows: 1
@@ -2185,12 +2159,11 @@ Metal2 to Metal5 and Via1 to Via4 changed against A1.
      - 0.595 / 0.38
 
 The figures are on A2's sign-off parasitics, each corner timed alone
-(``build/a2/views/bank_enable_pins.rpt``). The banks' clock is A's, so
-their lead is A1's, 0.311 ns at the slow corner ahead of the mean register
-arrival of 1.360 ns (``build/a2/views/sram_clock_leads.rpt``), and the
-register skew stays A's 0.223 ns. The hold is met by the path itself, a
-register and five to eight spare gates before the pin, with no delay
-cell.
+(``bank_enable_pins.rpt`` in A2's view folder). The banks lead the mean
+register arrival of 1.360 ns by 0.311 ns at the slow corner
+(``sram_clock_leads.rpt``), and the register skew is 0.223 ns. The hold is
+met by the path itself, a register and five to eight gates before the
+pin, with no delay cell.
 
 .. list-table::
    :header-rows: 1
@@ -2228,33 +2201,35 @@ Steppings B1, C1 and D1
 -----------------------
 
 Revisions B, C and D read both program banks in every running cycle, as
-A1 does. Each takes revision A2's bank enable as a metal-only stepping on
-its own spares: B1 on B's routed database, C1 on C's and D1 on D's, each
-base as released (C's and D's equal to their digests). Each stepping's
-function is A2's: the enable equations of "Revision A2", A2's patched
-copy as its design and the reference of its equivalence proof, and every
-cycle at the ports A1's. No cell is added, removed, resized or moved, and
-only Metal1 to Metal5 and Via1 to Via4 may change.
+A1 does. B1, C1 and D1 are B, C and D with revision A2's bank enable. C1
+and D1 are laid out from A2's patched copy by C's and D's stages, settings
+and ECO stage, C1 on A's pins and D1 on D's, in ``build/c1`` and
+``build/d1``, with a placement and clock tree of their own. B1 is
+revision B's ECO on A2's routed layout, read with A2's sign-off
+parasitics, as B is on A1's, so it keeps A2's placement and clock tree.
+Each has a mask set of its own. Each stepping's function is A2's: the
+enable equations of "Revision A2", A2's patched copy as its design and the
+reference of its equivalence proof, and every cycle at the ports A1's.
 
 .. list-table::
    :header-rows: 1
 
    * - Stepping
-     - Base
+     - Built as
      - Sign-off
      - Targets
    * - B1
-     - B (an ECO on A1), whose spares are A's less A1's 19
+     - B's ECO on A2's routed layout
      - ``signoff/jambolan_vld_b1.toml`` (``jambolan_vld-b1``) on B's limits
      - setup at least 0.42 ns, hold with 60 ps, transition 1.0 ns, power
        at most 30.0 mW
    * - C1
-     - C (130 MHz), whose 42 spare groups are all free
+     - C's flow (130 MHz) on A2's copy
      - ``signoff/jambolan_vld_c1.toml`` (``jambolan_vld-c1``) on C's limits
      - setup at least 0.294 ns (C's 0.314 ns less 20 ps), hold with
        40 ps, transition 1.5 ns, power at most 33.7 mW
    * - D1
-     - D (the smaller outline), whose 30 spare groups are all free
+     - D's flow (the smaller outline) on A2's copy
      - ``signoff/jambolan_vld_d1.toml`` (``jambolan_vld-d1``) on D's limits
      - setup at least 0.42 ns, hold with 40 ps, transition 1.5 ns, power
        at most 30.4 mW
@@ -2265,95 +2240,8 @@ the locked limits. Every ``A_MEN`` is held to the pin's own transition
 limit, 0.595 ns at the slow corner and 0.38 ns at the fast one, and every
 SRAM input meets hold at the fast corner with 60 ps of uncertainty.
 
-The change lists (``eco/b1``, ``eco/c1``, ``eco/d1``) are written by A2's
-planning script, ``flow/eco_a2_plan.tcl``, on the base's routed database.
-It finds the base's cells by function and connection: the registers by
-the nets of ``e_jump``, ``e_branch``, ``next_pc[9]``, ``f2_pc[9]``,
-``pk_prog_we`` and ``pk_prog_addr[9]``, the base's gated enable as the
-first gate of more than one input behind both ``A_MEN`` pins, through an
-even number of buffers or inverters, and the running term as the net of
-that gate's cone whose function, evaluated from the Liberty over the
-cone's registers and ports, makes the enable ``(running | pk_prog_we) &
-~scan_en``. It stops if the enable is not low whenever ``scan_en`` is
-high. The base's used spares are those its own change lists name (A1's
-for B, none for C and D), and every other spare must drive no load. A
-register whose net would pass the fanout limit of 8 gives its new loads
-to a spare BUF4 beside it. The same script, given A1's layout, writes
-A2's committed list byte for byte (``make a2-plan``).
-
-The first mapping takes the spares nearest E's flags and the base's
-enable gate, as for A2. Where the enable paths or the tapped nets of that
-mapping failed, the stepping names other spares in
-``eco/NAME/spare_choices.txt``, each with its reason, and the script
-takes them in their roles:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stepping
-     - What failed on the nearest spares
-     - What the chosen spares change
-   * - B1
-     - ``f2_pc[9]`` reached a transition of 1.008 ns at the slow corner
-       against B's 1.0 ns with its two new loads
-     - the two loads take group 5's BUF4, 34 um from the register
-   * - C1
-     - setup missed by 2.45 ns: ``may_redirect_n``'s NOR2 drove 0.34 pF
-       to read gates on either side of the pins, and each bank's gates
-       alternated between groups 35 and 36; with the gates grouped by bank
-       in the fetch channel, the NOR2 of the read term and the
-       ``pk_prog_addr[9]`` register drove 309 and 322 fF round bank 0
-     - each read term is made north of bank 0, beside E's flags and the
-       fetch registers, and a BUF4 carries it, and ``pk_prog_addr[9]``,
-       round bank 0's east end to the write, term and enable gates in
-       groups 35 and 36 beside the pins
-   * - D1
-     - setup missed by 1.39 ns: ``e_jump`` drove 0.21 pF round bank 0's
-       east end, and ``may_redirect_n``'s NOR2 0.19 pF to gates in groups
-       4 and 26
-     - ``may_redirect_n`` is made in groups 29 and 28 round bank 0's east
-       end, among E's flags, and a BUF4 carries it to bank 0's gates in
-       group 4 beside D's enable gate
-
-Bank 0 keeps the base's buffers or inverters between the enable gate and
-its pin where their last cell stands within 100 um of the pin (B1: A's
-inverters, 44 um; D1: D's inverters, 49 um). C's last buffer stands
-224 um from bank 0's pin, so C1's bank 0 is driven by a spare BUF4 of
-group 36 (269 um), and C's two buffers stay on C's enable and drive no
-pin. Bank 1 is driven by the spare BUF4 nearest its pin, 177 um away in
-every base, and by a second BUF4 by the chain's first cell where its
-enable gate and that BUF4 lie on either side of bank 0 (B1 and D1). No
-spare of any base stands within 100 um of either pin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stepping
-     - Spares used
-     - Where
-   * - B1
-     - 18: four NOR2, two NAND2, an inverter, two A21OI, five MUX2, an
-       XOR2, three BUF4
-     - groups 5, 10, 29 and 35, as A2, and group 5's BUF4 for ``f2_pc[9]``
-   * - C1
-     - 20: four NOR2, two NAND2, an inverter, two A21OI, five MUX2, an
-       XOR2, five BUF4 (two read terms, ``pk_prog_addr[9]``, two pins)
-     - groups 5, 10 and 29 north of bank 0, groups 35 and 36 in the fetch
-       channel
-   * - D1
-     - 19: four NOR2, two NAND2, an inverter, two A21OI, five MUX2, an
-       XOR2, four BUF4 (``may_redirect_n``, bank 1's two, ``next_pc[9]``)
-     - groups 28 and 29 by E's flags, groups 4, 5 and 26 by the enable
-       gate and the fetch registers, group 27 by bank 1's pin, group 1 by
-       ``next_pc[9]``
-
-Each change list ends with a table of its spares' distances from the
-centre of E's five flags, from the ``next_pc[9]``, ``f2_pc[9]`` and
-``pk_prog_addr[9]`` registers and from each bank's ``A_MEN`` pin. A2's
-committed list predates that table, which its plan's log prints.
-
-Register skew cannot move in metal: each stepping keeps its base's clock
-tree and skew, so C1 and D1 keep C's and D's misses of 0.15 ns.
+C1's and D1's clock trees are built with C's and D's settings, and their
+sign-offs check the register skew against 0.15 ns as C's and D's do.
 
 Steppings as built
 ~~~~~~~~~~~~~~~~~~
@@ -2407,10 +2295,10 @@ The sign-offs of run 51 passed as SIGNOFF PASS ``jambolan_vld-b1``,
 
 The other macros' power does not move. Each bank's ``A_MEN`` is high in
 the share of the workload's time given, from sign-off's activity on the
-stepping's own netlist; before the change both are high whenever the core
-runs. C1 loses 13 ps of setup on C's worst path, ``d_bank0[53]`` to
-``e_register[113]``, in an A22OI and an inverter beside the rerouted nets,
-and keeps 7 ps over its target. C1's register skew is 1 ps over C's.
+stepping's own netlist. In B, C and D both are high whenever the core
+runs. C1 has 13 ps less setup than C on C's worst path, ``d_bank0[53]``
+to ``e_register[113]``, and keeps 7 ps over its target. C1's register
+skew is 1 ps over C's.
 
 
 Revision E
@@ -2827,10 +2715,10 @@ to the RTL needs a reason from a report, a review or a failing test.
        9.4 mW.
      - the locked bench, all twelve runs, and the equivalence of the
        placed netlist with the RTL
-   * - Status reply bit 26 becomes the truncation flag in revision A1, a
-       metal-only stepping of revision A made on spare cells, and in
-       revision B, which is built on A1. ``rtl/`` stays as revision A was
-       signed off, and the change is kept as a patch in ``eco/a1``.
+   * - Status reply bit 26 becomes the truncation flag in revision A1 and
+       in the revisions built from A1's function. ``rtl/`` stays as
+       revision A's RTL, and the change is kept as a patch in
+       ``eco/a1``.
      - status software must tell a truncated slice from a corrupt code
        without decoding the stream again. The same change sets both flags
        when a configuration packet cuts a slice that the program has left
@@ -2839,6 +2727,25 @@ to the RTL needs a reason from a report, a review or a failing test.
        ``test=program`` and the directed truncation cases of
        ``test=errors``, as the verification document's "Truncation flag of
        revision A1" gives
+   * - The parser's ordering rules as "Ordering of packets" and ``sync``
+       and ``halt`` give them: a ``STATUS`` packet waits only while the
+       window holds the end of a slice that the running core has not
+       reached, a configuration packet ends a slice not yet begun while
+       the started core holds in D for bits (the decoder's
+       ``d_bits_wait``, registered in the parser), and ``halt`` ends the
+       slice in progress as ``sync`` does (``stop_enter`` and
+       ``bs_flush``). The reference model takes the rules for the
+       configuration packet and for ``halt``, and the patches of A1, A2
+       and E carry the same changes as before on the mended sources.
+     - four legal orders of packets stopped the block for good: a
+       ``STATUS`` packet after ``START``, after a slice left with ``sync``
+       and a new ``START``, or after an empty ``BITS`` packet; a
+       configuration packet while the core waits for bits of a slice not
+       begun; the next slice after a ``halt``; and a ``halt`` inside a
+       slice
+     - ``test=orders``, whose seven cases fail on the RTL of release 1.8
+       and pass on the mended RTL, on A and on A1's, A2's and E's copies
+       (verification, "Packet orders"), and the whole bench
 
 The cycle budget follows from the stream: 1080p30 is 8,160 macroblocks a
 frame and 244,800 a second, so 118 MHz leaves 482 cycles a macroblock, and

@@ -36,7 +36,7 @@ Bench
 -----
 
 The bench drives packets at the ports and compares every output word with
-the expected streams. Its twelve runs are listed in ``design.json``.
+the expected streams. Its thirteen runs are listed in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +78,10 @@ the expected streams. Its twelve runs are listed in ``design.json``.
        bypass source into every operand, the cycles between header words
        of seven programs, and two crossings from program bank 1 into bank
        0
+   * - ``test=orders``
+     - ``STATUS`` and configuration packets before a slice begins, and the
+       slices around ``halt``, in seven cases after a reset each ("Packet
+       orders" below)
 
 Each check of the bench was seen to fail: a flipped coefficient or header
 bit, a flipped status bit, header data changing while not accepted,
@@ -108,6 +112,55 @@ the boundary fails the run. The count failed on the FIFO full look-ahead
 stuck at 0 (mutant 108 of the sign-off draw), which took 772 words in both
 fills.
 
+Packet orders
+~~~~~~~~~~~~~
+
+The run ``test=orders`` sends packet orders that the specification's
+"Ordering of packets" and "``sync`` and ``halt``" sections allow and that
+stopped the block before release 1.9. Each case runs after its own reset,
+with one input word offered in every cycle and both outputs always ready,
+and every header-port word and status reply is checked in order. A
+watchdog fails the run when 200 core cycles pass with no input word taken
+and no header-port word, and names what is still outstanding, so a hang
+ends the run with an error instead of stalling the simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Order
+   * - ``tb_order_status``
+     - ``STATUS`` after ``START``, before the slice's first ``BITS``
+       packet
+   * - ``tb_order_status_synced``
+     - ``STATUS`` after a slice that the program left with ``sync`` and a
+       new ``START``
+   * - ``tb_order_status_empty``
+     - ``STATUS`` after a ``BITS`` packet of length 0 without the end mark
+   * - ``tb_order_config``
+     - a ``TASK`` packet while the core waits in D for bits of a slice not
+       begun
+   * - ``tb_order_config_empty``
+     - as ``tb_order_config``, with an empty ``BITS`` packet ahead of the
+       ``TASK``
+   * - ``tb_order_halt_next``
+     - the next slice after a program that left the last one with
+       ``halt``
+   * - ``tb_order_halt_inside``
+     - a ``halt`` inside a slice of 700 words, then a new ``START``
+
+``tests/cases/tb_make_orders.py`` writes the cases and stops if A's, A1's
+or E's model gives other header words or replies than those it states.
+``make check-orders``, which continuous integration runs, compares the
+committed cases with its output and runs ``test=orders`` on A and on A1's,
+A2's and E's copies, where every case must pass.
+
+On the RTL of release 1.8 (commit e630ea1) all seven cases failed on A,
+A1, A2 and E, 28 of 28, each with ``no header port word for 200 cycles``
+or ``in_ready low for 200 cycles with 188 words left to send``. On the
+mended RTL all pass, and the whole bench passes on A at 148.3 cycles per
+macroblock.
+
 FIFO-to-register latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -127,7 +180,7 @@ slice) is counted but not paired. An assertion fails above six cycles.
 
 The sign-off's design check counts a bind into a unit as reaching inside
 the design, so the checker is not part of the sign-off bench. ``make
-check-latency`` (``tools/fifo_latency.sh``) runs the twelve runs of
+check-latency`` (``tools/fifo_latency.sh``) runs the thirteen runs of
 ``design.json`` in the simulator with the checker bound, in about 8 s. It
 fails on a compile error, a crash, a time-out, a failed assertion, a run
 without ``BENCH PASS``, a run in which the checker did not report, or no
@@ -154,6 +207,9 @@ netlists.
      - 5
    * - ``test=program,seed=8``
      - 25
+     - 5
+   * - ``test=orders``
+     - 1
      - 5
    * - the other eight runs
      - 0
@@ -327,7 +383,7 @@ Truncation flag of revision A1
 Revision A1 keeps its model and bench changes as patches in ``eco/a1``,
 beside the RTL's, and ``make a1-source`` applies all three to a copy of
 ``rtl/``, ``tb/`` and ``model/``. ``signoff/jambolan_vld_a1.toml`` runs the
-twelve runs of ``design.json`` on that copy. The patched model sets the
+thirteen runs of ``design.json`` on that copy. The patched model sets the
 truncation flag with the bitstream error flag where a consumed bit lies
 past the end of the slice's data and where a configuration packet ends a
 slice. Its self-test has 42 tests, and the three that concern the flag
@@ -408,9 +464,10 @@ which failed on reply 9 of ``tb_truncation`` alone::
 
    status reply 12 is 08000000, expected 8c000000 (mask ffffffff)
 
-The RTL patch now sets both flags there too (see below), and all twelve
-runs pass on the patched RTL (``signoff run signoff/jambolan_vld_a1.toml
---only design,bench``, 16 of 16 items).
+The RTL patch now sets both flags there too (see below), and the bench
+passed on the patched RTL (``signoff run signoff/jambolan_vld_a1.toml
+--only design,bench``, 16 of 16 items, before ``test=orders`` was added).
+The order cases pass on A1's copy in ``make check-orders``.
 
 On revision A's RTL, run through a design description whose RTL files are
 those of ``rtl/``, the bench fails at each of the ten replies that expect
@@ -425,7 +482,7 @@ Reply 9 found a fault of revision A's RTL. When the program has already
 left a slice with ``sync`` and the parser is discarding the rest of its
 data, a configuration packet before the end mark set neither flag, while
 the specification's "Ordering of packets" section and the model set the
-bitstream error flag there. Revision A1 corrects it in the same metal
+bitstream error flag there. Revision A1 corrects it in the same
 change: the cut while discarding (``cut_off & discard``) sets the
 bitstream error flag and the truncation flag at once. Revision A keeps the
 fault. Its own bench does not send this order, and the case is not added
@@ -497,7 +554,7 @@ copy with ``eco/a2/rtl.patch`` applied (``make a2-source`` writes
 ``build/a2/src``), and the model and the bench are A1's. Every cycle at
 the ports is A1's, and the locked bench with A1's bench patch passes
 unchanged on A2's copy. ``signoff run signoff/jambolan_vld_a2.toml --only
-design,bench,coverage,mutants`` (run 45) passed the twelve runs, the bench
+design,bench,coverage,mutants`` (run 45) passed every bench run, the bench
 goal (148.3 cycles a macroblock), coverage and the bar in control logic
 (17 of 20), and failed the bar over all modules with 25 of 30 (83.3%
 against 85%), because mutant 8's proof did not finish in that run. Both
@@ -508,12 +565,12 @@ release 1.6 the bench catches 29 ("Bank crossings" below).
 
 The bench alone cannot see a missing enable term. The kit's SRAM model
 updates ``A_DOUT`` only with ``A_MEN`` and ``A_REN`` high and otherwise
-keeps its last read, which the datasheet does not promise. A copy without
-the ``f2_pc`` term passes all twelve runs, because a hold at bundle 511
-rereads a disabled bank whose output still shows bundle 511. A copy
-without the ``next_pc`` term fails only ``test=stall`` and
-``test=program``. Sign-off's mutant draw covers the whole design and is
-not counted on for the new logic.
+keeps its last read, which the datasheet does not promise. On the bench of
+release 1.5, a copy without the ``f2_pc`` term passed every run, because a
+hold at bundle 511 rereads a disabled bank whose output still shows bundle
+511, and a copy without the ``next_pc`` term failed only ``test=stall``
+and ``test=program``. Sign-off's mutant draw covers the whole design and
+is not counted on for the new logic.
 
 The bank enable check (``make a2-check-enable``) binds a checker,
 ``tb/bank_enable.sv``, into fetch and decode, as the latency check binds
@@ -528,7 +585,7 @@ macro pins. It fails if
 - a bank was enabled in a cycle where none of its terms held, so that the
   power follows the rule.
 
-It runs over the twelve bench runs and the directed case
+It runs over the thirteen bench runs and the directed case
 ``tests/cases/tb_banks``, which a small testbench of its own
 (``tests/bank_enable_tb.sv``) loads through configuration packets and
 checks against the model's header words, because the locked bench runs
@@ -554,12 +611,13 @@ the case. The case counts each situation and fails if one is never seen.
      - all 1,024 bundles written
      - 512 and 512
 
-All thirteen runs pass on A2's copy with no violation; the workload run
-checks 42,312 bundles and 984 writes. The self-test (``make
+All fourteen runs pass on A2's copy with no violation; the workload run
+checks 42,312 bundles and 984 writes, and ``test=orders`` 38 bundles and
+36 writes. The self-test (``make
 a2-check-enable-selftest``) applies six patches of
 ``tests/cases/bank_enable_mutants`` to copies of A2's sources and runs the
 directed case on each. Each fails on the checker's own line, and the
-unchanged copy passes all thirteen runs:
+unchanged copy passes every run:
 
 .. list-table::
    :header-rows: 1
@@ -719,17 +777,20 @@ fails it.
 Steppings B1, C1 and D1
 -----------------------
 
-The steppings B1, C1 and D1 carry A2's function on B's, C's and D's
-layouts (specification, "Steppings B1, C1 and D1"), so their design is
-A2's patched copy and no RTL, model or bench changes. Each one's sign-off
+The steppings B1, C1 and D1 are B, C and D with A2's function
+(specification, "Steppings B1, C1 and D1"), so their design is A2's
+patched copy and no RTL, model or bench changes. Each one's sign-off
 runs the bench, coverage and the mutant draw on A2's copy (C1's at C's
 period of 7.692 ns, ``build/c1/design.json``), and its gate-level runs on
 its own final netlist. The checks of A2's function, the bank enable check
 with its directed case and the crossing check, run on A2's copy and hold
-for the steppings through their equivalence proofs: each stepping's
-routed netlist is proved equal to A2's patched RTL (``make
-eco-b1-equivalence`` and the same for C1 and D1), with registers free,
-``scan_en`` held low and the SRAMs compared at their pins, as for A2.
+for the steppings through their equivalence proofs. B1's netlist is
+proved equal to A2's patched RTL (``make eco-b1-equivalence``), with
+registers free, ``scan_en`` held low and the SRAMs compared at their pins,
+as B's is to A1's. C1 and D1 are proved in C's two steps: the routed
+netlist against A2's copy with the registers free, and the ECO stage's
+netlist against the routed one register by register (``make
+eco-c1-equivalence`` and ``eco-d1-equivalence``).
 
 Each stepping's enable duty is read from sign-off's own activity file,
 taken on its final netlist at the workload (``activity/activity.tcl``,
@@ -877,20 +938,21 @@ Own checks of the layout
        ``signoff/pending``
    * - revision B's power grid: the supply nets' special wiring (Metal1
        rails, Metal5 straps, TopMetal1 straps and their vias) equal to
-       revision A's
-     - ``check-grid-b``
+       that of the start, A1's routed layout (B1: A2's)
+     - ``check-grid-b``, ``check-grid-b1``
      - a copy of B's DEF with one Metal5 strap moved by 0.42 um
        (2 differences), one with a TopMetal1 strap and a TopVia1 via moved
        (4 differences), a cut-off DEF and a missing file
 
-Revision B is compared with revision A's routed layout by sign-off's
-``frozen`` check, which holds the ports, pins and their order, the outline,
-the clock tree, the logic, the placement (every cell of A in its place, the
-SRAMs among them) and the shapes on TopMetal1 and TopVia1, which carry only
-the grid. It cannot hold Metal1 and Metal5 as layers, because signals share
-them, so ``check-grid-b`` compares the supply nets' special wiring of the
-two DEFs piece by piece and fails on any difference. ``eco-b-report`` holds
-the share of changed instances to 4%.
+Revision B is compared with revision A1's routed layout, and B1 with A2's,
+by sign-off's ``frozen`` check, which holds the ports, pins and their
+order, the outline, the clock tree, the logic, the placement (every cell
+of the start in its place, the SRAMs among them) and the shapes on
+TopMetal1 and TopVia1, which carry only the grid. It cannot hold Metal1
+and Metal5 as layers, because signals share them, so ``check-grid-b``
+compares the supply nets' special wiring of the two DEFs piece by piece
+and fails on any difference. ``eco-b-report`` holds the share of changed
+instances to 4%.
 
 Known weaknesses
 ----------------
@@ -1012,6 +1074,15 @@ Revision A sets no flag when a configuration packet cuts a slice that
 the program has already left with ``sync``; A1 and B set both. Revision
 A1's bench cannot make a flag's event meet a reply in one cycle.
 "Truncation flag of revision A1" gives both.
+
+The order cases have three gaps. The two cases of a configuration packet
+while the core waits for bits send their ``TASK`` right behind ``START``
+(``tb_order_config_empty`` with an empty ``BITS`` packet between), so the
+bench cannot tell whether the slice not begun was ended early or late. No
+case sends a configuration packet while the core runs without waiting for
+bits. The watchdog's 200 cycles are a chosen margin, about 15 times the
+longest stretch without a word in or out seen in these cases (13 cycles),
+not a bound derived from the design.
 
 A status reply inside a slice is checked to lie within a range of words,
 not in an exact place. The eight-entry header queue and the rule that a
