@@ -67,8 +67,7 @@
       "+test=program +seed=8",
       "+test=traffic +seed=9",
       "+test=resets +seed=10",
-      "+test=random_start +seed=11",
-      "+test=orders"
+      "+test=random_start +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

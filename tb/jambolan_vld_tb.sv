@@ -1784,7 +1784,10 @@ module jambolan_vld_tb;
       "resync": run_resync();
       "random_start": run_random_start();
       "errors": run_errors();
-      "program": run_program();
+      "program": begin
+        run_program();
+        run_orders();
+      end
       "orders": run_orders();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
