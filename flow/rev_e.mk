@@ -93,8 +93,10 @@ E_CORNER_BOX := 784.48 286.46 884.48 465.84
 E_SPARE_DENSE := 250 1000 750 1750
 E_PLACE_DENSITY := 0.57
 E_PLACE_OVERFLOW := 0.03
-# the banks' read data, which the capture registers take at the pins
-E_KEEP_NETS := u_fetch.u_bank?.g_1024x64.u_macro/A_DOUT*
+# The banks' read data are left to repair. Held whole from placement on,
+# 13 of them reached capture gates that the global placer had put up to
+# 600 um from the pins, 87 fF against the macro's 64 fF (run 56).
+E_KEEP_NETS :=
 
 # clock tree and repair
 # Each bank's clock pin has a branch of its own whose lead is aimed at

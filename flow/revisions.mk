@@ -201,7 +201,7 @@ A1_LEF := $(VIEWS)/$(DESIGN).lef
 A1_KEEPOUT := $(KEEPOUT)
 A1_FUNCTION_CHECKS := check-reset-x-a1 check-latency-a1
 A1_BANK_ENABLE :=
-A1_SKEW_CHECK :=
+A1_SKEW_CHECK := 1
 
 A2_SOURCE := a2-synth
 A2_PINS := $(A_PINS)
@@ -216,7 +216,7 @@ A2_LEF := $(VIEWS)/$(DESIGN).lef
 A2_KEEPOUT := $(KEEPOUT)
 A2_FUNCTION_CHECKS := check-reset-x-a2 check-latency-a2 a2-check-enable a2-check-crossings
 A2_BANK_ENABLE := 1
-A2_SKEW_CHECK :=
+A2_SKEW_CHECK := 1
 
 # C1: A2's patched copy at C's core period, by C's stages, settings,
 # constraints and ECO, on A's pins. C's settings name C's design
