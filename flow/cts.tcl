@@ -95,6 +95,23 @@ foreach pin $sram_clock_pins {
         move_down_to_lead $pin $limit
     }
 }
+
+# A tap high in the tree can fall on a net that the builder drove with a
+# weak buffer for its one load. Where a layout sets SRAM_TAP_MIN_DRIVE, the
+# buffer that drives an SRAM clock pin is sized up to that drive, to keep
+# the pin's transition under the macro's limit.
+if {$::env(SRAM_TAP_MIN_DRIVE) ne ""} {
+    foreach pin $sram_clock_pins {
+        set driver [net_driver [[db_iterm $pin] getNet]]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive] && $drive < $::env(SRAM_TAP_MIN_DRIVE)} {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$::env(SRAM_TAP_MIN_DRIVE)]
+            puts "[get_full_name $pin]: tap driver [$inst getName] sized from $master to sg13g2_buf_$::env(SRAM_TAP_MIN_DRIVE)"
+        }
+    }
+}
 remove_unloaded_tree_cells
 estimate_parasitics -placement
 

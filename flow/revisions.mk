@@ -190,8 +190,12 @@ A_PINS := $(C_PINS)
 # (-o synth), whose folder is their own synthesis folder.
 A1_SOURCE := a1-synth
 A1_PINS := $(A_PINS)
+# A1's tree put the parameter memory's clock pin on a net 490 um away whose
+# driver the builder had made a sg13g2_buf_1, and the pin saw 0.632 ns
+# against the macro's 0.595 ns at the slow corner (run 56), so the drivers
+# of its SRAM clock pins are sized up to drive 8.
 A1_SETTINGS = BUILD=$(A1) BACKEND=$(A1_BACKEND) PLACED_ODB=$(A1)/flow/6_place.odb RTL="$(call design_files,$(A1_DESIGN))" \
-    CONFIG=$(A1_CONFIG) PIN_PLACEMENT=$(A_PINS) C_STAGES=1 D_STAGES=1
+    CONFIG=$(A1_CONFIG) PIN_PLACEMENT=$(A_PINS) SRAM_TAP_MIN_DRIVE=8 C_STAGES=1 D_STAGES=1
 A1_MAKE = $(MAKE) --no-print-directory -o synth $(A1_SETTINGS)
 A1_FUNC_SDC := $(FUNC_SDC)
 A1_SHIFT_SDC := $(SHIFT_SDC)

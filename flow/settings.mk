@@ -135,6 +135,9 @@ export LEAD_REFERENCE := clock
 # 1 lets a pin whose own branch has no net with a load free in its window
 # take the nearest such net elsewhere in its tree
 export SRAM_TAP_ANYWHERE := 0
+# drive to which a buffer that drives an SRAM clock pin is sized up, or
+# empty to keep the builder's
+export SRAM_TAP_MIN_DRIVE :=
 # macro clock pins (patterns) that get a branch of their own, a buffer fed
 # from the tree net that gives the lead, instead of a tap on the tree
 export SRAM_OWN_BRANCH :=
