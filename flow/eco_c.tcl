@@ -147,7 +147,9 @@ free_test_inputs
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 hold_test_inputs
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
-repair_timing -setup -setup_margin 0
+# a layout may ask the last repair for setup slack in hand (ECO_SETUP_MARGIN)
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne "" ? $::env(ECO_SETUP_MARGIN) : 0}]
+repair_timing -setup -setup_margin $setup_margin
 
 # only changed cells move
 set locked {}

@@ -76,7 +76,7 @@ $$($(2)_ROUTED).odb $$($(2)_ROUTED).def $$($(2)_ROUTED).v $$($(2)_ROUTED)_slow.s
 
 ifneq ($$($(2)_ECO),)
 # the last violations, by the base's ECO on the routed database
-$$(eval $$(call stamp,eco_$(1),$$($(2)_ROUTED).odb $$($(2)_ROUTED)_slow.spef $$($(2)_ROUTED)_fast.spef flow/eco_c.tcl $(BACKEND_TCL) $$($(2)_FUNC_SDC) $$($(2)_SHIFT_SDC) $$($(2)_CONSTRAINT_SOURCES) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $$($$($(2)_ECO)_ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $$($$($(2)_ECO)_MAX_CONGESTED_EDGES) $$($$($(2)_ECO)_ECO_LEAF_ROUNDS) $$($$($(2)_ECO)_ECO_LEAF_LEVELS),$$($(2)_ROUTED).odb $$($(2)_ROUTED)_slow.spef $$($(2)_ROUTED)_fast.spef))
+$$(eval $$(call stamp,eco_$(1),$$($(2)_ROUTED).odb $$($(2)_ROUTED)_slow.spef $$($(2)_ROUTED)_fast.spef flow/eco_c.tcl $(BACKEND_TCL) $$($(2)_FUNC_SDC) $$($(2)_SHIFT_SDC) $$($(2)_CONSTRAINT_SOURCES) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $$($$($(2)_ECO)_ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $$($$($(2)_ECO)_MAX_CONGESTED_EDGES) $$($$($(2)_ECO)_ECO_LEAF_ROUNDS) $$($$($(2)_ECO)_ECO_LEAF_LEVELS) $$($(2)_ECO_SETUP_MARGIN),$$($(2)_ROUTED).odb $$($(2)_ROUTED)_slow.spef $$($(2)_ROUTED)_fast.spef))
 
 .PHONY: $(1)-eco eco-$(1) $(1)-equivalence-eco
 $(1)-eco eco-$(1): $$($(2)_FINAL).odb
@@ -87,7 +87,7 @@ $$($(2)_FINAL).odb: $(BACKEND)/stamps/eco_$(1).hash
 	    FUNC_SDC=$$($(2)_FUNC_SDC) SHIFT_SDC=$$($(2)_SHIFT_SDC) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	    ECO_HOLD_MARGIN=$$($$($(2)_ECO)_ECO_HOLD_MARGIN) ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) \
 	    ECO_MAX_CONGESTED_EDGES=$$($$($(2)_ECO)_MAX_CONGESTED_EDGES) ECO_LEAF_ROUNDS=$$($$($(2)_ECO)_ECO_LEAF_ROUNDS) \
-	    ECO_LEAF_LEVELS=$$($$($(2)_ECO)_ECO_LEAF_LEVELS) \
+	    ECO_LEAF_LEVELS=$$($$($(2)_ECO)_ECO_LEAF_LEVELS) ECO_SETUP_MARGIN=$$($(2)_ECO_SETUP_MARGIN) \
 	    $(PNR) flow/eco_c.tcl > $$(@D)/eco_$(1).log 2>&1 || { tail -20 $$(@D)/eco_$(1).log; rm -f $$@ $$($(2)_FINAL).def $$($(2)_FINAL).v; exit 1; }
 	@cat $$(@D)/reports/timing_before.rpt $$(@D)/reports/timing.rpt $$(@D)/reports/eco_cells.rpt $$(@D)/reports/hold_buffers.rpt
 	@tail -1 $$(@D)/reports/register_leaves.rpt
@@ -269,6 +269,10 @@ D1_KEEPOUT :=
 D1_FUNCTION_CHECKS := d1-check-reset-x d1-check-latency
 D1_BANK_ENABLE := 1
 D1_SKEW_CHECK := 1
+# D1's first sign-off read +0.403 ns of setup against its 0.42 ns (run 56,
+# the worst path from the core reset synchronizer into the coefficient
+# assembler's level buffer), so its last repair keeps 0.5 ns in hand
+D1_ECO_SETUP_MARGIN := 0.5
 
 $(D_PINS): d-route ;
 
