@@ -200,7 +200,10 @@ A1_MAKE = $(MAKE) --no-print-directory -o synth $(A1_SETTINGS)
 A1_FUNC_SDC := $(FUNC_SDC)
 A1_SHIFT_SDC := $(SHIFT_SDC)
 A1_CONSTRAINT_SOURCES :=
-A1_ECO :=
+# A1's routed layout left two SCE pins of the stream reset synchronizer at
+# 1.546 ns against 1.5 ns at the slow corner (run 56), so it takes C's last
+# ECO stage, which repairs the test inputs' transitions
+A1_ECO := C
 A1_LEF := $(VIEWS)/$(DESIGN).lef
 A1_KEEPOUT := $(KEEPOUT)
 A1_FUNCTION_CHECKS := check-reset-x-a1 check-latency-a1

@@ -4,8 +4,8 @@ design = "build/a1/design.json"
 
 [files]
 synth = "build/a1/synth/jambolan_vld.v"
-def = "build/a1/backend/route/jambolan_vld.def"
-gds = "build/a1/backend/gds/jambolan_vld.gds"
+def = "build/a1/backend/eco/jambolan_vld.def"
+gds = "build/a1/backend/eco/gds/jambolan_vld.gds"
 
 [[rebuilt]]
 committed = "signoff/power_sources.toml"

@@ -55,7 +55,7 @@ modes = ["func"]
 reason = "asynchronous reset ports, asserted at once and released through each domain's synchronizer"
 
 [frozen]
-start = "build/a1/backend/route/jambolan_vld.def"
+start = "build/a1/backend/eco/jambolan_vld.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "revision B is an ECO on revision A1's routed layout: the clock tree, SRAMs, pins and power grid are frozen with the RTL, so only sizes and buffers may change and no cell may move. TopMetal1 and TopVia1 carry only the grid. The ECO keeps every cell of revision A1 at its size and on its site."
+reason = "revision B is an ECO on revision A1's final layout: the clock tree, SRAMs, pins and power grid are frozen with the RTL, so only sizes and buffers may change and no cell may move. TopMetal1 and TopVia1 carry only the grid. The ECO keeps every cell of revision A1 at its size and on its site."
