@@ -9,10 +9,11 @@ outline of its own (see "Revision D"). From release 1.8 revision E holds
 2,048 program bundles in a larger outline of its own (see "Revision E").
 Revision A is the base and carries spare cells. Revision A1 is A with
 status bit 26 as the truncation flag, and from release 1.5 revision A2 is
-A1 with only the program bank that may be read enabled, for 27.6 mW at the
-workload against A1's 34.5 mW. Each is laid out from its own sources with
-A's floorplan and pins and has a mask set of its own.
-Revision B, the automotive stepping, is an ECO on A1's routed layout for
+A1 with only the program bank that may be read enabled, for 27.8 mW at the
+workload against A's 34.7 mW on the layouts of run 56. Each is laid out
+from its own sources with A's floorplan and pins and has a mask set of its
+own.
+Revision B, the automotive stepping, is an ECO on A1's final layout for
 60 ps of hold uncertainty and a 1.0 ns transition limit, so it carries the
 flag too. Revision C is a 130 MHz grade with A1's function and a mask set
 of its own, laid out afresh with A's pins and grid plan, so that it drops
@@ -100,9 +101,10 @@ Every revision has a mask set of its own. A1, A2, C1 and D1 are placed,
 clocked and routed afresh, and B and B1 are B's ECO, which adds buffers to
 A1's and A2's routed layouts and fills around them again. ``make
 mask-diff-b`` and ``make mask-diff-b1`` report the layers on which B and
-B1 differ from their starts. In release 1.2 ``make mask-diff-b`` found
-Activ, pSD, GatPoly, Cont, Metal1 to Metal5 and Via1 to Via4 changed
-against A1: a full mask set less NWell and the TopMetal layers.
+B1 differ from their starts. In run 56 ``make mask-diff-b1`` found Activ,
+pSD, GatPoly, Cont, Metal1 to Metal5 and Via1 to Via4 changed against A2,
+a full mask set less NWell and the TopMetal layers. ``make mask-diff-b``
+found the same layers but pSD changed against A1's final layout.
 
 Spare cells
 ~~~~~~~~~~~
@@ -110,8 +112,10 @@ Spare cells
 Each revision that is laid out afresh (A, A1, A2, C, C1, D, D1 and E)
 carries spare groups of its own, placed by the rules of the
 specification's "Spare cells" section on its own placement, and no
-revision of this release uses a spare. B and B1 keep A1's and A2's.
-Revision A has 42 groups.
+revision of this release uses a spare. B and B1 keep A1's and A2's. In
+run 56 the layouts on A's outline (A, A1, A2, C and C1) have 42 groups
+each (840 cells, 10,440 um2), D and D1 have 30 (600 cells, 7,457 um2) and
+E has 52 (1,040 cells, 12,926 um2).
 
 The next metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -287,21 +291,24 @@ Clocks and resets
 
 ``clk_core`` (8.474 ns in A, A1 and B, 7.692 ns in C) and ``clk_stream``
 (10.0 ns) are asynchronous to each other, and both run at 40 ns in scan
-shift. Each enters on the south
-edge and drives its own tree inside the block. In release 1.2 the clock
-pins of the program banks, the nonzero-count memory and the FIFO's read
-port are taken 0.31 to 0.42 ns ahead of the mean register arrival of their
-clock at the slow corner, and those of the coefficient banks and the
-parameter memory 0.03 to 0.05 ns ahead, because their branches have no net
-with a free load; the FIFO's write clock is not taken ahead. Each pin's arrival and lead are in ``sram_clock_leads.rpt``
-of the revision's view folder.
+shift. Each enters on the south edge and drives its own tree inside the
+block. The clock pins of the program banks, the nonzero-count memory and
+the FIFO's read port are taken ahead of the mean register arrival of
+their clock by the tree stage, in A's windows of 0.25 to 0.45 ns at the
+slow corner, and a pin whose branch has no net with a free load stays
+near its leaf. The FIFO's write clock is not taken ahead. Each pin's
+arrival and lead are in ``sram_clock_leads.rpt`` of the revision's view
+folder. In A as laid out in run 56 the program banks lead by 0.338 and
+0.339 ns, the FIFO's read port by 0.397 ns, the nonzero-count memory by
+0.357 ns and the parameter memory by 0.381 ns, and the coefficient banks
+stay near their leaves (0.059 and 0.067 ns).
 
 The chip must balance its clock distribution against the block's insertion
 delay, the mean arrival from the clock port to the block's registers. The
-figures below are from revision A's sign-off in run 35 (release 1.1 in
-brackets). A1 and A2 have trees of their own built by A's settings, and B
-and B1 keep A1's and A2's. Sign-off's clock skew is 0.223 ns (0.143 ns in
-1.1).
+figures below are from revision A's sign-off in run 56. A1 and A2 have
+trees of their own built by A's settings (``clk_core`` at 1.518 and
+1.402 ns at the slow corner), and B and B1 keep A1's and A2's. Sign-off's
+clock skew of ``clk_core`` in A is 0.288 ns.
 
 Sign-off's skew and insertion delay are taken over the register clock pins
 alone. The SRAM clock pins, which lead on purpose, are left out of both.
@@ -317,13 +324,13 @@ change to the clock tree can be judged against them.
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 1.358 (1.800)
-     - 0.863 (1.105)
-     - 0.585 (0.711)
+     - 1.725
+     - 1.047
+     - 0.678
    * - ``clk_stream``
-     - 1.097 (0.926)
-     - 0.678 (0.590)
-     - 0.445 (0.399)
+     - 1.033
+     - 0.642
+     - 0.422
 
 Either reset port resets the whole block and empties the loop stack.
 After any reset the host must send at least 256 idle words (0x0000_0000)
@@ -342,7 +349,7 @@ flip-flop through one buffer.
 Assumptions about the chip
 --------------------------
 
-Sign-off of the three revisions rests on these assumptions about the chip. Each
+Sign-off of every revision rests on these assumptions about the chip. Each
 must hold in the chip's own sign-off.
 
 .. list-table::
@@ -355,8 +362,8 @@ must hold in the chip's own sign-off.
      - horizontal, 10 um wide, ``VDD`` at y = 50 + 200k um and ``VSS``
        at y = 150 + 200k um, joined to every TopMetal1 pin of the same
        net that they cross
-     - the IR-drop sources; the block's own drop was 0.070% (revision A's
-       sign-off in run 35)
+     - the IR-drop sources; the block's own drop is 0.063% (revision A's
+       sign-off in run 56)
    * - Keep-out users
      - the display PLL and its supply pads, which may route on any layer
        in the north-east corner
@@ -388,19 +395,24 @@ must hold in the chip's own sign-off.
 Hand-off note
 -------------
 
-The three revisions of release 1.2 passed sign-off in runs 35 to 37 and
-again under the release bars in the release run (run 38), as SIGNOFF PASS
-``jambolan_vld``, ``jambolan_vld-a1`` and ``jambolan_vld-b``. The figures
-here were read from the sign-off reports of runs 35 to 37. Slack is in
+Every revision of release 1.9 was laid out again from its own sources in
+run 56, and the figures here are sign-off's on those layouts. Slack is in
 ns, at the slow corner for setup and the fast corner for hold, in mode
-func unless the row says shift.
+func unless the row says shift. Revision A's, A2's, C1's and E's sign-offs
+in run 56 ran every check. The other revisions' figures come from record
+runs of the layout checks, which leave out coverage, the mutant draw, gate
+simulation, equivalence, DRC and LVS, on the same layouts.
 
 Revision A
 ~~~~~~~~~~
 
 The database, GDS and views are those listed under Deliverables. Revision
 A has no ECO; it is release 1.1's RTL with the parser mend of release 1.9
-and 42 spare groups (840 cells, 10,440 um2) in its base layers.
+and 42 spare groups (840 cells, 10,440 um2) in its base layers. Its
+sign-off in run 56 passed every layout, timing, power and equivalence
+check and failed the mutant bar alone, with 25 of 30 caught (83.3%
+against 85%, see the verification's "Known weaknesses"). ``jambolan_vld``
+is therefore not yet SIGNOFF PASS on this layout.
 
 .. list-table::
    :header-rows: 1
@@ -410,30 +422,52 @@ and 42 spare groups (840 cells, 10,440 um2) in its base layers.
      - Slack
      - Cause
    * - setup, func, slow
-     - ``A_DOUT[59]`` of program bank 0 to ``u_fetch.d_bank0[59]``
-     - +0.727
-     - a program-bank read into its capture register, of which the SRAM's
-       clock-to-output takes 6.82 ns at this corner
+     - ``u_lsu.w_select0[1]`` to ``u_bitstream.lb_q[2]``
+     - +0.721
+     - from the load/store unit into the bitstream unit's look-ahead
+   * - setup, program-bank read
+     - ``A_DOUT[8]`` of program bank 0 to ``u_fetch.d_bank0[8]``
+     - +0.945
+     - a program-bank read into its capture register
    * - hold, func, fast
-     - ``u_packet.pk_prog_data[48]`` to ``A_DIN[48]`` of program bank 0
-     - +0.087
-     - the SRAM's data-input hold time of 0.35 ns
+     - ``u_coef_asm.g_tag_bank[0].g_tag[17].value[3]`` to the scan input of
+       ``u_coef_asm.p1_tag_q[3]``
+     - +0.066
+     - one scan flip-flop straight into the next, timed in func too
+   * - hold, SRAM input, fast
+     - ``u_packet.pk_prog_data[0]`` to ``A_DIN[0]`` of program bank 0
+     - +0.076
+     - the SRAM's data-input hold time
    * - hold, shift, fast
-     - ``u_coef_asm.g_tag_bank[1].g_tag[31].value[1]`` to the scan input of
-       ``g_tag[30].value[2]``
-     - +0.104
-     - one scan flip-flop straight into the next, behind two block-tag
-       clock gates
+     - the same scan path as in func
+     - +0.066
+     - one scan flip-flop straight into the next
 
 Revision A1
 ~~~~~~~~~~~
 
 A1 is laid out from its patched copy by A's stage scripts, settings,
 floorplan and pins, with a placement, clock tree, spare groups and mask
-set of its own. Its routed netlist is checked against the patched RTL by
-the equivalence checker (``make eco-a1-equivalence``) and by sign-off's
-own checks. Its worst paths in run 36 gave +0.727 ns of setup, +0.087 ns
-of hold in func and +0.104 ns in shift.
+set of its own. Two settings differ from A's. Its tree stage sizes the
+drivers of the SRAM clock pins up to ``sg13g2_buf_8``
+(``SRAM_TAP_MIN_DRIVE``), because the parameter memory's ``A_CLK`` saw
+0.632 ns of transition against the macro's 0.595 ns on A1's first layout
+of run 56. It also takes C's last ECO stage on its routed layout, because
+the routed layout left the ``SCE`` pins of the stream reset synchronizer
+at 1.546 ns against 1.5 ns at the slow corner. A1's final database is
+therefore ``build/a1/backend/eco/jambolan_vld.{odb,def,v}``. Its netlist is
+checked against the patched RTL by the equivalence checker (``make
+eco-a1-equivalence``) and by sign-off's own checks.
+
+A1's record run of run 56 on the final layout passed every layout check
+and goal, with +0.736 ns of setup (program bank 0's ``A_DOUT[13]`` to
+``u_fetch.d_bank0[13]``), +0.061 ns of hold in func
+(``u_packet.pk_prog_data[49]`` to program bank 1's ``A_DIN[49]``) and
++0.106 ns in shift. Its insertion delay is 1.518 ns at the slow corner,
+sign-off's skew of its register clock pins 0.293 ns, over the
+specification's 0.15 ns, and its power at the workload 34.72 mW. The
+mutant draw, coverage, gate simulation, DRC and LVS of A1's layout are
+still to run.
 
 Revision A2
 ~~~~~~~~~~~
@@ -445,44 +479,45 @@ cycle at the ports is A1's. Its placement, clock tree, spare groups and
 mask set are its own, and its routed netlist is checked against A2's
 patched RTL (``make eco-a2-equivalence``).
 
-Its worst paths in run 45 gave +0.727 ns of setup, +0.087 ns of hold in
-func and +0.104 ns in shift. The program banks' ``A_MEN`` have +2.646 and
-+3.144 ns of setup at the slow corner, +0.716 and +0.789 ns of hold at the
-fast one, and transitions of at most 0.208 ns against 0.595 ns
-(``bank_enable_pins.rpt`` in A2's view folder). Power at the workload is
-27.57 mW against A1's 34.49 mW. Its port paths give setup of at least
-+1.851 ns (``coef_ready``) and hold of at least +0.113 ns
-(``in_data[1]``). Revision B stays B's ECO on A1, B1 is the same ECO on
+Its sign-off in run 56 passed as SIGNOFF PASS ``jambolan_vld-a2``, with
++0.547 ns of setup (``u_lsu.w_select1[1]`` to ``u_decode.m_value[30]``),
++0.047 ns of hold in func (``u_packet.pk_prog_data[36]`` to program bank
+0's ``A_DIN[36]``) and +0.091 ns in shift. The program banks' ``A_MEN``
+have +3.954 and +4.108 ns of setup at the slow corner and +0.309 and
++0.501 ns of hold at the fast one. The register skew of ``clk_core`` is
+0.242 ns (``register_skew.rpt``), over the specification's 0.15 ns, a miss
+that stands among the pending items as ``a2-register-skew``. Power at the
+workload is 27.82 mW against A's 34.72 mW. Its port paths (run 56) give
+setup of at least +1.679 ns (``coef_ready``) and hold of at least +0.115
+ns (``in_data[0]``). Revision B stays B's ECO on A1, B1 is the same ECO on
 A2, and C1 and D1 are C's and D's flows on A2's copy ("Steppings B1, C1
 and D1" below).
 
 Revision B
 ~~~~~~~~~~
 
-Revision B adds 52 buffers to A1's 34,668 instances (0.150%, limit 4%)
-and changes no cell of A1. The buffers are listed in
-``eco/revision_b_cells.txt``. Under B's constraints revision A1 has 17
-pins over the 1.0 ns transition limit or its load limits, so the
-transition repair placed 43 buffers (``sg13g2_buf_1`` to
-``sg13g2_buf_4``), and hold repair with B's 60 ps of uncertainty placed 9
-hold buffers (``sg13g2_buf_1``) on ends that met hold by less than the
-allowance for coupling and variation.
+On A1's final layout of run 56 revision B adds 39 buffers to A1's 34,633
+instances (0.113%, limit 4%) and changes no cell of A1. The buffers are
+listed in ``build/eco_b/eco_cells.txt``. Under B's constraints A1's
+layout has 24 pins over the 1.0 ns transition limit or their load limits,
+so the transition repair placed 34 buffers (``sg13g2_buf_1`` to
+``sg13g2_buf_4``), and hold repair with B's 60 ps of uncertainty placed 5
+hold buffers (``sg13g2_buf_1``).
 
 Every cell of A1 keeps its size and its site. The repairs only add
 buffers, and a cell that a repair nudges aside is put back on its own
-site before the new cells are legalized. The ECO report counts 52 cells
-added, none resized and none moved, and sign-off's frozen check, whose
-start is A1's DEF, passed all nine of its items (ports, pins, pin order,
-outline, clock tree, logic, placement, TopMetal1 and TopVia1).
+site before the new cells are legalized. The ECO report counts 39 cells
+added, none resized and none moved. Sign-off's frozen check, whose start
+is A1's final DEF, has not yet run on this layout.
 
-The equivalence checker found B's routed netlist equivalent to A1's
-patched RTL (``make eco-b-equivalence``). It compared the block's outputs
-from a reset of both ports, with registers not paired one to one,
+In run 56 the equivalence checker found B's routed netlist equivalent to
+A1's patched RTL (``make eco-b-equivalence``). It compared the block's
+outputs from a reset of both ports, with registers not paired one to one,
 ``scan_en`` held low and the seven SRAMs compared at their pins. Fill
-cells were dropped and cells that only load a net were left out. Clock
-and reset glitches were not looked for. Sign-off's own equivalence
-checks, of B's netlist against A1's synthesized one and against the
-patched RTL, passed as well.
+cells were dropped and cells that only load a net were left out. Clock and
+reset glitches were not looked for. Sign-off's own equivalence checks, of
+B's netlist against A1's synthesized one and against the patched RTL, have
+not yet run on this layout.
 
 .. list-table::
    :header-rows: 1
@@ -492,18 +527,27 @@ patched RTL, passed as well.
      - Slack
      - Cause
    * - setup, func, slow
-     - ``A_DOUT[59]`` of program bank 0 to ``u_fetch.d_bank0[59]``
-     - +0.727
-     - as in A
+     - ``u_lsu.param_q[30]`` to ``u_fetch.speculative[44]``
+     - +0.684
+     - from the load/store unit into fetch's speculative next address
+   * - setup, program-bank read
+     - ``A_DOUT[13]`` of program bank 0 to ``u_fetch.d_bank0[13]``
+     - +0.758
+     - a program-bank read into its capture register
    * - hold, func, fast
-     - ``u_packet.pk_prog_data[48]`` to ``A_DIN[48]`` of program bank 0
-     - +0.070
-     - as in A, 17 ps less for the larger hold uncertainty
+     - ``u_packet.pk_prog_data[43]`` to ``A_DIN[43]`` of program bank 0
+     - +0.050
+     - the SRAM's data-input hold, with B's 60 ps of uncertainty
    * - hold, shift, fast
-     - ``u_coef_asm.coef_valid`` to the scan input of
-       ``u_coef_asm.cap_q[1][54]``
-     - +0.091
-     - one scan flip-flop straight into the next
+     - ``scan_in[6]`` to the scan input of
+       ``u_regfile.g_entry[10].g_used.value[10]``
+     - +0.089
+     - a scan input straight into the first flip-flop of its chain
+
+These figures come from B's record run of run 56, which passed every
+layout check and goal. B keeps A1's clock tree, so its insertion delay
+(1.518 ns) and register skew (0.293 ns) are A1's. Power at the workload is
+34.72 mW.
 
 Revision C
 ~~~~~~~~~~
@@ -513,8 +557,8 @@ has A's outline, pins, supply pins and grid plan, so its LEF equals A's
 but for the pins' antenna areas, and it takes A's place in the chip with
 the chip's own timing views taken at 130 MHz (``build/c/backend/views``:
 Liberty at each corner from ``constraints/func_c.sdc``, SDC of both
-modes). Its cells, clock tree and masks are its own. Its sign-off (run 40)
-passed as SIGNOFF PASS ``jambolan_vld-c``.
+modes). Its cells, clock tree and masks are its own. The figures below
+come from C's record run of run 56, in which every layout check passed.
 
 .. list-table::
    :header-rows: 1
@@ -524,36 +568,41 @@ passed as SIGNOFF PASS ``jambolan_vld-c``.
      - Slack
      - Cause
    * - setup, func, slow
-     - ``u_fetch.d_bank0[53]`` to ``u_decode.e_register[113]``
-     - +0.314
+     - ``u_fetch.d_bank1[62]`` to ``u_decode.e_register[120]``
+     - +0.079
      - the decode stage's operand load from the captured bundle
-   * - setup, program-bank read
-     - ``A_DOUT[26]`` of program bank 1 to ``u_fetch.d_bank1[26]``
-     - +0.466
-     - 6.82 ns of clock-to-output with a 0.52 ns lead seen by the path
    * - setup, redirect
-     - ``u_fetch.d_bank0[53]`` to ``A_ADDR[7]`` of program bank 0
-     - +0.501
+     - ``u_fetch.d_bank1[62]`` to ``A_ADDR[8]`` of program bank 1
+     - +0.324
      - the next-PC select, which the banks' lead shortens
+   * - setup, program-bank read
+     - ``A_DOUT[42]`` of program bank 0 to ``u_fetch.d_bank0[42]``
+     - +0.346
+     - 6.82 ns of clock-to-output less the bank's lead
    * - hold, func, fast
-     - ``u_packet.pk_prog_data[8]`` to ``A_DIN[8]`` of program bank 1
-     - +0.067
+     - ``u_packet.pk_prog_data[43]`` to the scan input of
+       ``u_packet.pk_prog_data[37]``
+     - +0.056
+     - one scan flip-flop straight into the next, timed in func too
+   * - hold, SRAM input, fast
+     - ``u_stream_in.head_data[29]`` to the FIFO's ``A_DIN[29]``
+     - +0.071
      - the SRAM's data-input hold, as in A
    * - hold, shift, fast
-     - ``u_coef_asm.g_level[5].lst_value[5]`` to the scan input of
-       ``g_level[1].lst_value[5]``
-     - +0.103
+     - the same scan path as in func
+     - +0.056
      - one scan flip-flop straight into the next
 
-The SRAM clock pins lead the mean register arrival of ``clk_core`` at the
-slow corner by 0.845 ns (program bank 0), 0.576 ns (bank 1) and 0.800 ns
-(the FIFO's read port), and the 256-word macros sit on their leaves
-(-0.047 to +0.070 ns), as ``sram_clock_leads.rpt`` gives them. The
-insertion delay of ``clk_core`` is 1.857 ns at the slow corner against
-A's 1.358 ns, and its register skew 0.154 ns, over the specification's
-0.15 ns (listed). Power at the workload is 38.76 mW at 130 MHz (0.298 mW a
-MHz) against A's 34.49 mW at 118 MHz (0.292 mW a MHz), and the static IR
-drop 0.076% (A 0.070%).
+The insertion delay of ``clk_core`` is 2.054 ns at the slow corner against
+A's 1.725 ns, and sign-off's skew of its register clock pins is 0.510 ns,
+far over the specification's 0.15 ns. Power at the workload is 39.25 mW at
+130 MHz (0.302 mW a MHz) against A's 34.72 mW at 118 MHz (0.294 mW a
+MHz), and the static IR drop 0.080% (A 0.063%). The SRAM clock pins lead
+the mean register arrival by 0.477 ns (program bank 0), 0.743 ns (bank 1)
+and 0.706 ns (the FIFO's read port), and the 256-word macros sit near
+their leaves (-0.180 to +0.096 ns), as ``sram_clock_leads.rpt`` gives
+them. The port paths give setup of at least +0.831 ns (``coef_ready``)
+and hold of at least +0.125 ns (``in_data[0]``).
 
 Revision D
 ~~~~~~~~~~
@@ -562,28 +611,31 @@ Revision D is the block for the second chip, whose display PLL lies
 elsewhere: A1's function at A's clocks, budgets, modes and power rules, in
 an outline of 1,263.36 by 1,640.52 um with no keep-out. Its pins, LEF,
 views, power-source file and masks are its own, so it does not drop into
-A's place. Its sign-off (run 43) passed as SIGNOFF PASS
-``jambolan_vld-d``; its views are in ``build/d/backend/views``, written
-from the functional constraints at each corner as A's are.
+A's place. Its views are in ``build/d/backend/views``, written from the
+functional constraints at each corner as A's are. D's layout of run 56
+failed the electrical check of its record run: coefficient bank 1's
+``A_BM[62]`` and ``A_BM[63]`` see 0.524 ns of transition against 0.476 ns
+at the typical corner and 0.464 ns against 0.38 ns at the fast one. It is
+not yet signed off, and the figures below are those of that run.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Edge and layer
-     - As placed (um)
+     - As placed in run 56 (um)
      - Allowed span (um)
    * - ``in_*`` (33 inputs, ``in_ready``)
      - west, Metal3
-     - y 1,369.8 to 1,397.6
+     - y 1,364.8 to 1,400.1
      - y 1,200 to 1,410
    * - ``coef_*``
      - east, Metal3
-     - y 1,090.1 to 1,152.3
+     - y 1,090.1 to 1,155.6
      - y 1,090 to 1,160
    * - ``hdr_*``
      - east, Metal3
-     - y 785.2 to 905.3
+     - y 746.5 to 898.6
      - y 600 to 920
    * - ``clk_stream``, ``clk_core``
      - south, Metal2
@@ -609,7 +661,7 @@ second chip's TopMetal2 straps should not rely on that strap between those
 heights. The IR run takes the chip's TopMetal2 straps as in A, 10 um wide
 at a 200 um pitch (``VDD`` from y 50, ``VSS`` from y 150), which gives
 136 ``VDD`` and 134 ``VSS`` feed points (``signoff/power_sources_d.toml``,
-from ``make d-power-sources``); the static IR drop is 0.064%.
+from ``make d-power-sources``); the static IR drop is 0.165% (run 56).
 
 .. list-table::
    :header-rows: 1
@@ -619,32 +671,34 @@ from ``make d-power-sources``); the static IR drop is 0.064%.
      - Slack
      - Cause
    * - setup, func, slow
-     - program bank 0's ``A_DOUT[26]`` to ``u_fetch.d_bank0[26]``
-     - +0.545
-     - 6.80 ns of clock-to-output with a 0.36 ns lead seen by the path
-   * - setup, window loop
-     - ``u_decode.e_bs_op[3]`` to ``u_bitstream.win_q[61]``
-     - +0.563
-     - the decode stage's operation into the bitstream window, from the
-       window to the north strip
+     - ``u_lsu.w_select0[0]`` to ``u_bitstream.lb_q[3]``
+     - +0.519
+     - from the load/store unit into the bitstream unit's look-ahead
+   * - setup, program bank read
+     - program bank 1's ``A_DOUT[15]`` to ``u_fetch.d_bank1[15]``
+     - +0.607
+     - 6.80 ns of clock-to-output less the bank's lead
    * - hold, func, fast
-     - ``u_stream_in`` write data to the FIFO's ``A_DIN[21]``
-     - +0.079
+     - ``u_coef_asm.coef_data[55]`` to the scan input of
+       ``u_coef_asm.cap_q[0][56]``
+     - +0.073
+     - one scan flip-flop straight into the next, timed in func too
+   * - hold, SRAM input, fast
+     - ``u_packet.pk_prog_data[44]`` to program bank 0's ``A_DIN[44]``
+     - +0.075
      - the SRAM's data-input hold, as in A
    * - hold, shift, fast
-     - a scan flip-flop of ``u_regfile`` into the next
-     - +0.094
+     - the same scan path as in func
+     - +0.073
      - one scan flip-flop straight into the next
 
-The SRAM clock pins lead the mean register arrival of ``clk_core`` at the
-slow corner by 0.08 to 0.42 ns, the insertion delay of ``clk_core`` is
-1.656 ns at the slow corner, and its register skew 0.208 ns, over the
-specification's 0.15 ns (listed). Port paths on D's sign-off parasitics
-(``port_paths_slow.rpt``, ``port_paths_fast.rpt``) give setup +1.554
-(``in_*`` inputs, ``in_valid``), +1.165 (``coef_ready``), +1.639
-(``hdr_ready``), +3.267 (coefficient outputs) and +3.399 (header outputs),
-and hold of at least +0.119 ns. Power at the workload is 34.93 mW at
-118 MHz.
+The insertion delay of ``clk_core`` is 1.693 ns at the slow corner, and
+sign-off's skew of its register clock pins 0.247 ns, over the
+specification's 0.15 ns. The SRAM clock pins lead the mean register
+arrival by 0.27 to 0.37 ns (``sram_clock_leads.rpt``). Port paths on D's
+sign-off parasitics give setup of at least +1.773 ns (``hdr_ready``) and
+hold of at least +0.074 ns (``coef_ready``). Power at the workload is
+35.19 mW at 118 MHz.
 
 Steppings B1, C1 and D1
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -702,8 +756,10 @@ north-east keep-out in proportion (x 985.44 to 1,642.56, y 1,338.12 to
 so it does not drop into A's place. A stream whose program stays within
 bundles 0 to 1,023 and does not wrap at 1,023 gives A2's cycles at the
 ports, and the packet fields that carry bundle address bit 10 are given
-in the specification ("Revision E"). Its sign-off (run 54) passed as
-SIGNOFF PASS ``jambolan_vld-e``.
+in the specification ("Revision E"). Its sign-off in run 56 passed every
+layout, timing, power and equivalence check and every goal, and failed the
+mutant bar over all modules (25 of 30 caught, 83.3% against 85%), so
+``jambolan_vld-e`` is not yet SIGNOFF PASS on this layout.
 
 .. list-table::
    :header-rows: 1
@@ -729,27 +785,27 @@ SIGNOFF PASS ``jambolan_vld-e``.
 
    * - Pins
      - Edge and layer
-     - As placed (um)
+     - As placed in run 56 (um)
      - Allowed span (um)
    * - ``in_*`` (33 inputs, ``in_ready``)
      - west, Metal3
-     - y 1,863.8 to 1,891.5
+     - y 1,859.5 to 1,894.8
      - y 1,695 to 1,905
    * - ``coef_*``
      - east, Metal3
-     - y 1,143.0 to 1,209.4
+     - y 1,148.9 to 1,208.5
      - y 1,143 to 1,216
    * - ``hdr_*``
      - east, Metal3
-     - y 823.8 to 879.3
+     - y 731.4 to 861.6
      - y 530 to 880
    * - ``clk_stream``, ``clk_core``
      - south, Metal2
-     - x 792.7, 849.4
+     - x 793.7, 849.4
      - x 792 to 850
    * - resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south, Metal2
-     - x 793.7 to 848.4
+     - x 792.7 to 848.4
      - x 792 to 850
    * - ``VDD``
      - 22 TopMetal1 straps, 2.2 um wide, at a 75.6 um pitch
@@ -766,7 +822,7 @@ the keep-out run the full height, and those over the keep-out's columns
 end below it. The IR run takes the chip's TopMetal2 straps as in A, 10 um
 wide at a 200 um pitch, which gives 206 ``VDD`` and 184 ``VSS`` feed
 points (``signoff/power_sources_e.toml``, from ``make e-power-sources``);
-the static IR drop is 0.067%. Nothing is drawn on TopMetal2.
+the static IR drop is 0.080% (run 56). Nothing is drawn on TopMetal2.
 
 .. list-table::
    :header-rows: 1
@@ -776,152 +832,147 @@ the static IR drop is 0.067%. Nothing is drawn on TopMetal2.
      - Slack
      - Cause
    * - setup, func, slow
-     - ``u_fetch.d_pc[10]`` to ``u_bitstream.lb_q[0]``
-     - +0.669
-     - decode's bank select into the bitstream unit's look-ahead
+     - ``u_lsu.w_select0[1]`` to ``u_fetch.speculative[43]``
+     - +0.526
+     - from the load/store unit into fetch's speculative next address
    * - setup, program bank read, slow
-     - bank 1's ``A_DOUT[1]`` to ``u_fetch.d_bank1[1]``
-     - +0.776
-     - 7.69 ns of clock-to-output with a 0.725 ns lead seen by the path
+     - bank 1's ``A_DOUT[63]`` to ``u_fetch.d_bank1[63]``
+     - +0.650
+     - 7.69 ns of clock-to-output less the bank's lead
    * - setup, redirect into ``A_ADDR``, slow
-     - ``u_fetch.d_bank0[58]`` to bank 0's ``A_ADDR[4]``
-     - +1.081
+     - ``u_fetch.d_pc[10]`` to bank 1's ``A_ADDR[7]``
+     - +1.059
      - the redirect pays for the banks' lead
    * - hold, func, fast
-     - ``u_packet.pk_prog_data[53]`` to bank 0's ``A_DIN[53]``
-     - +0.090
-     - the SRAM's data-input hold; every SRAM input also holds with 60 ps
+     - ``u_coef_asm.eng_blk_q[0]`` to coefficient bank 0's ``A_ADDR[2]``
+     - +0.091
+     - the SRAM's address hold
    * - hold, shift, fast
-     - a scan flip-flop of ``u_coef_asm`` into the next
-     - +0.108
+     - ``u_coef_asm.cap_q[0][42]`` to the scan input of
+       ``u_coef_asm.cap_q[0][43]``
+     - +0.100
      - one scan flip-flop straight into the next
 
-Each program bank's clock pin hangs on a branch of its own and leads the
-mean register arrival of ``clk_core`` at the slow corner by 0.825 (bank 0)
-and 0.817 ns (bank 1); the other macros lead by 0.26 to 0.33 ns. The
-insertion delay of ``clk_core`` is 1.950 ns at the slow corner and its
-register skew 0.127 ns. Port paths on E's sign-off parasitics
-(``port_paths_slow.rpt``, ``port_paths_fast.rpt``) give setup +1.843
-(``in_*`` inputs), +1.939 (``coef_ready``), +1.715 (``hdr_ready``),
-+3.107 (coefficient outputs) and +2.916 (header outputs), and hold of at
-least +0.108 ns. Power at the workload is 31.96 mW at 118 MHz, of which
-program bank 0 takes 10.33 mW, because the workload's program lies in it.
+Each program bank's clock pin hangs on a branch of its own, tapped 0.917 ns
+ahead of the mean arrival of its capture registers at the tree stage. The
+insertion delay of ``clk_core`` is 1.809 ns at the slow corner and
+sign-off's skew of its register clock pins 0.095 ns. Power at the workload
+is 32.12 mW at 118 MHz, of which program bank 0 takes 10.34 mW, because
+the workload's program lies in it. The SRAM clock leads, register skew and
+port path reports of E's views follow E's sign-off.
 
 Port paths
 ~~~~~~~~~~
 
-The worst path of each interface against its budget, in mode func, as
-release 1.1's sign-off (run 31) reported them for A and B. From release
-1.3 ``make views`` writes each revision's port paths against their
-budgets, from the revision's own sign-off parasitics, into
-``port_paths_slow.rpt`` (setup) and ``port_paths_fast.rpt`` (hold) of its
-view folder; their output slacks lie 11 to 105 ps below sign-off's on the
-same paths, because the layout tool picks another reference register for
-the port delays, so they err on the safe side. For C (run 40) they give
-setup +3.161 (``in_*`` inputs), +1.112 (``coef_ready``), +1.506
-(``hdr_ready``), +2.437 (coefficient outputs) and +2.248 (header outputs),
-and hold of at least +0.123 ns. Outputs come from a flip-flop through one
-buffer, so their margin is large. The worst inputs are the ``ready``
-ports, which enable a whole output word. In release 1.2 the worst output
-path over all interfaces has +3.149 ns of setup (``hdr_data[28]``) and
-+0.227 ns of hold (``coef_data[53]``, fast) in A, A1 and B.
+``make views`` writes each revision's port paths against their budgets,
+from the revision's own sign-off parasitics, into ``port_paths_slow.rpt``
+(setup) and ``port_paths_fast.rpt`` (hold) of its view folder. In run 56
+they are written for A, A1, A2, B1, C, C1, D and D1, and the table gives
+A2's and C1's. In those two the output slacks lie 11 to 134 ps below
+sign-off's on the same paths, because the layout tool picks another
+reference register for the port delays, so they err on the safe side.
+Outputs come from a flip-flop through one buffer, so their margin is
+large. The worst inputs are the ``ready`` ports, which enable a whole
+output word. B's and E's reports are written after their sign-offs.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Check
-     - Worst path
-     - A
-     - B
+     - Worst path in A2
+     - A2
+     - C1
    * - ``in_*``, 5.0 ns
      - setup, slow
-     - ``in_valid`` to ``u_stream_in.spare_data[25]``
-     - +3.118
-     - +3.118
+     - ``in_valid`` to ``u_stream_in.spare_data[22]``
+     - +3.395
+     - +3.206
    * -
      - setup, slow, output
      - ``in_ready``
-     - +3.986
-     - +3.986
+     - +3.969
+     - +3.964
    * -
      - hold, fast
-     - ``in_data[1]`` to ``u_stream_in.head_data[1]``
-     - +0.118
-     - +0.098
+     - ``in_data[0]`` to ``u_stream_in.head_data[0]``
+     - +0.115
+     - +0.122
    * - ``coef_*``, 3.4 ns
      - setup, slow
-     - ``coef_ready`` to ``u_coef_asm.coef_data[0]``
-     - +1.817
-     - +1.816
+     - ``coef_ready`` to ``u_coef_asm.coef_data[4]``
+     - +1.679
+     - +0.833
    * -
      - setup, slow, output
-     - ``coef_data[2]`` in A, ``coef_data[9]`` in B
-     - +3.193
-     - +3.397
+     - ``coef_data[1]``
+     - +3.209
+     - +1.343
    * -
      - hold, fast, output
-     - ``coef_data[58]``
-     - +0.245
-     - +0.225
+     - ``coef_data[61]``
+     - +0.184
+     - +0.200
    * - ``hdr_*``, 3.8 ns
      - setup, slow
-     - ``hdr_ready`` to ``u_hdr_out.hdr_data[25]``
-     - +1.844
-     - +1.844
+     - ``hdr_ready`` to ``u_hdr_out.hdr_data[11]``
+     - +2.040
+     - +1.040
    * -
      - setup, slow, output
-     - ``hdr_data[18]``
-     - +3.096
-     - +3.096
+     - ``hdr_data[23]``
+     - +3.052
+     - +1.755
    * -
      - hold, fast
-     - ``hdr_ready`` to ``u_hdr_out.spare_valid``
-     - +0.232
-     - +0.212
+     - ``hdr_ready`` to the clock gate ``u_hdr_out.u_spare_gate``
+     - +0.304
+     - +0.265
+
+C1 runs ``clk_core`` at 7.692 ns, so its ``coef_*`` and ``hdr_*`` paths
+have 0.78 ns less of the period. Its worst paths may end at other
+registers of the same interface than A2's.
 
 Crossing bounds
 ~~~~~~~~~~~~~~~
 
-Each bound is one core period (8.474 ns) from the launching register or
-port, without clock latency, at the slow corner. The figures are release
-1.2's. Every synchronizer sits beside its source, so each path is little
-more than a clock-to-output.
+Each bound is one core period from the launching register or port, without
+clock latency, at the slow corner: 8.474 ns in A2 and 7.692 ns in C1. The
+figures are run 56's. Every synchronizer sits beside its source, so each
+path is little more than a clock-to-output.
 
 .. list-table::
    :header-rows: 1
 
    * - Bound
-     - Worst path
-     - A
-     - B
+     - Worst path in A2
+     - A2
+     - C1
    * - FIFO write pointer into ``clk_core``
-     - ``u_stream_in.write_pointer_gray[4]`` to
-       ``u_packet.u_write_pointer_sync.first_stage[4]``
-     - +7.688
-     - +7.688
+     - ``u_stream_in.write_pointer_gray[1]`` to
+       ``u_packet.u_write_pointer_sync.first_stage[1]``
+     - +7.674
+     - +6.910
    * - FIFO read pointer into ``clk_stream``
-     - ``u_packet.read_pointer_gray[2]`` to
-       ``u_stream_in.u_read_pointer_sync.first_stage[2]``
-     - +7.614
-     - +7.614
+     - ``u_packet.read_pointer_gray[8]`` to
+       ``u_stream_in.u_read_pointer_sync.first_stage[8]``
+     - +7.561
+     - +6.840
    * - reset assertion
-     - ``rst_core_n`` to ``u_stream_reset.second_stage``
-     - +6.301
-     - +6.258
+     - ``rst_core_n`` to ``u_stream_reset.first_stage``
+     - +6.244
+     - +5.593
 
-The reset bound has 0.7 ns less than in release 1.0, because the stream
-reset synchronizer now sits with the other ``clk_stream`` registers, 1.7 mm
-from the reset ports.
+The reset bound is the least, because the stream reset synchronizer sits
+with the other ``clk_stream`` registers, far from the reset ports.
 
 The bounds are reported by ``make views`` in ``crossing_bounds.rpt`` of
 each revision's view folder (Timing reports above), from which the figures
-above are taken. On the layouts of release 1.0 the report gave the same
-slack as sign-off to 0.1 ps in both revisions. Sign-off's path report shows the read-pointer and reset bounds,
-and its slack table of every pin (``timing/func/slow_1p08V_125C/sta.tsv``
-in ``build/signoff/jambolan_vld`` and ``build/signoff/b``) the
-write-pointer bound. The report reads the SRAM Liberty files from the
-kit's SRAM folder, while sign-off reads the 512x64 and 256x64 views from
-the platform's library folder. The two differ only in how the capacitance
-limit of the read-data pins is written, and neither crossing path runs
-through an SRAM.
+above are taken. Sign-off's path report shows the read-pointer and reset
+bounds, and its slack table of every pin
+(``timing/func/slow_1p08V_125C/sta.tsv`` in ``build/signoff/jambolan_vld``
+and ``build/signoff/b``) the write-pointer bound. The report reads the
+SRAM Liberty files from the kit's SRAM folder, while sign-off reads the
+512x64 and 256x64 views from the platform's library folder. The two differ
+only in how the capacitance limit of the read-data pins is written, and
+neither crossing path runs through an SRAM.

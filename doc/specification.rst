@@ -1060,10 +1060,10 @@ the keep-out or near the crowded corner east of the nonzero-count memory
 are dropped. Every point of the standard-cell area must lie within 200 um
 of a group (``SPARE_REACH``), so the rows left out of reach then get a
 group each where it covers the most row length, which puts two groups in
-each SRAM pin channel, on its middle rows. Release 1.2 has 42 groups (33
-on the grid, 9 for reach), 840 cells with their ties, 10,440 um2 of cells
-(1.84% of the cell area), and the farthest point of the standard-cell
-area is 196 um from a group.
+each SRAM pin channel, on its middle rows. On A's outline the rules give
+42 groups (33 on the grid, 9 for reach), 840 cells with their ties and
+10,440 um2 of cells, 1.83% of revision A's cell area as laid out in run
+56.
 
 The groups are created and fixed (placement status ``FIRM``) at the start
 of global placement, after the synthesis buffers are removed, so every
@@ -1090,9 +1090,12 @@ from the tie, open and chain rules.
 No revision of this release uses a spare. A1 and A2 are laid out from
 their patched copies by revision A's stages, settings, floorplan and pins,
 and C1 and D1 from A2's copy by C's and D's stages and settings, so each
-has a placement, clock tree, spare groups and mask set of its own. B and
-B1 are revision B's ECO on A1's and A2's routed layouts ("Steppings B1, C1
-and D1"). Up to release 1.8, A1, A2, B1, C1 and D1 were metal changes on
+has a placement, clock tree, spare groups and mask set of its own. A1
+departs from A's settings in two points: its tree stage sizes the drivers
+of its SRAM clock pins up to ``sg13g2_buf_8`` (``SRAM_TAP_MIN_DRIVE``),
+and it ends with C's last ECO stage on its routed layout. B and B1 are
+revision B's ECO on A1's and A2's final layouts ("Steppings B1, C1 and
+D1"). Up to release 1.8, A1, A2, B1, C1 and D1 were metal changes on
 their bases' spares. Their change lists (``eco/a1``, ``eco/a2``,
 ``eco/b1``, ``eco/c1`` and ``eco/d1``) and plan scripts stay in the tree,
 but they name instances and nets of the netlists from before the parser
@@ -1162,12 +1165,12 @@ Build
 
 The ``make c-*`` targets (``flow/rev_c.mk``) run revision A's stage
 scripts in ``build/c`` on C's own copy of the sources. The copy in
-``build/c/src`` is A1's patched copy with any patch of ``eco/c`` applied on
-top, so ``rtl/`` stays as A was signed off. No patch of ``eco/c`` exists,
-because no path of C failed (see "Capture registers"). C's settings reach
-the stage scripts through variables whose defaults leave A's results
-unchanged, and ``make check-base`` proves A's routed database
-byte-identical to the digest recorded at its sign-off.
+``build/c/src`` is A1's patched copy with any patch of ``eco/c`` applied
+on top, so ``rtl/`` stays as A was signed off. No patch of ``eco/c``
+exists, because no read path of C has failed (see "Capture registers").
+C's settings reach the stage scripts through variables whose defaults
+leave A's results unchanged, and ``make check-base`` proves A's routed
+database byte-identical to the digest recorded at its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -1268,10 +1271,11 @@ of its own.
 A path sees less lead than the tree gives, because 5% OCV acts on the
 part of the clock path that the macro and its capture registers do not
 share. The macro's branch is taken late (x1.05) and the capture branch
-early (x0.95), less the credit for the common part. Program bank 1 found
-no net with a load free in its window on its own branch, because the tree
-fills its nets to the fanout limit, and took the nearest such net of the
-tree. In C as routed (run 39) the tree stage gave the taps below.
+early (x0.95), less the credit for the common part. A pin that finds no
+net with a load free in its window on its own branch takes the nearest
+such net of the tree (``SRAM_TAP_ANYWHERE``), because the tree fills its
+nets to the fanout limit. On C's layout of run 56 the tree stage gave the
+taps below, with the lead counted at the tree stage's own estimate.
 
 .. list-table::
    :header-rows: 1
@@ -1279,23 +1283,23 @@ tree. In C as routed (run 39) the tree stage gave the taps below.
    * - Memory
      - Tap
      - Lead at the tap (ns)
-     - Lead that the read path sees (ns)
    * - Program bank 0
-     - on its branch, ``clknet_2_0__f_clk_core``
-     - 0.885
-     - 0.788
+     - ``clknet_5_4__f_clk_core``
+     - 0.741
    * - Program bank 1
-     - elsewhere in the tree, ``clknet_leaf_0_clk_core``
-     - 0.708
-     - 0.529
+     - ``clknet_5_5_0_clk_core``
+     - 0.850
    * - FIFO read port
-     - on its branch, ``clknet_3_3_0_clk_core``
-     - 0.834
-     - 0.732
+     - ``clknet_leaf_2_clk_core``
+     - 0.734
    * - 256-word macros
      - their leaves
      - about 0
-     - -0.156 to -0.047
+
+On sign-off's parasitics of run 56 (``sram_clock_leads.rpt``) the pins
+lead the mean register arrival of ``clk_core`` by 0.477 ns (program bank
+0), 0.743 ns (bank 1) and 0.706 ns (the FIFO's read port), and the
+256-word macros by -0.180 to +0.096 ns.
 
 Memory reads
 ~~~~~~~~~~~~
@@ -1376,7 +1380,7 @@ A read must fit the period less the setup uncertainty, the macro's
 clock-to-output with the late derate and the capture register's setup.
 What remains at 7.692 ns is left for the wire, the capture register's
 enable and the difference between the two clocks, to which the path's
-lead is added. The slack is sign-off's on C's final layout (run 40), at
+lead is added. The slack is sign-off's on C's final layout (run 56), at
 the slow corner in ``func``.
 
 .. list-table::
@@ -1388,42 +1392,42 @@ the slow corner in ``func``.
      - Setup (ns)
      - Remains at 7.692 ns (ns)
      - Planned lead (ns)
-     - Slack at sign-off, run 40 (ns)
+     - Slack at sign-off, run 56 (ns)
    * - Program banks
      - 6.49
      - 6.81
      - 0.34
      - 0.29
      - 0.8
-     - +0.843, +0.466
+     - +0.346, +0.610
    * - FIFO read port
      - 6.63
      - 6.96
      - 0.34
      - 0.14
      - 0.8
-     - +0.715
+     - +0.658
    * - Coefficient banks
      - 5.23
      - 5.49
      - 0.34
      - 1.61
      - none
-     - +1.572, +1.641
+     - +1.537, +1.498
    * - Nonzero counts
      - 5.23
      - 5.49
      - 0.34
      - 1.61
      - none
-     - +0.743
+     - +0.635
    * - Parameters
      - 5.20
      - 5.46
      - 0.34
      - 1.64
      - none
-     - +0.631
+     - +0.762
 
 Without a lead the program banks and the FIFO's read port have too little
 left for the wire and the enable multiplexer, which is why both take a
@@ -1437,17 +1441,15 @@ redirect had about 1 ns of slack with a bank lead of up to 0.5 ns (see
 each further 0.1 ns of bank lead takes about 0.105 ns, the lead with the
 late derate on the macro's clock. On A's figures the redirect would keep
 about 0.2 ns at a 0.5 ns lead and nothing above 0.7 ns. C's own layout did
-better. In run 39, with the banks aiming at 0.5 ns, the bank reads had
-+0.20 ns and the redirect +0.85 ns. Each 0.1 ns of lead moves about 0.1 ns
-from the redirect to the read, so the two balance near an aim of 0.8 ns,
-which C takes. At that aim the reads had +0.47 and +0.51 ns and the
-redirect +0.87 ns, so the redirect did not lose the 0.3 ns that the rule
-predicts. If sign-off cannot meet both paths, revision C stays open with
-the best pair of figures found. On C's sign-off parasitics (run 40,
-``make c-groups-signoff``) the program-bank reads have +0.843 and
-+0.466 ns, with 0.826 and 0.523 ns of lead seen by the paths, and the
-redirect +0.501 ns. Bank 1 sees less lead than bank 0 because its tap is
-0.708 ns ahead where bank 0's is 0.885 ns.
+better. In the trial of run 39, with the banks aiming at 0.5 ns, the bank
+reads had +0.20 ns and the redirect +0.85 ns. Each 0.1 ns of lead moves
+about 0.1 ns from the redirect to the read, so the two balance near an
+aim of 0.8 ns, which C takes. On C's sign-off parasitics of run 56 the
+program-bank reads have +0.346 ns (bank 0, ``A_DOUT[42]`` into
+``u_fetch.d_bank0[42]``) and +0.610 ns (bank 1), and the redirect into the
+banks' address +0.324 ns (``u_fetch.d_bank1[62]`` to bank 1's
+``A_ADDR[8]``) and +0.807 ns (bank 0). C's worst path overall,
+``u_fetch.d_bank1[62]`` to ``u_decode.e_register[120]``, has +0.079 ns.
 
 Capture registers
 ~~~~~~~~~~~~~~~~~
@@ -1474,12 +1476,13 @@ Capture registers
      - ``u_coef_asm.cap_q``
      - in every cycle
 
-Each capture register sits at its macro's output pins. Loading it through
-a clock gate instead of an enable multiplexer would take the multiplexer
-out of the read path. An RTL change is made only with a failing path
-report as its reason, and no read path failed in run 39, so revision C
-keeps the enable multiplexers. The clock gate is the next step if a later
-change makes a read fail.
+Each capture register takes its macro's read data directly, through its
+enable multiplexer where the table gives one. Loading it through a clock
+gate instead of an enable multiplexer would take the multiplexer out of
+the read path. An RTL change is made only with a failing path report as
+its reason, and no read path fails on C's layout of run 56 (the least is
++0.346 ns), so revision C keeps the enable multiplexers. The clock gate is
+the next step if a later change makes a read fail.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
@@ -1492,7 +1495,8 @@ corner's. The table gives the least delay from the launching register's
 clock pin to the macro pin that meets the hold time with 40 ps of hold
 uncertainty and revision A's 60 ps of repair margin. The slow corner's
 lead is the path lead of the first routed trial in run 39 (0.62 ns on the
-banks); as built the banks' paths see 0.83 and 0.52 ns (run 40).
+banks). The table is the design-time budget, and the repair works on each
+layout's own figures.
 
 .. list-table::
    :header-rows: 1
@@ -1568,7 +1572,8 @@ banks); as built the banks' paths see 0.83 and 0.52 ns (run 40).
      - 0
      - 0.37
 
-A macro whose path sees a negative lead (up to -0.15 ns in run 39) needs
+A macro whose path sees a negative lead (up to -0.15 ns in the trial of
+run 39) needs
 that much more. A flip-flop's clock-to-output covers part of each figure,
 and delay cells the rest. An input without a lead needs about 0.57 ns
 beyond the clock-to-output at the slow corner and 0.26 ns at the fast
@@ -1583,9 +1588,8 @@ Size as placed
 ~~~~~~~~~~~~~~
 
 C's spare groups are planned by A's rules on C's own placement: 42 groups
-of 20 cells, 10,440 um2, every point of the standard-cell area within
-195.9 um of a group (``make c-check-spares``). The cells of C's final
-layout (run 40) and of A's (run 35), by class (``flow/cell_classes.py``):
+of 20 cells, 10,440 um2 (run 56). The cells of C's and A's layouts of run
+56, by class (``flow/cell_classes.py``):
 
 .. list-table::
    :header-rows: 1
@@ -1596,116 +1600,102 @@ layout (run 40) and of A's (run 35), by class (``flow/cell_classes.py``):
      - C, cells
      - C, area (um2)
    * - synthesized logic
-     - 24,923
-     - 483,129
-     - 25,638
-     - 489,398
+     - 25,408
+     - 487,999
+     - 25,243
+     - 486,237
    * - port buffers
      - 160
-     - 1,165
+     - 1,174
      - 160
-     - 1,174
+     - 1,188
    * - placement repair
-     - 6,002
-     - 48,347
-     - 5,658
-     - 43,778
+     - 5,517
+     - 44,369
+     - 6,366
+     - 50,930
    * - reset and ``scan_en`` trees
-     - 1,190
-     - 8,711
-     - 1,174
-     - 8,742
+     - 1,208
+     - 8,840
+     - 1,188
+     - 8,967
    * - clock trees
-     - 1,078
-     - 11,008
-     - 956
-     - 15,263
+     - 1,017
+     - 10,903
+     - 1,070
+     - 14,624
    * - hold buffers
-     - 261
-     - 3,769
-     - 253
-     - 3,792
+     - 288
+     - 4,142
+     - 359
+     - 4,801
    * - tie cells, scan gates, others
-     - 207
-     - 1,510
-     - 195
-     - 1,444
+     - 200
+     - 1,468
+     - 196
+     - 1,452
    * - spare cells
      - 840
      - 10,440
      - 840
      - 10,440
    * - placed, spares left out
-     - 33,821
-     - 557,638
-     - 34,034
-     - 563,591
+     - 33,798
+     - 558,895
+     - 34,582
+     - 568,199
    * - buffers and inverters on SRAM nets
-     - 392
+     - 380
      -
-     - 363
+     - 416
      -
 
-C has 34,034 cells as placed without its spares, against the limit of
-35,000. Its clock trees take 39% more area than A's for fewer cells,
-because the evening of the register leaves gave their drivers larger
-sizes. Of the buffers on SRAM nets, 338 are placement repair (A 348) and
-25 hold delay (A 44).
+C has 34,582 cells as placed without its spares, against the limit of
+35,000. Its clock trees take 34% more area than A's for 5% more cells,
+because the evening of the register leaves gives their drivers larger
+sizes. Of the buffers on SRAM nets, 353 are placement repair (A 330) and
+63 hold delay (A 50).
 
-Placement and routing trial
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
 
-Run 39 placed and routed C with the settings above. The figures are the
-layout tool's own, on its extraction, in ``func``, with setup at the slow
-corner, for the routed layout before the ECO stage. The memory reads are
-in "Memory reads".
+C's layout of run 56 was placed and routed with the settings above. The
+figures are the layout tool's own, on its extraction, with setup at the
+slow corner and hold at the fast corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Path group
-     - Slack (ns)
-     - Worst path
-   * - Program bank reads
-     - +0.812, +0.470
-     - ``A_DOUT`` to ``u_fetch.d_bank0[60]``, ``u_fetch.d_bank1[26]``
-   * - Redirect into the bank address
-     - +0.416
-     - ``u_fetch.d_bank0[53]`` to bank 0's ``A_ADDR[7]``
-   * - Other macro inputs
-     - +1.268
-     - ``u_packet.pk_word[20]`` to the FIFO's ``B_MEN``
-   * - Window loop
-     - +0.429
-     - ``u_lsu.param_q[11]`` to ``u_bitstream.win_q[8]``
-   * - Bypass loop
-     - +0.522
-     - ``u_lsu.param_q[8]`` to ``u_decode.m_value[31]``
-   * - From input ports
-     - +1.091
-     - ``coef_ready`` to ``u_coef_asm.coef_data[6]``
-   * - To output ports
-     - +2.248
-     - ``hdr_data[22]``
-   * - Crossings
-     - +6.813
-     - read pointer bit 2
-   * - Worst overall
-     - +0.256
-     - ``u_fetch.d_bank0[53]`` to ``u_decode.e_register[113]``
-   * - Hold, slow and fast corner
-     - +0.194, +0.058
+   * - Stage
+     - Setup, ``func`` (ns)
+     - Hold, ``func`` (ns)
+     - Hold, ``shift`` (ns)
+     - ``clk_core`` leaves apart (ns)
+   * - clock tree, after the leaves are evened out
      -
+     -
+     -
+     - 0.340
+   * - routing
+     - -0.141 (17 endpoints)
+     - +0.018
+     - +0.018
+     -
+   * - ECO stage
+     - +0.024
+     - +0.066
+     - +0.066
+     - 0.524
 
-At placement, before timing repair, with ideal clocks and the planned
-leads set as latency (0.8 ns on the banks and the FIFO's read port), the
-redirect had -1.347 ns, the window loop -0.118 ns and the bypass loop
--0.032 ns. Placement repairs only transition and load; the timing repair
-behind the clock tree closed all three. The ECO stage then resized 11
-cells, 7 of them on the register leaves' branches, and added 2, with
-setup at +0.256 ns and hold at +0.071 ns fast. The register skew stayed
-at 0.153 ns on the layout tool's extraction, 3 ps over the limit (see
-run 40).
+The global route left 5 congested gcell edges, within the 8 that may go
+on to detailed routing, and the router ended with no violation. The ECO
+stage resized 3 branch cells of the register leaves and, in all, added 15
+cells, resized 10 and moved 1 to close the setup misses left by routing.
+The register leaves end 0.524 ns apart, far over the target of 0.15 ns.
+C's record run of run 56 passed every layout check it ran, with +0.079 ns
+of setup and +0.056 ns of hold on sign-off's parasitics and a register
+skew of 0.510 ns. Run 39's trial, which chose the settings above, is kept
+in the run records.
 
 Revision D
 ----------
@@ -1763,9 +1753,8 @@ core. The area left for standard cells is 1,292,682 um2, so the cells fill
 44% of it on average, against about 32% in A, where much of the outline
 lay empty.
 
-As placed, with scan, spares and placement repair, D's cells and macros
-fill 64.4% of the core by the project's floorplan check (553,813 um2 of
-cells, run 42).
+As laid out in run 56, with scan, spares and placement repair, D's
+566,008 um2 of cells and its macros fill 64.9% of the core.
 
 Build
 ~~~~~
@@ -1799,6 +1788,9 @@ recorded at their sign-offs.
    * - Utilization range of the floorplan check (``UTIL_RANGE``)
      - 62 to 68%
      - 51 to 55%
+   * - Placement density (``PLACE_DENSITY``)
+     - 0.57
+     - 0.58
    * - Placer's stop at density overflow (``PLACE_OVERFLOW``)
      - 3%
      - 10%
@@ -1817,6 +1809,10 @@ recorded at their sign-offs.
    * - ECO stage on the routed database
      - ``make d-eco``, with C's stage script (``flow/eco_c.tcl``)
      - none
+
+D places at a density of 0.57 because at 0.58 the global route after the
+tree left 12 gcell edges over the adjusted capacity, against the limit of
+8 that may go on to detailed routing. D1 takes D's settings.
 
 Floorplan
 ~~~~~~~~~
@@ -1928,12 +1924,11 @@ leaves' branches against the routing stage's extraction.
 
 The repairs behind the tree and the clock nets' detours round the macros,
 which the placement estimate does not see, take the leaves apart again
-after the tree: 0.14 ns apart on the placement estimate, they lay 0.27 ns
-apart once routed (run 42). Moving the gated branches as a whole and the
-leaves once more on a global route, which read every routed leaf within
-0.03 ns, gave 0.18 ns on D's placement, but on a second placement the
-ECO's rerouting then broke hold, so that step is not part of the flow.
-D's register skew misses the target (see "Revision D as built").
+after the tree. On D's layout of run 56 the leaves of ``clk_core`` lay
+within 0.118 ns after the tree stage and 0.248 ns apart after routing and
+the ECO stage, on the layout tool's extraction. Evening the leaves once
+more on a global route broke hold after the ECO's rerouting in release
+1.4, so that step is not part of the flow.
 
 Each SRAM clock pin keeps A's lead windows (0.25 to 0.45 ns ahead of the
 mean register arrival, aim 0.40 ns, moved back down above 0.5 ns) on its
@@ -1943,9 +1938,13 @@ own branch. At 8.474 ns the reads need no lead: the program bank reads had
 Revision D as built
 ~~~~~~~~~~~~~~~~~~~
 
-D's sign-off (run 43) passed as SIGNOFF PASS ``jambolan_vld-d``. The
-figures are sign-off's, at the slow corner for setup, in ``func`` unless
-a mode is named.
+D's layout of run 56 has been through a record run of the layout checks.
+It failed the electrical check: coefficient bank 1's ``A_BM[62]`` and
+``A_BM[63]`` see 0.524 ns of transition against 0.476 ns at the typical
+corner and 0.464 ns against 0.38 ns at the fast corner, so
+``jambolan_vld-d`` is not yet signed off on this layout. Every other check
+of the run and every goal passed. The figures are sign-off's, at the slow
+corner for setup, in ``func`` unless a mode is named.
 
 .. list-table::
    :header-rows: 1
@@ -1954,39 +1953,42 @@ a mode is named.
      - Slack (ns)
      - Worst path
    * - Setup
-     - +0.546
-     - program bank 0's ``A_DOUT[26]`` to ``u_fetch.d_bank0[26]``
-   * - Program bank reads
-     - +0.545, +0.756
-     - with leads of 0.357 and 0.362 ns seen by the paths
+     - +0.519
+     - ``u_lsu.w_select0[0]`` to ``u_bitstream.lb_q[3]``
+   * - Program bank reads, banks 0 and 1
+     - +0.713, +0.607
+     - ``A_DOUT[2]`` to ``u_fetch.d_bank0[2]``, ``A_DOUT[15]`` to
+       ``u_fetch.d_bank1[15]``
    * - FIFO read
-     - +0.756
-     - to ``u_packet.pk_word[27]``, lead 0.394 ns
+     - +0.769
+     - to ``u_packet.pk_word[28]``
    * - Redirect into the bank address
-     - +1.107
-     - ``u_fetch.d_pc[9]`` to bank 0's ``A_ADDR[4]``
+     - +1.079
+     - ``u_fetch.d_pc[9]`` to bank 1's ``A_ADDR[8]``
    * - Window loop
-     - +0.563
-     - ``u_decode.e_bs_op[3]`` to ``u_bitstream.win_q[61]``
+     - +0.613
+     - ``u_lsu.w_select0[0]`` to ``u_bitstream.win_q[6]``
    * - Bypass loop
-     - +0.735
-     - ``u_decode.e_register[32]`` to ``u_decode.m_value[31]``
+     - +0.753
+     - ``u_decode.e_select[30]`` to ``u_decode.m_value[51]``
    * - Hold, ``func``, slow and fast
-     - +0.228, +0.079
-     - the FIFO's write data ``A_DIN[21]`` at both corners
+     - +0.200, +0.073
+     - program bank 0's ``A_DIN[44]`` (slow), a scan flip-flop of
+       ``u_coef_asm`` into the next (fast)
    * - Hold, ``shift``, slow and fast
-     - +0.274, +0.094
+     - +0.322, +0.073
      - one scan flip-flop into the next
 
-The path groups come from ``make d-groups-signoff`` on sign-off's
-parasitics. The SRAM clock pins lead the mean register arrival of
-``clk_core`` (1.656 ns, against A's 1.358 ns) by 0.397 ns (program banks),
-0.396 ns (the FIFO's read port), 0.421 ns (nonzero counts), 0.315 and
-0.078 ns (coefficient banks 0 and 1) and 0.094 ns (parameters), as
-``sram_clock_leads.rpt`` gives them. Coefficient bank 1 and the parameter
-memory found no net with a load free in their window and stay near their
-leaves, as in A; their reads have +1.183 and +1.714 ns. The least hold
-slack into each macro's inputs at sign-off is:
+The mean register arrival of ``clk_core`` is 1.693 ns at the slow corner,
+against A's 1.725 ns, and sign-off's skew of its register clock pins is
+0.247 ns, over the target of 0.15 ns, from
+``u_coef_asm.g_tag_bank[0].g_tag[22].value[2]`` to
+``u_coef_asm.sk_block_q[1]`` (``register_skew.rpt``). The SRAM clock pins
+lead the mean register arrival by 0.301 ns (program banks), 0.368 ns (the
+FIFO's read port), 0.341 ns (nonzero counts), 0.274 and 0.275 ns
+(coefficient banks) and 0.302 ns (parameters), as
+``sram_clock_leads.rpt`` gives them.
+The least hold slack into each macro's inputs is:
 
 .. list-table::
    :header-rows: 1
@@ -1995,30 +1997,24 @@ slack into each macro's inputs at sign-off is:
      - Slow (ns)
      - Fast (ns)
    * - Program banks
-     - +0.306
-     - +0.102
+     - +0.200
+     - +0.075
    * - FIFO
-     - +0.228
-     - +0.079
+     - +0.215
+     - +0.082
    * - Nonzero counts
-     - +0.378
-     - +0.119
+     - +0.418
+     - +0.106
    * - Parameters
-     - +0.396
-     - +0.110
+     - +0.634
+     - +0.145
    * - Coefficient banks
-     - +0.320
-     - +0.087
+     - +0.327
+     - +0.102
 
-The register skew of ``clk_core`` is 0.208 ns, from
-``u_hdr_out.g_entry[6].value[17]`` at 1.576 ns to
-``u_coef_asm.coef_data[62]`` at 1.784 ns, over the target of 0.15 ns; the
-miss stands in ``signoff/pending`` as ``d-register-skew``.
-
-D's 30 spare groups of 20 cells take 7,457 um2 (1.32% of the cell area),
-and every point of the standard-cell area lies within 192.6 um of a group.
-The cells of D's final layout by class (``flow/cell_classes.py``), with
-A's (run 35):
+D's 30 spare groups of 20 cells take 7,457 um2 (1.32% of the cell area).
+The cells of D's and A's layouts of run 56 by class
+(``flow/cell_classes.py``):
 
 .. list-table::
    :header-rows: 1
@@ -2029,69 +2025,68 @@ A's (run 35):
      - D, cells
      - D, area (um2)
    * - synthesized logic
-     - 24,923
-     - 483,129
-     - 25,150
-     - 485,245
+     - 25,408
+     - 487,999
+     - 25,552
+     - 489,538
    * - port buffers
      - 160
-     - 1,165
+     - 1,174
      - 160
-     - 1,196
+     - 1,170
    * - placement repair
-     - 6,002
-     - 48,347
-     - 5,786
-     - 46,226
+     - 5,517
+     - 44,369
+     - 5,532
+     - 42,733
    * - reset and ``scan_en`` trees
-     - 1,190
-     - 8,711
-     - 1,180
-     - 8,606
+     - 1,208
+     - 8,840
+     - 1,202
+     - 8,785
    * - clock trees
-     - 1,078
-     - 11,008
-     - 1,028
-     - 10,825
+     - 1,017
+     - 10,903
+     - 932
+     - 12,006
    * - hold buffers
-     - 261
-     - 3,769
-     - 229
-     - 3,186
+     - 288
+     - 4,142
+     - 204
+     - 2,852
    * - tie cells, scan gates, others
-     - 207
-     - 1,510
-     - 201
-     - 1,477
+     - 200
+     - 1,468
+     - 199
+     - 1,466
    * - spare cells
      - 840
      - 10,440
      - 600
      - 7,457
    * - placed, spares left out
-     - 33,821
-     - 557,638
-     - 33,734
-     - 556,760
+     - 33,798
+     - 558,895
+     - 33,781
+     - 558,550
    * - buffers and inverters on SRAM nets
-     - 392
+     - 380
      -
-     - 316
+     - 334
      -
 
-Of D's buffers on SRAM nets, 276 are placement repair and 40 hold delay.
-D's six other cells are antenna diodes that routing added. Power at the
-workload is 34.93 mW at 118 MHz (0.296 mW a MHz), against A's 34.49 mW,
-and the static IR drop 0.064% (A 0.070%).
+Of D's buffers on SRAM nets, 292 are placement repair and 42 hold delay.
+Power at the workload is 35.19 mW at 118 MHz (0.298 mW a MHz), against
+A's 34.72 mW, and the static IR drop 0.165% (A 0.063%).
 
 Revision A2
 -----------
 
 Revision A2 is revision A1's function with each program bank read only
 when it holds the fetch address, unless the bundle in E may redirect.
-A1's power at the workload (run 44, sign-off's report by instance) is
-34.49 mW, of which the seven SRAMs take 17.52 mW and the two
-program banks 15.63 mW. Both banks are enabled in every running cycle,
+Revision A's power at the workload (run 56, sign-off's report by instance)
+is 34.72 mW, of which the seven SRAMs take 17.51 mW and the two program
+banks 15.62 mW. In A and A1 both banks are enabled in every running cycle,
 each read costs 68.9 pJ in the typical Liberty, an enabled cycle without a
 read or write costs nothing, and D uses only the bundle that the bank bit
 of its address selects. The program banks' reads are therefore the cause,
@@ -2137,7 +2132,9 @@ set are its own.
 Revision A2 as built
 ~~~~~~~~~~~~~~~~~~~~
 
-A2's sign-off (run 45) passed as SIGNOFF PASS ``jambolan_vld-a2``.
+A2's sign-off in run 56 passed as SIGNOFF PASS ``jambolan_vld-a2``. The
+figures are sign-off's on A2's own layout, with setup at the slow corner
+and hold at the fast corner in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -2145,38 +2142,34 @@ A2's sign-off (run 45) passed as SIGNOFF PASS ``jambolan_vld-a2``.
    * - Pin
      - Setup, slow (ns)
      - Hold, fast (ns)
-     - Transition slow / fast (ns)
-     - Limit slow / fast (ns)
    * - program bank 0 ``A_MEN``
-     - +2.646
-     - +0.716
-     - 0.208 / 0.076
-     - 0.595 / 0.38
+     - +3.954
+     - +0.309
    * - program bank 1 ``A_MEN``
-     - +3.144
-     - +0.789
-     - 0.120 / 0.051
-     - 0.595 / 0.38
+     - +4.108
+     - +0.501
 
-The figures are on A2's sign-off parasitics, each corner timed alone
-(``bank_enable_pins.rpt`` in A2's view folder). The banks lead the mean
-register arrival of 1.360 ns by 0.311 ns at the slow corner
-(``sram_clock_leads.rpt``), and the register skew is 0.223 ns. The hold is
-met by the path itself, a register and five to eight gates before the
-pin, with no delay cell.
+Both setup paths start at ``u_decode.e_jump`` and both hold paths at
+``u_packet.pk_prog_addr[9]``. Every ``A_MEN`` meets its transition limit.
+The pin nearest its limit is coefficient bank 1's, with 0.498 ns against
+0.595 ns at the slow corner. The program banks lead the mean register
+arrival of 1.402 ns by 0.238 ns (bank 0) and 0.334 ns (bank 1) at the
+slow corner (``sram_clock_leads.rpt``), and the register skew of
+``clk_core`` is 0.242 ns (``register_skew.rpt``), over the target of
+0.15 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
-     - A1 (mW)
+     - A (mW)
      - A2 (mW)
    * - program bank 0
-     - 7.810
+     - 7.811
      - 2.493
    * - program bank 1
-     - 7.815
-     - 6.335
+     - 7.813
+     - 6.333
    * - nonzero counts
      - 0.777
      - 0.777
@@ -2190,12 +2183,13 @@ pin, with no delay cell.
      - 0.044
      - 0.044
    * - all
-     - 34.49
-     - 27.57
+     - 34.72
+     - 27.82
 
-The banks' power follows their duty at the workload (bank 0 enabled in
-31.1% of the running cycles, bank 1 in 81.5%), which the bank enable check
-reports with the cycles in which both read by cause.
+A reads both banks in every running cycle, as A1 does. The banks' power
+in A2 follows their duty at the workload (bank 0 enabled in 31.1% of the
+running cycles, bank 1 in 81.5%), which the bank enable check reports
+with the cycles in which both read by cause.
 
 Steppings B1, C1 and D1
 -----------------------
@@ -2240,14 +2234,21 @@ the locked limits. Every ``A_MEN`` is held to the pin's own transition
 limit, 0.595 ns at the slow corner and 0.38 ns at the fast one, and every
 SRAM input meets hold at the fast corner with 60 ps of uncertainty.
 
-C1's and D1's clock trees are built with C's and D's settings, and their
-sign-offs check the register skew against 0.15 ns as C's and D's do.
+C1's and D1's clock trees are built with C's and D's settings. The
+sign-offs of A1, A2, C1 and D1 check the register skew of ``clk_core``
+against 0.15 ns, as C's, D's and E's do.
 
 Steppings as built
 ~~~~~~~~~~~~~~~~~~
 
-The sign-offs of run 51 passed as SIGNOFF PASS ``jambolan_vld-b1``,
-``jambolan_vld-c1`` and ``jambolan_vld-d1``, each with its goals met.
+The figures below are sign-off's on the layouts of run 56, with the base
+revision's in brackets where given. C1's sign-off in run 56 ran every
+check and passed as SIGNOFF PASS ``jambolan_vld-c1``. The sign-offs of B1
+and D1 in run 56 were record runs of the layout checks (``PARTIAL``):
+every layout check and every goal passed, and coverage, the mutant draw,
+gate simulation, the equivalence checks, DRC and LVS were not part of
+them. B's and C's record runs passed as well, and D's failed its
+electrical check (see "Revision D as built").
 
 .. list-table::
    :header-rows: 1
@@ -2257,48 +2258,48 @@ The sign-offs of run 51 passed as SIGNOFF PASS ``jambolan_vld-b1``,
      - C1 (C)
      - D1 (D)
    * - setup, slow, func (ns)
-     - +0.727 (+0.727), at least 0.42
-     - +0.301 (+0.314), at least 0.294
-     - +0.546 (+0.546), at least 0.42
+     - +0.547 (+0.684), at least 0.42
+     - +0.303 (+0.079), at least 0.294
+     - +0.521 (+0.519), at least 0.42
    * - hold, fast, func and shift (ns)
-     - +0.070, +0.091 with 60 ps
-     - +0.066, +0.103 with 40 ps
-     - +0.079, +0.094 with 40 ps
+     - +0.074, +0.071 with 60 ps
+     - +0.086, +0.086 with 40 ps
+     - +0.078, +0.096 with 40 ps
    * - power at the workload (mW)
-     - 27.58 (34.49), at most 30.0
-     - 31.17 (38.76), at most 33.7
-     - 28.06 (34.93), at most 30.4
+     - 27.83 (34.72), at most 30.0
+     - 31.49 (39.25), at most 33.7
+     - 28.29 (35.19), at most 30.4
    * - program banks 0 and 1 (mW)
-     - 2.493, 6.335 (7.810, 7.815)
-     - 2.731, 6.938 (8.558, 8.561)
-     - 2.493, 6.334 (7.809, 7.814)
+     - 2.493, 6.333
+     - 2.733, 6.942
+     - 2.493, 6.335
    * - ``A_MEN`` high, banks 0 and 1, share of the workload's time
-     - 30.3%, 78.0% (96.3% each)
-     - 30.2%, 77.6% (95.9% each)
-     - 30.3%, 78.0% (96.3% each)
+     - 30.3%, 78.0%
+     - 30.2%, 77.6%
+     - 30.3%, 78.0%
    * - ``A_MEN`` setup, slow, banks 0 and 1 (ns)
-     - +2.663, +3.271
-     - +1.699, +2.091
-     - +1.778, +1.120
+     - +3.953, +4.108
+     - +2.999, +3.357
+     - +3.313, +3.730
    * - ``A_MEN`` hold, fast, banks 0 and 1 (ns)
-     - +0.706, +0.725
-     - +0.716, +0.393
-     - +0.875, +1.002
-   * - ``A_MEN`` transition, slow and fast, worse bank (ns)
-     - 0.210, 0.076
-     - 0.166, 0.063
-     - 0.240, 0.112
-   * - register skew (ns)
-     - 0.223 (as B)
-     - 0.155 (0.154), missed
-     - 0.208 (0.208), missed
+     - +0.289, +0.481
+     - +0.776, +0.720
+     - +0.658, +0.603
+   * - ``clk_core`` register skew, ``register_skew.rpt`` (ns)
+     - 0.243 (0.293), missed
+     - 0.192 (0.510), missed
+     - 0.180 (0.247), missed
 
-The other macros' power does not move. Each bank's ``A_MEN`` is high in
-the share of the workload's time given, from sign-off's activity on the
-stepping's own netlist. In B, C and D both are high whenever the core
-runs. C1 has 13 ps less setup than C on C's worst path, ``d_bank0[53]``
-to ``e_register[113]``, and keeps 7 ps over its target. C1's register
-skew is 1 ps over C's.
+The other macros' power does not move against A2's, but for C1's higher
+clock. Each bank's ``A_MEN`` is high in the share of the workload's time
+given, from sign-off's activity on the stepping's own netlist. In A, A1,
+B and D both are high in 96.3% of it and in C in 95.9%, whenever the core
+runs. C1's worst setup path
+runs from ``u_decode.e_select[4]`` to ``u_fetch.speculative[26]`` and
+keeps 9 ps over its target. D1's runs from ``u_decode.e_bs_op[3]`` into
+``u_bitstream.win_q[57]``. D1's last ECO repair keeps 0.5 ns of setup in
+hand (``D1_ECO_SETUP_MARGIN``), because its first sign-off in run 56 read
++0.403 ns against the goal of 0.42 ns.
 
 
 Revision E
@@ -2412,10 +2413,14 @@ Memory reads
 The 1024x64 macro has the 512x64's width, pin positions on its south edge
 and input timing. It is 145.12 um taller, its clock-to-output time at the
 slow corner is 7.27 ns, 0.86 ns more than the 512x64's, and a read costs
-91.8 pJ in the typical Liberty against 68.9 pJ. Each bank's read data go
-straight into ``u_fetch.d_bank0`` and ``u_fetch.d_bank1`` at its output
-pins, as in revision C, and each bank's clock pin leads the registers by
-its own latency near 0.8 ns (see "SRAM clock leads").
+91.8 pJ in the typical Liberty against 68.9 pJ. Each bank's read data are
+captured in ``u_fetch.d_bank0`` and ``u_fetch.d_bank1`` as in revision C,
+and each bank's clock pin has a branch of its own whose lead is aimed at
+0.88 ns, in a window of 0.80 to 0.95 ns (see "SRAM clock leads"). The
+read-data nets are left to the placement repair like any other net, so a
+capture register may stand away from the pins behind a buffer. Held whole
+from placement on, 13 of them reached capture gates up to 600 um from the
+pins in run 56, with 87 fF of load against the macro's 64 fF.
 
 Cases of revision E
 ~~~~~~~~~~~~~~~~~~~
@@ -2450,50 +2455,63 @@ memory, the coefficient banks below the keep-out and the FIFO in the
 north-west corner. The floorplan study of run 53 compared this with both
 banks side by side on the south edge. That arrangement routed and timed
 more easily, but no spare group fits between the banks, so it breaks the
-spare rule ("Spare cells"). Utilization is 53.0% and placement density
-0.57.
+spare rule ("Spare cells"). The placement density is 0.57.
 
-Each program bank's clock pin has a branch of its own, a ``sg13g2_buf_16``
-tapped from the tree near 0.87 ns ahead of the registers. The read data
-go straight into ``d_bank0`` and ``d_bank1`` with every read-data net held
-whole from placement on. The tree is built with a 0.05 ns limit, its cells
-are fixed once its leaves are evened out, and the leaves are evened again
-on the global route's parasitics before detailed routing.
+Each program bank's clock pin has a branch of its own. At the tree stage
+of run 56 both branches were tapped 0.917 ns ahead of the mean arrival of
+the banks' capture registers, within the window of "Memory reads". The
+banks' read-data nets are left to the repair after placement. The tree is
+built with a 0.05 ns limit, its cells are fixed once its leaves are evened
+out, and the leaves are evened again on the global route's parasitics
+before detailed routing. E has 52 spare groups (1,040 cells, 12,926 um2).
+
+E's sign-off in run 56 ran every check. Every layout, timing, power and
+equivalence check and every goal passed, and the mutant bar over all
+modules failed (25 of 30, see the verification's "Revision E"), so
+``jambolan_vld-e`` is not yet SIGNOFF PASS on this layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Revision E (run 54)
+     - Revision E (run 56)
      - Bound
    * - Setup, slow corner, every mode
-     - +0.669 ns
+     - +0.526 ns
      - at least 0.42 ns
-   * - Hold, fast corner / SRAM inputs with 60 ps
-     - +0.090 ns / 538 inputs, none missing
+   * - Hold, fast corner
+     - +0.091 ns
      - positive
    * - Power at the workload
-     - 31.96 mW (placed estimate 22.2 mW, run 53)
+     - 32.12 mW
      - at most 33.0 mW
    * - Cells as placed, spares left out
-     - 34,401
+     - 34,513
      - at most 35,000
-   * - ``clk_core`` register skew after the tree, global route, routing,
-       ECO and on sign-off's parasitics
-     - 0.111, 0.104, 0.134, 0.126 and 0.127 ns
+   * - ``clk_core`` register skew after the tree, global route and ECO
+       stage, and on sign-off's parasitics
+     - 0.079, 0.097, 0.098 and 0.095 ns
      - at most 0.15 ns
    * - Program bank read, bank 0 / 1
-     - +0.804 / +0.776 ns
+     - +0.702 / +0.650 ns
      -
    * - Redirect into ``A_ADDR``, bank 0 / 1
-     - +1.081 / +1.108 ns
+     - +1.093 / +1.059 ns
      -
+   * - Read-data load on a bank's ``A_DOUT``
+     - at most 44.2 fF
+     - at most 64 fF
    * - Static IR drop
-     - 0.067%
+     - 0.080%
      - at most 3%
    * - Workload
      - 148.3 cycles per macroblock
      - at most 479.9
+
+The skew after the tree, the global route and the ECO stage is the layout
+tool's, on its own extraction. The worst setup path runs from
+``u_lsu.w_select0[1]`` to ``u_fetch.speculative[43]``, and the worst hold
+path into coefficient bank 0's ``A_ADDR[2]``.
 
 Sizes and margins
 -----------------
@@ -2555,13 +2573,14 @@ Size as placed
 ~~~~~~~~~~~~~~
 
 The planned size was about 32,000 cells and seven macros as placed. With
-the clock gates of "Clock gating", the block has 28,169 cells after
+the clock gates of "Clock gating", release 1.1 had 28,169 cells after
 synthesis and 33,744 as placed, against 31,730 and 38,401 in release 1.0.
-Release 1.2 adds 840 spare cells, which the planned size leaves out, and
-places 33,821 cells besides them. The placed cells of the signed-off
-layouts fall into these classes (counted by ``flow/cell_classes.py``,
-release 1.0 in run 23, release 1.1 in run 31 and release 1.2's revision A
-in run 35).
+Release 1.2 added 840 spare cells, which the planned size leaves out. After
+the parser mend of release 1.9 revision A has 28,167 cells after synthesis
+and places 33,798 cells besides its spares (run 56). The placed cells of
+the signed-off layouts fall into these classes (counted by
+``flow/cell_classes.py``, release 1.0 in run 23, release 1.1 in run 31
+and revision A of release 1.9 in run 56).
 
 .. list-table::
    :header-rows: 1
@@ -2569,12 +2588,12 @@ in run 35).
    * - Class
      - 1.0
      - 1.1
-     - 1.2, A
+     - 1.9, A
      - Cause in 1.1
    * - Synthesized logic
      - 28,079
      - 25,451
-     - 24,923
+     - 25,408
      - the synthesized netlist less 2,718 buffers and inverters that the
        repairs removed or replaced
    * - Port buffers
@@ -2585,25 +2604,25 @@ in run 35).
    * - Placement repair
      - 7,150
      - 5,479
-     - 6,002
+     - 5,517
      - 2,424 buffers for fanout, transition and capacitance after
        placement, 2,851 cells of setup repair behind the clock tree, and
        204 of the electrical repair on the global routes
    * - Reset and ``scan_en`` trees
      - in placement repair
      - 1,137
-     - 1,190
+     - 1,208
      - eight loads a buffer, built by place in the scan stitch
    * - Clock trees
      - 1,413
      - 1,054
-     - 1,078
+     - 1,017
      - 732 leaves for 4,562 registers behind 165 clock gates, and the
        trunks
    * - Hold buffers
      - 236
      - 268
-     - 261
+     - 288
      - delay cells, 171 of them at SRAM inputs
    * - Tie cells
      - 1,336
@@ -2613,9 +2632,9 @@ in run 35).
    * - Other
      - 26
      - 16
-     - 28
-     - the 16 ``test_mode`` gates of the scan chains (1.2: and 12 antenna
-       diodes of the router's repair)
+     - 21
+     - the 16 ``test_mode`` gates of the scan chains (1.9: 15 gates and 6
+       antenna diodes of the router's repair)
    * - Spare cells
      - none
      - none
@@ -2624,7 +2643,7 @@ in run 35).
    * - Total
      - 38,401
      - 33,744
-     - 34,661
+     - 34,638
      -
 
 In release 1.0, timing-driven global placement kept the 4,939 buffers and
@@ -2632,15 +2651,14 @@ inverters of its own repair passes, most of them ``buf_1`` and ``inv_1``
 pairs on nets that met timing. Global placement now leaves the netlist as
 it is, and the repair after placement buffers only the nets over a limit.
 
-The planned 32,000 cells cannot be reached at this RTL. The 4,562 scan
-flip-flops and their logic take 28,169 cells after synthesis, and the
+The planned 32,000 cells cannot be reached at this RTL. The 4,563 scan
+flip-flops and their logic take 28,167 cells after synthesis, and the
 library's fanout limit of eight alone asks for about 1,100 buffers in the
-reset and ``scan_en`` trees and 730 clock-tree leaves. The
-planned size is corrected to about 33,700 cells as placed. In release 1.2
-the spares take 2% of the placement area as fixed cells, the placement
-density target comes down to 0.58, and repair grows by 523 cells; the
-count without spares is 33,821, within the 34,000 that release 1.2
-allows.
+reset and ``scan_en`` trees and 730 clock-tree leaves. The planned size
+is corrected to about 33,700 cells as placed. From release 1.2 the spares
+take 2% of the placement area as fixed cells and the placement density
+target is 0.58. In run 56 revision A places 33,798 cells without its
+spares, within the 34,000 that release 1.2 allows.
 
 Tie cells
 ~~~~~~~~~

@@ -489,12 +489,11 @@ fault. Its own bench does not send this order, and the case is not added
 to it, because it would fail on the RTL that A is signed off with; it is
 listed among the open items.
 
-Revision A1's sign-off (run 36) caught 26 of 30 mutants over all modules
-and 18 of 20 in control logic, with the survivors of revision A and
-mutant 8 undecided; none of the 30 drawn lay in the change. Its coverage
-was 98.78% of lines and 97.41% of branches, against A's 98.78% and
-97.18%. Revision B, on the same patched RTL, gave the same figures (run
-37).
+A1's mutant draw and coverage on the mended RTL are not yet reported:
+A1's sign-off in run 56 so far is a record run of the layout checks, which
+runs neither. Revision A's sign-off in run 56 covered 98.78% of lines and
+97.18% of branches, and A2's, on A1's patched copy with the bank enable,
+98.79% and 97.41%.
 
 An event in the same cycle as a reply cannot be made at the ports for bit
 26. A truncation needs the end of the slice's data, and a reply that
@@ -528,11 +527,14 @@ ECO stage only resizes, adds and moves cells, so its netlist is compared
 with the routed one register by register (``tools/eqcheck_netlists.sh``),
 which fails on any difference of logic: a copy of the ECO's netlist with
 one NAND2 made an AND2 was refused with its first difference named. The
-first sign-off of C (run 40) found 167 registers whose next state differed
-from the RTL, in gate simulation, ``equiv`` and ``rtl``. The clock tree
-stage had hung late leaves on nets behind other clock gates, which kept
-the clock of the registers on them but changed its enable. The equivalence
-checker had not settled the case after 30 minutes and was stopped.
+first sign-off of C in release 1.3 (run 40) found 167 registers whose next
+state differed from the RTL, in gate simulation, ``equiv`` and ``rtl``.
+The clock tree stage had hung late leaves on nets behind other clock
+gates, which kept the clock of the registers on them but changed its
+enable, so the tree stage no longer moves a clock pin onto a net behind
+another gate. On C's layout of run 56 both steps passed: the routed
+netlist against C's copy and the ECO stage's netlist against the routed
+one.
 
 Revision D
 ----------
@@ -553,15 +555,16 @@ Revision A2 changes only the program banks' enables, so its RTL is A1's
 copy with ``eco/a2/rtl.patch`` applied (``make a2-source`` writes
 ``build/a2/src``), and the model and the bench are A1's. Every cycle at
 the ports is A1's, and the locked bench with A1's bench patch passes
-unchanged on A2's copy. ``signoff run signoff/jambolan_vld_a2.toml --only
-design,bench,coverage,mutants`` (run 45) passed every bench run, the bench
-goal (148.3 cycles a macroblock), coverage and the bar in control logic
-(17 of 20), and failed the bar over all modules with 25 of 30 (83.3%
-against 85%), because mutant 8's proof did not finish in that run. Both
-whole sign-offs of A2 in run 45 proved mutant 8 equivalent and caught 26
-of 30 (86.7%). Over all modules A2 has one survivor more than A1, mutant
-29 below, so with mutant 8 undecided the bar was missed by one. From
-release 1.6 the bench catches 29 ("Bank crossings" below).
+unchanged on A2's copy. A2's sign-off in run 56 passed every bench run,
+the bench goal (148.3 cycles a macroblock), coverage (98.79% of lines,
+97.41% of branches) and both mutant bars. Over all modules it caught 26 of
+30 (86.7%), with survivors 3, 12, 14 and 31, mutants 8 and 17 proved
+equivalent and 13 set aside by rule. In control logic it caught 17 of 20
+(85%), with survivors 95, 109 and 111. Mutant numbers are those of the
+run-56 draw. Its mutant 28 inverts ``~next_pc[9]`` in bank 0's read term
+and was caught by ``test=program,seed=8``, the crossing case's run ("Bank
+crossings" below). Mutant 31 holds ``in_slice`` at 0 in the parser's
+``status_allowed``, logic of the parser mend (see "Known weaknesses").
 
 The bench alone cannot see a missing enable term. The kit's SRAM model
 updates ``A_DOUT`` only with ``A_MEN`` and ``A_REN`` high and otherwise
@@ -637,8 +640,9 @@ unchanged copy passes every run:
    * - bank 0's enable stuck at 1 (sign-off's mutant 95)
      - bank 0 enabled with none of its terms
 
-Sign-off's draw on A2 fell twice on the new logic, and both mutants
-survived its bench: 29 inverts ``~next_pc[9]`` in bank 0's read term, and
+Sign-off's draw on A2 in release 1.5 (run 45) fell twice on the new
+logic, and both mutants survived its bench: 29 inverts ``~next_pc[9]`` in
+bank 0's read term, and
 95 holds bank 0's ``macro_enable`` at 1. Mutant 29 leaves bank 0 off for
 bundle 0 after a wrap from bundle 1,023, which no bench run made before
 release 1.6 ("Bank crossings" below), and 95 changes nothing at the ports
@@ -689,7 +693,8 @@ failed on a copy of A2's netlist with bank 1's ``A_MEN`` joined to
 Bank crossings
 --------------
 
-Mutant 29 of A2's draw inverts ``~next_pc[9]`` in bank 0's read term, so
+Mutant 29 of A2's draw in release 1.5 inverts ``~next_pc[9]`` in bank
+0's read term, so
 bank 0 stays off in every cycle in which ``next_pc`` lies in bank 0,
 ``f2_pc`` in bank 1 and the bundle in E cannot redirect. The kit's SRAM
 model then keeps the row that bank 0 read last, and D decodes it. Up to
@@ -759,20 +764,18 @@ With the whole case the mutant fails at header word 469 first, and at
 one word for each of the six crossings. The check's self-test (``make
 a2-check-crossings-selftest``) runs it on the copy with bank 0's enable
 stuck at 1, whose reads are right at every crossing, and passes only if
-the check fails there. In sign-off's mutant draw on A2 (run 48,
-``--only design,bench,coverage,mutants``), mutant 29 was caught by
-``test=program,seed=8`` and the draw over all modules caught 26 of 30 with
-mutant 8's proof unfinished, so the bar no longer rests on that proof.
-The release 1.6 sign-off of A2 (run 49) gave the same figures. The case
-passes on A, A1, A2, B, C and D in that run.
+the check fails there. In A2's sign-off of run 56 the same change, drawn
+as mutant 28, was caught by ``test=program,seed=8``. The program run with
+the case passes in sign-off's bench of run 56 on A, A1, A2, B1, C, C1, D
+and D1.
 
 The case makes no hold across the wrap and puts no ``jal`` or ``loop`` at
 bundle 1,023, because every pass over the wrap runs the same bundles 1,021
 to 1,023 and 0, and a hold there would spoil the clean wrap. Those parts
 of the rule rest on the RTL's 10-bit adders and the model, and no bench
-run checks them. The bar over all modules still has no margin in any
-revision: 26 of 30 is the least that meets 85%, so one more survivor
-fails it.
+run checks them. The bar over all modules has no margin: 26 of 30 is the
+least that meets 85%, so one more survivor fails it, as it did for A in
+run 56 (see "Known weaknesses").
 
 Steppings B1, C1 and D1
 -----------------------
@@ -798,16 +801,18 @@ the fraction of the workload's time that each ``A_MEN`` is high). It
 counts every cycle of the workload, running or not, where the bank enable
 check's 31.1% and 81.5% for A2 count the running cycles of the bench runs.
 
-Sign-off's mutant draw falls on A2's copy for every stepping, and mutant
-29, bank 0's read term with ``~next_pc[9]`` inverted, is drawn in each.
-In run 51 the draw over all modules caught 26 of 30 for B1, C1 and D1,
-with survivors 3, 8, 12 and 14, mutant 17 proved equivalent and 13 set
-aside, and mutant 29 caught by ``test=program,seed=8``, the crossing
-case's run; so each bar holds with mutant 8 a survivor. In control logic
-each caught 17 of 20, with A2's survivors 95, 109 and 111. Coverage is
-A2's, 98.78% of lines and 97.41% of branches. Each stepping's share of
-time with ``A_MEN`` high at the workload is 30.3% and 78.0% for banks 0
-and 1 (C1: 30.2% and 77.6%), against 96.3% each before (C: 95.9%).
+Sign-off's mutant draw falls on A2's copy for every stepping. C1's
+sign-off of run 56 ran every check: its draw over all modules caught 26 of
+30 (86.7%), with survivors 3, 12, 14 and 31, mutants 8 and 17 proved
+equivalent and 13 set aside, and the ``~next_pc[9]`` inversion (mutant 28)
+caught by ``test=program,seed=8``. In control logic it caught 17 of 20,
+with survivors 95, 109 and 111, and its coverage is 98.79% of lines and
+97.41% of branches, as A2's. B1's and D1's sign-offs in run 56 so far are
+record runs of the layout checks, which run the bench but neither the draw
+nor coverage, so no mutant or coverage figure of B1 or D1 is reported for
+this release. In run 56 each stepping's share of time with ``A_MEN`` high
+at the workload is 30.3% and 78.0% for banks 0 and 1 (C1: 30.2% and
+77.6%), against 96.3% each in A and A1.
 
 Revision E
 ----------
@@ -882,13 +887,16 @@ removed, each bank's ``next_pc`` term inverted, each bank and both forced
 on) and passes only if the check fails on every one and passes on the
 unchanged copy.
 
-In E's sign-off (run 54, ``--record``) the draw over all modules caught 27
-of 30 (90%), with survivors 3, 12 and 14, A's own, mutant 17 proved
-equivalent and 8 and 13 set aside by rule. In control logic it caught 17
-of 20 (85%), with A2's survivors 95, 109 and 111. Mutant 95 holds bank 0's
+In E's sign-off of run 56 the draw over all modules caught 25 of 30
+(83.3%, against the bar of 85%), with survivors 3, 8, 12, 14 and 30,
+mutant 17 proved equivalent and 13 set aside by rule. Mutant 8's proof did
+not finish, and mutant 30 holds ``in_slice`` at 0 in the parser's
+``status_allowed``, as in A's draw (see "Known weaknesses"), so E's
+sign-off failed on the bar alone. In control logic it caught 17 of 20
+(85%), with A2's survivors 95, 109 and 111. Mutant 95 holds bank 0's
 enable high, which changes power alone, so no bench run can see it. The
 bank enable check catches the same change (``bank0_always_on``), but it is
-not part of sign-off's draw. Coverage is 98.78% of lines and 97.41% of
+not part of sign-off's draw. Coverage is 98.79% of lines and 97.41% of
 branches.
 
 Own checks of the layout
@@ -982,9 +990,10 @@ there. The survivors over both were:
      - equivalent, argued below
    * - 8 (all)
      - ``m_select1`` without reset
-     - proved equivalent in runs 23, 31 (A) and 35; a survivor where that
-       proof does not finish, as in runs 29 and 31 (B) and in the mutation
-       run of 2026-12-26 (A). The proof needs 18 to 26 s of CPU time, and
+     - proved equivalent in runs 23, 31 (A) and 35 and in A2's sign-off of
+       run 56; a survivor where that proof does not finish, as in runs 29
+       and 31 (B), in the mutation run of 2026-12-26 (A) and in A's
+       sign-off of run 56. The proof needs 18 to 26 s of CPU time, and
        sign-off gives it 21 s, a limit that ``patience`` does not change
        (run 33), so its verdict varies between runs with nothing for the
        project to set
@@ -1018,9 +1027,21 @@ That mutation run caught 26 of 30 over all modules (1 proved equivalent,
 1 set aside) and 18 of 20 in control logic (3 set aside), which is 86.7%
 and 90% against bars of 85% and 70%. Its survivors were 3, 8, 12 and 14
 over all modules and 109 and 111 in control logic. With mutant 8 undecided
-the draw over all modules meets its bar with no margin. Revision A's
-base sign-off (run 35), with the same bench, caught 27 of 30 and 18 of
-20, mutant 8 proved equivalent.
+the draw over all modules meets its bar with no margin.
+
+Revision A's sign-off in run 56, on the mended RTL, caught 25 of 30 over
+all modules (83.3% against the bar of 85%) and 18 of 20 in control logic
+(90%), with mutant 17 proved equivalent, 13 set aside over all modules and
+95, 106 and 107 in control logic. The survivors over all modules were 3,
+8, 12, 14 and 30, so the bar failed on mutant 8's unfinished proof and on
+mutant 30, and A is not yet signed off on its run-56 layout. Mutant 30
+holds ``in_slice`` at 0 in ``in_slice | core_stopped``, the parser
+mend's condition for answering a ``STATUS`` packet (``status_allowed``).
+It was drawn in A2's and E's sign-offs too (as 31 and 30) and survived in
+both, and E's bar failed on it and on mutant 8 as A's did. The bench, the
+order cases included, does not catch it, and no argument that it is
+equivalent at the ports has been made, so it stays open. The survivors in
+control logic were 109 and 111.
 
 Mutants 109 and 111 stay open. The specification gives ``coef_block``
 only on the words that ``coef_valid`` marks, and neither it nor the
