@@ -40,8 +40,10 @@ What changed from 1.8, and why:
   and for ``halt``, and the patches of A1, A2 and E carry the same changes
   as before on the mended sources (specification, "Ordering of packets"
   and "``sync`` and ``halt``", and microarchitecture, "Core and parser").
-- The bench has a 13th run, ``test=orders``, with seven cases written by
-  ``tests/cases/tb_make_orders.py`` (verification, "Packet orders"). On
+- The bench has seven order cases, written by
+  ``tests/cases/tb_make_orders.py`` (verification, "Packet orders"), which
+  ``test=program`` runs after its programs, since sign-off takes at most
+  twelve bench runs, and ``test=orders`` runs alone. On
   the RTL of release 1.8 every case failed on A, A1, A2 and E, 28 of 28,
   and on the mended RTL all pass. The whole bench passes on the mended A
   at 148.3 cycles per macroblock. ``make check-orders`` runs the cases on

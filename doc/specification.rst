@@ -2761,7 +2761,8 @@ to the RTL needs a reason from a report, a review or a failing test.
        configuration packet while the core waits for bits of a slice not
        begun; the next slice after a ``halt``; and a ``halt`` inside a
        slice
-     - ``test=orders``, whose seven cases fail on the RTL of release 1.8
+     - the order cases (``test=orders``, also run at the end of
+       ``test=program``), whose seven cases fail on the RTL of release 1.8
        and pass on the mended RTL, on A and on A1's, A2's and E's copies
        (verification, "Packet orders"), and the whole bench
 

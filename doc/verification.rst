@@ -36,7 +36,7 @@ Bench
 -----
 
 The bench drives packets at the ports and compares every output word with
-the expected streams. Its thirteen runs are listed in ``design.json``.
+the expected streams. Its twelve runs are listed in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,9 @@ the expected streams. Its thirteen runs are listed in ``design.json``.
    * - ``test=orders``
      - ``STATUS`` and configuration packets before a slice begins, and the
        slices around ``halt``, in seven cases after a reset each ("Packet
-       orders" below)
+       orders" below); ``test=program`` runs them after its programs, and
+       ``make check-orders`` runs them alone, since sign-off takes at most
+       twelve bench runs
 
 Each check of the bench was seen to fail: a flipped coefficient or header
 bit, a flipped status bit, header data changing while not accepted,
@@ -115,7 +117,7 @@ fills.
 Packet orders
 ~~~~~~~~~~~~~
 
-The run ``test=orders`` sends packet orders that the specification's
+The order cases (``test=orders``, and the end of ``test=program``) send packet orders that the specification's
 "Ordering of packets" and "``sync`` and ``halt``" sections allow and that
 stopped the block before release 1.9. Each case runs after its own reset,
 with one input word offered in every cycle and both outputs always ready,
@@ -180,7 +182,7 @@ slice) is counted but not paired. An assertion fails above six cycles.
 
 The sign-off's design check counts a bind into a unit as reaching inside
 the design, so the checker is not part of the sign-off bench. ``make
-check-latency`` (``tools/fifo_latency.sh``) runs the thirteen runs of
+check-latency`` (``tools/fifo_latency.sh``) runs the twelve runs of
 ``design.json`` in the simulator with the checker bound, in about 8 s. It
 fails on a compile error, a crash, a time-out, a failed assertion, a run
 without ``BENCH PASS``, a run in which the checker did not report, or no
@@ -206,10 +208,7 @@ netlists.
      - 6
      - 5
    * - ``test=program,seed=8``
-     - 25
-     - 5
-   * - ``test=orders``
-     - 1
+     - 26
      - 5
    * - the other eight runs
      - 0
@@ -383,7 +382,7 @@ Truncation flag of revision A1
 Revision A1 keeps its model and bench changes as patches in ``eco/a1``,
 beside the RTL's, and ``make a1-source`` applies all three to a copy of
 ``rtl/``, ``tb/`` and ``model/``. ``signoff/jambolan_vld_a1.toml`` runs the
-thirteen runs of ``design.json`` on that copy. The patched model sets the
+twelve runs of ``design.json`` on that copy. The patched model sets the
 truncation flag with the bitstream error flag where a consumed bit lies
 past the end of the slice's data and where a configuration packet ends a
 slice. Its self-test has 42 tests, and the three that concern the flag
@@ -588,7 +587,7 @@ macro pins. It fails if
 - a bank was enabled in a cycle where none of its terms held, so that the
   power follows the rule.
 
-It runs over the thirteen bench runs and the directed case
+It runs over the twelve bench runs and the directed case
 ``tests/cases/tb_banks``, which a small testbench of its own
 (``tests/bank_enable_tb.sv``) loads through configuration packets and
 checks against the model's header words, because the locked bench runs
@@ -614,9 +613,9 @@ the case. The case counts each situation and fails if one is never seen.
      - all 1,024 bundles written
      - 512 and 512
 
-All fourteen runs pass on A2's copy with no violation; the workload run
-checks 42,312 bundles and 984 writes, and ``test=orders`` 38 bundles and
-36 writes. The self-test (``make
+Every run passes on A2's copy with no violation; the workload run
+checks 42,312 bundles and 984 writes, and the order cases 38 bundles and
+36 writes (measured with ``test=orders`` as a run of its own). The self-test (``make
 a2-check-enable-selftest``) applies six patches of
 ``tests/cases/bank_enable_mutants`` to copies of A2's sources and runs the
 directed case on each. Each fails on the checker's own line, and the
