@@ -53,7 +53,7 @@ afterwards writes all ten sets.
      - Revision D
    * - Routed database, DEF, netlist
      - ``build/backend/route/jambolan_vld.{odb,def,v}`` (``make route``)
-     - ``build/a1/backend/route/jambolan_vld.{odb,def,v}`` (``make a1-route``)
+     - ``build/a1/backend/eco/jambolan_vld.{odb,def,v}`` (``make a1-eco``)
      - ``build/a2/backend/route/jambolan_vld.{odb,def,v}`` (``make a2-route``)
      - ``build/eco_b/jambolan_vld_b.{odb,def,v}`` (``make eco-b``)
      - ``build/c/backend/eco/jambolan_vld.{odb,def,v}`` (``make c-eco``)

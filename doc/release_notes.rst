@@ -64,6 +64,16 @@ What changed from 1.8, and why:
   difference, change list and planning checks of A1, A2 and the steppings
   no longer run. ``make mask-diff-b`` and ``make mask-diff-b1`` report the
   layers on which B and B1 differ from their starts.
+- The new layouts needed five changes before their sign-off (run 56). D's
+  placement density is 0.57, since 0.58 left 12 congested gcell edges. E's
+  program-bank read data are left to repair, since 13 of them, held whole,
+  carried up to 87 fF against the macro's 64 fF. A1's tree stage sizes the
+  drivers of its SRAM clock pins to drive 8 (``SRAM_TAP_MIN_DRIVE``), and
+  A1 takes C's last ECO stage, for two clock and test-input transitions
+  over their limits. D1's last repair keeps 0.5 ns of setup in hand
+  (``ECO_SETUP_MARGIN``), for its 0.42 ns goal. Every configuration has
+  ``patience = 2``, since mutant 8's proof ran out of time beside a whole
+  run's other checks.
 - The documents give the parser's rules after the mend and nine points
   that were false or open, with the block's behaviour unchanged. Among
   them, a ``LOOP`` packet loads the loop stack and a reset empties it, so

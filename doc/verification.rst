@@ -941,11 +941,11 @@ Own checks of the layout
    * - ``clk_core`` register skew of revision C at most 0.15 ns
      - ``c-check-skew``
      - a report without its ``clk_core`` line (exit 2), and revision C's
-       0.154 ns with the ``c-register-skew`` row taken out of
-       ``signoff/pending``
+       0.154 ns of release 1.3 with the ``c-register-skew`` row taken out
+       of ``signoff/pending``
    * - revision B's power grid: the supply nets' special wiring (Metal1
        rails, Metal5 straps, TopMetal1 straps and their vias) equal to
-       that of the start, A1's routed layout (B1: A2's)
+       that of the start, A1's final layout (B1: A2's routed layout)
      - ``check-grid-b``, ``check-grid-b1``
      - a copy of B's DEF with one Metal5 strap moved by 0.42 um
        (2 differences), one with a TopMetal1 strap and a TopVia1 via moved
