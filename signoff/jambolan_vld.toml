@@ -1,9 +1,5 @@
 include = ["signoff/jambolan_vld.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
-# The mutant proofs share the machine with the rest of a whole run. Mutant 8's
-# proof (u_lsu.m_select1 never reset) needs 18 to 26 s of CPU against the
-# 21 s that a proof gets at patience 1, so every time-out is doubled.
-patience = 2
 
 [files]
 synth = "build/synth/jambolan_vld.v"

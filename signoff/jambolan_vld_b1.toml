@@ -1,10 +1,6 @@
 include = ["signoff/jambolan_vld_b.limits.toml", "signoff/power_sources.toml"]
 name = "jambolan_vld-b1"
 design = "build/a2/design.json"
-# The mutant proofs share the machine with the rest of a whole run. Mutant 8's
-# proof (u_lsu.m_select1 never reset) needs 18 to 26 s of CPU against the
-# 21 s that a proof gets at patience 1, so every time-out is doubled.
-patience = 2
 
 [files]
 synth = "build/a2/synth/jambolan_vld.v"

@@ -1,10 +1,6 @@
 include = ["signoff/jambolan_vld_d.limits.toml", "signoff/power_sources_d.toml"]
 name = "jambolan_vld-d1"
 design = "build/a2/design.json"
-# The mutant proofs share the machine with the rest of a whole run. Mutant 8's
-# proof (u_lsu.m_select1 never reset) needs 18 to 26 s of CPU against the
-# 21 s that a proof gets at patience 1, so every time-out is doubled.
-patience = 2
 
 [files]
 synth = "build/d1/synth/jambolan_vld.v"
