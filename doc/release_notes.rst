@@ -26,6 +26,72 @@ name instances and nets of the old ones, so every revision is built again
 from its own sources. A1, A2, B1, C1 and D1 keep the function and targets
 that they had, and each has a mask set of its own.
 
+The sign-off of run 56 ran in the working build: a partial run with
+``--record`` for each revision, then its whole run under the release bars.
+The figures are sign-off's (setup at the slow corner over every mode, hold
+at the fast corner) and the project's register skew on sign-off's
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Sign-off (run 56)
+     - Setup, hold func / shift (ns)
+     - Power (mW)
+     - Register skew (ns)
+   * - A
+     - whole: FAIL on the mutant bar (tool row)
+     - +0.721, +0.066 / +0.066
+     - 34.72
+     - 0.288
+   * - A1
+     - partial: passed
+     - +0.736, +0.061 / +0.106
+     - 34.72
+     - 0.293
+   * - A2
+     - whole: PASS
+     - +0.547, +0.047 / +0.091
+     - 27.82
+     - 0.242
+   * - B
+     - partial: passed
+     - +0.684, +0.050 / +0.089
+     - 34.72
+     - 0.293
+   * - B1
+     - whole: PASS
+     - +0.547, +0.074 / +0.071
+     - 27.83
+     - 0.243
+   * - C
+     - partial: passed
+     - +0.079, +0.056 / +0.056
+     - 39.25
+     - 0.510
+   * - C1
+     - whole: PASS
+     - +0.303, +0.086 / +0.086
+     - 31.49
+     - 0.192
+   * - D
+     - record: FAIL on electrical
+     - +0.519, +0.073 / +0.073
+     - 35.19
+     - 0.247
+   * - D1
+     - whole: PASS
+     - +0.521, +0.078 / +0.096
+     - 28.29
+     - 0.180
+   * - E
+     - whole: FAIL on the mutant bar (tool row)
+     - +0.526, +0.091 / +0.100
+     - 32.12
+     - 0.095
+
+
 What changed from 1.8, and why:
 
 - In the parser, a ``STATUS`` packet waits only while the window holds the

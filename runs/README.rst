@@ -481,6 +481,16 @@ corner.
      - 0
      - 0
      - as run 52, and 582,324 (E)
+   * - `56 <56_parser_mend.rst>`_
+     - the parser mend: every revision laid out again from its own
+       sources, partial sign-offs with ``--record`` and whole ones under
+       the release bars (A2, B1, C1 and D1 SIGNOFF PASS)
+     - +0.721 (A), +0.079 (C) to +0.736 (A1)
+     - 0
+     - +0.222 / +0.066 (A)
+     - D: 3 edges one track over before detailed routing; A: 0
+     - 0
+     - 569,335 (A)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
