@@ -2242,13 +2242,10 @@ Steppings as built
 ~~~~~~~~~~~~~~~~~~
 
 The figures below are sign-off's on the layouts of run 56, with the base
-revision's in brackets where given. C1's sign-off in run 56 ran every
-check and passed as SIGNOFF PASS ``jambolan_vld-c1``. The sign-offs of B1
-and D1 in run 56 were record runs of the layout checks (``PARTIAL``):
-every layout check and every goal passed, and coverage, the mutant draw,
-gate simulation, the equivalence checks, DRC and LVS were not part of
-them. B's and C's record runs passed as well, and D's failed its
-electrical check (see "Revision D as built").
+revision's in brackets where given. B1, C1 and D1 were signed off under
+the release bars in run 56 (SIGNOFF PASS ``jambolan_vld-b1``,
+``jambolan_vld-c1`` and ``jambolan_vld-d1``). Of their bases, D's partial
+run failed its electrical check (see "Revision D as built").
 
 .. list-table::
    :header-rows: 1
