@@ -459,15 +459,14 @@ therefore ``build/a1/backend/eco/jambolan_vld.{odb,def,v}``. Its netlist is
 checked against the patched RTL by the equivalence checker (``make
 eco-a1-equivalence``) and by sign-off's own checks.
 
-A1's record run of run 56 on the final layout passed every layout check
-and goal, with +0.736 ns of setup (program bank 0's ``A_DOUT[13]`` to
+A1's whole sign-off of run 56 on the final layout passed every check but
+the mutant bar (see the verification's "Truncation flag of revision A1"),
+with +0.736 ns of setup (program bank 0's ``A_DOUT[13]`` to
 ``u_fetch.d_bank0[13]``), +0.061 ns of hold in func
 (``u_packet.pk_prog_data[49]`` to program bank 1's ``A_DIN[49]``) and
 +0.106 ns in shift. Its insertion delay is 1.518 ns at the slow corner,
 sign-off's skew of its register clock pins 0.293 ns, over the
-specification's 0.15 ns, and its power at the workload 34.72 mW. The
-mutant draw, coverage, gate simulation, DRC and LVS of A1's layout are
-still to run.
+specification's 0.15 ns, and its power at the workload 34.72 mW.
 
 Revision A2
 ~~~~~~~~~~~

@@ -488,11 +488,13 @@ fault. Its own bench does not send this order, and the case is not added
 to it, because it would fail on the RTL that A is signed off with; it is
 listed among the open items.
 
-A1's mutant draw and coverage on the mended RTL are not yet reported:
-A1's sign-off in run 56 so far is a record run of the layout checks, which
-runs neither. Revision A's sign-off in run 56 covered 98.78% of lines and
-97.18% of branches, and A2's, on A1's patched copy with the bank enable,
-98.79% and 97.41%.
+A1's sign-off in run 56 covered 98.79% of lines and 97.41% of branches.
+Its draw over all modules caught 25 of 30, as A's did, with survivors 3,
+8, 12, 14 and 30 (mutant 8's proof did not end inside sign-off's 20 s of
+CPU), and 18 of 20 in control logic, so the bar over all modules stands
+open with a ``tool:`` row in ``signoff/pending``. Revision A's sign-off in
+run 56 covered 98.78% of lines and 97.18% of branches, and A2's, on A1's
+patched copy with the bank enable, 98.79% and 97.41%.
 
 An event in the same cycle as a reply cannot be made at the ports for bit
 26. A truncation needs the end of the slice's data, and a reply that
