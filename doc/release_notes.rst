@@ -889,128 +889,57 @@ release bars, in 23 minutes 40 seconds. Its figures are in run 25.
 Known weaknesses
 ----------------
 
-- Revision E meets its targets with thin margins: power is 31.96 mW
-  against 33.0 mW and the register skew 0.127 ns against 0.15 ns (run 54).
-  The plan's first step for power, a bank term from the immediate
-  target's bit 10, was not needed and is not built.
-- E's global route after the tree leaves one to three gcell edges one
-  track over the adjusted capacity at bank 0's north-east corner, each
-  with free tracks, and E passes up to four such edges to detailed
-  routing, whose violations (none) are the check. Small changes move these
-  edges about.
-- E's placed netlist, before any timing repair, reads -0.898 ns on the
-  redirect into the banks' ``A_ADDR`` with the planned 0.88 ns leads as
-  ideal latency, more than 5% of the period. The tree stage's repair
-  closes it (+0.736 ns), and the global route reads +0.507 ns before
-  detailed routing (run 53).
-- E's placed power estimate (22.2 mW, no tree and no routed wires) was
-  9.8 mW under sign-off's figure, so it is no guide to the goal.
-- The floorplan with both program banks side by side on the south edge
-  routed and timed better at placement but breaks the spare rule, and was
-  not taken through the tree and routing. E's parameter memory stands
-  1.92 um short of the east edge, where the plan had it flush.
-- E's crossing check self-test stops at the first crossing. The bank
-  enable check's branch and jump counters do not tell the two directions
-  apart, though E's directed case makes both. E's enable mutants patch
-  fixed lines of the fetch unit and fail loudly if those lines move.
-- Mutant 95 (bank 0's enable stuck at 1) survives E's control draw as it
-  does A2's, because it changes only power; E's bank enable check catches
-  it.
-- B, C and D keep both program banks enabled as released, and the
-  steppings B1, C1 and D1 carry A2's enable from A2's copy. Neither C's
-  nor D's own copy carries the enable, and B stays an ECO on A1.
-- C1 keeps 7 ps over its setup target (+0.301 ns against 0.294 ns, run
-  51). B1's ``f2_pc[9]`` transition is 0.990 ns at the slow corner on its
-  sign-off parasitics against B's 1.0 ns limit (run 51, an own timing run,
-  not sign-off's report).
-- The steppings' own SRAM input hold check runs at 60 ps, as for their
-  bases, and the clock-pin slew check finds no clock-path limit in B's,
-  C's or D's constraints and reports N/A, as for the bases.
-- The crossing case makes no hold across the wrap and puts no ``jal`` or
-  ``loop`` at bundle 1,023, since every pass over the wrap runs the same
-  bundles and a hold there would spoil the clean wrap. Those parts of the
-  modulo rule rest on the RTL's 10-bit adders and the model. Mutant 95
-  (bank 0's enable stuck at 1) still survives A2's control draw, because
-  it changes only power, and the bank enable check catches it. It
-  survives the steppings' control draws on A2's copy as well.
-- A2's may-redirect term enables both banks for every branch, taken or
-  not, and for ``sync``, ``halt``, ``loop`` and ``task``, which is 12.5%
-  of the running cycles at the workload, as the rule gives it. The
-  steppings do the same.
-- The ``clk_core`` register skews of A2 (0.223 ns, run 45), C1
-  (0.155 ns) and D1 (0.208 ns, run 51) miss 0.15 ns, and B1's is
-  0.223 ns (run 51). The misses of A1, A2, C1 and D1 stand in
-  ``signoff/pending``.
-- Revision D's ``clk_core`` register skew is 0.208 ns against 0.15 ns
-  (``signoff/pending``). The leaves, 0.14 ns apart after the tree on the
-  placement estimate, end 0.27 ns apart once routed, because the repairs
-  behind the tree move its cells and the clock nets detour round the
-  macros where the estimate runs straight. The ECO's resizing brings them
-  to 0.21 ns. Moving whole gated branches on a global route reached
-  0.18 ns on one placement but broke hold on the next (run 42), so it is
-  not in the flow.
-- D's ``scan_en`` port net runs 1.5 mm to the top buffer of its tree,
-  which stands among its loads. It passed sign-off's transition limit, but
-  a variant whose routing took a longer way read 1.72 ns against 1.5 ns
-  (run 43). Placing the top buffers beside the port upset the ECO stage on
-  that placement, so the tree is as in A.
-- Revision C's ``clk_core`` register skew is 0.154 ns against 0.15 ns
-  (``signoff/pending``). The latest registers sit behind the clock gates
-  of the fetch unit's loop stacks and task table. An evening that hung
-  late leaves on other gates' branches reached 0.117 ns but broke those
-  registers' enables, which C's first sign-off found (run 40). Within one
-  gating branch, resizing leaves 0.153 ns. Building the gated branches
-  earlier in the tree is the next step, and has not been tried.
-- C's program bank 1 found no net with a load free in its lead window on
-  its own branch, took the nearest one of its tree, and leads by 0.58 ns
-  against bank 0's 0.85 ns. Its read has +0.466 ns.
-- The plan's clock gate in front of the read-data capture registers was
-  not built, because no read failed, and the enable multiplexers stay.
-- Revision A1's ``clk_core`` register skew is 0.223 ns against its
-  0.15 ns target (``signoff/pending``, run 36), on the tree that it took
-  from A in release 1.8. That tree spreads between gated
-  coefficient-assembler registers, and a tighter tree setting on the same
-  placement did no better (run 35).
-- Revision A sets no flag when a configuration packet cuts a slice that
-  the program has already left with ``sync``, against the specification's
-  "Ordering of packets". A1 and B set both. A's bench does not send that
-  order, because A is signed off on that RTL.
-- Mutants 109 and 111 survive. They change ``coef_block`` only while
-  ``coef_valid`` is low, where the documents give no value, so no check
-  can be written until the specification defines the idle outputs. 3, 12
-  and 14 are argued equivalent in the verification document, without a
-  proof. Mutant 8's equivalence proof needs 18 to 26 s of CPU time against
-  sign-off's own 21 s limit, so its verdict varies between runs (run 33).
-  With it undecided the draw over all modules meets its bar with no
-  margin, in every revision. A2's draw has met it so since release 1.6,
-  whose crossing case catches mutant 29 (runs 48 and 49).
-- A1's bench cannot make a flag's event meet a status reply in one cycle
-  at the ports, and its random runs check bit 26 clear only.
-- The coefficient banks and the parameter memory find no net with a free
-  load for an early clock tap in this tree and lead the registers by 0.03
-  to 0.05 ns. The program banks, the nonzero-count memory and the FIFO's
-  read clock lead by 0.31 to 0.42 ns. All read paths meet with the
-  block's setup margin.
-- The layout tool's own extraction can still differ from sign-off's by up
-  to 12 ps of hold on single ends (run 34). The ECO stages keep their hold
-  margin over it, and the routing stage's worst hold matched sign-off's
-  within 1 ps on A1.
-- The routing hot spot east of the nonzero-count memory recurs. The
-  spares keep clear of it and the placement density is 0.58 (run 35). In
-  C one gcell edge beside coefficient bank 0's corner stays one track over
-  the adjusted capacity, and C passes up to eight such edges to the
-  detailed router, which ends without a violation (run 39). D does the
-  same for up to two edges beside coefficient bank 1's north-west corner
-  (run 42).
-- 392 buffers and inverters sit on SRAM nets in A, 363 in C and 316 in D
-  (``flow/cell_classes.py``).
-- The latency check runs outside the sign-off bench, because the sign-off
-  counts a bind into a unit as reaching inside the design, and it cannot
-  bind on the netlists.
+Figures are from run 56 unless a run is named.
+
+- A's, A1's and E's draws over all modules catch 25 of 30 against 26 and
+  stand open with ``tool:`` rows in ``signoff/pending``. The proof of
+  mutant 8 (``u_lsu.m_select1`` never reset) does not end inside the 20 s
+  of CPU that sign-off gives a proof on these netlists, though it does on
+  A2's, B1's, C1's and D1's, and the configuration's ``patience`` does not
+  raise that limit. No own check stands in for the proof.
+- The parser mend keeps ``in_slice`` in ``status_allowed``, where a slice
+  in progress always has a clean window, so the term is redundant and its
+  mutant (30, or 31 in A2's draw) survives every draw. Mutants 3, 12 and 14
+  are argued equivalent in the verification document, without a proof, and
+  109 and 111 change ``coef_block`` only while ``coef_valid`` is low. With
+  them every draw over all modules meets its bar with no margin where it
+  meets it at all.
+- D's layout fails the electrical check: coefficient bank 1's ``A_BM[62]``
+  and ``A_BM[63]`` see 0.524 ns against 0.476 ns at the typical corner and
+  0.464 ns against 0.38 ns at the fast one, on a tie net that repair
+  leaves alone. D has no whole sign-off run in this release.
+- The ``clk_core`` register skews of A1 (0.293 ns), A2 (0.242), C (0.510),
+  C1 (0.192), D (0.247) and D1 (0.180) miss 0.15 ns (``signoff/pending``).
+  In C the leaves behind the fetch unit's speculative loop-stack clock
+  gate arrive about 0.25 ns late at the tree stage, and the evening may
+  not move a leaf off its gating branch. Building gated branches earlier
+  in the tree has not been tried. A1 and A2 use A's tree settings, which
+  even no leaves at the tree stage.
+- A2 (34,507 cells as placed without spares), B1 (34,561) and D1 (34,002)
+  exceed their bases' 34,000. They were metal-only changes up to release
+  1.8 and are now layouts of their own.
+- C keeps +0.079 ns of setup, against +0.314 ns in release 1.8, and C1
+  +0.303 ns against its 0.294 ns target.
+- The sign-offs of release 1.9 ran in the working build, after the
+  layouts were built there. No release run from a clean checkout was
+  made, so the digests in ``runs/`` were not checked by a second build.
 - The order cases cannot tell whether a slice not begun was ended early
   or late, send no configuration packet while the core runs without
   waiting for bits, and stop at a watchdog margin that was chosen, not
   derived (verification, "Known weaknesses").
+- The reference model drops ``LOOP`` entries past 3 and ``TASK`` entries
+  past 31, where the block wraps them, and its ``getb`` with an immediate
+  above 32 takes up to 63 bits without the error flag. No case covers
+  these.
+- Revision A sets no flag when a configuration packet cuts a slice that
+  the program has already left with ``sync`` or ``halt``, against the
+  specification's "Ordering of packets". A1 and the later revisions set
+  both.
+- A1's bench cannot make a flag's event meet a status reply in one cycle
+  at the ports, and its random runs check bit 26 clear only.
+- The latency check runs outside the sign-off bench, because the sign-off
+  counts a bind into a unit as reaching inside the design, and it cannot
+  bind on the netlists.
 - A status reply inside a slice is checked only within a range of words.
   The header queue's ordering rules are not visible at the ports.
 - The IR figure uses an assumed chip TopMetal2 strap pitch (integration
