@@ -557,7 +557,8 @@ but for the pins' antenna areas, and it takes A's place in the chip with
 the chip's own timing views taken at 130 MHz (``build/c/backend/views``:
 Liberty at each corner from ``constraints/func_c.sdc``, SDC of both
 modes). Its cells, clock tree and masks are its own. The figures below
-come from C's record run of run 56, in which every layout check passed.
+come from C's whole sign-off of run 56, which passed every check but the
+mutant bar over all modules (25 of 30, open with a ``tool:`` row).
 
 .. list-table::
    :header-rows: 1

@@ -1692,7 +1692,8 @@ on to detailed routing, and the router ended with no violation. The ECO
 stage resized 3 branch cells of the register leaves and, in all, added 15
 cells, resized 10 and moved 1 to close the setup misses left by routing.
 The register leaves end 0.524 ns apart, far over the target of 0.15 ns.
-C's record run of run 56 passed every layout check it ran, with +0.079 ns
+C's whole sign-off of run 56 passed every check but the mutant bar over
+all modules (25 of 30, open with a ``tool:`` row as A's), with +0.079 ns
 of setup and +0.056 ns of hold on sign-off's parasitics and a register
 skew of 0.510 ns. Run 39's trial, which chose the settings above, is kept
 in the run records.
