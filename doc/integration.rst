@@ -543,8 +543,9 @@ not yet run on this layout.
      - +0.089
      - a scan input straight into the first flip-flop of its chain
 
-These figures come from B's record run of run 56, which passed every
-layout check and goal. B keeps A1's clock tree, so its insertion delay
+These figures come from B's whole sign-off of run 56, which passed every
+check but the mutant bar over all modules (25 of 30, open with a
+``tool:`` row as A1's). B keeps A1's clock tree, so its insertion delay
 (1.518 ns) and register skew (0.293 ns) are A1's. Power at the workload is
 34.72 mW.
 

@@ -46,7 +46,7 @@ parasitics.
      - 34.72
      - 0.288
    * - A1
-     - partial: passed
+     - whole: FAIL on the mutant bar (tool row)
      - +0.736, +0.061 / +0.106
      - 34.72
      - 0.293
@@ -56,7 +56,7 @@ parasitics.
      - 27.82
      - 0.242
    * - B
-     - partial: passed
+     - whole: FAIL on the mutant bar (tool row)
      - +0.684, +0.050 / +0.089
      - 34.72
      - 0.293
@@ -66,7 +66,7 @@ parasitics.
      - 27.83
      - 0.243
    * - C
-     - partial: passed
+     - whole: FAIL on the mutant bar (tool row)
      - +0.079, +0.056 / +0.056
      - 39.25
      - 0.510

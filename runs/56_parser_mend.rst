@@ -110,7 +110,7 @@ hold, power at the workload, register skew on sign-off's parasitics):
      - 34.72
      - 0.288
    * - A1
-     - partial: passed
+     - whole: FAIL on the mutant bar (tool row)
      - +0.736, +0.061 / +0.106
      - 34.72
      - 0.293
@@ -120,7 +120,7 @@ hold, power at the workload, register skew on sign-off's parasitics):
      - 27.82
      - 0.242
    * - B
-     - partial: passed
+     - whole: FAIL on the mutant bar (tool row)
      - +0.684, +0.050 / +0.089
      - 34.72
      - 0.293
@@ -130,7 +130,7 @@ hold, power at the workload, register skew on sign-off's parasitics):
      - 27.83
      - 0.243
    * - C
-     - partial: passed
+     - whole: FAIL on the mutant bar (tool row)
      - +0.079, +0.056 / +0.056
      - 39.25
      - 0.510
@@ -172,13 +172,18 @@ its register skew report beside B1's.
    SIGNOFF PASS jambolan_vld-a2: 31 passed; not applicable: frozen, levels, faults
    SIGNOFF PASS jambolan_vld-c1: 31 passed; not applicable: frozen, levels, faults
    SIGNOFF PASS jambolan_vld-d1: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS jambolan_vld-b1: 32 passed; not applicable: levels, faults
+   SIGNOFF FAIL jambolan_vld-a1 (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+   SIGNOFF FAIL jambolan_vld-c (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+   SIGNOFF FAIL jambolan_vld-e (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+   SIGNOFF FAIL jambolan_vld-b (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
    FAIL  mutants      1 of 2 items passed, 990 s
          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
          note: survivor 8 (all): rtl/jvld_lsu.sv:106: u_lsu.m_select1 is never reset
          note: survivor 30 (all): rtl/jvld_packet.sv:179: u_packet.in_slice stuck at 0 in 'in_slice | core_stopped', in the logic of u_packet.status_allowed
    SIGNOFF FAIL jambolan_vld (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
 
-A's and E's draws over all modules hold five survivors. Mutants 3, 12 and
+The draws of A, A1, B, C and E over all modules hold five survivors. Mutants 3, 12 and
 14 were survivors in release 1.8 as well. Mutant 30 is new: the mend's
 ``status_allowed`` keeps the term ``in_slice``, which a slice in progress
 makes redundant, because ``in_slice`` is set only while the window is
@@ -187,9 +192,10 @@ Mutant 8's proof did not end inside the 20 s of CPU that each proof gets
 (``prlimit --cpu=20``). The same mutant was proved equivalent on A2's,
 C1's and D1's netlists, whose bars passed at 26 of 30. A configuration's
 ``patience = 2`` (commit babd094) left that limit at 20 s, so it was taken
-out again (commit 9a0f8ef), and A's and E's bars stand in
-``signoff/pending`` with a ``tool:`` row. E's second whole run was stopped
-after three minutes, since its draw is the first run's. No own check
+out again (commit 9a0f8ef), and these bars stand in ``signoff/pending``
+with ``tool:`` rows. E's second whole run was stopped
+after three minutes, since its draw is the first run's, and A1's, B's
+and C's whole runs failed on the same five survivors. No own check
 stands in for the proof. D was not given a whole run, because its partial
 run had failed the electrical check.
 
