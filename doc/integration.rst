@@ -412,7 +412,7 @@ and 42 spare groups (840 cells, 10,440 um2) in its base layers. Its
 sign-off in run 56 passed every layout, timing, power and equivalence
 check and failed the mutant bar alone, with 25 of 30 caught (83.3%
 against 85%, see the verification's "Known weaknesses"). ``jambolan_vld``
-is therefore not yet SIGNOFF PASS on this layout.
+is therefore not SIGNOFF PASS on this layout.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +507,7 @@ Every cell of A1 keeps its size and its site. The repairs only add
 buffers, and a cell that a repair nudges aside is put back on its own
 site before the new cells are legalized. The ECO report counts 39 cells
 added, none resized and none moved. Sign-off's frozen check, whose start
-is A1's final DEF, has not yet run on this layout.
+is A1's final DEF, passed in B's whole sign-off of run 56.
 
 In run 56 the equivalence checker found B's routed netlist equivalent to
 A1's patched RTL (``make eco-b-equivalence``). It compared the block's
@@ -515,8 +515,8 @@ outputs from a reset of both ports, with registers not paired one to one,
 ``scan_en`` held low and the seven SRAMs compared at their pins. Fill
 cells were dropped and cells that only load a net were left out. Clock and
 reset glitches were not looked for. Sign-off's own equivalence checks, of
-B's netlist against A1's synthesized one and against the patched RTL, have
-not yet run on this layout.
+B's netlist against A1's synthesized one and against the patched RTL,
+passed in B's whole sign-off of run 56.
 
 .. list-table::
    :header-rows: 1
@@ -617,7 +617,7 @@ functional constraints at each corner as A's are. D's layout of run 56
 failed the electrical check of its record run: coefficient bank 1's
 ``A_BM[62]`` and ``A_BM[63]`` see 0.524 ns of transition against 0.476 ns
 at the typical corner and 0.464 ns against 0.38 ns at the fast one. It is
-not yet signed off, and the figures below are those of that run.
+not signed off, and the figures below are those of that run.
 
 .. list-table::
    :header-rows: 1
@@ -760,7 +760,7 @@ ports, and the packet fields that carry bundle address bit 10 are given
 in the specification ("Revision E"). Its sign-off in run 56 passed every
 layout, timing, power and equivalence check and every goal, and failed the
 mutant bar over all modules (25 of 30 caught, 83.3% against 85%), so
-``jambolan_vld-e`` is not yet SIGNOFF PASS on this layout.
+``jambolan_vld-e`` is not SIGNOFF PASS on this layout.
 
 .. list-table::
    :header-rows: 1

@@ -1943,7 +1943,7 @@ D's layout of run 56 has been through a record run of the layout checks.
 It failed the electrical check: coefficient bank 1's ``A_BM[62]`` and
 ``A_BM[63]`` see 0.524 ns of transition against 0.476 ns at the typical
 corner and 0.464 ns against 0.38 ns at the fast corner, so
-``jambolan_vld-d`` is not yet signed off on this layout. Every other check
+``jambolan_vld-d`` is not signed off on this layout. Every other check
 of the run and every goal passed. The figures are sign-off's, at the slow
 corner for setup, in ``func`` unless a mode is named.
 
@@ -2466,7 +2466,7 @@ before detailed routing. E has 52 spare groups (1,040 cells, 12,926 um2).
 E's sign-off in run 56 ran every check. Every layout, timing, power and
 equivalence check and every goal passed, and the mutant bar over all
 modules failed (25 of 30, see the verification's "Revision E"), so
-``jambolan_vld-e`` is not yet SIGNOFF PASS on this layout.
+``jambolan_vld-e`` is not SIGNOFF PASS on this layout.
 
 .. list-table::
    :header-rows: 1

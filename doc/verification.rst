@@ -1035,7 +1035,7 @@ all modules (83.3% against the bar of 85%) and 18 of 20 in control logic
 (90%), with mutant 17 proved equivalent, 13 set aside over all modules and
 95, 106 and 107 in control logic. The survivors over all modules were 3,
 8, 12, 14 and 30, so the bar failed on mutant 8's unfinished proof and on
-mutant 30, and A is not yet signed off on its run-56 layout. Mutant 30
+mutant 30, and A is not signed off on its run-56 layout. Mutant 30
 holds ``in_slice`` at 0 in ``in_slice | core_stopped``, the parser
 mend's condition for answering a ``STATUS`` packet (``status_allowed``).
 It was drawn in A2's and E's sign-offs too (as 31 and 30) and survived in
