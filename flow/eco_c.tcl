@@ -142,6 +142,85 @@ puts $out [format "after: %d branch cells resized; mean %.3f, leaves from %.3f t
 close $out
 puts "register leaves: $resized_leaves branch cells resized, spread now [format %.3f [expr {$high - $low}]]"
 
+# tie cells far from their macro pins
+# The tie nets of the SRAMs' constant pins are kept whole, so repair does not
+# touch them. A group that the placement split at a macro boundary leaves its
+# first macro's pins on the tie that global placement put between the two
+# macros, up to 0.7 mm away. Where a layout sets ECO_TIE_REACH (um), a tie
+# farther than that from the box of its pins, all on one macro, gives way to
+# a new tie on the same net, 12 um outside the macro edge nearest the pins,
+# beyond the halo; legalization places it and the router joins it again.
+if {[info exists ::env(ECO_TIE_REACH)] && $::env(ECO_TIE_REACH) ne ""} {
+    set reach [um $::env(ECO_TIE_REACH)]
+    set gap [um 12]
+    set far_ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        if {$output eq "" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[llength [$net getBTerms]]} continue
+        set macro ""
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {![[$load getMaster] isBlock] || ($macro ne "" && [$load getName] ne [$macro getName])} {
+                set macro ""
+                break
+            }
+            set macro $load
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {$macro eq ""} continue
+        set x0 [tcl::mathfunc::min {*}$xs]
+        set x1 [tcl::mathfunc::max {*}$xs]
+        set y0 [tcl::mathfunc::min {*}$ys]
+        set y1 [tcl::mathfunc::max {*}$ys]
+        lassign [$inst getLocation] tx ty
+        set distance [expr {max($x0 - $tx, 0, $tx - $x1) + max($y0 - $ty, 0, $ty - $y1)}]
+        if {$distance <= $reach} continue
+        lappend far_ties [list $inst $output $net $macro [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $distance]
+    }
+    set report [open $reports/tie_cells.rpt w]
+    foreach entry $far_ties {
+        lassign $entry inst output net macro cx cy distance
+        set master [$inst getMaster]
+        set box [$macro getBBox]
+        set sides [list [expr {$cy - [$box yMin]}] south [expr {[$box yMax] - $cy}] north \
+                        [expr {$cx - [$box xMin]}] west [expr {[$box xMax] - $cx}] east]
+        set side [lindex [lsort -integer -stride 2 -index 0 $sides] 1]
+        switch $side {
+            south { set x $cx; set y [expr {[$box yMin] - $gap - [$master getHeight]}] }
+            north { set x $cx; set y [expr {[$box yMax] + $gap}] }
+            west  { set x [expr {[$box xMin] - $gap - [$master getWidth]}]; set y $cy }
+            east  { set x [expr {[$box xMax] + $gap}]; set y $cy }
+        }
+        set name [$inst getName]
+        set pin [[$output getMTerm] getName]
+        $net setDoNotTouch 0
+        $output disconnect
+        odb::dbInst_destroy $inst
+        set tie [odb::dbInst_create $block $master ${name}_near]
+        [$tie findITerm $pin] connect $net
+        $tie setLocation [expr {max($x, 0)}] [expr {max($y, 0)}]
+        $tie setPlacementStatus PLACED
+        $net setDoNotTouch 1
+        puts $report [format "%-24s %-24s %7.1f um from %s, now %s of it" [$net getName] ${name}_near \
+            [expr {$distance / double([um 1])}] [$macro getName] $side]
+    }
+    close $report
+    puts "tie cells farther than $::env(ECO_TIE_REACH) um from their macro pins, replaced beside them: [llength $far_ties]"
+}
+
 # what violations remain
 free_test_inputs
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)

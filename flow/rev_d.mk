@@ -185,7 +185,12 @@ $(D_ROUTED).odb $(D_ROUTED).def $(D_ROUTED).v $(D_ROUTED)_slow.spef $(D_ROUTED)_
 D_ECO_HOLD_MARGIN := 0.01
 D_ECO_LEAF_ROUNDS := 30
 D_ECO_LEAF_LEVELS := 3
-$(eval $(call stamp,eco_d,$(D_ROUTED).odb $(D_ROUTED)_slow.spef $(D_ROUTED)_fast.spef flow/eco_c.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(D_ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $(D_MAX_CONGESTED_EDGES) $(D_ECO_LEAF_ROUNDS) $(D_ECO_LEAF_LEVELS),$(D_ROUTED).odb $(D_ROUTED)_slow.spef $(D_ROUTED)_fast.spef))
+# Ties more than 50 um from the box of their pins on one macro are replaced
+# beside it (flow/eco_c.tcl). Run 56's layout had 14 such ties, from 102 um
+# to 1.6 mm away; the one 0.73 mm from coefficient bank 1's A_BM[62:63] gave
+# those pins 0.524 ns against the macro's 0.476 ns at the typical corner.
+D_ECO_TIE_REACH := 50
+$(eval $(call stamp,eco_d,$(D_ROUTED).odb $(D_ROUTED)_slow.spef $(D_ROUTED)_fast.spef flow/eco_c.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(D_ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $(D_MAX_CONGESTED_EDGES) $(D_ECO_LEAF_ROUNDS) $(D_ECO_LEAF_LEVELS) $(D_ECO_TIE_REACH),$(D_ROUTED).odb $(D_ROUTED)_slow.spef $(D_ROUTED)_fast.spef))
 
 .PHONY: d-eco d-gds
 d-eco: $(D_FINAL).odb
@@ -194,7 +199,7 @@ $(D_FINAL).odb: $(BACKEND)/stamps/eco_d.hash
 	@mkdir -p $(@D)
 	THREADS=4 PNR_HOOKS=$(PNR_HOOKS) STAGE_IN=$(D_ROUTED).odb STAGE_OUT=$(D_FINAL) STAGE_REPORTS=$(@D)/reports \
 	    FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(D_ECO_HOLD_MARGIN) \
-	    ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) ECO_MAX_CONGESTED_EDGES=$(D_MAX_CONGESTED_EDGES) ECO_LEAF_ROUNDS=$(D_ECO_LEAF_ROUNDS) ECO_LEAF_LEVELS=$(D_ECO_LEAF_LEVELS) \
+	    ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) ECO_MAX_CONGESTED_EDGES=$(D_MAX_CONGESTED_EDGES) ECO_LEAF_ROUNDS=$(D_ECO_LEAF_ROUNDS) ECO_LEAF_LEVELS=$(D_ECO_LEAF_LEVELS) ECO_TIE_REACH=$(D_ECO_TIE_REACH) \
 	    $(PNR) flow/eco_c.tcl > $(@D)/eco_d.log 2>&1 || { tail -20 $(@D)/eco_d.log; rm -f $@ $(D_FINAL).def $(D_FINAL).v; exit 1; }
 	@cat $(@D)/reports/timing_before.rpt $(@D)/reports/timing.rpt $(@D)/reports/eco_cells.rpt $(@D)/reports/hold_buffers.rpt
 	@tail -1 $(@D)/reports/register_leaves.rpt
