@@ -212,8 +212,19 @@ A1_SKEW_CHECK := 1
 
 A2_SOURCE := a2-synth
 A2_PINS := $(A_PINS)
+# A2's tree and the repair behind it are E's: the builder's own limit is
+# 0.05 ns, leaves more than 80 ps from the mean are evened out, the tree is
+# fixed before the repairs, the leaves are evened once more on the global
+# route, and the setup repair sizes first and gives slack beyond 0.7 ns
+# back for area. With A's tree and repair A2 placed 34,507 cells without
+# the spares against its 34,000 and its leaves spread 0.242 ns at sign-off
+# (run 56); this way the trial placed 33,915 and its leaves spread 0.170 ns
+# on the routing stage's extraction (run 57). A 50 ps window at the tree
+# left one gcell edge over on the global route.
+A2_TREE := CTS_MAX_SKEW=0.05 CTS_LEAF_WINDOW=0.08 CTS_FIX_TREE=1 ROUTE_LEAF_ROUNDS=30 STAGE_SPEF=1 \
+    SETUP_MARGIN=0.7 SETUP_SPEND_SLACK=1 SETUP_SIZE_FIRST=1
 A2_SETTINGS = BUILD=$(A2) BACKEND=$(A2_BACKEND) PLACED_ODB=$(A2)/flow/6_place.odb RTL="$(call design_files,$(A2_DESIGN))" \
-    CONFIG=$(A2_CONFIG) PIN_PLACEMENT=$(A_PINS) C_STAGES=1 D_STAGES=1
+    CONFIG=$(A2_CONFIG) PIN_PLACEMENT=$(A_PINS) C_STAGES=1 D_STAGES=1 $(A2_TREE)
 A2_MAKE = $(MAKE) --no-print-directory -o synth $(A2_SETTINGS)
 A2_FUNC_SDC := $(FUNC_SDC)
 A2_SHIFT_SDC := $(SHIFT_SDC)
