@@ -103,14 +103,14 @@ jambolan_vld-d,core_area_um2,2.07257e+06
 jambolan_vld-d,die_area_um2,2.07257e+06
 jambolan_vld-d,excepted_endpoints,9288
 jambolan_vld-d,exceptions,16
-jambolan_vld-d,hold_slack_ns,0.072602
+jambolan_vld-d,hold_slack_ns,0.066388
 jambolan_vld-d,max_delays_ns,8.474
 jambolan_vld-d,period_ns,8.474
-jambolan_vld-d,power_mw,35.1915
-jambolan_vld-d,setup_slack_ns,0.518626
+jambolan_vld-d,power_mw,35.1895
+jambolan_vld-d,setup_slack_ns,0.546309
 jambolan_vld-d,synth_cells,28255
 jambolan_vld-d,timed_endpoints,28524
-jambolan_vld-d,wire_length_um,2.60708e+06
+jambolan_vld-d,wire_length_um,2.59903e+06
 jambolan_vld-d1,bench_cycles_per_macroblock,148.3
 jambolan_vld-d1,cell_area_um2,567544
 jambolan_vld-d1,core_area_um2,2.07257e+06
