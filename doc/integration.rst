@@ -478,16 +478,16 @@ cycle at the ports is A1's. Its placement, clock tree, spare groups and
 mask set are its own, and its routed netlist is checked against A2's
 patched RTL (``make eco-a2-equivalence``).
 
-Its sign-off in run 56 passed as SIGNOFF PASS ``jambolan_vld-a2``, with
-+0.547 ns of setup (``u_lsu.w_select1[1]`` to ``u_decode.m_value[30]``),
-+0.047 ns of hold in func (``u_packet.pk_prog_data[36]`` to program bank
-0's ``A_DIN[36]``) and +0.091 ns in shift. The program banks' ``A_MEN``
-have +3.954 and +4.108 ns of setup at the slow corner and +0.309 and
-+0.501 ns of hold at the fast one. The register skew of ``clk_core`` is
-0.242 ns (``register_skew.rpt``), over the specification's 0.15 ns, a miss
+Its sign-off in run 57 passed as SIGNOFF PASS ``jambolan_vld-a2``, with
++0.647 ns of setup (``u_fetch.d_pc[9]`` to ``u_decode.e_register[40]``),
++0.055 ns of hold in func (``u_coef_asm.cp_q[3][49]`` to coefficient bank
+1's ``A_DIN[49]``) and +0.082 ns in shift. The program banks' ``A_MEN``
+have +3.644 and +4.186 ns of setup at the slow corner and +0.486 and
++0.515 ns of hold at the fast one. The register skew of ``clk_core`` is
+0.167 ns (``register_skew.rpt``), over the specification's 0.15 ns, a miss
 that stands among the pending items as ``a2-register-skew``. Power at the
-workload is 27.82 mW against A's 34.72 mW. Its port paths (run 56) give
-setup of at least +1.679 ns (``coef_ready``) and hold of at least +0.115
+workload is 28.47 mW against A's 34.72 mW. Its port paths (run 57) give
+setup of at least +1.773 ns (``coef_ready``) and hold of at least +0.115
 ns (``in_data[0]``). Revision B stays B's ECO on A1, B1 is the same ECO on
 A2, and C1 and D1 are C's and D's flows on A2's copy ("Steppings B1, C1
 and D1" below).
@@ -613,11 +613,13 @@ elsewhere: A1's function at A's clocks, budgets, modes and power rules, in
 an outline of 1,263.36 by 1,640.52 um with no keep-out. Its pins, LEF,
 views, power-source file and masks are its own, so it does not drop into
 A's place. Its views are in ``build/d/backend/views``, written from the
-functional constraints at each corner as A's are. D's layout of run 56
-failed the electrical check of its record run: coefficient bank 1's
-``A_BM[62]`` and ``A_BM[63]`` see 0.524 ns of transition against 0.476 ns
-at the typical corner and 0.464 ns against 0.38 ns at the fast one. It is
-not signed off, and the figures below are those of that run.
+functional constraints at each corner as A's are. D's layout of run 57
+passed every check of its whole sign-off under the release bars but the
+mutant bar over all modules, which stands open with a ``tool:`` row as
+A's does, so D is not signed off. Its ECO stage placed nine of the SRAMs'
+tie cells beside their macros, one of which had left coefficient bank 1's
+``A_BM[62]`` and ``A_BM[63]`` at 0.524 ns against 0.476 ns in run 56. The
+figures below are those of run 57.
 
 .. list-table::
    :header-rows: 1
@@ -662,7 +664,7 @@ second chip's TopMetal2 straps should not rely on that strap between those
 heights. The IR run takes the chip's TopMetal2 straps as in A, 10 um wide
 at a 200 um pitch (``VDD`` from y 50, ``VSS`` from y 150), which gives
 136 ``VDD`` and 134 ``VSS`` feed points (``signoff/power_sources_d.toml``,
-from ``make d-power-sources``); the static IR drop is 0.165% (run 56).
+from ``make d-power-sources``); the static IR drop is 0.164% (run 57).
 
 .. list-table::
    :header-rows: 1
@@ -673,7 +675,7 @@ from ``make d-power-sources``); the static IR drop is 0.165% (run 56).
      - Cause
    * - setup, func, slow
      - ``u_lsu.w_select0[0]`` to ``u_bitstream.lb_q[3]``
-     - +0.519
+     - +0.546
      - from the load/store unit into the bitstream unit's look-ahead
    * - setup, program bank read
      - program bank 1's ``A_DOUT[15]`` to ``u_fetch.d_bank1[15]``
@@ -682,23 +684,23 @@ from ``make d-power-sources``); the static IR drop is 0.165% (run 56).
    * - hold, func, fast
      - ``u_coef_asm.coef_data[55]`` to the scan input of
        ``u_coef_asm.cap_q[0][56]``
-     - +0.073
+     - +0.066
      - one scan flip-flop straight into the next, timed in func too
    * - hold, SRAM input, fast
      - ``u_packet.pk_prog_data[44]`` to program bank 0's ``A_DIN[44]``
-     - +0.075
+     - +0.070
      - the SRAM's data-input hold, as in A
    * - hold, shift, fast
      - the same scan path as in func
-     - +0.073
+     - +0.066
      - one scan flip-flop straight into the next
 
 The insertion delay of ``clk_core`` is 1.693 ns at the slow corner, and
-sign-off's skew of its register clock pins 0.247 ns, over the
+sign-off's skew of its register clock pins 0.257 ns, over the
 specification's 0.15 ns. The SRAM clock pins lead the mean register
 arrival by 0.27 to 0.37 ns (``sram_clock_leads.rpt``). Port paths on D's
 sign-off parasitics give setup of at least +1.773 ns (``hdr_ready``) and
-hold of at least +0.074 ns (``coef_ready``). Power at the workload is
+hold of at least +0.068 ns (``coef_ready``). Power at the workload is
 35.19 mW at 118 MHz.
 
 Steppings B1, C1 and D1

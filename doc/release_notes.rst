@@ -26,8 +26,9 @@ name instances and nets of the old ones, so every revision is built again
 from its own sources. A1, A2, B1, C1 and D1 keep the function and targets
 that they had, and each has a mask set of its own.
 
-The sign-off of run 56 ran in the working build: a partial run with
-``--record`` for each revision, then its whole run under the release bars.
+The sign-off of runs 56 and 57 ran in the working build: a partial run
+with ``--record`` for each revision, then its whole run under the release
+bars. Run 57 signed off the new layouts of A2, B1 and D.
 The figures are sign-off's (setup at the slow corner over every mode, hold
 at the fast corner) and the project's register skew on sign-off's
 parasitics.
@@ -36,7 +37,7 @@ parasitics.
    :header-rows: 1
 
    * - Revision
-     - Sign-off (run 56)
+     - Sign-off (run 56, or 57 where named)
      - Setup, hold func / shift (ns)
      - Power (mW)
      - Register skew (ns)
@@ -51,20 +52,20 @@ parasitics.
      - 34.72
      - 0.293
    * - A2
-     - whole: PASS
-     - +0.547, +0.047 / +0.091
-     - 27.82
-     - 0.242
+     - run 57, whole: PASS
+     - +0.647, +0.055 / +0.082
+     - 28.47
+     - 0.167
    * - B
      - whole: FAIL on the mutant bar (tool row)
      - +0.684, +0.050 / +0.089
      - 34.72
      - 0.293
    * - B1
-     - whole: PASS
-     - +0.547, +0.074 / +0.071
-     - 27.83
-     - 0.243
+     - run 57, whole: PASS
+     - +0.658, +0.053 / +0.078
+     - 28.47
+     - 0.168
    * - C
      - whole: FAIL on the mutant bar (tool row)
      - +0.079, +0.056 / +0.056
@@ -76,10 +77,10 @@ parasitics.
      - 31.49
      - 0.192
    * - D
-     - record: FAIL on electrical
-     - +0.519, +0.073 / +0.073
+     - run 57, whole: FAIL on the mutant bar (tool row)
+     - +0.546, +0.066 / +0.066
      - 35.19
-     - 0.247
+     - 0.257
    * - D1
      - whole: PASS
      - +0.521, +0.078 / +0.096
@@ -137,9 +138,16 @@ What changed from 1.8, and why:
   drivers of its SRAM clock pins to drive 8 (``SRAM_TAP_MIN_DRIVE``), and
   A1 takes C's last ECO stage, for two clock and test-input transitions
   over their limits. D1's last repair keeps 0.5 ns of setup in hand
-  (``ECO_SETUP_MARGIN``), for its 0.42 ns goal. Every configuration has
-  ``patience = 2``, since mutant 8's proof ran out of time beside a whole
-  run's other checks.
+  (``ECO_SETUP_MARGIN``), for its 0.42 ns goal. The configurations keep
+  sign-off's default patience: ``patience = 2`` left each mutant proof's
+  20 s of CPU as it was.
+- Run 57 changed three layouts. D's ECO stage replaces the tie cells that
+  stand more than 50 um from their pins on one macro with ties beside the
+  macro (``ECO_TIE_REACH``), since one 0.73 mm away gave coefficient bank
+  1's ``A_BM[62:63]`` 0.524 ns against 0.476 ns. A2 takes E's clock tree and
+  a setup repair that sizes first (``A2_TREE``), which placed 33,915 cells
+  without spares against its 34,000 and brought its register skew from
+  0.242 to 0.167 ns, and B1 is B's ECO on that layout.
 - The documents give the parser's rules after the mend and nine points
   that were false or open, with the block's behaviour unchanged. Among
   them, a ``LOOP`` packet loads the loop stack and a reset empties it, so
@@ -891,12 +899,13 @@ Known weaknesses
 
 Figures are from run 56 unless a run is named.
 
-- A's, A1's and E's draws over all modules catch 25 of 30 against 26 and
-  stand open with ``tool:`` rows in ``signoff/pending``. The proof of
-  mutant 8 (``u_lsu.m_select1`` never reset) does not end inside the 20 s
-  of CPU that sign-off gives a proof on these netlists, though it does on
-  A2's, B1's, C1's and D1's, and the configuration's ``patience`` does not
-  raise that limit. No own check stands in for the proof.
+- The draws of A, A1, B, C, D and E over all modules catch 25 of 30
+  against 26 and stand open with ``tool:`` rows in ``signoff/pending``.
+  The proof of mutant 8 (``u_lsu.m_select1`` never reset) does not end
+  inside the 20 s of CPU that sign-off gives a proof on these netlists,
+  though it does on A2's, B1's, C1's and D1's, and the configuration's
+  ``patience`` does not raise that limit. A's draw, run again in run 57,
+  ended the same way. No own check stands in for the proof.
 - The parser mend keeps ``in_slice`` in ``status_allowed``, where a slice
   in progress always has a clean window, so the term is redundant and its
   mutant (30, or 31 in A2's draw) survives every draw. Mutants 3, 12 and 14
@@ -904,20 +913,22 @@ Figures are from run 56 unless a run is named.
   109 and 111 change ``coef_block`` only while ``coef_valid`` is low. With
   them every draw over all modules meets its bar with no margin where it
   meets it at all.
-- D's layout fails the electrical check: coefficient bank 1's ``A_BM[62]``
-  and ``A_BM[63]`` see 0.524 ns against 0.476 ns at the typical corner and
-  0.464 ns against 0.38 ns at the fast one, on a tie net that repair
-  leaves alone. D has no whole sign-off run in this release.
-- The ``clk_core`` register skews of A1 (0.293 ns), A2 (0.242), C (0.510),
-  C1 (0.192), D (0.247) and D1 (0.180) miss 0.15 ns (``signoff/pending``).
+- Only D's ECO moves the SRAMs' tie cells to their pins. The other
+  layouts keep the ties where global placement put them, up to 1.6 mm
+  from their pins in D1 (run 57), on nets that repair leaves whole; their
+  pins pass the electrical check.
+- The ``clk_core`` register skews of A1 (0.293 ns), A2 (0.167, run 57),
+  C (0.510), C1 (0.192), D (0.257, run 57) and D1 (0.180) miss 0.15 ns
+  (``signoff/pending``).
   In C the leaves behind the fetch unit's speculative loop-stack clock
   gate arrive about 0.25 ns late at the tree stage, and the evening may
   not move a leaf off its gating branch. Building gated branches earlier
-  in the tree has not been tried. A1 and A2 use A's tree settings, which
-  even no leaves at the tree stage.
-- A2 (34,507 cells as placed without spares), B1 (34,561) and D1 (34,002)
-  exceed their bases' 34,000. They were metal-only changes up to release
-  1.8 and are now layouts of their own.
+  in the tree has not been tried. A1 uses A's tree settings, which even
+  no leaves at the tree stage. A2 uses E's, whose leaves came 0.122 ns
+  apart at the tree and spread to 0.170 ns in routing (run 57).
+- D1 places 34,002 cells without spares against its base's 34,000; its
+  ECO adds three hold buffers. A2 (33,915, run 57) and B1 (33,993) keep
+  within it by 85 and 7 cells.
 - C keeps +0.079 ns of setup, against +0.314 ns in release 1.8, and C1
   +0.303 ns against its 0.294 ns target.
 - The sign-offs of release 1.9 ran in the working build, after the

@@ -1939,13 +1939,15 @@ own branch. At 8.474 ns the reads need no lead: the program bank reads had
 Revision D as built
 ~~~~~~~~~~~~~~~~~~~
 
-D's layout of run 56 has been through a record run of the layout checks.
-It failed the electrical check: coefficient bank 1's ``A_BM[62]`` and
-``A_BM[63]`` see 0.524 ns of transition against 0.476 ns at the typical
-corner and 0.464 ns against 0.38 ns at the fast corner, so
-``jambolan_vld-d`` is not signed off on this layout. Every other check
-of the run and every goal passed. The figures are sign-off's, at the slow
-corner for setup, in ``func`` unless a mode is named.
+D's layout of run 57 passed every check of its whole run under the
+release bars but the mutant bar over all modules, which stands open with a
+``tool:`` row as A's does, so ``jambolan_vld-d`` is not signed off. Its ECO
+stage replaces each tie cell that stands more than 50 um from its pins on
+one macro with a tie beside the macro (``D_ECO_TIE_REACH``): in run 56 a
+tie 0.73 mm away left coefficient bank 1's ``A_BM[62]`` and ``A_BM[63]``
+at 0.524 ns against 0.476 ns, and run 57 replaced nine such ties. The
+figures are sign-off's, at the slow corner for setup, in ``func`` unless a
+mode is named.
 
 .. list-table::
    :header-rows: 1
@@ -1954,42 +1956,44 @@ corner for setup, in ``func`` unless a mode is named.
      - Slack (ns)
      - Worst path
    * - Setup
-     - +0.519
+     - +0.546
      - ``u_lsu.w_select0[0]`` to ``u_bitstream.lb_q[3]``
    * - Program bank reads, banks 0 and 1
      - +0.713, +0.607
      - ``A_DOUT[2]`` to ``u_fetch.d_bank0[2]``, ``A_DOUT[15]`` to
        ``u_fetch.d_bank1[15]``
    * - FIFO read
-     - +0.769
+     - +0.756
      - to ``u_packet.pk_word[28]``
    * - Redirect into the bank address
-     - +1.079
+     - +1.129
      - ``u_fetch.d_pc[9]`` to bank 1's ``A_ADDR[8]``
    * - Window loop
-     - +0.613
+     - +0.639
      - ``u_lsu.w_select0[0]`` to ``u_bitstream.win_q[6]``
    * - Bypass loop
-     - +0.753
+     - +0.751
      - ``u_decode.e_select[30]`` to ``u_decode.m_value[51]``
    * - Hold, ``func``, slow and fast
-     - +0.200, +0.073
-     - program bank 0's ``A_DIN[44]`` (slow), a scan flip-flop of
-       ``u_coef_asm`` into the next (fast)
+     - +0.186, +0.066
+     - program bank 0's ``A_DIN[44]`` (slow), ``u_coef_asm.coef_data[55]``
+       into the scan input of ``u_coef_asm.cap_q[0][56]`` (fast)
    * - Hold, ``shift``, slow and fast
-     - +0.322, +0.073
-     - one scan flip-flop into the next
+     - +0.322, +0.066
+     - ``scan_in[3]`` into ``u_core_reset.second_stage`` (slow), the fast
+       path of ``func``
 
 The mean register arrival of ``clk_core`` is 1.693 ns at the slow corner,
 against A's 1.725 ns, and sign-off's skew of its register clock pins is
-0.247 ns, over the target of 0.15 ns, from
+0.257 ns, over the target of 0.15 ns, from
 ``u_coef_asm.g_tag_bank[0].g_tag[22].value[2]`` to
 ``u_coef_asm.sk_block_q[1]`` (``register_skew.rpt``). The SRAM clock pins
 lead the mean register arrival by 0.301 ns (program banks), 0.368 ns (the
 FIFO's read port), 0.341 ns (nonzero counts), 0.274 and 0.275 ns
 (coefficient banks) and 0.302 ns (parameters), as
 ``sram_clock_leads.rpt`` gives them.
-The least hold slack into each macro's inputs is:
+The least hold slack into each macro's inputs, from sign-off's list of
+hold ends, is:
 
 .. list-table::
    :header-rows: 1
@@ -1998,13 +2002,13 @@ The least hold slack into each macro's inputs is:
      - Slow (ns)
      - Fast (ns)
    * - Program banks
-     - +0.200
-     - +0.075
+     - +0.186
+     - +0.070
    * - FIFO
      - +0.215
-     - +0.082
+     - +0.080
    * - Nonzero counts
-     - +0.418
+     - +0.417
      - +0.106
    * - Parameters
      - +0.634
@@ -2014,8 +2018,8 @@ The least hold slack into each macro's inputs is:
      - +0.102
 
 D's 30 spare groups of 20 cells take 7,457 um2 (1.32% of the cell area).
-The cells of D's and A's layouts of run 56 by class
-(``flow/cell_classes.py``):
+The cells of A's layout of run 56 and D's of run 57 by class
+(``flow/cell_classes.py``; D's run 56 layout had the same counts):
 
 .. list-table::
    :header-rows: 1
@@ -2078,7 +2082,7 @@ The cells of D's and A's layouts of run 56 by class
 
 Of D's buffers on SRAM nets, 292 are placement repair and 42 hold delay.
 Power at the workload is 35.19 mW at 118 MHz (0.298 mW a MHz), against
-A's 34.72 mW, and the static IR drop 0.165% (A 0.063%).
+A's 34.72 mW, and the static IR drop 0.164% (A 0.063%).
 
 Revision A2
 -----------
@@ -2125,17 +2129,20 @@ copy, which adds ``e_may_redirect`` from decode to fetch. The model is
 unchanged.
 
 A2 is laid out from its patched copy (``build/a2/src``) by revision A's
-stages, settings, floorplan and pins in ``build/a2`` (``make a2-route``),
-so its outline, pins and grid plan are A's and its LEF equals A's but for
-the pins' antenna areas. Its placement, clock tree, spare groups and mask
-set are its own.
+stages, floorplan and pins in ``build/a2`` (``make a2-route``), so its
+outline, pins and grid plan are A's and its LEF equals A's but for the
+pins' antenna areas. Its clock tree is built as E's, to the builder's
+0.05 ns limit with the leaves evened at the tree and again on the global
+route, and its setup repair sizes before it buffers (``A2_TREE``). Its
+placement, clock tree, spare groups and mask set are its own.
 
 Revision A2 as built
 ~~~~~~~~~~~~~~~~~~~~
 
-A2's sign-off in run 56 passed as SIGNOFF PASS ``jambolan_vld-a2``. The
-figures are sign-off's on A2's own layout, with setup at the slow corner
-and hold at the fast corner in ``func``.
+A2's sign-off in run 57 passed as SIGNOFF PASS ``jambolan_vld-a2``. The
+figures are sign-off's parasitics on A2's own layout, with setup at the
+slow corner and hold at the fast corner in ``func``
+(``bank_enable_pins.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -2144,33 +2151,31 @@ and hold at the fast corner in ``func``.
      - Setup, slow (ns)
      - Hold, fast (ns)
    * - program bank 0 ``A_MEN``
-     - +3.954
-     - +0.309
+     - +3.644
+     - +0.486
    * - program bank 1 ``A_MEN``
-     - +4.108
-     - +0.501
+     - +4.186
+     - +0.515
 
-Both setup paths start at ``u_decode.e_jump`` and both hold paths at
-``u_packet.pk_prog_addr[9]``. Every ``A_MEN`` meets its transition limit.
-The pin nearest its limit is coefficient bank 1's, with 0.498 ns against
-0.595 ns at the slow corner. The program banks lead the mean register
-arrival of 1.402 ns by 0.238 ns (bank 0) and 0.334 ns (bank 1) at the
-slow corner (``sram_clock_leads.rpt``), and the register skew of
-``clk_core`` is 0.242 ns (``register_skew.rpt``), over the target of
-0.15 ns.
+Every macro pin meets its transition limit (sign-off's ``electrical``);
+the program banks' ``A_MEN`` see 0.257 and 0.258 ns against 0.595 ns at
+the slow corner. The program banks lead the mean register arrival of
+1.927 ns by 0.382 ns (bank 0) and 0.385 ns (bank 1) at the slow corner
+(``sram_clock_leads.rpt``), and the register skew of ``clk_core`` is
+0.167 ns (``register_skew.rpt``), over the target of 0.15 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
-     - A (mW)
-     - A2 (mW)
+     - A, run 56 (mW)
+     - A2, run 57 (mW)
    * - program bank 0
      - 7.811
      - 2.493
    * - program bank 1
      - 7.813
-     - 6.333
+     - 6.332
    * - nonzero counts
      - 0.777
      - 0.777
@@ -2185,7 +2190,7 @@ slow corner (``sram_clock_leads.rpt``), and the register skew of
      - 0.044
    * - all
      - 34.72
-     - 27.82
+     - 28.47
 
 A reads both banks in every running cycle, as A1 does. The banks' power
 in A2 follows their duty at the workload (bank 0 enabled in 31.1% of the
@@ -2242,11 +2247,12 @@ against 0.15 ns, as C's, D's and E's do.
 Steppings as built
 ~~~~~~~~~~~~~~~~~~
 
-The figures below are sign-off's on the layouts of run 56, with the base
-revision's in brackets where given. B1, C1 and D1 were signed off under
-the release bars in run 56 (SIGNOFF PASS ``jambolan_vld-b1``,
-``jambolan_vld-c1`` and ``jambolan_vld-d1``). Of their bases, D's partial
-run failed its electrical check (see "Revision D as built").
+The figures below are sign-off's on the layouts of run 56, and for B1
+and D on those of run 57, with the base revision's in brackets where
+given. C1 and D1 were signed off under the release bars in run 56 and B1
+in run 57 (SIGNOFF PASS ``jambolan_vld-b1``, ``jambolan_vld-c1`` and
+``jambolan_vld-d1``). Their bases B, C and D fail the mutant bar alone
+(see "Revision D as built").
 
 .. list-table::
    :header-rows: 1
@@ -2256,19 +2262,19 @@ run failed its electrical check (see "Revision D as built").
      - C1 (C)
      - D1 (D)
    * - setup, slow, func (ns)
-     - +0.547 (+0.684), at least 0.42
+     - +0.658 (+0.684), at least 0.42
      - +0.303 (+0.079), at least 0.294
-     - +0.521 (+0.519), at least 0.42
+     - +0.521 (+0.546), at least 0.42
    * - hold, fast, func and shift (ns)
-     - +0.074, +0.071 with 60 ps
+     - +0.053, +0.078 with 60 ps
      - +0.086, +0.086 with 40 ps
      - +0.078, +0.096 with 40 ps
    * - power at the workload (mW)
-     - 27.83 (34.72), at most 30.0
+     - 28.47 (34.72), at most 30.0
      - 31.49 (39.25), at most 33.7
      - 28.29 (35.19), at most 30.4
    * - program banks 0 and 1 (mW)
-     - 2.493, 6.333
+     - 2.493, 6.332
      - 2.733, 6.942
      - 2.493, 6.335
    * - ``A_MEN`` high, banks 0 and 1, share of the workload's time
@@ -2276,17 +2282,17 @@ run failed its electrical check (see "Revision D as built").
      - 30.2%, 77.6%
      - 30.3%, 78.0%
    * - ``A_MEN`` setup, slow, banks 0 and 1 (ns)
-     - +3.953, +4.108
+     - +3.644, +4.187
      - +2.999, +3.357
      - +3.313, +3.730
    * - ``A_MEN`` hold, fast, banks 0 and 1 (ns)
-     - +0.289, +0.481
+     - +0.467, +0.496
      - +0.776, +0.720
      - +0.658, +0.603
    * - ``clk_core`` register skew, ``register_skew.rpt`` (ns)
-     - 0.243 (0.293), missed
+     - 0.168 (0.293), reported only
      - 0.192 (0.510), missed
-     - 0.180 (0.247), missed
+     - 0.180 (0.257), missed
 
 The other macros' power does not move against A2's, but for C1's higher
 clock. Each bank's ``A_MEN`` is high in the share of the workload's time

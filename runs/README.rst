@@ -491,6 +491,16 @@ corner.
      - D: 3 edges one track over before detailed routing; A: 0
      - 0
      - 569,335 (A)
+   * - `57 <57_ties_and_a2_tree.rst>`_
+     - D's ECO with its far tie cells replaced, A2 laid out again with E's
+       tree and B1 built on it, each signed off under the release bars
+       (A2 and B1 SIGNOFF PASS, D the mutant bar alone)
+     - +0.546 (D), +0.647 (A2)
+     - 0
+     - +0.230 / +0.055 (A2)
+     - A2: 0; D: 3 edges one track over before detailed routing, as run 56
+     - 0
+     - 569,390 (A2)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``

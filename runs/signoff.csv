@@ -28,19 +28,19 @@ jambolan_vld-a1,synth_cells,28255
 jambolan_vld-a1,timed_endpoints,28548
 jambolan_vld-a1,wire_length_um,2.44527e+06
 jambolan_vld-a2,bench_cycles_per_macroblock,148.3
-jambolan_vld-a2,cell_area_um2,572258
+jambolan_vld-a2,cell_area_um2,569390
 jambolan_vld-a2,core_area_um2,3.01577e+06
 jambolan_vld-a2,die_area_um2,3.01577e+06
 jambolan_vld-a2,excepted_endpoints,9312
 jambolan_vld-a2,exceptions,16
-jambolan_vld-a2,hold_slack_ns,0.046701
+jambolan_vld-a2,hold_slack_ns,0.05466
 jambolan_vld-a2,max_delays_ns,8.474
 jambolan_vld-a2,period_ns,8.474
-jambolan_vld-a2,power_mw,27.824
-jambolan_vld-a2,setup_slack_ns,0.547388
+jambolan_vld-a2,power_mw,28.4664
+jambolan_vld-a2,setup_slack_ns,0.646897
 jambolan_vld-a2,synth_cells,28235
 jambolan_vld-a2,timed_endpoints,28548
-jambolan_vld-a2,wire_length_um,2.44819e+06
+jambolan_vld-a2,wire_length_um,2.46481e+06
 jambolan_vld-b,bench_cycles_per_macroblock,148.3
 jambolan_vld-b,cell_area_um2,568486
 jambolan_vld-b,core_area_um2,3.01577e+06
@@ -56,19 +56,19 @@ jambolan_vld-b,synth_cells,28255
 jambolan_vld-b,timed_endpoints,28548
 jambolan_vld-b,wire_length_um,2.44588e+06
 jambolan_vld-b1,bench_cycles_per_macroblock,148.3
-jambolan_vld-b1,cell_area_um2,572706
+jambolan_vld-b1,cell_area_um2,570061
 jambolan_vld-b1,core_area_um2,3.01577e+06
 jambolan_vld-b1,die_area_um2,3.01577e+06
 jambolan_vld-b1,excepted_endpoints,9312
 jambolan_vld-b1,exceptions,16
-jambolan_vld-b1,hold_slack_ns,0.070666
+jambolan_vld-b1,hold_slack_ns,0.053131
 jambolan_vld-b1,max_delays_ns,8.474
 jambolan_vld-b1,period_ns,8.474
-jambolan_vld-b1,power_mw,27.8262
-jambolan_vld-b1,setup_slack_ns,0.547386
+jambolan_vld-b1,power_mw,28.4712
+jambolan_vld-b1,setup_slack_ns,0.657845
 jambolan_vld-b1,synth_cells,28235
 jambolan_vld-b1,timed_endpoints,28548
-jambolan_vld-b1,wire_length_um,2.4489e+06
+jambolan_vld-b1,wire_length_um,2.46616e+06
 jambolan_vld-c,bench_cycles_per_macroblock,148.3
 jambolan_vld-c,cell_area_um2,578639
 jambolan_vld-c,core_area_um2,3.01577e+06
