@@ -154,3 +154,9 @@ The digests of D's, A2's and B1's final databases, DEFs and netlists are
 in ``runs/revision_d.sha256``, ``runs/revision_a2.sha256`` and
 ``runs/revision_b1.sha256``, and ``runs/signoff.csv`` holds the three
 record runs' figures.
+
+``make views`` then wrote the hand-off views and timing reports of all ten
+revisions in the working build and ended without error. Continuous
+integration ran on a clean clone of commit 18efcbe after the sign-offs,
+with nothing else running beside it but ``make views``, and passed: 37
+steps in 26 minutes.
