@@ -253,11 +253,13 @@ Requests that meet
    * - ``STATUS`` inside an unfinished slice
      - answered at once, in any core state
    * - ``STATUS`` after the last packet of a slice
-     - answered once the program has left the slice with ``sync`` or
-       ``halt``
+     - answered once the core is halted or in ``sync``: at once for a slice
+       that arrived while the core was halted, otherwise once the program
+       has left the slice with ``sync`` or ``halt``
    * - ``STATUS`` after ``START``, after a ``BITS`` packet of length 0
        without the end mark, or after ``sync`` or ``halt``, before the next
-       slice's first ``BITS`` packet
+       slice's first ``BITS`` packet, with no slice ahead of it that the
+       program has not left
      - answered at once, in any core state; the ``BITS`` packets behind it
        then reach the core
    * - a configuration packet before the slice's end mark

@@ -28,7 +28,7 @@ that they had, and each has a mask set of its own.
 
 The sign-off of runs 56 and 57 ran in the working build: a partial run
 with ``--record`` for each revision, then its whole run under the release
-bars. Run 57 signed off the new layouts of A2, B1 and D.
+bars. Run 57 signed off the new layouts of A2 and B1.
 The figures are sign-off's (setup at the slow corner over every mode, hold
 at the fast corner) and the project's register skew on sign-off's
 parasitics.

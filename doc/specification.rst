@@ -169,15 +169,16 @@ Bitstream words pass to the window in packet order. ``PROG``, ``LOOP``,
 ``TASK`` and ``START`` packets take effect only while the core is halted or
 waiting in ``sync``, so that they never overtake the bitstream ahead of
 them and program writes never meet a fetch. A ``STATUS`` packet that
-follows the last packet of a slice's data waits until the program has left
-that slice with ``sync`` or ``halt``, so that its reply covers every symbol
-of that slice. Every other ``STATUS`` packet is answered as soon as it
+follows the last packet of a slice's data waits while the core runs, until
+the program has left that slice with ``sync`` or ``halt``, so that its reply
+covers every symbol of that slice. While the core is halted or in ``sync``
+it is answered at once. Every other ``STATUS`` packet is answered as soon as it
 reaches the parser, in any core state, because the core may be waiting for
 bits that lie behind it. This covers a ``STATUS`` packet inside a slice,
 where the slice's last packet has not reached the parser yet, and one that
 arrives after ``START``, after a ``BITS`` packet of length 0 without the
 end mark, or after ``sync`` or ``halt``, before the next slice's first
-``BITS`` packet.
+``BITS`` packet, with no slice ahead of it that the program has not left.
 
 A configuration packet (``PROG``, ``LOOP``, ``TASK`` or ``START``) that
 arrives before the end mark of the slice in progress ends that slice: the
