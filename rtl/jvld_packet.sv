@@ -176,7 +176,7 @@ module jvld_packet (
     // slice that has not begun when the core holds in D for its bits.
     assign core_stopped = (core_halted | core_in_sync) & ~pk_start & ~pk_release;
     assign bits_allowed = in_slice | window_clean;
-    assign status_allowed = (in_slice | core_stopped | (window_clean & ~pk_start & ~pk_release)) &
+    assign status_allowed = (core_stopped | (window_clean & ~pk_start & ~pk_release)) &
                             (hq_free >= 4'd2);
     assign config_allowed = ~in_slice & core_stopped;
     assign cut_off = (state == HEADER) & word_valid & ~stop_enter & is_config &
