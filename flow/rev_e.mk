@@ -110,7 +110,11 @@ E_PLANNED_LEADS := * 0.40 *u_bank?.g_1024x64.u_macro/A_CLK 0.88
 E_OWN_BRANCH := *u_bank?.g_1024x64.u_macro/A_CLK
 E_MAX_SKEW := 0.05
 E_LEAF_WINDOW := 0.08
-E_SETUP_MARGIN := 0.7
+# The setup repair behind the tree keeps 0.8 ns in hand, not D's 0.7: with
+# 0.7 the window loop from u_lsu.w_select0[0] ended at +0.407 ns at sign-off,
+# under E's goal of 0.42 ns. A last repair with 0.5 ns in hand in the ECO
+# stage instead rerouted 1,596 nets and left 716 gcell edges congested.
+E_SETUP_MARGIN := 0.8
 
 # routing
 # Every trial's route after the tree left up to three gcell edges one

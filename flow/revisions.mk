@@ -195,7 +195,7 @@ A1_PINS := $(A_PINS)
 # against the macro's 0.595 ns at the slow corner (run 56), so the drivers
 # of its SRAM clock pins are sized up to drive 8.
 A1_SETTINGS = BUILD=$(A1) BACKEND=$(A1_BACKEND) PLACED_ODB=$(A1)/flow/6_place.odb RTL="$(call design_files,$(A1_DESIGN))" \
-    CONFIG=$(A1_CONFIG) PIN_PLACEMENT=$(A_PINS) SRAM_TAP_MIN_DRIVE=8 C_STAGES=1 D_STAGES=1
+    CONFIG=$(A1_CONFIG) PIN_PLACEMENT=$(A_PINS) SRAM_TAP_MIN_DRIVE=8 C_STAGES=1 D_STAGES=1 CORNER_BOX=
 A1_MAKE = $(MAKE) --no-print-directory -o synth $(A1_SETTINGS)
 A1_FUNC_SDC := $(FUNC_SDC)
 A1_SHIFT_SDC := $(SHIFT_SDC)
@@ -223,8 +223,12 @@ A2_PINS := $(A_PINS)
 # left one gcell edge over on the global route.
 A2_TREE := CTS_MAX_SKEW=0.05 CTS_LEAF_WINDOW=0.08 CTS_FIX_TREE=1 ROUTE_LEAF_ROUNDS=30 STAGE_SPEF=1 \
     SETUP_MARGIN=0.7 SETUP_SPEND_SLACK=1 SETUP_SIZE_FIRST=1
+# A2 is placed at a density of 0.56, as C is: at A's 0.58 its global route
+# leaves one Metal2 edge west of coefficient bank 0 a track over the
+# adjusted capacity, and at 0.56 none.
+A2_DENSITY := PLACE_DENSITY=0.56 CORNER_BOX=
 A2_SETTINGS = BUILD=$(A2) BACKEND=$(A2_BACKEND) PLACED_ODB=$(A2)/flow/6_place.odb RTL="$(call design_files,$(A2_DESIGN))" \
-    CONFIG=$(A2_CONFIG) PIN_PLACEMENT=$(A_PINS) C_STAGES=1 D_STAGES=1 $(A2_TREE)
+    CONFIG=$(A2_CONFIG) PIN_PLACEMENT=$(A_PINS) C_STAGES=1 D_STAGES=1 $(A2_TREE) $(A2_DENSITY)
 A2_MAKE = $(MAKE) --no-print-directory -o synth $(A2_SETTINGS)
 A2_FUNC_SDC := $(FUNC_SDC)
 A2_SHIFT_SDC := $(SHIFT_SDC)

@@ -90,8 +90,13 @@ export PLACE_OVERFLOW := 0.1
 export CORNER_REACH := 100
 export CORNER_DENSITY := 20
 # boxes of thinner cells (x1 y1 x2 y2, um, for each); empty takes the east end of
-# the west macro column, CORNER_REACH wide
-export CORNER_BOX :=
+# the west macro column, CORNER_REACH wide, alone. A names that box and a
+# second round the south-west corner of coefficient bank 0 (738.08, 922.5),
+# where the bank's pins and the nets that pass its corner turn onto Metal2:
+# without it A's global route leaves three edges there and east of the
+# nonzero-count memory one or two tracks over the adjusted capacity, and
+# with it none. The other revisions keep the computed box alone.
+export CORNER_BOX := 784.48 268.38 884.48 698.5 688.08 852.5 788.08 972.5
 export FANOUT_LIMIT := 8
 
 # scan
