@@ -221,6 +221,51 @@ if {[info exists ::env(ECO_TIE_REACH)] && $::env(ECO_TIE_REACH) ne ""} {
     puts "tie cells farther than $::env(ECO_TIE_REACH) um from their macro pins, replaced beside them: [llength $far_ties]"
 }
 
+# input ports whose own net no repair buffers (ECO_PORT_BUFFERS, empty for
+# none): repair_design leaves a net that a port drives, and the flow's port
+# buffering skips ports under case analysis, such as scan_en, so a tree
+# buffer placed far from its port keeps the port's slow edge. Each port
+# named gets a buffer (ECO_PORT_BUFFER_CELL) halfway between its pin and
+# the farthest load of its net, which then drives the whole net, so that
+# neither half is longer than half the run; legalization places it with
+# the other new cells.
+if {[info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS) ne ""} {
+    set core [$block getCoreArea]
+    foreach port $::env(ECO_PORT_BUFFERS) {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "ECO_PORT_BUFFERS: no port $port with a net"
+        }
+        set box [$bterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set far 0
+        set x $px
+        set y $py
+        foreach iterm [[$bterm getNet] getITerms] {
+            lassign [[$iterm getInst] getLocation] lx ly
+            set reach [expr {abs($lx - $px) + abs($ly - $py)}]
+            if {$reach > $far} {
+                set far $reach
+                set x [expr {($px + $lx) / 2}]
+                set y [expr {($py + $ly) / 2}]
+            }
+        }
+        set inside [um 10]
+        set x [expr {min(max($x, [$core xMin] + $inside), [$core xMax] - $inside)}]
+        set y [expr {min(max($y, [$core yMin] + $inside), [$core yMax] - $inside)}]
+        # the port's net is kept whole by the flow; it stays so, now with the
+        # buffer as its one load
+        set net [$bterm getNet]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set buffer [insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER_CELL) -net [get_nets [$net getName]] \
+            -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] -buffer_name ${port}_port_buffer]
+        $net setDoNotTouch $kept
+        puts "port $port: buffer [get_full_name $buffer] at ([expr {$x / double($::dbu)}], [expr {$y / double($::dbu)}]) um"
+    }
+}
+
 # what violations remain
 free_test_inputs
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)

@@ -57,8 +57,8 @@ D_SETTINGS = BUILD=$(D) BACKEND=$(D_BACKEND) PLACED_ODB=$(D_PLACED).odb RTL="$(D
     UTIL_RANGE="$(D_UTIL_RANGE)" TM1_GAP="$(D_TM1_GAP)" SPARE_DENSE="$(D_SPARE_DENSE)" \
     PLACE_DENSITY=$(D_PLACE_DENSITY) PLACE_OVERFLOW=$(D_PLACE_OVERFLOW) ROUTE_MAX_CONGESTED_EDGES=$(D_MAX_CONGESTED_EDGES) \
     SETUP_MARGIN=$(D_SETUP_MARGIN) SETUP_SPEND_SLACK=1 SETUP_SIZE_FIRST=1 \
-    CTS_MAX_SKEW=$(D_MAX_SKEW) CTS_LEAF_WINDOW=$(D_LEAF_WINDOW) \
-    C_STAGES=1 D_STAGES=1
+    CTS_MAX_SKEW=$(D_MAX_SKEW) CTS_LEAF_WINDOW=$(D_LEAF_WINDOW) $(D_TREE) \
+    C_STAGES=1 D_STAGES=1 CORNER_BOX="$(D_CORNER_BOX)"
 D_MAKE = $(MAKE) --no-print-directory $(D_SETTINGS)
 D_RTL = $$(python3 -c "import json; print(' '.join(json.load(open('$(D_DESIGN)'))['files']))")
 
@@ -75,12 +75,15 @@ D_TM1_GAP := 765 598.78 775 965
 # bitstream control west of the coefficient banks
 D_SPARE_DENSE := 0 750 500 1250
 
-# At 0.58 the mended netlist's global route left 12 gcell edges one track
-# over the adjusted capacity, nine of them among the register file's read
-# muxes north-east of the coefficient banks; at 0.57 three are left and the
-# tree's leaves came within 0.118 ns, and at 0.56 the leaves spread to
-# 0.366 ns with the same three edges (run 56).
-D_PLACE_DENSITY := 0.57
+# At 0.57 the global route leaves 12 gcell edges a track or two over the
+# adjusted capacity, seven of them in one gcell column of the channel
+# between the coefficient banks; at 0.55 it leaves five, four of them at and
+# below bank 0's south-west corner, which D_MAX_CONGESTED_EDGES below admits.
+D_PLACE_DENSITY := 0.55
+
+# boxes of thinner cells; empty takes the computed box at the east end of
+# the west macro column alone
+D_CORNER_BOX :=
 
 # The placer stops at 3% density overflow, not 10%: at 10% it left about
 # 230 cells over the west column's macros, where timing pulls the logic
@@ -96,25 +99,31 @@ D_PLACE_OVERFLOW := 0.03
 # north-west corner in the trial, all with free tracks); the detailed
 # router finds the tracks, and its violations are the check, as in C.
 D_MAX_CONGESTED_EDGES := 8
+# The ECO stage's incremental route reports edges beside the macros where
+# usage reaches the adjusted capacity; with scan_en's port buffer it named
+# nine, none with usage over capacity, so the ECO admits ten, and the
+# detailed router's violations stay the check.
+D_ECO_MAX_CONGESTED_EDGES := 10
 
-# Setup repair behind the tree keeps 0.7 ns in hand, sizes cells before it
-# buffers and gives the slack beyond the margin back for area. Buffering
-# first, the trial placed 34,076 to 34,834 cells without the spares, over
-# the 34,000 of the target; sizing first, 33,730, and routing left
-# +0.475 ns of the tree stage's +0.750 ns.
-D_SETUP_MARGIN := 0.7
+# Setup repair behind the tree keeps 0.75 ns in hand, sizes cells before it
+# buffers and gives the slack beyond the margin back for area. With E's
+# tree, 0.7 ns left program bank 0's read into u_fetch.d_bank0 at +0.389 ns
+# at sign-off, under D's goal of 0.42 ns, with 33,848 cells without the
+# spares; 0.8 ns placed 34,088, over the 34,000 of the target; 0.75 ns
+# placed 33,933.
+D_SETUP_MARGIN := 0.75
 
-# The tree is built for the register skew target from the start: the tree
-# builder balances the branches behind clock gates against the rest, and
-# leaves more than 40 ps from the mean arrival are then evened out by their
-# drivers' size, by hanging their drivers (or the clock gate in front of
-# them) on an earlier net of the same gating branch, or by a buffer in front
-# of them, as in revision C. At C's 50 ps the builder's own limit cost 1,500
-# more repair cells in the trial and left the leaves 0.26 ns apart after
-# evening; at A's 0.15 ns they ended 0.14 ns apart on the placement
-# estimate.
-D_MAX_SKEW := 0.15
+# The tree is E's: the builder's own limit is 0.05 ns, leaves more than
+# 40 ps from the mean arrival are evened out by their drivers' size, by
+# hanging their drivers (or the clock gate in front of them) on an earlier
+# net of the same gating branch, or by a buffer in front of them, the tree
+# is fixed before the repairs, so that setup repair cannot resize its
+# cells, and the leaves are evened once more on the global route. With the
+# builder at 0.15 ns and no fixing or second evening, the leaves spread
+# 0.380 ns at sign-off on this placement.
+D_MAX_SKEW := 0.05
 D_LEAF_WINDOW := 0.08
+D_TREE := CTS_FIX_TREE=1 ROUTE_LEAF_ROUNDS=30 STAGE_SPEF=1
 
 # Neither C's rules nor these belong to the make that runs D's stages, where
 # A's names stand for D's files.
@@ -190,7 +199,16 @@ D_ECO_LEAF_LEVELS := 3
 # to 1.6 mm away; the one 0.73 mm from coefficient bank 1's A_BM[62:63] gave
 # those pins 0.524 ns against the macro's 0.476 ns at the typical corner.
 D_ECO_TIE_REACH := 50
-$(eval $(call stamp,eco_d,$(D_ROUTED).odb $(D_ROUTED)_slow.spef $(D_ROUTED)_fast.spef flow/eco_c.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(D_ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $(D_MAX_CONGESTED_EDGES) $(D_ECO_LEAF_ROUNDS) $(D_ECO_LEAF_LEVELS) $(D_ECO_TIE_REACH),$(D_ROUTED).odb $(D_ROUTED)_slow.spef $(D_ROUTED)_fast.spef))
+# The last repair keeps 0.5 ns of setup in hand, as D1's does, for D's goal
+# of 0.42 ns: the routed layout reads +0.116 ns on the layout tool's
+# extraction after the ECO stage without it, and +0.471 ns with it.
+D_ECO_SETUP_MARGIN := 0.5
+# scan_en enters at (842.64, 0.36) um on the south edge and its tree's top
+# buffer on the north half stands at (898, 1527) um, so the port's net ran
+# 1.5 mm and its far pin saw 1.82 ns against 1.5 ns at sign-off; the ECO
+# stage buffers the port's net halfway along it.
+D_ECO_PORT_BUFFERS := scan_en
+$(eval $(call stamp,eco_d,$(D_ROUTED).odb $(D_ROUTED)_slow.spef $(D_ROUTED)_fast.spef flow/eco_c.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(D_ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $(D_ECO_MAX_CONGESTED_EDGES) $(D_ECO_LEAF_ROUNDS) $(D_ECO_LEAF_LEVELS) $(D_ECO_TIE_REACH) $(D_ECO_SETUP_MARGIN) $(D_ECO_PORT_BUFFERS),$(D_ROUTED).odb $(D_ROUTED)_slow.spef $(D_ROUTED)_fast.spef))
 
 .PHONY: d-eco d-gds
 d-eco: $(D_FINAL).odb
@@ -199,7 +217,8 @@ $(D_FINAL).odb: $(BACKEND)/stamps/eco_d.hash
 	@mkdir -p $(@D)
 	THREADS=4 PNR_HOOKS=$(PNR_HOOKS) STAGE_IN=$(D_ROUTED).odb STAGE_OUT=$(D_FINAL) STAGE_REPORTS=$(@D)/reports \
 	    FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(D_ECO_HOLD_MARGIN) \
-	    ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) ECO_MAX_CONGESTED_EDGES=$(D_MAX_CONGESTED_EDGES) ECO_LEAF_ROUNDS=$(D_ECO_LEAF_ROUNDS) ECO_LEAF_LEVELS=$(D_ECO_LEAF_LEVELS) ECO_TIE_REACH=$(D_ECO_TIE_REACH) \
+	    ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) ECO_MAX_CONGESTED_EDGES=$(D_ECO_MAX_CONGESTED_EDGES) ECO_LEAF_ROUNDS=$(D_ECO_LEAF_ROUNDS) ECO_LEAF_LEVELS=$(D_ECO_LEAF_LEVELS) ECO_TIE_REACH=$(D_ECO_TIE_REACH) ECO_SETUP_MARGIN=$(D_ECO_SETUP_MARGIN) \
+	    ECO_PORT_BUFFERS="$(D_ECO_PORT_BUFFERS)" ECO_PORT_BUFFER_CELL=sg13g2_buf_8 \
 	    $(PNR) flow/eco_c.tcl > $(@D)/eco_d.log 2>&1 || { tail -20 $(@D)/eco_d.log; rm -f $@ $(D_FINAL).def $(D_FINAL).v; exit 1; }
 	@cat $(@D)/reports/timing_before.rpt $(@D)/reports/timing.rpt $(@D)/reports/eco_cells.rpt $(@D)/reports/hold_buffers.rpt
 	@tail -1 $(@D)/reports/register_leaves.rpt

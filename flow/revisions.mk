@@ -76,7 +76,7 @@ $$($(2)_ROUTED).odb $$($(2)_ROUTED).def $$($(2)_ROUTED).v $$($(2)_ROUTED)_slow.s
 
 ifneq ($$($(2)_ECO),)
 # the last violations, by the base's ECO on the routed database
-$$(eval $$(call stamp,eco_$(1),$$($(2)_ROUTED).odb $$($(2)_ROUTED)_slow.spef $$($(2)_ROUTED)_fast.spef flow/eco_c.tcl $(BACKEND_TCL) $$($(2)_FUNC_SDC) $$($(2)_SHIFT_SDC) $$($(2)_CONSTRAINT_SOURCES) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $$($$($(2)_ECO)_ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $$($$($(2)_ECO)_MAX_CONGESTED_EDGES) $$($$($(2)_ECO)_ECO_LEAF_ROUNDS) $$($$($(2)_ECO)_ECO_LEAF_LEVELS) $$($(2)_ECO_SETUP_MARGIN),$$($(2)_ROUTED).odb $$($(2)_ROUTED)_slow.spef $$($(2)_ROUTED)_fast.spef))
+$$(eval $$(call stamp,eco_$(1),$$($(2)_ROUTED).odb $$($(2)_ROUTED)_slow.spef $$($(2)_ROUTED)_fast.spef flow/eco_c.tcl $(BACKEND_TCL) $$($(2)_FUNC_SDC) $$($(2)_SHIFT_SDC) $$($(2)_CONSTRAINT_SOURCES) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $$($$($(2)_ECO)_ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $$(or $$($$($(2)_ECO)_ECO_MAX_CONGESTED_EDGES),$$($$($(2)_ECO)_MAX_CONGESTED_EDGES)) $$($$($(2)_ECO)_ECO_LEAF_ROUNDS) $$(or $$($(2)_ECO_LEAF_LEVELS),$$($$($(2)_ECO)_ECO_LEAF_LEVELS)) $$($(2)_ECO_SETUP_MARGIN) $$($(2)_ECO_PORT_BUFFERS),$$($(2)_ROUTED).odb $$($(2)_ROUTED)_slow.spef $$($(2)_ROUTED)_fast.spef))
 
 .PHONY: $(1)-eco eco-$(1) $(1)-equivalence-eco
 $(1)-eco eco-$(1): $$($(2)_FINAL).odb
@@ -86,8 +86,9 @@ $$($(2)_FINAL).odb: $(BACKEND)/stamps/eco_$(1).hash
 	THREADS=4 PNR_HOOKS=$(PNR_HOOKS) STAGE_IN=$$($(2)_ROUTED).odb STAGE_OUT=$$($(2)_FINAL) STAGE_REPORTS=$$(@D)/reports \
 	    FUNC_SDC=$$($(2)_FUNC_SDC) SHIFT_SDC=$$($(2)_SHIFT_SDC) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	    ECO_HOLD_MARGIN=$$($$($(2)_ECO)_ECO_HOLD_MARGIN) ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) \
-	    ECO_MAX_CONGESTED_EDGES=$$($$($(2)_ECO)_MAX_CONGESTED_EDGES) ECO_LEAF_ROUNDS=$$($$($(2)_ECO)_ECO_LEAF_ROUNDS) \
-	    ECO_LEAF_LEVELS=$$($$($(2)_ECO)_ECO_LEAF_LEVELS) ECO_SETUP_MARGIN=$$($(2)_ECO_SETUP_MARGIN) \
+	    ECO_MAX_CONGESTED_EDGES=$$(or $$($$($(2)_ECO)_ECO_MAX_CONGESTED_EDGES),$$($$($(2)_ECO)_MAX_CONGESTED_EDGES)) ECO_LEAF_ROUNDS=$$($$($(2)_ECO)_ECO_LEAF_ROUNDS) \
+	    ECO_LEAF_LEVELS=$$(or $$($(2)_ECO_LEAF_LEVELS),$$($$($(2)_ECO)_ECO_LEAF_LEVELS)) ECO_SETUP_MARGIN=$$($(2)_ECO_SETUP_MARGIN) \
+	    ECO_PORT_BUFFERS="$$($(2)_ECO_PORT_BUFFERS)" ECO_PORT_BUFFER_CELL=sg13g2_buf_8 \
 	    $(PNR) flow/eco_c.tcl > $$(@D)/eco_$(1).log 2>&1 || { tail -20 $$(@D)/eco_$(1).log; rm -f $$@ $$($(2)_FINAL).def $$($(2)_FINAL).v; exit 1; }
 	@cat $$(@D)/reports/timing_before.rpt $$(@D)/reports/timing.rpt $$(@D)/reports/eco_cells.rpt $$(@D)/reports/hold_buffers.rpt
 	@tail -1 $$(@D)/reports/register_leaves.rpt
@@ -249,8 +250,16 @@ C1_DESIGN := $(C1)/design.json
 C1_SRC := $(A2_SRC)
 C1_SOURCE := $(C1_DESIGN)
 C1_PINS := $(A_PINS)
+# C1's tree is fixed before the repairs and its leaves are evened again on
+# the global route and in the ECO stage, each time trying the branch cells
+# up to six levels above a leaf, since at the tree stage 88 leaves behind
+# one branch arrive about 0.19 ns after the mean and no leaf's own cells
+# can bring them in. With C's settings alone the leaves spread 0.295 ns at
+# sign-off and 35,130 cells were placed without spares.
+C1_TREE := CTS_FIX_TREE=1 ROUTE_LEAF_ROUNDS=30 ROUTE_LEAF_LEVELS=6
+C1_ECO_LEAF_LEVELS := 6
 C1_SETTINGS = $(subst $(C_DESIGN),$(C1_DESIGN),$(C_SETTINGS)) \
-    BUILD=$(C1) BACKEND=$(C1_BACKEND) PLACED_ODB=$(C1)/flow/6_place.odb CONFIG=$(C1_CONFIG)
+    BUILD=$(C1) BACKEND=$(C1_BACKEND) PLACED_ODB=$(C1)/flow/6_place.odb CONFIG=$(C1_CONFIG) $(C1_TREE)
 C1_MAKE = $(MAKE) --no-print-directory $(C1_SETTINGS)
 C1_FUNC_SDC := $(C_FUNC_SDC)
 C1_SHIFT_SDC := $(C_SHIFT_SDC)
@@ -275,8 +284,15 @@ D1_SRC := $(A2_SRC)
 D1_SOURCE := a2-source
 D_PINS := $(D)/flow/1_floorplan_pins.tcl
 D1_PINS := $(D_PINS)
+# D1 places at 0.57 and its setup repair behind the tree keeps 0.8 ns in
+# hand. At D's 0.55 its global route left 42 gcell edges over the adjusted
+# capacity; at 0.57 with D's 0.75 ns its ECO stage left 12, and with 0.7 ns
+# the window loop from u_decode.e_bs_op ended at +0.312 ns on the layout
+# tool's extraction, under D1's goal of 0.42 ns.
+D1_PLACE := PLACE_DENSITY=0.57 SETUP_MARGIN=0.8
 D1_SETTINGS = $(subst $(D_DESIGN),$(D1_DESIGN),$(D_SETTINGS)) \
-    BUILD=$(D1) BACKEND=$(D1_BACKEND) PLACED_ODB=$(D1)/flow/6_place.odb CONFIG=$(D1_CONFIG) PIN_PLACEMENT=$(D_PINS)
+    BUILD=$(D1) BACKEND=$(D1_BACKEND) PLACED_ODB=$(D1)/flow/6_place.odb CONFIG=$(D1_CONFIG) PIN_PLACEMENT=$(D_PINS) \
+    $(D1_PLACE)
 D1_MAKE = $(MAKE) --no-print-directory $(D1_SETTINGS)
 D1_FUNC_SDC := $(FUNC_SDC)
 D1_SHIFT_SDC := $(SHIFT_SDC)
@@ -291,6 +307,9 @@ D1_SKEW_CHECK := 1
 # the worst path from the core reset synchronizer into the coefficient
 # assembler's level buffer), so its last repair keeps 0.5 ns in hand
 D1_ECO_SETUP_MARGIN := 0.5
+# scan_en's port net runs from the south edge to the top buffer of its
+# tree on the north half, as in D, so the ECO stage buffers the port
+D1_ECO_PORT_BUFFERS := scan_en
 
 $(D_PINS): d-route ;
 
