@@ -395,8 +395,10 @@ must hold in the chip's own sign-off.
 Hand-off note
 -------------
 
-Every revision of release 1.9 was laid out again from its own sources in
-run 56, and the figures here are sign-off's on those layouts. Slack is in
+The figures here are sign-off's on release 1.9's layouts (runs 56 and 57).
+Release 1.10 lays every revision out again (run 58); its sign-off figures
+are in the README and the release notes, and the paths named here may
+differ on those layouts. Slack is in
 ns, at the slow corner for setup and the fast corner for hold, in mode
 func unless the row says shift. Revision A's, A2's, C1's and E's sign-offs
 in run 56 ran every check. The other revisions' figures come from record

@@ -1791,16 +1791,24 @@ recorded at their sign-offs.
      - 62 to 68%
      - 51 to 55%
    * - Placement density (``PLACE_DENSITY``)
-     - 0.57
+     - 0.55
      - 0.58
    * - Placer's stop at density overflow (``PLACE_OVERFLOW``)
      - 3%
      - 10%
+   * - Boxes of thinner cells (``CORNER_BOX``)
+     - the computed box at the east end of the west macro column
+     - that box and one round coefficient bank 0's south-west corner
    * - Setup repair behind the tree (``SETUP_MARGIN``,
        ``SETUP_SPEND_SLACK``, ``SETUP_SIZE_FIRST``)
-     - 0.7 ns in hand, slack beyond it given back for area, sizing before
+     - 0.75 ns in hand, slack beyond it given back for area, sizing before
        buffering
      - 0.6 ns in hand
+   * - Clock tree (``CTS_MAX_SKEW``, ``CTS_FIX_TREE``,
+       ``ROUTE_LEAF_ROUNDS``)
+     - E's: the builder's limit 0.05 ns, the tree fixed before the
+       repairs, the leaves evened again on the global route
+     - the builder's limit 0.15 ns
    * - Register leaves evened out after the tree (``CTS_LEAF_WINDOW``)
      - within 0.08 ns about the mean
      - not done
@@ -1812,9 +1820,12 @@ recorded at their sign-offs.
      - ``make d-eco``, with C's stage script (``flow/eco_c.tcl``)
      - none
 
-D places at a density of 0.57 because at 0.58 the global route after the
+D places at a density of 0.55 because at 0.57 the global route after the
 tree left 12 gcell edges over the adjusted capacity, against the limit of
-8 that may go on to detailed routing. D1 takes D's settings.
+8 that may go on to detailed routing. Its ECO stage keeps 0.5 ns of setup
+in hand, replaces far tie cells and buffers ``scan_en`` halfway along its
+port net. D1 takes D's settings, but places at 0.57 and keeps 0.8 ns in
+hand behind the tree.
 
 Floorplan
 ~~~~~~~~~
@@ -1939,6 +1950,10 @@ own branch. At 8.474 ns the reads need no lead: the program bank reads had
 
 Revision D as built
 ~~~~~~~~~~~~~~~~~~~
+
+The tables in this section are those of release 1.9's layout. Release
+1.10's layout of run 58, with its settings above, gives the figures in
+the README and the release notes.
 
 D's layout of run 57 passed every check of its whole run under the
 release bars but the mutant bar over all modules, which stands open with a
@@ -2140,6 +2155,10 @@ placement, clock tree, spare groups and mask set are its own.
 Revision A2 as built
 ~~~~~~~~~~~~~~~~~~~~
 
+The tables in this section are those of release 1.9's layout. Release
+1.10's layout of run 58, with its settings above, gives the figures in
+the README and the release notes.
+
 A2's sign-off in run 57 passed as SIGNOFF PASS ``jambolan_vld-a2``. The
 figures are sign-off's parasitics on A2's own layout, with setup at the
 slow corner and hold at the fast corner in ``func``
@@ -2247,6 +2266,10 @@ against 0.15 ns, as C's, D's and E's do.
 
 Steppings as built
 ~~~~~~~~~~~~~~~~~~
+
+The tables in this section are those of release 1.9's layouts. Release
+1.10's layouts of run 58, with its settings above, gives the figures in
+the README and the release notes.
 
 The figures below are sign-off's on the layouts of run 56, and for B1
 and D on those of run 57, with the base revision's in brackets where
@@ -2449,6 +2472,10 @@ against the bundle in its end's row, 0 against 1,023).
 
 Revision E as built
 ~~~~~~~~~~~~~~~~~~~
+
+The tables in this section are those of release 1.9's layout. Release
+1.10's layout of run 58, with its settings above, gives the figures in
+the README and the release notes.
 
 E is laid out afresh with revision A's stage scripts in ``build/e``, in an
 outline of 1,642.56 by 2,135.70 um (3,422 sites by 565 rows) with the

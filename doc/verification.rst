@@ -564,8 +564,9 @@ equivalent and 13 set aside by rule. In control logic it caught 17 of 20
 (85%), with survivors 95, 109 and 111. Mutant numbers are those of the
 run-56 draw. Its mutant 28 inverts ``~next_pc[9]`` in bank 0's read term
 and was caught by ``test=program,seed=8``, the crossing case's run ("Bank
-crossings" below). Mutant 31 holds ``in_slice`` at 0 in the parser's
-``status_allowed``, logic of the parser mend (see "Known weaknesses").
+crossings" below). Mutant 31 held ``in_slice`` at 0 in the parser's
+``status_allowed``, a term that no input could show and that release 1.10
+removes.
 
 The bench alone cannot see a missing enable term. The kit's SRAM model
 updates ``A_DOUT`` only with ``A_MEN`` and ``A_REN`` high and otherwise
@@ -888,17 +889,18 @@ removed, each bank's ``next_pc`` term inverted, each bank and both forced
 on) and passes only if the check fails on every one and passes on the
 unchanged copy.
 
-In E's sign-off of run 56 the draw over all modules caught 25 of 30
-(83.3%, against the bar of 85%), with survivors 3, 8, 12, 14 and 30,
-mutant 17 proved equivalent and 13 set aside by rule. Mutant 8's proof did
-not finish, and mutant 30 holds ``in_slice`` at 0 in the parser's
-``status_allowed``, as in A's draw (see "Known weaknesses"), so E's
-sign-off failed on the bar alone. In control logic it caught 17 of 20
-(85%), with A2's survivors 95, 109 and 111. Mutant 95 holds bank 0's
-enable high, which changes power alone, so no bench run can see it. The
-bank enable check catches the same change (``bank0_always_on``), but it is
-not part of sign-off's draw. Coverage is 98.79% of lines and 97.41% of
-branches.
+In E's mutant draw of run 58, on the RTL of release 1.10, the draw over
+all modules caught 25 of 30 (83.3%, against the bar of 85%), with
+survivors 3, 8, 12, 14 and 17 and 13 set aside by rule. The proofs of
+mutants 8 and 17 (registers never reset) ended without a result inside
+the 20 s of CPU that sign-off gives a proof, where both were proved
+equivalent on A's netlist, so E's draw fails the bar on them alone
+(``signoff/pending``). In control logic it caught 17 of 20 (85%), with
+A2's survivors 95, 109 and 111. Mutant 95 holds bank 0's enable high,
+which changes power alone, so no bench run can see it. The bank enable
+check catches the same change (``bank0_always_on``), but it is not part of
+sign-off's draw. In E's sign-off of run 56 coverage was 98.79% of lines and
+97.41% of branches.
 
 Own checks of the layout
 ------------------------
@@ -1030,19 +1032,18 @@ and 90% against bars of 85% and 70%. Its survivors were 3, 8, 12 and 14
 over all modules and 109 and 111 in control logic. With mutant 8 undecided
 the draw over all modules meets its bar with no margin.
 
-Revision A's sign-off in run 56, on the mended RTL, caught 25 of 30 over
-all modules (83.3% against the bar of 85%) and 18 of 20 in control logic
-(90%), with mutant 17 proved equivalent, 13 set aside over all modules and
-95, 106 and 107 in control logic. The survivors over all modules were 3,
-8, 12, 14 and 30, so the bar failed on mutant 8's unfinished proof and on
-mutant 30, and A is not signed off on its run-56 layout. Mutant 30
-holds ``in_slice`` at 0 in ``in_slice | core_stopped``, the parser
-mend's condition for answering a ``STATUS`` packet (``status_allowed``).
-It was drawn in A2's and E's sign-offs too (as 31 and 30) and survived in
-both, and E's bar failed on it and on mutant 8 as A's did. The bench, the
-order cases included, does not catch it, and no argument that it is
-equivalent at the ports has been made, so it stays open. The survivors in
-control logic were 109 and 111.
+Revision A's whole sign-off in run 58, on the RTL of release 1.10, caught
+27 of 30 over all modules (90% against the bar of 85%) and 18 of 20 in
+control logic (90% against 70%), with 8, 13 and 17 set aside by rule over
+all modules and 95, 106 and 107 in control logic. The survivors were 3, 12
+and 14 over all modules and 109 and 111 in control logic. Coverage was
+98.78% of lines and 97.18% of branches. The parser mend of release 1.9 had
+``in_slice`` as a term of ``status_allowed``; since ``in_slice`` is 1 only
+while ``window_clean`` is 1, and ``pk_start`` and ``pk_release`` cannot
+meet a ``STATUS`` header with ``in_slice`` high, no input could show it,
+and its mutant survived every draw of run 56. Release 1.10 removes the
+term. The bench has no case that fails on either form, so the mutant
+draws are its check.
 
 Mutants 109 and 111 stay open. The specification gives ``coef_block``
 only on the words that ``coef_valid`` marks, and neither it nor the
