@@ -76,7 +76,7 @@ $$($(2)_ROUTED).odb $$($(2)_ROUTED).def $$($(2)_ROUTED).v $$($(2)_ROUTED)_slow.s
 
 ifneq ($$($(2)_ECO),)
 # the last violations, by the base's ECO on the routed database
-$$(eval $$(call stamp,eco_$(1),$$($(2)_ROUTED).odb $$($(2)_ROUTED)_slow.spef $$($(2)_ROUTED)_fast.spef flow/eco_c.tcl $(BACKEND_TCL) $$($(2)_FUNC_SDC) $$($(2)_SHIFT_SDC) $$($(2)_CONSTRAINT_SOURCES) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $$($$($(2)_ECO)_ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $$(or $$($$($(2)_ECO)_ECO_MAX_CONGESTED_EDGES),$$($$($(2)_ECO)_MAX_CONGESTED_EDGES)) $$($$($(2)_ECO)_ECO_LEAF_ROUNDS) $$(or $$($(2)_ECO_LEAF_LEVELS),$$($$($(2)_ECO)_ECO_LEAF_LEVELS)) $$($(2)_ECO_SETUP_MARGIN) $$($(2)_ECO_PORT_BUFFERS),$$($(2)_ROUTED).odb $$($(2)_ROUTED)_slow.spef $$($(2)_ROUTED)_fast.spef))
+$$(eval $$(call stamp,eco_$(1),$$($(2)_ROUTED).odb $$($(2)_ROUTED)_slow.spef $$($(2)_ROUTED)_fast.spef flow/eco_c.tcl $(BACKEND_TCL) $$($(2)_FUNC_SDC) $$($(2)_SHIFT_SDC) $$($(2)_CONSTRAINT_SOURCES) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $$($$($(2)_ECO)_ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $$(or $$($$($(2)_ECO)_ECO_MAX_CONGESTED_EDGES),$$($$($(2)_ECO)_MAX_CONGESTED_EDGES)) $$(or $$($(2)_ECO_LEAF_ROUNDS),$$($$($(2)_ECO)_ECO_LEAF_ROUNDS)) $$(or $$($(2)_ECO_LEAF_LEVELS),$$($$($(2)_ECO)_ECO_LEAF_LEVELS)) $$($(2)_ECO_SETUP_MARGIN) $$($(2)_ECO_PORT_BUFFERS),$$($(2)_ROUTED).odb $$($(2)_ROUTED)_slow.spef $$($(2)_ROUTED)_fast.spef))
 
 .PHONY: $(1)-eco eco-$(1) $(1)-equivalence-eco
 $(1)-eco eco-$(1): $$($(2)_FINAL).odb
@@ -86,7 +86,7 @@ $$($(2)_FINAL).odb: $(BACKEND)/stamps/eco_$(1).hash
 	THREADS=4 PNR_HOOKS=$(PNR_HOOKS) STAGE_IN=$$($(2)_ROUTED).odb STAGE_OUT=$$($(2)_FINAL) STAGE_REPORTS=$$(@D)/reports \
 	    FUNC_SDC=$$($(2)_FUNC_SDC) SHIFT_SDC=$$($(2)_SHIFT_SDC) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	    ECO_HOLD_MARGIN=$$($$($(2)_ECO)_ECO_HOLD_MARGIN) ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) \
-	    ECO_MAX_CONGESTED_EDGES=$$(or $$($$($(2)_ECO)_ECO_MAX_CONGESTED_EDGES),$$($$($(2)_ECO)_MAX_CONGESTED_EDGES)) ECO_LEAF_ROUNDS=$$($$($(2)_ECO)_ECO_LEAF_ROUNDS) \
+	    ECO_MAX_CONGESTED_EDGES=$$(or $$($$($(2)_ECO)_ECO_MAX_CONGESTED_EDGES),$$($$($(2)_ECO)_MAX_CONGESTED_EDGES)) ECO_LEAF_ROUNDS=$$(or $$($(2)_ECO_LEAF_ROUNDS),$$($$($(2)_ECO)_ECO_LEAF_ROUNDS)) \
 	    ECO_LEAF_LEVELS=$$(or $$($(2)_ECO_LEAF_LEVELS),$$($$($(2)_ECO)_ECO_LEAF_LEVELS)) ECO_SETUP_MARGIN=$$($(2)_ECO_SETUP_MARGIN) \
 	    ECO_PORT_BUFFERS="$$($(2)_ECO_PORT_BUFFERS)" ECO_PORT_BUFFER_CELL=sg13g2_buf_8 \
 	    $(PNR) flow/eco_c.tcl > $$(@D)/eco_$(1).log 2>&1 || { tail -20 $$(@D)/eco_$(1).log; rm -f $$@ $$($(2)_FINAL).def $$($(2)_FINAL).v; exit 1; }
@@ -310,6 +310,12 @@ D1_ECO_SETUP_MARGIN := 0.5
 # scan_en's port net runs from the south edge to the top buffer of its
 # tree on the north half, as in D, so the ECO stage buffers the port
 D1_ECO_PORT_BUFFERS := scan_en
+# D1's ECO stage evens no leaves: resizing six branch cells there had
+# their clock nets routed again, and one, from clkbuf_8_52__f_clk_core,
+# came back with 315 fF, which made leaf 358 late by about 0.3 ns and left
+# three scan paths into u_coef_asm.cap_q[1] failing hold by up to
+# 0.125 ns at sign-off
+D1_ECO_LEAF_ROUNDS := 0
 
 $(D_PINS): d-route ;
 
