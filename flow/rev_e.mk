@@ -110,11 +110,15 @@ E_PLANNED_LEADS := * 0.40 *u_bank?.g_1024x64.u_macro/A_CLK 0.88
 E_OWN_BRANCH := *u_bank?.g_1024x64.u_macro/A_CLK
 E_MAX_SKEW := 0.05
 E_LEAF_WINDOW := 0.08
-# The setup repair behind the tree keeps 0.8 ns in hand, not D's 0.7: with
-# 0.7 the window loop from u_lsu.w_select0[0] ended at +0.407 ns at sign-off,
-# under E's goal of 0.42 ns. A last repair with 0.5 ns in hand in the ECO
-# stage instead rerouted 1,596 nets and left 716 gcell edges congested.
-E_SETUP_MARGIN := 0.8
+# The setup repair behind the tree keeps 0.7 ns in hand, as D's does, and
+# the ECO stage's last repair aims at E_ECO_SETUP_MARGIN (0.38 ns) on the
+# routing stage's extraction, which reads about 0.07 ns under sign-off's,
+# for E's setup goal of 0.42 ns. More in hand behind the tree crowds the
+# west column, where a branch net of the tree runs round program bank 0 to
+# the leaves north of it and arrives late once rerouted; an ECO margin of
+# 0.5 ns touches over 1,500 nets and leaves hundreds of gcell edges
+# congested, and 0.38 ns touches under 100.
+E_SETUP_MARGIN := 0.7
 
 # routing
 # Every trial's route after the tree left up to three gcell edges one
@@ -189,8 +193,9 @@ E_ROUTED_SPEFS := $(E_ROUTED)_slow.spef $(E_ROUTED)_fast.spef
 E_ECO_HOLD_MARGIN := 0.01
 E_ECO_LEAF_ROUNDS := 30
 E_ECO_LEAF_LEVELS := 3
+E_ECO_SETUP_MARGIN := 0.38
 $(E_ROUTED_SPEFS): $(ROUTED_ODB) ;
-$(eval $(call stamp,eco_e,$(E_ROUTED).odb $(E_ROUTED_SPEFS) flow/eco_c.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(E_ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $(ROUTE_MAX_CONGESTED_EDGES) $(E_ECO_LEAF_ROUNDS) $(E_ECO_LEAF_LEVELS),$(E_ROUTED).odb $(E_ROUTED_SPEFS)))
+$(eval $(call stamp,eco_e,$(E_ROUTED).odb $(E_ROUTED_SPEFS) flow/eco_c.tcl $(BACKEND_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(LIBS) $(RCX_RULES),$(ROUTE_LAYERS) $(ROUTE_ADJUST) $(DPL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(E_ECO_HOLD_MARGIN) $(ECO_MAX_BUFFER_PERCENT) $(ROUTE_MAX_CONGESTED_EDGES) $(E_ECO_LEAF_ROUNDS) $(E_ECO_LEAF_LEVELS) $(E_ECO_SETUP_MARGIN),$(E_ROUTED).odb $(E_ROUTED_SPEFS)))
 
 .PHONY: $(E_OWN_STAGES)
 e-eco: $(E_FINAL).odb
@@ -199,7 +204,7 @@ $(E_FINAL).odb: $(BACKEND)/stamps/eco_e.hash
 	@mkdir -p $(@D)
 	THREADS=4 PNR_HOOKS=$(PNR_HOOKS) STAGE_IN=$(E_ROUTED).odb STAGE_OUT=$(E_FINAL) STAGE_REPORTS=$(@D)/reports \
 	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(E_ECO_HOLD_MARGIN) ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) \
-	    ECO_MAX_CONGESTED_EDGES=$(ROUTE_MAX_CONGESTED_EDGES) ECO_LEAF_ROUNDS=$(E_ECO_LEAF_ROUNDS) ECO_LEAF_LEVELS=$(E_ECO_LEAF_LEVELS) \
+	    ECO_MAX_CONGESTED_EDGES=$(ROUTE_MAX_CONGESTED_EDGES) ECO_LEAF_ROUNDS=$(E_ECO_LEAF_ROUNDS) ECO_LEAF_LEVELS=$(E_ECO_LEAF_LEVELS) ECO_SETUP_MARGIN=$(E_ECO_SETUP_MARGIN) \
 	    $(PNR) flow/eco_c.tcl > $(@D)/eco_e.log 2>&1 || { tail -20 $(@D)/eco_e.log; rm -f $@ $(E_FINAL).def $(E_FINAL).v; exit 1; }
 	@cat $(@D)/reports/timing_before.rpt $(@D)/reports/timing.rpt $(@D)/reports/eco_cells.rpt $(@D)/reports/hold_buffers.rpt
 	@tail -1 $(@D)/reports/register_leaves.rpt
