@@ -112,30 +112,30 @@ jambolan_vld-d,synth_cells,28201
 jambolan_vld-d,timed_endpoints,28524
 jambolan_vld-d,wire_length_um,2.70282e+06
 jambolan_vld-d1,bench_cycles_per_macroblock,148.3
-jambolan_vld-d1,cell_area_um2,567544
+jambolan_vld-d1,cell_area_um2,569981
 jambolan_vld-d1,core_area_um2,2.07257e+06
 jambolan_vld-d1,die_area_um2,2.07257e+06
 jambolan_vld-d1,excepted_endpoints,9288
 jambolan_vld-d1,exceptions,16
-jambolan_vld-d1,hold_slack_ns,0.078475
+jambolan_vld-d1,hold_slack_ns,0.071545
 jambolan_vld-d1,max_delays_ns,8.474
 jambolan_vld-d1,period_ns,8.474
-jambolan_vld-d1,power_mw,28.2922
-jambolan_vld-d1,setup_slack_ns,0.521196
-jambolan_vld-d1,synth_cells,28235
+jambolan_vld-d1,power_mw,28.8703
+jambolan_vld-d1,setup_slack_ns,0.59358
+jambolan_vld-d1,synth_cells,28273
 jambolan_vld-d1,timed_endpoints,28524
-jambolan_vld-d1,wire_length_um,2.61596e+06
+jambolan_vld-d1,wire_length_um,2.65375e+06
 jambolan_vld-e,bench_cycles_per_macroblock,148.3
-jambolan_vld-e,cell_area_um2,585511
+jambolan_vld-e,cell_area_um2,585208
 jambolan_vld-e,core_area_um2,3.50802e+06
 jambolan_vld-e,die_area_um2,3.50802e+06
 jambolan_vld-e,excepted_endpoints,9448
 jambolan_vld-e,exceptions,16
-jambolan_vld-e,hold_slack_ns,0.063573
+jambolan_vld-e,hold_slack_ns,0.051378
 jambolan_vld-e,max_delays_ns,8.474
 jambolan_vld-e,period_ns,8.474
-jambolan_vld-e,power_mw,31.6692
-jambolan_vld-e,setup_slack_ns,0.519671
+jambolan_vld-e,power_mw,31.6781
+jambolan_vld-e,setup_slack_ns,0.463781
 jambolan_vld-e,synth_cells,28547
 jambolan_vld-e,timed_endpoints,28918
-jambolan_vld-e,wire_length_um,2.57462e+06
+jambolan_vld-e,wire_length_um,2.57774e+06
