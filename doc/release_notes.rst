@@ -16,6 +16,143 @@ is not part of the repository, and the layout runs and their records are
 in ``runs/``.
 
 
+Release 1.10
+------------
+
+Release 1.10 removes the ``in_slice`` term from the parser's
+``status_allowed``, which release 1.9's mend had added. ``in_slice`` is 1
+only while ``window_clean`` is 1, and neither ``pk_start`` nor
+``pk_release`` can meet a ``STATUS`` header with ``in_slice`` high, so no
+input could show the term and its mutant survived every draw. The
+expression is now ``(core_stopped | (window_clean & ~pk_start &
+~pk_release)) & (hq_free >= 2)``; nothing else in the parser changes, and
+the patches of A1, A2 and E apply to it unchanged. The change reaches every
+netlist, so every revision is laid out again (run 58).
+
+Release 1.10 is commit c3d8c45. Its ``make release`` from a clean
+checkout with an empty ``build/`` (run 58) built every layout equal to
+its digest in ``runs/`` and ran each revision's whole sign-off under the
+release bars; the record runs in the working build give the other
+figures. The figures are sign-off's (setup at the slow corner over every mode, hold at
+the fast corner), the register skew is sign-off's spread of the register
+clock pins of ``clk_core`` (the project's ``register_skew.rpt`` gives the
+same spread), and the cells are those placed without the spares
+(``flow/cell_classes.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Sign-off under the release bars (release run)
+     - Setup, hold func / shift (ns)
+     - Power (mW)
+     - Register skew (ns)
+     - Cells, less spares
+   * - A
+     - SIGNOFF PASS
+     - +0.714, +0.080 / +0.098
+     - 34.58
+     - 0.199
+     - 33,874
+   * - A1
+     - SIGNOFF PASS
+     - +0.698, +0.062 / +0.093
+     - 34.71
+     - 0.208
+     - 33,608
+   * - A2
+     - SIGNOFF PASS
+     - +0.723, +0.053 / +0.053
+     - 28.87
+     - 0.167
+     - 33,648
+   * - B
+     - SIGNOFF PASS
+     - +0.697, +0.061 / +0.073
+     - 34.72
+     - 0.208
+     - 33,654
+   * - B1
+     - SIGNOFF PASS
+     - +0.723, +0.055 / +0.074
+     - 28.87
+     - 0.166
+     - 33,719
+   * - C
+     - SIGNOFF PASS
+     - +0.380, +0.080 / +0.087
+     - 38.76
+     - 0.123
+     - 34,644
+   * - C1
+     - SIGNOFF PASS
+     - +0.362, +0.073 / +0.083
+     - 31.34
+     - 0.225
+     - 35,018
+   * - D
+     - SIGNOFF PASS
+     - +0.523, +0.081 / +0.090
+     - 36.07
+     - 0.168
+     - 33,934
+   * - D1
+     - SIGNOFF PASS
+     - +0.594, +0.072 / +0.095
+     - 28.87
+     - 0.245
+     - 34,128
+   * - E
+     - SIGNOFF FAIL on the mutant bar alone (``tool:`` row)
+     - +0.464, +0.051 / +0.090
+     - 31.68
+     - 0.129
+     - 34,692
+
+What changed from 1.9, and why:
+
+- The parser's ``status_allowed`` lost its ``in_slice`` term (commit
+  743537a). Alone on the new sources, the mutant draw over all modules
+  caught 27 of 30 on A's RTL (C's and D's are A's), 26 of 30 on A1's (B's)
+  and 25 of 30 on E's, where the proofs of mutants 8 and 17 ended without
+  a result inside sign-off's 20 s of CPU (verification, "Revision E").
+- A's placement thins a second box of cells, round coefficient bank 0's
+  south-west corner, besides the one at the east end of the west macro
+  column (``CORNER_BOX``), since without it A's global route left three
+  gcell edges over the adjusted capacity there and east of the
+  nonzero-count memory. A1, A2, C, C1, D and D1 keep the computed box
+  alone.
+- A2 places at a density of 0.56 (``A2_DENSITY``), since at 0.58 one gcell
+  edge was left over.
+- D places at 0.55 (at 0.57 twelve edges were left over, against the eight
+  that D admits), takes E's clock tree (``D_TREE``, the builder at
+  0.05 ns), keeps 0.75 ns of setup in hand behind the tree and 0.5 ns in
+  its ECO stage (``D_ECO_SETUP_MARGIN``), for its goal of 0.42 ns. With
+  D's former tree the register skew was 0.380 ns at sign-off.
+- D1 places at 0.57 and keeps 0.8 ns of setup in hand behind the tree
+  (``D1_PLACE``), since at D's settings its global route or its ECO stage
+  left more edges over than D admits.
+- C1's tree is fixed before the repairs and its leaves are evened again on
+  the global route and in the ECO stage, trying branch cells up to six
+  levels above a leaf (``C1_TREE``, ``C1_ECO_LEAF_LEVELS``), since 88
+  leaves behind one branch of the builder's tree arrive about 0.19 ns after
+  the mean.
+- E keeps 0.7 ns of setup in hand behind the tree, and its ECO stage's
+  last repair aims at 0.38 ns on the routing stage's extraction
+  (``E_SETUP_MARGIN``, ``E_ECO_SETUP_MARGIN``), for its goal of 0.42 ns
+  and its register skew of 0.15 ns: with 0.7 ns alone its setup ended at
+  +0.407 ns, and with 0.8 ns its skew at 0.176 ns.
+- The mutant rows of A, A1, B, C and D leave ``signoff/pending``, whose
+  draws now meet their bars; E's stays, for the proofs of mutants 8 and
+  17. C's and E's register skews meet 0.15 ns.
+- The documents say when a ``STATUS`` packet behind a slice's last packet
+  is answered: while the core runs it waits until the program has left the
+  slice, and with the core halted or in ``sync`` it is answered at once
+  (specification, "Ordering of packets"; interface, "Requests that meet").
+
+The make targets are those of release 1.9.
+
+
 Release 1.9
 -----------
 
@@ -897,43 +1034,35 @@ release bars, in 23 minutes 40 seconds. Its figures are in run 25.
 Known weaknesses
 ----------------
 
-Figures are from run 56 unless a run is named.
+Figures are from run 58 unless a run is named.
 
-- The draws of A, A1, B, C, D and E over all modules catch 25 of 30
-  against 26 and stand open with ``tool:`` rows in ``signoff/pending``.
-  The proof of mutant 8 (``u_lsu.m_select1`` never reset) does not end
-  inside the 20 s of CPU that sign-off gives a proof on these netlists,
-  though it does on A2's, B1's, C1's and D1's, and the configuration's
-  ``patience`` does not raise that limit. A's draw, run again in run 57,
-  ended the same way. No own check stands in for the proof.
-- The parser mend keeps ``in_slice`` in ``status_allowed``, where a slice
-  in progress always has a clean window, so the term is redundant and its
-  mutant (30, or 31 in A2's draw) survives every draw. Mutants 3, 12 and 14
-  are argued equivalent in the verification document, without a proof, and
-  109 and 111 change ``coef_block`` only while ``coef_valid`` is low. With
-  them every draw over all modules meets its bar with no margin where it
-  meets it at all.
+- E's draw over all modules catches 25 of 30 against 26 and stands open
+  with a ``tool:`` row in ``signoff/pending``: the proofs of mutants 8 and
+  17 (registers never reset) end without a result inside the 20 s of CPU
+  that sign-off gives a proof on E's netlist, though both are proved
+  equivalent on A's, and the configuration's ``patience`` does not raise
+  that limit. A1's draw (also B's) meets its bar at 26 of 30 with mutant
+  8's proof undecided, and A2's (also B1's, C1's and D1's) at 26 of 30 the
+  same way, so either bar fails if one more mutant survives. Mutants 3, 12
+  and 14 are argued equivalent in the verification document, without a
+  proof, and 109 and 111 change ``coef_block`` only while ``coef_valid``
+  is low.
+- The ``clk_core`` register skews of A1 (0.208 ns), A2 (0.167), D (0.168),
+  C1 (0.225) and D1 (0.245) miss 0.15 ns (``signoff/pending``). A1 uses
+  A's tree settings, which even no leaves at the tree stage. In C1 the
+  program banks' capture registers, behind the branch on which the banks'
+  clock pins take their early taps, arrive about 0.15 ns after the mean;
+  with the banks on branches of their own the tree evened out, but C1
+  then missed its setup goal or its cells.
+- C1 places 35,018 cells without spares against its 35,000, and D1
+  34,128 against its 34,000; the trials that kept within the cells missed
+  the setup goal (run 58).
 - Only D's ECO moves the SRAMs' tie cells to their pins. The other
-  layouts keep the ties where global placement put them, up to 1.6 mm
-  from their pins in D1 (run 57), on nets that repair leaves whole; their
-  pins pass the electrical check.
-- The ``clk_core`` register skews of A1 (0.293 ns), A2 (0.167, run 57),
-  C (0.510), C1 (0.192), D (0.257, run 57) and D1 (0.180) miss 0.15 ns
-  (``signoff/pending``).
-  In C the leaves behind the fetch unit's speculative loop-stack clock
-  gate arrive about 0.25 ns late at the tree stage, and the evening may
-  not move a leaf off its gating branch. Building gated branches earlier
-  in the tree has not been tried. A1 uses A's tree settings, which even
-  no leaves at the tree stage. A2 uses E's, whose leaves came 0.122 ns
-  apart at the tree and spread to 0.170 ns in routing (run 57).
-- D1 places 34,002 cells without spares against its base's 34,000; its
-  ECO adds three hold buffers. A2 (33,915, run 57) and B1 (33,993) keep
-  within it by 85 and 7 cells.
-- C keeps +0.079 ns of setup, against +0.314 ns in release 1.8, and C1
-  +0.303 ns against its 0.294 ns target.
-- The sign-offs of release 1.9 ran in the working build, after the
-  layouts were built there. No release run from a clean checkout was
-  made, so the digests in ``runs/`` were not checked by a second build.
+  layouts keep the ties where global placement put them, on nets that
+  repair leaves whole; their pins pass the electrical check.
+- D's and D1's ECO stages buffer ``scan_en`` halfway along its port net,
+  since the top buffer of its tree stands 1.5 mm from the port. The other
+  layouts leave the port's net as placed and pass the transition limit.
 - The order cases cannot tell whether a slice not begun was ended early
   or late, send no configuration packet while the core runs without
   waiting for bits, and stop at a watchdog margin that was chosen, not

@@ -501,6 +501,18 @@ corner.
      - A2: 0; D: 3 edges one track over before detailed routing, as run 56
      - 0
      - 569,390 (A2)
+   * - `58 <58_term_and_layouts.rst>`_
+     - the parser's redundant term removed: every revision laid out again,
+       A's placement with a second box of thinner cells, D with E's tree,
+       E with an ECO setup aim, partial sign-offs with ``--record`` and
+       whole ones in the working build, and ``make release`` from a clean
+       checkout of c3d8c45
+     - +0.380 (C) to +0.723 (A2)
+     - 0
+     - +0.233 / +0.080 (A)
+     - A, A2: 0; D: 5 edges, C1: 1, D1: 5 and E: 2, within each one's limit
+     - 0
+     - 568,100 (A)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
