@@ -84,19 +84,19 @@ jambolan_vld-c,synth_cells,28244
 jambolan_vld-c,timed_endpoints,28548
 jambolan_vld-c,wire_length_um,2.42691e+06
 jambolan_vld-c1,bench_cycles_per_macroblock,148.3
-jambolan_vld-c1,cell_area_um2,584068
+jambolan_vld-c1,cell_area_um2,584736
 jambolan_vld-c1,core_area_um2,3.01577e+06
 jambolan_vld-c1,die_area_um2,3.01577e+06
 jambolan_vld-c1,excepted_endpoints,9312
 jambolan_vld-c1,exceptions,16
-jambolan_vld-c1,hold_slack_ns,0.072653
+jambolan_vld-c1,hold_slack_ns,0.089541
 jambolan_vld-c1,max_delays_ns,7.692
 jambolan_vld-c1,period_ns,7.692
-jambolan_vld-c1,power_mw,31.341
-jambolan_vld-c1,setup_slack_ns,0.361922
+jambolan_vld-c1,power_mw,31.6837
+jambolan_vld-c1,setup_slack_ns,0.368941
 jambolan_vld-c1,synth_cells,28185
 jambolan_vld-c1,timed_endpoints,28548
-jambolan_vld-c1,wire_length_um,2.51205e+06
+jambolan_vld-c1,wire_length_um,2.51318e+06
 jambolan_vld-d,bench_cycles_per_macroblock,148.3
 jambolan_vld-d,cell_area_um2,572425
 jambolan_vld-d,core_area_um2,2.07257e+06
