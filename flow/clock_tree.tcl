@@ -213,3 +213,137 @@ proc resize_register_leaves {clock rounds levels file} {
     puts "register leaves: $resized_leaves branch cells resized, spread now [format %.3f [expr {$high - $low}]]"
     lsort -unique $resized_cells
 }
+
+# Tree cells across a macro from their driver
+# The tree builder clusters by distance and does not see the macros, so a
+# tree cell on one side of a macro can hang on a driver on the other. Where
+# the macro reaches the die's edge, the wire between them goes round its
+# far end: in D1 a leaf buffer north of coefficient bank 1 hung on a driver
+# in the channel below the bank (1.6 mm of wire for 160 um), and one in the
+# channel on a driver north of it (1.7 mm). Such cells are exchanged in
+# pairs between two drivers on either side, which keeps each driver's
+# fanout: the two drivers must carry the same clock with the same
+# polarity, behind the same clock gates and at the same depth of the tree,
+# so that the function and the tree's levels stay as built.
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+# an axis-parallel segment through a macro's inside
+proc segment_blocked {x1 y1 x2 y2 boxes} {
+    foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 == $x2} {
+            if {$x1 > $bx1 && $x1 < $bx2 && min($y1, $y2) < $by2 && max($y1, $y2) > $by1} {
+                return 1
+            }
+        } elseif {$y1 > $by1 && $y1 < $by2 && min($x1, $x2) < $bx2 && max($x1, $x2) > $bx1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# both L-shaped ways between two points cross a macro
+proc macro_between {a b boxes} {
+    lassign $a ax ay
+    lassign $b bx by
+    set first [expr {[segment_blocked $ax $ay $bx $ay $boxes] || [segment_blocked $bx $ay $bx $by $boxes]}]
+    set second [expr {[segment_blocked $ax $ay $ax $by $boxes] || [segment_blocked $ax $by $bx $by $boxes]}]
+    expr {$first && $second}
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# polarity, clock gates and depth of the clock on a tree cell's output
+proc tree_signature {inst} {
+    set parity 0
+    set gates {}
+    set depth 0
+    set up $inst
+    for {set step 0} {$step < 100} {incr step} {
+        if {[tree_cell $up]} {
+            incr depth
+            if {[string match sg13g2_inv_* [[$up getMaster] getName]]} {
+                set parity [expr {!$parity}]
+            }
+            set net [[input_iterm $up] getNet]
+        } elseif {[gate_clock_pin $up] ne ""} {
+            lappend gates [$up getName]
+            set net [[gate_clock_pin $up] getNet]
+        } else {
+            break
+        }
+        if {$net eq "NULL"} break
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            lappend gates [$net getName]
+            break
+        }
+        set up [$driver getInst]
+    }
+    list $parity $gates $depth
+}
+
+proc swap_macro_crossings {} {
+    set boxes [macro_boxes]
+    set dist {{a b} {expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}}}
+    # tree cells across a macro from their driver
+    set crossings {}
+    foreach inst [clock_tree_cells] {
+        set net [[input_iterm $inst] getNet]
+        set driver [net_driver $net]
+        if {$driver eq "" || ![tree_cell [$driver getInst]]} continue
+        set here [inst_centre $inst]
+        set there [inst_centre [$driver getInst]]
+        if {[macro_between $here $there $boxes]} {
+            lappend crossings [list $inst [$driver getInst] $here $there [tree_signature [$driver getInst]]]
+        }
+    }
+    puts "tree cells across a macro from their driver: [llength $crossings]"
+    set swapped 0
+    set taken {}
+    foreach first $crossings {
+        lassign $first cell driver here there signature
+        if {[dict exists $taken [$cell getName]]} continue
+        set best ""
+        set best_gain 0
+        foreach second $crossings {
+            lassign $second other other_driver other_here other_there other_signature
+            if {$other eq $cell || $other_driver eq $driver || [dict exists $taken [$other getName]]} continue
+            if {$other_signature ne $signature} continue
+            if {[macro_between $here $other_there $boxes] || [macro_between $other_here $there $boxes]} continue
+            set gain [expr {[apply $dist $here $there] + [apply $dist $other_here $other_there] \
+                - [apply $dist $here $other_there] - [apply $dist $other_here $there]}]
+            if {$best eq "" || $gain > $best_gain} {
+                set best $second
+                set best_gain $gain
+            }
+        }
+        if {$best eq ""} continue
+        set other [lindex $best 0]
+        set net [[input_iterm $cell] getNet]
+        set other_net [[input_iterm $other] getNet]
+        set pin [input_iterm $cell]
+        set other_pin [input_iterm $other]
+        $pin disconnect
+        $other_pin disconnect
+        $pin connect $other_net
+        $other_pin connect $net
+        dict set taken [$cell getName] 1
+        dict set taken [$other getName] 1
+        incr swapped
+        puts "exchanged drivers: [$cell getName] now on [$other_net getName], [$other getName] on [$net getName]"
+    }
+    puts "tree cells exchanged in pairs across a macro: [expr {2 * $swapped}] of [llength $crossings]"
+}

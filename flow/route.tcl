@@ -15,6 +15,13 @@ foreach {layer adjustment} $::env(ROUTE_ADJUST) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# tree cells across a macro from their driver change places in pairs
+# (ROUTE_MACRO_SWAP; clock_tree.tcl gives the reason)
+if {$::env(ROUTE_MACRO_SWAP)} {
+    swap_macro_crossings
+    propagate_clocks
+}
+
 # global route
 # The router accepts overflow against the adjusted capacity when real
 # tracks are left, and writes the congestion report only then, so more

@@ -176,6 +176,9 @@ export KEEP_MACRO_NETS :=
 # none
 export ROUTE_LEAF_ROUNDS := 0
 export ROUTE_LEAF_LEVELS := 3
+# 1 exchanges, in pairs between two drivers, tree cells that stand across
+# a macro from their driver, before the global route
+export ROUTE_MACRO_SWAP := 0
 export ROUTE_CAP_MARGIN := 15
 export ROUTE_SLEW_MARGIN := 10
 # congested edges against the adjusted capacity that may go on to detailed
