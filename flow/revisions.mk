@@ -293,12 +293,18 @@ D1_SRC := $(A2_SRC)
 D1_SOURCE := a2-source
 D_PINS := $(D)/flow/1_floorplan_pins.tcl
 D1_PINS := $(D_PINS)
-# D1 places at 0.57 and its setup repair behind the tree keeps 0.8 ns in
-# hand. At D's 0.55 its global route left 42 gcell edges over the adjusted
-# capacity; at 0.57 with D's 0.75 ns its ECO stage left 12, and with 0.7 ns
-# the window loop from u_decode.e_bs_op ended at +0.312 ns on the layout
-# tool's extraction, under D1's goal of 0.42 ns.
-D1_PLACE := PLACE_DENSITY=0.57 SETUP_MARGIN=0.8
+# D1 places at 0.57 and its setup repair behind the tree keeps 0.7 ns in
+# hand; at D's 0.55 its global route left 42 gcell edges over the adjusted
+# capacity. Coefficient bank 1 reaches the east edge of the die, and the tree
+# builder, which clusters by distance, hung a leaf buffer north of it on a
+# driver in the channel below it and one in the channel on a driver north
+# of it, so that each wire went round the bank's west end (1.6 and 1.7 mm)
+# and those leaves came last at sign-off. Such tree cells now change
+# drivers in pairs before the global route (ROUTE_MACRO_SWAP), and the
+# leaves are evened there by branch cells up to six levels above a leaf.
+# With 0.8 ns in hand D1 placed 34,126 cells before its ECO stage; 0.7 ns
+# keeps it within 34,000 and ends above its 0.42 ns goal.
+D1_PLACE := PLACE_DENSITY=0.57 SETUP_MARGIN=0.7 ROUTE_LEAF_LEVELS=6 ROUTE_MACRO_SWAP=1
 D1_SETTINGS = $(subst $(D_DESIGN),$(D1_DESIGN),$(D_SETTINGS)) \
     BUILD=$(D1) BACKEND=$(D1_BACKEND) PLACED_ODB=$(D1)/flow/6_place.odb CONFIG=$(D1_CONFIG) PIN_PLACEMENT=$(D_PINS) \
     $(D1_PLACE)

@@ -112,19 +112,19 @@ jambolan_vld-d,synth_cells,28201
 jambolan_vld-d,timed_endpoints,28524
 jambolan_vld-d,wire_length_um,2.70282e+06
 jambolan_vld-d1,bench_cycles_per_macroblock,148.3
-jambolan_vld-d1,cell_area_um2,569981
+jambolan_vld-d1,cell_area_um2,568410
 jambolan_vld-d1,core_area_um2,2.07257e+06
 jambolan_vld-d1,die_area_um2,2.07257e+06
 jambolan_vld-d1,excepted_endpoints,9288
 jambolan_vld-d1,exceptions,16
-jambolan_vld-d1,hold_slack_ns,0.071545
+jambolan_vld-d1,hold_slack_ns,0.079264
 jambolan_vld-d1,max_delays_ns,8.474
 jambolan_vld-d1,period_ns,8.474
-jambolan_vld-d1,power_mw,28.8703
-jambolan_vld-d1,setup_slack_ns,0.59358
+jambolan_vld-d1,power_mw,28.8335
+jambolan_vld-d1,setup_slack_ns,0.562465
 jambolan_vld-d1,synth_cells,28273
 jambolan_vld-d1,timed_endpoints,28524
-jambolan_vld-d1,wire_length_um,2.65375e+06
+jambolan_vld-d1,wire_length_um,2.64945e+06
 jambolan_vld-e,bench_cycles_per_macroblock,148.3
 jambolan_vld-e,cell_area_um2,585208
 jambolan_vld-e,core_area_um2,3.50802e+06
