@@ -313,7 +313,8 @@ check-base-d: $(D_FINAL).odb
 	sha256sum --check $(D_DIGEST)
 
 # the small pictures of the routed layouts in doc/ (generated, committed):
-# revision A's, C's and D's, with no keep-out to draw in D
+# revision A's, C's, D's, C1's and D1's, with no keep-out to draw in D and D1
+# (C1's and D1's layouts are named as prerequisites in revisions.mk)
 readme-picture: $(ROUTED_DEF) $(C_FINAL).def $(D_FINAL).def
 	PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=doc/jambolan_vld_layout.png PICTURE_WIDTH=360 \
 	    $(PYTHON_EXE) flow/picture.py > $(BACKEND)/readme_picture.log 2>&1 || { cat $(BACKEND)/readme_picture.log; exit 1; }
@@ -321,6 +322,10 @@ readme-picture: $(ROUTED_DEF) $(C_FINAL).def $(D_FINAL).def
 	    $(PYTHON_EXE) flow/picture.py > $(BACKEND)/readme_picture_c.log 2>&1 || { cat $(BACKEND)/readme_picture_c.log; exit 1; }
 	KEEPOUT= PICTURE_DEF=$(D_FINAL).def PICTURE_PNG=doc/jambolan_vld_d_layout.png PICTURE_WIDTH=360 \
 	    $(PYTHON_EXE) flow/picture.py > $(BACKEND)/readme_picture_d.log 2>&1 || { cat $(BACKEND)/readme_picture_d.log; exit 1; }
+	PICTURE_DEF=$(C1_FINAL).def PICTURE_PNG=doc/jambolan_vld_c1_layout.png PICTURE_WIDTH=360 \
+	    $(PYTHON_EXE) flow/picture.py > $(BACKEND)/readme_picture_c1.log 2>&1 || { cat $(BACKEND)/readme_picture_c1.log; exit 1; }
+	KEEPOUT= PICTURE_DEF=$(D1_FINAL).def PICTURE_PNG=doc/jambolan_vld_d1_layout.png PICTURE_WIDTH=360 \
+	    $(PYTHON_EXE) flow/picture.py > $(BACKEND)/readme_picture_d1.log 2>&1 || { cat $(BACKEND)/readme_picture_d1.log; exit 1; }
 
 signoff-d: d-gds d-power-sources d-checks d-check-spares d-check-scan d-check-reset-x d-check-latency d-equivalence-routed
 	signoff run $(D_CONFIG) --out $(D_SIGNOFF) $(SIGNOFF_FLAGS)

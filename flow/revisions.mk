@@ -336,6 +336,10 @@ $(D_PINS): d-route ;
 
 $(foreach name,a1 a2 c1 d1,$(eval $(call revision,$(name),$(shell echo $(name) | tr a-z A-Z))))
 
+# the pictures of C1's and D1's layouts that readme-picture (flow/rev_d.mk)
+# draws
+readme-picture: $(C1_FINAL).def $(D1_FINAL).def
+
 # function checks of C1 and D1 on A2's patched copy
 .PHONY: c1-check-reset-x c1-check-latency d1-check-reset-x d1-check-latency
 c1-check-reset-x: a2-source
