@@ -761,10 +761,9 @@ north-east keep-out in proportion (x 985.44 to 1,642.56, y 1,338.12 to
 so it does not drop into A's place. A stream whose program stays within
 bundles 0 to 1,023 and does not wrap at 1,023 gives A2's cycles at the
 ports, and the packet fields that carry bundle address bit 10 are given
-in the specification ("Revision E"). Its sign-off in run 56 passed every
-layout, timing, power and equivalence check and every goal, and failed the
-mutant bar over all modules (25 of 30 caught, 83.3% against 85%), so
-``jambolan_vld-e`` is not SIGNOFF PASS on this layout.
+in the specification ("Revision E"). E's layout of run 58 signs off
+under the release bars: ``jambolan_vld-e`` ended SIGNOFF PASS in run 60,
+from a clean checkout, with its mutant draw at 27 of 30 over all modules.
 
 .. list-table::
    :header-rows: 1

@@ -16,6 +16,87 @@ is not part of the repository, and the layout runs and their records are
 in ``runs/``.
 
 
+Release 1.11
+------------
+
+Release 1.11 lays D1 out again within its cells, signs off C1's layout of
+commit 32cb8e8, and signs off E, whose mutant draw now meets its bar. The
+RTL, the constraints and every other layout are those of release 1.10.
+
+Release 1.11 is commit e4cd48c. In run 60 a clean checkout of it with an
+empty ``build/`` built every layout again equal to its digest in
+``runs/`` and ran D1's whole sign-off under the release bars; C1's and E's
+ran the same way on a clean checkout of commit 3e9a3b3, whose C1 and E
+layouts equal e4cd48c's. The other revisions' verdicts are release 1.10's
+(run 58). The setup, hold and power figures are the record runs'; the
+register skew is the project's ``register_skew.rpt`` on sign-off's slow
+parasitics, and the cells are those placed without the spares
+(``flow/cell_classes.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Sign-off under the release bars (run 60)
+     - Setup, hold func / shift (ns)
+     - Power (mW)
+     - Register skew (ns)
+     - Cells, less spares
+   * - C1
+     - SIGNOFF PASS
+     - +0.369, +0.093 / +0.090
+     - 31.68
+     - 0.104
+     - 34,961
+   * - D1
+     - SIGNOFF PASS
+     - +0.562, +0.079 / +0.093
+     - 28.83
+     - 0.189
+     - 33,992
+   * - E
+     - SIGNOFF PASS
+     - +0.464, +0.051 / +0.090
+     - 31.68
+     - 0.129
+     - 34,692
+
+.. image:: jambolan_vld_d1_layout.png
+   :width: 240px
+   :alt: routed layout of revision D1
+
+D1's routed layout (``make readme-picture``, which draws C1's into
+``doc/jambolan_vld_c1_layout.png`` as well).
+
+What changed from 1.10, and why:
+
+- C1's SRAM clock taps are driven by at least a ``sg13g2_buf_8``
+  (``SRAM_TAP_MIN_DRIVE``), its setup repair behind the tree keeps 0.55 ns
+  in hand, and its ECO stage evens no leaves and aims its last repair at
+  0.33 ns (``C1_TREE``, ``C1_ECO_SETUP_MARGIN``, commit 32cb8e8). Both
+  program banks' clock pins took their early tap on one net that the tree
+  builder drove with a one-drive buffer, and the 88 leaves behind it
+  arrived 0.15 ns after the mean.
+- The route stage can exchange, in pairs between two drivers, the clock
+  tree cells whose driver stands across a macro (``ROUTE_MACRO_SWAP``,
+  commit 8ed9fff): both drivers carry the same clock with the same
+  polarity, behind the same clock gates and at the same depth, and each
+  keeps its fanout. Only D1 sets it.
+- D1 keeps 0.7 ns of setup in hand behind the tree, against 0.8 ns, evens
+  its leaves on the global route by branch cells up to six levels above a
+  leaf, and exchanges its tree cells across a macro (``D1_PLACE``, commit
+  e4cd48c). With 0.8 ns it placed 34,132 cells; with 0.7 ns alone its two
+  latest leaves hung on drivers across coefficient bank 1 and the skew was
+  0.284 ns.
+- E's mutant draw passes: sign-off 1.6d proves mutants 8 and 17, which run
+  59 had seen end at its CPU limit (verification, "Revision E"). The
+  ``tool:`` row is gone from ``signoff/pending``, as are C1's skew and
+  cell rows and D1's cell row.
+
+``make readme-picture`` also draws C1's and D1's layouts; the other make
+targets are those of release 1.10.
+
+
 Release 1.10
 ------------
 
@@ -103,7 +184,7 @@ same spread), and the cells are those placed without the spares
      - 0.245
      - 34,128
    * - E
-     - SIGNOFF FAIL on the mutant bar alone (``tool:`` row)
+     - SIGNOFF FAIL on the mutant bar alone (``tool:`` row; signed off in release 1.11)
      - +0.464, +0.051 / +0.090
      - 31.68
      - 0.129
@@ -115,7 +196,8 @@ What changed from 1.9, and why:
   743537a). Alone on the new sources, the mutant draw over all modules
   caught 27 of 30 on A's RTL (C's and D's are A's), 26 of 30 on A1's (B's)
   and 25 of 30 on E's, where the proofs of mutants 8 and 17 ended without
-  a result inside sign-off's 20 s of CPU (verification, "Revision E").
+  a result inside sign-off's 20 s of CPU (run 59 saw that limit end them;
+  release 1.11 signs E off).
 - A's placement thins a second box of cells, round coefficient bank 0's
   south-west corner, besides the one at the east end of the west macro
   column (``CORNER_BOX``), since without it A's global route left three
@@ -1036,27 +1118,29 @@ Known weaknesses
 
 Figures are from run 58 unless a run is named.
 
-- E's draw over all modules catches 25 of 30 against 26 and stands open
-  with a ``tool:`` row in ``signoff/pending``: the proofs of mutants 8 and
-  17 (registers never reset) end without a result inside the 20 s of CPU
-  that sign-off gives a proof on E's netlist, though both are proved
-  equivalent on A's, and the configuration's ``patience`` does not raise
-  that limit. A1's draw (also B's) meets its bar at 26 of 30 with mutant
-  8's proof undecided, and A2's (also B1's, C1's and D1's) at 26 of 30 the
-  same way, so either bar fails if one more mutant survives. Mutants 3, 12
-  and 14 are argued equivalent in the verification document, without a
-  proof, and 109 and 111 change ``coef_block`` only while ``coef_valid``
-  is low.
-- The ``clk_core`` register skews of A1 (0.208 ns), A2 (0.167), D (0.168),
-  C1 (0.225) and D1 (0.245) miss 0.15 ns (``signoff/pending``). A1 uses
-  A's tree settings, which even no leaves at the tree stage. In C1 the
-  program banks' capture registers, behind the branch on which the banks'
-  clock pins take their early taps, arrive about 0.15 ns after the mean;
-  with the banks on branches of their own the tree evened out, but C1
-  then missed its setup goal or its cells.
-- C1 places 35,018 cells without spares against its 35,000, and D1
-  34,128 against its 34,000; the trials that kept within the cells missed
-  the setup goal (run 58).
+- Sign-off gives each mutant proof 21 s of CPU, and the proofs of
+  mutants 8 and 17 (registers never reset) take most of it: in run 60
+  they ended after 14.4 s to 19.0 s, and in D1's draw mutant 8's was
+  stopped at the limit, so that draw caught 26 of 30, the least its bar
+  admits. With both undecided, the draws of A2's RTL (B1's, C1's and D1's)
+  and E's would catch 25 of 30 against 26, as E's did in run 59. A1's draw (also B's)
+  meets its bar at 26 of 30 with mutant 8's proof undecided, so it fails
+  if one more mutant survives. Mutants 3, 12 and 14 are argued equivalent
+  in the verification document, without a proof, and 109 and 111 change
+  ``coef_block`` only while ``coef_valid`` is low.
+- The ``clk_core`` register skews of A1 (0.208 ns), A2 (0.167), D (0.168)
+  and D1 (0.189, run 60) miss 0.15 ns (``signoff/pending``). A1 uses A's
+  tree settings, which even no leaves at the tree stage. In D1 the leaves
+  spread from the gated tag branches east of coefficient bank 0 to leaf 44
+  at the west end of the channel between the coefficient banks; evening
+  them in the ECO stage as well gave 0.172 ns but cost the setup goal.
+- Only D1 exchanges the clock tree cells that stand across a macro from
+  their driver (``ROUTE_MACRO_SWAP``). E's layout has such a wire too
+  (``clknet_7_5__f_clk_core`` round program bank 0), which was left as it
+  is, since E meets its targets.
+- The route stage's repair on the global-route wires buffers about 250
+  nets in D1 that break no limit, most of them with eight loads (run 60);
+  why was not found, and those buffers count in D1's cells.
 - Only D's ECO moves the SRAMs' tie cells to their pins. The other
   layouts keep the ties where global placement put them, on nets that
   repair leaves whole; their pins pass the electrical check.

@@ -2267,9 +2267,9 @@ against 0.15 ns, as C's, D's and E's do.
 Steppings as built
 ~~~~~~~~~~~~~~~~~~
 
-The tables in this section are those of release 1.9's layouts. Release
-1.10's layouts of run 58, with its settings above, gives the figures in
-the README and the release notes.
+The tables in this section are those of release 1.9's layouts. The
+README and the release notes give the figures of the layouts that stand
+(release 1.11).
 
 The figures below are sign-off's on the layouts of run 56, and for B1
 and D on those of run 57, with the base revision's in brackets where
@@ -2500,7 +2500,9 @@ before detailed routing. E has 52 spare groups (1,040 cells, 12,926 um2).
 E's sign-off in run 56 ran every check. Every layout, timing, power and
 equivalence check and every goal passed, and the mutant bar over all
 modules failed (25 of 30, see the verification's "Revision E"), so
-``jambolan_vld-e`` is not SIGNOFF PASS on this layout.
+``jambolan_vld-e`` was not SIGNOFF PASS on that layout. E's layout of run
+58, which stands, signs off under the release bars (run 60), and the
+README gives its figures.
 
 .. list-table::
    :header-rows: 1

@@ -889,13 +889,15 @@ removed, each bank's ``next_pc`` term inverted, each bank and both forced
 on) and passes only if the check fails on every one and passes on the
 unchanged copy.
 
-In E's mutant draw of run 58, on the RTL of release 1.10, the draw over
-all modules caught 25 of 30 (83.3%, against the bar of 85%), with
-survivors 3, 8, 12, 14 and 17 and 13 set aside by rule. The proofs of
-mutants 8 and 17 (registers never reset) ended without a result inside
-the 20 s of CPU that sign-off gives a proof, where both were proved
-equivalent on A's netlist, so E's draw fails the bar on them alone
-(``signoff/pending``). In control logic it caught 17 of 20 (85%), with
+E's whole sign-off of run 60 under the release bars, from a clean
+checkout on the RTL of release 1.10, caught 27 of 30 over all modules
+(90%, against the bar of 85%), with survivors 3, 12 and 14, mutants 8 and
+17 (registers never reset) proved equivalent and 13 set aside by rule.
+Sign-off's proofs of the two (ABC's ``pdr`` on the spread of an unknown
+value from the register) ended after 14.4 s and 14.9 s of CPU, within the
+21 s that sign-off gives a proof. On A2's RTL in the same run, mutant 8's
+proof took 19.0 s in C1's draw and was stopped undecided at the limit in
+D1's, which caught 26 of 30, the least that its bar admits. In control logic it caught 17 of 20 (85%), with
 A2's survivors 95, 109 and 111. Mutant 95 holds bank 0's enable high,
 which changes power alone, so no bench run can see it. The bank enable
 check catches the same change (``bank0_always_on``), but it is not part of

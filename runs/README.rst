@@ -513,6 +513,27 @@ corner.
      - A, A2: 0; D: 5 edges, C1: 1, D1: 5 and E: 2, within each one's limit
      - 0
      - 568,100 (A)
+   * - `59 <59_c1_taps_and_e_proofs.rst>`_
+     - C1's SRAM tap drivers sized up and its setup margins (taken, commit
+       32cb8e8), D1's trials, and E's whole sign-off from a clean checkout
+       of 066a5af, which failed on the mutant bar
+     - +0.369 (C1)
+     - 0
+     - +0.246 / +0.090 (C1)
+     - C1: 1 edge after the route stage's repair, 2 in its ECO, within its limits
+     - 0
+     - 584,736 (C1)
+   * - `60 <60_d1_swap_and_release_checks.rst>`_
+     - D1 laid out again with its tree cells across a macro exchanged in
+       pairs (commit e4cd48c), C1's and E's whole sign-offs from a clean
+       checkout of 3e9a3b3, and D1's and every layout's digest from a clean
+       checkout of e4cd48c
+     - +0.562 (D1)
+     - 0
+     - +0.252 / +0.079 (D1)
+     - D1: 7 edges after the route stage's repair, 1 in its ECO, within its limits
+     - 0
+     - 568,410 (D1)
 
 A picture of the placed layout is written by ``make image`` to
 ``build/jambolan_vld_placed.png``, and one of the routed layout by ``make gds``
