@@ -1133,7 +1133,8 @@ Figures are from run 58 unless a run is named.
   tree settings, which even no leaves at the tree stage. In D1 the leaves
   spread from the gated tag branches east of coefficient bank 0 to leaf 44
   at the west end of the channel between the coefficient banks; evening
-  them in the ECO stage as well gave 0.172 ns but cost the setup goal.
+  them in the ECO stage as well gave 0.172 ns but cost the setup goal, and
+  by the leaves' own drivers 0.178 ns (run 60, not taken).
 - Only D1 exchanges the clock tree cells that stand across a macro from
   their driver (``ROUTE_MACRO_SWAP``). E's layout has such a wire too
   (``clknet_7_5__f_clk_core`` round program bank 0), which was left as it

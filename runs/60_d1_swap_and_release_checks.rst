@@ -130,6 +130,14 @@ Trials
      - 0.172 ns
      - 33,992
      - +0.350, and the ECO's route left 7 edges
+   * - the same, one level (the leaf's own driver)
+     - 0.178 ns
+     - 33,992
+     - +0.501, and the ECO's route left 7 edges
+   * - the same, two levels
+     - 0.179 ns
+     - 33,992
+     - +0.509, and the ECO's route left 7 edges
 
 With 0.7 ns in hand the two latest leaves at sign-off were 358 and 95.
 Leaf 358, north of coefficient bank 1, hung on ``clknet_8_52__f_clk_core``,
@@ -150,7 +158,14 @@ The taken trial keeps D1's 0.42 ns setup goal and its cells, and its
 skew is within release 1.8's 0.208 ns but over 0.15 ns. Evening the
 leaves in the ECO stage as well brought the skew to 0.172 ns, still over
 0.15 ns, and cost 0.157 ns of setup on the layout tool's extraction
-(+0.350 ns, against the goal of 0.42 ns). D1's own
+(+0.350 ns, against the goal of 0.42 ns). Evening there by the leaf's own
+driver, or two levels up, kept the setup and gave 0.178 and 0.179 ns;
+these ran after the taken layout's sign-off, reach 0.15 ns no better, and
+were not taken, since taking one needs D1's layout and its whole sign-off
+again for 0.011 ns. In each the earliest leaves are the gated tag branches
+east of coefficient bank 0 (about 1.49 ns) and the latest the leaves at
+the west end of the channel between the coefficient banks and north-west
+of it (about 1.67 ns). D1's own
 run of the taken settings wrote the trial's final DEF and database byte
 for byte, and ``runs/revision_d1.sha256`` holds them.
 
